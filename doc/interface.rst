@@ -1,0 +1,716 @@
+Tracker interface specification
+===============================
+
+The tracker takes 4-bit complex samples at 61.38 Msps, correlates them
+against the Galileo E5a and E5b primary codes in four correlator tiles, and
+closes the carrier, subcarrier and code loops of 24 channels in a loop
+engine. Software sets up channels and reads one result record per channel
+and epoch over AXI4-Lite. This document gives what is seen at the ports and
+registers, exactly enough to build a reference model and a testbench from
+it. Sizes below are those of the planned build, ``LANES`` = 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz (8.333 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``sample_clk``
+     - in
+     - 1
+     -
+     - sample clock, 61.38 MHz (16.292 ns), asynchronous to ``clk``
+   * - ``sample_rst_n``
+     - in
+     - 1
+     - async
+     - sample-side reset, active low
+   * - ``sample_valid``
+     - in
+     - 1
+     - ``sample_clk``
+     - a sample is present this cycle
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 4, 4
+     - ``sample_clk``
+     - in-phase and quadrature sample, two's complement
+   * - ``axi_aclk``
+     - out
+     - 1
+     -
+     - AXI clock, ``clk`` divided by two (60 MHz)
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 16
+     - ``axi_aclk``
+     - write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``axi_aclk``
+     - write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``axi_aclk``
+     - write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 16
+     - ``axi_aclk``
+     - read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``axi_aclk``
+     - read data channel
+   * - ``epoch_strobe``
+     - in
+     - 1
+     - ``clk``
+     - timebase epoch, a pulse of one or more cycles
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - result bank ready
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - holds every clock gate open
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - per chain
+     - scan chains
+
+In functional use ``test_mode`` and ``scan_en`` are low. The AXI4-Lite
+ports have no PROT signals. ``axi_wstrb`` is accepted but every write
+writes the whole register, so a register write with a partial strobe still
+writes all 32 bits.
+
+Clocks and resets
+-----------------
+
+``axi_aclk`` is produced from ``clk`` by a clock gate that is enabled every
+other cycle, so each rising edge of ``axi_aclk`` coincides with a rising edge
+of ``clk``. The divider runs through a reset of either ``rst_n`` or
+``axi_aresetn`` alone and stops only while both are asserted.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted
+     - what is reset
+     - what the ports do meanwhile
+   * - ``rst_n`` alone
+     - tiles (every channel is disabled), loop engine, result store state,
+       ``irq``, epoch count, status bits of the core, the core side of the
+       sample FIFO
+     - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` stay
+       low; a transfer accepted before the reset is completed (a read
+       returns the data of its address or zero, with OKAY). ``irq`` is
+       low. Samples are dropped.
+   * - ``axi_aresetn`` alone
+     - the AXI slave and the register file (gains, setup registers)
+     - no AXI handshake is answered; channels keep running with the gains
+       they held
+   * - ``sample_rst_n`` alone
+     - sample packing and the sample side of the FIFO
+     - samples are dropped
+   * - both ``rst_n`` and ``axi_aresetn``
+     - as above, and the clock divider
+     - ``axi_aclk`` stops low
+
+A reset of either side of the sample FIFO flushes the FIFO: each side sees
+the other's reset through a synchronizer and resets its own pointer with it,
+and the core side restarts its word count, so the first word after the
+later of the two releases begins a new buffer. Words in flight are lost.
+
+Sample path
+-----------
+
+The sample side takes a sample in every ``sample_clk`` cycle with
+``sample_valid`` high and packs four samples into a 32-bit word. Sample
+``k`` (0 to 3, 0 the earliest) occupies bits ``8k+3:8k`` (I) and
+``8k+7:8k+4`` (Q). Complete words cross into the core clock through a
+four-word asynchronous FIFO. If the FIFO is full when a word completes, the
+word is dropped and the sticky status bit ``SAMPLE_OVERFLOW`` is set. The
+core side counts words from reset: words 512n to 512n+511 form buffer n.
+
+A buffer of 2,048 samples is replayed by each tile once for each of its
+enabled channels after the buffer is complete. Each channel's phases and
+partial sums carry from one buffer to the next, so a channel sees a
+continuous stream of samples.
+
+Correlation
+-----------
+
+Channels
+~~~~~~~~
+
+There are 24 channels, six in each tile. Global channel ``g`` (0 to 23) is
+local channel ``g mod 6`` of tile ``g div 6``. A channel is enabled and
+started by an ``ENABLE`` setup command (see Setup commands). Enables take
+effect at the start of a tile's schedule, which begins when a buffer is
+complete. A channel enabled during the writing of buffer ``n`` (that is,
+between the arrival of the first and the last word of buffer ``n``) starts
+with the first sample of buffer ``n``: its first pass is the replay of
+buffer ``n``. At its start the channel takes its code phase, code
+generator states and carrier phases from its setup words and clears its
+sums. A disabled channel is skipped and produces no dump. Disabling a
+channel stops it at the next schedule start; its partial sums are lost.
+
+Numerically controlled oscillators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has three phase accumulators, all unsigned 32-bit and wrapping
+modulo 2^32: the centre carrier phase ``pc`` with rate ``rc``, the
+subcarrier phase ``ps`` with rate ``rs``, both in cycles times 2^32, and the
+code fraction ``f`` with rate ``rd``, in chips times 2^32. For sample ``j``
+of the channel (``j`` = 0 the first sample after its start), the phases are
+those after ``j`` additions of the rates in force. Rates change only
+between buffers (see Loop updates).
+
+The E5a carrier phase is ``pa = pc - ps`` and the E5b carrier phase is
+``pb = pc + ps``, modulo 2^32. Each indexes a 16-entry table with its top
+four bits, ``k = p[31:28]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - cos
+     - 7
+     - 6
+     - 4
+     - 1
+     - -1
+     - -4
+     - -6
+     - -7
+     - -7
+     - -6
+     - -4
+     - -1
+     - 1
+     - 4
+     - 6
+     - 7
+   * - sin
+     - 1
+     - 4
+     - 6
+     - 7
+     - 7
+     - 6
+     - 4
+     - 1
+     - -1
+     - -4
+     - -6
+     - -7
+     - -7
+     - -6
+     - -4
+     - -1
+
+The wiped-off sample of a sideband with table values ``c`` and ``s`` is
+``wi = i*c + q*s`` and ``wq = q*c - i*s`` (9-bit signed).
+
+Codes
+~~~~~
+
+The four codes are E5a-I (code 0, E5a data), E5a-Q (code 1, E5a pilot),
+E5b-I (code 2, E5b data) and E5b-Q (code 3, E5b pilot). Each chip is the
+exclusive OR of the outputs of two 14-bit linear feedback shift registers,
+register 1 and register 2. A register with state ``s[13:0]`` and feedback
+mask ``m`` outputs ``s[13]`` and steps to ``{s[12:0], ^(s & m)}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - codes
+     - register 1 mask
+     - register 2 mask
+   * - 0 and 1 (E5a)
+     - ``0x20a1``
+     - ``0x28d8``
+   * - 2 and 3 (E5b)
+     - ``0x3408``
+     - ``0x2992``
+
+The masks hold the coefficients of x^1 to x^14 of the octal polynomials
+40503 and 50661 (E5a) and 64021 and 51445 (E5b). The register layout is
+this design's own. Start values come from software, so any code of this
+form can be tracked; agreement of the chips with the Galileo interface
+control document has not been checked.
+
+The code phase is a chip index ``n`` (0 to 10,229) and the fraction ``f``.
+When the addition of ``rd`` to ``f`` carries, ``n`` advances by one and
+every register steps once. When ``n`` would advance past 10,229 it becomes
+0 and every register is loaded with its start value instead (a code
+epoch). Chip bit 0 means +1 and chip bit 1 means -1. ``rd`` must be below
+2^30.
+
+For a sample with code phase ``(n, f)``, the prompt chip is chip ``n``, the
+early chip is chip ``n+1`` if ``f >= 2^31`` and chip ``n`` otherwise, and the
+late chip is chip ``n-1`` if ``f < 2^31`` and chip ``n`` otherwise. Chips
+``n+1`` and ``n-1`` are taken across the epoch: after chip 10,229 comes
+chip 0 of the start values, and before chip 0 lies the last chip of the
+previous period.
+
+Sums
+~~~~
+
+Each channel keeps 24 sums of 26 bits, two's complement. Sum index ``x`` is
+``8*t + 4*b + 2*d + r`` with ``t`` the tap (0 prompt, 1 early, 2 late),
+``b`` the sideband (0 E5a, 1 E5b), ``d`` the code (0 data, 1 pilot) and
+``r`` the component (0 I, 1 Q). For every sample, ``wi`` or ``wq`` of
+sideband ``b`` times the chip of tap ``t`` of code ``2b+d`` is added to sum
+``x``.
+
+A code epoch closes the sums. The sample whose code phase first has
+``n = 0`` after the wrap is the first sample of the next integration. The
+sums over the samples before it are dumped to the loop engine and the sums
+restart from zero. The first dump after a channel's start therefore covers
+only the part of a code period from the start to the first epoch.
+
+Loop engine
+-----------
+
+The loop engine takes one dump at a time, serving the tiles round robin,
+and computes for channel ``g`` the following, with ``S[x]`` the dumped sums.
+Shifts are arithmetic and products are signed, unless stated.
+
+1. Pilot prompts ``(ia, qa) = (S[2], S[3])`` and ``(ib, qb) = (S[6],
+   S[7])``.
+2. Each pair is scaled by the smallest shift ``h`` from 0 to 10 that brings
+   both values into -32,768 to 32,767.
+3. Each pair gives a phase by a two-quadrant arctangent: ``x`` and ``y`` are
+   the scaled values, both negated if ``x < 0``, held in 20 bits. ``z`` starts
+   at 0 and is a 16-bit wrapping value. For ``i`` from 0 to 15, if ``y >= 0``:
+   ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``, else
+   ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``, where ``A`` =
+   8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+   The phases are ``phase_a`` and ``phase_b`` (65,536 to a cycle).
+4. ``carrier_error = (phase_a + phase_b) >> 1`` and
+   ``subcarrier_error = (phase_b - phase_a) >> 1``, formed in 17 bits and
+   kept as 16.
+5. The envelope of a pair is ``max(|u|, |v|) + (min(|u|, |v|) >> 1)``
+   (unsigned). ``early`` is the sum of the envelopes of ``(S[10], S[11])``
+   and ``(S[14], S[15])``, ``late`` of ``(S[18], S[19])`` and
+   ``(S[22], S[23])`` and ``prompt`` of ``(S[2], S[3])`` and
+   ``(S[6], S[7])``.
+6. ``code_error`` is ``(early - late) >> CODE_SHIFT``, saturated to 16 bits.
+7. ``coarse`` is ``(code_error * K_RES) >> 8``, saturated to 16 bits, and
+   ``difference = coarse - subcarrier_error`` (17 bits). The cycle step is
+   +1 if ``difference >= 16384``, -1 if ``difference < -16384`` and 0
+   otherwise.
+8. For each loop, with ``e`` its error (carrier, subcarrier, code) and
+   ``K1`` and ``K2`` its gains: ``F' = F + e*K2`` and ``R = F' + e*K1``,
+   32-bit wrapping, where ``F`` is the loop's integrator from the loop state.
+   ``R`` is the new rate: ``rc``, ``rs`` and ``rd``.
+9. If the cycle step is not 0, the adjustment ``step * ADJ_STEP`` (32-bit
+   wrapping) is sent to the tile with a toggled adjustment bit.
+
+The loop engine then writes the integrators, the dump count and the
+adjustment bit to the loop state, the rates (and any adjustment) to the
+channel's context in its tile, and the result record to the active result
+bank.
+
+Loop updates
+~~~~~~~~~~~~
+
+New rates reach the context as two update beats and, with a cycle step,
+a third. They are taken by the channel at its next pass, never within a
+pass. An adjustment is applied for exactly one pass: during the first pass
+that sees it, the code rate is ``rd + adjustment`` (32-bit wrapping), which
+moves the code phase by 2,048 times the adjustment over that pass. At a
+channel's start any pending adjustment is discarded.
+
+Turnaround
+~~~~~~~~~~
+
+The loop turnaround, from the last accumulate of a dump to its updated
+rates in the context, is at most 29 cycles when no other dump waits. It is
+measured as ``LOOP_LATENCY`` plus 4. ``LOOP_LATENCY`` counts the cycles from
+the edge at which the loop engine takes the first beat of a dump to the edge
+at which the tile takes the dump's last update beat. The first dump beat
+leaves the tile 2 cycles after the last accumulate, and an update beat taken
+by the tile is in its context 2 cycles later.
+
+Result records
+--------------
+
+Each dump produces one 20-word record at word ``20*g`` of the active bank.
+Sums are sign extended to 32 bits, and 16-bit signed fields are two's
+complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - bits 7:0 ``g``, bits 9:8 cycle step (0, 1 for +1, 3 for -1), bits
+       31:16 epoch count of the bank
+   * - 1 to 8
+     - ``S[0]`` to ``S[7]``, the prompt sums
+   * - 9
+     - bits 15:0 ``phase_a``, bits 31:16 ``phase_b``
+   * - 10
+     - bits 15:0 ``carrier_error``, bits 31:16 ``subcarrier_error``
+   * - 11
+     - bits 15:0 ``code_error``, bits 31:16 ``coarse``
+   * - 12, 13, 14
+     - ``rc``, ``rs``, ``rd``
+   * - 15, 16, 17
+     - ``early``, ``late``, ``prompt``
+   * - 18
+     - bits 3:0 shift ``h`` of E5a, bits 11:8 shift ``h`` of E5b, bits 31:16
+       dump count of the channel after this dump
+   * - 19
+     - the adjustment sent, or 0
+
+Banks
+~~~~~
+
+The loop engine writes records into the active bank while software reads
+the other. A rising edge of ``epoch_strobe`` is latched, and the banks swap
+at the next record boundary: at once if no record is being written, else
+after the record's last word. At the swap the epoch count increments, and
+``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
+same cycle as a swap loses: ``irq`` stays high. A swap while ``irq`` is high
+sets the sticky ``RESULT_OVERRUN`` bit. Records written before the first
+swap after reset carry epoch count 0. An AXI read takes its data from the
+bank that was the read bank when its address was accepted. Words of a bank
+that no record has been written to since reset read as unknown values.
+
+Schedule report
+~~~~~~~~~~~~~~~
+
+After the last pass of every buffer each tile reports the cycles it used
+from the start of its schedule, and whether a schedule was still running
+when the next buffer was complete (a schedule overrun). The loop engine
+keeps the largest report in ``SCHEDULE_MAX`` and a sticky
+``SCHEDULE_OVERRUN``. A schedule has at most 4,004 cycles.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Reads of write-only registers return 0.
+An access to an address not listed returns SLVERR (reads give 0) and has no
+effect. A write to a read-only register returns SLVERR and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4d54524b
+     - constant
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - 0x00041864
+     - bits 3:0 lanes (4), 7:4 channels per tile (6), 15:8 channels (24),
+       19:16 tiles (4)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2 ``SAMPLE_OVERFLOW``, 3
+       ``SCHEDULE_OVERRUN``, 4 read bank, 5 setup busy
+   * - 0x00c
+     - ``CLEAR``
+     - WO
+     -
+     - write 1 to clear: bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2
+       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 8 ``LOOP_LATENCY`` and
+       ``SCHEDULE_MAX``
+   * - 0x010
+     - ``EPOCH``
+     - RO
+     - 0
+     - bits 15:0 epoch count of the active bank
+   * - 0x014
+     - ``LOOP_LATENCY``
+     - RO
+     - 0
+     - bits 7:0 the largest loop-engine part of a turnaround, cycles
+   * - 0x018
+     - ``SCHEDULE_MAX``
+     - RO
+     - 0
+     - bits 12:0 the largest schedule reported by a tile, cycles
+   * - 0x01c
+     - ``CHANNEL_ENABLE``
+     - RO
+     - 0
+     - bit ``g``: channel ``g`` enabled by the last ENABLE command
+   * - 0x020 to 0x034
+     - ``K_C1``, ``K_C2``, ``K_S1``, ``K_S2``, ``K_D1``, ``K_D2``
+     - RW
+     - 0
+     - bits 15:0 signed gains of the carrier, subcarrier and code loops
+   * - 0x038
+     - ``CODE_SHIFT``
+     - RW
+     - 0
+     - bits 3:0
+   * - 0x03c
+     - ``K_RES``
+     - RW
+     - 0
+     - bits 15:0 signed
+   * - 0x040
+     - ``ADJ_STEP``
+     - RW
+     - 0x00155555
+     - adjustment for one subcarrier cycle (2/3 chip over 2,048 samples)
+   * - 0x050, 0x054
+     - ``SETUP_LOW``, ``SETUP_HIGH``
+     - RW
+     - 0
+     - bits 31:0 and 63:32 of the setup data
+   * - 0x058
+     - ``SETUP_MASK``
+     - RW
+     - 0
+     - bits 7:0 byte mask of the setup data
+   * - 0x05c
+     - ``SETUP_COMMAND``
+     - WO
+     -
+     - bits 4:0 word, 12:8 channel ``g``, 17:16 target (0 context, 1 loop
+       state, 2 enable)
+   * - 0x1000 to 0x17fc
+     - ``RESULT``
+     - RO
+     -
+     - word ``(address - 0x1000) / 4`` of the read bank
+
+Gains and ``CODE_SHIFT``, ``K_RES`` and ``ADJ_STEP`` are read by the loop
+engine at each dump; a write takes effect from the next dump that starts
+after the write response.
+
+Setup commands
+~~~~~~~~~~~~~~
+
+A write to ``SETUP_COMMAND`` issues one command with the data and mask held
+in ``SETUP_LOW``, ``SETUP_HIGH`` and ``SETUP_MASK``. ``STATUS`` bit 5 is high
+from the write response until the command is complete. A command written
+while the previous one is not complete, or naming a channel above 23 or
+target 3, returns SLVERR and is dropped. The loop engine executes a command
+only between dumps, so a command is ordered behind every loop update
+already in its pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - effect
+   * - 0, context
+     - writes word ``word`` of channel ``g``'s context slot, bytes selected
+       by the mask. Words 14, 15 and 18 to 23 are meant for software.
+   * - 1, loop state
+     - writes word ``word`` (0 to 7) of channel ``g``'s loop state, bytes
+       0 to 3 selected by mask bits 3:0, data from ``SETUP_LOW``
+   * - 2, enable
+     - ``SETUP_LOW`` bit 0 enables (1) or disables (0) channel ``g``.
+       Enabling a channel that is enabled restarts it.
+
+Context slot
+~~~~~~~~~~~~
+
+Each channel's slot in its tile's context SRAM has 32 words of 64 bits.
+Words 0 to 13 and 17 belong to the tile and hold its saved state. Software
+sets up a channel through these words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 14
+     - bits 31:0 ``rc``, 63:32 ``rs``
+   * - 15
+     - bits 31:0 ``rd``
+   * - 16
+     - bits 31:0 adjustment, bit 32 adjustment bit (loop engine only)
+   * - 18
+     - start values: code 0 register 1 bits 13:0, code 0 register 2
+       29:16, code 1 register 1 45:32, code 1 register 2 61:48
+   * - 19
+     - start values of codes 2 and 3, same layout
+   * - 20
+     - register states at the initial chip index, codes 0 and 1, same
+       layout
+   * - 21
+     - register states at the initial chip index, codes 2 and 3
+   * - 22
+     - bits 31:0 initial ``f``, 45:32 initial ``n``, 51:48 chip ``n-1`` of
+       codes 0 to 3
+   * - 23
+     - bits 31:0 initial ``pc``, 63:32 initial ``ps``
+
+Loop state
+~~~~~~~~~~
+
+Each channel has eight 32-bit words: 0 carrier integrator, 1 subcarrier
+integrator, 2 code integrator, 3 bits 31:16 dump count and bit 0 the
+adjustment bit last sent. Words 4 to 7 are unused. Software sets words 0 to
+2 to the channel's initial rates and word 3 to 0 before enabling it.
+
+A channel is therefore started by these commands, in order: context words
+14, 15 and 18 to 23, loop state words 0 to 3, then ENABLE.
+
+Ordering
+--------
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI write and read in the same cycle
+     - both accepted; they touch different registers or the read sees the
+       old value
+   * - swap and ``irq`` clear in the same cycle
+     - the swap wins, ``irq`` stays high
+   * - swap and ``RESULT`` read in flight
+     - the read completes from the bank of its address phase
+   * - setup command while another is running
+     - SLVERR, dropped
+   * - setup command and a loop update of the same channel
+     - the command waits until the loop update is written
+   * - loop update or setup write and a tile's context swap
+     - the update waits until the swap is done
+   * - dumps of several tiles at once
+     - served round robin; a tile's sums wait in the tile, never lost
+   * - two epoch strobes before a record boundary
+     - one swap
+
+Correlator tile
+---------------
+
+The tile ``correlator_tile`` is hardened once and placed four times. All its
+ports are on ``clk``; every output comes from a flop, and every input goes to
+a flop through at most a level of handshake logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and the core reset, already synchronized by the top
+   * - ``sample_word``, ``sample_write``
+     - in
+     - 32, 1
+     - a packed sample word, written in the cycle ``sample_write`` is high
+   * - ``buffer_start``
+     - in
+     - 1
+     - high with ``sample_write`` for the first word of a buffer
+   * - ``dump_valid``, ``dump_ready``
+     - out, in
+     - 1, 1
+     - dump beat handshake; a beat moves at an edge where both are high
+   * - ``dump_channel``, ``dump_beat``
+     - out
+     - 3, 3
+     - local channel and beat number (0 to 5, or 7 for a schedule report)
+   * - ``dump_data``
+     - out
+     - 104
+     - sums ``S[4*beat]`` to ``S[4*beat+3]``, ``S[4*beat]`` in bits 25:0
+   * - ``update_valid``, ``update_ready``
+     - in, out
+     - 1, 1
+     - update beat handshake; a beat moves at an edge where both are high
+   * - ``update_channel``, ``update_address``
+     - in
+     - 3, 5
+     - local channel and context word; word 31 is the channel control word
+   * - ``update_mask``, ``update_data``
+     - in
+     - 8, 64
+     - byte mask and data
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - test controls and four scan chains
+
+A dump is six beats in order 0 to 5 with the prompts first. ``dump_valid``
+stays high with the same beat until it is taken, and the sums are held in
+the tile until the last beat is taken. A schedule report is a single beat
+with ``dump_beat`` = 7, ``dump_channel`` = 0, bits 12:0 the schedule's cycles
+and bit 13 a schedule overrun since the last report. A report is sent after
+the last pass of each buffer; it waits behind a dump that is under way and
+a dump waits behind a report that is under way.
+
+An update beat to words 0 to 23 writes the context SRAM with the byte mask.
+``update_ready`` is low while the tile's own swap engine uses the SRAM.
+An update beat to word 31 is a control write: bit 0 of the data sets the
+channel's enable, and a 1 also sets its start flag. Enables and start flags
+are sampled at the start of each schedule.
