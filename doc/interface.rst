@@ -135,16 +135,18 @@ synchronizer in its own clock.
      - what the ports do meanwhile
    * - ``rst_n`` alone
      - tiles (every channel is disabled), loop engine, result store state,
-       ``irq``, epoch count, status bits of the core, the core side of the
-       sample FIFO
+       ``irq``, epoch count, ``CHANNEL_ENABLE`` and every status bit and
+       maximum of the core, the core side of the sample FIFO. A setup command
+       not yet complete is dropped and the busy bit clears.
      - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` stay
        low; a transfer accepted before the reset is completed (a read
        returns the data of its address or zero, with OKAY). ``irq`` is
        low. Samples are dropped.
    * - ``axi_aresetn`` alone
      - the AXI slave and the register file (gains, setup registers)
-     - no AXI handshake is answered; channels keep running with the gains
-       they held
+     - no AXI handshake is answered. Channels keep running, and the loop
+       engine uses the reset values of the gains from the next dump on. A
+       setup command already issued completes.
    * - ``sample_rst_n`` alone
      - sample packing and the sample side of the FIFO
      - samples are dropped
@@ -167,6 +169,9 @@ The sample side takes a sample in every ``sample_clk`` cycle with
 four-word asynchronous FIFO. If the FIFO is full when a word completes, the
 word is dropped and the sticky status bit ``SAMPLE_OVERFLOW`` is set. The
 core side counts words from reset: words 512n to 512n+511 form buffer n.
+After a flush the count restarts at 0. A buffer cut short by a flush is never
+replayed: its bank is written again from the start with the next buffer, so a
+replay under way is not disturbed.
 
 A buffer of 2,048 samples is replayed by each tile once for each of its
 enabled channels after the buffer is complete. Each channel's phases and
@@ -186,7 +191,10 @@ effect at the start of a tile's schedule, which begins when a buffer is
 complete. A channel enabled during the writing of buffer ``n`` (that is,
 between the arrival of the first and the last word of buffer ``n``) starts
 with the first sample of buffer ``n``: its first pass is the replay of
-buffer ``n``. At its start the channel takes its code phase, code
+buffer ``n``. The enable is in the tile when the ENABLE command completes
+(``STATUS`` bit 5 falls), so a command completed at least 50 cycles before the
+last word of buffer ``n`` arrives, and after the last word of buffer ``n-1``,
+starts the channel with buffer ``n``. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
 channel stops it at the next schedule start; its partial sums are lost.
@@ -296,8 +304,9 @@ The code phase is a chip index ``n`` (0 to 10,229) and the fraction ``f``.
 When the addition of ``rd`` to ``f`` carries, ``n`` advances by one and
 every register steps once. When ``n`` would advance past 10,229 it becomes
 0 and every register is loaded with its start value instead (a code
-epoch). Chip bit 0 means +1 and chip bit 1 means -1. ``rd`` must be below
-2^30.
+epoch). Chip bit 0 means +1 and chip bit 1 means -1. The code rate in force
+is held below 2^30 (see Loop updates), so at most one chip boundary falls
+within a word.
 
 For a sample with code phase ``(n, f)``, the prompt chip is chip ``n``, the
 early chip is chip ``n+1`` if ``f >= 2^31`` and chip ``n`` otherwise, and the
@@ -350,13 +359,16 @@ Shifts are arithmetic and products are signed, unless stated.
    ``(S[6], S[7])``.
 6. ``code_error`` is ``(early - late) >> CODE_SHIFT``, saturated to 16 bits.
 7. ``coarse`` is ``(code_error * K_RES) >> 8``, saturated to 16 bits, and
-   ``difference = coarse - subcarrier_error`` (17 bits). The cycle step is
-   +1 if ``difference >= 16384``, -1 if ``difference < -16384`` and 0
-   otherwise.
+   ``difference = coarse - subcarrier_error`` (17 bits). The two-quadrant
+   phases leave ``subcarrier_error`` ambiguous by a quarter of a subcarrier
+   cycle (16,384), so the step resolves quarter cycles: +1 if
+   ``difference >= 8192``, -1 if ``difference < -8192`` and 0 otherwise.
 8. For each loop, with ``e`` its error (carrier, subcarrier, code) and
    ``K1`` and ``K2`` its gains: ``F' = F + e*K2`` and ``R = F' + e*K1``,
    32-bit wrapping, where ``F`` is the loop's integrator from the loop state.
-   ``R`` is the new rate: ``rc``, ``rs`` and ``rd``.
+   ``R`` is the new rate: ``rc``, ``rs`` and ``rd``. ``rd`` alone is
+   saturated: read as a signed 32-bit value, below 0 it becomes 0 and above
+   2^30 - 1 it becomes 2^30 - 1. The integrator ``F'`` is stored unsaturated.
 9. If the cycle step is not 0, the adjustment ``step * ADJ_STEP`` (32-bit
    wrapping) is sent to the tile with a toggled adjustment bit.
 
@@ -371,8 +383,9 @@ Loop updates
 New rates reach the context as two update beats and, with a cycle step,
 a third. They are taken by the channel at its next pass, never within a
 pass. An adjustment is applied for exactly one pass: during the first pass
-that sees it, the code rate is ``rd + adjustment`` (32-bit wrapping), which
-moves the code phase by 2,048 times the adjustment over that pass. At a
+that sees it, the code rate is ``rd + adjustment``, with the adjustment
+signed and the sum saturated to 0 to 2^30 - 1 as above, which moves the code
+phase by 2,048 times the adjustment over that pass. At a
 channel's start any pending adjustment is discarded.
 
 Turnaround
@@ -380,11 +393,12 @@ Turnaround
 
 The loop turnaround, from the last accumulate of a dump to its updated
 rates in the context, is at most 29 cycles when no other dump waits. It is
-measured as ``LOOP_LATENCY`` plus 4. ``LOOP_LATENCY`` counts the cycles from
+measured as ``LOOP_LATENCY`` plus 5. ``LOOP_LATENCY`` counts the cycles from
 the edge at which the loop engine takes the first beat of a dump to the edge
-at which the tile takes the dump's last update beat. The first dump beat
-leaves the tile 2 cycles after the last accumulate, and an update beat taken
-by the tile is in its context 2 cycles later.
+at which the tile takes the dump's last update beat. With the last accumulate
+at edge t, the first beat is at the tile port after edge t + 2 and is taken at
+edge t + 3 at the earliest, and an update beat taken at edge u is in the
+context at edge u + 2.
 
 Result records
 --------------
@@ -428,7 +442,9 @@ at the next record boundary: at once if no record is being written, else
 after the record's last word. At the swap the epoch count increments, and
 ``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
 same cycle as a swap loses: ``irq`` stays high. A swap while ``irq`` is high
-sets the sticky ``RESULT_OVERRUN`` bit. Records written before the first
+sets the sticky ``RESULT_OVERRUN`` bit, and a clear of that bit in the same
+cycle loses too. A clear written over AXI acts at a single ``clk`` edge, no
+later than the edge at which the write response is given. Records written before the first
 swap after reset carry epoch count 0. An AXI read takes its data from the
 bank that was the read bank when its address was accepted. Words of a bank
 that no record has been written to since reset read as unknown values.
@@ -519,8 +535,9 @@ effect. A write to a read-only register returns SLVERR and has no effect.
    * - 0x040
      - ``ADJ_STEP``
      - RW
-     - 0x00155555
-     - adjustment for one subcarrier cycle (2/3 chip over 2,048 samples)
+     - 0x00055555
+     - adjustment for a quarter subcarrier cycle (1/6 chip over 2,048
+       samples)
    * - 0x050, 0x054
      - ``SETUP_LOW``, ``SETUP_HIGH``
      - RW
@@ -550,11 +567,13 @@ after the write response.
 Setup commands
 ~~~~~~~~~~~~~~
 
-A write to ``SETUP_COMMAND`` issues one command with the data and mask held
-in ``SETUP_LOW``, ``SETUP_HIGH`` and ``SETUP_MASK``. ``STATUS`` bit 5 is high
-from the write response until the command is complete. A command written
-while the previous one is not complete, or naming a channel above 23 or
-target 3, returns SLVERR and is dropped. The loop engine executes a command
+A write to ``SETUP_COMMAND`` issues one command and takes a copy of
+``SETUP_LOW``, ``SETUP_HIGH`` and ``SETUP_MASK`` as they are at that write, so
+software may load the next command's data at once. ``STATUS`` bit 5 is high
+from the write response until the command is complete, at most 200 cycles of
+``clk`` later. A command written while the previous one is not complete, or
+naming a channel above 23, target 3, a context word other than 14, 15 or 18 to
+23, or a loop state word above 7, returns SLVERR and is dropped. The loop engine executes a command
 only between dumps, so a command is ordered behind every loop update
 already in its pipeline.
 
@@ -565,13 +584,15 @@ already in its pipeline.
      - effect
    * - 0, context
      - writes word ``word`` of channel ``g``'s context slot, bytes selected
-       by the mask. Words 14, 15 and 18 to 23 are meant for software.
+       by the mask
    * - 1, loop state
      - writes word ``word`` (0 to 7) of channel ``g``'s loop state, bytes
        0 to 3 selected by mask bits 3:0, data from ``SETUP_LOW``
    * - 2, enable
      - ``SETUP_LOW`` bit 0 enables (1) or disables (0) channel ``g``.
-       Enabling a channel that is enabled restarts it.
+       Enabling first writes context word 16 with 0 (adjustment 0, bit 0) and
+       loop state word 3 with 0, then sets the enable and start flag, so the
+       tile's and the loop engine's adjustment bits agree from the start.
 
 Context slot
 ~~~~~~~~~~~~
@@ -613,10 +634,12 @@ Loop state
 Each channel has eight 32-bit words: 0 carrier integrator, 1 subcarrier
 integrator, 2 code integrator, 3 bits 31:16 dump count and bit 0 the
 adjustment bit last sent. Words 4 to 7 are unused. Software sets words 0 to
-2 to the channel's initial rates and word 3 to 0 before enabling it.
+2 to the channel's initial rates before enabling it; ENABLE clears word 3.
 
 A channel is therefore started by these commands, in order: context words
-14, 15 and 18 to 23, loop state words 0 to 3, then ENABLE.
+14, 15 and 18 to 23, loop state words 0 to 2, then ENABLE. To re-task a
+running channel, software disables it, waits two buffers (67 us) so that its
+last dump is through the loop engine, and then sets it up and enables it.
 
 Ordering
 --------
@@ -710,7 +733,9 @@ the last pass of each buffer; it waits behind a dump that is under way and
 a dump waits behind a report that is under way.
 
 An update beat to words 0 to 23 writes the context SRAM with the byte mask.
-``update_ready`` is low while the tile's own swap engine uses the SRAM.
+Update beats take the SRAM port ahead of the tile's own swap engine, which
+waits for them, so ``update_ready`` is high whenever the tile's update register
+is free and a beat is never held up by a swap.
 An update beat to word 31 is a control write: bit 0 of the data sets the
 channel's enable, and a 1 also sets its start flag. Enables and start flags
 are sampled at the start of each schedule.

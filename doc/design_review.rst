@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: ordinary operation, limits and mode
+changes, and budgets. Each finding below came with a failing case and was
+fixed in the plan before any RTL was written. The additions that the interface
+specification makes to the plan (the schedule report, enables through the
+update port, the setup commands, the latency register and the loop
+arithmetic) were reviewed the same way, and those findings follow as the
+second round. No requirement was eased.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two tiles reach a code epoch a few words apart in the same pass slot.
+       With fixed six-beat dumps and no back-pressure, the second dump arrives
+       while the loop engine is still writing the first record and is lost,
+       some 20 to 90 times a second.
+     - high
+     - ``dump_ready`` for each tile; every beat waits for it and the sums stay
+       in the tile until taken. Round robin over the tiles, at most 20 busy
+       cycles a dump, 67 cycles allowed for a dump in each pass, 3,834 of
+       4,003 cycles at four lanes.
+     - testbench run in which all four tiles dump in the same cycle in every
+       pass: no dump lost, ``schedule_cycles`` at most 4,004
+   * - R2
+     - After power-up the context SRAM holds random data. A channel set up by
+       software loads phases, LFSR states and sums that nobody wrote, an
+       all-zero LFSR stays zero, and X reaches ``dump_valid`` in four-state
+       simulation. A setup write that lands during that channel's dump is
+       overwritten by the loop's write-back.
+     - high
+     - Enable and start flag per channel in tile flops, reset by ``rst_n``. At
+       a start the tile takes its state from the setup words and clears the
+       sums, and disabled channels are skipped. Software reaches the SRAMs only
+       through the loop engine, which orders setup behind loop updates of the
+       same channel.
+     - testbench: start after reset, re-task of a running channel, setup
+       write during that channel's dump; gate-level runs from random states;
+       four-state reset simulation
+   * - R3
+     - An epoch strobe at word 8 of a 20-word record splits the record
+       between the banks, so software reads a record of two epochs. A second
+       strobe before software has read the bank gives no new interrupt edge.
+     - high
+     - The strobe is latched and the banks swap at the next record boundary.
+       Records carry their epoch count. Sticky overrun bit, a swap wins over
+       a clear in the same cycle, and an AXI read finishes from the bank in
+       which it started.
+     - testbench: strobe during a record write, two strobes close together,
+       clear in the swap cycle, AXI read across a swap
+   * - R4
+     - A word is ready every four sample clocks (65.2 ns). A two-phase
+       handshake returns in exactly four sample clocks with no slack, and in
+       five with a third synchronizer stage, so words are lost.
+     - high
+     - Four-word asynchronous FIFO with Gray-coded pointers, a sticky
+       overflow flag, pointers reset in their own domains and flushed by the
+       other side's reset.
+     - testbench: full-rate samples at both ends of the sample clock's
+       tolerance, gaps in ``sample_valid``, ``sample_rst_n`` alone mid-stream,
+       overflow only while the core side is held
+   * - R5
+     - With the divider reset by ``rst_n``, ``axi_aclk`` stops and the AXI
+       master freezes mid-transfer. Reset to one, the AXI clock runs at
+       120 MHz against an 8.3 ns budget. Without a reset it stays X in
+       four-state simulation.
+     - medium
+     - The divider is reset only while ``rst_n`` and ``axi_aresetn`` are both
+       asserted. During ``rst_n`` alone the AXI slave holds AWREADY and
+       ARREADY low and completes accepted transfers.
+     - testbench: ``rst_n`` alone during AXI traffic with an access in the
+       first cycle after it, ``axi_aresetn`` alone; four-state reset simulation
+   * - R6
+     - The outline was sized from synthesized area, but utilization is judged
+       on the routed tile. 367,000 um2 grows 15 to 20% in the tree and repair
+       and 11 to 13% with scan, to 56 to 62% in a 1.2 mm2 core.
+     - medium
+     - Core sized from synthesized area with scan counted, times 1.2, plus
+       macros, over 0.52: about 1.3 mm2.
+     - the floorplan check on the routed tile; outline confirmed before RTL
+       freeze
+   * - R7
+     - 8.083 - 0.43 - 0.37 = 7.28 ns before skew, and launch at 1.10 against
+       capture at 0.95 costs up to 0.3 ns. Three arctangent iterations a cycle
+       take about 6.9 ns before wires. The turnaround table also left out the
+       second prompt beat and the second update beat.
+     - medium
+     - 6.8 ns of logic a stage, two arctangent iterations a cycle, turnaround
+       re-tabled at 25 cycles.
+     - slow-corner timing with scan, gates, derates and uncertainty;
+       ``turnaround_cycles`` at most 29 in the testbench
+   * - R8
+     - 2 x 1,200 + 500 = 2,900 and 2 x 1,000 + 40 = 2,040 left no margin,
+       and 118 east pins on Metal3 at 0.42 um pitch need more than the 95
+       tracks of one 40 um channel mouth.
+     - medium
+     - Tiles 40 um inside every die edge, three 40 um channels per column,
+       east pins spread over the east edge on Metal3 and Metal5.
+     - top floorplan and global route without overflow in the channels; the
+       floorplan check of pin sides and channel widths
+   * - R9
+     - At three lanes, with the epoch at sample 16, the lane group of samples
+       15 to 17 straddles words 3 and 4, and replaying word 4 shifts every
+       lane by one sample.
+     - medium
+     - Replay the cycle that holds the epoch, with lanes masked by sample
+       index.
+     - a simulation at three lanes (a separate build, since the sign-off
+       testbench does not override parameters)
+
+The first round also checked, and found to hold, the pass schedules at two,
+three and four lanes, the sum widths, the context, loop-state and result word
+counts, the SRAM read and hold margins with an early macro clock, about 4.1 ns
+of estimated clock insertion against 5.1 ns, and the IR-drop split.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - A loop update reaches a tile during a context swap. With the swap
+       engine ahead of it, ``update_ready`` stays low up to 60 cycles, the
+       loop engine takes no dump meanwhile, a third tile waits about 120
+       cycles against the 67 allowed, and the turnaround of that dump grows
+       to about 85 cycles.
+     - high
+     - Update beats take the context SRAM ahead of the swap engine, which
+       waits for them inside its 60-cycle budget.
+     - workload run: ``turnaround_cycles`` at most 29 and
+       ``schedule_cycles`` at most 4,004 with all 24 channels running
+   * - R11
+     - The adjustment bit of context word 16 is never initialised. If it
+       powers up at 1, the tile copies it at the start, the first adjustment
+       is sent with the same bit and is silently dropped, and in four-state
+       simulation the unknown bit reaches ``dump_valid``.
+     - high
+     - ENABLE first writes context word 16 and loop state word 3 with 0.
+     - gate-level runs from random states; four-state reset simulation;
+       records with a non-zero cycle step in the testbench
+   * - R12
+     - A running channel is set up again and enabled. Until the next schedule
+       start, a dump of its old task overwrites the new integrators and
+       rates.
+     - medium
+     - Re-tasking is specified as disable, wait two buffers, set up, enable.
+     - testbench re-task case
+   * - R13
+     - A command waits behind a dump while software loads the next command's
+       data, so the data written is undefined. Context commands to the
+       tile's own words, or loop state words above 7, break the one-writer
+       rule or reach other channels.
+     - medium
+     - The command takes a copy of its data when written, and such commands
+       return SLVERR.
+     - testbench register-map run
+   * - R14
+     - Resets of one domain left outcomes open: gains after ``axi_aresetn``
+       alone, ``CHANNEL_ENABLE`` after ``rst_n`` alone, and a pending setup
+       command at either reset.
+     - medium
+     - Each outcome is stated in the reset table of the specification.
+     - testbench reset runs
+   * - R15
+     - An ENABLE answered shortly before the last word of a buffer can start
+       the channel with either of two buffers.
+     - medium
+     - The start is defined from the command's completion, with a 50-cycle
+       window before the buffer's last word.
+     - testbench start cases, which enable mid-buffer
+   * - R16
+     - ``sample_rst_n`` alone mid-buffer gives an early buffer start, and the
+       tile would overwrite the bank still being replayed.
+     - medium
+     - A buffer cut short by a flush is not replayed; its bank is written
+       again from the start.
+     - testbench ``sample_rst_n`` mid-stream run
+   * - R17
+     - The loop filter can drive ``rd`` to or past 2^30, or wrap it near
+       2^32 with a negative adjustment, so several chips fall in one word.
+     - medium
+     - ``rd`` and ``rd`` plus the adjustment are saturated to 0 to 2^30 - 1.
+     - reference model and testbench records
+   * - R18
+     - Two-quadrant phases leave the subcarrier error ambiguous by a quarter
+       cycle, but the cycle step resolved whole cycles, so a quarter-cycle
+       error was corrected by a whole cycle and stepped back at the next dump.
+     - medium
+     - The step resolves quarter cycles (threshold 8,192, ``ADJ_STEP`` reset
+       value a quarter cycle).
+     - reference model and testbench records
+   * - R19
+     - The turnaround formula left out the cycle in which the first beat is
+       taken, so a reported 29 is really 30. Clears meeting a swap, and
+       ``CLEAR`` timing against the core clock, were unspecified.
+     - low
+     - ``LOOP_LATENCY`` plus 5; a swap wins over a clear of either bit; a
+       clear acts at one core edge.
+     - workload run figure; testbench clear-at-swap case
+
+The second round also checked, and found to hold, that a wiped-off sample is
+at most 80 in magnitude, so the 26-bit sums last 6.8 ms, that a scaling shift
+of at most 10 suffices and the arctangent values stay below 2^19, the field
+widths of the loop arithmetic, the ``ID`` and ``CONFIG`` values, one epoch at
+most per pass, the 3,834-cycle schedule with room for the report, and the
+67-cycle dump wait under round robin. It also noted that schedule overrun
+behaviour and the report of a tile without enabled channels were left open.

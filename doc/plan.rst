@@ -1,0 +1,312 @@
+Marowijne-TRK design plan
+=========================
+
+Marowijne-TRK is the Galileo E5 tracking engine of a wideband survey
+receiver, built for IHP SG13G2 at 120 MHz. The top level, ``tracker``, takes
+4-bit complex samples at 61.38 Msps from the front end, crosses them into the
+core clock and broadcasts them to four copies of one hardened partition,
+``correlator_tile``. Each tile buffers 2,048-sample blocks in a ping-pong pair
+of SRAMs and replays each block once for every channel it serves, so one set
+of lanes correlates six channels in turn. The tiles dump their sums at every
+code epoch to a loop engine at the top, which closes the carrier, subcarrier
+and code loops and writes new rates back into the channel's context. Software
+sets channels up and reads results over AXI4-Lite at 60 MHz.
+
+The receiver runs for fifteen years without a break, so timing is closed with
+an aging derate at the slow corner (see Clocking and timing). What is seen at
+the ports and registers is specified in the interface specification; this
+document covers the structure, the rates, the clocks and the floorplan.
+
+Data flow and rates
+-------------------
+
+A sample is 4-bit I and 4-bit Q. The top packs four samples into a 32-bit word,
+so a word arrives every four sample clocks (65.2 ns, 7.8 core cycles). A buffer
+of 2,048 samples is 512 words and lasts 33.37 us, which is 4,003.9 core cycles.
+Because the sample clock is asynchronous, a buffer period is 4,003 or 4,004
+cycles, and a tile's schedule must fit in 4,003.
+
+Each tile has ``LANES`` lanes. Lane k takes sample k of each word, so at four
+lanes a pass reads one word a cycle and takes 512 cycles. The accumulators add
+the four lane products to every running sum each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - cycles per pass
+     - passes per buffer
+     - channels in all
+   * - 4 (built)
+     - 512
+     - 6
+     - 24
+   * - 3
+     - 683
+     - 5
+     - 20
+   * - 2
+     - 1,024
+     - 3
+     - 12
+
+A context swap between passes saves the outgoing channel's phases and sums and
+loads the next channel's. Its budget is 60 cycles (45 at three lanes),
+including the fill and drain of the lane pipeline. A pass also allows for one
+dump at its worst, 67 cycles: the loop engine serves one dump at a time, is
+busy at most 20 cycles a dump, and a tile can find all three others ahead of
+it, so it waits at most 60 cycles and drains its own sums in 7. Six passes
+then take at most 6 x (512 + 60 + 67) = 3,834 cycles, leaving 169 of the 4,003.
+``LANES`` is a constant of the shared package, never overridden at an
+instance. We build four lanes: the first synthesis gave the tile cell count
+nearest the planned 17,000 at that value (see the run records).
+
+The sums do not wrap within the longest coherent integration of 1 ms. A lane
+product is at most 112 in magnitude (9 bits signed), and 61,380 samples of it
+need 24 bits with the sign, so 26-bit sums leave a factor of four.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - tile
+     - ``sample_buffer``
+     - two 512x32 SRAMs: one is written from the broadcast while the other is
+       replayed
+   * - tile
+     - ``pass_scheduler``
+     - runs a schedule of passes at each complete buffer, skips disabled
+       channels, runs the context swaps and the epoch stall and replay
+   * - tile
+     - ``carrier_nco``
+     - the coupled centre-carrier and subcarrier NCOs, giving the E5a and E5b
+       phases of each lane
+   * - tile
+     - ``code_generator``
+     - the four primary codes from eight LFSRs, with early, prompt and late
+       chips per lane
+   * - tile
+     - ``lane``
+     - carrier wipe-off of one sample for both sidebands, then 24 signed
+       products
+   * - tile
+     - ``accumulator_bank``
+     - 24 running sums, each a carry-save tree over the lane products and the
+       sum with one final adder
+   * - tile
+     - ``context_store``
+     - the 256x64 context SRAM and its arbiter between swaps and updates
+   * - tile
+     - ``dump_port``
+     - sends the 24 sums in six beats at an epoch, and the schedule report
+   * - top
+     - ``sample_crossing``
+     - packs samples into words and crosses them through a four-word
+       asynchronous FIFO with Gray pointers
+   * - top
+     - ``sample_broadcast``
+     - registers the word, its strobe and the buffer start and fans them out
+   * - top
+     - ``loop_engine``
+     - dump arbiter, two arctangents, discriminators, cycle resolution, loop
+       filters, setup commands, and the only write path into contexts and loop
+       state
+   * - top
+     - ``loop_state``
+     - the 256x32 loop state SRAM
+   * - top
+     - ``result_store``
+     - two 512x32 result banks, swapped at a record boundary after each epoch
+       strobe, and the interrupt
+   * - top
+     - ``axi_slave``
+     - AXI4-Lite slave and register file on the divided clock
+   * - top
+     - ``clock_divider``
+     - the 60 MHz clock from a clock gate enabled every other cycle
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x32``,
+``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell``,
+``reset_sync``). There are 15 macros, three in each tile and three at the top.
+The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
+
+The lane products are sign-selected copies of the wiped-off sample, so each
+accumulator is a multi-operand adder rather than a multiplier. Its carry-save
+reduction and final adder follow "UFO-MAC: A Unified Framework for
+Optimization of High-Performance Multipliers and Multiply-Accumulators",
+sections 3 and 4 (compressor tree, and a carry-propagate adder shaped to the
+arrival profile of its inputs). Terms that cannot take certain values together
+allow simpler adders, as in "Multiplier Optimization by Exploring Logical
+Correlations Among Partial Products", section 3.1.
+
+Channel context
+---------------
+
+Each channel owns a 32-word slot of its tile's context SRAM, and every field
+has exactly one writer at the SRAM port. The tile writes its saved state (sums,
+phases, LFSR states and the applied-adjustment bit). The loop engine writes
+the rates, the adjustment and software's setup words. Software never reaches
+an SRAM directly: its setup goes to the loop engine as commands, which run
+only between dumps and so are ordered behind any loop update still in the
+pipeline. The enables and start flags sit in tile flops, reset by ``rst_n``,
+and are written by the loop engine through a control word of the update port.
+
+Loop turnaround
+---------------
+
+The target is at most 29 cycles from a channel's last accumulate to its
+updated rates in its context, without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last accumulate to the first dump beat at the tile port
+     - 2
+   * - tile port to the loop engine input register
+     - 1
+   * - second prompt beat
+     - 1
+   * - scaling of the prompts into the arctangents
+     - 1
+   * - two arctangents in parallel, 16 iterations, 2 a cycle
+     - 8
+   * - errors, envelopes, code discriminator and cycle resolution
+     - 3
+   * - loop filters, state read started when the channel number arrives
+     - 4
+   * - rates to the top output register
+     - 1
+   * - two update beats into the tile
+     - 2
+   * - context write
+     - 2
+   * - total
+     - 25
+
+The testbench reads ``LOOP_LATENCY`` and reports the turnaround as that figure
+plus the four fixed tile cycles.
+
+Clocking and timing
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk``
+     - port ``clk``
+     - 8.333 ns
+     - core clock, 250 ps setup and 50 ps hold uncertainty
+   * - ``axi_clk``
+     - clock gate after ``clk``, enabled every other cycle
+     - 16.666 ns
+     - forwarded on ``axi_aclk``; AXI ports are timed against it
+   * - ``sample_clk``
+     - port ``sample_clk``
+     - 16.292 ns
+     - asynchronous to ``clk``
+
+Each domain has its own reset, asserted asynchronously and released through a
+synchronizer. The divider's enable register is reset only while ``rst_n`` and
+``axi_aresetn`` are both asserted, so ``axi_aclk`` runs through a reset of
+either alone. The modes are ``func`` and ``shift``. In shift every clock runs
+at 25 MHz, ``test_mode`` holds the clock gates open, so ``axi_clk`` follows
+``clk``, and each clock domain has its own scan chains. Every flop is a scan
+flop.
+
+The grade is applied by a script over the kit's corners. At every corner cells
+and nets are derated by 5% early and late. At the slow corner (1.08 V, 125 C)
+cells get a further 5% late derate for aging, so late cell delays are 1.10
+times Liberty. Hold is checked at both corners on fresh cells. The constraints
+set a 1.0 ns maximum transition on data and 0.4 ns on clock paths.
+
+The 512x32 SRAM takes 6.38 to 6.55 ns from clock to data at the slow corner,
+about 7.1 ns with the aging derate, which leaves about 0.9 ns of the 8.083 ns
+budget. Every read data bit therefore goes straight into a flop beside the
+macro, and the macro's clock should arrive at least 0.2 ns before that flop's.
+The 256-word SRAMs take 5.2 ns (5.7 derated). Hold into the SRAM inputs needs
+0.85 to 1.05 ns at the slow corner and 0.34 ns at the fast one, so those paths
+get delay cells. A scan flop's clock to output (0.43 ns aged) and setup
+(0.37 ns) leave 7.28 ns, and launch and capture clocks derated apart cost up to
+0.3 ns more, so every other pipeline stage is budgeted at 6.8 ns of logic.
+
+Port budgets are fractions of the clock that times each port: samples 7.3 ns
+(45% of the sample clock), AXI 8.3 ns (50% of the AXI clock), the epoch strobe
+and the interrupt 3.3 ns (40% of the core clock), and every port 16 ns of 40 ns
+in shift mode. Every tile output comes from a flop and every tile input goes to
+a flop, so the tile's own budgets are half a cycle each way.
+
+Partitions and floorplan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - shape
+     - routing
+     - grid
+   * - ``correlator_tile``
+     - rectangle at 52% utilization, about 1,300 x 1,000 um
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1, supply pins on TopMetal1
+   * - ``tracker``
+     - about 1.5:1, 3,180 x 2,120 um
+     - Metal1 to TopMetal1
+     - TopMetal1 and TopMetal2
+
+Utilization is standard-cell area (fill and decap excluded) plus macro area,
+over the core area, measured on the routed tile. Scan flops, the clock tree
+and repair add about 30% to the synthesized cell area on this kit, so the core
+is sized as the synthesized area with scan flops counted, times 1.2, plus the
+252,620 um2 of the tile's macros (two 416.64 x 191.34 um and one
+784.48 x 118.78 um), over 0.52. At an estimated 370,000 um2 of routed cells
+that is about 1.3 mm2.
+
+In the tile all signal pins are on the east edge, with the clock pin at its
+middle. The two 512x32 SRAMs lie side by side along the north edge with their
+pins facing south, and the 256x64 SRAM lies along the south edge with its pins
+facing north, so both face the band of lanes and accumulators between them. The
+NCOs and code generators sit next to the lanes, and the interface logic along
+the east edge. Metal5 straps cross the SRAMs, whose supply pins run upright on
+Metal4.
+
+At the top, ``u_tile0`` (north) and ``u_tile1`` (south) form the west column
+in orientation R0, and ``u_tile2`` (north) and ``u_tile3`` (south) form the
+east column mirrored (MY), so every tile faces the centre column with its pins.
+Each tile sits 40 um inside the die edges and 40 um from the other tile of its
+column, which gives 40 + 1,300 + 500 + 1,300 + 40 = 3,180 um across and
+40 + 1,000 + 40 + 1,000 + 40 = 2,120 um high. Each column thus has three
+east-west channels of 40 um (north, middle and south), which hold only wires
+and repeaters. The centre column, about 500 um wide, holds the shared logic.
+The tiles block Metal1 to Metal5 and carry their grid on TopMetal1, so every
+top signal between an outer edge and the centre column runs in these channels.
+
+The sample pins lie on the west edge at the middle channel's mouth and run to
+``sample_crossing`` at the centre column's west side. The 118 east pins (AXI,
+``epoch_strobe``, ``irq``) are spread over the east edge on Metal3 and Metal5
+and divided among the three east channels, about 40 wires each, because a
+single 40 um mouth holds only about 95 Metal3 tracks. The loop engine sits at
+mid-height with the loop state SRAM beside it, and the result SRAMs at the
+north and south ends with their pins facing inward. ``clk``, ``rst_n`` and the
+test ports are on the south edge of the centre column.
+
+The clock trunk runs from ``clk`` north up the centre column and branches east
+and west to the four tile clock pins and the top's clusters. Trunk segments,
+from the root to the last cluster buffer, use Metal4 and Metal5 at double width
+and double spacing, at both levels. The target is at most 5.1 ns of insertion
+delay to every tile flop, measured flat at the slow corner, against about
+4.1 ns estimated.
+
+Static IR drop is held to 3% per rail in all, shared as 1.5% in the tile and
+1.5% at the top, because the drops of the two levels add.
