@@ -3,11 +3,12 @@ Tracker interface specification
 
 The tracker takes 4-bit complex samples at 61.38 Msps, correlates them
 against the Galileo E5a and E5b primary codes in four correlator tiles, and
-closes the carrier, subcarrier and code loops of 24 channels in a loop
+closes the carrier, subcarrier and code loops of 20 channels in a loop
 engine. Software sets up channels and reads one result record per channel
 and epoch over AXI4-Lite. This document gives what is seen at the ports and
 registers, exactly enough to build a reference model and a testbench from
-it. Sizes below are those of the planned build, ``LANES`` = 4.
+it. Sizes below are those of the built design, three lanes per tile
+(``LANES`` = 3).
 
 Ports
 -----
@@ -184,8 +185,8 @@ Correlation
 Channels
 ~~~~~~~~
 
-There are 24 channels, six in each tile. Global channel ``g`` (0 to 23) is
-local channel ``g mod 6`` of tile ``g div 6``. A channel is enabled and
+There are 20 channels, five in each tile. Global channel ``g`` (0 to 19) is
+local channel ``g mod 5`` of tile ``g div 5``. A channel is enabled and
 started by an ``ENABLE`` setup command (see Setup commands). Enables take
 effect at the start of a tile's schedule, which begins when a buffer is
 complete. A channel enabled during the writing of buffer ``n`` (that is,
@@ -481,8 +482,8 @@ effect. A write to a read-only register returns SLVERR and has no effect.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00041864
-     - bits 3:0 lanes (4), 7:4 channels per tile (6), 15:8 channels (24),
+     - 0x00041453
+     - bits 3:0 lanes (3), 7:4 channels per tile (5), 15:8 channels (20),
        19:16 tiles (4)
    * - 0x008
      - ``STATUS``
@@ -572,7 +573,7 @@ A write to ``SETUP_COMMAND`` issues one command and takes a copy of
 software may load the next command's data at once. ``STATUS`` bit 5 is high
 from the write response until the command is complete, at most 200 cycles of
 ``clk`` later. A command written while the previous one is not complete, or
-naming a channel above 23, target 3, a context word other than 14, 15 or 18 to
+naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
 23, or a loop state word above 7, returns SLVERR and is dropped. The loop engine executes a command
 only between dumps, so a command is ordered behind every loop update
 already in its pipeline.

@@ -7,7 +7,7 @@ receiver, built for IHP SG13G2 at 120 MHz. The top level, ``tracker``, takes
 core clock and broadcasts them to four copies of one hardened partition,
 ``correlator_tile``. Each tile buffers 2,048-sample blocks in a ping-pong pair
 of SRAMs and replays each block once for every channel it serves, so one set
-of lanes correlates six channels in turn. The tiles dump their sums at every
+of three lanes correlates five channels in turn. The tiles dump their sums at every
 code epoch to a loop engine at the top, which closes the carrier, subcarrier
 and code loops and writes new rates back into the channel's context. Software
 sets channels up and reads results over AXI4-Lite at 60 MHz.
@@ -37,11 +37,11 @@ the four lane products to every running sum each cycle.
      - cycles per pass
      - passes per buffer
      - channels in all
-   * - 4 (built)
+   * - 4
      - 512
      - 6
      - 24
-   * - 3
+   * - 3 (built)
      - 683
      - 5
      - 20
@@ -55,11 +55,40 @@ loads the next channel's. Its budget is 60 cycles (45 at three lanes),
 including the fill and drain of the lane pipeline. A pass also allows for one
 dump at its worst, 67 cycles: the loop engine serves one dump at a time, is
 busy at most 20 cycles a dump, and a tile can find all three others ahead of
-it, so it waits at most 60 cycles and drains its own sums in 7. Six passes
-then take at most 6 x (512 + 60 + 67) = 3,834 cycles, leaving 169 of the 4,003.
+it, so it waits at most 60 cycles and drains its own sums in 7. At four lanes
+six passes take at most 6 x (512 + 60 + 67) = 3,834 cycles, leaving 169 of the
+4,003, and at three lanes five passes take 5 x (683 + 45 + 67) = 3,975.
+
 ``LANES`` is a constant of the shared package, never overridden at an
-instance. We build four lanes: the first synthesis gave the tile cell count
-nearest the planned 17,000 at that value (see the run records).
+instance, and was set after the first synthesis to the value whose tile cell
+count lies nearest the planned 17,000. Synthesis of the tile at the slow
+corner gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - cells
+     - cells without buffers and ties
+     - registers
+   * - 4
+     - 20,189
+     - 19,446
+     - 2,302
+   * - 3
+     - 18,498
+     - 17,718
+     - 2,309
+   * - 2
+     - 15,319
+     - 14,493
+     - 2,122
+
+so the design is built with three lanes and 20 channels. The tile's own
+swap takes 36 cycles and a dump 14 of its own (more than the 7 planned,
+because the sums stay in the tile until the last beat is taken), and the
+worst schedule measured with every pass dumping against 60 cycles of
+back-pressure is 3,966 cycles.
 
 The sums do not wrap within the longest coherent integration of 1 ms. A lane
 product is at most 112 in magnitude (9 bits signed), and 61,380 samples of it

@@ -2,7 +2,7 @@
 package tracker_pkg;
 
   // lanes per tile: 2, 3 or 4, never overridden at an instance
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   localparam int TILES = 4;
   localparam int CHANNELS_PER_TILE = (LANES == 4) ? 6 : (LANES == 3) ? 5 : 3;

@@ -1,0 +1,641 @@
+// Loop engine: closes the carrier, subcarrier and code loops of every channel
+//
+// Dumps are taken one at a time from the tiles, and a step counter runs each
+// one through the pilot arctangents, the discriminators and a shared
+// multiply-add that serves all three loop filters, with the integrators read
+// from the loop state while the arctangents run. The new rates go to the tile
+// as update beats while the record goes to the result store and the next dump
+// comes in. Setup commands wait until no dump is in the steps or on the update
+// port.
+module loop_engine
+  import tracker_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   dump_valid,
+  output logic [3:0]   dump_ready,
+  input  logic [11:0]  dump_channel,
+  input  logic [11:0]  dump_beat,
+  input  logic [415:0] dump_data,
+  output logic [3:0]   update_valid,
+  input  logic [3:0]   update_ready,
+  output logic [2:0]   update_channel,
+  output logic [4:0]   update_address,
+  output logic [7:0]   update_mask,
+  output logic [63:0]  update_data,
+  output logic         record_write,
+  output logic [8:0]   record_address,
+  output logic [31:0]  record_data,
+  output logic         record_open,
+  input  logic [15:0]  epoch_count,
+  input  logic [15:0]  k_c1,
+  input  logic [15:0]  k_c2,
+  input  logic [15:0]  k_s1,
+  input  logic [15:0]  k_s2,
+  input  logic [15:0]  k_d1,
+  input  logic [15:0]  k_d2,
+  input  logic [3:0]   code_shift,
+  input  logic [15:0]  k_res,
+  input  logic [31:0]  adj_step,
+  input  logic         setup_request,
+  input  logic [4:0]   setup_word,
+  input  logic [4:0]   setup_channel,
+  input  logic [1:0]   setup_target,
+  input  logic [63:0]  setup_data,
+  input  logic [7:0]   setup_mask,
+  output logic         setup_done,
+  output logic [23:0]  channel_enable,
+  output logic [7:0]   loop_latency,
+  output logic [12:0]  schedule_max,
+  output logic         schedule_overrun,
+  input  logic         clear_latency,
+  input  logic         clear_schedule_overrun
+);
+
+  // front steps, counted from the first beat
+  localparam logic [4:0] STEP_SCALE = 5'd1;
+  localparam logic [4:0] STEP_CORDIC = 5'd2;
+  localparam logic [4:0] STEP_JOIN = 5'd8;
+  localparam logic [4:0] STEP_ERRORS = 5'd10;
+  localparam logic [4:0] STEP_COMMIT = 5'd17;
+  localparam logic [4:0] STEP_LAST = 5'd19;
+
+  localparam logic [4:0] WORD_RATES = 5'(CTX_CARRIER_RATES);
+  localparam logic [4:0] WORD_CODE_RATE = 5'(CTX_CODE_RATE);
+  localparam logic [4:0] WORD_ADJUST = 5'(CTX_ADJUST);
+  localparam logic [4:0] WORD_CONTROL = 5'(CTX_CONTROL);
+
+  logic         take;
+  logic [1:0]   tile;
+  logic [2:0]   channel;
+  logic [2:0]   beat;
+  logic [103:0] data;
+  logic         serving;
+  logic         first_beat;
+  logic         second_beat;
+
+  logic         front_busy;
+  logic [4:0]   step;
+  logic         advance;
+  logic [7:0]   elapsed;
+
+  logic [1:0]   dump_tile;
+  logic [2:0]   dump_local;
+  logic [4:0]   dump_global;
+  logic [207:0] prompts;
+  logic [15:0]  gain_c1;
+  logic [15:0]  gain_c2;
+  logic [15:0]  gain_s1;
+  logic [15:0]  gain_s2;
+  logic [15:0]  gain_d1;
+  logic [15:0]  gain_d2;
+  logic [3:0]   dump_code_shift;
+  logic [15:0]  gain_res;
+  logic [31:0]  dump_adj_step;
+
+  logic [31:0]  carrier_integrator;
+  logic [31:0]  subcarrier_integrator;
+  logic [31:0]  code_integrator;
+  logic [15:0]  dump_count;
+  logic         adjust_bit;
+
+  logic [2:0]   cordic_pair;
+  logic         cordic_load;
+  logic         cordic_iterate;
+  logic [3:0]   shift_a;
+  logic [3:0]   shift_b;
+  logic [15:0]  phase_a;
+  logic [15:0]  phase_b;
+  logic [16:0]  phase_sum;
+  logic [16:0]  phase_difference;
+  logic [15:0]  carrier_error;
+  logic [15:0]  subcarrier_error;
+
+  logic         late_ready;
+  logic [26:0]  prompt_envelope;
+  logic [26:0]  early_envelope;
+  logic [26:0]  late_envelope;
+  logic [15:0]  code_error;
+  logic [15:0]  coarse;
+  logic signed [16:0] difference;
+  logic [1:0]   cycle_step;
+
+  logic [31:0]  carrier_rate;
+  logic [31:0]  subcarrier_rate;
+  logic [31:0]  code_rate;
+  logic [15:0]  filter_error;
+  logic [15:0]  filter_gain;
+  logic [31:0]  filter_addend;
+  logic [31:0]  filter_sum;
+
+  logic [31:0]  adjustment;
+  logic         new_adjust_bit;
+  logic [15:0]  next_count;
+  logic         commit;
+  logic         record_busy;
+
+  logic         update_busy;
+  logic         update_taken;
+  logic         sending_rates;
+  logic         adjust_pending;
+  logic         sent_adjust_bit;
+  logic         rates_done;
+  logic [7:0]   latency_count;
+
+  logic         setup_armed;
+  logic         setup_pending;
+  logic         setup_start;
+  logic         setup_enabling;
+  logic         setup_cleared;
+  logic         setup_state_write;
+  logic         setup_complete;
+  logic [1:0]   setup_tile;
+  logic [2:0]   setup_local;
+
+  logic         state_access;
+  logic         state_write;
+  logic [7:0]   state_address;
+  logic [31:0]  state_write_data;
+  logic [3:0]   state_byte_mask;
+  logic [31:0]  state_read_data;
+
+  // dump ports
+  // The next dump is granted only in the last step, because the record of this one still reads the prompts until step 16.
+  dump_arbiter u_dump_arbiter (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .dump_valid             (dump_valid),
+    .dump_ready             (dump_ready),
+    .dump_channel           (dump_channel),
+    .dump_beat              (dump_beat),
+    .dump_data              (dump_data),
+    .allow                  ((!front_busy || step == STEP_LAST) && !setup_pending),
+    .take                   (take),
+    .tile                   (tile),
+    .channel                (channel),
+    .beat                   (beat),
+    .data                   (data),
+    .serving                (serving),
+    .clear_latency          (clear_latency),
+    .clear_schedule_overrun (clear_schedule_overrun),
+    .schedule_max           (schedule_max),
+    .schedule_overrun       (schedule_overrun)
+  );
+
+  assign first_beat = take && beat == 3'd0;
+  assign second_beat = take && beat == 3'd1;
+
+  // front sequence
+  // Step 8 is where a dump waits for its last beat, for the update port and for the previous record.
+  always_comb begin
+    case (step)
+      5'd0:      advance = second_beat;
+      STEP_JOIN: advance = late_ready && !update_busy && !record_busy;
+      default:   advance = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_busy <= 1'b0;
+      step <= '0;
+      elapsed <= '0;
+    end else if (first_beat) begin
+      front_busy <= 1'b1;
+      step <= '0;
+      elapsed <= 8'd1;
+    end else if (front_busy) begin
+      elapsed <= elapsed + 8'd1;
+      if (advance) begin
+        front_busy <= step != STEP_LAST;
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // dump capture and settings
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      dump_tile <= tile;
+      dump_local <= channel;
+      dump_global <= 5'(tile * CHANNELS_PER_TILE) + 5'(channel);
+      prompts[103:0] <= data;
+      gain_c1 <= k_c1;
+      gain_c2 <= k_c2;
+      gain_s1 <= k_s1;
+      gain_s2 <= k_s2;
+      gain_d1 <= k_d1;
+      gain_d2 <= k_d2;
+      dump_code_shift <= code_shift;
+      gain_res <= k_res;
+      dump_adj_step <= adj_step;
+    end
+    if (second_beat) begin
+      prompts[207:104] <= data;
+    end
+  end
+
+  // integrators from the loop state, then updated in place
+  always_ff @(posedge clk) begin
+    if (front_busy) begin
+      case (step)
+        5'd4: carrier_integrator <= state_read_data;
+        5'd5: subcarrier_integrator <= state_read_data;
+        5'd6: code_integrator <= state_read_data;
+        5'd7: begin
+          dump_count <= state_read_data[31:16];
+          adjust_bit <= state_read_data[0];
+        end
+        5'd12: code_integrator <= filter_sum;
+        5'd13: carrier_integrator <= filter_sum;
+        5'd14: subcarrier_integrator <= filter_sum;
+        default: ;
+      endcase
+    end
+  end
+
+  // pilot arctangents
+  assign cordic_load = front_busy && step == STEP_SCALE;
+  assign cordic_iterate = front_busy && advance && step >= STEP_CORDIC && step < STEP_ERRORS;
+
+  // A counter of its own keeps the step decode off the iteration path.
+  always_ff @(posedge clk) begin
+    if (cordic_load) begin
+      cordic_pair <= '0;
+    end else if (cordic_iterate) begin
+      cordic_pair <= cordic_pair + 3'd1;
+    end
+  end
+
+  arctangent u_arctangent_a (
+    .clk        (clk),
+    .in_phase   (prompts[2*SUM_WIDTH +: SUM_WIDTH]),
+    .quadrature (prompts[3*SUM_WIDTH +: SUM_WIDTH]),
+    .load       (cordic_load),
+    .iterate    (cordic_iterate),
+    .pair       (cordic_pair),
+    .shift      (shift_a),
+    .phase      (phase_a)
+  );
+
+  arctangent u_arctangent_b (
+    .clk        (clk),
+    .in_phase   (prompts[6*SUM_WIDTH +: SUM_WIDTH]),
+    .quadrature (prompts[7*SUM_WIDTH +: SUM_WIDTH]),
+    .load       (cordic_load),
+    .iterate    (cordic_iterate),
+    .pair       (cordic_pair),
+    .shift      (shift_b),
+    .phase      (phase_b)
+  );
+
+  // carrier and subcarrier errors
+  assign phase_sum = 17'(signed'(phase_a)) + 17'(signed'(phase_b));
+  assign phase_difference = 17'(signed'(phase_b)) - 17'(signed'(phase_a));
+
+  always_ff @(posedge clk) begin
+    if (front_busy && step == STEP_ERRORS) begin
+      carrier_error <= 16'(phase_sum >> 1);
+      subcarrier_error <= 16'(phase_difference >> 1);
+    end
+  end
+
+  // envelopes and code error
+  code_discriminator u_code_discriminator (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (first_beat),
+    .beat_valid      (take && beat != REPORT_BEAT),
+    .beat            (beat),
+    .pair            (data[103:52]),
+    .code_shift      (dump_code_shift),
+    .difference_load (front_busy && advance && step == STEP_JOIN),
+    .error_load      (front_busy && step == STEP_JOIN + 5'd1),
+    .late_ready      (late_ready),
+    .prompt          (prompt_envelope),
+    .early           (early_envelope),
+    .late            (late_envelope),
+    .code_error      (code_error)
+  );
+
+  // loop filters: coarse product, then K2 and K1 of each loop
+  always_comb begin
+    case (step)
+      STEP_ERRORS: begin
+        filter_error = code_error;
+        filter_gain = gain_res;
+      end
+      5'd11: begin
+        filter_error = code_error;
+        filter_gain = gain_d2;
+      end
+      5'd12: begin
+        filter_error = carrier_error;
+        filter_gain = gain_c2;
+      end
+      5'd13: begin
+        filter_error = subcarrier_error;
+        filter_gain = gain_s2;
+      end
+      5'd14: begin
+        filter_error = code_error;
+        filter_gain = gain_d1;
+      end
+      5'd15: begin
+        filter_error = carrier_error;
+        filter_gain = gain_c1;
+      end
+      default: begin
+        filter_error = subcarrier_error;
+        filter_gain = gain_s1;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (step)
+      5'd12, 5'd15: filter_addend = code_integrator;
+      5'd13, 5'd16: filter_addend = carrier_integrator;
+      5'd14, 5'd17: filter_addend = subcarrier_integrator;
+      default:      filter_addend = '0;
+    endcase
+  end
+
+  loop_filter u_loop_filter (
+    .clk      (clk),
+    .error    (filter_error),
+    .gain     (filter_gain),
+    .multiply (front_busy && step >= STEP_ERRORS && step < STEP_COMMIT),
+    .addend   (filter_addend),
+    .sum      (filter_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (front_busy) begin
+      case (step)
+        5'd15: begin
+          if (filter_sum[31]) begin
+            code_rate <= '0;
+          end else if (filter_sum[30]) begin
+            code_rate <= 32'h3fffffff;
+          end else begin
+            code_rate <= filter_sum;
+          end
+        end
+        5'd16: carrier_rate <= filter_sum;
+        STEP_COMMIT: subcarrier_rate <= filter_sum;
+        default: ;
+      endcase
+    end
+  end
+
+  // coarse estimate, cycle step and adjustment
+  assign difference = 17'(signed'(coarse)) - 17'(signed'(subcarrier_error));
+
+  always_ff @(posedge clk) begin
+    if (front_busy && step == 5'd11) begin
+      if (signed'(filter_sum) > 32'sh007fffff) begin
+        coarse <= 16'h7fff;
+      end else if (signed'(filter_sum) < -32'sh00800000) begin
+        coarse <= 16'h8000;
+      end else begin
+        coarse <= filter_sum[23:8];
+      end
+    end
+    if (front_busy && step == 5'd12) begin
+      if (difference >= 17'sd8192) begin
+        cycle_step <= 2'b01;
+      end else if (difference < -17'sd8192) begin
+        cycle_step <= 2'b11;
+      end else begin
+        cycle_step <= 2'b00;
+      end
+    end
+    if (front_busy && step == 5'd13) begin
+      case (cycle_step)
+        2'b01:   adjustment <= dump_adj_step;
+        2'b11:   adjustment <= -dump_adj_step;
+        default: adjustment <= '0;
+      endcase
+    end
+  end
+
+  assign new_adjust_bit = adjust_bit ^ (cycle_step != 2'b00);
+  assign next_count = dump_count + 16'd1;
+  assign commit = front_busy && step == STEP_COMMIT;
+
+  // result record
+  record_writer u_record_writer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (front_busy && advance && step == STEP_JOIN),
+    .channel          (dump_global),
+    .cycle_step       (cycle_step),
+    .prompts          (prompts),
+    .phase_a          (phase_a),
+    .phase_b          (phase_b),
+    .carrier_error    (carrier_error),
+    .subcarrier_error (subcarrier_error),
+    .code_error       (code_error),
+    .coarse           (coarse),
+    .carrier_rate     (carrier_rate),
+    .subcarrier_rate  (subcarrier_rate),
+    .code_rate        (code_rate),
+    .early            (early_envelope),
+    .late             (late_envelope),
+    .prompt           (prompt_envelope),
+    .shift_a          (shift_a),
+    .shift_b          (shift_b),
+    .dump_count       (next_count),
+    .adjustment       (adjustment),
+    .epoch_count      (epoch_count),
+    .busy             (record_busy),
+    .record_write     (record_write),
+    .record_address   (record_address),
+    .record_data      (record_data)
+  );
+
+  assign record_open = record_write;
+
+  // setup commands
+  // An enable first clears context word 16 and loop state word 3, so the adjustment bits of tile and engine agree.
+  assign setup_pending = setup_request && setup_armed;
+  assign setup_start = setup_pending && !serving && !front_busy && !update_busy;
+  assign setup_enabling = setup_target == 2'd2 && setup_data[0];
+  assign setup_state_write = setup_start && (setup_target == 2'd1 || setup_enabling);
+  assign setup_cleared = update_taken && !sending_rates && setup_enabling && update_address == WORD_ADJUST;
+  assign setup_complete = (setup_start && setup_target == 2'd1) || (update_taken && !sending_rates && !setup_cleared);
+
+  always_comb begin
+    if (setup_channel >= 5'(3 * CHANNELS_PER_TILE)) begin
+      setup_tile = 2'd3;
+    end else if (setup_channel >= 5'(2 * CHANNELS_PER_TILE)) begin
+      setup_tile = 2'd2;
+    end else if (setup_channel >= 5'(CHANNELS_PER_TILE)) begin
+      setup_tile = 2'd1;
+    end else begin
+      setup_tile = 2'd0;
+    end
+  end
+
+  assign setup_local = 3'(setup_channel - 5'(setup_tile * CHANNELS_PER_TILE));
+
+  // A request stays high until the interface sees setup_done, so a finished command is not taken again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_armed <= 1'b1;
+      setup_done <= 1'b0;
+      channel_enable <= '0;
+    end else begin
+      setup_done <= setup_complete;
+      if (setup_complete) begin
+        setup_armed <= 1'b0;
+      end else if (!setup_request) begin
+        setup_armed <= 1'b1;
+      end
+      if (setup_complete && setup_target == 2'd2) begin
+        channel_enable[setup_channel] <= setup_data[0];
+      end
+    end
+  end
+
+  // loop state accesses: reads in steps 1 to 4, writes in steps 15 to 18
+  always_comb begin
+    state_access = 1'b0;
+    state_write = 1'b0;
+    state_address = {dump_global, 1'b0, 2'(step[1:0] - 2'd1)};
+    state_write_data = {next_count, 15'd0, new_adjust_bit};
+    state_byte_mask = 4'hf;
+    if (front_busy) begin
+      case (step)
+        5'd1, 5'd2, 5'd3, 5'd4: begin
+          state_access = 1'b1;
+        end
+        5'd15: begin
+          state_access = 1'b1;
+          state_write = 1'b1;
+          state_address = {dump_global, 3'd0};
+          state_write_data = carrier_integrator;
+        end
+        5'd16: begin
+          state_access = 1'b1;
+          state_write = 1'b1;
+          state_address = {dump_global, 3'd1};
+          state_write_data = subcarrier_integrator;
+        end
+        5'd17: begin
+          state_access = 1'b1;
+          state_write = 1'b1;
+          state_address = {dump_global, 3'd2};
+          state_write_data = code_integrator;
+        end
+        5'd18: begin
+          state_access = 1'b1;
+          state_write = 1'b1;
+          state_address = {dump_global, 3'd3};
+        end
+        default: ;
+      endcase
+    end else if (setup_state_write && setup_enabling) begin
+      state_access = 1'b1;
+      state_write = 1'b1;
+      state_address = {setup_channel, 3'(LS_STATUS)};
+      state_write_data = '0;
+    end else if (setup_state_write) begin
+      state_access = 1'b1;
+      state_write = 1'b1;
+      state_address = {setup_channel, setup_word[2:0]};
+      state_write_data = setup_data[31:0];
+      state_byte_mask = setup_mask[3:0];
+    end
+  end
+
+  loop_state u_loop_state (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .access     (state_access),
+    .write      (state_write),
+    .address    (state_address),
+    .write_data (state_write_data),
+    .byte_mask  (state_byte_mask),
+    .read_data  (state_read_data)
+  );
+
+  // update port
+  assign update_busy = |update_valid;
+  assign update_taken = |(update_valid & update_ready);
+  assign rates_done = update_taken && sending_rates && !(update_address == WORD_RATES) && !(update_address == WORD_CODE_RATE && adjust_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= '0;
+      update_channel <= '0;
+      update_address <= '0;
+      update_mask <= '0;
+      update_data <= '0;
+      sending_rates <= 1'b0;
+      adjust_pending <= 1'b0;
+      sent_adjust_bit <= 1'b0;
+    end else if (commit) begin
+      update_valid <= 4'b0001 << dump_tile;
+      update_channel <= dump_local;
+      update_address <= WORD_RATES;
+      update_mask <= 8'hff;
+      update_data <= {filter_sum, carrier_rate};
+      sending_rates <= 1'b1;
+      adjust_pending <= cycle_step != 2'b00;
+      sent_adjust_bit <= new_adjust_bit;
+    end else if (setup_start && setup_target != 2'd1) begin
+      update_valid <= 4'b0001 << setup_tile;
+      update_channel <= setup_local;
+      if (setup_enabling) begin
+        update_address <= WORD_ADJUST;
+        update_mask <= 8'h1f;
+        update_data <= '0;
+      end else if (setup_target == 2'd2) begin
+        update_address <= WORD_CONTROL;
+        update_mask <= 8'h01;
+        update_data <= setup_data;
+      end else begin
+        update_data <= setup_data;
+        update_address <= setup_word;
+        update_mask <= setup_mask;
+      end
+    end else if (update_taken && sending_rates && update_address == WORD_RATES) begin
+      update_address <= WORD_CODE_RATE;
+      update_mask <= 8'h0f;
+      update_data <= {32'd0, code_rate};
+    end else if (update_taken && sending_rates && update_address == WORD_CODE_RATE && adjust_pending) begin
+      update_address <= WORD_ADJUST;
+      update_mask <= 8'h1f;
+      update_data <= {31'd0, sent_adjust_bit, adjustment};
+    end else if (setup_cleared) begin
+      update_address <= WORD_CONTROL;
+      update_mask <= 8'h01;
+      update_data <= setup_data;
+    end else if (update_taken) begin
+      update_valid <= '0;
+      sending_rates <= 1'b0;
+    end
+  end
+
+  // loop latency
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_count <= '0;
+      loop_latency <= '0;
+    end else begin
+      if (commit) begin
+        latency_count <= elapsed + 8'd1;
+      end else if (sending_rates) begin
+        latency_count <= latency_count + 8'd1;
+      end
+      if (rates_done && (clear_latency || latency_count > loop_latency)) begin
+        loop_latency <= latency_count;
+      end else if (clear_latency) begin
+        loop_latency <= '0;
+      end
+    end
+  end
+
+endmodule

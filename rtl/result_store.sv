@@ -1,0 +1,167 @@
+// The loop engine writes records into the active result bank while software reads the other
+// one. A rising edge of epoch_strobe is latched, and the banks swap in the first cycle in which
+// no record is open, which also counts the epoch and raises irq. AXI reads wait for a cycle in
+// which their bank is not written and finish from the bank chosen when they were accepted.
+module result_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axi_edge,
+  input  logic        epoch_strobe,
+  output logic        irq,
+  input  logic        record_write,
+  input  logic [8:0]  record_address,
+  input  logic [31:0] record_data,
+  input  logic        record_open,
+  output logic [15:0] epoch_count,
+  output logic        read_bank,
+  output logic        result_overrun,
+  input  logic        clear_irq,
+  input  logic        clear_overrun,
+  input  logic        read_request,
+  input  logic        read_request_bank,
+  input  logic [8:0]  read_request_address,
+  output logic        read_done,
+  output logic [31:0] read_data
+);
+
+  logic        strobe_in;
+  logic        strobe_last;
+  logic        strobe_rise;
+  logic        swap_pending;
+  logic        swap;
+  logic        read_conflict;
+  logic        read_issue;
+  logic [2:0]  read_stage;
+  logic [1:0]  bank_select;
+  logic [1:0]  bank_write;
+  logic [8:0]  bank_address [2];
+  logic [31:0] write_data;
+  logic [31:0] bank_read_data [2];
+  logic [31:0] bank_data [2];
+
+  // epoch strobe edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_in <= 1'b0;
+      strobe_last <= 1'b0;
+    end else begin
+      strobe_in <= epoch_strobe;
+      strobe_last <= strobe_in;
+    end
+  end
+
+  assign strobe_rise = strobe_in && !strobe_last;
+
+  // bank swap
+  assign swap = (swap_pending || strobe_rise) && !record_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_pending <= 1'b0;
+      read_bank <= 1'b0;
+      epoch_count <= 16'd0;
+    end else begin
+      swap_pending <= (swap_pending || strobe_rise) && record_open;
+      if (swap) begin
+        read_bank <= !read_bank;
+        epoch_count <= epoch_count + 16'd1;
+      end
+    end
+  end
+
+  // interrupt and overrun
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+      result_overrun <= 1'b0;
+    end else begin
+      if (swap) begin
+        irq <= 1'b1;
+      end else if (clear_irq) begin
+        irq <= 1'b0;
+      end
+      if (swap && irq) begin
+        result_overrun <= 1'b1;
+      end else if (clear_overrun) begin
+        result_overrun <= 1'b0;
+      end
+    end
+  end
+
+  // read scheduling
+  assign read_conflict = record_write && read_request_bank != read_bank;
+  assign read_issue = read_request && read_stage == 3'd0 && !read_done && !read_conflict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= 3'd0;
+      read_done <= 1'b0;
+    end else begin
+      read_stage <= {read_stage[1:0], read_issue};
+      if (read_stage[2]) begin
+        read_done <= 1'b1;
+      end else if (axi_edge) begin
+        read_done <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_stage[2]) begin
+      read_data <= bank_data[read_request_bank];
+    end
+  end
+
+  // SRAM input registers
+  always_ff @(posedge clk) begin
+    write_data <= record_data;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_written;
+    logic bank_read;
+
+    assign bank_written = record_write && read_bank != 1'(b);
+    assign bank_read = read_issue && read_request_bank == 1'(b);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_select[b] <= 1'b0;
+        bank_write[b] <= 1'b0;
+      end else begin
+        bank_select[b] <= bank_written || bank_read;
+        bank_write[b] <= bank_written;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_address[b] <= bank_written ? record_address : read_request_address;
+    end
+
+    // read data straight into a register beside the macro
+    always_ff @(posedge clk) begin
+      bank_data[b] <= bank_read_data[b];
+    end
+  end
+
+  sram_512x32 u_bank0 (
+    .clk        (clk),
+    .select     (bank_select[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[0])
+  );
+
+  sram_512x32 u_bank1 (
+    .clk        (clk),
+    .select     (bank_select[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[1])
+  );
+
+endmodule
