@@ -307,7 +307,9 @@ every register steps once. When ``n`` would advance past 10,229 it becomes
 0 and every register is loaded with its start value instead (a code
 epoch). Chip bit 0 means +1 and chip bit 1 means -1. The code rate in force
 is held below 2^30 (see Loop updates), so at most one chip boundary falls
-within a word.
+within a word. The tile reads ``rd`` from the context as a signed value and
+saturates it to 0 to 2^30 - 1 at every load, so a value written by software
+at or above 2^31 runs as 0.
 
 For a sample with code phase ``(n, f)``, the prompt chip is chip ``n``, the
 early chip is chip ``n+1`` if ``f >= 2^31`` and chip ``n`` otherwise, and the
@@ -455,7 +457,12 @@ Schedule report
 
 After the last pass of every buffer each tile reports the cycles it used
 from the start of its schedule, and whether a schedule was still running
-when the next buffer was complete (a schedule overrun). The loop engine
+when the next buffer was complete (a schedule overrun). A tile with no
+enabled channel reports 1. At an overrun the running schedule finishes the
+swap or dump under way and stops; channels whose pass was cut or not reached
+skip that buffer and carry on from their last saved state, so they slip by
+one buffer, and a channel whose start pass was lost starts in the next
+schedule. The loop engine
 keeps the largest report in ``SCHEDULE_MAX`` and a sticky
 ``SCHEDULE_OVERRUN``. A schedule has at most 4,004 cycles.
 
@@ -663,8 +670,12 @@ Where requests meet on one resource, the outcome is as follows.
      - SLVERR, dropped
    * - setup command and a loop update of the same channel
      - the command waits until the loop update is written
-   * - loop update or setup write and a tile's context swap
-     - the update waits until the swap is done
+      * - loop update or setup write and a tile's context swap
+     - the update goes first and the swap waits a cycle. An update taken
+       before the swap reads that word is used by the pass being loaded,
+       else from the following pass. The swap reads words 17, 16, 15 and
+       14 in that order, so new ``rc`` and ``rs`` can meet the old ``rd``
+       for one pass, never the reverse
    * - dumps of several tiles at once
      - served round robin; a tile's sums wait in the tile, never lost
    * - two epoch strobes before a record boundary
