@@ -118,10 +118,11 @@ module tracker
 
   // The core and AXI-side resets are released two clk cycles after the divider starts. Every
   // axi_clk register then sees an edge in reset even when both resets held the divider, and
-  // the core side never reads an AXI register that has not yet been reset.
+  // the core side never reads an AXI register that has not yet been reset. They take the
+  // divider reset after its test-mode bypass, so shifted data never resets them.
   reset_sync u_core_reset (
     .clk       (clk),
-    .rst_in_n  (rst_n && divider_synced_n),
+    .rst_in_n  (rst_n && divider_rst_n),
     .rst_out_n (core_synced_n)
   );
 
@@ -139,7 +140,7 @@ module tracker
 
   reset_sync u_axi_reset (
     .clk       (clk),
-    .rst_in_n  (axi_aresetn && divider_synced_n),
+    .rst_in_n  (axi_aresetn && divider_rst_n),
     .rst_out_n (axi_synced_n)
   );
 

@@ -1,0 +1,134 @@
+#!/usr/bin/env bash
+# Self-tests of the project checks: each passes its good input and rejects a damaged one
+set -uo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+project="$(cd "$here/../.." && pwd)"
+work="${CHECK_WORK:-$project/build/checks}/self_test"
+pnr="${PNR_EXE:-openroad}"
+timer="${TIMING_EXE:-${PNR_EXE:-sta}}"
+passed=0
+failed=0
+
+# Runs a command that must pass, or fail with the given item in its output
+expect() {
+  local name="$1" want="$2"
+  shift 2
+  local log="$work/$name.log"
+  timeout 900 bash -c '"$@"' run "$@" > "$log" 2>&1
+  local status=$?
+  local verdict=ok
+  if [ "$want" = pass ]; then
+    [ $status -eq 0 ] || verdict="exit $status on a good input"
+  else
+    if [ $status -ne 1 ]; then
+      verdict="exit $status, expected 1"
+    elif ! grep -q -- "$want" "$log"; then
+      verdict="no '$want' in the output"
+    fi
+  fi
+  if [ "$verdict" = ok ]; then
+    passed=$((passed + 1))
+    echo "ok   $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: $verdict (log $log)"
+  fi
+}
+
+rm -rf "$work"
+mkdir -p "$work/mini"
+export SIM="${SIM:-}"
+
+# Stand-ins of the tile and the top: placed and routed DEFs, netlists and parasitics
+for level in tile top; do
+  if ! MINI_OUT="$work/mini" "$pnr" -threads 4 -exit -no_init "$here/make_mini_$level.tcl" \
+       > "$work/make_mini_$level.log" 2>&1; then
+    echo "cannot build the $level stand-in (log $work/make_mini_$level.log)"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+mini="$work/mini"
+export here project work pnr timer mini
+
+# Floorplan check
+floorplan() {
+  CHECK_LEVEL=correlator_tile CHECK_DEF="$1" CHECK_SETTINGS="${2:-$here/mini_tile_targets.tcl}" \
+    "$pnr" -exit -no_init "$project/scripts/check_floorplan.tcl"
+}
+export -f floorplan
+expect floorplan_placed pass floorplan "$mini/placed.def"
+expect floorplan_routed pass floorplan "$mini/routed.def"
+expect floorplan_utilization "FAIL utilization" floorplan "$mini/routed.def" "$project/scripts/targets/correlator_tile.tcl"
+for damage in pins:pins orientation:macros:RM_IHPSG13_1P_256x64 keepout:keepout scan_flop:scan:flops \
+              chain:scan:chain2 layers:layers; do
+  name="${damage%%:*}"
+  item="${damage#*:}"
+  GOOD_DEF="$mini/placed.def" BAD_DEF="$work/$name.def" DAMAGE="$name" \
+    "$pnr" -exit -no_init "$here/damage_floorplan.tcl" > "$work/damage_$name.log" 2>&1
+  expect "floorplan_$name" "FAIL $item" floorplan "$work/$name.def"
+done
+
+# The same at the top, with a tile moved into its channel and a sample pin on the south edge
+for damage in tile_channel:tiles sample_pin:pins; do
+  name="${damage%%:*}"
+  item="${damage#*:}"
+  GOOD_DEF="$mini/top_placed.def" BAD_DEF="$work/$name.def" DAMAGE="$name" DAMAGE_LEFS="$mini/correlator_tile.lef \
+    $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+    "$pnr" -exit -no_init "$here/damage_floorplan.tcl" > "$work/damage_$name.log" 2>&1
+  expect "floorplan_top_$name" "FAIL $item" env CHECK_LEVEL=tracker CHECK_DEF="$work/$name.def" \
+    TILE_LEF="$mini/correlator_tile.lef" "$pnr" -exit -no_init "$project/scripts/check_floorplan.tcl"
+done
+
+# Clock route report, with the trunk rule taken off the root net
+clock_route() {
+  CHECK_LEVEL=correlator_tile CHECK_DEF="$1" "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
+}
+export -f clock_route
+expect clock_route pass clock_route "$mini/routed.def"
+expect clock_route_top pass env CHECK_LEVEL=tracker CHECK_DEF="$mini/top_routed.def" TILE_LEF="$mini/correlator_tile.lef" \
+  "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
+sed 's/ + NONDEFAULTRULE clock_trunk//' "$mini/routed.def" > "$work/narrow_trunk.def"
+expect clock_route_narrow "FAIL trunk:segments" clock_route "$work/narrow_trunk.def"
+
+# Scan shift, against a stitch report that claims one flop too many
+printf 'chain %d clocks {clk} length 2\n' 0 1 2 3 > "$work/chains.txt"
+sed 's/^chain 0 clocks {clk} length 2$/chain 0 clocks {clk} length 3/' "$work/chains.txt" > "$work/long_chain.txt"
+shift_sim() {
+  CHECK_WORK="$work" NETLIST="$mini/routed.v" SCAN_REPORT="$1" "$project/scripts/scan_shift_sim" correlator_tile
+}
+export -f shift_sim
+expect scan_shift pass shift_sim "$work/chains.txt"
+printf 'chain %d clocks {clk} length 1\n' 4 5 6 7 > "$work/top_chains.txt"
+expect scan_shift_top pass env CHECK_WORK="$work" NETLIST="$mini/top_routed.v" TILE_NETLIST="$mini/routed.v" \
+  SCAN_REPORT="$work/top_chains.txt" TILE_SCAN_REPORT="$work/chains.txt" "$project/scripts/scan_shift_sim" tracker
+expect scan_shift_long "scan_shift: [0-9]* of" shift_sim "$work/long_chain.txt"
+
+# Reset check, on a copy of the RTL whose clock divider has lost its reset
+cp -r "$project/rtl" "$work/rtl"
+sed -i "s/      enable <= 1'b0;/      enable <= enable;/" "$work/rtl/clock_divider.sv"
+reset_check() {
+  CHECK_WORK="$work" RTL_DIR="$1" "$project/scripts/reset_xcheck" tracker rtl
+}
+export -f reset_check
+expect reset_xcheck pass reset_check "$project/rtl"
+expect reset_xcheck_divider "unknown control output" reset_check "$work/rtl"
+
+# Flat timing of four stand-in tiles, then with 6 ns of source latency added,
+# then with only the first net of the top's parasitics
+cp "$here/mini_top.sdc" "$work/late_clock.sdc"
+echo 'set_clock_latency -source 6.0 [get_clocks clk]' >> "$work/late_clock.sdc"
+flat() {
+  CHECK_PROJECT="$project" FLAT_TOP_NETLIST="$mini/top_routed.v" FLAT_BLOCK_NETLIST="$mini/routed.v" \
+    FLAT_TOP_SPEF="${2:-$mini/top_routed.spef}" FLAT_BLOCK_SPEF="$mini/routed.spef" FLAT_SDC="$1" \
+    "$timer" -exit -no_init "$project/scripts/flat_timing.tcl"
+}
+export -f flat
+expect flat_timing pass flat "$here/mini_top.sdc"
+expect flat_timing_late "FAIL insertion" flat "$work/late_clock.sdc"
+awk '{ print } /^\*END/ { exit }' "$mini/top_routed.spef" > "$work/first_net.spef"
+expect flat_timing_unannotated "FAIL parasitics" flat "$here/mini_top.sdc" "$work/first_net.spef"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
