@@ -1,0 +1,147 @@
+# Marowijne-TRK: synthesis, layout, hand-off views and sign-off of both levels
+
+PROJECT   := $(abspath .)
+BUILD     := $(PROJECT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+NUM_CORES ?= 8
+export FLOW_HOME PDK_ROOT
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYNTH_DONT_USE := sg13g2_IOPad*
+
+sram_lib = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+sram_lef = $(SRAM_DIR)/lef/$(1).lef
+results  = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
+
+# RTL files of a level, as the design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+include tools/flow.mk
+
+TILE := correlator_tile
+TOP  := tracker
+TILE_SDC ?= constraints/$(TILE).sdc
+TOP_SDC  ?= constraints/$(TOP).sdc
+SCAN_OUTPUTS := scan_out
+
+.PHONY: all tile top signoff ci clean
+all: tile top
+
+# Correlator tile
+TILE_RTL     := $(call design_files,designs/$(TILE).json)
+TILE_BUILD   := $(BUILD)/$(TILE)
+TILE_RESULTS := $(call results,$(TILE))
+TILE_SRAMS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TILE_LIBERTY := $(CELL_LIB) $(foreach sram,$(TILE_SRAMS),$(call sram_lib,$(sram)))
+TILE_LEFS    := $(foreach sram,$(TILE_SRAMS),$(call sram_lef,$(sram)))
+STAGES       := floorplan cts grt route
+
+.PHONY: tile-synth $(addprefix tile-,$(STAGES) place finish) tile-abstract tile-equivalence
+tile: tile-abstract
+
+tile-synth: $(TILE_BUILD)/synth.v
+$(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC) constraints/grade.tcl tools/synth.tcl
+	$(call synthesize,$(TILE),$(TILE_RTL),$(TILE_SDC),$(TILE_LIBERTY),$(TILE_LEFS),,rst_n)
+
+$(addprefix tile-,$(STAGES)): tile-%: $(TILE_BUILD)/synth.v
+	$(call layout,$(TILE),$(TILE_SDC),$*)
+
+tile-place: $(TILE_BUILD)/synth.v
+	$(call layout,$(TILE),$(TILE_SDC),place)
+	cd $(TILE_RESULTS) && EXPORT_ODB=3_place.odb EXPORT_DEF=$(TILE_BUILD)/placed.def \
+	  EXPORT_NETLIST=$(TILE_BUILD)/placed.v EXPORT_EQUIVALENCE_NETLIST=$(TILE_BUILD)/placed_equivalence.v \
+	  $(call pnr_run,flow/scripts/export.tcl,$(TILE_BUILD)/export_placed.log)
+
+tile-finish: $(TILE_BUILD)/synth.v
+	$(call layout,$(TILE),$(TILE_SDC),finish)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+
+# Timing views of the routed tile, one session a corner
+tile-abstract: tile-finish
+	$(MAKE) $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib)
+
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_RESULTS)/6_final.odb
+	cd $(TILE_RESULTS) && ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ ABSTRACT_LEF=$(TILE_BUILD)/$(TILE).lef \
+	  ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$*).lib $(foreach sram,$(TILE_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner_$*).lib)" \
+	  DESIGN_NAME=$(TILE) FLOW_SDC=$(abspath $(TILE_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,flow/scripts/abstract.tcl,$(TILE_BUILD)/abstract_$*.log)
+
+corner_slow := slow_1p08V_125C
+corner_typ  := typ_1p20V_25C
+corner_fast := fast_1p32V_m40C
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ  := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+
+# ECO on the routed tile
+# ECO names a script of edits. The round runs in a variant of its own, so the
+# database of the base variant stays as make built it.
+TILE_ECO := $(call results,$(TILE),eco)
+.PHONY: tile-eco
+tile-eco:
+	test -f "$(ECO)"
+	mkdir -p $(TILE_ECO)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO)/eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO)/eco_start.sdc
+	$(call layout,$(TILE),$(TILE_SDC),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_EDITS=$(abspath $(ECO)),eco)
+	$(call layout,$(TILE),$(TILE_SDC),do-6_report do-gds,eco)
+
+tile-equivalence: $(TILE_BUILD)/placed_equivalence.v
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/placed_equivalence.v,$(TILE_LIBERTY),clk)
+
+# Tracker top level
+TOP_RTL     := $(call design_files,design.json)
+TOP_BUILD   := $(BUILD)/$(TOP)
+TOP_RESULTS := $(call results,$(TOP))
+TOP_SRAMS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_LIBERTY := $(CELL_LIB) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram))) $(TILE_BUILD)/$(TILE)_slow.lib
+TOP_LEFS    := $(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef
+
+.PHONY: top-synth $(addprefix top-,$(STAGES) place finish)
+top: top-finish
+
+top-synth: $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/grade.tcl tools/synth.tcl $(TILE_BUILD)/$(TILE)_slow.lib
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBERTY),$(TOP_LEFS),$(TILE),rst_n axi_aresetn sample_rst_n)
+
+# The top takes the tile's views as they stand, so a top run never rebuilds the
+# tile. Build the tile first with make tile.
+TILE_HANDOFF := $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib) \
+              $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/final.gds
+
+$(addprefix top-,$(STAGES) place): top-%: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
+	$(call layout,$(TOP),$(TOP_SDC),$*)
+
+top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
+	$(call layout,$(TOP),$(TOP_SDC),finish)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+
+# Sign-off of every level from a clean build
+signoff:
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+	$(MAKE) tile
+	signoff run signoff/$(TILE).toml
+	$(MAKE) top
+	signoff run signoff/$(TOP).toml
+
+# Continuous integration: the tile through placement, then equivalence
+ci:
+	$(MAKE) tile-place
+	cd $(TILE_RESULTS) && CI_ODB=3_place.odb FLOW_SDC=$(abspath $(TILE_SDC)) \
+	  CI_LIBS="$(TILE_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,flow/scripts/placement_checks.tcl,$(TILE_BUILD)/placement_checks.log)
+	$(MAKE) tile-equivalence
+
+clean:
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)

@@ -1,0 +1,83 @@
+# Correlator tile, hardened once and placed four times at the top
+
+export DESIGN_NAME = correlator_tile
+export PLATFORM    = ihp-sg13g2
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TILE_MACROS  = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Netlist and constraints
+# The netlist comes from synthesis outside this flow. FLOW_SDC keeps the
+# original constraints for the repair after the clock tree.
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/correlator_tile.sdc
+export FLOW_SDC  = $(SDC_FILE)
+
+# Libraries and macros
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Every flop stays an sg13g2_sdfrbp_1, so repair may not size flops.
+export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* \
+                              sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_sighold
+
+# Floorplan
+# Core area = (1.2 x scan-counted synthesized cells + 252,620 um2 of SRAM) / 0.52,
+# about 1.23 mm2 from the first synthesis. The routed tile holds about
+# 596,000 um2 of cells and SRAM, so the core is 1,280.64 x 895.86 um: 237 rows
+# of 3.78 um in a 1,300 x 920 um die. The core edges lie on the site width
+# (0.48 um) and on whole rows from the die origin.
+export DIE_AREA            = 0 0 1300 920
+export CORE_AREA           = 9.6 11.34 1290.24 907.2
+export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/correlator_tile/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/correlator_tile/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl
+export MACRO_ROW_HALO_X    = 4
+export MACRO_ROW_HALO_Y    = 4
+export PDN_TCL             = $(FLOW_DIR)/correlator_tile/pdn.tcl
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_FIRST_CHAIN       = 0
+export SCAN_CHAIN_CLOCKS      = clk clk clk clk
+export REMOVE_ABC_BUFFERS     = 1
+export TNS_END_PERCENT        = 100
+
+# Clock tree
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the repair after the tree runs in the post-tree hook. The
+# cluster size keeps to the library's fanout limit of 8, and the trunk rule is
+# given before global routing instead of by the tree builder.
+# CTS_TOOL_ARGS adds options of the tree builder from the tool settings.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
+                                -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+
+# Hold into the SRAM inputs needs a margin of 0.1 ns at the fast corner.
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_trunks.tcl
+
+# Finishing
+# Decap cells break rule M1.b, so only fill cells are used. No metal fill is
+# drawn: its TopMetal2 shapes would block the top's straps over the tiles.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL   = 0

@@ -1,0 +1,24 @@
+# East-edge pins by interface
+# Every signal pin is on the east edge, which faces the centre column at the top.
+# From north to south: samples next to the sample buffers, dumps from the
+# accumulator band, the clock at the middle, then updates next to the context SRAM.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set height [expr { [$die yMax] / double($units) }]
+set right [expr { [$die xMax] / double($units) }]
+
+proc east_band { height patterns low high } {
+  set names [lmap port [get_ports $patterns] { get_name $port }]
+  set_io_pin_constraint -pin_names $names \
+    -region right:[expr { $low * $height }]-[expr { $high * $height }]
+}
+
+east_band $height {sample_word* sample_write buffer_start} 0.66 0.78
+east_band $height {dump_*} 0.52 0.64
+east_band $height {rst_n test_mode scan_en} 0.46 0.49
+east_band $height {update_*} 0.20 0.44
+east_band $height {scan_in* scan_out*} 0.14 0.18
+
+place_pin -pin_name clk -layer Metal3 -location [list $right [expr { $height / 2 }]] \
+  -force_to_die_boundary

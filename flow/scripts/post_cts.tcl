@@ -1,0 +1,34 @@
+# Repair after the clock tree
+# Port budgets count from the mean clock arrival, which exists only now, so the
+# original constraints are read again before setup and hold are repaired.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Small gated branches
+# A clock gate that drives ten registers or fewer can be left without a tree, so
+# such a branch gets one buffer of its own.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set sinks [llength [$net getITerms]]
+  if { $sinks > 1 && $sinks <= 11 } {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name [$inst getName]_tree -net_name [$net getName]_tree
+  }
+}
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
