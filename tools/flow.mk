@@ -29,6 +29,9 @@ endef
 # $(call layout,LEVEL,SDC,TARGETS[,VARIANT])
 # The synthesized netlist stands in for ORFS's own synthesis. The make -o flags
 # keep it from being redone, so a new netlist has to clear 1_synth.odb first.
+# ORFS judges stages by date, so a change in the content of the level's settings,
+# the flow scripts or the constraints clears 1_synth.odb too, and every stage is
+# redone from the floorplan.
 # The constraints are sourced from where they stand, since they read files
 # beside them.
 define layout
@@ -36,6 +39,12 @@ define layout
 	if ! cmp -s $(BUILD)/$(1)/synth.v $(call results,$(1),$(4))/1_2_yosys.v; then \
 	  cp $(BUILD)/$(1)/synth.v $(call results,$(1),$(4))/1_2_yosys.v; \
 	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
+	fi
+	cat $(PROJECT)/flow/$(1)/* $(PROJECT)/flow/scripts/*.tcl $(PROJECT)/constraints/* $(PROJECT)/tools/flow.mk \
+	  | sha256sum > $(call results,$(1),$(4))/flow_inputs.new
+	if ! cmp -s $(call results,$(1),$(4))/flow_inputs.new $(call results,$(1),$(4))/flow_inputs.sha; then \
+	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
+	  mv $(call results,$(1),$(4))/flow_inputs.new $(call results,$(1),$(4))/flow_inputs.sha; \
 	fi
 	echo "source $(abspath $(2))" > $(call results,$(1),$(4))/1_2_yosys.sdc
 	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
