@@ -28,11 +28,12 @@ export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg1
 # Floorplan
 # Core area = (1.2 x scan-counted synthesized cells + 252,620 um2 of SRAM) / 0.52,
 # about 1.23 mm2 from the first synthesis. The routed tile holds about
-# 596,000 um2 of cells and SRAM, so the core is 1,280.64 x 895.86 um: 237 rows
-# of 3.78 um in a 1,300 x 920 um die. The core edges lie on the site width
-# (0.48 um) and on whole rows from the die origin.
-export DIE_AREA            = 0 0 1300 920
-export CORE_AREA           = 9.6 11.34 1290.24 907.2
+# 596,000 um2 of cells and SRAM, so the core is 1,228.8 x 937.44 um: 248 rows
+# of 3.78 um in a 1,248 x 960 um die. That width keeps the top at 1.5:1 with
+# its 40 um channels and 500 um centre column (3,076 x 2,040 um). The core
+# edges lie on the site width (0.48 um) and on whole rows from the die origin.
+export DIE_AREA            = 0 0 1248 960
+export CORE_AREA           = 9.6 11.34 1238.4 948.78
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/correlator_tile/pins.tcl

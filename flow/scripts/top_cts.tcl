@@ -1,0 +1,118 @@
+# Clock trunk of the top
+# The trunk climbs from the clk pin along the middle of the centre column to a
+# point halfway between the two tile rows' clock pins, and splits there into a
+# north and a south leg of equal length, so all four tiles see the same latency.
+# At the end of each leg a branch buffer feeds the two tiles of that row, east and
+# west, and a cluster buffer takes the other clk sinks of that half of the die.
+# The tree builder then grows the clusters only, from the cluster nets and the
+# roots of the other clocks.
+source $::env(FLOW_DIR)/scripts/top_geometry.tcl
+set block [ord::get_db_block]
+set units [expr { double([$block getDbUnitsPerMicron]) }]
+set die [$block getDieArea]
+set die_middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set trunk_master [$db findMaster $::env(TOP_TRUNK_CELL)]
+set step [expr { round($::env(TOP_TRUNK_STEP) * $units) }]
+
+# Places a trunk buffer centred on x y, fed from input_net, and returns its output net.
+proc trunk_buffer { block master name x y input_net } {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# Sinks of clk
+# Tile clock pins are grouped by tile row, every other sink by half of the die.
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins [dict create north {} south {}]
+set cluster_pins [dict create north {} south {}]
+foreach iterm [$clock_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  lassign [box_centre [$iterm getBBox]] x y
+  set half [expr { $y > $die_middle ? "north" : "south" }]
+  if { [[[$iterm getInst] getMaster] getName] eq "correlator_tile" } {
+    dict lappend tile_pins $half $iterm
+  } else {
+    dict lappend cluster_pins $half $iterm
+  }
+  $iterm disconnect
+}
+foreach half {north south} {
+  if { [llength [dict get $tile_pins $half]] != 2 } {
+    utl::error FLW 971 "Expected two tile clock pins in the $half row on clk."
+  }
+}
+
+# Trunk line and branch heights
+lassign [centre_column $block] centre_left centre_right
+set trunk_x [expr { ($centre_left + $centre_right) / 2 }]
+set branch_y [dict create]
+foreach half {north south} {
+  set heights [lmap iterm [dict get $tile_pins $half] { lindex [box_centre [$iterm getBBox]] 1 }]
+  dict set branch_y $half [expr { round(([lindex $heights 0] + [lindex $heights 1]) / 2.0) }]
+}
+set root_y [lindex [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] 1]
+
+# Trunk
+# A root buffer stands at the pin, and repeaters split each run into equal
+# segments of at most TOP_TRUNK_STEP.
+proc climb { block master name x from to step net } {
+  set segments [expr { max(1, int(ceil(abs($to - $from) / double($step)))) }]
+  for { set segment 1 } { $segment < $segments } { incr segment } {
+    set y [expr { round($from + ($to - $from) * $segment / double($segments)) }]
+    set net [trunk_buffer $block $master ${name}_$segment $x $y $net]
+  }
+  return $net
+}
+
+set split_y [expr { ([dict get $branch_y north] + [dict get $branch_y south]) / 2 }]
+set net [trunk_buffer $block $trunk_master clk_root $trunk_x $root_y $clock_net]
+set net [climb $block $trunk_master clk_trunk $trunk_x $root_y $split_y $step $net]
+set split [trunk_buffer $block $trunk_master clk_split $trunk_x $split_y $net]
+
+set cluster_nets {}
+foreach half {north south} {
+  set target [dict get $branch_y $half]
+  set net [climb $block $trunk_master clk_trunk_$half $trunk_x $split_y $target $step $split]
+  set branch [trunk_buffer $block $trunk_master clk_branch_$half $trunk_x $target $net]
+
+  set tiles [trunk_buffer $block $trunk_master clk_tiles_$half $trunk_x $target $branch]
+  foreach iterm [dict get $tile_pins $half] {
+    $iterm connect $tiles
+  }
+  set cluster [trunk_buffer $block $trunk_master clk_cluster_$half $trunk_x $target $branch]
+  foreach iterm [dict get $cluster_pins $half] {
+    $iterm connect $cluster
+  }
+  lappend cluster_nets [$cluster getName]
+}
+
+# Roots for the tree builder
+# Listed nets are the only ones that get a tree, so the other clocks' roots and the
+# outputs of clock gates are named as well.
+set other_roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if { $port != "NULL" && [$port getIoType] eq "INPUT" && [$port getNet] != $clock_net } {
+      lappend other_roots [[$port getNet] getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    lappend other_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat $cluster_nets [lsort -unique $other_roots]]]]
+utl::info FLW 972 [format "Clock trunk split at %.1f um, branches at %.1f and %.1f um." \
+  [expr { $split_y / $units }] [expr { [dict get $branch_y south] / $units }] \
+  [expr { [dict get $branch_y north] / $units }]]
+utl::info FLW 973 "Tree roots: [concat $cluster_nets [lsort -unique $other_roots]]."

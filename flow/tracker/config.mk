@@ -1,0 +1,91 @@
+# Tracker top level with four hardened correlator tiles
+
+export DESIGN_NAME = tracker
+export PLATFORM    = ihp-sg13g2
+
+FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TILE_VIEWS ?= $(abspath $(FLOW_DIR)/../build/correlator_tile)
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS  = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export FLOW_DIR
+
+# Netlist and constraints
+export SDC_FILE ?= $(FLOW_DIR)/../constraints/tracker.sdc
+export FLOW_SDC  = $(SDC_FILE)
+
+# Libraries, SRAMs and the tile's views
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+                              $(TILE_VIEWS)/correlator_tile.lef
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds) \
+                              $(TILE_VIEWS)/final.gds
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(TILE_VIEWS)/correlator_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(TILE_VIEWS)/correlator_tile_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                              $(TILE_VIEWS)/correlator_tile_typ.lib
+export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_dl* sg13g2_sighold
+
+# Floorplan
+# The die follows from the tile outline: two tiles and three 40 um channels high,
+# and two tiles, two 40 um edge channels and the 500 um centre column wide
+# (3,180 x 1,959.6 um for the 1,300 x 920 um tile, with the tile corners held on
+# the Metal3 tracks). Rows cover the whole die and reach within 2 um of every
+# macro, which leaves nine rows in each channel for repeaters. The placer keeps
+# 10 um off every macro edge.
+export TOP_CHANNEL          = 40
+export TOP_CENTRE           = 500
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/top_die.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/scripts/tracks.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_channels.tcl
+export MACRO_PLACE_HALO     = 10 10
+export TAPCELL_TCL          = $(FLOW_DIR)/scripts/rows.tcl
+export MACRO_ROW_HALO_X     = 2
+export MACRO_ROW_HALO_Y     = 2
+export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# Placement
+# The top's own flops take chains 4 to 7; chains 0 to 3 run through the tiles.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/top_sweep.tcl
+export SCAN_FIRST_CHAIN       = 4
+export SCAN_CHAIN_CLOCKS      = clk clk axi_clk sample_clk
+export REMOVE_ABC_BUFFERS     = 1
+export TNS_END_PERCENT        = 100
+
+# Clock tree
+# The trunk buffers stand at most 400 um apart, which keeps the clock slew on the
+# double-width trunk far below 0.4 ns.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_cts.tcl
+export TOP_TRUNK_CELL         = sg13g2_buf_8
+export TOP_TRUNK_STEP         = 400
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
+                                -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.05
+
+# Routing
+# Signals may climb to TopMetal1 at the top; the tiles block Metal1 to Metal5.
+# Repair aims 50% below the slew limit, because the antenna diodes added before
+# global routing load the long channel nets. Without a margin a few of them ended
+# at 1.05 to 1.09 ns.
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_route.tcl
+export SLEW_MARGIN          = 50
+
+# Finishing
+# Decap cells break rule M1.b, so only fill cells are used. No metal fill is
+# drawn: its TopMetal2 shapes would block the top's straps over the tiles.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL   = 0
