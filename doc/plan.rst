@@ -286,11 +286,11 @@ Partitions and floorplan
      - routing
      - grid
    * - ``correlator_tile``
-     - rectangle at 52% utilization, about 1,300 x 1,000 um
+     - rectangle at 52% utilization, 1,248 x 960 um
      - Metal1 to Metal5
      - Metal5 and TopMetal1, supply pins on TopMetal1
    * - ``tracker``
-     - about 1.5:1, 3,180 x 2,120 um
+     - 1.5:1, 3,076 x 2,040 um
      - Metal1 to TopMetal1
      - TopMetal1 and TopMetal2
 
@@ -300,7 +300,10 @@ and repair add about 30% to the synthesized cell area on this kit, so the core
 is sized as the synthesized area with scan flops counted, times 1.2, plus the
 252,620 um2 of the tile's macros (two 416.64 x 191.34 um and one
 784.48 x 118.78 um), over 0.52. At an estimated 370,000 um2 of routed cells
-that is about 1.3 mm2.
+that is about 1.3 mm2. The first routed tile, in a 1,300 x 1,000 um outline,
+came out at 49%, because its cells grew by only about 5% from placement to
+routing, so the outline was cut to a core of 1,228.8 x 937.44 um. The width
+of 1,248 um was chosen so that the top keeps its 1.5:1 shape.
 
 In the tile all signal pins are on the east edge, with the clock pin at its
 middle. The two 512x32 SRAMs lie side by side along the north edge with their
@@ -314,12 +317,19 @@ At the top, ``u_tile0`` (north) and ``u_tile1`` (south) form the west column
 in orientation R0, and ``u_tile2`` (north) and ``u_tile3`` (south) form the
 east column mirrored (MY), so every tile faces the centre column with its pins.
 Each tile sits 40 um inside the die edges and 40 um from the other tile of its
-column, which gives 40 + 1,300 + 500 + 1,300 + 40 = 3,180 um across and
-40 + 1,000 + 40 + 1,000 + 40 = 2,120 um high. Each column thus has three
+column, which gives 40 + 1,248 + 500 + 1,248 + 40 = 3,076 um across and
+40 + 960 + 40 + 960 + 40 = 2,040 um high. The tiles' lower edges are rounded
+down to the Metal3 track grid, so that their pins land on the top's tracks
+and no channel is wider than 40 um. Each column thus has three
 east-west channels of 40 um (north, middle and south), which hold only wires
 and repeaters. The centre column, about 500 um wide, holds the shared logic.
 The tiles block Metal1 to Metal5 and carry their grid on TopMetal1, so every
 top signal between an outer edge and the centre column runs in these channels.
+The top's own TopMetal1 straps stop at the tiles, which carry a routing
+blockage on that layer. Soft placement blockages over the tile columns keep
+the netlist's cells in the centre column and leave the channels to buffers;
+a fence was tried instead, and the legalizer then pushed hold buffers and the
+clock trunk out of the column.
 
 The sample pins lie on the west edge at the middle channel's mouth and run to
 ``sample_crossing`` at the centre column's west side. The 118 east pins (AXI,
@@ -327,7 +337,10 @@ The sample pins lie on the west edge at the middle channel's mouth and run to
 and divided among the three east channels, about 40 wires each, because a
 single 40 um mouth holds only about 95 Metal3 tracks. The loop engine sits at
 mid-height with the loop state SRAM beside it, and the result SRAMs at the
-north and south ends with their pins facing inward. ``clk``, ``rst_n`` and the
+north and south ends with their pins facing inward. The loop state SRAM is
+turned upright (R90) with its pins facing east: lying flat it took 417 of
+the column's 500 um, and about 1,050 nets then had to pass beside it through
+343 tracks, which global routing could not do. ``clk``, ``rst_n`` and the
 test ports are on the south edge of the centre column.
 
 The clock trunk runs from ``clk`` north up the centre column and branches east

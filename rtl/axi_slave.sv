@@ -90,7 +90,7 @@ module axi_slave
 
   localparam logic [31:0] ID_VALUE = 32'h4d54524b;
   localparam logic [31:0] CONFIG_VALUE = {12'd0, 4'(TILES), 8'(CHANNELS), 4'(CHANNELS_PER_TILE), 4'(LANES)};
-  localparam logic [31:0] ADJ_STEP_RESET = 32'h00155555;
+  localparam logic [31:0] ADJ_STEP_RESET = 32'h00055555;
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
