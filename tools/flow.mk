@@ -3,6 +3,9 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE   ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
+
+# Simulator of the project's own scan and reset checks
+SIM ?= poppy sim --threads 4
 ORFS_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # laypnr's tree builder spends skew on timing unless it is bounded.
