@@ -127,21 +127,30 @@ top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
-# Sign-off of every level from a clean build
+# Sign-off of every level from a clean build, then the project's own checks;
+# every step runs, and any failure fails the target at the end
+.PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 	$(MAKE) tile
-	signoff run signoff/$(TILE).toml
 	$(MAKE) top
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TILE).toml || status=1; \
+	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TILE) || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TOP) || status=1; \
+	exit $$status
 
-# Continuous integration: the tile through placement, then equivalence
+# Continuous integration: testbench and mutants, the tile through placement with
+# its checks and equivalence, and the early constraint checks of both levels
+.PHONY: ci tile-placement-checks
 ci:
-	$(MAKE) tile-place
+	PNR_EXE=$(PNR_EXE) scripts/ci_run.sh
+
+tile-placement-checks:
 	cd $(TILE_RESULTS) && CI_ODB=3_place.odb FLOW_SDC=$(abspath $(TILE_SDC)) \
 	  CI_LIBS="$(TILE_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/placement_checks.tcl,$(TILE_BUILD)/placement_checks.log)
-	$(MAKE) tile-equivalence
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
