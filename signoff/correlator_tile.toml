@@ -15,6 +15,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The testbench runs the whole tracker, so the top's SRAMs need their entries too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"

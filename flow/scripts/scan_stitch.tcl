@@ -21,6 +21,58 @@ proc port_net { block port_name } {
   return $net
 }
 
+# Port buffers
+# Ports were buffered before global placement, when the scan ports were still
+# unconnected, so each scan port gets its buffer here, placed at the port.
+proc place_at_port { block inst port } {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc buffer_input { block port_name } {
+  set port [$block findBTerm $port_name]
+  set port_net [port_net $block $port_name]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  place_at_port $block $buffer $port
+  return $net
+}
+
+proc buffer_output { block port net } {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+  place_at_port $block $buffer $port
+}
+
+# A flop whose reset pin is tied off holds an unknown value after reset, so it
+# must not drive a scan output.
+proc has_reset { flop } {
+  set reset [$flop findITerm RESET_B]
+  if { $reset == "NULL" } {
+    return 0
+  }
+  set net [$reset getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc output_net { block flop } {
   set output [$flop findITerm Q]
   set net [$output getNet]
@@ -74,13 +126,21 @@ foreach clock [dict keys $clock_flops] {
     set part [lsearch -exact $chains $index]
     set members [lrange $flops [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
 
-    # A chain must not end on a synchronizer's first stage, whose output would
-    # then reach a port without its second stage.
-    if { [string match *first_stage* [[lindex $members end] getName]] } {
-      set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+    # A chain ends on a flop with a reset, so that the scan output is known after
+    # reset, and never on a synchronizer's first stage, whose output would then
+    # reach a port without its second stage.
+    for { set last [expr { [llength $members] - 1 }] } { $last >= 0 } { incr last -1 } {
+      set flop [lindex $members $last]
+      if { [has_reset $flop] && ![string match *first_stage* [$flop getName]] } {
+        break
+      }
     }
+    if { $last < 0 } {
+      utl::error FLW 913 "Chain $chain has no flop with a reset to end on."
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
-    set previous [port_net $block "scan_in\[$chain\]"]
+    set previous [buffer_input $block "scan_in\[$chain\]"]
     foreach flop $members {
       [$flop findITerm SCD] connect $previous
       set previous [output_net $block $flop]
@@ -102,7 +162,7 @@ foreach clock [dict keys $clock_flops] {
         }
       }
     }
-    $out_port connect $previous
+    buffer_output $block $out_port $previous
 
     puts $report "chain $chain clock $clock length [llength $members]"
     foreach flop $members {
