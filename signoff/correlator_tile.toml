@@ -67,3 +67,11 @@ extra_rules = false
 # grid joins, so no other feed points are given.
 [power]
 workload = "test=workload"
+
+# Synthesis joins constant and equal bits of these registers (the code
+# offsets of the three lanes, and the chip register of the last lane, which
+# repeats bits of the others). The placed netlist is proved equal to the RTL by
+# the equivalence step of the flow (make tile-equivalence).
+[[retimed]]
+registers = ["u_code_generator.offset_stage*", "g_lane[2].u_lane.chips_q*"]
+reason = "synthesis merges constant and equal bits of these registers; the equivalence check of the placed netlist against the RTL proves them"

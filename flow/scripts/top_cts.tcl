@@ -15,8 +15,10 @@ set trunk_master [$db findMaster $::env(TOP_TRUNK_CELL)]
 set step [expr { round($::env(TOP_TRUNK_STEP) * $units) }]
 
 # Places a trunk buffer centred on x y, fed from input_net, and returns its output net.
+# The buffer takes the net's name with a suffix, because a netlist cannot hold a
+# cell and a wire of one name.
 proc trunk_buffer { block master name x y input_net } {
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [expr { $x - [$master getWidth] / 2 }] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
