@@ -71,13 +71,19 @@ reason = "test_mode bypasses the reset synchronizers and the tester holds every 
 # Sample FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_crossing.write_gray", "u_sample_crossing.read_gray", "u_sample_crossing.drop_toggle"]
-reason = "Gray-coded FIFO pointers and the toggle of a dropped word, each bit through a sync_cell"
+from = ["u_sample_crossing.write_gray", "u_sample_crossing.read_gray", "u_sample_crossing.dropped", "u_sample_crossing.u_drop_sync.data_out"]
+reason = "Gray-coded FIFO pointers, and the dropped-word flag with its acknowledgement back to the sample side, each bit through a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_crossing.memory"]
 reason = "a FIFO word is written before its write pointer crosses and is read only once the synchronized pointer shows it"
+
+# Ports
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "every register write writes the whole register, as the interface specification states, so the write strobes are accepted and not used"
 
 # Scan
 [[inserted]]

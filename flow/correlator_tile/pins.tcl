@@ -20,5 +20,7 @@ east_band $height {rst_n test_mode scan_en} 0.46 0.49
 east_band $height {update_*} 0.20 0.44
 east_band $height {scan_in* scan_out*} 0.14 0.18
 
-place_pin -pin_name clk -layer Metal3 -location [list $right [expr { $height / 2 }]] \
+# The clock pin is on Metal5, a layer of the clock trunk rule, so that the
+# trunk reaches it at double width without a narrow jog through Metal4.
+place_pin -pin_name clk -layer Metal5 -location [list $right [expr { $height / 2 }]] \
   -force_to_die_boundary

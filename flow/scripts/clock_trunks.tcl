@@ -1,8 +1,9 @@
 # Clock trunk rule
 # Trunk nets, from the clock root to the last cluster buffer, get double width and
-# double spacing on Metal4 and Metal5. A net that reaches a register, a macro or
-# a clock gate is a leaf and keeps the default rule. Below a clock gate the walk
-# goes on, since the gate starts a tree of its own.
+# double spacing on Metal4 and Metal5. A net that reaches a register or a macro
+# is a leaf and keeps the default rule. A clock gate is a buffer of the tree, so
+# a net that reaches only gates and buffers is still trunk, and the walk goes on
+# below the gate.
 source $::env(FASTROUTE_TCL)
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
@@ -37,7 +38,7 @@ while { [llength $pending] > 0 } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [$inst isBlock] || [regexp {^sg13g2_(s?df|s?lgcp)} $master_name] } {
+    if { [$inst isBlock] || [regexp {^sg13g2_s?df} $master_name] } {
       set leaf 1
     }
     if { [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master_name] } {

@@ -121,24 +121,45 @@ foreach clock [dict keys $clock_flops] {
   set flops [dict get $clock_flops $clock]
   set chains [lsearch -all -exact $chain_clocks $clock]
   set length [expr { int(ceil(double([llength $flops]) / [llength $chains])) }]
+
+  # A chain ends on a flop with a reset, so that the scan output is known after
+  # reset, and never on a synchronizer's first stage, whose output would then
+  # reach a port without its second stage. Where the last flop of a chain does
+  # not qualify, it trades places with the nearest flop of the clock that does
+  # and is not itself the end of a chain.
+  set ends {}
+  for { set part 0 } { $part < [llength $chains] } { incr part } {
+    lappend ends [expr { min(($part + 1) * $length, [llength $flops]) - 1 }]
+  }
+  foreach end $ends {
+    set found -1
+    for { set distance 0 } { $distance < [llength $flops] && $found < 0 } { incr distance } {
+      foreach candidate [list [expr { $end - $distance }] [expr { $end + $distance }]] {
+        if { $candidate < 0 || $candidate >= [llength $flops] } {
+          continue
+        }
+        if { $candidate != $end && $candidate in $ends } {
+          continue
+        }
+        set flop [lindex $flops $candidate]
+        if { [has_reset $flop] && ![string match *first_stage* [$flop getName]] } {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if { $found < 0 } {
+      utl::error FLW 913 "No flop with a reset is left to end a chain of $clock."
+    }
+    set moved [lindex $flops $found]
+    set flops [lreplace $flops $found $found [lindex $flops $end]]
+    set flops [lreplace $flops $end $end $moved]
+  }
+
   foreach index $chains {
     set chain [expr { $first_chain + $index }]
     set part [lsearch -exact $chains $index]
     set members [lrange $flops [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
-
-    # A chain ends on a flop with a reset, so that the scan output is known after
-    # reset, and never on a synchronizer's first stage, whose output would then
-    # reach a port without its second stage.
-    for { set last [expr { [llength $members] - 1 }] } { $last >= 0 } { incr last -1 } {
-      set flop [lindex $members $last]
-      if { [has_reset $flop] && ![string match *first_stage* [$flop getName]] } {
-        break
-      }
-    }
-    if { $last < 0 } {
-      utl::error FLW 913 "Chain $chain has no flop with a reset to end on."
-    }
-    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous [buffer_input $block "scan_in\[$chain\]"]
     foreach flop $members {

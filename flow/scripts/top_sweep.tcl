@@ -1,6 +1,7 @@
 # Logic out of the channels
 # The placer leaves some of the top's logic in the channels, mostly near the pins.
-# Each such cell is set back just inside the centre column, where the detailed
+# Each such cell, even one that only overlaps a column edge, is set back just
+# inside the centre column, where the detailed
 # placement of this stage legalizes it, before the clock tree is built.
 source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
@@ -13,11 +14,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  if { $x < $centre_left } {
+  if { [$box xMin] < $centre_left } {
     $inst setLocation $centre_left [$box yMin]
     incr returned
-  } elseif { $x > $centre_right } {
+  } elseif { [$box xMax] > $centre_right } {
     $inst setLocation [expr { $centre_right - [$master getWidth] }] [$box yMin]
     incr returned
   }

@@ -3,7 +3,7 @@
 module reset_tile_tb;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         dump_valid;
   logic [2:0]   dump_channel;
   logic [2:0]   dump_beat;
@@ -55,6 +55,14 @@ module reset_tile_tb;
   end
 
   initial $timeformat(-9, 1, " ns", 1);
+
+  // Power-up reset falls just after time 0. A flop behind a closed clock gate
+  // sees no clock edge during reset, and the RTL's asynchronous reset acts on
+  // the falling edge, as the reset pin of the cell does on its level.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   initial begin
     repeat (4) @(posedge clk);

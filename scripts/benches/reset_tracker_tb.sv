@@ -4,9 +4,9 @@ module reset_tracker_tb;
 
   logic        clk = 1'b0;
   logic        sample_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        axi_aresetn = 1'b0;
-  logic        sample_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        axi_aresetn = 1'b1;
+  logic        sample_rst_n = 1'b1;
   logic        axi_aclk;
   logic        axi_awready;
   logic        axi_wready;
@@ -84,6 +84,16 @@ module reset_tracker_tb;
   endtask
 
   initial $timeformat(-9, 1, " ns", 1);
+
+  // Power-up reset falls just after time 0. A flop behind a closed clock gate
+  // sees no clock edge during reset, and the RTL's asynchronous reset acts on
+  // the falling edge, as the reset pin of the cell does on its level.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    sample_rst_n = 1'b0;
+  end
 
   initial begin
     // Resets are asserted from time 0 and act at once, so outputs are known

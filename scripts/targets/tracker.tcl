@@ -43,10 +43,11 @@ set pin_layers {
 
 # Macros: master, count, then the allowed edge and pin side of each
 # The result banks take the two ends of the centre column with their pins
-# turned inward, and the loop state SRAM faces the loop engine below it.
+# turned inward. The loop state SRAM stands upright at mid-height with its pins
+# facing east, because lying flat it blocked the column for global routing.
 set macro_rules {
   RM_IHPSG13_1P_512x32_* 2 {{north south} {south north}}
-  RM_IHPSG13_1P_256x32_* 1 {{any south}}
+  RM_IHPSG13_1P_256x32_* 1 {{any east}}
 }
 set macro_edge_gap_um 60.0
 
