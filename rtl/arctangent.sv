@@ -1,16 +1,17 @@
 // Pilot prompt scaling and two-quadrant arctangent
 //
-// A load scales the prompt pair by the smallest shift that brings both values
-// into 16 bits, folds the left half plane onto the right by negating both, and
-// clears the phase. Each iterate then runs two CORDIC vectoring iterations, so
-// eight of them give the phase in 65,536ths of a cycle.
+// The smallest shift that brings both prompt values into 16 bits is kept in a
+// register, and a start scales the pair by it, folds the left half plane onto
+// the right by negating both, and clears the phase. Each iterate then runs
+// two CORDIC vectoring iterations, so eight of them give the phase in 65,536ths
+// of a cycle. The pair is one-hot, so the shifts are plain selects.
 module arctangent (
   input  logic        clk,
   input  logic [25:0] in_phase,
   input  logic [25:0] quadrature,
-  input  logic        load,
+  input  logic        start,
   input  logic        iterate,
-  input  logic [2:0]  pair,
+  input  logic [7:0]  pair,
   output logic [3:0]  shift,
   output logic [15:0] phase
 );
@@ -29,10 +30,20 @@ module arctangent (
   logic signed [19:0] y_middle;
   logic signed [19:0] x_next;
   logic signed [19:0] y_next;
+  logic signed [19:0] x_first;
+  logic signed [19:0] y_first;
+  logic signed [19:0] x_second;
+  logic signed [19:0] y_second;
+  logic signed [19:0] x_plus;
+  logic signed [19:0] x_minus;
+  logic signed [19:0] y_plus;
+  logic signed [19:0] y_minus;
+  logic [15:0]        phase_plus;
+  logic [15:0]        phase_minus;
+  logic [15:0]        angle_first;
+  logic [15:0]        angle_second;
   logic [15:0]        phase_middle;
   logic [15:0]        phase_next;
-  logic [3:0]         first;
-  logic [3:0]         second;
 
   function automatic logic [15:0] angle(input logic [3:0] iteration);
     case (iteration)
@@ -76,8 +87,8 @@ module arctangent (
 
   // scale and fold
   always_comb begin
-    in_phase_scaled = 16'(signed'(in_phase) >>> smallest);
-    quadrature_scaled = 16'(signed'(quadrature) >>> smallest);
+    in_phase_scaled = 16'(signed'(in_phase) >>> shift);
+    quadrature_scaled = 16'(signed'(quadrature) >>> shift);
     if (in_phase[25]) begin
       x_start = -20'(in_phase_scaled);
       y_start = -20'(quadrature_scaled);
@@ -88,33 +99,65 @@ module arctangent (
   end
 
   // two iterations
-  assign first = {pair, 1'b0};
-  assign second = {pair, 1'b1};
-
   always_comb begin
-    if (!y[19]) begin
-      x_middle = x + (y >>> first);
-      y_middle = y - (x >>> first);
-      phase_middle = phase + angle(first);
-    end else begin
-      x_middle = x - (y >>> first);
-      y_middle = y + (x >>> first);
-      phase_middle = phase - angle(first);
+    x_first = '0;
+    y_first = '0;
+    angle_first = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (pair[k]) begin
+        x_first |= x >>> (2 * k);
+        y_first |= y >>> (2 * k);
+        angle_first |= angle(4'(2 * k));
+      end
     end
-    if (!y_middle[19]) begin
-      x_next = x_middle + (y_middle >>> second);
-      y_next = y_middle - (x_middle >>> second);
-      phase_next = phase_middle + angle(second);
+    if (!y[19]) begin
+      x_middle = x + y_first;
+      y_middle = y - x_first;
+      phase_middle = phase + angle_first;
     end else begin
-      x_next = x_middle - (y_middle >>> second);
-      y_next = y_middle + (x_middle >>> second);
-      phase_next = phase_middle - angle(second);
+      x_middle = x - y_first;
+      y_middle = y + x_first;
+      phase_middle = phase - angle_first;
     end
   end
 
+  // Both directions of the second iteration are summed before the sign of
+  // y_middle is known, because that sign comes last out of the first one.
+  always_comb begin
+    x_second = '0;
+    y_second = '0;
+    angle_second = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (pair[k]) begin
+        x_second |= x_middle >>> (2 * k + 1);
+        y_second |= y_middle >>> (2 * k + 1);
+        angle_second |= angle(4'(2 * k + 1));
+      end
+    end
+    x_plus = x_middle + y_second;
+    x_minus = x_middle - y_second;
+    y_plus = y_middle + x_second;
+    y_minus = y_middle - x_second;
+    phase_plus = phase_middle + angle_second;
+    phase_minus = phase_middle - angle_second;
+    if (!y_middle[19]) begin
+      x_next = x_plus;
+      y_next = y_minus;
+      phase_next = phase_plus;
+    end else begin
+      x_next = x_minus;
+      y_next = y_plus;
+      phase_next = phase_minus;
+    end
+  end
+
+  // The prompts hold from their beat to the next dump, so the shift needs no enable.
   always_ff @(posedge clk) begin
-    if (load) begin
-      shift <= smallest;
+    shift <= smallest;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       x <= x_start;
       y <= y_start;
       phase <= '0;

@@ -53,10 +53,10 @@ module loop_engine
 );
 
   // front steps, counted from the first beat
-  localparam logic [4:0] STEP_SCALE = 5'd1;
-  localparam logic [4:0] STEP_CORDIC = 5'd2;
+  localparam logic [4:0] STEP_START = 5'd2;
   localparam logic [4:0] STEP_JOIN = 5'd8;
-  localparam logic [4:0] STEP_ERRORS = 5'd10;
+  localparam logic [4:0] STEP_OPERANDS = 5'd9;
+  localparam logic [4:0] STEP_ERRORS = 5'd11;
   localparam logic [4:0] STEP_COMMIT = 5'd17;
   localparam logic [4:0] STEP_LAST = 5'd19;
 
@@ -99,8 +99,8 @@ module loop_engine
   logic [15:0]  dump_count;
   logic         adjust_bit;
 
-  logic [2:0]   cordic_pair;
-  logic         cordic_load;
+  logic [7:0]   cordic_pair;
+  logic         cordic_start;
   logic         cordic_iterate;
   logic [3:0]   shift_a;
   logic [3:0]   shift_b;
@@ -108,6 +108,8 @@ module loop_engine
   logic [15:0]  phase_b;
   logic [16:0]  phase_sum;
   logic [16:0]  phase_difference;
+  logic [15:0]  next_carrier_error;
+  logic [15:0]  next_subcarrier_error;
   logic [15:0]  carrier_error;
   logic [15:0]  subcarrier_error;
 
@@ -115,6 +117,7 @@ module loop_engine
   logic [26:0]  prompt_envelope;
   logic [26:0]  early_envelope;
   logic [26:0]  late_envelope;
+  logic [15:0]  next_code_error;
   logic [15:0]  code_error;
   logic [15:0]  coarse;
   logic signed [16:0] difference;
@@ -255,15 +258,15 @@ module loop_engine
   end
 
   // pilot arctangents
-  assign cordic_load = front_busy && step == STEP_SCALE;
-  assign cordic_iterate = front_busy && advance && step >= STEP_CORDIC && step < STEP_ERRORS;
+  assign cordic_start = front_busy && step == STEP_START;
+  assign cordic_iterate = front_busy && advance && step > STEP_START && step < STEP_ERRORS;
 
-  // A counter of its own keeps the step decode off the iteration path.
+  // A one-hot pair of its own keeps the step decode off the iteration path.
   always_ff @(posedge clk) begin
-    if (cordic_load) begin
-      cordic_pair <= '0;
+    if (cordic_start) begin
+      cordic_pair <= 8'd1;
     end else if (cordic_iterate) begin
-      cordic_pair <= cordic_pair + 3'd1;
+      cordic_pair <= cordic_pair << 1;
     end
   end
 
@@ -271,7 +274,7 @@ module loop_engine
     .clk        (clk),
     .in_phase   (prompts[2*SUM_WIDTH +: SUM_WIDTH]),
     .quadrature (prompts[3*SUM_WIDTH +: SUM_WIDTH]),
-    .load       (cordic_load),
+    .start      (cordic_start),
     .iterate    (cordic_iterate),
     .pair       (cordic_pair),
     .shift      (shift_a),
@@ -282,7 +285,7 @@ module loop_engine
     .clk        (clk),
     .in_phase   (prompts[6*SUM_WIDTH +: SUM_WIDTH]),
     .quadrature (prompts[7*SUM_WIDTH +: SUM_WIDTH]),
-    .load       (cordic_load),
+    .start      (cordic_start),
     .iterate    (cordic_iterate),
     .pair       (cordic_pair),
     .shift      (shift_b),
@@ -292,11 +295,13 @@ module loop_engine
   // carrier and subcarrier errors
   assign phase_sum = 17'(signed'(phase_a)) + 17'(signed'(phase_b));
   assign phase_difference = 17'(signed'(phase_b)) - 17'(signed'(phase_a));
+  assign next_carrier_error = 16'(phase_sum >> 1);
+  assign next_subcarrier_error = 16'(phase_difference >> 1);
 
   always_ff @(posedge clk) begin
     if (front_busy && step == STEP_ERRORS) begin
-      carrier_error <= 16'(phase_sum >> 1);
-      subcarrier_error <= 16'(phase_difference >> 1);
+      carrier_error <= next_carrier_error;
+      subcarrier_error <= next_subcarrier_error;
     end
   end
 
@@ -315,33 +320,37 @@ module loop_engine
     .prompt          (prompt_envelope),
     .early           (early_envelope),
     .late            (late_envelope),
+    .next_code_error (next_code_error),
     .code_error      (code_error)
   );
 
   // loop filters: coarse product, then K2 and K1 of each loop
+  // Each operand pair is selected one step before its product and each addend
+  // one step before its sum. The code error and the carrier error are taken
+  // from their registers' inputs, because those are written in the same step.
   always_comb begin
     case (step)
-      STEP_ERRORS: begin
-        filter_error = code_error;
+      STEP_OPERANDS: begin
+        filter_error = next_code_error;
         filter_gain = gain_res;
       end
-      5'd11: begin
+      5'd10: begin
         filter_error = code_error;
         filter_gain = gain_d2;
       end
-      5'd12: begin
-        filter_error = carrier_error;
+      5'd11: begin
+        filter_error = next_carrier_error;
         filter_gain = gain_c2;
       end
-      5'd13: begin
+      5'd12: begin
         filter_error = subcarrier_error;
         filter_gain = gain_s2;
       end
-      5'd14: begin
+      5'd13: begin
         filter_error = code_error;
         filter_gain = gain_d1;
       end
-      5'd15: begin
+      5'd14: begin
         filter_error = carrier_error;
         filter_gain = gain_c1;
       end
@@ -354,9 +363,9 @@ module loop_engine
 
   always_comb begin
     case (step)
-      5'd12, 5'd15: filter_addend = code_integrator;
-      5'd13, 5'd16: filter_addend = carrier_integrator;
-      5'd14, 5'd17: filter_addend = subcarrier_integrator;
+      5'd11, 5'd14: filter_addend = code_integrator;
+      5'd12, 5'd15: filter_addend = carrier_integrator;
+      5'd13, 5'd16: filter_addend = subcarrier_integrator;
       default:      filter_addend = '0;
     endcase
   end
@@ -365,7 +374,6 @@ module loop_engine
     .clk      (clk),
     .error    (filter_error),
     .gain     (filter_gain),
-    .multiply (front_busy && step >= STEP_ERRORS && step < STEP_COMMIT),
     .addend   (filter_addend),
     .sum      (filter_sum)
   );
