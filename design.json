@@ -68,9 +68,18 @@
       "tb/tracker_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=regmap",
+      "+test=channels",
+      "+test=banks",
+      "+test=samples_fast +sample_ps=16290",
+      "+test=samples_slow +sample_ps=16294",
+      "+test=resets",
+      "+test=overrun +sample_ps=7600"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,7 +17,8 @@ CODE_MASKS = [(0x20A1, 0x28D8), (0x20A1, 0x28D8), (0x3408, 0x2992), (0x3408, 0x2
 
 ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
-ADJ_STEP_RESET = 0x00155555
+ADJ_STEP_RESET = 0x00055555
+CODE_RATE_LIMIT = (1 << 30) - 1
 
 
 def wrap(value, bits):
@@ -31,6 +32,11 @@ def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
+
+
+def limit_code_rate(value):
+    """A signed code rate held to 0 .. 2^30 - 1."""
+    return max(0, min(CODE_RATE_LIMIT, value))
 
 
 def lfsr_step(state, mask):
@@ -155,9 +161,9 @@ def loop_engine(g, sums, loop_state, settings, epoch_count):
     code_error = saturate((early - late) >> settings.code_shift, 16)
     coarse = saturate((code_error * wrap(settings.k_res, 16)) >> 8, 16)
     difference = coarse - subcarrier_error
-    if difference >= 16384:
+    if difference >= 8192:
         step = 1
-    elif difference < -16384:
+    elif difference < -8192:
         step = -1
     else:
         step = 0
@@ -174,6 +180,7 @@ def loop_engine(g, sums, loop_state, settings, epoch_count):
     integrator_c, rate_c = filter_loop(integrator_c, carrier_error, settings.k_c1, settings.k_c2)
     integrator_s, rate_s = filter_loop(integrator_s, subcarrier_error, settings.k_s1, settings.k_s2)
     integrator_d, rate_d = filter_loop(integrator_d, code_error, settings.k_d1, settings.k_d2)
+    rate_d = limit_code_rate(wrap(rate_d, 32))
 
     adjustment = 0
     if step != 0:
@@ -205,7 +212,10 @@ def loop_engine(g, sums, loop_state, settings, epoch_count):
 # Channel setup
 
 class ChannelSetup:
-    """Software's setup words of one channel: context words 14, 15, 18 to 23 and loop state words 0 to 3."""
+    """Software's setup words of one channel: context words 14, 15, 18 to 23 and loop state words 0 to 3.
+
+    ENABLE clears loop state word 3, so a value written there never reaches a record.
+    """
 
     def __init__(self, g, rc, rs, rd, start_values, initial_states, f0, n0, previous_chips, pc0, ps0, loop_words):
         self.g = g
@@ -326,6 +336,9 @@ class Tracker:
         self.settings = LoopSettings()
         self.epoch_count = 0
         self.pending_adjustment = {}
+        # (channels per tile, passes) when schedules overrun and each tile
+        # completes only its first passes before the next buffer cuts it off
+        self.pass_limit = None
 
     def core_reset(self):
         self.channels = {}
@@ -340,6 +353,9 @@ class Tracker:
 
     def request_enable(self, g, enable):
         self.enable_request[g] = enable
+        if enable:
+            integrator_c, integrator_s, integrator_d, _ = self.loop_state[g]
+            self.loop_state[g] = (integrator_c, integrator_s, integrator_d, 0)
 
     def run_buffer(self, i_samples, q_samples):
         """Replay one complete buffer for every enabled channel. Returns the records in order of channel."""
@@ -353,14 +369,21 @@ class Tracker:
         self.enable_request = {}
 
         records = []
+        passes = {}
         for g in sorted(self.channels):
+            if self.pass_limit is not None:
+                tile = g // self.pass_limit[0]
+                passes[tile] = passes.get(tile, 0) + 1
+                if passes[tile] > self.pass_limit[1]:
+                    continue
             channel = self.channels[g]
             rc = self.context[g][14] & MASK32
             rs = (self.context[g][14] >> 32) & MASK32
-            rd = self.context[g][15] & MASK32
+            rd = wrap(self.context[g][15], 32)
             adjustment = self.pending_adjustment.pop(g, None)
             if adjustment is not None:
-                rd = (rd + adjustment) & MASK32
+                rd += wrap(adjustment, 32)
+            rd = limit_code_rate(rd)
             for epoch, sums in channel.run_pass(i_samples, q_samples, rc, rs, rd):
                 record, state, update = loop_engine(g, sums, self.loop_state[g], self.settings, self.epoch_count)
                 self.loop_state[g] = state

@@ -31,6 +31,8 @@ OP_READ_ACROSS = 0x0E
 OP_STROBE_PAIR = 0x0F
 OP_STROBE_BURST = 0x10
 OP_BOTH_RESETS = 0x11
+OP_IDLE_SCHEDULE = 0x12
+OP_OVERRUNS = 0x13
 OP_REGMAP = 0x20
 OP_GAPS = 0x21
 OP_END = 0xFF
@@ -64,6 +66,11 @@ class Layout:
 # final check flags
 FINAL_FIGURES = 1
 FINAL_FULL_SCHEDULE = 2
+FINAL_OVERRUN = 4
+
+# sample clock of the overrun run, and the core clock
+OVERRUN_SAMPLE_PS = 7600
+CLK_PS = 8333
 
 
 # Signal
@@ -123,7 +130,8 @@ def code_setup(g, phase, chip_rate, start_values, rng, loop_base, pc0=None, ps0=
         ps0 = int(rng.integers(0, 1 << 32))
     if rc is None:
         rc = int(rng.integers(-200000, 200000))
-    loop_words = [rc & tm.MASK32, rs & tm.MASK32, rd, (loop_base & 0xFFFF) << 16]
+    # ENABLE must clear word 3, so it is written with a dump count and an adjustment bit that never show
+    loop_words = [rc & tm.MASK32, rs & tm.MASK32, rd, ((loop_base & 0xFFFF) << 16) | 1]
     return tm.ChannelSetup(g, rc, rs, rd, start_values, initial, f0, n0, previous, pc0, ps0, loop_words)
 
 
@@ -149,6 +157,7 @@ class Scenario:
         self.setups = []
         self.split = []
         self.loop_base = 0
+        self.pass_limit = None
 
     def event(self, position, op, arg=0, extra=0, deadline=0xFFFFFFFF, **info):
         item = dict(position=position, op=op, arg=arg, extra=extra, deadline=deadline, **info)
@@ -221,7 +230,9 @@ def simulate(scenario, stream, variant=0):
         buffers.append(start)
         start += WPB
 
+    resets = sorted(event["position"] for event in scenario.events if event["op"] in CORE_RESETS)
     tracker = tm.Tracker(scenario.layout.channels)
+    tracker.pass_limit = scenario.pass_limit
     results = []
     epoch_ends = {}
     pending = list(events)
@@ -239,6 +250,7 @@ def simulate(scenario, stream, variant=0):
             record["epoch_range"] = (low, high)
             record["buffer"] = number
             record["buffer_end"] = end
+            record["generation"] = sum(1 for position in resets if position <= end)
             epoch_ends.setdefault(record["g"], []).append(end)
             results.append(record)
     return results, epoch_ends
@@ -280,13 +292,15 @@ def apply_event(tracker, scenario, event):
 
 
 def check_events(scenario, epoch_ends):
-    """Setup and gain writes must not race a dump that the model orders differently."""
+    """Setup commands and gain writes must not race a dump that the model orders differently."""
     everything = sorted(end for ends in epoch_ends.values() for end in ends)
     for event in scenario.events:
         if event.get("race"):
             continue
         if event["op"] == OP_SETUP:
             ends = epoch_ends.get(scenario.setups[event["arg"] & 0xFFFF].g, [])
+        elif event["op"] == OP_ENABLE:
+            ends = epoch_ends.get(event["arg"] & 0xFF, [])
         elif event["op"] in (OP_WRITE, OP_AXI_RESET):
             ends = everything
         else:
@@ -312,21 +326,36 @@ def quiet_position(position, epoch_ends, margin=8):
     return position
 
 
+def record_key(record):
+    return record["g"], record["dump_count"], record["generation"]
+
+
+def same_bank_period(first, second):
+    """Two records of one key that the bench could not tell apart by the epoch count of their bank."""
+    return first["epoch_range"][0] <= second["epoch_range"][1] and second["epoch_range"][0] <= first["epoch_range"][1]
+
+
 def write_cases(scenario, stream):
     results, epoch_ends = simulate(scenario, stream, 0)
     check_events(scenario, epoch_ends)
     entries = [(record, record["buffer_end"] + WPB + 48 <= scenario.must_see_before) for record in results]
+
+    # A restarted channel counts its dumps from 1 again, so a key repeats. The
+    # bench tells such records apart by the epoch count of the bank they sit in.
     keys = {}
     for record in results:
-        key = (record["g"], record["dump_count"])
-        if key in keys:
-            raise ValueError("%s: record key %s repeats" % (scenario.name, key))
-        keys[key] = record
+        for other in keys.get(record_key(record), []):
+            if same_bank_period(record, other):
+                raise ValueError("%s: record key %s repeats within epochs %s" % (scenario.name, record_key(record),
+                                                                                 record["epoch_range"]))
+        keys.setdefault(record_key(record), []).append(record)
     alternatives = 0
     if any("model_positions" in event for event in scenario.events):
         for record in simulate(scenario, stream, 1)[0]:
-            key = (record["g"], record["dump_count"])
-            original = keys.get(key)
+            original = None
+            for other in keys.get(record_key(record), []):
+                if same_bank_period(record, other):
+                    original = other
             if original is not None and original["record"] == record["record"]:
                 continue
             if original is not None:
@@ -339,7 +368,7 @@ def write_cases(scenario, stream):
         low, high = record["epoch_range"]
         lines.append("%08x" % (record["g"] | (record["dump_count"] << 16)))
         lines.append("%08x" % ((low & 0xFFFF) | ((high & 0xFFFF) << 16)))
-        lines.append("%08x" % (1 if must_see else 0))
+        lines.append("%08x" % ((1 if must_see else 0) | ((record["generation"] & 0xFF) << 8)))
         lines.append("%08x" % record["buffer"])
         lines += ["%08x" % word for word in record["record"]]
     lines.append("%08x" % 0xFFFFFFFF)
@@ -379,10 +408,13 @@ def setup_channels(scenario, position, setups, split_every=2):
         scenario.event(position, OP_SETUP, entry)
 
 
-def enable(scenario, buffer_start, channels, on=True):
+def enable(scenario, buffer_start, channels, on=True, late=False):
+    # A late enable completes about 20 words (150 core cycles) before the
+    # buffer's last word, still in time for the 50 cycles that the tile needs.
+    position, deadline = (WPB - 30, WPB - 14) if late else (48, WPB - 40)
     for g in channels:
-        scenario.event(buffer_start + 48, OP_ENABLE, g | ((1 if on else 0) << 8),
-                       deadline=buffer_start + WPB - 40)
+        scenario.event(buffer_start + position, OP_ENABLE, g | ((1 if on else 0) << 8),
+                       deadline=buffer_start + deadline)
 
 
 def quick_setup(scenario, g, rng, chips_left, start_values=None):
@@ -477,15 +509,26 @@ def channels_run(layout, stream, rng, buffers):
     setup_channels(scenario, 3 * WPB + 60, [quick_setup(scenario, g, rng, 30 + 20 * (g % 6)) for g in second])
     enable(scenario, 4 * WPB, second)
 
+    # code loop integrators far out of range, so that rd saturates at both ends
+    idle = [g for g in range(layout.channels) if g not in first + second][0]
+    unused = [g for g in range(layout.channels) if g not in first + second + [idle]]
+    extreme_rng = np.random.default_rng(SEED + 100 + layout.lanes)
+    extremes = []
+    for g, integrator in zip(unused[-2:], (0x7FF00000, 0x90000000)):
+        setup = quick_setup(scenario, g, extreme_rng, 70)
+        setup.loop_words[2] = integrator
+        extremes.append(setup)
+    setup_channels(scenario, 3 * WPB + 60, extremes)
+    enable(scenario, 4 * WPB, [setup.g for setup in extremes])
+
     # re-task a running channel, restart in buffer 7
     scenario.event(7 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, first[1], rng, 60), split=True))
     enable(scenario, 7 * WPB, [first[1]])
 
     # disable one channel and start an idle one in buffer 8
-    idle = [g for g in range(layout.channels) if g not in first + second][0]
     enable(scenario, 8 * WPB, [first[2]], on=False)
     scenario.event(8 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, idle, rng, 50)))
-    enable(scenario, 8 * WPB, [idle])
+    enable(scenario, 8 * WPB, [idle], late=True)
 
     # re-task a channel with a start in buffer 11 whose dump a rate write will race
     g = first[3]
@@ -552,6 +595,10 @@ def samples_run(name, layout, stream, rng, buffers, gaps):
 
     # sample-side reset in the middle of a buffer, channels stopped around it
     enable(scenario, 9 * WPB, channels, on=False)
+
+    # buffer 9 has no channel, so its schedules report 1
+    scenario.event(9 * WPB + 380, OP_WRITE, 0x00C, 0x100, race=True)
+    scenario.event(10 * WPB + 40, OP_IDLE_SCHEDULE)
     scenario.event(10 * WPB + 203, OP_SAMPLE_RESET_MID, 0, 10 * WPB + 230)
     resume = 10 * WPB + 230
     again = [channels[0], channels[2], channels[4]]
@@ -565,6 +612,15 @@ def samples_run(name, layout, stream, rng, buffers, gaps):
 
 def resets_run(layout, stream, rng, buffers):
     scenario = Scenario("resets", buffers * WPB, layout)
+    # gains that the AXI reset must take back to their reset values
+    settings = tm.LoopSettings()
+    settings.k_c1, settings.k_c2 = 40, 2
+    settings.k_s1, settings.k_s2 = -30, 1
+    settings.k_d1, settings.k_d2 = 12, 1
+    settings.code_shift = 1
+    settings.k_res = 900
+    settings.adj_step = 0x00234567
+    write_settings(scenario, 4, settings)
     channels = layout.spread(5)
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 30 + 12 * g) for g in channels])
     enable(scenario, 2 * WPB, channels)
@@ -591,6 +647,25 @@ def resets_run(layout, stream, rng, buffers):
     return scenario
 
 
+def overrun_run(layout, stream, rng, buffers):
+    """Samples at about twice the rate, so that every schedule is cut short."""
+    scenario = Scenario("overrun", buffers * WPB, layout)
+    steps = -(-2048 // layout.lanes)
+    buffer_cycles = 2048 * OVERRUN_SAMPLE_PS / CLK_PS
+    passes = buffer_cycles / (steps + 64)
+    if not 0.2 < passes % 1 < 0.8:
+        raise ValueError("overrun: %.2f passes fit in a buffer, too close to a whole pass" % passes)
+    scenario.pass_limit = (layout.per_tile, int(passes))
+    scenario.event(0, OP_OVERRUNS, int(passes) * steps)
+
+    # four channels in tile 0, one in each other tile
+    channels = [layout.channel(0, local) for local in range(4)] + [layout.channel(tile, tile) for tile in (1, 2, 3)]
+    setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 20 + 9 * (g % 6)) for g in channels])
+    enable(scenario, 6 * WPB, channels)
+    add_scans(scenario, stream, 7 * WPB, (buffers - 2) * WPB, 3 * WPB, FINAL_OVERRUN)
+    return scenario
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(SEED)
@@ -614,6 +689,7 @@ def main():
             samples_run("samples_fast", layout, stream, run_rng, 18, None),
             samples_run("samples_slow", layout, stream, run_rng, 18, (37, 3)),
             resets_run(layout, stream, run_rng, 22),
+            overrun_run(layout, stream, run_rng, 16),
         ]
         for scenario in scenarios:
             if scenario.words > len(stream):
