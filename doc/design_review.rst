@@ -224,3 +224,84 @@ widths of the loop arithmetic, the ``ID`` and ``CONFIG`` values, one epoch at
 most per pass, the 3,834-cycle schedule with room for the report, and the
 67-cycle dump wait under round robin. It also noted that schedule overrun
 behaviour and the report of a tile without enabled channels were left open.
+
+Third round
+-----------
+
+After the build settled on three lanes, a new outline and an upright loop
+state SRAM, the plan as built and the specification were reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - With the built figures (21-cycle dump service, 14-cycle drain,
+       update beats stalling a swap) the schedule had no written budget, and
+       back-to-back setup commands, which ran between dumps with no priority,
+       could delay a waiting dump in every pass and push the schedule past
+       4,003 cycles. The specification also allowed 4,004.
+     - high
+     - Dumps are taken ahead of setup commands. The plan re-derives the
+       worst schedule as 5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, and
+       the specification asks for 4,003.
+     - testbench ``schedule_cycles`` (3,733 in the workload); the locked
+       goal of at most 4,004
+   * - R21
+     - The channels could come out wider than 40 um, because both tile rows
+       cannot sit on the Metal3 grid at exactly 40 um spacing.
+     - medium
+     - None needed: the top places each tile's lower edge rounded down onto
+       the grid and derives the die height from the north tile, so every
+       channel is at most 40 um.
+     - the floorplan check on the routed top (four tiles at 40.0 um
+       channels)
+   * - R22
+     - The cut outline was computed to give 53.2% or 50.7%, not 52%.
+     - medium
+     - None needed: the routed tile measures 51.6% in sign-off's placement
+       check.
+     - sign-off placement figure ``utilisation_pct``
+   * - R23
+     - The ENABLE window had no reference point at its lower edge, so a
+       command completing just after the last word of buffer ``n-1`` could
+       start the channel with either buffer.
+     - medium
+     - Both edges of the window are now 50 core cycles from the last sample
+       of a buffer at the sample port.
+     - testbench start cases
+   * - R24
+     - A clear acting at some edge no later than the write response left
+       three possible outcomes when a swap fell in between.
+     - medium
+     - The clear acts at the first ``axi_aclk`` edge with ``axi_bvalid``
+       high, four core cycles after the later handshake.
+     - testbench clear-at-swap case
+   * - R25
+     - Large code gains can drive ``rd`` to its floor of 0, and the channel
+       then never reaches an epoch again; below about 15% of the nominal
+       rate the sums could wrap.
+     - medium
+     - None in hardware. Such a channel has lost lock, and software sees no
+       more records from it and re-tasks it. Gains are software's to choose.
+     - not tested; listed as a limitation in the specification
+   * - R26
+     - ``irq`` leaves from a flop on the balanced tree, and with 4.1 ns of
+       insertion its 3.3 ns output budget looked short.
+     - medium
+     - None needed: port budgets count from the mean clock arrival at the
+       registers, so the insertion delay cancels, and the top's sign-off
+       timing meets the 3.3 ns output budget of ``irq`` at both corners.
+     - sign-off slack and clocks checks of the top
+   * - R27
+     - The ordering table of the specification did not render, and the plan
+       kept the planned 20-cycle service and a turnaround of LOOP_LATENCY
+       plus 4.
+     - low
+     - Table and figures corrected.
+     - document build

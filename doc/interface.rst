@@ -193,9 +193,11 @@ complete. A channel enabled during the writing of buffer ``n`` (that is,
 between the arrival of the first and the last word of buffer ``n``) starts
 with the first sample of buffer ``n``: its first pass is the replay of
 buffer ``n``. The enable is in the tile when the ENABLE command completes
-(``STATUS`` bit 5 falls), so a command completed at least 50 cycles before the
-last word of buffer ``n`` arrives, and after the last word of buffer ``n-1``,
-starts the channel with buffer ``n``. At its start the channel takes its code phase, code
+(``STATUS`` bit 5 falls), so a command that completes at least 50 core
+cycles after the last sample of buffer ``n-1`` is taken at the sample port,
+and at least 50 core cycles before the last sample of buffer ``n`` is taken
+there, starts the channel with buffer ``n``. The 50 cycles cover the crossing
+and the broadcast to the tiles. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
 channel stops it at the next schedule start; its partial sums are lost.
@@ -356,10 +358,13 @@ Shifts are arithmetic and products are signed, unless stated.
    ``subcarrier_error = (phase_b - phase_a) >> 1``, formed in 17 bits and
    kept as 16.
 5. The envelope of a pair is ``max(|u|, |v|) + (min(|u|, |v|) >> 1)``
-   (unsigned). ``early`` is the sum of the envelopes of ``(S[10], S[11])``
-   and ``(S[14], S[15])``, ``late`` of ``(S[18], S[19])`` and
-   ``(S[22], S[23])`` and ``prompt`` of ``(S[2], S[3])`` and
-   ``(S[6], S[7])``.
+   (unsigned). ``early`` is the sum of the envelopes of the four early
+   pairs, data and pilot of both sidebands: ``(S[8], S[9])``,
+   ``(S[10], S[11])``, ``(S[12], S[13])`` and ``(S[14], S[15])``. ``late`` is
+   the same sum over ``(S[16], S[17])`` to ``(S[22], S[23])``. The envelope
+   does not depend on the data bit, so the data code adds its power to the
+   code discriminator. ``prompt`` is the sum of the pilot envelopes of
+   ``(S[2], S[3])`` and ``(S[6], S[7])``.
 6. ``code_error`` is ``(early - late) >> CODE_SHIFT``, saturated to 16 bits.
 7. ``coarse`` is ``(code_error * K_RES) >> 8``, saturated to 16 bits, and
    ``difference = coarse - subcarrier_error`` (17 bits). The two-quadrant
@@ -371,7 +376,10 @@ Shifts are arithmetic and products are signed, unless stated.
    32-bit wrapping, where ``F`` is the loop's integrator from the loop state.
    ``R`` is the new rate: ``rc``, ``rs`` and ``rd``. ``rd`` alone is
    saturated: read as a signed 32-bit value, below 0 it becomes 0 and above
-   2^30 - 1 it becomes 2^30 - 1. The integrator ``F'`` is stored unsaturated.
+   2^30 - 1 it becomes 2^30 - 1. The integrator ``F'`` is stored unsaturated. Gains are
+   software's to choose. A channel whose ``rd`` is driven to 0 has lost lock:
+   it reaches no further epoch and sends no more records, and software
+   re-tasks it.
 9. If the cycle step is not 0, the adjustment ``step * ADJ_STEP`` (32-bit
    wrapping) is sent to the tile with a toggled adjustment bit.
 
@@ -446,8 +454,9 @@ after the record's last word. At the swap the epoch count increments, and
 ``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
 same cycle as a swap loses: ``irq`` stays high. A swap while ``irq`` is high
 sets the sticky ``RESULT_OVERRUN`` bit, and a clear of that bit in the same
-cycle loses too. A clear written over AXI acts at a single ``clk`` edge, no
-later than the edge at which the write response is given. Records written before the first
+cycle loses too. A clear written over AXI acts at the ``clk`` edge that is
+the first ``axi_aclk`` edge with ``axi_bvalid`` high for that write, four
+core cycles after the later of its address and data handshakes. Records written before the first
 swap after reset carry epoch count 0. An AXI read takes its data from the
 bank that was the read bank when its address was accepted. Words of a bank
 that no record has been written to since reset read as unknown values.
@@ -464,7 +473,8 @@ skip that buffer and carry on from their last saved state, so they slip by
 one buffer, and a channel whose start pass was lost starts in the next
 schedule. The loop engine
 keeps the largest report in ``SCHEDULE_MAX`` and a sticky
-``SCHEDULE_OVERRUN``. A schedule has at most 4,004 cycles.
+``SCHEDULE_OVERRUN``. A schedule must end within 4,003 cycles, the shortest
+buffer period.
 
 Registers
 ---------
@@ -670,7 +680,9 @@ Where requests meet on one resource, the outcome is as follows.
      - SLVERR, dropped
    * - setup command and a loop update of the same channel
      - the command waits until the loop update is written
-      * - loop update or setup write and a tile's context swap
+   * - setup command and a waiting dump
+     - the dump is taken first; a command runs only while no dump waits
+   * - loop update or setup write and a tile's context swap
      - the update goes first and the swap waits a cycle. An update taken
        before the swap reads that word is used by the pass being loaded,
        else from the following pass. The swap reads words 17, 16, 15 and

@@ -84,11 +84,18 @@ corner gave:
      - 14,493
      - 2,122
 
-so the design is built with three lanes and 20 channels. The tile's own
-swap takes 36 cycles and a dump 14 of its own (more than the 7 planned,
-because the sums stay in the tile until the last beat is taken), and the
-worst schedule measured with every pass dumping against 60 cycles of
-back-pressure is 3,966 cycles.
+so the design is built with three lanes and 20 channels.
+
+As built, a swap takes 36 cycles and a dump 14 of the tile's own (more than
+the 7 planned, because the sums stay in the tile until the last beat is
+taken, and the epoch word is replayed). The loop engine takes one dump every
+21 cycles (20 for the record and one between records for a bank swap), so a
+tile can wait 3 x 21 = 63 cycles, and the three update beats of its own dump
+can hold a following swap for 3 more. The worst schedule is then
+5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, inside the 4,003 of the shortest
+buffer period. Setup commands run only while no dump waits, so they add
+nothing to it. The testbench's workload, with all 20 channels running,
+measures 3,733 cycles.
 
 The sums do not wrap within the longest coherent integration of 1 ms. A lane
 product is at most 112 in magnitude (9 bits signed), and 61,380 samples of it
@@ -220,7 +227,10 @@ updated rates in its context, without contention.
      - 25
 
 The testbench reads ``LOOP_LATENCY`` and reports the turnaround as that figure
-plus the four fixed tile cycles.
+plus the five fixed cycles of the tile and the port (two to the first dump
+beat, one to take it, two to write the context). The loop engine as built
+needs 20 cycles of ``LOOP_LATENCY``, 21 with a third update beat, so the
+turnaround is 25 or 26 cycles.
 
 Clocking and timing
 -------------------
