@@ -9,6 +9,9 @@ SIM ?= poppy sim --threads 4
 ORFS_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # laypnr's tree builder spends skew on timing unless it is bounded.
+# The detailed router leaves a trunk's global route for Metal2 and Metal3 near
+# pins unless laypnr's set_net_routing holds the net to the trunk layers,
+# which tools/trunk_routing.tcl does for every net with the trunk rule.
 CTS_TOOL_ARGS = -max_skew 0.2
 
 # Synthesis of a level
@@ -44,6 +47,7 @@ define layout
 	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
 	fi
 	cat $(PROJECT)/flow/$(1)/* $(PROJECT)/flow/scripts/*.tcl $(PROJECT)/constraints/* $(PROJECT)/tools/flow.mk \
+	  $(PROJECT)/tools/trunk_routing.tcl \
 	  | sha256sum > $(call results,$(1),$(4))/flow_inputs.new
 	if ! cmp -s $(call results,$(1),$(4))/flow_inputs.new $(call results,$(1),$(4))/flow_inputs.sha; then \
 	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
@@ -53,7 +57,8 @@ define layout
 	$(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	  FLOW_VARIANT=$(or $(4),base) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
 	  SDC_FILE=$(abspath $(2)) SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth.v \
-	  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+	  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" TRUNK_ROUTING_TCL=$(PROJECT)/tools/trunk_routing.tcl \
+	  TILE_VIEWS=$(BUILD)/correlator_tile \
 	  -o $(call results,$(1),$(4))/1_2_yosys.v -o $(call results,$(1),$(4))/1_2_yosys.sdc $(3)
 endef
 
