@@ -58,3 +58,12 @@ foreach net $trunks {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 utl::info FLW 921 "Clock trunk rule on [llength $trunks] nets."
+
+# Trunk layers in the detailed router
+# The global route keeps the trunks on Metal4 and Metal5, but the detailed router
+# still takes some hops of 15 to 40 um between tree buffers along Metal2 or Metal3.
+# Where the router can hold a net to a layer range, the hook named by
+# TRUNK_ROUTING_TCL does so for every net with the trunk rule.
+if { [info exists ::env(TRUNK_ROUTING_TCL)] && $::env(TRUNK_ROUTING_TCL) ne "" } {
+  source $::env(TRUNK_ROUTING_TCL)
+}

@@ -96,18 +96,39 @@ foreach half {north south} {
   lappend cluster_nets [$cluster getName]
 }
 
-# Roots for the tree builder
-# Listed nets are the only ones that get a tree, so the other clocks' roots and the
-# outputs of clock gates are named as well.
+# Roots of the other clock ports
+# Each gets a root buffer at its pin, as clk does, so that the port net stays within
+# pin access and the tree starts from the buffer's output at double width.
 set other_roots {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
-    if { $port != "NULL" && [$port getIoType] eq "INPUT" && [$port getNet] != $clock_net } {
-      lappend other_roots [[$port getNet] getName]
+    if { $port == "NULL" || [$port getIoType] ne "INPUT" || [$port getNet] == $clock_net
+         || [$block findInst [$port getName]_root_buffer] != "NULL" } {
+      continue
     }
+    set port_net [$port getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+        $iterm disconnect
+      }
+    }
+    lassign [box_centre [[lindex [$port getBPins] 0] getBBox]] x y
+    set x [expr { min(max($x, [$die xMin] + [$trunk_master getWidth]), [$die xMax] - [$trunk_master getWidth]) }]
+    set y [expr { min(max($y, [$die yMin]), [$die yMax] - [$trunk_master getHeight]) }]
+    set net [trunk_buffer $block $trunk_master [$port getName]_root $x $y $port_net]
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    lappend other_roots [$net getName]
   }
 }
+
+# Gated clock roots
+# Listed nets are the only ones that get a tree, so the outputs of clock gates are
+# named as well.
 foreach inst [$block getInsts] {
   if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
     lappend other_roots [[[$inst findITerm GCLK] getNet] getName]
