@@ -193,4 +193,7 @@ foreach clock [dict keys $clock_flops] {
   }
 }
 close $report
+
+# The port buffers are new instances, so their supply pins join the grid here.
+global_connect
 utl::info FLW 912 "Stitched $total flops into [llength $chain_clocks] scan chains."

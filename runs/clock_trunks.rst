@@ -1,0 +1,57 @@
+Clock trunk routing
+===================
+
+The trunks, from each clock root to the last cluster buffer, must run on
+Metal4 and Metal5 at double width and double spacing. The flow gives every
+trunk net the ``clock_trunk`` rule and the global router a Metal4 to Metal5
+range for clocks, and ``scripts/clock_route_report.tcl`` reads every routed
+segment of every trunk net. Three rounds were needed.
+
+First, the report and the flow disagreed on which nets are trunks. The flow
+called a net that reaches a clock gate a leaf, so three gate feeds in the
+tile were routed without the rule:
+
+.. code-block:: text
+
+   FAIL trunk:rule      3 trunk nets without double width and spacing:
+                        {clknet_leaf_0_clk has no rule} ...
+   FAIL trunk:segments  25 segments off Metal4 Metal5 or below double width
+
+A gate is a buffer of the tree, so such nets now carry the rule too, which
+left 5 segments. Two of them were the tile's port net, which ran 55 um at
+default width from the pin to a root buffer in the middle of the tile. A root
+buffer now stands against the core edge in the clk pin's row (and at the top,
+one at the sample clock's pin), which leaves about 10 um of port net at double
+width.
+
+The rest were the detailed router leaving the global route for Metal2 and
+Metal3 near pins (for example ``_00131_``, whose guide was on Metal5, routed
+19.44 um on Metal3). Wider spacing in the rule, rule vias, seeds and routing
+the trunks first did not stop it; the router's own net routing command,
+applied through ``tools/trunk_routing.tcl`` to every net with the rule, did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before
+     - after
+     - setup before (ns)
+     - setup after (ns)
+   * - tile
+     - 25 segments off
+     - 0
+     - +0.67
+     - +0.53
+   * - top
+     - 10 segments off
+     - 1 segment of 0.02 um
+     - +0.57
+     - +0.72
+
+The segment left at the top is a 0.02 um default-width stub where a
+double-width Metal5 wire starts at a via beside a via pad of the power grid;
+the router steps the wide wire back to keep double spacing to the pad corner
+and fills the gap (DRT-9919). It stays open in ``signoff/pending``. The tile's
+setup skew rose from 0.83 to 1.22 ns, because the tree builder no longer
+balances the gated branches against the main tree once it is given its nets.
