@@ -1,26 +1,27 @@
-// Envelopes of the prompt, early and late pilots and the code error
+// Envelopes of the prompt, early and late correlators and the code error
 //
-// Every dump beat brings one pilot pair (S[4b+2], S[4b+3]), which passes
-// through absolute value, envelope and the sum of two envelopes in three
-// stages. Beats 0 and 1 add up to the prompt, 2 and 3 to the early and 4 and 5
-// to the late envelope. Once the late one is in, the engine forms the code
-// error in two further steps.
+// Every dump beat brings a data pair (S[4b], S[4b+1]) and a pilot pair
+// (S[4b+2], S[4b+3]), and both pass side by side through absolute value and
+// envelope. A last stage adds each beat's envelopes to those held from the
+// beat before, so beats 0 and 1 give the prompt from their pilots alone, and
+// beats 2 and 3 the early and 4 and 5 the late from all four pairs. Once the
+// late one is in, the engine forms the code error in two further steps.
 module code_discriminator (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,
-  input  logic        beat_valid,
-  input  logic [2:0]  beat,
-  input  logic [51:0] pair,
-  input  logic [3:0]  code_shift,
-  input  logic        difference_load,
-  input  logic        error_load,
-  output logic        late_ready,
-  output logic [26:0] prompt,
-  output logic [26:0] early,
-  output logic [26:0] late,
-  output logic [15:0] next_code_error,
-  output logic [15:0] code_error
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         beat_valid,
+  input  logic [2:0]   beat,
+  input  logic [103:0] sums,
+  input  logic [3:0]   code_shift,
+  input  logic         difference_load,
+  input  logic         error_load,
+  output logic         late_ready,
+  output logic [26:0]  prompt,
+  output logic [27:0]  early,
+  output logic [27:0]  late,
+  output logic [15:0]  next_code_error,
+  output logic [15:0]  code_error
 );
 
   logic               pair_valid;
@@ -29,16 +30,24 @@ module code_discriminator (
   logic [2:0]         pair_beat;
   logic [2:0]         absolute_beat;
   logic [2:0]         envelope_beat;
-  logic [25:0]        first_value;
-  logic [25:0]        second_value;
-  logic [25:0]        first_absolute;
-  logic [25:0]        second_absolute;
-  logic [26:0]        first_envelope;
-  logic [26:0]        second_envelope;
-  logic [26:0]        envelope;
-  logic [26:0]        held_envelope;
-  logic signed [27:0] difference;
-  logic signed [27:0] shifted;
+  logic [25:0]        values [4];
+  logic [25:0]        absolutes [4];
+  logic [25:0]        data_envelope;
+  logic [25:0]        pilot_envelope;
+  logic [26:0]        held_operand;
+  logic [25:0]        data_operand;
+  logic [27:0]        total;
+  logic [26:0]        held;
+  logic signed [28:0] difference;
+  logic signed [28:0] shifted;
+
+  // The largest envelope is 1.5 * 2^25, so 26 bits hold it without a carry.
+  function automatic logic [25:0] envelope_of(input logic [25:0] first, input logic [25:0] second);
+    if (first > second) begin
+      return first + (second >> 1);
+    end
+    return second + (first >> 1);
+  endfunction
 
   // stage valids
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,38 +62,35 @@ module code_discriminator (
     end
   end
 
-  // pair and absolute values
+  // pairs and absolute values
   always_ff @(posedge clk) begin
     pair_beat <= beat;
-    first_value <= pair[25:0];
-    second_value <= pair[51:26];
     absolute_beat <= pair_beat;
-    first_absolute <= first_value[25] ? -first_value : first_value;
-    second_absolute <= second_value[25] ? -second_value : second_value;
-  end
-
-  // envelope of the pair
-  // Both orders are summed beside the comparison, which then only selects.
-  assign first_envelope = 27'(first_absolute) + 27'(second_absolute >> 1);
-  assign second_envelope = 27'(second_absolute) + 27'(first_absolute >> 1);
-
-  always_ff @(posedge clk) begin
-    envelope_beat <= absolute_beat;
-    if (first_absolute > second_absolute) begin
-      envelope <= first_envelope;
-    end else begin
-      envelope <= second_envelope;
+    for (int i = 0; i < 4; i++) begin
+      values[i] <= sums[26*i +: 26];
+      absolutes[i] <= values[i][25] ? -values[i] : values[i];
     end
   end
 
+  // data and pilot envelopes
+  always_ff @(posedge clk) begin
+    envelope_beat <= absolute_beat;
+    data_envelope <= envelope_of(absolutes[0], absolutes[1]);
+    pilot_envelope <= envelope_of(absolutes[2], absolutes[3]);
+  end
+
   // envelope sums
+  assign held_operand = envelope_beat[0] ? held : '0;
+  assign data_operand = (envelope_beat[2:1] != 2'd0) ? data_envelope : '0;
+  assign total = 28'(held_operand) + 28'(pilot_envelope) + 28'(data_operand);
+
   always_ff @(posedge clk) begin
     if (envelope_valid) begin
       case (envelope_beat)
-        3'd1:    prompt <= held_envelope + envelope;
-        3'd3:    early <= held_envelope + envelope;
-        3'd5:    late <= held_envelope + envelope;
-        default: held_envelope <= envelope;
+        3'd1:    prompt <= total[26:0];
+        3'd3:    early <= total;
+        3'd5:    late <= total;
+        default: held <= total[26:0];
       endcase
     end
   end
@@ -109,9 +115,9 @@ module code_discriminator (
   assign shifted = difference >>> code_shift;
 
   always_comb begin
-    if (shifted > 28'sd32767) begin
+    if (shifted > 29'sd32767) begin
       next_code_error = 16'h7fff;
-    end else if (shifted < -28'sd32768) begin
+    end else if (shifted < -29'sd32768) begin
       next_code_error = 16'h8000;
     end else begin
       next_code_error = shifted[15:0];

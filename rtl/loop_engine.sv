@@ -115,8 +115,8 @@ module loop_engine
 
   logic         late_ready;
   logic [26:0]  prompt_envelope;
-  logic [26:0]  early_envelope;
-  logic [26:0]  late_envelope;
+  logic [27:0]  early_envelope;
+  logic [27:0]  late_envelope;
   logic [15:0]  next_code_error;
   logic [15:0]  code_error;
   logic [15:0]  coarse;
@@ -312,7 +312,7 @@ module loop_engine
     .start           (first_beat),
     .beat_valid      (take && beat != REPORT_BEAT),
     .beat            (beat),
-    .pair            (data[103:52]),
+    .sums            (data),
     .code_shift      (dump_code_shift),
     .difference_load (front_busy && advance && step == STEP_JOIN),
     .error_load      (front_busy && step == STEP_JOIN + 5'd1),
