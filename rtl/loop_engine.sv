@@ -147,6 +147,7 @@ module loop_engine
 
   logic         setup_armed;
   logic         setup_pending;
+  logic         setup_running;
   logic         setup_start;
   logic         setup_enabling;
   logic         setup_cleared;
@@ -172,7 +173,7 @@ module loop_engine
     .dump_channel           (dump_channel),
     .dump_beat              (dump_beat),
     .dump_data              (dump_data),
-    .allow                  ((!front_busy || step == STEP_LAST) && !setup_pending),
+    .allow                  ((!front_busy || step == STEP_LAST) && !setup_running),
     .take                   (take),
     .tile                   (tile),
     .channel                (channel),
@@ -468,7 +469,9 @@ module loop_engine
   // setup commands
   // An enable first clears context word 16 and loop state word 3, so the adjustment bits of tile and engine agree.
   assign setup_pending = setup_request && setup_armed;
-  assign setup_start = setup_pending && !serving && !front_busy && !update_busy;
+  // A waiting dump goes ahead of a command, so commands add nothing to a
+  // tile's schedule.
+  assign setup_start = setup_pending && !setup_running && !serving && !front_busy && !update_busy && !(|dump_valid);
   assign setup_enabling = setup_target == 2'd2 && setup_data[0];
   assign setup_state_write = setup_start && (setup_target == 2'd1 || setup_enabling);
   assign setup_cleared = update_taken && !sending_rates && setup_enabling && update_address == WORD_ADJUST;
@@ -492,10 +495,16 @@ module loop_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_armed <= 1'b1;
+      setup_running <= 1'b0;
       setup_done <= 1'b0;
       channel_enable <= '0;
     end else begin
       setup_done <= setup_complete;
+      if (setup_complete) begin
+        setup_running <= 1'b0;
+      end else if (setup_start) begin
+        setup_running <= 1'b1;
+      end
       if (setup_complete) begin
         setup_armed <= 1'b0;
       end else if (!setup_request) begin
