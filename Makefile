@@ -154,3 +154,11 @@ tile-placement-checks:
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+
+# Layout picture of the routed top for the README
+.PHONY: picture
+picture: $(TOP_BUILD)/final.def
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach sram,$(TOP_SRAMS) RM_IHPSG13_1P_256x64_c2_bm_bist,$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef" \
+	  PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=600 PICTURE_PNG=doc/tracker_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
