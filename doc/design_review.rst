@@ -117,8 +117,9 @@ First round
      - medium
      - Replay the cycle that holds the epoch, with lanes masked by sample
        index.
-     - a simulation at three lanes (a separate build, since the sign-off
-       testbench does not override parameters)
+     - the testbench itself, since three lanes became the built value; the
+       tile was also simulated at two and four lanes against the model with
+       epochs in every lane position (unit runs, not committed)
 
 The first round also checked, and found to hold, the pass schedules at two,
 three and four lanes, the sum widths, the context, loop-state and result word
