@@ -7,6 +7,27 @@ source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 
 lassign [centre_column $block] centre_left centre_right
+
+# Open part of the column, between the result banks at its two ends. A cell set
+# back beside a bank would find no free site there, and the legalizer would
+# push it out into the channel again.
+set units [$block getDbUnitsPerMicron]
+set halo [expr { round(20 * $units) }]
+set open_low [[$block getDieArea] yMin]
+set open_high [[$block getDieArea] yMax]
+set die_middle [expr { ($open_low + $open_high) / 2 }]
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_1P_512x32_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMin] > $die_middle } {
+    set open_high [expr { min($open_high, [$box yMin] - $halo) }]
+  } else {
+    set open_low [expr { max($open_low, [$box yMax] + $halo) }]
+  }
+}
+
 set returned 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -14,11 +35,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set y [expr { min(max([$box yMin], $open_low), $open_high - [$master getHeight]) }]
   if { [$box xMin] < $centre_left } {
-    $inst setLocation $centre_left [$box yMin]
+    $inst setLocation $centre_left $y
     incr returned
   } elseif { [$box xMax] > $centre_right } {
-    $inst setLocation [expr { $centre_right - [$master getWidth] }] [$box yMin]
+    $inst setLocation [expr { $centre_right - [$master getWidth] }] $y
     incr returned
   }
 }
