@@ -49,9 +49,12 @@ applied through ``tools/trunk_routing.tcl`` to every net with the rule, did.
      - +0.57
      - +0.72
 
-The segment left at the top is a 0.02 um default-width stub where a
-double-width Metal5 wire starts at a via beside a via pad of the power grid;
-the router steps the wide wire back to keep double spacing to the pad corner
-and fills the gap (DRT-9919). It stays open in ``signoff/pending``. The tile's
+The segment left at the top in that run was a 0.02 um default-width stub
+where a double-width Metal5 wire starts at a via beside a via pad of the power
+grid; the router steps the wide wire back to keep double spacing to the pad
+corner and fills the gap (DRT-9919). The next top run had one such stub of
+0.14 um on Metal4, and the run after it (with the sweep fix) none: the report
+passed with 1,317 trunk segments. The stub depends on where the router meets
+a via pad, so it can come back in a later run. The tile's
 setup skew rose from 0.83 to 1.22 ns, because the tree builder no longer
 balances the gated branches against the main tree once it is given its nets.
