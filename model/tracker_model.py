@@ -154,8 +154,8 @@ def loop_engine(g, sums, loop_state, settings, epoch_count):
     carrier_error = wrap((phase_a + phase_b) >> 1, 16)
     subcarrier_error = wrap((phase_b - phase_a) >> 1, 16)
 
-    early = envelope(s[10], s[11]) + envelope(s[14], s[15])
-    late = envelope(s[18], s[19]) + envelope(s[22], s[23])
+    early = sum(envelope(s[x], s[x + 1]) for x in (8, 10, 12, 14))
+    late = sum(envelope(s[x], s[x + 1]) for x in (16, 18, 20, 22))
     prompt = envelope(s[2], s[3]) + envelope(s[6], s[7])
 
     code_error = saturate((early - late) >> settings.code_shift, 16)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generate the testbench cases in tests/cases from the reference model."""
 
+import copy
 import os
 import sys
 
@@ -435,6 +436,21 @@ def aligned_setups(scenario, satellites, sample, rng, chips_left):
     return setups
 
 
+def first_step(settings, setup, start_buffer, stream):
+    """Cycle step of the first dump of a channel enabled alone in the given buffer."""
+    i_all, q_all = tm.unpack_samples(stream)
+    tracker = tm.Tracker()
+    tracker.settings = copy.copy(settings)
+    tracker.write_setup(setup)
+    tracker.request_enable(setup.g, 1)
+    for number in range(start_buffer, start_buffer + 3):
+        first, last = 4 * WPB * number, 4 * WPB * (number + 1)
+        records = tracker.run_buffer(i_all[first:last], q_all[first:last])
+        if records:
+            return {0: 0, 1: 1, 3: -1}[(records[0]["record"][0] >> 8) & 3]
+    return None
+
+
 def add_scans(scenario, stream, first, last, every, final_flags=0):
     """Epoch scans at quiet positions, then the final checks."""
     _, epoch_ends = simulate(scenario, stream)
@@ -512,14 +528,34 @@ def channels_run(layout, stream, rng, buffers):
     # code loop integrators far out of range, so that rd saturates at both ends
     idle = [g for g in range(layout.channels) if g not in first + second][0]
     unused = [g for g in range(layout.channels) if g not in first + second + [idle]]
-    extreme_rng = np.random.default_rng(SEED + 100 + layout.lanes)
+    extra_rng = np.random.default_rng(SEED + 100 + layout.lanes)
     extremes = []
     for g, integrator in zip(unused[-2:], (0x7FF00000, 0x90000000)):
-        setup = quick_setup(scenario, g, extreme_rng, 70)
+        setup = quick_setup(scenario, g, extra_rng, 70)
         setup.loop_words[2] = integrator
+        # The high one is drawn again until its first dump takes a +1 cycle step, so that the tile holds rd
+        # plus the adjustment at the limit for one pass. Its second dump, about 20 buffers on, shows the result.
+        while integrator < 0x80000000 and first_step(settings, setup, 4, stream) != 1:
+            setup = quick_setup(scenario, g, extra_rng, 70)
+            setup.loop_words[2] = integrator
         extremes.append(setup)
     setup_channels(scenario, 3 * WPB + 60, extremes)
     enable(scenario, 4 * WPB, [setup.g for setup in extremes])
+
+    # rd written by software: one above 2^30 - 1 on a whole chip, so that the limit moves the first chip edges
+    # by a sample, and one at or above 2^31, which holds the code still until a rate write in buffer 6
+    spare = [g for g in unused[:-2] if g % layout.per_tile == 0]
+    frozen = quick_setup(scenario, spare[0], extra_rng, 40)
+    frozen.context[15] = 0xC0000000
+    setup_channels(scenario, 3 * WPB + 60, [frozen])
+    enable(scenario, 4 * WPB, [frozen.g])
+    thawed = copy.deepcopy(frozen)
+    thawed.context[15] = frozen.loop_words[2]
+    scenario.event(6 * WPB + 200, OP_SETUP, scenario.add_setup(thawed) | (SELECT_RATES << 16))
+    fast = code_setup(first[2], tm.CODE_LENGTH - 30, 1.0 / 6.0, None, extra_rng, scenario.next_loop_base())
+    fast.context[15] = 0x40000800
+    scenario.event(10 * WPB + 4, OP_SETUP, scenario.add_setup(fast))
+    enable(scenario, 10 * WPB, [first[2]])
 
     # re-task a running channel, restart in buffer 7
     scenario.event(7 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, first[1], rng, 60), split=True))
@@ -569,7 +605,9 @@ def banks_run(layout, stream, satellites, rng, buffers):
     scenario.event(7 * WPB + 300, OP_SCAN)
     scenario.event(8 * WPB + 100, OP_IRQ_RACE)
     scenario.event(8 * WPB + 300, OP_READ_ACROSS, 0)
-    scenario.event(9 * WPB, OP_STROBE_PAIR)
+    # with no record being written, each of two strobes two cycles apart makes its own swap
+    _, epoch_ends = simulate(scenario, stream)
+    scenario.event(quiet_position(9 * WPB, epoch_ends), OP_STROBE_PAIR, 1)
 
     # a second aligned start, scanned normally
     setup_channels(scenario, 9 * WPB + 100, aligned_setups(scenario, satellites, 0, rng, 20), split_every=5)
@@ -684,7 +722,7 @@ def main():
         scenarios = [
             workload_run(layout, stream, satellites, run_rng, workload_start, workload_buffers),
             regmap_run(layout),
-            channels_run(layout, stream, run_rng, 22),
+            channels_run(layout, stream, run_rng, 28),
             banks_run(layout, stream, satellites, run_rng, 22),
             samples_run("samples_fast", layout, stream, run_rng, 18, None),
             samples_run("samples_slow", layout, stream, run_rng, 18, (37, 3)),
