@@ -58,3 +58,40 @@ passed with 1,317 trunk segments. The stub depends on where the router meets
 a via pad, so it can come back in a later run. The tile's
 setup skew rose from 0.83 to 1.22 ns, because the tree builder no longer
 balances the gated branches against the main tree once it is given its nets.
+
+Root buffer against port skew
+-----------------------------
+
+The tile's first full sign-off run with the root buffer failed one item:
+
+.. code-block:: text
+
+   FAIL  clocks   9 of 10 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.69068 ns (at most 0.5),
+           u_carrier_nco.rate_a[10]$_DFF_P_/CLK at 1.538, mean 0.8475;
+           111 of 348 port registers over
+
+Given its roots as a list, the tree builder grows each gated branch on its
+own and no longer balances it against the main tree, so the NCO's gated rate
+registers came 0.69 ns after the mean of the port registers. The root buffer
+was therefore taken out again, and the clk pin was made 2.0 x 0.84 um on
+Metal5, so that the trunk leaves it at double width: the 55 um narrow stretch
+of the port net is gone without the root buffer. What remains are stubs of
+0.03 and 0.14 um of the kind described above, which stay open in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - port skew (ns)
+     - narrow trunk segments
+   * - root buffer, listed tree roots
+     - 0.691 (fails)
+     - 0
+   * - no root buffer, narrow clk pin
+     - passes
+     - 5 (55 um of port net)
+   * - no root buffer, wide clk pin
+     - see the run table
+     - 2 stubs (0.03 and 0.14 um)

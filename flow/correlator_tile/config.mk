@@ -64,7 +64,6 @@ export TNS_END_PERCENT        = 100
 # CTS_TOOL_ARGS adds options of the tree builder from the tool settings.
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
                                 -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/tile_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0.05

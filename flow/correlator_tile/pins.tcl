@@ -23,4 +23,4 @@ east_band $height {scan_in* scan_out*} 0.14 0.18
 # The clock pin is on Metal5, a layer of the clock trunk rule, so that the
 # trunk reaches it at double width without a narrow jog through Metal4.
 place_pin -pin_name clk -layer Metal5 -location [list $right [expr { $height / 2 }]] \
-  -force_to_die_boundary
+  -pin_size {2.0 0.84} -force_to_die_boundary
