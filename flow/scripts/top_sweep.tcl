@@ -1,8 +1,8 @@
 # Logic out of the channels
-# The placer leaves some of the top's logic in the channels, mostly near the pins.
-# Each such cell, even one that only overlaps a column edge, is set back just
-# inside the centre column, where the detailed
-# placement of this stage legalizes it, before the clock tree is built.
+# The placer leaves some of the top's logic in the channels, mostly near the pins,
+# and repair after the clock tree remaps gates there too. Each such cell, even one
+# that only overlaps a column edge, is set back just inside the centre column
+# before the detailed placement of the placement and clock tree stages legalizes it.
 source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 
@@ -31,7 +31,14 @@ foreach inst [$block getInsts] {
 set returned 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [odb::dbBoolProperty_find $inst top_logic] == "NULL" } {
+  if { [$master isBlock] } {
+    continue
+  }
+
+  # Repeaters may stay in the channels; netlist logic and logic that repair
+  # remapped (remap* cells) may not.
+  if { [odb::dbBoolProperty_find $inst top_logic] == "NULL" &&
+       [regexp {^sg13g2_(buf|inv|dlygate|antenna|fill|decap|tie)} [$master getName]] } {
     continue
   }
   set box [$inst getBBox]

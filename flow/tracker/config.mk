@@ -55,6 +55,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/top_sweep.tcl
+export CHANNEL_SWEEP_TCL      = $(FLOW_DIR)/scripts/top_sweep.tcl
 export SCAN_FIRST_CHAIN       = 4
 export SCAN_CHAIN_CLOCKS      = clk clk axi_clk sample_clk
 export REMOVE_ABC_BUFFERS     = 1
