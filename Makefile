@@ -162,3 +162,19 @@ picture: $(TOP_BUILD)/final.def
 	  $(foreach sram,$(TOP_SRAMS) RM_IHPSG13_1P_256x64_c2_bm_bist,$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef" \
 	  PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=600 PICTURE_PNG=doc/tracker_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# Hand-off views of both levels, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: tile top
+	mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/$(TOP).sdc
+	cp $(TILE_BUILD)/final.gds $(HANDOFF)/$(TILE).gds
+	cp $(TILE_BUILD)/final.v $(HANDOFF)/$(TILE).v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/$(TILE).spef
+	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/$(TILE).sdc
+	cp $(TILE_BUILD)/$(TILE).lef $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib) $(HANDOFF)/
+	cp constraints/$(TOP).sdc constraints/$(TILE).sdc constraints/grade.tcl $(HANDOFF)/

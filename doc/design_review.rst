@@ -306,3 +306,59 @@ state SRAM, the plan as built and the specification were reviewed again.
      - low
      - Table and figures corrected.
      - document build
+
+Further cases
+-------------
+
+A later reading of the plan against the requirements raised five more cases.
+Each was checked against the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - Software computes a satellite's code phase for the first sample of a
+       buffer, but cannot tell which buffer the channel starts in. Starting
+       one buffer late puts the code 341 chips off.
+     - high
+     - The start buffer is defined from the ENABLE command's completion, and
+       the ``BUFFER_COUNT`` register lets software read it: equal reads
+       before and after the command give the start buffer.
+     - testbench checks of ``BUFFER_COUNT`` and of every start
+   * - R29
+     - A dump of the old pass of a channel that is being re-tasked lands
+       after the new setup and overwrites the new rates and loop state.
+     - high
+     - Already covered by R12: re-tasking is disable, wait two buffers, set
+       up, enable.
+     - testbench re-task case
+   * - R30
+     - A code period is 29.97 buffers, so two dumps of one channel can fall
+       between two epoch strobes. The second record replaces the first and no
+       flag shows the loss.
+     - medium
+     - The sticky ``RECORD_OVERWRITE`` status bit is set when a channel's
+       record is written twice into one bank between swaps.
+     - testbench overwrite checks
+   * - R31
+     - After a reset of the core alone the tile's context can keep an
+       adjustment bit of 1 while the loop engine's copy restarts at 0, so the
+       first adjustment is ignored.
+     - medium
+     - Already covered by R11: ENABLE clears context word 16 and the loop
+       state's copy.
+     - gate-level runs from random states; records with a cycle step
+   * - R32
+     - With every tile port registered, a per-beat handshake would move one
+       beat every three cycles, and the turnaround would reach 30 to 35
+       cycles.
+     - medium
+     - Already handled: ``dump_ready`` and ``update_valid`` reach their flops
+       through one level of handshake logic, so beats move one a cycle.
+     - workload run: ``turnaround_cycles`` 26

@@ -9,8 +9,11 @@ specification; the floorplan and clocking are in the plan.
 Views
 -----
 
-``make tile`` and ``make top`` build every view from the repository. The
-hand-off views of the top are written to ``build/tracker/``:
+``make handoff`` builds both levels from the repository and gathers their
+views in ``build/handoff/``: GDS, routed netlist, SPEF and the flow's final
+SDC of each level, the tile's LEF and Liberty views, and the constraints with
+the grade script. The views come from these files of the top, in
+``build/tracker/``:
 
 .. list-table::
    :header-rows: 1

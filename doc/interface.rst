@@ -197,7 +197,12 @@ buffer ``n``. The enable is in the tile when the ENABLE command completes
 cycles after the last sample of buffer ``n-1`` is taken at the sample port,
 and at least 50 core cycles before the last sample of buffer ``n`` is taken
 there, starts the channel with buffer ``n``. The 50 cycles cover the crossing
-and the broadcast to the tiles. At its start the channel takes its code phase, code
+and the broadcast to the tiles. Software finds ``n`` from ``BUFFER_COUNT``:
+if a read before the ENABLE command is written and a read after it completes
+both give ``n``, the channel started with buffer ``n``. If they differ, the
+start buffer is one of the two, and software disables the channel and
+enables it again. ``BUFFER_COUNT`` steps no later than the tiles sample their
+enables, so equal reads are never wrong. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
 channel stops it at the next schedule start; its partial sums are lost.
@@ -415,6 +420,12 @@ Result records
 --------------
 
 Each dump produces one 20-word record at word ``20*g`` of the active bank.
+A code period is 29.97 buffers and dumps fall during replay, so two dumps of
+one channel can land between two epoch strobes. The second record then
+replaces the first, and the sticky ``RECORD_OVERWRITE`` is set: it is set
+when a record is written for a channel that already has a record in the
+active bank since the last swap. It is cleared through ``CLEAR`` and by
+``rst_n``; a clear in the same cycle as a new overwrite loses.
 Sums are sign extended to 32 bits, and 16-bit signed fields are two's
 complement.
 
@@ -507,14 +518,15 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - RO
      - 0x00000000
      - bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2 ``SAMPLE_OVERFLOW``, 3
-       ``SCHEDULE_OVERRUN``, 4 read bank, 5 setup busy
+       ``SCHEDULE_OVERRUN``, 4 read bank, 5 setup busy, 6
+       ``RECORD_OVERWRITE``
    * - 0x00c
      - ``CLEAR``
      - WO
      -
      - write 1 to clear: bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2
-       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 8 ``LOOP_LATENCY`` and
-       ``SCHEDULE_MAX``
+       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 6 ``RECORD_OVERWRITE``,
+       8 ``LOOP_LATENCY`` and ``SCHEDULE_MAX``
    * - 0x010
      - ``EPOCH``
      - RO
@@ -556,6 +568,12 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - 0x00055555
      - adjustment for a quarter subcarrier cycle (1/6 chip over 2,048
        samples)
+   * - 0x044
+     - ``BUFFER_COUNT``
+     - RO
+     - 0
+     - bits 15:0 index of the buffer being written, counted from 0 after
+       each core reset or sample flush, wrapping
    * - 0x050, 0x054
      - ``SETUP_LOW``, ``SETUP_HIGH``
      - RW
