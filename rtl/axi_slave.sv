@@ -49,15 +49,18 @@ module axi_slave
   input  logic        result_overrun,
   input  logic        sample_overflow,
   input  logic        schedule_overrun,
+  input  logic        record_overwrite,
   input  logic        read_bank,
   input  logic [15:0] epoch_count,
   input  logic [7:0]  loop_latency,
   input  logic [12:0] schedule_max,
   input  logic [23:0] channel_enable,
+  input  logic [15:0] buffer_count,
   output logic        clear_irq,
   output logic        clear_result_overrun,
   output logic        clear_sample_overflow,
   output logic        clear_schedule_overrun,
+  output logic        clear_record_overwrite,
   output logic        clear_latency,
   output logic        result_request,
   output logic        result_bank,
@@ -83,6 +86,7 @@ module axi_slave
   localparam logic [15:0] ADDRESS_CODE_SHIFT = 16'h0038;
   localparam logic [15:0] ADDRESS_K_RES = 16'h003c;
   localparam logic [15:0] ADDRESS_ADJ_STEP = 16'h0040;
+  localparam logic [15:0] ADDRESS_BUFFER_COUNT = 16'h0044;
   localparam logic [15:0] ADDRESS_SETUP_LOW = 16'h0050;
   localparam logic [15:0] ADDRESS_SETUP_HIGH = 16'h0054;
   localparam logic [15:0] ADDRESS_SETUP_MASK = 16'h0058;
@@ -126,7 +130,7 @@ module axi_slave
   logic        setup_pending;
   logic        setup_issue;
   logic        setup_complete;
-  logic [4:0]  clear_bits;
+  logic [5:0]  clear_bits;
   logic        accept_read;
   logic        read_held;
   logic        read_held_next;
@@ -274,7 +278,7 @@ module axi_slave
     if (!axi_rst_n) begin
       setup_busy <= 1'b0;
       setup_issue <= 1'b0;
-      clear_bits <= 5'd0;
+      clear_bits <= 6'd0;
     end else begin
       setup_issue <= command_issue;
       if (!core_alive) begin
@@ -285,9 +289,9 @@ module axi_slave
         setup_busy <= 1'b0;
       end
       if (write_commit && write_address == ADDRESS_CLEAR) begin
-        clear_bits <= {write_value[8], write_value[3:0]};
+        clear_bits <= {write_value[8], write_value[6], write_value[3:0]};
       end else begin
-        clear_bits <= 5'd0;
+        clear_bits <= 6'd0;
       end
     end
   end
@@ -305,7 +309,7 @@ module axi_slave
     case (read_address)
       ADDRESS_ID: register_value = ID_VALUE;
       ADDRESS_CONFIG: register_value = CONFIG_VALUE;
-      ADDRESS_STATUS: register_value = {26'd0, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
+      ADDRESS_STATUS: register_value = {25'd0, record_overwrite, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
       ADDRESS_CLEAR: register_value = 32'd0;
       ADDRESS_EPOCH: register_value = {16'd0, epoch_count};
       ADDRESS_LOOP_LATENCY: register_value = {24'd0, loop_latency};
@@ -320,6 +324,7 @@ module axi_slave
       ADDRESS_CODE_SHIFT: register_value = {28'd0, register_code_shift};
       ADDRESS_K_RES: register_value = {16'd0, register_k_res};
       ADDRESS_ADJ_STEP: register_value = register_adj_step;
+      ADDRESS_BUFFER_COUNT: register_value = {16'd0, buffer_count};
       ADDRESS_SETUP_LOW: register_value = setup_low;
       ADDRESS_SETUP_HIGH: register_value = setup_high;
       ADDRESS_SETUP_MASK: register_value = {24'd0, setup_byte_mask};
@@ -385,6 +390,7 @@ module axi_slave
   assign clear_result_overrun = clear_bits[1] && axi_edge;
   assign clear_sample_overflow = clear_bits[2] && axi_edge;
   assign clear_schedule_overrun = clear_bits[3] && axi_edge;
-  assign clear_latency = clear_bits[4] && axi_edge;
+  assign clear_record_overwrite = clear_bits[4] && axi_edge;
+  assign clear_latency = clear_bits[5] && axi_edge;
 
 endmodule

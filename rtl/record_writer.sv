@@ -5,6 +5,8 @@
 // and are overwritten by the next dump, so they are read straight from the
 // engine registers. Word 0 goes last, when the record is already open,
 // because the epoch count may change in the cycle before a record opens.
+// Each channel with a record in the active bank is marked, so a second record
+// before the next swap raises overwrite.
 module record_writer
   import tracker_pkg::*;
 (
@@ -32,6 +34,7 @@ module record_writer
   input  logic [31:0]  adjustment,
   input  logic [15:0]  epoch_count,
   output logic         busy,
+  output logic         overwrite,
   output logic         record_write,
   output logic [8:0]   record_address,
   output logic [31:0]  record_data
@@ -41,6 +44,10 @@ module record_writer
   logic [4:0]  slot;
   logic [4:0]  word;
   logic [31:0] word_data;
+  logic        record_first;
+  logic        written_epoch;
+  logic        swapped;
+  logic [CHANNELS-1:0] written;
 
   // record slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,13 +130,37 @@ module record_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_write <= 1'b0;
+      record_first <= 1'b0;
       record_address <= '0;
       record_data <= '0;
     end else begin
       record_write <= busy;
+      record_first <= busy && slot == '0;
       if (busy) begin
         record_address <= 9'(record_channel) * 9'(RECORD_WORDS) + 9'(word);
         record_data <= word_data;
+      end
+    end
+  end
+
+  // records in the active bank
+  // The check waits for the first word at the store port, because a swap can
+  // still fall in the cycle between the start and that word.
+  assign swapped = epoch_count[0] != written_epoch;
+  assign overwrite = record_first && written[record_channel] && !swapped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_epoch <= 1'b0;
+      written <= '0;
+    end else begin
+      written_epoch <= epoch_count[0];
+      for (int index = 0; index < CHANNELS; index++) begin
+        if (record_first && record_channel == 5'(index)) begin
+          written[index] <= 1'b1;
+        end else if (swapped) begin
+          written[index] <= 1'b0;
+        end
       end
     end
   end

@@ -8,16 +8,24 @@ module sample_broadcast
   input  logic [31:0]          word_data,
   output logic [TILES*32-1:0]  sample_word,
   output logic [TILES-1:0]     sample_write,
-  output logic [TILES-1:0]     buffer_start
+  output logic [TILES-1:0]     buffer_start,
+  output logic [15:0]          buffer_count
 );
 
   logic [$clog2(WORDS_PER_BUFFER)-1:0] word_count;
 
+  // The buffer count steps with the last word of a buffer, a word ahead of the
+  // next buffer start, so it never lags the tiles, which sample their channel
+  // enables two cycles after buffer_start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
+      buffer_count <= '0;
     end else if (word_valid) begin
       word_count <= word_count + 1'b1;
+      if (word_count == '1) begin
+        buffer_count <= buffer_count + 16'd1;
+      end
     end
   end
 

@@ -56,6 +56,7 @@ module tracker
   logic [127:0] sample_word;
   logic [3:0]   sample_write;
   logic [3:0]   buffer_start;
+  logic [15:0]  buffer_count;
 
   logic [3:0]   dump_valid;
   logic [3:0]   dump_ready;
@@ -103,10 +104,12 @@ module tracker
   logic [7:0]   loop_latency;
   logic [12:0]  schedule_max;
   logic         schedule_overrun;
+  logic         record_overwrite;
   logic         clear_irq;
   logic         clear_result_overrun;
   logic         clear_sample_overflow;
   logic         clear_schedule_overrun;
+  logic         clear_record_overwrite;
   logic         clear_latency;
 
   // reset synchronizers
@@ -188,7 +191,8 @@ module tracker
     .word_data    (word_data),
     .sample_word  (sample_word),
     .sample_write (sample_write),
-    .buffer_start (buffer_start)
+    .buffer_start (buffer_start),
+    .buffer_count (buffer_count)
   );
 
   // correlator tiles
@@ -327,8 +331,10 @@ module tracker
     .loop_latency           (loop_latency),
     .schedule_max           (schedule_max),
     .schedule_overrun       (schedule_overrun),
+    .record_overwrite       (record_overwrite),
     .clear_latency          (clear_latency),
-    .clear_schedule_overrun (clear_schedule_overrun)
+    .clear_schedule_overrun (clear_schedule_overrun),
+    .clear_record_overwrite (clear_record_overwrite)
   );
 
   // results
@@ -398,15 +404,18 @@ module tracker
     .result_overrun         (result_overrun),
     .sample_overflow        (sample_overflow),
     .schedule_overrun       (schedule_overrun),
+    .record_overwrite       (record_overwrite),
     .read_bank              (read_bank),
     .epoch_count            (epoch_count),
     .loop_latency           (loop_latency),
     .schedule_max           (schedule_max),
     .channel_enable         (channel_enable),
+    .buffer_count           (buffer_count),
     .clear_irq              (clear_irq),
     .clear_result_overrun   (clear_result_overrun),
     .clear_sample_overflow  (clear_sample_overflow),
     .clear_schedule_overrun (clear_schedule_overrun),
+    .clear_record_overwrite (clear_record_overwrite),
     .clear_latency          (clear_latency),
     .result_request         (result_request),
     .result_bank            (result_bank),
