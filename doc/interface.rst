@@ -202,7 +202,11 @@ if a read before the ENABLE command is written and a read after it completes
 both give ``n``, the channel started with buffer ``n``. If they differ, the
 start buffer is one of the two, and software disables the channel and
 enables it again. ``BUFFER_COUNT`` steps no later than the tiles sample their
-enables, so equal reads are never wrong. At its start the channel takes its code phase, code
+enables, so equal reads are never wrong, with two exceptions: during a
+schedule overrun, when the tiles start their schedules late and a channel can
+start one buffer early, and in the first buffer after a flush that follows
+the last word of a buffer, when the tiles still replay the buffer from before
+the flush. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
 channel stops it at the next schedule start; its partial sums are lost.
@@ -573,7 +577,8 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - RO
      - 0
      - bits 15:0 index of the buffer being written, counted from 0 after
-       each core reset or sample flush, wrapping
+       each core reset or sample flush, wrapping; it steps when the last word
+       of a buffer is taken
    * - 0x050, 0x054
      - ``SETUP_LOW``, ``SETUP_HIGH``
      - RW
