@@ -395,6 +395,41 @@ class Tracker:
         return records
 
 
+# Result banks and status
+
+STATUS_RECORD_OVERWRITE = 1 << 6
+
+
+class ResultBanks:
+    """Channels with a record in the active bank since the last swap, and the sticky RECORD_OVERWRITE."""
+
+    def __init__(self):
+        self.written = set()
+        self.record_overwrite = False
+
+    def write(self, g):
+        overwrite = g in self.written
+        self.written.add(g)
+        self.record_overwrite |= overwrite
+        return overwrite
+
+    def swap(self):
+        self.written = set()
+
+    def clear(self, bits):
+        if bits & STATUS_RECORD_OVERWRITE:
+            self.record_overwrite = False
+
+    def core_reset(self):
+        self.written = set()
+        self.record_overwrite = False
+
+
+def buffer_count(words, restart=0):
+    """BUFFER_COUNT once the core has taken `words` stream words, counted from the last restart of its count."""
+    return (max(0, words - restart) // WORDS_PER_BUFFER) & 0xFFFF
+
+
 def pack_samples(i_samples, q_samples):
     """32-bit words of four samples each, sample 0 in the low byte."""
     i4 = (np.asarray(i_samples, dtype=np.int64) & 0xF).reshape(-1, 4)

@@ -159,6 +159,8 @@ class Scenario:
         self.split = []
         self.loop_base = 0
         self.pass_limit = None
+        # stream ranges that the scans must leave without a swap
+        self.no_swaps = []
 
     def event(self, position, op, arg=0, extra=0, deadline=0xFFFFFFFF, **info):
         item = dict(position=position, op=op, arg=arg, extra=extra, deadline=deadline, **info)
@@ -242,6 +244,8 @@ def simulate(scenario, stream, variant=0):
         for event in list(pending):
             if model_position(event, variant) <= end:
                 apply_event(tracker, scenario, event)
+                if event["op"] == OP_ENABLE:
+                    event["start_count"] = tm.buffer_count(start, count_base(scenario, start))
                 pending.remove(event)
         records = tracker.run_buffer(i_all[4 * start:4 * start + 2048], q_all[4 * start:4 * start + 2048])
         if records:
@@ -255,6 +259,51 @@ def simulate(scenario, stream, variant=0):
             epoch_ends.setdefault(record["g"], []).append(end)
             results.append(record)
     return results, epoch_ends
+
+
+def count_base(scenario, position):
+    """Stream word from which BUFFER_COUNT counts at `position`."""
+    base = 0
+    for event in sorted(scenario.events, key=lambda item: item["position"]):
+        if event["op"] in RESTARTS and event["extra"] <= position:
+            base = event["extra"]
+    return base
+
+
+def scanned(scenario, record):
+    """A scan reads the record's bank before the next core reset."""
+    written = record_window(record["buffer_end"])[1]
+    resets = [event["position"] for event in scenario.events
+              if event["op"] in CORE_RESETS and event["position"] > written]
+    return any(written < event["position"] < min(resets, default=1 << 32)
+               for event in scenario.events if event["op"] == OP_SCAN)
+
+
+def mark_overwrites(results):
+    """Flag the records that replace an earlier record of their channel in the same bank."""
+    for record in results:
+        record.update(overwrites=False, may_overwrite=False, overwritten=False, may_be_overwritten=False)
+    certain = {}
+    for record in results:
+        low, high = record["epoch_range"]
+        if low == high:
+            certain.setdefault((record["generation"], low), []).append(record)
+    for records in certain.values():
+        banks = tm.ResultBanks()
+        latest = {}
+        for record in records:
+            if banks.write(record["g"]):
+                record["overwrites"] = True
+                latest[record["g"]]["overwritten"] = True
+            latest[record["g"]] = record
+    for index, record in enumerate(results):
+        for earlier in results[:index]:
+            both_certain = (earlier["epoch_range"][0] == earlier["epoch_range"][1]
+                            and record["epoch_range"][0] == record["epoch_range"][1])
+            if (earlier["g"] == record["g"] and earlier["generation"] == record["generation"]
+                    and same_bank_period(earlier, record) and not both_certain):
+                record["may_overwrite"] = True
+                earlier["may_be_overwritten"] = True
 
 
 def apply_event(tracker, scenario, event):
@@ -339,14 +388,16 @@ def same_bank_period(first, second):
 def write_cases(scenario, stream):
     results, epoch_ends = simulate(scenario, stream, 0)
     check_events(scenario, epoch_ends)
-    entries = [(record, record["buffer_end"] + WPB + 48 <= scenario.must_see_before) for record in results]
+    mark_overwrites(results)
+    entries = [(record, record["buffer_end"] + WPB + 48 <= scenario.must_see_before and scanned(scenario, record)
+                and not record["overwritten"] and not record["may_be_overwritten"]) for record in results]
 
     # A restarted channel counts its dumps from 1 again, so a key repeats. The
     # bench tells such records apart by the epoch count of the bank they sit in.
     keys = {}
     for record in results:
         for other in keys.get(record_key(record), []):
-            if same_bank_period(record, other):
+            if same_bank_period(record, other) and not other["overwritten"]:
                 raise ValueError("%s: record key %s repeats within epochs %s" % (scenario.name, record_key(record),
                                                                                  record["epoch_range"]))
         keys.setdefault(record_key(record), []).append(record)
@@ -369,8 +420,10 @@ def write_cases(scenario, stream):
         low, high = record["epoch_range"]
         lines.append("%08x" % (record["g"] | (record["dump_count"] << 16)))
         lines.append("%08x" % ((low & 0xFFFF) | ((high & 0xFFFF) << 16)))
-        lines.append("%08x" % ((1 if must_see else 0) | ((record["generation"] & 0xFF) << 8)))
-        lines.append("%08x" % record["buffer"])
+        flags = ((1 if must_see else 0) | (record.get("overwrites", False) << 1)
+                 | (record.get("may_overwrite", False) << 2) | (record.get("overwritten", False) << 3))
+        lines.append("%08x" % (flags | ((record["generation"] & 0xFF) << 8)))
+        lines.append("%08x" % (record["buffer"] | (record["buffer_end"] << 16)))
         lines += ["%08x" % word for word in record["record"]]
     lines.append("%08x" % 0xFFFFFFFF)
     prefix = os.path.join(CASES, "%s_lanes%d" % (scenario.name, scenario.layout.lanes))
@@ -386,6 +439,11 @@ def write_cases(scenario, stream):
     with open(prefix + "_setups.hex", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # an ENABLE carries the BUFFER_COUNT of the buffer that the model starts the channel with
+    for event in scenario.events:
+        if event["op"] == OP_ENABLE and (event["arg"] >> 8) & 1 and "start_count" in event:
+            event["extra"] = event["start_count"] | (1 << 16)
+
     lines = [HEADER]
     for event in sorted(scenario.events, key=lambda item: item["position"]):
         lines.append("%08x%08x%02x%06x%08x" % (event["position"], event["deadline"], event["op"],
@@ -393,7 +451,8 @@ def write_cases(scenario, stream):
     lines.append("%08x%08x%02x%06x%08x" % (0xFFFFFFFF, 0xFFFFFFFF, OP_END, 0, 0))
     with open(prefix + "_events.hex", "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return len(results), sum(1 for _, must in entries if must), alternatives, scenario.words
+    overwrites = sum(1 for record in results if record["overwrites"])
+    return len(results), sum(1 for _, must in entries if must), alternatives, scenario.words, overwrites
 
 
 # Building blocks of the runs
@@ -457,6 +516,9 @@ def add_scans(scenario, stream, first, last, every, final_flags=0):
     position = first
     while True:
         spot = quiet_position(position, epoch_ends)
+        for low, high in scenario.no_swaps:
+            if low <= spot <= high:
+                spot = quiet_position(high + 1, epoch_ends)
         if spot >= last:
             break
         scenario.event(spot, OP_SCAN)
@@ -493,6 +555,10 @@ def workload_run(layout, stream, satellites, rng, start_buffer, buffers):
         setups.append(satellite.setup(g, sample, rng, base, **variants[tile]))
     setup_channels(scenario, 12, setups, split_every=6)
     enable(scenario, start_buffer * WPB, range(layout.channels))
+    results, _ = simulate(scenario, stream)
+    first = {(record["buffer"], record["epoch_sample"]) for record in results if record["dump_count"] == 1}
+    if len(first) != 1:
+        raise ValueError("workload: first dumps fall at %s, not in one cycle of every pass" % sorted(first))
     add_scans(scenario, stream, (start_buffer + 2) * WPB, (buffers - 2) * WPB, 6 * WPB,
               FINAL_FIGURES | FINAL_FULL_SCHEDULE)
     return scenario
@@ -583,6 +649,13 @@ def channels_run(layout, stream, rng, buffers):
     scenario.event(restart_buffer * WPB + 4, OP_SETUP,
                    scenario.add_setup(quick_setup(scenario, g, rng, 35)) | (SELECT_START << 16))
     enable(scenario, restart_buffer * WPB, [g])
+
+    # a channel started in buffers 14 and 16 with no swap between its two records
+    twice = ([g for g in unused[:-2] if g != frozen.g] + second)[0]
+    setup_channels(scenario, 13 * WPB + 100, [quick_setup(scenario, twice, extra_rng, 40)])
+    enable(scenario, 14 * WPB, [twice])
+    enable(scenario, 16 * WPB, [twice])
+    scenario.no_swaps.append((record_window(15 * WPB - 1)[0], record_window(17 * WPB - 1)[1]))
     add_scans(scenario, stream, 5 * WPB + 200, (buffers - 2) * WPB, 3 * WPB)
     return scenario
 
@@ -662,6 +735,12 @@ def resets_run(layout, stream, rng, buffers):
     channels = layout.spread(5)
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 30 + 12 * g) for g in channels])
     enable(scenario, 2 * WPB, channels)
+
+    # a channel started in buffers 4 and 6, so that RECORD_OVERWRITE is set when the core reset comes
+    twice = [g for g in range(layout.channels) if g not in channels][0]
+    setup_channels(scenario, 3 * WPB + 200, [quick_setup(scenario, twice, rng, 40)])
+    enable(scenario, 4 * WPB, [twice])
+    enable(scenario, 6 * WPB, [twice])
     scenario.event(4 * WPB + 300, OP_SCAN)
 
     # AXI reset alone while channels run
@@ -708,7 +787,8 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(SEED)
     workload_start = 5
-    satellites = [Satellite(rng, tm.CODE_LENGTH - 16 - 13 * local + 0.35, workload_start * 2048,
+    # one code phase for every satellite, so that every workload channel dumps in the same cycle of its pass
+    satellites = [Satellite(rng, tm.CODE_LENGTH - 16 + 0.35, workload_start * 2048,
                             float(rng.uniform(-3e-5, 3e-5))) for local in range(6)]
 
     workload_buffers = 40
@@ -732,9 +812,11 @@ def main():
         for scenario in scenarios:
             if scenario.words > len(stream):
                 raise ValueError("%s needs more samples" % scenario.name)
-            records, must, alternatives, length = write_cases(scenario, stream)
-            print("lanes %d %-13s %6d words %4d records %4d to be seen %2d alternatives"
-                  % (lanes, scenario.name, length, records, must, alternatives))
+            records, must, alternatives, length, overwrites = write_cases(scenario, stream)
+            if scenario.name in ("channels", "resets") and overwrites == 0:
+                raise ValueError("%s: no record overwritten within a bank" % scenario.name)
+            print("lanes %d %-13s %6d words %4d records %4d to be seen %2d alternatives %2d overwrites"
+                  % (lanes, scenario.name, length, records, must, alternatives, overwrites))
 
 
 if __name__ == "__main__":
