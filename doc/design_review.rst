@@ -329,7 +329,10 @@ Each was checked against the design as it stood.
      - high
      - The start buffer is defined from the ENABLE command's completion, and
        the ``BUFFER_COUNT`` register lets software read it: equal reads
-       before and after the command give the start buffer.
+       before and after the command give the start buffer, while samples
+       stream. A pause of the stream exactly at a buffer boundary, a schedule
+       overrun and the first buffer after some flushes are stated as
+       exceptions, and the pause case is not in the testbench's runs.
      - testbench checks of ``BUFFER_COUNT`` and of every start
    * - R29
      - A dump of the old pass of a channel that is being re-tasked lands

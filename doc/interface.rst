@@ -202,11 +202,14 @@ if a read before the ENABLE command is written and a read after it completes
 both give ``n``, the channel started with buffer ``n``. If they differ, the
 start buffer is one of the two, and software disables the channel and
 enables it again. ``BUFFER_COUNT`` steps no later than the tiles sample their
-enables, so equal reads are never wrong, with two exceptions: during a
-schedule overrun, when the tiles start their schedules late and a channel can
-start one buffer early, and in the first buffer after a flush that follows
-the last word of a buffer, when the tiles still replay the buffer from before
-the flush. At its start the channel takes its code phase, code
+enables, so equal reads are never wrong while samples stream, with three
+exceptions. A tile begins the schedule of a buffer when the first word of the
+next buffer arrives, so if the sample stream pauses exactly at a buffer
+boundary, an ENABLE completed during the pause starts the channel one buffer
+early. During a schedule overrun the tiles start their schedules late, and a
+channel can also start one buffer early. In the first buffer after a flush
+that follows the last word of a buffer, the tiles still replay the buffer
+from before the flush. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
 channel stops it at the next schedule start; its partial sums are lost.
