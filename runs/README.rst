@@ -132,3 +132,33 @@ is the file named in the last column.
      - 0
      - 3,076 x 2,040 um
      - clock_trunks.rst
+   * - tile-7
+     - tile
+     - root buffer with listed tree roots: sign-off
+     - +0.480 (sign-off)
+     - 0.00
+     - +0.048 (sign-off)
+     - 0
+     - 0 (DRC deck: 0)
+     - 51.6%, port skew 0.691 ns fails
+     - clock_trunks.rst
+   * - tile-8
+     - tile
+     - no root buffer, wide clk pin: sign-off PASS
+     - +0.608 (sign-off)
+     - 0.00
+     - +0.031 (sign-off)
+     - 0
+     - 0 (DRC deck: 0)
+     - 51.65%
+     - final_signoff.rst
+   * - top-6
+     - top
+     - GDS, logic swept out of the channels after repair, final RTL
+     - +0.67
+     - 0.00
+     - +0.071 (flat)
+     - 0
+     - 0
+     - 3,076 x 2,039.5 um
+     - final_signoff.rst

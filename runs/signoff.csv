@@ -3,15 +3,15 @@ correlator_tile,bench_channels,20
 correlator_tile,bench_lanes,3
 correlator_tile,bench_schedule_cycles,3733
 correlator_tile,bench_turnaround_cycles,26
-correlator_tile,cell_area_um2,357722
+correlator_tile,cell_area_um2,342354
 correlator_tile,core_area_um2,1.15193e+06
 correlator_tile,die_area_um2,1.19808e+06
 correlator_tile,excepted_endpoints,0
 correlator_tile,exceptions,2
-correlator_tile,hold_slack_ns,0.047504
+correlator_tile,hold_slack_ns,0.030625
 correlator_tile,period_ns,8.333
-correlator_tile,power_mw,23.488
-correlator_tile,setup_slack_ns,0.480216
+correlator_tile,power_mw,23.4705
+correlator_tile,setup_slack_ns,0.607941
 correlator_tile,synth_cells,17676
 correlator_tile,timed_endpoints,10294
-correlator_tile,wire_length_um,1.26123e+06
+correlator_tile,wire_length_um,1.24666e+06
