@@ -162,3 +162,13 @@ is the file named in the last column.
      - 0
      - 3,076 x 2,039.5 um
      - final_signoff.rst
+   * - top-7
+     - top
+     - whole sign-off: PASS
+     - +0.667 (sign-off)
+     - 0.00
+     - +0.023 (sign-off)
+     - 0
+     - 0 (DRC deck: 0)
+     - 3,076 x 2,039.5 um, 83,308 cells over both levels
+     - final_signoff.rst

@@ -15,3 +15,21 @@ correlator_tile,setup_slack_ns,0.607941
 correlator_tile,synth_cells,17676
 correlator_tile,timed_endpoints,10294
 correlator_tile,wire_length_um,1.24666e+06
+tracker,bench_channels,20
+tracker,bench_lanes,3
+tracker,bench_schedule_cycles,3733
+tracker,bench_turnaround_cycles,26
+tracker,cell_area_um2,354049
+tracker,channels_over_plan,0
+tracker,core_area_um2,6.26678e+06
+tracker,die_area_um2,6.2735e+06
+tracker,excepted_endpoints,1440
+tracker,exceptions,8
+tracker,hold_slack_ns,0.022867
+tracker,max_delays_ns,8
+tracker,period_ns,8.333
+tracker,power_mw,109.194
+tracker,setup_slack_ns,0.666977
+tracker,synth_cells,15806
+tracker,timed_endpoints,13169
+tracker,wire_length_um,1.97759e+06
