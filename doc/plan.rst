@@ -360,7 +360,7 @@ and double spacing, at both levels. The target is at most 5.1 ns of insertion
 delay to every tile flop, measured flat at the slow corner, against about
 4.1 ns estimated.
 
-The RTL was frozen at commit ``aa23caf``, with the outlines above: the tile's
+The RTL was frozen at commit ``d6d8377``, with the outlines above: the tile's
 die 1,248 x 960 um with a core of 1,228.8 x 937.44 um, and the top's die
 3,076 x 2,039.5 um, the height falling 0.5 um short of 2,040 because the tile
 rows sit on the Metal3 track grid. Later RTL changes need a reason from a

@@ -2,8 +2,8 @@ Final sign-off runs
 ===================
 
 Both levels were run whole, with every check of the sign-off command, at
-commit ``de03cab``: the tile on the layout of its last flow change
-(``34295db``), the top on the layout built from the frozen RTL (``aa23caf``).
+commit ``c70f330``: the tile on the layout of its last flow change
+(``95af938``), the top on the layout built from the frozen RTL (``d6d8377``).
 The project's own checks ran on the same layouts.
 
 Tile
