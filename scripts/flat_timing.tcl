@@ -61,18 +61,32 @@ run_check flat_timing {
   }
 
   # Every driver with loads must have parasitics, or a net that a level's
-  # SPEF failed to reach would be timed as ideal.
+  # SPEF failed to reach would be timed as ideal. The report lists drivers
+  # only, so the loads are looked up on the driver's net.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   set missing {}
-  set driver ""
   foreach line [split $annotation "\n"] {
-    if { [regexp {^ (\S+)$} $line -> name] } {
-      set driver $name
-    } elseif { [regexp {^  \S} $line] && $driver ne "" } {
-      lappend missing $driver
-      set driver ""
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if { $driver eq "" } {
+      set driver [get_ports -quiet $name]
+    }
+    if { $driver eq "" } {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if { $net eq "" } {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $loads] + [llength $outputs] > 0 } {
+      lappend missing $name
     }
   }
   if { [llength $missing] > 0 } {

@@ -39,11 +39,17 @@ detailed_placement
 write_def $out/placed.def
 
 # Clock trunks on Metal4 and Metal5 with the double rule
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 assign_ndr -ndr clock_trunk -net clk
 assign_ndr -ndr clock_trunk -net clock_trunk
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# Trunk layers in the detailed router, through the flow's hook
+if { [info exists ::env(TRUNK_ROUTING_TCL)] && $::env(TRUNK_ROUTING_TCL) ne "" } {
+  source $::env(TRUNK_ROUTING_TCL)
+}
+
 global_route
 detailed_route -output_drc $out/route_drc.rpt
 write_def $out/routed.def

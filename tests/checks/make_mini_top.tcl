@@ -36,15 +36,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     set x [expr { $x + 25 }]
   }
 }
+
+# The clock root buffer stands at the clk pin, as in the top's clock tree, so
+# that the port net stays within pin access and takes no antenna jumper.
+set clock_pin [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+[[ord::get_db_block] findInst u_clock_root] setLocation \
+  [expr { ([$clock_pin xMin] + [$clock_pin xMax]) / 2 }] [$clock_pin yMax]
 detailed_placement
 write_def $out/top_placed.def
 
 # Trunks with the double rule
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach net {clk clock_root} {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+
+# Trunk layers in the detailed router, through the flow's hook
+if { [info exists ::env(TRUNK_ROUTING_TCL)] && $::env(TRUNK_ROUTING_TCL) ne "" } {
+  source $::env(TRUNK_ROUTING_TCL)
+}
+
 global_route
 detailed_route -output_drc $out/top_route_drc.rpt
 write_def $out/top_routed.def

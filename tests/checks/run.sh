@@ -41,8 +41,11 @@ mkdir -p "$work/mini"
 export SIM="${SIM:-}"
 
 # Stand-ins of the tile and the top: placed and routed DEFs, netlists and parasitics
+# The trunk hook is passed as the flow passes it, so the stand-in trunks are routed
+# like the real ones.
+trunk_routing="${TRUNK_ROUTING_TCL:-$project/tools/trunk_routing.tcl}"
 for level in tile top; do
-  if ! MINI_OUT="$work/mini" "$pnr" -threads 4 -exit -no_init "$here/make_mini_$level.tcl" \
+  if ! MINI_OUT="$work/mini" TRUNK_ROUTING_TCL="$trunk_routing" "$pnr" -threads 4 -exit -no_init "$here/make_mini_$level.tcl" \
        > "$work/make_mini_$level.log" 2>&1; then
     echo "cannot build the $level stand-in (log $work/make_mini_$level.log)"
     echo "0 passed, 1 failed"
