@@ -427,12 +427,8 @@ Result records
 --------------
 
 Each dump produces one 20-word record at word ``20*g`` of the active bank.
-A code period is 29.97 buffers and dumps fall during replay, so two dumps of
-one channel can land between two epoch strobes. The second record then
-replaces the first, and the sticky ``RECORD_OVERWRITE`` is set: it is set
-when a record is written for a channel that already has a record in the
-active bank since the last swap. It is cleared through ``CLEAR`` and by
-``rst_n``; a clear in the same cycle as a new overwrite loses.
+A bank holds at most one record of each channel, and no record is ever
+replaced (see the early swap below).
 Sums are sign extended to 32 bits, and 16-bit signed fields are two's
 complement.
 
@@ -478,6 +474,43 @@ core cycles after the later of its address and data handshakes. Records written 
 swap after reset carry epoch count 0. An AXI read takes its data from the
 bank that was the read bank when its address was accepted. Words of a bank
 that no record has been written to since reset read as unknown values.
+
+Early swap
+~~~~~~~~~~
+
+A channel's code period is 29.97 buffers and its dumps fall at buffer
+boundaries, so the time between two of its dumps is 29 or 30 buffers, and
+an epoch strobe interval (1 ms) is 29.97 buffers. A channel whose dumps lie
+within about one buffer of the strobe therefore dumps twice between two
+strobes about once in 30 intervals. The second record must not replace the
+first, so the banks swap before it is written:
+
+- When a record is due for channel ``g`` and the active bank already holds a
+  record of ``g`` written since the last swap, the banks swap first (an early
+  swap) and the record is written into the new active bank. An early swap
+  counts the epoch, raises ``irq`` and sets ``RESULT_OVERRUN`` exactly as a
+  swap at a strobe does, and it sets the sticky ``EARLY_SWAP`` status bit.
+- An early swap takes the place of the next strobe's swap: the first rising
+  edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
+  Only that one edge is absorbed, however many early swaps came before it.
+- If a strobe's swap is waiting for the record boundary when the record is
+  due, that swap is the one made, and it is not an early swap.
+
+A second record of a channel needs at least 29 buffers (0.97 ms) after the
+swap that opened the bank, and a strobe swap comes at least one strobe
+interval after the strobe that an early swap absorbed, so every bank stays
+active for at least 29 buffers. Software that clears ``irq`` within that
+time never loses a record. A record is lost only when software falls
+behind: a swap while ``irq`` is still high sets ``RESULT_OVERRUN``, and the
+bank that software was reading is written again.
+
+For example, with strobes at buffers 0, 29.97 and 59.94, a channel that
+dumps at buffers 0.5 and 29.5 has its second record at 29.5, before the
+strobe at 29.97. The banks swap at buffer 29.5 and that record goes into the
+new bank, the strobe at 29.97 swaps nothing, and the next swap is at the
+strobe at 59.94 unless another channel's second record comes first.
+``EARLY_SWAP`` is cleared through ``CLEAR`` and by ``rst_n``, and a clear in
+the same cycle as a new early swap loses.
 
 Schedule report
 ~~~~~~~~~~~~~~~
@@ -526,13 +559,13 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - 0x00000000
      - bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2 ``SAMPLE_OVERFLOW``, 3
        ``SCHEDULE_OVERRUN``, 4 read bank, 5 setup busy, 6
-       ``RECORD_OVERWRITE``
+       ``EARLY_SWAP``
    * - 0x00c
      - ``CLEAR``
      - WO
      -
      - write 1 to clear: bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2
-       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 6 ``RECORD_OVERWRITE``,
+       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 6 ``EARLY_SWAP``,
        8 ``LOOP_LATENCY`` and ``SCHEDULE_MAX``
    * - 0x010
      - ``EPOCH``
@@ -718,6 +751,11 @@ Where requests meet on one resource, the outcome is as follows.
      - served round robin; a tile's sums wait in the tile, never lost
    * - two epoch strobes before a record boundary
      - one swap
+   * - second record of a channel due while a strobe's swap waits
+     - the strobe's swap is made and the record goes into the new bank; no
+       early swap
+   * - early swap and ``EARLY_SWAP`` clear in the same cycle
+     - the early swap wins, ``EARLY_SWAP`` stays high
 
 Correlator tile
 ---------------

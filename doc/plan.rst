@@ -158,7 +158,8 @@ Units
    * - top
      - ``result_store``
      - two 512x32 result banks, swapped at a record boundary after each epoch
-       strobe, and the interrupt
+       strobe or early, before a channel's second record in one bank, and the
+       interrupt
    * - top
      - ``axi_slave``
      - AXI4-Lite slave and register file on the divided clock
