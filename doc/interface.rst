@@ -438,8 +438,9 @@ complement.
    * - word
      - content
    * - 0
-     - bits 7:0 ``g``, bits 9:8 cycle step (0, 1 for +1, 3 for -1), bits
-       31:16 epoch count of the bank
+     - bits 7:0 ``g``, bits 9:8 cycle step (0, 1 for +1, 3 for -1), bit 10
+       bank opened by an early swap ahead of its strobe, bits 31:16 epoch
+       count of the bank
    * - 1 to 8
      - ``S[0]`` to ``S[7]``, the prompt sums
    * - 9
@@ -479,38 +480,61 @@ Early swap
 ~~~~~~~~~~
 
 A channel's code period is 29.97 buffers and its dumps fall at buffer
-boundaries, so the time between two of its dumps is 29 or 30 buffers, and
-an epoch strobe interval (1 ms) is 29.97 buffers. A channel whose dumps lie
-within about one buffer of the strobe therefore dumps twice between two
-strobes about once in 30 intervals. The second record must not replace the
-first, so the banks swap before it is written:
+boundaries, so the time between two of its dumps is 30 buffers less 20
+cycles most of the time and 29 buffers and about 660 cycles once in about 34
+periods (at least 116,700 cycles of ``clk``). An epoch strobe interval (1 ms)
+is 29.97 buffers. A channel whose dumps lie within about one buffer of the
+strobe therefore dumps twice between two strobes now and then. The second
+record must not replace the first, so the banks swap before it is written.
 
-- When a record is due for channel ``g`` and the active bank already holds a
-  record of ``g`` written since the last swap, the banks swap first (an early
+The result store counts the cycles since the last swap (the age of the
+active bank, held at 112,000 once it gets there). When a record is due for
+channel ``g`` and the active bank already holds a record of ``g`` written
+since the last swap:
+
+- If the bank's age is 112,000 cycles or more, the banks swap first (an early
   swap) and the record is written into the new active bank. An early swap
   counts the epoch, raises ``irq`` and sets ``RESULT_OVERRUN`` exactly as a
   swap at a strobe does, and it sets the sticky ``EARLY_SWAP`` status bit.
-- An early swap takes the place of the next strobe's swap: the first rising
-  edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
-  Only that one edge is absorbed, however many early swaps came before it.
-- If a strobe's swap is waiting for the record boundary when the record is
-  due, that swap is the one made, and it is not an early swap.
+- If the bank is younger, the record is dropped and the sticky
+  ``RECORD_DROPPED`` status bit is set. A tracking channel never gets here,
+  since its dumps are at least 116,700 cycles apart. It happens to a channel
+  whose code rate is far off (a code period under 28 buffers), and to a
+  channel re-enabled too soon after its previous task's last record (see
+  Loop state).
 
-A second record of a channel needs at least 29 buffers (0.97 ms) after the
-swap that opened the bank, and a strobe swap comes at least one strobe
-interval after the strobe that an early swap absorbed, so every bank stays
-active for at least 29 buffers. Software that clears ``irq`` within that
-time never loses a record. A record is lost only when software falls
-behind: a swap while ``irq`` is still high sets ``RESULT_OVERRUN``, and the
-bank that software was reading is written again.
+An early swap takes the place of the next strobe's swap: the first rising
+edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
+An edge that is latched in the same cycle as the early swap is that edge.
+Only one edge is absorbed, however many early swaps came before it. If a
+strobe's swap is waiting for the record boundary when the record is due,
+that swap is the one made, and it is not an early swap. Records written
+after an early swap and before the edge that it absorbs have bit 10 of word 0
+set, so that software can tell that their bank opened ahead of its strobe.
+
+Every bank therefore stays active for at least 112,000 cycles (0.93 ms)
+while strobes come every 1 ms. Software that reads a bank and then clears
+``irq`` within that time never loses a record. A record is lost only when
+software falls behind: a swap while ``irq`` is still high sets
+``RESULT_OVERRUN``, and the bank that software was reading is written again.
+Software that clears ``irq`` before it has read the bank gets no warning of
+a swap during its reads.
 
 For example, with strobes at buffers 0, 29.97 and 59.94, a channel that
 dumps at buffers 0.5 and 29.5 has its second record at 29.5, before the
-strobe at 29.97. The banks swap at buffer 29.5 and that record goes into the
-new bank, the strobe at 29.97 swaps nothing, and the next swap is at the
-strobe at 59.94 unless another channel's second record comes first.
-``EARLY_SWAP`` is cleared through ``CLEAR`` and by ``rst_n``, and a clear in
-the same cycle as a new early swap loses.
+strobe at 29.97. The banks swap at buffer 29.5 and the record goes into the
+new bank with bit 10 of word 0 set. The strobe at 29.97 swaps nothing. The
+channel's next dump, about 30 buffers later at 59.5, is again a second record
+in a bank older than 112,000 cycles, so the banks swap early again before the
+strobe at 59.94. This repeats every period until the channel's dumps have
+drifted past the strobe, which can take 20 to 30 periods, so ``irq`` can
+lead the strobe by up to a buffer for that long. The records' dump counts
+(word 18) keep each channel's series in order throughout.
+
+``EARLY_SWAP`` and ``RECORD_DROPPED`` are cleared through ``CLEAR`` and by
+``rst_n``, and a clear in the same cycle as a new setting loses. ``rst_n``
+also clears the bank age, the absorbed-edge flag and the record marks of
+every channel.
 
 Schedule report
 ~~~~~~~~~~~~~~~
@@ -559,13 +583,14 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - 0x00000000
      - bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2 ``SAMPLE_OVERFLOW``, 3
        ``SCHEDULE_OVERRUN``, 4 read bank, 5 setup busy, 6
-       ``EARLY_SWAP``
+       ``EARLY_SWAP``, 7 ``RECORD_DROPPED``
    * - 0x00c
      - ``CLEAR``
      - WO
      -
      - write 1 to clear: bit 0 ``irq``, 1 ``RESULT_OVERRUN``, 2
-       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 6 ``EARLY_SWAP``,
+       ``SAMPLE_OVERFLOW``, 3 ``SCHEDULE_OVERRUN``, 6 ``EARLY_SWAP``, 7
+       ``RECORD_DROPPED``,
        8 ``LOOP_LATENCY`` and ``SCHEDULE_MAX``
    * - 0x010
      - ``EPOCH``
@@ -652,7 +677,11 @@ from the write response until the command is complete, at most 200 cycles of
 naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
 23, or a loop state word above 7, returns SLVERR and is dropped. The loop engine executes a command
 only between dumps, so a command is ordered behind every loop update
-already in its pipeline.
+already in its pipeline. Each setup beat into a tile can hold one of its
+context swaps for a cycle, and the schedule keeps 8 cycles in hand (see the
+plan's schedule budget), so while a tile's channels run, software sends that
+tile at most 8 setup beats per buffer (four ``ENABLE`` commands, which write
+two words each, or eight single-word commands).
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +745,11 @@ adjustment bit last sent. Words 4 to 7 are unused. Software sets words 0 to
 A channel is therefore started by these commands, in order: context words
 14, 15 and 18 to 23, loop state words 0 to 2, then ENABLE. To re-task a
 running channel, software disables it, waits two buffers (67 us) so that its
-last dump is through the loop engine, and then sets it up and enables it.
+last dump is through the loop engine and until ``EPOCH`` has changed, so that
+the old task's last record is in a bank of its own, and then sets it up and
+enables it. Enabled sooner, the new task's first record can fall into the
+bank that holds the old task's last record and is then dropped (see Early
+swap).
 
 Ordering
 --------
@@ -756,6 +789,12 @@ Where requests meet on one resource, the outcome is as follows.
        early swap
    * - early swap and ``EARLY_SWAP`` clear in the same cycle
      - the early swap wins, ``EARLY_SWAP`` stays high
+   * - early swap and a rising edge of ``epoch_strobe`` latched in the same
+       cycle
+     - that edge is the one the early swap absorbs
+   * - swap and a ``RESULT`` read of the bank that becomes active
+     - the read returns the word before or after the new record's write;
+       software reads a bank only between ``irq`` and the next swap
 
 Correlator tile
 ---------------

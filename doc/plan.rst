@@ -93,8 +93,11 @@ taken, and the epoch word is replayed). The loop engine takes one dump every
 tile can wait 3 x 21 = 63 cycles, and the three update beats of its own dump
 can hold a following swap for 3 more. The worst schedule is then
 5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, inside the 4,003 of the shortest
-buffer period. Setup commands run only while no dump waits, so they add
-nothing to it. The testbench's workload, with all 20 channels running,
+buffer period, with 8 cycles in hand. An early bank swap uses the same
+cycle between records as a swap at a strobe, so it adds nothing. Setup
+commands run only while no dump waits, but each setup beat into a tile can
+hold one of its context swaps for a cycle, so the specification limits
+software to 8 setup beats per tile and buffer while the tile's channels run. The testbench's workload, with all 20 channels running,
 measures 3,733 cycles.
 
 The sums do not wrap within the longest coherent integration of 1 ms. A lane
