@@ -346,9 +346,10 @@ Each was checked against the design as it stood.
        between two epoch strobes. The second record replaces the first and no
        flag shows the loss.
      - medium
-     - The sticky ``RECORD_OVERWRITE`` status bit is set when a channel's
-       record is written twice into one bank between swaps.
-     - testbench overwrite checks
+     - First a sticky ``RECORD_OVERWRITE`` status bit, which flagged the
+       loss but did not prevent it. Replaced by the early bank swap (R33 to
+       R39).
+     - testbench early swap run
    * - R31
      - After a reset of the core alone the tile's context can keep an
        adjustment bit of 1 while the loop engine's copy restarts at 0, so the
@@ -365,3 +366,92 @@ Each was checked against the design as it stood.
      - Already handled: ``dump_ready`` and ``update_valid`` reach their flops
        through one level of handshake logic, so beats move one a cycle.
      - workload run: ``turnaround_cycles`` 26
+
+Early bank swap
+---------------
+
+Case R30 showed that the flag alone does not keep records: with both the
+code period and the strobe interval at 29.97 buffers, a channel whose dumps
+lie near the strobe has two records in one bank about once in 30 intervals,
+in normal tracking. The banks now swap early, before a channel's second
+record in one bank. This changes the architecture after RTL freeze, so the
+changed plan was reviewed again against the requirements and the plan alone,
+by working cases through it. The findings below were fixed in the
+specification before the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R33
+     - A channel re-tasked soon after its old record (disable, wait two
+       buffers, set up, enable) dumps into the bank that holds the old
+       record about 4 buffers after the last swap. The early swap then comes
+       133 us after the last ``irq``, sets ``RESULT_OVERRUN`` and overwrites
+       the bank that software is reading.
+     - high
+     - An early swap needs a bank at least 112,000 cycles old; a younger
+       second record is dropped and sets ``RECORD_DROPPED``. The re-task
+       procedure waits for ``EPOCH`` to change before ENABLE.
+     - testbench early swap run
+   * - R34
+     - A channel with its code rate far off (period 20 buffers) makes an
+       early swap every 20 buffers and absorbs every strobe, so every bank
+       lasts 20 buffers and software that clears within 29 loses banks of
+       all channels.
+     - high
+     - As R33: no early swap in a bank younger than 112,000 cycles; such a
+       channel's extra records are dropped and flagged.
+     - testbench early swap run
+   * - R35
+     - The specification's example was wrong: the channel's next dump comes
+       before the following strobe too, so early swaps repeat every period
+       for 20 to 30 periods and ``irq`` leads the strobe by up to a buffer.
+     - medium
+     - Example and text corrected; records of an early bank carry bit 10 of
+       word 0.
+     - testbench early swap run, reference model
+   * - R36
+     - A strobe edge latched in the same cycle as an early swap was not
+       specified. Taken as a new swap, it would close the new bank 20
+       cycles later with one record in it.
+     - medium
+     - That edge is the one absorbed (ordering table).
+     - testbench early swap run
+   * - R37
+     - The worst schedule keeps 8 cycles of 4,003. Each setup beat into a
+       tile can hold a context swap a cycle, so two ``ENABLE`` commands'
+       beats at each of five swaps give 4,005 and a channel slips a buffer.
+       One more cycle per dump slot would cost 15.
+     - medium
+     - The early swap uses the existing cycle between records. Software
+       sends a tile at most 8 setup beats per buffer while its channels run.
+     - workload run (schedule); the limit on setup beats is not exercised by
+       a run
+   * - R38
+     - A record written after an early swap carries the same epoch count as
+       those after the absorbed strobe, so its time is ambiguous by one
+       epoch.
+     - low
+     - Bit 10 of word 0 marks records written between an early swap and the
+       edge it absorbs.
+     - testbench early swap run
+   * - R39
+     - A read of the bank that becomes active at a swap can return the old
+       word or the new record's word, and software that clears ``irq``
+       before reading gets no warning of a swap during its reads.
+     - low
+     - Stated in the ordering table and the early swap section: software
+       reads the bank, then clears ``irq``.
+     - none (a rule for software)
+
+Cases that passed: two channels' second records in a row, a strobe's swap
+waiting when a second record is due, code Doppler of a few ppm either way,
+schedule overruns and stream pauses (they only lengthen dump intervals),
+missing strobes, strobes at twice the rate (no early swaps), a late clear
+and a reset of the AXI domain alone.
