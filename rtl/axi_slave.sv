@@ -49,7 +49,7 @@ module axi_slave
   input  logic        result_overrun,
   input  logic        sample_overflow,
   input  logic        schedule_overrun,
-  input  logic        record_overwrite,
+  input  logic        early_swap,
   input  logic        read_bank,
   input  logic [15:0] epoch_count,
   input  logic [7:0]  loop_latency,
@@ -60,7 +60,7 @@ module axi_slave
   output logic        clear_result_overrun,
   output logic        clear_sample_overflow,
   output logic        clear_schedule_overrun,
-  output logic        clear_record_overwrite,
+  output logic        clear_early_swap,
   output logic        clear_latency,
   output logic        result_request,
   output logic        result_bank,
@@ -309,7 +309,7 @@ module axi_slave
     case (read_address)
       ADDRESS_ID: register_value = ID_VALUE;
       ADDRESS_CONFIG: register_value = CONFIG_VALUE;
-      ADDRESS_STATUS: register_value = {25'd0, record_overwrite, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
+      ADDRESS_STATUS: register_value = {25'd0, early_swap, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
       ADDRESS_CLEAR: register_value = 32'd0;
       ADDRESS_EPOCH: register_value = {16'd0, epoch_count};
       ADDRESS_LOOP_LATENCY: register_value = {24'd0, loop_latency};
@@ -390,7 +390,7 @@ module axi_slave
   assign clear_result_overrun = clear_bits[1] && axi_edge;
   assign clear_sample_overflow = clear_bits[2] && axi_edge;
   assign clear_schedule_overrun = clear_bits[3] && axi_edge;
-  assign clear_record_overwrite = clear_bits[4] && axi_edge;
+  assign clear_early_swap = clear_bits[4] && axi_edge;
   assign clear_latency = clear_bits[5] && axi_edge;
 
 endmodule

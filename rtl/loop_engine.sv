@@ -27,6 +27,7 @@ module loop_engine
   output logic [8:0]   record_address,
   output logic [31:0]  record_data,
   output logic         record_open,
+  output logic         record_repeat,
   input  logic [15:0]  epoch_count,
   input  logic [15:0]  k_c1,
   input  logic [15:0]  k_c2,
@@ -48,10 +49,8 @@ module loop_engine
   output logic [7:0]   loop_latency,
   output logic [12:0]  schedule_max,
   output logic         schedule_overrun,
-  output logic         record_overwrite,
   input  logic         clear_latency,
-  input  logic         clear_schedule_overrun,
-  input  logic         clear_record_overwrite
+  input  logic         clear_schedule_overrun
 );
 
   // front steps, counted from the first beat
@@ -138,7 +137,6 @@ module loop_engine
   logic [15:0]  next_count;
   logic         commit;
   logic         record_busy;
-  logic         overwrite;
 
   logic         update_busy;
   logic         update_taken;
@@ -462,23 +460,13 @@ module loop_engine
     .adjustment       (adjustment),
     .epoch_count      (epoch_count),
     .busy             (record_busy),
-    .overwrite        (overwrite),
+    .record_repeat    (record_repeat),
     .record_write     (record_write),
     .record_address   (record_address),
     .record_data      (record_data)
   );
 
   assign record_open = record_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_overwrite <= 1'b0;
-    end else if (overwrite) begin
-      record_overwrite <= 1'b1;
-    end else if (clear_record_overwrite) begin
-      record_overwrite <= 1'b0;
-    end
-  end
 
   // setup commands
   // An enable first clears context word 16 and loop state word 3, so the adjustment bits of tile and engine agree.

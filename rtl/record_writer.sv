@@ -5,8 +5,9 @@
 // and are overwritten by the next dump, so they are read straight from the
 // engine registers. Word 0 goes last, when the record is already open,
 // because the epoch count may change in the cycle before a record opens.
-// Each channel with a record in the active bank is marked, so a second record
-// before the next swap raises overwrite.
+// Each channel with a record in the active bank is marked, and a second record
+// of a marked channel asks the result store for an early swap in the cycle
+// before its first word, so the record goes into the new bank.
 module record_writer
   import tracker_pkg::*;
 (
@@ -34,7 +35,7 @@ module record_writer
   input  logic [31:0]  adjustment,
   input  logic [15:0]  epoch_count,
   output logic         busy,
-  output logic         overwrite,
+  output logic         record_repeat,
   output logic         record_write,
   output logic [8:0]   record_address,
   output logic [31:0]  record_data
@@ -47,6 +48,7 @@ module record_writer
   logic        record_first;
   logic        written_epoch;
   logic        swapped;
+  logic        repeated;
   logic [CHANNELS-1:0] written;
 
   // record slots
@@ -144,17 +146,20 @@ module record_writer
   end
 
   // records in the active bank
-  // The check waits for the first word at the store port, because a swap can
-  // still fall in the cycle between the start and that word.
+  // The mark is read at the start and the request goes out in the next cycle,
+  // the free one before the first word. A swap shows in swapped only a cycle
+  // after it is made, so swapped is checked in both cycles.
   assign swapped = epoch_count[0] != written_epoch;
-  assign overwrite = record_first && written[record_channel] && !swapped;
+  assign record_repeat = repeated && !swapped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_epoch <= 1'b0;
+      repeated <= 1'b0;
       written <= '0;
     end else begin
       written_epoch <= epoch_count[0];
+      repeated <= start && written[channel] && !swapped;
       for (int index = 0; index < CHANNELS; index++) begin
         if (record_first && record_channel == 5'(index)) begin
           written[index] <= 1'b1;

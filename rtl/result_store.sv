@@ -1,7 +1,9 @@
 // The loop engine writes records into the active result bank while software reads the other
 // one. A rising edge of epoch_strobe is latched, and the banks swap in the first cycle in which
-// no record is open, which also counts the epoch and raises irq. AXI reads wait for a cycle in
-// which their bank is not written and finish from the bank chosen when they were accepted.
+// no record is open, which also counts the epoch and raises irq. A record of a channel that the
+// active bank already holds swaps the banks early, in the free cycle before its first word, and
+// the next strobe edge then swaps nothing. AXI reads wait for a cycle in which their bank is not
+// written and finish from the bank chosen when they were accepted.
 module result_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,11 +14,14 @@ module result_store (
   input  logic [8:0]  record_address,
   input  logic [31:0] record_data,
   input  logic        record_open,
+  input  logic        record_repeat,
   output logic [15:0] epoch_count,
   output logic        read_bank,
   output logic        result_overrun,
+  output logic        early_swap,
   input  logic        clear_irq,
   input  logic        clear_overrun,
+  input  logic        clear_early_swap,
   input  logic        read_request,
   input  logic        read_request_bank,
   input  logic [8:0]  read_request_address,
@@ -27,8 +32,12 @@ module result_store (
   logic        strobe_in;
   logic        strobe_last;
   logic        strobe_rise;
+  logic        strobe_absorbed;
+  logic        strobe_request;
+  logic        swap_request;
   logic        swap_pending;
   logic        swap;
+  logic        early;
   logic        read_conflict;
   logic        read_issue;
   logic [2:0]  read_stage;
@@ -53,7 +62,12 @@ module result_store (
   assign strobe_rise = strobe_in && !strobe_last;
 
   // bank swap
-  assign swap = (swap_pending || strobe_rise) && !record_open;
+  // A repeated record only asks in the free cycle before its first word, and a
+  // strobe swap waiting for that cycle is made in its place.
+  assign strobe_request = strobe_rise && !strobe_absorbed;
+  assign swap_request = swap_pending || strobe_request;
+  assign swap = (swap_request || record_repeat) && !record_open;
+  assign early = swap && !swap_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +75,7 @@ module result_store (
       read_bank <= 1'b0;
       epoch_count <= 16'd0;
     end else begin
-      swap_pending <= (swap_pending || strobe_rise) && record_open;
+      swap_pending <= swap_request && record_open;
       if (swap) begin
         read_bank <= !read_bank;
         epoch_count <= epoch_count + 16'd1;
@@ -69,11 +83,25 @@ module result_store (
     end
   end
 
-  // interrupt and overrun
+  // strobe edge taken by an early swap
+  // An edge in the cycle of an early swap can only be the one that an earlier
+  // early swap absorbs, so the flag stays set for the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_absorbed <= 1'b0;
+    end else if (early) begin
+      strobe_absorbed <= 1'b1;
+    end else if (strobe_rise) begin
+      strobe_absorbed <= 1'b0;
+    end
+  end
+
+  // interrupt and sticky flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
       result_overrun <= 1'b0;
+      early_swap <= 1'b0;
     end else begin
       if (swap) begin
         irq <= 1'b1;
@@ -84,6 +112,11 @@ module result_store (
         result_overrun <= 1'b1;
       end else if (clear_overrun) begin
         result_overrun <= 1'b0;
+      end
+      if (early) begin
+        early_swap <= 1'b1;
+      end else if (clear_early_swap) begin
+        early_swap <= 1'b0;
       end
     end
   end

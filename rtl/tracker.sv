@@ -75,9 +75,11 @@ module tracker
   logic [8:0]   record_address;
   logic [31:0]  record_data;
   logic         record_open;
+  logic         record_repeat;
   logic [15:0]  epoch_count;
   logic         read_bank;
   logic         result_overrun;
+  logic         early_swap;
   logic         result_request;
   logic         result_bank;
   logic [8:0]   result_address;
@@ -104,12 +106,11 @@ module tracker
   logic [7:0]   loop_latency;
   logic [12:0]  schedule_max;
   logic         schedule_overrun;
-  logic         record_overwrite;
   logic         clear_irq;
   logic         clear_result_overrun;
   logic         clear_sample_overflow;
   logic         clear_schedule_overrun;
-  logic         clear_record_overwrite;
+  logic         clear_early_swap;
   logic         clear_latency;
 
   // reset synchronizers
@@ -310,6 +311,7 @@ module tracker
     .record_address         (record_address),
     .record_data            (record_data),
     .record_open            (record_open),
+    .record_repeat          (record_repeat),
     .epoch_count            (epoch_count),
     .k_c1                   (k_c1),
     .k_c2                   (k_c2),
@@ -331,10 +333,8 @@ module tracker
     .loop_latency           (loop_latency),
     .schedule_max           (schedule_max),
     .schedule_overrun       (schedule_overrun),
-    .record_overwrite       (record_overwrite),
     .clear_latency          (clear_latency),
-    .clear_schedule_overrun (clear_schedule_overrun),
-    .clear_record_overwrite (clear_record_overwrite)
+    .clear_schedule_overrun (clear_schedule_overrun)
   );
 
   // results
@@ -348,11 +348,14 @@ module tracker
     .record_address       (record_address),
     .record_data          (record_data),
     .record_open          (record_open),
+    .record_repeat        (record_repeat),
     .epoch_count          (epoch_count),
     .read_bank            (read_bank),
     .result_overrun       (result_overrun),
+    .early_swap           (early_swap),
     .clear_irq            (clear_irq),
     .clear_overrun        (clear_result_overrun),
+    .clear_early_swap     (clear_early_swap),
     .read_request         (result_request),
     .read_request_bank    (result_bank),
     .read_request_address (result_address),
@@ -404,7 +407,7 @@ module tracker
     .result_overrun         (result_overrun),
     .sample_overflow        (sample_overflow),
     .schedule_overrun       (schedule_overrun),
-    .record_overwrite       (record_overwrite),
+    .early_swap             (early_swap),
     .read_bank              (read_bank),
     .epoch_count            (epoch_count),
     .loop_latency           (loop_latency),
@@ -415,7 +418,7 @@ module tracker
     .clear_result_overrun   (clear_result_overrun),
     .clear_sample_overflow  (clear_sample_overflow),
     .clear_schedule_overrun (clear_schedule_overrun),
-    .clear_record_overwrite (clear_record_overwrite),
+    .clear_early_swap       (clear_early_swap),
     .clear_latency          (clear_latency),
     .result_request         (result_request),
     .result_bank            (result_bank),
