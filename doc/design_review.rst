@@ -421,7 +421,8 @@ specification before the RTL change.
        specified. Taken as a new swap, it would close the new bank 20
        cycles later with one record in it.
      - medium
-     - That edge is the one absorbed (ordering table).
+     - Such an edge makes that swap the strobe's swap, so no swap is left
+       pending (ordering table).
      - testbench early swap run
    * - R37
      - The worst schedule keeps 8 cycles of 4,003. Each setup beat into a

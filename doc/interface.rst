@@ -439,8 +439,8 @@ complement.
      - content
    * - 0
      - bits 7:0 ``g``, bits 9:8 cycle step (0, 1 for +1, 3 for -1), bit 10
-       bank opened by an early swap ahead of its strobe, bits 31:16 epoch
-       count of the bank
+       record due between an early swap and the strobe edge it absorbs, bits
+       31:16 epoch count of the bank
    * - 1 to 8
      - ``S[0]`` to ``S[7]``, the prompt sums
    * - 9
@@ -505,12 +505,14 @@ since the last swap:
 
 An early swap takes the place of the next strobe's swap: the first rising
 edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
-An edge that is latched in the same cycle as the early swap is that edge.
 Only one edge is absorbed, however many early swaps came before it. If a
-strobe's swap is waiting for the record boundary when the record is due,
-that swap is the one made, and it is not an early swap. Records written
-after an early swap and before the edge that it absorbs have bit 10 of word 0
-set, so that software can tell that their bank opened ahead of its strobe.
+strobe's swap is waiting for the record boundary when the record is due, or
+an edge is latched in the cycle in which the early swap would be made, that
+swap is the strobe's swap and not an early swap, and the absorbed-edge flag
+stays as it was. A record that is due after an early swap and before the
+edge that it absorbs has bit 10 of word 0 set, so that software can tell
+that its bank opened ahead of its strobe; the bit is decided in the cycle in
+which the record is due.
 
 Every bank therefore stays active for at least 112,000 cycles (0.93 ms)
 while strobes come every 1 ms. Software that reads a bank and then clears
@@ -789,9 +791,10 @@ Where requests meet on one resource, the outcome is as follows.
        early swap
    * - early swap and ``EARLY_SWAP`` clear in the same cycle
      - the early swap wins, ``EARLY_SWAP`` stays high
-   * - early swap and a rising edge of ``epoch_strobe`` latched in the same
-       cycle
-     - that edge is the one the early swap absorbs
+   * - a second record due and a rising edge of ``epoch_strobe`` latched in
+       the cycle of the early swap
+     - one swap, the strobe's; not an early swap, and the absorbed-edge flag
+       is unchanged
    * - swap and a ``RESULT`` read of the bank that becomes active
      - the read returns the word before or after the new record's write;
        software reads a bank only between ``irq`` and the next swap
