@@ -70,9 +70,12 @@ tile-abstract: tile-finish
 $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_RESULTS)/6_final.odb
 	cd $(TILE_RESULTS) && ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
 	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ ABSTRACT_LEF=$(TILE_BUILD)/$(TILE).lef \
-	  ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$*).lib $(foreach sram,$(TILE_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner_$*).lib)" \
+	  ABSTRACT_LIBS="$(call tile_libs,$*)" \
 	  DESIGN_NAME=$(TILE) FLOW_SDC=$(abspath $(TILE_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/abstract.tcl,$(TILE_BUILD)/abstract_$*.log)
+
+# Every session of the views writes the LEF as well.
+$(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE)_slow.lib
 
 corner_slow := slow_1p08V_125C
 corner_typ  := typ_1p20V_25C
@@ -80,6 +83,14 @@ corner_fast := fast_1p32V_m40C
 sram_corner_slow := slow_1p08V_125C
 sram_corner_typ  := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
+
+# Liberty files of a level at one corner
+# $(call tile_libs,CORNER), $(call top_libs,CORNER)
+tile_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$(1)).lib \
+            $(foreach sram,$(TILE_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner_$(1)).lib)
+top_libs  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$(1)).lib \
+            $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner_$(1)).lib) \
+            $(TILE_BUILD)/$(TILE)_$(1).lib
 
 # ECO on the routed tile
 # ECO names a script of edits. The round runs in a variant of its own, so the
@@ -106,7 +117,7 @@ TOP_SRAMS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_LIBERTY := $(CELL_LIB) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram))) $(TILE_BUILD)/$(TILE)_slow.lib
 TOP_LEFS    := $(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef
 
-.PHONY: top-synth $(addprefix top-,$(STAGES) place finish)
+.PHONY: top-synth $(addprefix top-,$(STAGES) place finish) top-abstract
 top: top-finish
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -126,6 +137,20 @@ top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+
+# Timing views of the routed top, as for the tile
+TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
+top-abstract: top-finish
+	$(MAKE) $(TOP_VIEWS)
+
+$(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD)/$(TILE)_%.lib
+	cd $(TOP_RESULTS) && ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+	  ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ ABSTRACT_LEF=$(TOP_BUILD)/$(TOP).lef \
+	  ABSTRACT_LIBS="$(call top_libs,$*)" \
+	  DESIGN_NAME=$(TOP) FLOW_SDC=$(abspath $(TOP_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,flow/scripts/abstract.tcl,$(TOP_BUILD)/abstract_$*.log)
+
+$(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
 
 # Sign-off of every level from a clean build, then the project's own checks;
 # every step runs, and any failure fails the target at the end
