@@ -188,18 +188,86 @@ picture: $(TOP_BUILD)/final.def
 	  PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=600 PICTURE_PNG=doc/tracker_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-# Hand-off views of both levels, gathered in one folder
+# Hand-off views of both levels
+# handoff builds the tile and then the top, in turn because the top reads the
+# tile's views, and gathers the views. handoff-views writes and gathers them
+# from the layouts as they stand, without a new layout.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: tile top
-	mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP).v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/$(TOP).sdc
-	cp $(TILE_BUILD)/final.gds $(HANDOFF)/$(TILE).gds
-	cp $(TILE_BUILD)/final.v $(HANDOFF)/$(TILE).v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/$(TILE).spef
-	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/$(TILE).sdc
-	cp $(TILE_BUILD)/$(TILE).lef $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib) $(HANDOFF)/
-	cp constraints/$(TOP).sdc constraints/$(TILE).sdc constraints/grade.tcl $(HANDOFF)/
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_VIEWS := $(HANDOFF)/grade.tcl \
+  $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level),.gds .v .lef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) tile
+	$(MAKE) top
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF):
+	mkdir -p $@
+
+$(HANDOFF)/%.gds: $(BUILD)/%/final.gds | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(BUILD)/%/final.v | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TILE).lef: $(TILE_BUILD)/$(TILE).lef | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef: $(TOP_BUILD)/$(TOP).lef | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE)_%.lib | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(TOP_BUILD)/$(TOP)_%.lib | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/grade.tcl: constraints/grade.tcl | $(HANDOFF)
+	cp $< $@
+
+# Parasitics, extracted at each corner
+# Typical takes the flow's own rules. Slow and fast take them scaled entry by
+# entry by the kit's max and min rules against its nominal ones.
+KIT_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+kit_rules_slow := $(KIT_RULES).max.magic.rules
+kit_rules_typ  :=
+kit_rules_fast := $(KIT_RULES).min.magic.rules
+
+# $(call extract,LEVEL,CORNER)
+define extract
+	cd $(call results,$(1)) && HANDOFF_ODB=6_final.odb HANDOFF_SPEF=$@ \
+	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_KIT_NOMINAL=$(KIT_RULES).nom.magic.rules \
+	  HANDOFF_KIT_CORNER=$(kit_rules_$(2)) HANDOFF_CORNER_RULES=$(BUILD)/$(1)/rcx_$(2).rules \
+	  $(call pnr_run,flow/scripts/handoff.tcl,$(BUILD)/$(1)/extract_$(2).log)
+endef
+
+$(HANDOFF)/$(TILE)_%.spef: $(TILE_RESULTS)/6_final.odb | $(HANDOFF)
+	$(call extract,$(TILE),$*)
+
+$(HANDOFF)/$(TOP)_%.spef: $(TOP_RESULTS)/6_final.odb | $(HANDOFF)
+	$(call extract,$(TOP),$*)
+
+# Constraints of each mode, as the timer resolves them on the routed level
+# $(call resolve_constraints,LEVEL,MODE,SDC,LIBS)
+define resolve_constraints
+	cd $(call results,$(1)) && HANDOFF_ODB=6_final.odb HANDOFF_SDC=$@ HANDOFF_MODE=$(2) \
+	  FLOW_SDC=$(abspath $(3)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call $(4),$(corner))" \
+	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)_$(corner).spef) \
+	  $(call pnr_run,flow/scripts/handoff.tcl,$(BUILD)/$(1)/constraints_$(2).log)
+endef
+
+$(HANDOFF)/$(TILE)_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) constraints/grade.tcl \
+                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).spef)
+	$(call resolve_constraints,$(TILE),$*,$(TILE_SDC),tile_libs)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade.tcl \
+                         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(TILE_BUILD)/$(TILE)_$(corner).lib)
+	$(call resolve_constraints,$(TOP),$*,$(TOP_SDC),top_libs)
+
