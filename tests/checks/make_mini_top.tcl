@@ -38,7 +38,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The clock root buffer stands at the clk pin, as in the top's clock tree, so
-# that the port net stays within pin access and takes no antenna jumper.
+# that the port net stays within pin access and takes no antenna jumper. The
+# spine buffer stays at mid-height, so the net between them is a trunk up the
+# centre column.
 set clock_pin [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
 [[ord::get_db_block] findInst u_clock_root] setLocation \
   [expr { ([$clock_pin xMin] + [$clock_pin xMax]) / 2 }] [$clock_pin yMax]
@@ -48,7 +50,7 @@ write_def $out/top_placed.def
 # Trunks with the double rule
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-foreach net {clk clock_root} {
+foreach net {clk clock_root axi_clk} {
   assign_ndr -ndr clock_trunk -net $net
 }
 

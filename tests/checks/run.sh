@@ -90,10 +90,33 @@ clock_route() {
 }
 export -f clock_route
 expect clock_route pass clock_route "$mini/routed.def"
-expect clock_route_top pass env CHECK_LEVEL=tracker CHECK_DEF="$mini/top_routed.def" TILE_LEF="$mini/correlator_tile.lef" \
-  "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
 sed 's/ + NONDEFAULTRULE clock_trunk//' "$mini/routed.def" > "$work/narrow_trunk.def"
 expect clock_route_narrow "FAIL trunk:segments" clock_route "$work/narrow_trunk.def"
+
+# The same at the top, whose clock_root trunk runs from the clk pin to the
+# spine buffer at mid-height: its longest wire moved to Metal3, and apart from
+# that drawn at default width. Were there no such wire, both copies would
+# equal the good DEF and both expectations would fail.
+clock_route_top() {
+  CHECK_LEVEL=tracker CHECK_DEF="$1" TILE_LEF="$mini/correlator_tile.lef" \
+    "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
+}
+export -f clock_route_top
+expect clock_route_top pass clock_route_top "$mini/top_routed.def"
+trunk_wire=$(awk '
+  $1 == "-" { trunk = ($2 == "clock_root") }
+  trunk && $1 == "NEW" && $2 ~ /^Metal[45]$/ && $3 == "(" && $7 == "(" && NF == 10 {
+    span = ($8 == "*") ? $9 - $5 : $8 - $4
+    if (span < 0) span = -span
+    if (span > longest) { longest = span; line = NR }
+  }
+  END { print line }' "$mini/top_routed.def")
+awk -v line="$trunk_wire" 'NR == line { sub(/Metal[45]/, "Metal3") } { print }' "$mini/top_routed.def" \
+  > "$work/top_metal3_trunk.def"
+awk -v line="$trunk_wire" 'NR == line { sub(/Metal[45]/, "& TAPER") } { print }' "$mini/top_routed.def" \
+  > "$work/top_narrow_trunk.def"
+expect clock_route_top_metal3 "FAIL trunk:segments" clock_route_top "$work/top_metal3_trunk.def"
+expect clock_route_top_narrow "FAIL trunk:segments" clock_route_top "$work/top_narrow_trunk.def"
 
 # Scan shift, against a stitch report that claims one flop too many
 printf 'chain %d clocks {clk} length 2\n' 0 1 2 3 > "$work/chains.txt"
