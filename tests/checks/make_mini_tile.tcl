@@ -55,6 +55,7 @@ detailed_route -output_drc $out/route_drc.rpt
 write_def $out/routed.def
 write_verilog $out/routed.v
 write_abstract_lef $out/correlator_tile.lef
+write_db $out/routed.odb
 
 # Parasitics of the routed stand-in
 define_process_corner -ext_model_index 0 slow

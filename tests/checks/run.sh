@@ -55,6 +55,23 @@ done
 mini="$work/mini"
 export here project work pnr timer mini
 
+# Timing views of the stand-in tile at the two corners, written as the flow
+# writes the tile's
+platform="$FLOW_HOME/platforms/ihp-sg13g2"
+sram_lib="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+for corner in slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C; do
+  IFS=: read -r name cells macros <<< "$corner"
+  if ! ABSTRACT_ODB="$mini/routed.odb" ABSTRACT_SPEF="$mini/routed.spef" ABSTRACT_CORNER="$name" \
+       ABSTRACT_LIB="$mini/correlator_tile_$name.lib" DESIGN_NAME=correlator_tile PLATFORM_DIR="$platform" \
+       ABSTRACT_LIBS="$platform/lib/sg13g2_stdcell_$cells.lib $sram_lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$macros.lib \
+         $sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$macros.lib" FLOW_SDC="$project/constraints/correlator_tile.sdc" \
+       "$pnr" -exit -no_init "$project/flow/scripts/abstract.tcl" > "$work/tile_view_$name.log" 2>&1; then
+    echo "cannot write the $name view of the tile stand-in (log $work/tile_view_$name.log)"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
 # Floorplan check
 floorplan() {
   CHECK_LEVEL=correlator_tile CHECK_DEF="$1" CHECK_SETTINGS="${2:-$here/mini_tile_targets.tcl}" \
@@ -155,6 +172,26 @@ expect flat_timing pass flat "$here/mini_top.sdc"
 expect flat_timing_late "FAIL insertion" flat "$work/late_clock.sdc"
 awk '{ print } /^\*END/ { exit }' "$mini/top_routed.spef" > "$work/first_net.spef"
 expect flat_timing_unannotated "FAIL parasitics" flat "$here/mini_top.sdc" "$work/first_net.spef"
+
+# Clock skew report of both stand-ins, then the top with the tree buffer behind
+# its divider gate swapped for a delay cell, with only the first net of its
+# parasitics, and with no parasitics at all
+clock_skew() {
+  CHECK_LEVEL=correlator_tile CHECK_DEF="$mini/routed.def" CLOCK_SKEW_SPEF="$mini/routed.spef" \
+    "$pnr" -exit -no_init "$project/scripts/clock_skew_report.tcl"
+}
+clock_skew_top() {
+  CHECK_LEVEL=tracker CHECK_DEF="$1" TILE_LEF="$mini/correlator_tile.lef" CLOCK_SKEW_SPEF="${2:-$mini/top_routed.spef}" \
+    CLOCK_SKEW_SDC="$here/mini_top.sdc" CHECK_PROJECT="$project" \
+    "$pnr" -exit -no_init "$project/scripts/clock_skew_report.tcl"
+}
+export -f clock_skew clock_skew_top
+expect clock_skew pass clock_skew
+expect clock_skew_top pass clock_skew_top "$mini/top_routed.def"
+sed 's/^    - u_axi_tree sg13g2_buf_4 /    - u_axi_tree sg13g2_dlygate4sd3_1 /' "$mini/top_routed.def" > "$work/late_branch.def"
+expect clock_skew_late_branch "FAIL slow:u_clock_divider_u_gate_u_cell" clock_skew_top "$work/late_branch.def"
+expect clock_skew_unannotated "FAIL slow:parasitics" clock_skew_top "$mini/top_routed.def" "$work/first_net.spef"
+expect clock_skew_no_parasitics "FAIL slow could not run" clock_skew_top "$mini/top_routed.def" "$work/missing.spef"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
