@@ -271,7 +271,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade
                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(TILE_BUILD)/$(TILE)_$(corner).lib)
 	$(call resolve_constraints,$(TOP),$*,$(TOP_SDC),top_libs)
 
-# Pin tables of both levels; the top's is part of the integration notes
+# Pin tables of both levels, the top's for the integration notes
 .PHONY: pin-table
 pin-table: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.def
 	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --root $(PROJECT) --output doc/$(TOP)_pins.rst

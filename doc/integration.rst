@@ -4,81 +4,383 @@ Integration notes
 The tracker is delivered as one hard macro, ``tracker``, with the four
 correlator tiles and all 15 SRAMs inside it. These notes are for the team that
 places it on a die. What the ports and registers do is in the interface
-specification; the floorplan and clocking are in the plan.
+specification, and the floorplan and clocking are in the plan.
 
-Views
------
-
-``make handoff`` builds both levels from the repository and gathers their
-views in ``build/handoff/``: GDS, routed netlist, SPEF and the flow's final
-SDC of each level, the tile's LEF and Liberty views, and the constraints with
-the grade script. The views come from these files of the top, in
-``build/tracker/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-   * - GDS
-     - ``final.gds``
-   * - routed netlist
-     - ``final.v``
-   * - synthesized netlist
-     - ``synth.v``
-   * - routed database, as DEF
-     - ``final.def``
-   * - parasitics, one file a corner
-     - ``results/ihp-sg13g2/tracker/base/6_final.spef`` and sign-off's
-       ``parasitics/CORNER.spef``
-   * - constraints
-     - ``constraints/tracker.sdc`` with ``constraints/grade.tcl``, mode by
-       ``SIGNOFF_MODE`` (``func`` or ``shift``)
-
-The tile's views (``correlator_tile.lef`` and ``correlator_tile_slow.lib``,
-``_typ.lib`` and ``_fast.lib``) are written to ``build/correlator_tile/``,
-each Liberty file in a session of its own so that the fast view carries fast
-clock-to-output times.
+Figures here come from the layouts that passed sign-off in runs tile-8 and
+top-7 of the run table, and from the hand-off views written from those
+layouts. Any new layout needs them measured again.
 
 Outline and pins
 ----------------
 
-The macro is 3,076 x 2,040 um. The sample interface enters on the west edge
-at mid-height, the AXI4-Lite port, ``epoch_strobe`` and ``irq`` on the east
-edge (Metal3 and Metal5, spread over three groups), and ``clk``, ``rst_n`` and
-the test ports on the south edge below the centre. Signals inside use Metal1
-to TopMetal1, so the parent may route over the macro on TopMetal2 only, away
-from the supply straps.
+The macro is 3,076 x 2,039.5 um. The height falls 0.5 um short of the 2,040 um
+derived in the plan, because the tile rows sit on the Metal3 track grid. The
+north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 32 46
+
+   * - edge
+     - layer
+     - pins
+     - place
+   * - west
+     - Metal3
+     - 11: ``sample_clk``, ``sample_rst_n``, ``sample_valid``,
+       ``sample_i``, ``sample_q``
+     - y = 1,015.56 to 1,023.96 um, at the mouth of the middle channel
+   * - east
+     - Metal3 and Metal5 in turn
+     - 118: the AXI4-Lite ports, ``axi_aclk``, ``axi_aresetn``,
+       ``epoch_strobe``, ``irq``
+     - three groups of about 40, one at each channel mouth: write data at
+       y = 12.18 to 27.72 um, the read channel with ``axi_aclk``,
+       ``axi_aresetn``, ``epoch_strobe`` and ``irq`` at 1,011.36 to
+       1,027.74 um, write address, write response and read address at
+       2,011.38 to 2,027.76 um
+   * - south
+     - Metal4
+     - 20: ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - x = 1,492.32 to 1,583.52 um, under the centre column, with ``clk`` at
+       1,535.52 um
+
+Every signal pin is a shape 0.2 um wide that reaches 1 um into the outline.
+The pin table at the end gives each pin's position.
+
+Inside the macro, signals use Metal2 to TopMetal1 and TopMetal2 carries only
+the supply straps. The LEF blocks Metal1 to TopMetal2 over the whole outline,
+so the parent routes no signal over the macro.
 
 Power
 -----
 
-The grid of the top is on TopMetal1 and TopMetal2, and the TopMetal2 straps
-are the supply pins (VDD and VSS). The parent grid should join every strap.
-The static IR-drop limit of 3% per rail is shared as 1.5% inside the tiles and
-1.5% at the top, measured from the TopMetal2 straps, so the parent's own drop
-comes on top of that.
+The supply pins are the top grid's TopMetal2 straps. They run east-west,
+5 um wide, with VSS at y = 13.6 um plus multiples of 75.6 um and VDD 37.8 um
+above each VSS strap. These run from the west edge to x = 3,075.84 um, which is
+0.16 um inside the east edge. Three more straps (VDD at y = 26.0 um, VSS at
+1,018.0 and 2,006.0 um) are broken over the centre column. The pins also list
+the 0.16 um ends of the Metal1 rails on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+   * - VDD
+     - TopMetal2
+     - 28, from y = 26.0 to 2,017.0 um
+     - 5 um
+     - 75.6 um
+   * - VSS
+     - TopMetal2
+     - 29, from y = 13.6 to 2,006.0 um
+     - 5 um
+     - 75.6 um
+
+TopMetal2 is the kit's top metal, so nothing can reach the straps from above.
+The parent feeds them at their ends, for example from a ring round the macro,
+and should join every strap. The static IR-drop limit of 3% per rail is shared
+as 1.5% inside the tiles and 1.5% at the top, measured from the TopMetal2
+straps. Sign-off found 0.067% in a tile and 0.068% (VDD) and 0.040% (VSS) at
+the top with every strap an ideal source, so the parent's own drop comes on top
+of that.
 
 Clocks and resets
 -----------------
 
-``clk`` must arrive as a clean 120 MHz clock; the macro's own insertion delay
-to the tile registers is given in the README's results table. ``axi_aclk`` is
-an output: the AXI master must be clocked from it, because the AXI ports are
-timed against that forwarded clock (8.3 ns in and out). ``sample_clk`` is
-asynchronous and its inputs are budgeted at 7.3 ns of its period. Each reset
-is asserted asynchronously and released inside the macro through a
-synchronizer, so the parent needs no reset synchronizers. Both ``rst_n`` and
-``axi_aresetn`` must be asserted at power-up, since the AXI clock divider is
-reset only when both are.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, ``func``
+     - period, ``shift``
+     - notes
+   * - ``clk``
+     - in, south, Metal4
+     - 8.333 ns
+     - 40 ns
+     - core clock
+   * - ``sample_clk``
+     - in, west, Metal3
+     - 16.292 ns
+     - 40 ns
+     - asynchronous to ``clk``
+   * - ``axi_aclk``
+     - out, east, Metal3
+     - 16.666 ns
+     - 40 ns
+     - ``clk`` through a clock gate enabled every other cycle, or at every
+       cycle in shift
+
+``clk`` must arrive as a clean 120 MHz clock. The constraints assume that an
+``sg13g2_buf_4`` drives every input, ``clk`` included, and that every output
+drives 20 fF. Read with the hand-off constraints, that gives an edge of 40 ps
+at ``clk`` and ``sample_clk`` at the slow corner (20 ps at fast) and at most
+0.38 ns at a data input (0.12 ns at fast). Transitions are limited to 1.0 ns
+on data and 0.4 ns on clock paths.
+
+The macro's clock insertion delays are below. Figures marked *not yet
+measured* will come from the first run of the clock skew report
+(``scripts/clock_skew_report.tcl`` in the project's checks) on a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path
+     - slow corner
+     - fast corner
+     - source
+   * - ``clk`` to the tile registers, latest
+     - 2.450 ns
+     - *not yet measured*
+     - flat timing (``flat_timing.tcl``) with the grade's derates
+   * - ``clk`` to the top's registers, mean
+     - 1.640 ns
+     - 0.679 ns
+     - sign-off
+   * - ``clk`` to the top's registers, earliest and latest
+     - *not yet measured*
+     - *not yet measured*
+     - clock skew report
+   * - ``clk`` to the ``axi_clk`` registers, mean
+     - 2.621 ns
+     - 1.104 ns
+     - sign-off
+   * - ``clk`` to ``axi_aclk`` at its pin
+     - *not yet measured*
+     - *not yet measured*
+     - clock skew report
+
+The Liberty views carry the clock tree delays as the parent's tools see them,
+without derates: for ``clk`` 1.38 to 2.51 ns at slow and 0.59 to 1.06 ns at
+fast, and for ``sample_clk`` 0.66 to 0.71 ns and 0.29 to 0.32 ns, with a sharp
+edge at the pin. The parent's tree builder can balance its own registers
+against them.
+
+``axi_aclk`` is an output, and the AXI master must be clocked from it, because
+the AXI ports are timed against that forwarded clock. Each reset is asserted
+asynchronously and released inside the macro through a synchronizer, so the
+parent needs no reset synchronizers. Both ``rst_n`` and ``axi_aresetn`` must
+be asserted at power-up, since the AXI clock divider is reset only when both
+are.
+
+Port budgets
+------------
+
+A budget is the share of the period that the parent may use outside the macro:
+its input delay for an input, its output delay for an output. Budgets on
+``clk`` and ``sample_clk`` count from the mean clock arrival at the macro's own
+registers, for which the constraints name a register near the mean as the
+reference pin. The AXI budgets count from ``axi_aclk`` at its pin. Every
+minimum delay is 0, so an input may change right at the clock edge and an
+output may change from the edge on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 14 14
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``sample_valid``, ``sample_i``, ``sample_q``
+     - ``sample_clk``, mean arrival
+     - 7.3 ns
+     - 16 ns
+   * - AXI4-Lite inputs and outputs
+     - ``axi_aclk`` at its pin
+     - 8.3 ns
+     - 16 ns
+   * - ``epoch_strobe``, ``irq``
+     - ``clk``, mean arrival
+     - 3.3 ns
+     - 16 ns
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the chain's clock, mean arrival
+     - 3.3 ns
+     - 16 ns
+   * - ``rst_n``, ``axi_aresetn``, ``sample_rst_n``
+     - none
+     - 8.0 ns
+     - 8.0 ns
+
+The budgets are 45% of the sample clock, 50% of the AXI clock and 40% of the
+core clock, and 16 ns of the 40 ns in shift. ``axi_aclk``, ``test_mode`` and
+``scan_en`` have no budget: the first is a clock and the other two are static.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - exception
+     - where
+     - reason
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - 0 in ``func``, 1 in ``shift``
+     - ``test_mode`` opens the clock gates and ``scan_en`` selects the scan
+       inputs. Both are low in functional use and high while the chains
+       shift.
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - from ``rst_n``, ``axi_aresetn`` and ``sample_rst_n``
+     - Each reset is asserted at once and released through a reset
+       synchronizer in its own clock, so the raw ports have no clock and get
+       a bound instead.
+   * - ``set_max_delay 8.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``
+     - between ``sample_clk`` and ``clk`` or ``axi_clk``, both ways
+     - ``sample_clk`` is asynchronous. The FIFO pointers and the overflow
+       toggle go through synchronizers, and a FIFO word is read only after
+       its pointer has crossed.
+   * - generated clocks
+     - ``axi_clk`` on the divider's clock gate, ``axi_aclk`` on its pin
+     - The gate passes every other pulse of ``clk`` (edges 1, 2 and 5). In
+       shift ``test_mode`` holds it open, so ``axi_clk`` follows ``clk``.
+
+What the layout leaves out
+--------------------------
+
+No metal fill is drawn in either level. Fill in a tile would put TopMetal2
+shapes where the top's straps cross it, so fill is left to the die once every
+level is drawn. The die's fill has to cover the macro's area too, and neither
+level has been checked for density.
+
+The rows hold fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no decap
+cells, because the kit's decap cells break rule M1.b.
+
+At the top, an antenna diode (``sg13g2_antennanp``) is placed beside each
+tile input and beside each gate that a tile output drives, before global
+routing, 960 in all. The router's
+antenna repair then added six more, on the nets from ``scan_in[3:0]``,
+``axi_araddr[0]`` and ``axi_araddr[1]`` to their input buffers, and its last
+check found no violation at either level. Sign-off's antenna check found no
+net over the rule at either level. At the macro's own pins there is nothing
+more. Every input pin drives a single buffer or inverter (``axi_wstrb``
+drives nothing), and the LEF gives each pin's gate or diffusion area and its
+metal inside the macro, so the parent's antenna check has to count the wire
+that the parent adds to each pin.
 
 Test
 ----
 
-Every flop is a scan flop. Chains 0 to 3 run from ``scan_in[3:0]`` through the
-four tiles in series to ``scan_out[3:0]``; chains 4 and 5 hold the top's
-``clk`` flops, chain 6 its ``axi_clk`` flops and chain 7 its ``sample_clk``
-flops. In shift mode ``test_mode`` and ``scan_en`` are held high, every clock
-runs at 25 MHz and the resets are held released; ``test_mode`` opens every
-clock gate and routes the raw resets past their synchronizers. The SRAMs'
-BIST ports are tied off inside the macro.
+Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
+``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
+in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0, 1, 2
+     - ``clk``
+     - 2,296 each (574 in each tile)
+   * - 3
+     - ``clk``
+     - 2,288 (572 in each tile)
+   * - 4, 5
+     - ``clk``
+     - 1,019 and 1,018
+   * - 6
+     - ``axi_clk``
+     - 421
+   * - 7
+     - ``sample_clk``
+     - 177
+
+Within a level, the flops of a clock are ordered along horizontal strips
+20 um high, left to right and back, and cut into chains of equal length. Each
+chain ends on a flop with a reset and never on the first stage of a
+synchronizer.
+
+To shift, ``test_mode`` and ``scan_en`` are held high, every clock runs at
+25 MHz and the resets are held released. ``test_mode`` opens every clock gate,
+so ``axi_clk`` follows ``clk``, and routes the raw resets past their
+synchronizers. A bit is applied and compared at the falling edge and moves one
+flop at each rising edge. The ``shift`` mode of the constraints times this with
+the same SDC, and the project's scan shift simulation passed 64 bits through
+each chain of the routed netlists. The SRAMs' BIST ports are tied off inside
+the macro.
+
+What was not analysed
+---------------------
+
+Only static IR drop was analysed, and dynamic drop was not. Electromigration
+was not checked, and no current density was compared with the kit's limits.
+Crosstalk was not analysed either. No noise or delta-delay analysis was run,
+and the timing here counts coupling capacitance as grounded. The kit's extra
+DRC rules were not run on either level, and scan was checked for shift only,
+with no capture or test patterns.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the tile and then the top, and writes their views to
+``build/handoff/``. ``make handoff-views`` writes the same views from the
+layouts as they stand, without a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``tracker.gds``, ``correlator_tile.gds``
+     - layout of each level. The tracker's holds the tiles and SRAMs.
+   * - ``tracker.lef``, ``correlator_tile.lef``
+     - abstract, with pins, antenna figures and every layer that the level
+       uses blocked over the outline
+   * - ``tracker_slow.lib``, ``_typ.lib``, ``_fast.lib``, and the tile's
+     - timing view at one corner, each written in a session of its own from
+       the ``func`` constraints without port drivers or derates, on the
+       flow's own extraction
+   * - ``tracker.v``, ``correlator_tile.v``
+     - routed netlist, without fill cells and diodes
+   * - ``tracker_slow.spef``, ``_typ.spef``, ``_fast.spef``, and the tile's
+     - parasitics extracted at each corner. Typical uses the flow's rules,
+       and slow and fast use them scaled entry by entry by the kit's max and
+       min rules against its nominal ones.
+   * - ``tracker_func.sdc``, ``tracker_shift.sdc``, and the tile's
+     - constraints of each mode as the timer resolves them on the layout,
+       sourcing nothing, with no derates
+   * - ``grade.tcl``
+     - derates and limits, sourced after the SDC with ``SIGNOFF_ROLE`` set to
+       ``slow``, ``typ`` or ``fast``
+
+The constraints in ``constraints/`` remain the source. To time the tracker at
+one corner, with the tiles as Liberty views:
+
+.. code-block:: tcl
+
+   read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty correlator_tile_slow.lib
+   read_verilog tracker.v
+   link_design tracker
+   read_spef tracker_slow.spef
+   read_sdc tracker_func.sdc
+   set ::env(SIGNOFF_ROLE) slow
+   source grade.tcl
+
+Read this way in OpenSTA, the views of top-7 give a worst setup slack of
++0.548 ns at slow and a worst hold slack of +0.011 ns at fast. Sign-off
+reported +0.667 and +0.023 ns on the same layout, with slow and fast
+parasitics that scale the nominal capacitance alone and a reference register
+chosen at each corner.
+
+Pin table
+---------
+
+.. include:: tracker_pins.rst
