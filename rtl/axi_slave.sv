@@ -50,6 +50,7 @@ module axi_slave
   input  logic        sample_overflow,
   input  logic        schedule_overrun,
   input  logic        early_swap,
+  input  logic        record_dropped,
   input  logic        read_bank,
   input  logic [15:0] epoch_count,
   input  logic [7:0]  loop_latency,
@@ -61,6 +62,7 @@ module axi_slave
   output logic        clear_sample_overflow,
   output logic        clear_schedule_overrun,
   output logic        clear_early_swap,
+  output logic        clear_record_dropped,
   output logic        clear_latency,
   output logic        result_request,
   output logic        result_bank,
@@ -130,7 +132,7 @@ module axi_slave
   logic        setup_pending;
   logic        setup_issue;
   logic        setup_complete;
-  logic [5:0]  clear_bits;
+  logic [6:0]  clear_bits;
   logic        accept_read;
   logic        read_held;
   logic        read_held_next;
@@ -278,7 +280,7 @@ module axi_slave
     if (!axi_rst_n) begin
       setup_busy <= 1'b0;
       setup_issue <= 1'b0;
-      clear_bits <= 6'd0;
+      clear_bits <= 7'd0;
     end else begin
       setup_issue <= command_issue;
       if (!core_alive) begin
@@ -289,9 +291,9 @@ module axi_slave
         setup_busy <= 1'b0;
       end
       if (write_commit && write_address == ADDRESS_CLEAR) begin
-        clear_bits <= {write_value[8], write_value[6], write_value[3:0]};
+        clear_bits <= {write_value[8:6], write_value[3:0]};
       end else begin
-        clear_bits <= 6'd0;
+        clear_bits <= 7'd0;
       end
     end
   end
@@ -309,7 +311,7 @@ module axi_slave
     case (read_address)
       ADDRESS_ID: register_value = ID_VALUE;
       ADDRESS_CONFIG: register_value = CONFIG_VALUE;
-      ADDRESS_STATUS: register_value = {25'd0, early_swap, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
+      ADDRESS_STATUS: register_value = {24'd0, record_dropped, early_swap, setup_pending, read_bank, schedule_overrun, sample_overflow, result_overrun, irq};
       ADDRESS_CLEAR: register_value = 32'd0;
       ADDRESS_EPOCH: register_value = {16'd0, epoch_count};
       ADDRESS_LOOP_LATENCY: register_value = {24'd0, loop_latency};
@@ -391,6 +393,7 @@ module axi_slave
   assign clear_sample_overflow = clear_bits[2] && axi_edge;
   assign clear_schedule_overrun = clear_bits[3] && axi_edge;
   assign clear_early_swap = clear_bits[4] && axi_edge;
-  assign clear_latency = clear_bits[5] && axi_edge;
+  assign clear_record_dropped = clear_bits[5] && axi_edge;
+  assign clear_latency = clear_bits[6] && axi_edge;
 
 endmodule

@@ -7,7 +7,9 @@
 // because the epoch count may change in the cycle before a record opens.
 // Each channel with a record in the active bank is marked, and a second record
 // of a marked channel asks the result store for an early swap in the cycle
-// before its first word, so the record goes into the new bank.
+// before its first word. The store swaps the banks or, in a bank too young for
+// that, drops the record. Bit 10 of word 0 is the store's absorbed-edge flag as
+// it stands after that cycle.
 module record_writer
   import tracker_pkg::*;
 (
@@ -34,6 +36,7 @@ module record_writer
   input  logic [15:0]  dump_count,
   input  logic [31:0]  adjustment,
   input  logic [15:0]  epoch_count,
+  input  logic         strobe_absorbed,
   output logic         busy,
   output logic         record_repeat,
   output logic         record_write,
@@ -46,6 +49,7 @@ module record_writer
   logic [4:0]  word;
   logic [31:0] word_data;
   logic        record_first;
+  logic        record_early;
   logic        written_epoch;
   logic        swapped;
   logic        repeated;
@@ -122,7 +126,7 @@ module record_writer
       end
       5'd19: begin
         word = 5'd0;
-        word_data = {epoch_count, 6'd0, cycle_step, 3'd0, record_channel};
+        word_data = {epoch_count, 5'd0, record_early, cycle_step, 3'd0, record_channel};
       end
       default: ;
     endcase
@@ -142,6 +146,15 @@ module record_writer
         record_address <= 9'(record_channel) * 9'(RECORD_WORDS) + 9'(word);
         record_data <= word_data;
       end
+    end
+  end
+
+  // record due ahead of an absorbed strobe edge
+  // The flag is taken in the first word's cycle, when it shows the outcome of
+  // the free cycle before it, and held for word 0.
+  always_ff @(posedge clk) begin
+    if (record_first) begin
+      record_early <= strobe_absorbed;
     end
   end
 

@@ -1,9 +1,10 @@
 // The loop engine writes records into the active result bank while software reads the other
 // one. A rising edge of epoch_strobe is latched, and the banks swap in the first cycle in which
 // no record is open, which also counts the epoch and raises irq. A record of a channel that the
-// active bank already holds swaps the banks early, in the free cycle before its first word, and
-// the next strobe edge then swaps nothing. AXI reads wait for a cycle in which their bank is not
-// written and finish from the bank chosen when they were accepted.
+// active bank already holds swaps the banks early, in the free cycle before its first word, if
+// the bank is at least 112,000 cycles old, and the next strobe edge then swaps nothing. In a
+// younger bank that record is dropped instead. AXI reads wait for a cycle in which their bank is
+// not written and finish from the bank chosen when they were accepted.
 module result_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,13 +16,16 @@ module result_store (
   input  logic [31:0] record_data,
   input  logic        record_open,
   input  logic        record_repeat,
+  output logic        strobe_absorbed,
   output logic [15:0] epoch_count,
   output logic        read_bank,
   output logic        result_overrun,
   output logic        early_swap,
+  output logic        record_dropped,
   input  logic        clear_irq,
   input  logic        clear_overrun,
   input  logic        clear_early_swap,
+  input  logic        clear_record_dropped,
   input  logic        read_request,
   input  logic        read_request_bank,
   input  logic [8:0]  read_request_address,
@@ -29,15 +33,20 @@ module result_store (
   output logic [31:0] read_data
 );
 
+  localparam int AGE_LIMIT = 112000;
+
   logic        strobe_in;
   logic        strobe_last;
   logic        strobe_rise;
-  logic        strobe_absorbed;
   logic        strobe_request;
   logic        swap_request;
   logic        swap_pending;
   logic        swap;
   logic        early;
+  logic        drop;
+  logic        dropping;
+  logic [16:0] bank_age;
+  logic        bank_aged;
   logic        read_conflict;
   logic        read_issue;
   logic [2:0]  read_stage;
@@ -63,11 +72,13 @@ module result_store (
 
   // bank swap
   // A repeated record only asks in the free cycle before its first word, and a
-  // strobe swap waiting for that cycle is made in its place.
+  // strobe swap waiting for that cycle is made in its place. A repeated record
+  // that gets no swap is dropped.
   assign strobe_request = strobe_rise && !strobe_absorbed;
   assign swap_request = swap_pending || strobe_request;
-  assign swap = (swap_request || record_repeat) && !record_open;
+  assign swap = (swap_request || (record_repeat && bank_aged)) && !record_open;
   assign early = swap && !swap_request;
+  assign drop = record_repeat && !swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,6 +91,33 @@ module result_store (
         read_bank <= !read_bank;
         epoch_count <= epoch_count + 16'd1;
       end
+    end
+  end
+
+  // bank age
+  // A swap restarts the count at 1 because the age counts from the swap's own
+  // cycle. The count stops at the limit, and the flag is set with the last
+  // step so that the swap decision reads a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_age <= 17'd0;
+      bank_aged <= 1'b0;
+    end else if (swap) begin
+      bank_age <= 17'd1;
+      bank_aged <= 1'b0;
+    end else if (!bank_aged) begin
+      bank_age <= bank_age + 17'd1;
+      bank_aged <= bank_age == 17'(AGE_LIMIT - 1);
+    end
+  end
+
+  // dropped record
+  // The decision falls in the free cycle and holds over the record's words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else if (!record_open) begin
+      dropping <= drop;
     end
   end
 
@@ -102,6 +140,7 @@ module result_store (
       irq <= 1'b0;
       result_overrun <= 1'b0;
       early_swap <= 1'b0;
+      record_dropped <= 1'b0;
     end else begin
       if (swap) begin
         irq <= 1'b1;
@@ -117,6 +156,11 @@ module result_store (
         early_swap <= 1'b1;
       end else if (clear_early_swap) begin
         early_swap <= 1'b0;
+      end
+      if (drop) begin
+        record_dropped <= 1'b1;
+      end else if (clear_record_dropped) begin
+        record_dropped <= 1'b0;
       end
     end
   end
@@ -154,7 +198,7 @@ module result_store (
     logic bank_written;
     logic bank_read;
 
-    assign bank_written = record_write && read_bank != 1'(b);
+    assign bank_written = record_write && !dropping && read_bank != 1'(b);
     assign bank_read = read_issue && read_request_bank == 1'(b);
 
     always_ff @(posedge clk or negedge rst_n) begin

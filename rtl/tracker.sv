@@ -76,10 +76,12 @@ module tracker
   logic [31:0]  record_data;
   logic         record_open;
   logic         record_repeat;
+  logic         strobe_absorbed;
   logic [15:0]  epoch_count;
   logic         read_bank;
   logic         result_overrun;
   logic         early_swap;
+  logic         record_dropped;
   logic         result_request;
   logic         result_bank;
   logic [8:0]   result_address;
@@ -111,6 +113,7 @@ module tracker
   logic         clear_sample_overflow;
   logic         clear_schedule_overrun;
   logic         clear_early_swap;
+  logic         clear_record_dropped;
   logic         clear_latency;
 
   // reset synchronizers
@@ -313,6 +316,7 @@ module tracker
     .record_open            (record_open),
     .record_repeat          (record_repeat),
     .epoch_count            (epoch_count),
+    .strobe_absorbed        (strobe_absorbed),
     .k_c1                   (k_c1),
     .k_c2                   (k_c2),
     .k_s1                   (k_s1),
@@ -349,13 +353,16 @@ module tracker
     .record_data          (record_data),
     .record_open          (record_open),
     .record_repeat        (record_repeat),
+    .strobe_absorbed      (strobe_absorbed),
     .epoch_count          (epoch_count),
     .read_bank            (read_bank),
     .result_overrun       (result_overrun),
     .early_swap           (early_swap),
+    .record_dropped       (record_dropped),
     .clear_irq            (clear_irq),
     .clear_overrun        (clear_result_overrun),
     .clear_early_swap     (clear_early_swap),
+    .clear_record_dropped (clear_record_dropped),
     .read_request         (result_request),
     .read_request_bank    (result_bank),
     .read_request_address (result_address),
@@ -408,6 +415,7 @@ module tracker
     .sample_overflow        (sample_overflow),
     .schedule_overrun       (schedule_overrun),
     .early_swap             (early_swap),
+    .record_dropped         (record_dropped),
     .read_bank              (read_bank),
     .epoch_count            (epoch_count),
     .loop_latency           (loop_latency),
@@ -419,6 +427,7 @@ module tracker
     .clear_sample_overflow  (clear_sample_overflow),
     .clear_schedule_overrun (clear_schedule_overrun),
     .clear_early_swap       (clear_early_swap),
+    .clear_record_dropped   (clear_record_dropped),
     .clear_latency          (clear_latency),
     .result_request         (result_request),
     .result_bank            (result_bank),
