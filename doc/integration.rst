@@ -125,9 +125,13 @@ at ``clk`` and ``sample_clk`` at the slow corner (20 ps at fast) and at most
 0.38 ns at a data input (0.12 ns at fast). Transitions are limited to 1.0 ns
 on data and 0.4 ns on clock paths.
 
-The macro's clock insertion delays are below. Figures marked *not yet
-measured* will come from the first run of the clock skew report
-(``scripts/clock_skew_report.tcl`` in the project's checks) on a new layout.
+The macro's clock insertion delays are below, as the late arrival of the rising
+edge with the grade's derates, from the earliest register to the latest. The
+clock skew report (``clock_skew_report.tcl``)
+reads the flow's own parasitics. The last two rows come from the hand-off views,
+read as shown under Hand-off views with each corner's own parasitics. With the
+flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
+2.450 ns at slow.
 
 .. list-table::
    :header-rows: 1
@@ -137,26 +141,26 @@ measured* will come from the first run of the clock skew report
      - slow corner
      - fast corner
      - source
-   * - ``clk`` to the tile registers, latest
-     - 2.450 ns
-     - *not yet measured*
-     - flat timing (``flat_timing.tcl``) with the grade's derates
-   * - ``clk`` to the top's registers, mean
-     - 1.640 ns
-     - 0.679 ns
-     - sign-off
-   * - ``clk`` to the top's registers, earliest and latest
-     - *not yet measured*
-     - *not yet measured*
+   * - ``clk`` to the top's registers, main tree
+     - 1.627 to 1.746 ns, mean 1.701 ns
+     - 0.664 to 0.707 ns, mean 0.690 ns
      - clock skew report
-   * - ``clk`` to the ``axi_clk`` registers, mean
-     - 2.621 ns
-     - 1.104 ns
-     - sign-off
-   * - ``clk`` to ``axi_aclk`` at its pin
-     - *not yet measured*
-     - *not yet measured*
+   * - ``clk`` to the ``axi_clk`` registers, behind the divider's gate
+     - 2.637 to 2.801 ns
+     - 1.081 to 1.130 ns
      - clock skew report
+   * - ``clk`` to the tiles' ``clk`` pins
+     - 1.325 to 1.329 ns
+     - 0.537 to 0.539 ns
+     - clock skew report
+   * - ``clk`` to the tile registers
+     - 2.347 to 2.579 ns
+     - 0.849 to 0.954 ns
+     - flat timing of the hand-off views
+   * - ``axi_aclk`` at its pin, early and late arrival
+     - 2.88 and 3.33 ns
+     - 1.09 and 1.20 ns
+     - hand-off views
 
 The Liberty views carry the clock tree delays as the parent's tools see them,
 without derates: for ``clk`` 1.38 to 2.51 ns at slow and 0.59 to 1.06 ns at
