@@ -488,7 +488,8 @@ strobe therefore dumps twice between two strobes now and then. The second
 record must not replace the first, so the banks swap before it is written.
 
 The result store counts the cycles since the last swap (the age of the
-active bank, held at 112,000 once it gets there). When a record is due for
+active bank, 1 in the first cycle after the swap and 0 in the first cycle
+after reset, held at 112,000 once it gets there). When a record is due for
 channel ``g`` and the active bank already holds a record of ``g`` written
 since the last swap:
 
@@ -501,7 +502,9 @@ since the last swap:
   since its dumps are at least 116,700 cycles apart. It happens to a channel
   whose code rate is far off (a code period under 28 buffers), and to a
   channel re-enabled too soon after its previous task's last record (see
-  Loop state).
+  Loop state). A dropped record still takes its 20-cycle slot, and a
+  strobe's swap or a ``RESULT`` read waits for the slot's end as it does for
+  a written record.
 
 An early swap takes the place of the next strobe's swap: the first rising
 edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
@@ -509,10 +512,14 @@ Only one edge is absorbed, however many early swaps came before it. If a
 strobe's swap is waiting for the record boundary when the record is due, or
 an edge is latched in the cycle in which the early swap would be made, that
 swap is the strobe's swap and not an early swap, and the absorbed-edge flag
-stays as it was. A record that is due after an early swap and before the
-edge that it absorbs has bit 10 of word 0 set, so that software can tell
-that its bank opened ahead of its strobe; the bit is decided in the cycle in
-which the record is due.
+stays as it was. An edge that the flag absorbs makes no swap, so a second
+record due in the cycle of that edge is handled as if no edge had come: an
+early swap in a bank old enough, else a drop. A record that is due after an
+early swap and before the edge that it absorbs has bit 10 of word 0 set, so
+that software can tell that its bank opened ahead of its strobe. The bit is
+the absorbed-edge flag at the end of the cycle in which the record is due,
+so it is 0 when the absorbed edge comes in that cycle, and 1 for a record
+that makes an early swap itself.
 
 Every bank therefore stays active for at least 112,000 cycles (0.93 ms)
 while strobes come every 1 ms. Software that reads a bank and then clears
