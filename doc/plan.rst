@@ -304,7 +304,7 @@ Partitions and floorplan
      - Metal1 to Metal5
      - Metal5 and TopMetal1, supply pins on TopMetal1
    * - ``tracker``
-     - 1.5:1, 3,076 x 2,040 um
+     - 1.5:1, 3,076 x 2,039.5 um
      - Metal1 to TopMetal1
      - TopMetal1 and TopMetal2
 

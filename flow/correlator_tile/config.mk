@@ -43,6 +43,7 @@ export TAPCELL_TCL         = $(FLOW_DIR)/scripts/rows.tcl
 export MACRO_ROW_HALO_X    = 4
 export MACRO_ROW_HALO_Y    = 4
 export PDN_TCL             = $(FLOW_DIR)/correlator_tile/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/grid_keepout.tcl
 export IO_PLACER_H         = Metal3
 export IO_PLACER_V         = Metal2
 

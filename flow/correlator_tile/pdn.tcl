@@ -9,13 +9,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on Metal1 and straps on TopMetal1, which are also the tile's supply pins.
-# The top joins them from TopMetal2, so signals keep Metal1 to Metal5.
+# Rails on Metal1, straps on Metal5 and TopMetal1; the TopMetal1 straps are also
+# the tile's supply pins. The top joins them from TopMetal2, so signals keep
+# Metal1 to Metal5. The rails climb to TopMetal1 in via stacks under each
+# TopMetal1 strap, and the Metal5 straps tie the TopMetal1 straps together
+# crosswise.
+# The Metal5 straps lie mid-row, clear of the rails' stack pads, one pair in 20
+# rows (4.2% of Metal5). Their offset keeps them 17 um or more from the clk
+# pin's row, where the trunk enters on Metal5.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -offset 35.91
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids
 # The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them and

@@ -21,6 +21,13 @@ east_band $height {update_*} 0.20 0.44
 east_band $height {scan_in* scan_out*} 0.14 0.18
 
 # The clock pin is on Metal5, a layer of the clock trunk rule, so that the
-# trunk reaches it at double width without a narrow jog through Metal4.
-place_pin -pin_name clk -layer Metal5 -location [list $right [expr { $height / 2 }]] \
+# trunk reaches it at double width without a narrow jog through Metal4. It sits
+# mid-row (half a row above the rail at mid-height), so the trunk leaving it on
+# Metal5 passes between the stack pads of the rails.
+set core [$block getCoreArea]
+set core_bottom [expr { [$core yMin] / double($units) }]
+set row_height 3.78
+set clock_row [expr { round(($height / 2 - $core_bottom) / $row_height) }]
+set clock_y [expr { $core_bottom + ($clock_row + 0.5) * $row_height }]
+place_pin -pin_name clk -layer Metal5 -location [list $right $clock_y] \
   -pin_size {2.0 0.84} -force_to_die_boundary

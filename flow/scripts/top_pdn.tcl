@@ -24,10 +24,13 @@ foreach inst [$block getInsts] {
 
 # Core grid
 # Rails on Metal1, straps on TopMetal1 and TopMetal2. The TopMetal2 straps are the
-# grid's pins and run over the tiles as well.
+# grid's pins and run over the tiles as well. The TopMetal1 straps are as narrow
+# as the tile's, because the rails' via stacks under them block Metal4 (see
+# grid_keepout.tcl), and Metal4 carries most of the centre column's vertical
+# routing. The wide TopMetal2 straps carry the current across the die.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

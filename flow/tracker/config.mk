@@ -30,8 +30,8 @@ export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_dl* sg13g2_s
 # Floorplan
 # The die follows from the tile outline: two tiles and three 40 um channels high,
 # and two tiles, two 40 um edge channels and the 500 um centre column wide
-# (3,180 x 1,959.6 um for the 1,300 x 920 um tile, with the tile corners held on
-# the Metal3 tracks). Rows cover the whole die and reach within 2 um of every
+# (3,076 x 2,039.5 um for the 1,248 x 960 um tile, with the tile corners held on
+# the Metal3 tracks, which takes 0.5 um off the height). Rows cover the whole die and reach within 2 um of every
 # macro, which leaves nine rows in each channel for repeaters. The placer keeps
 # 10 um off every macro edge.
 export TOP_CHANNEL          = 40
@@ -47,6 +47,7 @@ export TAPCELL_TCL          = $(FLOW_DIR)/scripts/rows.tcl
 export MACRO_ROW_HALO_X     = 2
 export MACRO_ROW_HALO_Y     = 2
 export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/scripts/grid_keepout.tcl
 
 # Placement
 # The top's own flops take chains 4 to 7; chains 0 to 3 run through the tiles.
