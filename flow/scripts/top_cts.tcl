@@ -30,17 +30,26 @@ proc trunk_buffer { block master name x y input_net } {
 
 # Sinks of clk
 # Tile clock pins are grouped by tile row, every other sink by half of the die.
+# A clock gate on clk (the AXI clock divider's) hangs on the branch beside the
+# cluster buffer, not in the cluster: its own tree then starts at the level of
+# the cluster's tree, so its registers arrive with the main tree's. Taken as a
+# cluster sink, the gate's tree started at a cluster leaf and its registers came
+# 1.03 ns after the main tree at the slow corner.
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins [dict create north {} south {}]
 set cluster_pins [dict create north {} south {}]
+set gate_pins [dict create north {} south {}]
 foreach iterm [$clock_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
   }
   lassign [box_centre [$iterm getBBox]] x y
   set half [expr { $y > $die_middle ? "north" : "south" }]
-  if { [[[$iterm getInst] getMaster] getName] eq "correlator_tile" } {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if { $master_name eq "correlator_tile" } {
     dict lappend tile_pins $half $iterm
+  } elseif { [string match sg13g2_*lgcp_* $master_name] } {
+    dict lappend gate_pins $half $iterm
   } else {
     dict lappend cluster_pins $half $iterm
   }
@@ -92,6 +101,9 @@ foreach half {north south} {
   set cluster [trunk_buffer $block $trunk_master clk_cluster_$half $trunk_x $target $branch]
   foreach iterm [dict get $cluster_pins $half] {
     $iterm connect $cluster
+  }
+  foreach iterm [dict get $gate_pins $half] {
+    $iterm connect $branch
   }
   lappend cluster_nets [$cluster getName]
 }
