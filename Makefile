@@ -152,6 +152,20 @@ $(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD
 
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
 
+# ECO on the routed top
+# Same as the tile's: ECO names a script of edits, and the round runs in the eco
+# variant, so the base database stays as make built it.
+TOP_ECO := $(call results,$(TOP),eco)
+.PHONY: top-eco
+top-eco:
+	test -f "$(ECO)"
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/eco_start.sdc
+	$(call layout,$(TOP),$(TOP_SDC),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_EDITS=$(abspath $(ECO)),eco)
+	$(call layout,$(TOP),$(TOP_SDC),do-6_report do-gds,eco)
+
 # Sign-off of every level from a clean build, then the project's own checks;
 # every step runs, and any failure fails the target at the end
 .PHONY: signoff
