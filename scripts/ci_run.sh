@@ -40,9 +40,12 @@ verdict() {
   [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
 }
 
-# specification, lock, testbench and mutants on the RTL
+# specification, lock, testbench, coverage and mutants on the RTL
 step bench verdict "$out/bench.verdict" \
-  signoff run signoff/tracker.toml --only lock,design,bench,mutants --out "$build/signoff-ci/bench"
+  signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants --out "$build/signoff-ci/bench"
+
+# the project's own checks, each seen to pass on a good and fail on a damaged input
+step check_self_tests env PNR_EXE="${PNR_EXE:-}" tests/checks/run.sh
 
 # main partition through global placement, with the flow's own checks
 step tile_place make tile-place
