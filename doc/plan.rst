@@ -362,7 +362,88 @@ and west to the four tile clock pins and the top's clusters. Trunk segments,
 from the root to the last cluster buffer, use Metal4 and Metal5 at double width
 and double spacing, at both levels. The target is at most 5.1 ns of insertion
 delay to every tile flop, measured flat at the slow corner, against about
-4.1 ns estimated.
+4.1 ns estimated. The gate of the AXI clock divider hangs on the trunk branch
+next to the cluster buffer of its half, so that its 422 registers arrive with
+the main tree rather than a cluster tree's depth later.
+
+Power grid
+----------
+
+The grid as built, from ``flow/correlator_tile/pdn.tcl`` and
+``flow/scripts/top_pdn.tcl``. Pitches are per net: each VDD strap has a VSS
+strap half a pitch away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - tile
+     - Metal1
+     - horizontal
+     - 0.44
+     - every row (3.78)
+     - rails along the cell rows
+   * - tile
+     - Metal5
+     - horizontal
+     - 1.6
+     - 75.6
+     - straps mid-row, tied to TopMetal1 at every crossing
+   * - tile
+     - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6
+     - straps and supply pins; the rails climb to them in via stacks
+   * - tile
+     - Metal5
+     - horizontal
+     - 2.2
+     - 15.0
+     - over each SRAM, across its Metal4 supply pins, up to TopMetal1
+   * - top
+     - Metal1
+     - horizontal
+     - 0.44
+     - every row (3.78)
+     - rails
+   * - top
+     - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6
+     - straps outside the tiles; the rails climb to them in via stacks
+   * - top
+     - TopMetal2
+     - horizontal
+     - 5.0
+     - 75.6
+     - straps and supply pins, over the tiles too, down to their TopMetal1
+   * - top
+     - Metal5 or TopMetal1
+     - across the SRAM's pins
+     - 2.0
+     - 20.0 or 10.0
+     - over each SRAM, flat (Metal5) or upright (TopMetal1)
+
+The grid and the clock trunks share Metal4 and Metal5. Where a trunk wire met
+one of its own vias next to a pad of the rails' via stacks, the router stepped
+the double-width wire back and left a default-width stub, at whatever place
+the tree happened to run. So no routing via may come within the trunk rule's
+reach of a grid shape (``flow/scripts/grid_keepout.tcl``): a Metal4 blockage
+covers every via stack column and 0.24 um beside it, and a Via4 blockage
+covers every core Metal5 strap and 0.6 um beside it. Metal3 and Metal5 still
+cross the columns and Metal4 still crosses the straps. The tile's Metal5
+straps sit mid-row, clear of the stack pads, and 18.9 um from the row of the
+``clk`` pin, which is itself mid-row so that the trunk leaves it on Metal5
+between the pads. The top's TopMetal1 straps are 2.2 um wide like the tile's,
+because the columns under them are lost to Metal4, which carries most of the
+centre column's vertical wiring.
 
 The RTL was frozen at commit ``d6d8377``, with the outlines above: the tile's
 die 1,248 x 960 um with a core of 1,228.8 x 937.44 um, and the top's die
