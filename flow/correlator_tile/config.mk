@@ -76,7 +76,8 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_trunks.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/clock_trunks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/test_mode_repair.tcl
 
 # Finishing
 # Decap cells break rule M1.b, so only fill cells are used. No metal fill is
