@@ -30,11 +30,13 @@ proc trunk_buffer { block master name x y input_net } {
 
 # Sinks of clk
 # Tile clock pins are grouped by tile row, every other sink by half of the die.
-# A clock gate on clk (the AXI clock divider's) hangs on the branch beside the
-# cluster buffer, not in the cluster: its own tree then starts at the level of
-# the cluster's tree, so its registers arrive with the main tree's. Taken as a
-# cluster sink, the gate's tree started at a cluster leaf and its registers came
-# 1.03 ns after the main tree at the slow corner.
+# A clock gate on clk (the AXI clock divider's) hangs on the trunk at the split,
+# not in a cluster: its own tree then starts two buffers above the clusters'
+# trees, which makes up for the gate's delay and its wire, so its registers
+# arrive with the main tree's. Taken as a cluster sink, the gate's tree started
+# at a cluster leaf and its registers came 1.03 ns after the main tree at the
+# slow corner; hung beside the cluster buffer they still came 0.22 to 0.39 ns
+# after it, and ahead of the branch buffer 0.29 ns.
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins [dict create north {} south {}]
 set cluster_pins [dict create north {} south {}]
@@ -87,6 +89,9 @@ set split_y [expr { ([dict get $branch_y north] + [dict get $branch_y south]) / 
 set net [trunk_buffer $block $trunk_master clk_root $trunk_x $root_y $clock_net]
 set net [climb $block $trunk_master clk_trunk $trunk_x $root_y $split_y $step $net]
 set split [trunk_buffer $block $trunk_master clk_split $trunk_x $split_y $net]
+foreach iterm [concat [dict get $gate_pins north] [dict get $gate_pins south]] {
+  $iterm connect $split
+}
 
 set cluster_nets {}
 foreach half {north south} {
@@ -101,9 +106,6 @@ foreach half {north south} {
   set cluster [trunk_buffer $block $trunk_master clk_cluster_$half $trunk_x $target $branch]
   foreach iterm [dict get $cluster_pins $half] {
     $iterm connect $cluster
-  }
-  foreach iterm [dict get $gate_pins $half] {
-    $iterm connect $branch
   }
   lappend cluster_nets [$cluster getName]
 }
