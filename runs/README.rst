@@ -172,3 +172,104 @@ is the file named in the last column.
      - 0 (DRC deck: 0)
      - 3,076 x 2,039.5 um, 83,308 cells over both levels
      - final_signoff.rst
+   * - tile-9
+     - tile
+     - GDS: Metal5 straps, Metal4 keep-out 0.96 um, Via4 0.6 um; sign-off
+       timing and IR
+     - +0.687 (sign-off)
+     - 0.00
+     - +0.059 (sign-off)
+     - 39 edges
+     - 0 (2,360 with Via4 at 0.96 um)
+     - IR 0.060%
+     - grid_trunks.rst
+   * - tile-10
+     - tile
+     - GDS: Via3 and Via4 blockages over the columns
+     - +0.68
+     - 0.00
+     - n/a
+     - 36 edges
+     - 25,344 (blockage against stack cuts)
+     - dropped
+     - grid_trunks.rst
+   * - tile-11
+     - tile
+     - GDS: Metal4 keep-out 0.24 um
+     - +0.68
+     - 0.00
+     - n/a
+     - 32 edges
+     - 0
+     - clock-route report passes
+     - grid_trunks.rst
+   * - top-8
+     - top
+     - global route: Metal4 keep-out 0.96 um, TopMetal1 5.0 um
+     - +0.66 (global route)
+     - 0.00
+     - n/a
+     - 9,846 (sum of layers)
+     - n/a
+     - Metal4 capacity 264,881
+     - grid_trunks.rst
+   * - top-9
+     - top
+     - global route: Metal4 keep-out 0.24 um, TopMetal1 5.0 um
+     - +0.63 (global route)
+     - 0.00
+     - n/a
+     - 474 left after repair
+     - n/a
+     - Metal4 capacity 234,755
+     - grid_trunks.rst
+   * - top-10
+     - top
+     - global route: Via3 and Via4 blockages
+     - +0.59 (global route)
+     - 0.00
+     - n/a
+     - 9,125 (sum of layers)
+     - n/a
+     - dropped with tile-10
+     - grid_trunks.rst
+   * - top-11
+     - top
+     - GDS: Metal4 keep-out 0.24 um, TopMetal1 2.2 um
+     - +0.65
+     - 0.00
+     - n/a
+     - 310 left after repair
+     - 0
+     - clock-route report passes
+     - grid_trunks.rst
+   * - top-12
+     - top
+     - GDS: divider gate on the trunk branch
+     - +0.73 (sign-off)
+     - 0.00
+     - +0.009 (sign-off)
+     - n/a
+     - 0
+     - local skew 0.28 ns; test_mode slew 1.51 ns fails
+     - clock_skew.rst
+   * - top-13
+     - top
+     - GDS: test_mode nets repaired after global routing
+     - +0.754 (sign-off)
+     - 0.00
+     - +0.038 (sign-off)
+     - n/a
+     - 0
+     - electrical passes
+     - clock_skew.rst
+   * - top-14
+     - top
+     - GDS: divider gate at the trunk's split
+     - see final_signoff.rst
+     - 0.00
+     - see final_signoff.rst
+     - n/a
+     - 0
+     - divider branch +0.113 ns, local skew 0.18 ns
+     - clock_skew.rst
