@@ -1,4 +1,4 @@
-# Marowijne-TRK: synthesis, layout, hand-off views and sign-off of both levels
+# Marowijne-TRK build
 
 PROJECT   := $(abspath .)
 BUILD     := $(PROJECT)/build
@@ -18,7 +18,7 @@ sram_lib = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 sram_lef = $(SRAM_DIR)/lef/$(1).lef
 results  = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 
-# RTL files of a level, as the design description lists them
+# RTL files of a level
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 include tools/flow.mk
@@ -63,7 +63,7 @@ tile-finish: $(TILE_BUILD)/synth.v
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
 
-# Timing views of the routed tile, one session a corner
+# Routed tile timing views
 tile-abstract: tile-finish
 	$(MAKE) $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib)
 
@@ -74,7 +74,7 @@ $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_RESULTS)/6_final.odb
 	  DESIGN_NAME=$(TILE) FLOW_SDC=$(abspath $(TILE_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/abstract.tcl,$(TILE_BUILD)/abstract_$*.log)
 
-# Every session of the views writes the LEF as well.
+# The LEF is written by every session of the views.
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE)_slow.lib
 
 corner_slow := slow_1p08V_125C
@@ -84,7 +84,7 @@ sram_corner_slow := slow_1p08V_125C
 sram_corner_typ  := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
 
-# Liberty files of a level at one corner
+# Liberty files per corner
 # $(call tile_libs,CORNER), $(call top_libs,CORNER)
 tile_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$(1)).lib \
             $(foreach sram,$(TILE_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(sram_corner_$(1)).lib)
@@ -93,8 +93,8 @@ top_libs  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner_$(1)).lib \
             $(TILE_BUILD)/$(TILE)_$(1).lib
 
 # ECO on the routed tile
-# ECO names a script of edits. The round runs in a variant of its own, so the
-# database of the base variant stays as make built it.
+# ECO names a script of edits. The round runs in the eco variant to keep the
+# base database as make built it.
 TILE_ECO := $(call results,$(TILE),eco)
 .PHONY: tile-eco
 tile-eco:
@@ -124,8 +124,8 @@ top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/grade.tcl tools/synth.tcl $(TILE_BUILD)/$(TILE)_slow.lib
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_LIBERTY),$(TOP_LEFS),$(TILE),rst_n axi_aresetn sample_rst_n)
 
-# The top takes the tile's views as they stand, so a top run never rebuilds the
-# tile. Build the tile first with make tile.
+# A top run uses the tile's views as they stand and does not rebuild the tile.
+# Run make tile first.
 TILE_HANDOFF := $(foreach corner,slow typ fast,$(TILE_BUILD)/$(TILE)_$(corner).lib) \
               $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/final.gds
 
@@ -138,7 +138,7 @@ top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
-# Timing views of the routed top, as for the tile
+# Routed top timing views
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
 top-abstract: top-finish
 	$(MAKE) $(TOP_VIEWS)
@@ -153,8 +153,8 @@ $(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
 
 # ECO on the routed top
-# Same as the tile's: ECO names a script of edits, and the round runs in the eco
-# variant, so the base database stays as make built it.
+# As for the tile, ECO names a script of edits and the round runs in the eco
+# variant.
 TOP_ECO := $(call results,$(TOP),eco)
 .PHONY: top-eco
 top-eco:
@@ -166,8 +166,9 @@ top-eco:
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_EDITS=$(abspath $(ECO)),eco)
 	$(call layout,$(TOP),$(TOP_SDC),do-6_report do-gds,eco)
 
-# Sign-off of every level from a clean build, then the project's own checks;
-# every step runs, and any failure fails the target at the end
+# Sign-off of both levels
+# Every step runs even after a failure, and the target fails at the end if any
+# step failed.
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
@@ -180,8 +181,7 @@ signoff:
 	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TOP) || status=1; \
 	exit $$status
 
-# Continuous integration: testbench and mutants, the tile through placement with
-# its checks and equivalence, and the early constraint checks of both levels
+# Continuous integration
 .PHONY: ci tile-placement-checks
 ci:
 	PNR_EXE=$(PNR_EXE) scripts/ci_run.sh
@@ -194,7 +194,7 @@ tile-placement-checks:
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
-# Layout picture of the routed top for the README
+# Top layout picture
 .PHONY: picture
 picture: $(TOP_BUILD)/final.def
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -202,10 +202,9 @@ picture: $(TOP_BUILD)/final.def
 	  PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_WIDTH=600 PICTURE_PNG=doc/tracker_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-# Hand-off views of both levels
-# handoff builds the tile and then the top, in turn because the top reads the
-# tile's views, and gathers the views. handoff-views writes and gathers them
-# from the layouts as they stand, without a new layout.
+# Hand-off views
+# handoff builds the tile before the top, because the top reads the tile's
+# views. handoff-views gathers the views from the layouts as they stand.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
@@ -245,9 +244,9 @@ $(HANDOFF)/$(TOP)_%.lib: $(TOP_BUILD)/$(TOP)_%.lib | $(HANDOFF)
 $(HANDOFF)/grade.tcl: constraints/grade.tcl | $(HANDOFF)
 	cp $< $@
 
-# Parasitics, extracted at each corner
-# Typical takes the flow's own rules. Slow and fast take them scaled entry by
-# entry by the kit's max and min rules against its nominal ones.
+# Parasitics per corner
+# Typical uses the flow's extraction rules. Slow and fast scale them entry by
+# entry by the ratio of the kit's max and min rules to its nominal ones.
 KIT_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
 kit_rules_slow := $(KIT_RULES).max.magic.rules
 kit_rules_typ  :=
@@ -267,7 +266,7 @@ $(HANDOFF)/$(TILE)_%.spef: $(TILE_RESULTS)/6_final.odb | $(HANDOFF)
 $(HANDOFF)/$(TOP)_%.spef: $(TOP_RESULTS)/6_final.odb | $(HANDOFF)
 	$(call extract,$(TOP),$*)
 
-# Constraints of each mode, as the timer resolves them on the routed level
+# Resolved constraints per mode
 # $(call resolve_constraints,LEVEL,MODE,SDC,LIBS)
 define resolve_constraints
 	cd $(call results,$(1)) && HANDOFF_ODB=6_final.odb HANDOFF_SDC=$@ HANDOFF_MODE=$(2) \
@@ -285,7 +284,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade
                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(TILE_BUILD)/$(TILE)_$(corner).lib)
 	$(call resolve_constraints,$(TOP),$*,$(TOP_SDC),top_libs)
 
-# Pin tables of both levels, the top's for the integration notes
+# Pin tables of both levels
 .PHONY: pin-table
 pin-table: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.def
 	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --root $(PROJECT) --output doc/$(TOP)_pins.rst

@@ -1,9 +1,9 @@
 # Grade over the kit corners
 
 # Corner role
-# A flow session holds the slow and fast corners at once, and neither timer
-# derates by corner, so the slow corner's aging derate then stands at both.
-# That only adds hold margin at the fast corner.
+# Without SIGNOFF_ROLE the slow role applies. A flow session holds the slow and
+# fast corners at once and its timer does not derate by corner, so the aging
+# derate then stands at both, which only adds hold margin at the fast corner.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set grade_role $::env(SIGNOFF_ROLE)
 } else {

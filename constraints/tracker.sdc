@@ -55,6 +55,7 @@ set_case_analysis $test_value [get_ports scan_en]
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
+# Port budgets
 source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
     set sample_budget 16.0

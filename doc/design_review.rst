@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by
+The design plan was reviewed before design work against the requirements alone,
+by
 working concrete cases through it: ordinary operation, limits and mode
 changes, and budgets. Each finding below came with a failing case and was
 fixed in the plan before any RTL was written. The additions that the interface
@@ -28,12 +29,12 @@ First round
        while the loop engine is still writing the first record and is lost,
        some 20 to 90 times a second.
      - high
-     - ``dump_ready`` for each tile; every beat waits for it and the sums stay
+     - ``dump_ready`` for each tile. Each beat waits for it, and the sums stay
        in the tile until taken. Round robin over the tiles, at most 20 busy
        cycles a dump, 67 cycles allowed for a dump in each pass, 3,834 of
        4,003 cycles at four lanes.
      - testbench run in which all four tiles dump in the same cycle in every
-       pass: no dump lost, ``schedule_cycles`` at most 4,004
+       pass, with no dump lost and ``schedule_cycles`` at most 4,004
    * - R2
      - After power-up the context SRAM holds random data. A channel set up by
        software loads phases, LFSR states and sums that nobody wrote, an
@@ -46,9 +47,9 @@ First round
        sums, and disabled channels are skipped. Software reaches the SRAMs only
        through the loop engine, which orders setup behind loop updates of the
        same channel.
-     - testbench: start after reset, re-task of a running channel, setup
-       write during that channel's dump; gate-level runs from random states;
-       four-state reset simulation
+     - testbench cases of a start after reset, a re-task of a running
+       channel and a setup write during that channel's dump, gate-level runs
+       from random states, and four-state reset simulation
    * - R3
      - An epoch strobe at word 8 of a 20-word record splits the record
        between the banks, so software reads a record of two epochs. A second
@@ -80,8 +81,9 @@ First round
      - The divider is reset only while ``rst_n`` and ``axi_aresetn`` are both
        asserted. During ``rst_n`` alone the AXI slave holds AWREADY and
        ARREADY low and completes accepted transfers.
-     - testbench: ``rst_n`` alone during AXI traffic with an access in the
-       first cycle after it, ``axi_aresetn`` alone; four-state reset simulation
+     - testbench runs of ``rst_n`` alone during AXI traffic, with an access
+       in the first cycle after it, and of ``axi_aresetn`` alone, and
+       four-state reset simulation
    * - R6
      - The outline was sized from synthesized area, but utilization is judged
        on the routed tile. 367,000 um2 grows 15 to 20% in the tree and repair
@@ -89,8 +91,8 @@ First round
      - medium
      - Core sized from synthesized area with scan counted, times 1.2, plus
        macros, over 0.52: about 1.3 mm2.
-     - the floorplan check on the routed tile; outline confirmed before RTL
-       freeze
+     - the floorplan check on the routed tile, and the outline confirmed
+       before RTL freeze
    * - R7
      - 8.083 - 0.43 - 0.37 = 7.28 ns before skew, and launch at 1.10 against
        capture at 0.95 costs up to 0.3 ns. Three arctangent iterations a cycle
@@ -99,7 +101,7 @@ First round
      - medium
      - 6.8 ns of logic a stage, two arctangent iterations a cycle, turnaround
        re-tabled at 25 cycles.
-     - slow-corner timing with scan, gates, derates and uncertainty;
+     - slow-corner timing with scan, gates, derates and uncertainty, and
        ``turnaround_cycles`` at most 29 in the testbench
    * - R8
      - 2 x 1,200 + 500 = 2,900 and 2 x 1,000 + 40 = 2,040 left no margin,
@@ -108,8 +110,8 @@ First round
      - medium
      - Tiles 40 um inside every die edge, three 40 um channels per column,
        east pins spread over the east edge on Metal3 and Metal5.
-     - top floorplan and global route without overflow in the channels; the
-       floorplan check of pin sides and channel widths
+     - top floorplan and global route without overflow in the channels, and
+       the floorplan check of pin sides and channel widths
    * - R9
      - At three lanes, with the epoch at sample 16, the lane group of samples
        15 to 17 straddles words 3 and 4, and replaying word 4 shifts every
@@ -117,7 +119,7 @@ First round
      - medium
      - Replay the cycle that holds the epoch, with lanes masked by sample
        index.
-     - the testbench itself, since three lanes became the built value; the
+     - the testbench itself, since three lanes became the built value. The
        tile was also simulated at two and four lanes against the model with
        epochs in every lane position (unit runs, not committed)
 
@@ -147,7 +149,7 @@ Second round
      - high
      - Update beats take the context SRAM ahead of the swap engine, which
        waits for them inside its 60-cycle budget.
-     - workload run: ``turnaround_cycles`` at most 29 and
+     - workload run, with ``turnaround_cycles`` at most 29 and
        ``schedule_cycles`` at most 4,004 with all 24 channels running
    * - R11
      - The adjustment bit of context word 16 is never initialised. If it
@@ -156,7 +158,7 @@ Second round
        simulation the unknown bit reaches ``dump_valid``.
      - high
      - ENABLE first writes context word 16 and loop state word 3 with 0.
-     - gate-level runs from random states; four-state reset simulation;
+     - gate-level runs from random states, four-state reset simulation, and
        records with a non-zero cycle step in the testbench
    * - R12
      - A running channel is set up again and enabled. Until the next schedule
@@ -192,7 +194,7 @@ Second round
      - ``sample_rst_n`` alone mid-buffer gives an early buffer start, and the
        tile would overwrite the bank still being replayed.
      - medium
-     - A buffer cut short by a flush is not replayed; its bank is written
+     - A buffer cut short by a flush is not replayed. Its bank is written
        again from the start.
      - testbench ``sample_rst_n`` mid-stream run
    * - R17
@@ -214,9 +216,9 @@ Second round
        taken, so a reported 29 is really 30. Clears meeting a swap, and
        ``CLEAR`` timing against the core clock, were unspecified.
      - low
-     - ``LOOP_LATENCY`` plus 5; a swap wins over a clear of either bit; a
-       clear acts at one core edge.
-     - workload run figure; testbench clear-at-swap case
+     - ``LOOP_LATENCY`` plus 5. A swap wins over a clear of either bit, and
+       a clear acts at one core edge.
+     - workload run figure and testbench clear-at-swap case
 
 The second round also checked, and found to hold, that a wiped-off sample is
 at most 80 in magnitude, so the 26-bit sums last 6.8 ms, that a scaling shift
@@ -251,13 +253,13 @@ state SRAM, the plan as built and the specification were reviewed again.
      - Dumps are taken ahead of setup commands. The plan re-derives the
        worst schedule as 5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, and
        the specification asks for 4,003.
-     - testbench ``schedule_cycles`` (3,733 in the workload); the locked
+     - testbench ``schedule_cycles`` (3,733 in the workload) and the locked
        goal of at most 4,004
    * - R21
      - The channels could come out wider than 40 um, because both tile rows
        cannot sit on the Metal3 grid at exactly 40 um spacing.
      - medium
-     - None needed: the top places each tile's lower edge rounded down onto
+     - None needed. The top places each tile's lower edge rounded down onto
        the grid and derives the die height from the north tile, so every
        channel is at most 40 um.
      - the floorplan check on the routed top (four tiles at 40.0 um
@@ -265,7 +267,7 @@ state SRAM, the plan as built and the specification were reviewed again.
    * - R22
      - The cut outline was computed to give 53.2% or 50.7%, not 52%.
      - medium
-     - None needed: the routed tile measures 51.6% in sign-off's placement
+     - None needed. The routed tile measures 51.6% in sign-off's placement
        check.
      - sign-off placement figure ``utilisation_pct``
    * - R23
@@ -285,17 +287,17 @@ state SRAM, the plan as built and the specification were reviewed again.
      - testbench clear-at-swap case
    * - R25
      - Large code gains can drive ``rd`` to its floor of 0, and the channel
-       then never reaches an epoch again; below about 15% of the nominal
+       then does not reach an epoch again. Below about 15% of the nominal
        rate the sums could wrap.
      - medium
      - None in hardware. Such a channel has lost lock, and software sees no
        more records from it and re-tasks it. Gains are software's to choose.
-     - not tested; listed as a limitation in the specification
+     - not tested, and listed as a limitation in the specification
    * - R26
      - ``irq`` leaves from a flop on the balanced tree, and with 4.1 ns of
        insertion its 3.3 ns output budget looked short.
      - medium
-     - None needed: port budgets count from the mean clock arrival at the
+     - None needed. Port budgets count from the mean clock arrival at the
        registers, so the insertion delay cancels, and the top's sign-off
        timing meets the 3.3 ns output budget of ``irq`` at both corners.
      - sign-off slack and clocks checks of the top
@@ -328,8 +330,8 @@ Each was checked against the design as it stood.
        one buffer late puts the code 341 chips off.
      - high
      - The start buffer is defined from the ENABLE command's completion, and
-       the ``BUFFER_COUNT`` register lets software read it: equal reads
-       before and after the command give the start buffer, while samples
+       the ``BUFFER_COUNT`` register lets software read it. Equal reads
+       before and after the command give the start buffer while samples
        stream. A pause of the stream exactly at a buffer boundary, a schedule
        overrun and the first buffer after some flushes are stated as
        exceptions, and the pause case is not in the testbench's runs.
@@ -338,8 +340,8 @@ Each was checked against the design as it stood.
      - A dump of the old pass of a channel that is being re-tasked lands
        after the new setup and overwrites the new rates and loop state.
      - high
-     - Already covered by R12: re-tasking is disable, wait two buffers, set
-       up, enable.
+     - Already covered by R12, where re-tasking is disable, wait two
+       buffers, set up, enable.
      - testbench re-task case
    * - R30
      - A code period is 29.97 buffers, so two dumps of one channel can fall
@@ -355,22 +357,22 @@ Each was checked against the design as it stood.
        adjustment bit of 1 while the loop engine's copy restarts at 0, so the
        first adjustment is ignored.
      - medium
-     - Already covered by R11: ENABLE clears context word 16 and the loop
-       state's copy.
-     - gate-level runs from random states; records with a cycle step
+     - Already covered by R11, since ENABLE clears context word 16 and the
+       loop state's copy.
+     - gate-level runs from random states and records with a cycle step
    * - R32
      - With every tile port registered, a per-beat handshake would move one
        beat every three cycles, and the turnaround would reach 30 to 35
        cycles.
      - medium
-     - Already handled: ``dump_ready`` and ``update_valid`` reach their flops
-       through one level of handshake logic, so beats move one a cycle.
-     - workload run: ``turnaround_cycles`` 26
+     - Already handled. ``dump_ready`` and ``update_valid`` reach their
+       flops through one level of handshake logic, so beats move one a cycle.
+     - workload run (``turnaround_cycles`` 26)
 
 Early bank swap
 ---------------
 
-Case R30 showed that the flag alone does not keep records: with both the
+Case R30 showed that the flag alone does not keep records. With both the
 code period and the strobe interval at 29.97 buffers, a channel whose dumps
 lie near the strobe has two records in one bank about once in 30 intervals,
 in normal tracking. The banks now swap early, before a channel's second
@@ -395,7 +397,7 @@ specification before the RTL change.
        133 us after the last ``irq``, sets ``RESULT_OVERRUN`` and overwrites
        the bank that software is reading.
      - high
-     - An early swap needs a bank at least 112,000 cycles old; a younger
+     - An early swap needs a bank at least 112,000 cycles old. A younger
        second record is dropped and sets ``RECORD_DROPPED``. The re-task
        procedure waits for ``EPOCH`` to change before ENABLE.
      - testbench early swap run
@@ -405,15 +407,15 @@ specification before the RTL change.
        lasts 20 buffers and software that clears within 29 loses banks of
        all channels.
      - high
-     - As R33: no early swap in a bank younger than 112,000 cycles; such a
-       channel's extra records are dropped and flagged.
+     - As for R33, no early swap is made in a bank younger than 112,000
+       cycles, and such a channel's extra records are dropped and flagged.
      - testbench early swap run
    * - R35
-     - The specification's example was wrong: the channel's next dump comes
+     - The specification's example was wrong. The channel's next dump comes
        before the following strobe too, so early swaps repeat every period
        for 20 to 30 periods and ``irq`` leads the strobe by up to a buffer.
      - medium
-     - Example and text corrected; records of an early bank carry bit 10 of
+     - Example and text corrected. Records of an early bank carry bit 10 of
        word 0.
      - testbench early swap run, reference model
    * - R36
@@ -432,8 +434,8 @@ specification before the RTL change.
      - medium
      - The early swap uses the existing cycle between records. Software
        sends a tile at most 8 setup beats per buffer while its channels run.
-     - workload run (schedule); the limit on setup beats is not exercised by
-       a run
+     - workload run (schedule). The limit on setup beats is not exercised
+       by any run.
    * - R38
      - A record written after an early swap carries the same epoch count as
        those after the absorbed strobe, so its time is ambiguous by one
@@ -447,8 +449,8 @@ specification before the RTL change.
        word or the new record's word, and software that clears ``irq``
        before reading gets no warning of a swap during its reads.
      - low
-     - Stated in the ordering table and the early swap section: software
-       reads the bank, then clears ``irq``.
+     - Stated in the ordering table and the early swap section. Software
+       reads the bank and then clears ``irq``.
      - none (a rule for software)
 
 Cases that passed: two channels' second records in a row, a strobe's swap

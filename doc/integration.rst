@@ -3,12 +3,13 @@ Integration notes
 
 The tracker is delivered as one hard macro, ``tracker``, with the four
 correlator tiles and all 15 SRAMs inside it. These notes are for the team that
-places it on a die. What the ports and registers do is in the interface
-specification, and the floorplan and clocking are in the plan.
+places it on a die. The ports and registers are described in the Tracker
+interface specification, and the floorplan and clocking in the Marowijne-TRK
+design plan.
 
-Figures here come from the layouts that passed sign-off in runs tile-8 and
-top-7 of the run table, and from the hand-off views written from those
-layouts. Any new layout needs them measured again.
+Figures here come from the layouts of runs tile-8 and top-7, which passed
+sign-off (see Runs), and from the hand-off views written from those layouts.
+They must be measured again for any new layout.
 
 Outline and pins
 ----------------
@@ -87,8 +88,8 @@ The parent feeds them at their ends, for example from a ring round the macro,
 and should join every strap. The static IR-drop limit of 3% per rail is shared
 as 1.5% inside the tiles and 1.5% at the top, measured from the TopMetal2
 straps. Sign-off found 0.067% in a tile and 0.068% (VDD) and 0.040% (VSS) at
-the top with every strap an ideal source, so the parent's own drop comes on top
-of that.
+the top with each strap an ideal source, so the parent's drop adds to these
+figures.
 
 Clocks and resets
 -----------------
@@ -125,13 +126,13 @@ at ``clk`` and ``sample_clk`` at the slow corner (20 ps at fast) and at most
 0.38 ns at a data input (0.12 ns at fast). Transitions are limited to 1.0 ns
 on data and 0.4 ns on clock paths.
 
-The macro's clock insertion delays are below, as the late arrival of the rising
-edge with the grade's derates, from the earliest register to the latest. The
-clock skew report (``clock_skew_report.tcl``)
-reads the flow's own parasitics. The last two rows come from the hand-off views,
-read as shown under Hand-off views with each corner's own parasitics. With the
-flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
-2.450 ns at slow.
+The table gives the macro's clock insertion delays as the late arrival of the
+rising edge with the grade's derates, from the earliest register to the
+latest. The clock skew report (``clock_skew_report.tcl``) reads the flow's
+parasitics. The last two rows come from the hand-off views, read as shown
+under Hand-off views with the parasitics of each corner. With the flow's
+parasitics, ``flat_timing.tcl`` puts the latest tile register at 2.450 ns at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +163,11 @@ flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
      - 1.09 and 1.20 ns
      - hand-off views
 
-The Liberty views carry the clock tree delays as the parent's tools see them,
-without derates: for ``clk`` 1.38 to 2.51 ns at slow and 0.59 to 1.06 ns at
-fast, and for ``sample_clk`` 0.66 to 0.71 ns and 0.29 to 0.32 ns, with a sharp
-edge at the pin. The parent's tree builder can balance its own registers
-against them.
+The Liberty views carry the clock tree delays, without derates, as the
+parent's tools see them. For ``clk`` they are 1.38 to 2.51 ns at slow and 0.59
+to 1.06 ns at fast, and for ``sample_clk`` 0.66 to 0.71 ns and 0.29 to
+0.32 ns, with a sharp edge at the pin. The parent's tree builder can balance
+its registers against them.
 
 ``axi_aclk`` is an output, and the AXI master must be clocked from it, because
 the AXI ports are timed against that forwarded clock. Each reset is asserted
@@ -180,7 +181,7 @@ Port budgets
 
 A budget is the share of the period that the parent may use outside the macro:
 its input delay for an input, its output delay for an output. Budgets on
-``clk`` and ``sample_clk`` count from the mean clock arrival at the macro's own
+``clk`` and ``sample_clk`` count from the mean clock arrival at the macro's
 registers, for which the constraints name a register near the mean as the
 reference pin. The AXI budgets count from ``axi_aclk`` at its pin. Every
 minimum delay is 0, so an input may change right at the clock edge and an
@@ -217,7 +218,8 @@ output may change from the edge on.
 
 The budgets are 45% of the sample clock, 50% of the AXI clock and 40% of the
 core clock, and 16 ns of the 40 ns in shift. ``axi_aclk``, ``test_mode`` and
-``scan_en`` have no budget: the first is a clock and the other two are static.
+``scan_en`` have no budget, because the first is a clock and the other two are
+static.
 
 Timing exceptions
 -----------------
@@ -268,8 +270,8 @@ routing, 960 in all. The router's
 antenna repair then added six more, on the nets from ``scan_in[3:0]``,
 ``axi_araddr[0]`` and ``axi_araddr[1]`` to their input buffers, and its last
 check found no violation at either level. Sign-off's antenna check found no
-net over the rule at either level. At the macro's own pins there is nothing
-more. Every input pin drives a single buffer or inverter (``axi_wstrb``
+net over the rule at either level. Nothing more is added at the macro's pins.
+Every input pin drives a single buffer or inverter (``axi_wstrb``
 drives nothing), and the LEF gives each pin's gate or diffusion area and its
 metal inside the macro, so the parent's antenna check has to count the wire
 that the parent adds to each pin.
@@ -279,7 +281,7 @@ Test
 
 Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
 ``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
-in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's own flops.
+in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +307,7 @@ in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's own flops.
 
 Within a level, the flops of a clock are ordered along horizontal strips
 20 um high, left to right and back, and cut into chains of equal length. Each
-chain ends on a flop with a reset and never on the first stage of a
+chain ends on a flop with a reset and not on the first stage of a
 synchronizer.
 
 To shift, ``test_mode`` and ``scan_en`` are held high, every clock runs at
@@ -346,9 +348,9 @@ layouts as they stand, without a new layout.
      - abstract, with pins, antenna figures and every layer that the level
        uses blocked over the outline
    * - ``tracker_slow.lib``, ``_typ.lib``, ``_fast.lib``, and the tile's
-     - timing view at one corner, each written in a session of its own from
+     - timing view at one corner, each written in a separate session from
        the ``func`` constraints without port drivers or derates, on the
-       flow's own extraction
+       flow's extraction
    * - ``tracker.v``, ``correlator_tile.v``
      - routed netlist, without fill cells and diodes
    * - ``tracker_slow.spef``, ``_typ.spef``, ``_fast.spef``, and the tile's

@@ -5,9 +5,9 @@ The tracker takes 4-bit complex samples at 61.38 Msps, correlates them
 against the Galileo E5a and E5b primary codes in four correlator tiles, and
 closes the carrier, subcarrier and code loops of 20 channels in a loop
 engine. Software sets up channels and reads one result record per channel
-and epoch over AXI4-Lite. This document gives what is seen at the ports and
-registers, exactly enough to build a reference model and a testbench from
-it. Sizes below are those of the built design, three lanes per tile
+and epoch over AXI4-Lite. The behaviour at the ports and registers is given
+here in enough detail to build a reference model and a testbench. Sizes below
+are those of the built design, three lanes per tile
 (``LANES`` = 3).
 
 Ports
@@ -17,7 +17,7 @@ Ports
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - width
      - clock
      - function
@@ -140,7 +140,7 @@ synchronizer in its own clock.
        maximum of the core, the core side of the sample FIFO. A setup command
        not yet complete is dropped and the busy bit clears.
      - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` stay
-       low; a transfer accepted before the reset is completed (a read
+       low. A transfer accepted before the reset is completed (a read
        returns the data of its address or zero, with OKAY). ``irq`` is
        low. Samples are dropped.
    * - ``axi_aresetn`` alone
@@ -155,7 +155,7 @@ synchronizer in its own clock.
      - as above, and the clock divider
      - ``axi_aclk`` stops low
 
-A reset of either side of the sample FIFO flushes the FIFO: each side sees
+A reset of either side of the sample FIFO flushes the FIFO. Each side sees
 the other's reset through a synchronizer and resets its own pointer with it,
 and the core side restarts its word count, so the first word after the
 later of the two releases begins a new buffer. Words in flight are lost.
@@ -169,9 +169,9 @@ The sample side takes a sample in every ``sample_clk`` cycle with
 ``8k+7:8k+4`` (Q). Complete words cross into the core clock through a
 four-word asynchronous FIFO. If the FIFO is full when a word completes, the
 word is dropped and the sticky status bit ``SAMPLE_OVERFLOW`` is set. The
-core side counts words from reset: words 512n to 512n+511 form buffer n.
-After a flush the count restarts at 0. A buffer cut short by a flush is never
-replayed: its bank is written again from the start with the next buffer, so a
+core side counts words from reset, and words 512n to 512n+511 form buffer n.
+After a flush the count restarts at 0. A buffer cut short by a flush is not
+replayed. Its bank is written again from the start with the next buffer, so a
 replay under way is not disturbed.
 
 A buffer of 2,048 samples is replayed by each tile once for each of its
@@ -191,7 +191,7 @@ started by an ``ENABLE`` setup command (see Setup commands). Enables take
 effect at the start of a tile's schedule, which begins when a buffer is
 complete. A channel enabled during the writing of buffer ``n`` (that is,
 between the arrival of the first and the last word of buffer ``n``) starts
-with the first sample of buffer ``n``: its first pass is the replay of
+with the first sample of buffer ``n``, and its first pass is the replay of
 buffer ``n``. The enable is in the tile when the ENABLE command completes
 (``STATUS`` bit 5 falls), so a command that completes at least 50 core
 cycles after the last sample of buffer ``n-1`` is taken at the sample port,
@@ -212,7 +212,7 @@ that follows the last word of a buffer, the tiles still replay the buffer
 from before the flush. At its start the channel takes its code phase, code
 generator states and carrier phases from its setup words and clears its
 sums. A disabled channel is skipped and produces no dump. Disabling a
-channel stops it at the next schedule start; its partial sums are lost.
+channel stops it at the next schedule start, and its partial sums are lost.
 
 Numerically controlled oscillators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +312,7 @@ mask ``m`` outputs ``s[13]`` and steps to ``{s[12:0], ^(s & m)}``.
 The masks hold the coefficients of x^1 to x^14 of the octal polynomials
 40503 and 50661 (E5a) and 64021 and 51445 (E5b). The register layout is
 this design's own. Start values come from software, so any code of this
-form can be tracked; agreement of the chips with the Galileo interface
+form can be tracked. Agreement of the chips with the Galileo interface
 control document has not been checked.
 
 The code phase is a chip index ``n`` (0 to 10,229) and the fraction ``f``.
@@ -328,7 +328,7 @@ at or above 2^31 runs as 0.
 For a sample with code phase ``(n, f)``, the prompt chip is chip ``n``, the
 early chip is chip ``n+1`` if ``f >= 2^31`` and chip ``n`` otherwise, and the
 late chip is chip ``n-1`` if ``f < 2^31`` and chip ``n`` otherwise. Chips
-``n+1`` and ``n-1`` are taken across the epoch: after chip 10,229 comes
+``n+1`` and ``n-1`` are taken across the epoch. After chip 10,229 comes
 chip 0 of the start values, and before chip 0 lies the last chip of the
 previous period.
 
@@ -353,7 +353,7 @@ Loop engine
 
 The loop engine takes one dump at a time, serving the tiles round robin,
 and computes for channel ``g`` the following, with ``S[x]`` the dumped sums.
-Shifts are arithmetic and products are signed, unless stated.
+Shifts are arithmetic and products are signed, unless stated otherwise.
 
 1. Pilot prompts ``(ia, qa) = (S[2], S[3])`` and ``(ib, qb) = (S[6],
    S[7])``.
@@ -386,10 +386,11 @@ Shifts are arithmetic and products are signed, unless stated.
 8. For each loop, with ``e`` its error (carrier, subcarrier, code) and
    ``K1`` and ``K2`` its gains: ``F' = F + e*K2`` and ``R = F' + e*K1``,
    32-bit wrapping, where ``F`` is the loop's integrator from the loop state.
-   ``R`` is the new rate: ``rc``, ``rs`` and ``rd``. ``rd`` alone is
-   saturated: read as a signed 32-bit value, below 0 it becomes 0 and above
-   2^30 - 1 it becomes 2^30 - 1. The integrator ``F'`` is stored unsaturated. Gains are
-   software's to choose. A channel whose ``rd`` is driven to 0 has lost lock:
+   ``R`` is the new rate: ``rc``, ``rs`` and ``rd``. Only ``rd`` is
+   saturated. Read as a signed 32-bit value, it becomes 0 below 0 and
+   2^30 - 1 above 2^30 - 1. The integrator ``F'`` is stored unsaturated.
+   Gains are software's to choose. A channel whose ``rd`` is driven to 0 has
+   lost lock:
    it reaches no further epoch and sends no more records, and software
    re-tasks it.
 9. If the cycle step is not 0, the adjustment ``step * ADJ_STEP`` (32-bit
@@ -405,7 +406,7 @@ Loop updates
 
 New rates reach the context as two update beats and, with a cycle step,
 a third. They are taken by the channel at its next pass, never within a
-pass. An adjustment is applied for exactly one pass: during the first pass
+pass. An adjustment is applied for one pass only. During the first pass
 that sees it, the code rate is ``rd + adjustment``, with the adjustment
 signed and the sum saturated to 0 to 2^30 - 1 as above, which moves the code
 phase by 2,048 times the adjustment over that pass. At a
@@ -428,7 +429,7 @@ Result records
 
 Each dump produces one 20-word record at word ``20*g`` of the active bank.
 A bank holds at most one record of each channel, and no record is ever
-replaced (see the early swap below).
+replaced (see Early swap).
 Sums are sign extended to 32 bits, and 16-bit signed fields are two's
 complement.
 
@@ -467,12 +468,13 @@ the other. A rising edge of ``epoch_strobe`` is latched, and the banks swap
 at the next record boundary: at once if no record is being written, else
 after the record's last word. At the swap the epoch count increments, and
 ``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
-same cycle as a swap loses: ``irq`` stays high. A swap while ``irq`` is high
+same cycle as a swap loses, and ``irq`` stays high. A swap while ``irq`` is high
 sets the sticky ``RESULT_OVERRUN`` bit, and a clear of that bit in the same
 cycle loses too. A clear written over AXI acts at the ``clk`` edge that is
 the first ``axi_aclk`` edge with ``axi_bvalid`` high for that write, four
-core cycles after the later of its address and data handshakes. Records written before the first
-swap after reset carry epoch count 0. An AXI read takes its data from the
+core cycles after the later of its address and data handshakes. Records
+written before the first swap after reset carry epoch count 0. An AXI read
+takes its data from the
 bank that was the read bank when its address was accepted. Words of a bank
 that no record has been written to since reset read as unknown values.
 
@@ -495,10 +497,11 @@ since the last swap:
 
 - If the bank's age is 112,000 cycles or more, the banks swap first (an early
   swap) and the record is written into the new active bank. An early swap
-  counts the epoch, raises ``irq`` and sets ``RESULT_OVERRUN`` exactly as a
-  swap at a strobe does, and it sets the sticky ``EARLY_SWAP`` status bit.
+  counts the epoch, raises ``irq`` and sets ``RESULT_OVERRUN`` in the same
+  way as a swap at a strobe does, and it sets the sticky ``EARLY_SWAP`` status
+  bit.
 - If the bank is younger, the record is dropped and the sticky
-  ``RECORD_DROPPED`` status bit is set. A tracking channel never gets here,
+  ``RECORD_DROPPED`` status bit is set. A tracking channel does not get here,
   since its dumps are at least 116,700 cycles apart. It happens to a channel
   whose code rate is far off (a code period under 28 buffers), and to a
   channel re-enabled too soon after its previous task's last record (see
@@ -506,15 +509,16 @@ since the last swap:
   strobe's swap or a ``RESULT`` read waits for the slot's end as it does for
   a written record.
 
-An early swap takes the place of the next strobe's swap: the first rising
+An early swap takes the place of the next strobe's swap. The first rising
 edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
 Only one edge is absorbed, however many early swaps came before it. If a
 strobe's swap is waiting for the record boundary when the record is due, or
 an edge is latched in the cycle in which the early swap would be made, that
 swap is the strobe's swap and not an early swap, and the absorbed-edge flag
 stays as it was. An edge that the flag absorbs makes no swap, so a second
-record due in the cycle of that edge is handled as if no edge had come: an
-early swap in a bank old enough, else a drop. A record that is due after an
+record due in the cycle of that edge is handled as if no edge had come, with
+an early swap in a bank old enough and a drop otherwise. A record that is due
+after an
 early swap and before the edge that it absorbs has bit 10 of word 0 set, so
 that software can tell that its bank opened ahead of its strobe. The bit is
 the absorbed-edge flag at the end of the cycle in which the record is due,
@@ -524,7 +528,7 @@ that makes an early swap itself.
 Every bank therefore stays active for at least 112,000 cycles (0.93 ms)
 while strobes come every 1 ms. Software that reads a bank and then clears
 ``irq`` within that time never loses a record. A record is lost only when
-software falls behind: a swap while ``irq`` is still high sets
+software falls behind. A swap while ``irq`` is still high sets
 ``RESULT_OVERRUN``, and the bank that software was reading is written again.
 Software that clears ``irq`` before it has read the bank gets no warning of
 a swap during its reads.
@@ -552,18 +556,19 @@ After the last pass of every buffer each tile reports the cycles it used
 from the start of its schedule, and whether a schedule was still running
 when the next buffer was complete (a schedule overrun). A tile with no
 enabled channel reports 1. At an overrun the running schedule finishes the
-swap or dump under way and stops; channels whose pass was cut or not reached
+swap or dump under way and stops. Channels whose pass was cut or not reached
 skip that buffer and carry on from their last saved state, so they slip by
 one buffer, and a channel whose start pass was lost starts in the next
-schedule. The loop engine
-keeps the largest report in ``SCHEDULE_MAX`` and a sticky
+schedule. The loop engine keeps the largest report in ``SCHEDULE_MAX`` and a
+sticky
 ``SCHEDULE_OVERRUN``. A schedule must end within 4,003 cycles, the shortest
 buffer period.
 
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Reads of write-only registers return 0.
+Addresses are byte addresses, and every register is 32 bits wide. Reads of
+write-only registers return 0.
 An access to an address not listed returns SLVERR (reads give 0) and has no
 effect. A write to a read-only register returns SLVERR and has no effect.
 
@@ -647,8 +652,8 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - RO
      - 0
      - bits 15:0 index of the buffer being written, counted from 0 after
-       each core reset or sample flush, wrapping; it steps when the last word
-       of a buffer is taken
+       each core reset or sample flush, wrapping. It steps when the last
+       word of a buffer is taken
    * - 0x050, 0x054
      - ``SETUP_LOW``, ``SETUP_HIGH``
      - RW
@@ -672,7 +677,7 @@ effect. A write to a read-only register returns SLVERR and has no effect.
      - word ``(address - 0x1000) / 4`` of the read bank
 
 Gains and ``CODE_SHIFT``, ``K_RES`` and ``ADJ_STEP`` are read by the loop
-engine at each dump; a write takes effect from the next dump that starts
+engine at each dump. A write takes effect from the next dump that starts
 after the write response.
 
 Setup commands
@@ -684,11 +689,12 @@ software may load the next command's data at once. ``STATUS`` bit 5 is high
 from the write response until the command is complete, at most 200 cycles of
 ``clk`` later. A command written while the previous one is not complete, or
 naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
-23, or a loop state word above 7, returns SLVERR and is dropped. The loop engine executes a command
-only between dumps, so a command is ordered behind every loop update
-already in its pipeline. Each setup beat into a tile can hold one of its
-context swaps for a cycle, and the schedule keeps 8 cycles in hand (see the
-plan's schedule budget), so while a tile's channels run, software sends that
+23, or a loop state word above 7, returns SLVERR and is dropped. The loop
+engine executes a command only between dumps, so a command is ordered behind
+every loop update already in its pipeline. Each setup beat into a tile can
+hold one of its context swaps for a cycle, and the schedule keeps 8 cycles in
+hand (see Data flow and rates in the Marowijne-TRK design plan), so while a
+tile's channels run, software sends that
 tile at most 8 setup beats per buffer (four ``ENABLE`` commands, which write
 two words each, or eight single-word commands).
 
@@ -749,14 +755,15 @@ Loop state
 Each channel has eight 32-bit words: 0 carrier integrator, 1 subcarrier
 integrator, 2 code integrator, 3 bits 31:16 dump count and bit 0 the
 adjustment bit last sent. Words 4 to 7 are unused. Software sets words 0 to
-2 to the channel's initial rates before enabling it; ENABLE clears word 3.
+2 to the channel's initial rates before enabling it. ENABLE clears word 3.
 
 A channel is therefore started by these commands, in order: context words
 14, 15 and 18 to 23, loop state words 0 to 2, then ENABLE. To re-task a
-running channel, software disables it, waits two buffers (67 us) so that its
-last dump is through the loop engine and until ``EPOCH`` has changed, so that
-the old task's last record is in a bank of its own, and then sets it up and
-enables it. Enabled sooner, the new task's first record can fall into the
+running channel, software disables it and waits two buffers (67 us), so that
+its last dump is through the loop engine, and until ``EPOCH`` has changed, so
+that the old task's last record is in a separate bank. Software then sets the
+channel up and enables it. Enabled sooner, the new task's first record can fall
+into the
 bank that holds the old task's last record and is then dropped (see Early
 swap).
 
@@ -771,7 +778,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - requests
      - outcome
    * - AXI write and read in the same cycle
-     - both accepted; they touch different registers or the read sees the
+     - both accepted. They touch different registers, or the read sees the
        old value
    * - swap and ``irq`` clear in the same cycle
      - the swap wins, ``irq`` stays high
@@ -782,42 +789,42 @@ Where requests meet on one resource, the outcome is as follows.
    * - setup command and a loop update of the same channel
      - the command waits until the loop update is written
    * - setup command and a waiting dump
-     - the dump is taken first; a command runs only while no dump waits
+     - the dump is taken first. A command runs only while no dump waits
    * - loop update or setup write and a tile's context swap
      - the update goes first and the swap waits a cycle. An update taken
        before the swap reads that word is used by the pass being loaded,
        else from the following pass. The swap reads words 17, 16, 15 and
        14 in that order, so new ``rc`` and ``rs`` can meet the old ``rd``
-       for one pass, never the reverse
+       for one pass, but not the reverse
    * - dumps of several tiles at once
-     - served round robin; a tile's sums wait in the tile, never lost
+     - served round robin. A tile's sums wait in the tile and are not lost
    * - two epoch strobes before a record boundary
      - one swap
    * - second record of a channel due while a strobe's swap waits
-     - the strobe's swap is made and the record goes into the new bank; no
-       early swap
+     - the strobe's swap is made and the record goes into the new bank, with
+       no early swap
    * - early swap and ``EARLY_SWAP`` clear in the same cycle
      - the early swap wins, ``EARLY_SWAP`` stays high
    * - a second record due and a rising edge of ``epoch_strobe`` latched in
        the cycle of the early swap
-     - one swap, the strobe's; not an early swap, and the absorbed-edge flag
-       is unchanged
+     - one swap, the strobe's, which is not an early swap. The absorbed-edge
+       flag is unchanged
    * - swap and a ``RESULT`` read of the bank that becomes active
-     - the read returns the word before or after the new record's write;
-       software reads a bank only between ``irq`` and the next swap
+     - the read returns the word before or after the new record's write.
+       Software reads a bank only between ``irq`` and the next swap
 
 Correlator tile
 ---------------
 
 The tile ``correlator_tile`` is hardened once and placed four times. All its
-ports are on ``clk``; every output comes from a flop, and every input goes to
-a flop through at most a level of handshake logic.
+ports are in the ``clk`` domain. Every output comes from a flop, and every
+input goes to a flop through at most a level of handshake logic.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - width
      - function
    * - ``clk``, ``rst_n``
@@ -835,7 +842,7 @@ a flop through at most a level of handshake logic.
    * - ``dump_valid``, ``dump_ready``
      - out, in
      - 1, 1
-     - dump beat handshake; a beat moves at an edge where both are high
+     - dump beat handshake. A beat moves at an edge where both are high
    * - ``dump_channel``, ``dump_beat``
      - out
      - 3, 3
@@ -847,11 +854,11 @@ a flop through at most a level of handshake logic.
    * - ``update_valid``, ``update_ready``
      - in, out
      - 1, 1
-     - update beat handshake; a beat moves at an edge where both are high
+     - update beat handshake. A beat moves at an edge where both are high
    * - ``update_channel``, ``update_address``
      - in
      - 3, 5
-     - local channel and context word; word 31 is the channel control word
+     - local channel and context word (word 31 is the channel control word)
    * - ``update_mask``, ``update_data``
      - in
      - 8, 64
@@ -866,13 +873,13 @@ stays high with the same beat until it is taken, and the sums are held in
 the tile until the last beat is taken. A schedule report is a single beat
 with ``dump_beat`` = 7, ``dump_channel`` = 0, bits 12:0 the schedule's cycles
 and bit 13 a schedule overrun since the last report. A report is sent after
-the last pass of each buffer; it waits behind a dump that is under way and
+the last pass of each buffer. It waits behind a dump that is under way, and
 a dump waits behind a report that is under way.
 
 An update beat to words 0 to 23 writes the context SRAM with the byte mask.
-Update beats take the SRAM port ahead of the tile's own swap engine, which
-waits for them, so ``update_ready`` is high whenever the tile's update register
-is free and a beat is never held up by a swap.
-An update beat to word 31 is a control write: bit 0 of the data sets the
-channel's enable, and a 1 also sets its start flag. Enables and start flags
+Update beats take the SRAM port ahead of the tile's swap engine, which waits
+for them, so ``update_ready`` is high whenever the tile's update register is
+free and a beat is never held up by a swap. An update beat to word 31 is a
+control write. Bit 0 of the data sets the channel's enable, and a 1 also sets
+its start flag. Enables and start flags
 are sampled at the start of each schedule.

@@ -7,15 +7,15 @@ receiver, built for IHP SG13G2 at 120 MHz. The top level, ``tracker``, takes
 core clock and broadcasts them to four copies of one hardened partition,
 ``correlator_tile``. Each tile buffers 2,048-sample blocks in a ping-pong pair
 of SRAMs and replays each block once for every channel it serves, so one set
-of three lanes correlates five channels in turn. The tiles dump their sums at every
+of three lanes correlates five channels in turn. The tiles dump their sums at
+every
 code epoch to a loop engine at the top, which closes the carrier, subcarrier
 and code loops and writes new rates back into the channel's context. Software
 sets channels up and reads results over AXI4-Lite at 60 MHz.
 
 The receiver runs for fifteen years without a break, so timing is closed with
-an aging derate at the slow corner (see Clocking and timing). What is seen at
-the ports and registers is specified in the interface specification; this
-document covers the structure, the rates, the clocks and the floorplan.
+an aging derate at the slow corner (see Clocking and timing). The behaviour at
+the ports and registers is specified in the Tracker interface specification.
 
 Data flow and rates
 -------------------
@@ -52,15 +52,16 @@ the four lane products to every running sum each cycle.
 
 A context swap between passes saves the outgoing channel's phases and sums and
 loads the next channel's. Its budget is 60 cycles (45 at three lanes),
-including the fill and drain of the lane pipeline. A pass also allows for one
-dump at its worst, 67 cycles: the loop engine serves one dump at a time, is
-busy at most 20 cycles a dump, and a tile can find all three others ahead of
-it, so it waits at most 60 cycles and drains its own sums in 7. At four lanes
+including the fill and drain of the lane pipeline. A pass also allows 67
+cycles for one dump at its worst. The loop engine serves one dump at a time and
+is busy for at most 20 cycles a dump. A tile can find all three others ahead of
+it, so it waits at most 60 cycles, and it then drains its sums in 7. At four
+lanes
 six passes take at most 6 x (512 + 60 + 67) = 3,834 cycles, leaving 169 of the
 4,003, and at three lanes five passes take 5 x (683 + 45 + 67) = 3,975.
 
-``LANES`` is a constant of the shared package, never overridden at an
-instance, and was set after the first synthesis to the value whose tile cell
+``LANES`` is a constant of the shared package and is not overridden at any
+instance. It was set after the first synthesis to the value whose tile cell
 count lies nearest the planned 17,000. Synthesis of the tile at the slow
 corner gave:
 
@@ -86,19 +87,21 @@ corner gave:
 
 so the design is built with three lanes and 20 channels.
 
-As built, a swap takes 36 cycles and a dump 14 of the tile's own (more than
-the 7 planned, because the sums stay in the tile until the last beat is
-taken, and the epoch word is replayed). The loop engine takes one dump every
+As built, a swap takes 36 cycles and a dump takes 14 of the tile's cycles
+(more than the 7 planned, because the sums stay in the tile until the last
+beat is taken and the epoch word is replayed). The loop engine takes one dump
+every
 21 cycles (20 for the record and one between records for a bank swap), so a
-tile can wait 3 x 21 = 63 cycles, and the three update beats of its own dump
-can hold a following swap for 3 more. The worst schedule is then
+tile can wait 3 x 21 = 63 cycles, and the three update beats that answer its
+dump can hold a following swap for 3 more. The worst schedule is then
 5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, inside the 4,003 of the shortest
 buffer period, with 8 cycles in hand. An early bank swap uses the same
 cycle between records as a swap at a strobe, so it adds nothing. Setup
 commands run only while no dump waits, but each setup beat into a tile can
 hold one of its context swaps for a cycle, so the specification limits
-software to 8 setup beats per tile and buffer while the tile's channels run. The testbench's workload, with all 20 channels running,
-measures 3,733 cycles.
+software to 8 setup beats per tile and buffer while the tile's channels run.
+The workload test of the testbench, with all 20 channels running, measures
+3,733 cycles.
 
 The sums do not wrap within the longest coherent integration of 1 ms. A lane
 product is at most 112 in magnitude (9 bits signed), and 61,380 samples of it
@@ -112,10 +115,10 @@ Units
 
    * - level
      - unit
-     - job
+     - function
    * - tile
      - ``sample_buffer``
-     - two 512x32 SRAMs: one is written from the broadcast while the other is
+     - two 512x32 SRAMs, one written from the broadcast while the other is
        replayed
    * - tile
      - ``pass_scheduler``
@@ -187,13 +190,13 @@ Correlations Among Partial Products", section 3.1.
 Channel context
 ---------------
 
-Each channel owns a 32-word slot of its tile's context SRAM, and every field
-has exactly one writer at the SRAM port. The tile writes its saved state (sums,
+Each channel has a 32-word slot in its tile's context SRAM, and each field
+has a single writer at the SRAM port. The tile writes its saved state (sums,
 phases, LFSR states and the applied-adjustment bit). The loop engine writes
-the rates, the adjustment and software's setup words. Software never reaches
-an SRAM directly: its setup goes to the loop engine as commands, which run
-only between dumps and so are ordered behind any loop update still in the
-pipeline. The enables and start flags sit in tile flops, reset by ``rst_n``,
+the rates, the adjustment and software's setup words. Software does not reach
+an SRAM directly. Its setup goes to the loop engine as commands, which run
+only between dumps and are therefore ordered behind any loop update still in
+the pipeline. The enables and start flags sit in tile flops, reset by ``rst_n``,
 and are written by the loop engine through a control word of the update port.
 
 Loop turnaround
@@ -253,7 +256,7 @@ Clocking and timing
    * - ``axi_clk``
      - clock gate after ``clk``, enabled every other cycle
      - 16.666 ns
-     - forwarded on ``axi_aclk``; AXI ports are timed against it
+     - forwarded on ``axi_aclk``, against which the AXI ports are timed
    * - ``sample_clk``
      - port ``sample_clk``
      - 16.292 ns
@@ -262,10 +265,10 @@ Clocking and timing
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer. The divider's enable register is reset only while ``rst_n`` and
 ``axi_aresetn`` are both asserted, so ``axi_aclk`` runs through a reset of
-either alone. The modes are ``func`` and ``shift``. In shift every clock runs
-at 25 MHz, ``test_mode`` holds the clock gates open, so ``axi_clk`` follows
-``clk``, and each clock domain has its own scan chains. Every flop is a scan
-flop.
+either alone. The modes are ``func`` and ``shift``. In shift mode all clocks
+run at 25 MHz and ``test_mode`` holds the clock gates open, so ``axi_clk``
+follows ``clk``. Each clock domain has separate scan chains, and every flop is
+a scan flop.
 
 The grade is applied by a script over the kit's corners. At every corner cells
 and nets are derated by 5% early and late. At the slow corner (1.08 V, 125 C)
@@ -281,13 +284,13 @@ The 256-word SRAMs take 5.2 ns (5.7 derated). Hold into the SRAM inputs needs
 0.85 to 1.05 ns at the slow corner and 0.34 ns at the fast one, so those paths
 get delay cells. A scan flop's clock to output (0.43 ns aged) and setup
 (0.37 ns) leave 7.28 ns, and launch and capture clocks derated apart cost up to
-0.3 ns more, so every other pipeline stage is budgeted at 6.8 ns of logic.
+0.3 ns more, so all other pipeline stages are budgeted at 6.8 ns of logic.
 
 Port budgets are fractions of the clock that times each port: samples 7.3 ns
 (45% of the sample clock), AXI 8.3 ns (50% of the AXI clock), the epoch strobe
 and the interrupt 3.3 ns (40% of the core clock), and every port 16 ns of 40 ns
 in shift mode. Every tile output comes from a flop and every tile input goes to
-a flop, so the tile's own budgets are half a cycle each way.
+a flop, so the tile's budgets are half a cycle each way.
 
 Partitions and floorplan
 ------------------------
@@ -339,11 +342,11 @@ east-west channels of 40 um (north, middle and south), which hold only wires
 and repeaters. The centre column, about 500 um wide, holds the shared logic.
 The tiles block Metal1 to Metal5 and carry their grid on TopMetal1, so every
 top signal between an outer edge and the centre column runs in these channels.
-The top's own TopMetal1 straps stop at the tiles, which carry a routing
+The top's TopMetal1 straps stop at the tiles, which carry a routing
 blockage on that layer. Soft placement blockages over the tile columns keep
-the netlist's cells in the centre column and leave the channels to buffers;
-a fence was tried instead, and the legalizer then pushed hold buffers and the
-clock trunk out of the column.
+the netlist's cells in the centre column and leave the channels to buffers.
+With a fence in their place, the legalizer pushed hold buffers and the clock
+trunk out of the column.
 
 The sample pins lie on the west edge at the middle channel's mouth and run to
 ``sample_crossing`` at the centre column's west side. The 118 east pins (AXI,
@@ -352,7 +355,7 @@ and divided among the three east channels, about 40 wires each, because a
 single 40 um mouth holds only about 95 Metal3 tracks. The loop engine sits at
 mid-height with the loop state SRAM beside it, and the result SRAMs at the
 north and south ends with their pins facing inward. The loop state SRAM is
-turned upright (R90) with its pins facing east: lying flat it took 417 of
+turned upright (R90) with its pins facing east. Lying flat, it took 417 of
 the column's 500 um, and about 1,050 nets then had to pass beside it through
 343 tracks, which global routing could not do. ``clk``, ``rst_n`` and the
 test ports are on the south edge of the centre column.
@@ -369,9 +372,9 @@ the main tree rather than a cluster tree's depth later.
 Power grid
 ----------
 
-The grid as built, from ``flow/correlator_tile/pdn.tcl`` and
-``flow/scripts/top_pdn.tcl``. Pitches are per net: each VDD strap has a VSS
-strap half a pitch away.
+The table gives the grid as ``flow/correlator_tile/pdn.tcl`` and
+``flow/scripts/top_pdn.tcl`` build it. Pitches are per net, and each VDD strap
+has a VSS strap half a pitch away.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +402,7 @@ strap half a pitch away.
      - vertical
      - 2.2
      - 75.6
-     - straps and supply pins; the rails climb to them in via stacks
+     - straps and supply pins, joined to the rails by via stacks
    * - tile
      - Metal5
      - horizontal
@@ -417,7 +420,7 @@ strap half a pitch away.
      - vertical
      - 2.2
      - 75.6
-     - straps outside the tiles; the rails climb to them in via stacks
+     - straps outside the tiles, joined to the rails by via stacks
    * - top
      - TopMetal2
      - horizontal
@@ -432,12 +435,12 @@ strap half a pitch away.
      - over each SRAM, flat (Metal5) or upright (TopMetal1)
 
 The grid and the clock trunks share Metal4 and Metal5. Where a trunk wire met
-one of its own vias next to a pad of the rails' via stacks, the router stepped
-the double-width wire back and left a default-width stub, at whatever place
-the tree happened to run. So no routing via may come within the trunk rule's
-reach of a grid shape (``flow/scripts/grid_keepout.tcl``): a Metal4 blockage
-covers every via stack column and 0.24 um beside it, and a Via4 blockage
-covers every core Metal5 strap and 0.6 um beside it. Metal3 and Metal5 still
+a via of the same net next to a pad of the rails' via stacks, the router stepped
+the double-width wire back and left a default-width stub, wherever the tree
+happened to run. To avoid this, no routing via may come within the trunk
+rule's reach of a grid shape. A Metal4 blockage covers each via stack column
+and 0.24 um beside it, and a Via4 blockage covers each core Metal5 strap and
+0.6 um beside it (``flow/scripts/grid_keepout.tcl``). Metal3 and Metal5 still
 cross the columns and Metal4 still crosses the straps. The tile's Metal5
 straps sit mid-row, clear of the stack pads, and 18.9 um from the row of the
 ``clk`` pin, which is itself mid-row so that the trunk leaves it on Metal5
@@ -445,11 +448,14 @@ between the pads. The top's TopMetal1 straps are 2.2 um wide like the tile's,
 because the columns under them are lost to Metal4, which carries most of the
 centre column's vertical wiring.
 
-The RTL was frozen at commit ``d6d8377``, with the outlines above: the tile's
-die 1,248 x 960 um with a core of 1,228.8 x 937.44 um, and the top's die
-3,076 x 2,039.5 um, the height falling 0.5 um short of 2,040 because the tile
-rows sit on the Metal3 track grid. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit.
-
 Static IR drop is held to 3% per rail in all, shared as 1.5% in the tile and
 1.5% at the top, because the drops of the two levels add.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``d6d8377`` with the outlines above. The tile's
+die is 1,248 x 960 um with a core of 1,228.8 x 937.44 um, and the top's die is
+3,076 x 2,039.5 um. The height falls 0.5 um short of 2,040 because the tile
+rows sit on the Metal3 track grid. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Steps of continuous integration, each counted as passed or failed
+# Continuous integration steps
 set -uo pipefail
 
 project="$(cd "$(dirname "$0")/.." && pwd)"
@@ -29,8 +29,8 @@ step() {
   fi
 }
 
-# The sign-off verdict line must say PASS, PARTIAL or OPEN; a run that says
-# nothing, FAIL or ERROR fails the step.
+# A step passes only on a sign-off verdict line of PASS, PARTIAL or OPEN. A run
+# without a verdict, or with FAIL or ERROR, fails the step.
 verdict() {
   local log="$1"
   shift
@@ -40,14 +40,14 @@ verdict() {
   [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log"
 }
 
-# specification, lock, testbench, coverage and mutants on the RTL
+# Sign-off checks of the RTL
 step bench verdict "$out/bench.verdict" \
   signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants --out "$build/signoff-ci/bench"
 
-# the project's own checks, each seen to pass on a good and fail on a damaged input
+# Self-tests of the project's checks
 step check_self_tests env PNR_EXE="${PNR_EXE:-}" tests/checks/run.sh
 
-# main partition through global placement, with the flow's own checks
+# Tile through placement
 step tile_place make tile-place
 step placement_checks make tile-placement-checks
 step equivalence make tile-equivalence
@@ -55,7 +55,7 @@ step floorplan_targets env PNR_EXE="${PNR_EXE:-}" scripts/run_checks.sh correlat
 step tile_early verdict "$out/tile_early.verdict" \
   signoff run signoff/correlator_tile.toml --early "$build/correlator_tile/placed.def" --out "$build/signoff-ci/tile_early"
 
-# top level on its synthesized netlist, which needs the tile's views
+# Top on its synthesized netlist, after the tile's views
 step tile_views make tile
 step top_synthesis make top-synth
 step top_early verdict "$out/top_early.verdict" \

@@ -16,7 +16,7 @@ proc readable { file } {
 }
 
 # Figure lines carry a mark, so that the report can tell them from the tool's
-# own messages in a corner's output.
+# messages in a corner's output.
 proc figure { text } {
   puts "| $text"
 }
@@ -332,8 +332,8 @@ proc corner_report { corner } {
   }
 }
 
-# A session for each corner, since several corners in one session mix their
-# latencies; this session reads their lines and keeps the count
+# Each corner runs in a separate session, because two corners in one session
+# mix their latencies. This session reads their lines and keeps the count.
 set script [file normalize [info script]]
 if { [info exists ::env(CLOCK_SKEW_CORNER)] } {
   run_check $::env(CLOCK_SKEW_CORNER) { corner_report $::env(CLOCK_SKEW_CORNER) }

@@ -21,17 +21,13 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TILE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-# Every flop stays an sg13g2_sdfrbp_1, so repair may not size flops.
+# Repair may not size flops, because every flop must stay an sg13g2_sdfrbp_1.
 export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* \
                               sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_sighold
 
 # Floorplan
-# Core area = (1.2 x scan-counted synthesized cells + 252,620 um2 of SRAM) / 0.52,
-# about 1.23 mm2 from the first synthesis. The routed tile holds about
-# 596,000 um2 of cells and SRAM, so the core is 1,228.8 x 937.44 um: 248 rows
-# of 3.78 um in a 1,248 x 960 um die. That width keeps the top at 1.5:1 with
-# its 40 um channels and 500 um centre column (3,076 x 2,040 um). The core
-# edges lie on the site width (0.48 um) and on whole rows from the die origin.
+# The core holds 248 rows of 3.78 um, with its edges on the site width (0.48 um)
+# and on whole rows from the die origin.
 export DIE_AREA            = 0 0 1248 960
 export CORE_AREA           = 9.6 11.34 1238.4 948.78
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
@@ -58,11 +54,11 @@ export REMOVE_ABC_BUFFERS     = 1
 export TNS_END_PERCENT        = 100
 
 # Clock tree
-# Port budgets count from the mean clock arrival, which exists only once the
-# tree is built, so the repair after the tree runs in the post-tree hook. The
-# cluster size keeps to the library's fanout limit of 8, and the trunk rule is
-# given before global routing instead of by the tree builder.
-# CTS_TOOL_ARGS adds options of the tree builder from the tool settings.
+# Timing repair after the tree runs in the post-tree hook, because port budgets
+# count from the mean clock arrival, which exists only once the tree is built.
+# The cluster size of 8 keeps to the fanout limit. The trunk rule is applied
+# before global routing rather than by the tree builder, and CTS_TOOL_ARGS adds
+# the tree builder's options from the tool settings.
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
                                 -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -80,7 +76,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/clock_trunks.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/test_mode_repair.tcl
 
 # Finishing
-# Decap cells break rule M1.b, so only fill cells are used. No metal fill is
-# drawn: its TopMetal2 shapes would block the top's straps over the tiles.
+# Only fill cells are used, because the kit's decap cells break rule M1.b. No
+# metal fill is drawn, because its TopMetal2 shapes would block the top's straps
+# over the tiles.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 0

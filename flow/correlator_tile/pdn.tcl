@@ -9,14 +9,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on Metal1, straps on Metal5 and TopMetal1; the TopMetal1 straps are also
-# the tile's supply pins. The top joins them from TopMetal2, so signals keep
-# Metal1 to Metal5. The rails climb to TopMetal1 in via stacks under each
-# TopMetal1 strap, and the Metal5 straps tie the TopMetal1 straps together
-# crosswise.
-# The Metal5 straps lie mid-row, clear of the rails' stack pads, one pair in 20
-# rows (4.2% of Metal5). Their offset keeps them 17 um or more from the clk
-# pin's row, where the trunk enters on Metal5.
+# The TopMetal1 straps are also the tile's supply pins. The top joins them from
+# TopMetal2, so signals keep Metal1 to Metal5. The Metal5 straps tie the
+# TopMetal1 straps together and lie mid-row, clear of the rails' stack pads, one
+# pair in 20 rows (4.2% of Metal5). Their offset keeps them 17 um or more from
+# the clk pin's row, where the trunk enters on Metal5.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -offset 35.91

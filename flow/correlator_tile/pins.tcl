@@ -1,7 +1,5 @@
-# East-edge pins by interface
-# Every signal pin is on the east edge, which faces the centre column at the top.
-# From north to south: samples next to the sample buffers, dumps from the
-# accumulator band, the clock at the middle, then updates next to the context SRAM.
+# East-edge pins by interface, from north to south
+# The east edge faces the centre column at the top.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -20,10 +18,11 @@ east_band $height {rst_n test_mode scan_en} 0.46 0.49
 east_band $height {update_*} 0.20 0.44
 east_band $height {scan_in* scan_out*} 0.14 0.18
 
-# The clock pin is on Metal5, a layer of the clock trunk rule, so that the
-# trunk reaches it at double width without a narrow jog through Metal4. It sits
-# mid-row (half a row above the rail at mid-height), so the trunk leaving it on
-# Metal5 passes between the stack pads of the rails.
+# Clock pin
+# The clock pin is on Metal5, a layer of the trunk rule, so that the trunk
+# reaches it at double width without a narrow jog through Metal4. It sits
+# mid-row, half a row above the rail at mid-height, so that the trunk leaves it
+# on Metal5 between the rails' stack pads.
 set core [$block getCoreArea]
 set core_bottom [expr { [$core yMin] / double($units) }]
 set row_height 3.78

@@ -1,5 +1,5 @@
 # Timing view of one corner and the abstract LEF
-# Each corner is written in a session of its own, since with several corners
+# Each corner is written in a separate session, because with several corners
 # loaded every view gets the slow corner's clock-to-output. The constraints are
 # read without port drivers, which the model would add to every arc, and without
 # derates, which the level above applies to the view itself.

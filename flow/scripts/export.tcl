@@ -1,6 +1,6 @@
 # Hand-off files of one stage
-# The layout database is read only by this flow's own tools, so every hand-off
-# to sign-off and the pictures goes through DEF and Verilog.
+# Sign-off and the pictures take DEF and Verilog, because only the flow's tools
+# read the layout database.
 read_db $::env(EXPORT_ODB)
 
 if { [info exists ::env(EXPORT_DEF)] } {

@@ -1,25 +1,22 @@
 # Trunk corridors beside the power grid
-# A double-width trunk wire that meets a via of its own next to a grid via pad is
-# stepped back by the router and joined to the via by a default-width stub. To
-# avoid that wherever the tree happens to run, no routing via may sit within the
-# trunk rule's reach of a grid shape:
-# - every via stack column (a core TopMetal1 strap over the rails) gets a Metal4
-#   blockage over the column and a margin, so no wire on Metal4 and no via onto
-#   it comes near the stack pads. Metal3 and Metal5 still cross the column, and
-#   Metal4 loses only its short hops between the pads.
-# - every core Metal5 strap gets a Via4 blockage over the strap and a margin, so
-#   Metal4 still crosses it but no via onto Metal5 lands beside it
-# The router keeps wires only the default spacing (0.21 um) from a blockage, so
-# the Metal4 margin of 0.24 um puts a trunk via's centre 0.65 um from the pads,
-# and its Metal5 landing and the wide wire 0.5 um, beyond the rule's 0.42 um.
-# Beside a strap the Via4 margin is 0.6 um, which still keeps the rails' own
-# stack cuts half a row away at cut spacing from the blockage. A cut blockage
-# over the columns themselves would stand at cut spacing to the stack cuts,
-# which the router counts as faults.
-# Straps over macros are left alone: the macros block Metal4 themselves.
+# Where a double-width trunk wire meets a via of its net next to a grid via pad,
+# the router steps the wire back and joins it to the via with a default-width
+# stub. To avoid that wherever the tree runs, no routing via may sit within the
+# trunk rule's reach of a grid shape. Each via stack column (a core TopMetal1
+# strap over the rails) gets a Metal4 blockage with a margin, and each core
+# Metal5 strap gets a Via4 blockage with a margin. Straps over macros are left
+# alone, because the macros block Metal4 themselves.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
+
+# Blockage margins
+# The router keeps wires only the default spacing (0.21 um) from a blockage, so
+# the Metal4 margin puts a trunk via's centre 0.65 um from the pads, and its
+# Metal5 landing and the wide wire 0.5 um, beyond the rule's 0.42 um. The Via4
+# margin still keeps the rails' stack cuts, half a row away, at cut spacing
+# from the blockage. A cut blockage over the columns would stand at cut spacing
+# to the stack cuts, which the router counts as faults.
 set column_margin [expr { round(0.24 * $units) }]
 set strap_margin [expr { round(0.6 * $units) }]
 set core [$block getCoreArea]

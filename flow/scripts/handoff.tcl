@@ -1,10 +1,10 @@
-# Parasitics of one corner or constraints of one mode, for the hand-off
+# Hand-off parasitics and constraints
 
 # Corner rules
-# The kit's max and min extraction rules come with a nominal set of their own,
-# which reads over twice the capacitance of the flow's calibrated rules. A
-# corner's rules are therefore the flow's, with each value scaled by the kit's
-# ratio of corner to nominal for the same entry.
+# The kit's max and min extraction rules have a matching nominal set, which
+# gives over twice the capacitance of the flow's calibrated rules. A corner's
+# rules are therefore the flow's, each value scaled by the kit's ratio of corner
+# to nominal for the same entry.
 proc scale_rules { flow_rules kit_nominal kit_corner corner_rules } {
   set sources [lmap file [list $flow_rules $kit_nominal $kit_corner] { open $file }]
   set output [open $corner_rules w]
@@ -74,8 +74,8 @@ if { [info exists ::env(HANDOFF_SDC)] } {
   unset_timing_derate
   write_sdc $::env(HANDOFF_SDC)
 
-  # The driver lines name the slow library, which a session of another corner
-  # lacks, so the library is taken out and the cell found in any.
+  # The library name is taken out of the driver lines, because they name the
+  # slow library, which a session at another corner does not load.
   set file [open $::env(HANDOFF_SDC)]
   set text [read $file]
   close $file

@@ -1,5 +1,4 @@
 # Checks of the placed tile for continuous integration
-# Each check counts its failures, and the script exits 1 if any check failed.
 foreach lib $::env(CI_LIBS) {
   read_liberty $lib
 }

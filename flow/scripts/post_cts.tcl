@@ -1,14 +1,14 @@
 # Repair after the clock tree
-# Port budgets count from the mean clock arrival, which exists only now, so the
-# original constraints are read again before setup and hold are repaired.
+# The original constraints are read again before setup and hold repair, because
+# port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Small gated branches
-# A clock gate that drives ten registers or fewer can be left without a tree, so
-# such a branch gets one buffer of its own.
+# A clock gate with ten registers or fewer can be left without a tree, so each
+# such branch gets a buffer here.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } {

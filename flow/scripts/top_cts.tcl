@@ -1,11 +1,6 @@
 # Clock trunk of the top
-# The trunk climbs from the clk pin along the middle of the centre column to a
-# point halfway between the two tile rows' clock pins, and splits there into a
-# north and a south leg of equal length, so all four tiles see the same latency.
-# At the end of each leg a branch buffer feeds the two tiles of that row, east and
-# west, and a cluster buffer takes the other clk sinks of that half of the die.
-# The tree builder then grows the clusters only, from the cluster nets and the
-# roots of the other clocks.
+# The trunk splits halfway between the two tile rows into north and south legs of
+# equal length, so that all four tiles see the same latency.
 source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
@@ -30,13 +25,12 @@ proc trunk_buffer { block master name x y input_net } {
 
 # Sinks of clk
 # Tile clock pins are grouped by tile row, every other sink by half of the die.
-# A clock gate on clk (the AXI clock divider's) hangs on the trunk at the split,
-# not in a cluster: its own tree then starts two buffers above the clusters'
-# trees, which makes up for the gate's delay and its wire, so its registers
-# arrive with the main tree's. Taken as a cluster sink, the gate's tree started
-# at a cluster leaf and its registers came 1.03 ns after the main tree at the
-# slow corner; hung beside the cluster buffer they still came 0.22 to 0.39 ns
-# after it, and ahead of the branch buffer 0.29 ns.
+# A clock gate on clk, such as the AXI clock divider's, hangs on the trunk at the
+# split rather than in a cluster. Its tree then starts two buffers above the
+# clusters' trees, which makes up for the gate's delay and wire, and its
+# registers arrive with the main tree. As a cluster sink the gate's registers
+# came 1.03 ns after the main tree at the slow corner, and beside the cluster
+# buffer still 0.22 to 0.39 ns after it.
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins [dict create north {} south {}]
 set cluster_pins [dict create north {} south {}]

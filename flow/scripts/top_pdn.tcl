@@ -10,9 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Tile areas on TopMetal1
-# TopMetal1 over a tile belongs to the tile's own straps. An abstract need not
-# block that layer, so a routing blockage over each tile keeps the core straps and
-# top signals off them.
+# TopMetal1 over a tile carries the tile's straps, and an abstract need not block
+# that layer. A routing blockage over each tile keeps the top's straps and
+# signals off it.
 set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
@@ -23,11 +23,10 @@ foreach inst [$block getInsts] {
 }
 
 # Core grid
-# Rails on Metal1, straps on TopMetal1 and TopMetal2. The TopMetal2 straps are the
-# grid's pins and run over the tiles as well. The TopMetal1 straps are as narrow
-# as the tile's, because the rails' via stacks under them block Metal4 (see
-# grid_keepout.tcl), and Metal4 carries most of the centre column's vertical
-# routing. The wide TopMetal2 straps carry the current across the die.
+# The TopMetal2 straps are the grid's pins and also run over the tiles. The
+# TopMetal1 straps are as narrow as the tile's, because the via stacks under them
+# block Metal4 (see grid_keepout.tcl), which carries most of the centre column's
+# vertical routing.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

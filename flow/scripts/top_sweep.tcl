@@ -1,8 +1,8 @@
 # Logic out of the channels
-# The placer leaves some of the top's logic in the channels, mostly near the pins,
-# and repair after the clock tree remaps gates there too. Each such cell, even one
-# that only overlaps a column edge, is set back just inside the centre column
-# before the detailed placement of the placement and clock tree stages legalizes it.
+# Each logic cell in a channel, even one that only overlaps a column edge, is set
+# back just inside the centre column before detailed placement legalizes it. The
+# placer leaves some of the top's logic in the channels, mostly near the pins, and
+# repair after the clock tree remaps gates there too.
 source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 
@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Repeaters may stay in the channels; netlist logic and logic that repair
-  # remapped (remap* cells) may not.
+  # Repeaters may stay in the channels, but netlist logic and cells that repair
+  # remapped (remap*) may not.
   if { [odb::dbBoolProperty_find $inst top_logic] == "NULL" &&
        [regexp {^sg13g2_(buf|inv|dlygate|antenna|fill|decap|tie)} [$master getName]] } {
     continue

@@ -28,12 +28,9 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ
 export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_dl* sg13g2_sighold
 
 # Floorplan
-# The die follows from the tile outline: two tiles and three 40 um channels high,
-# and two tiles, two 40 um edge channels and the 500 um centre column wide
-# (3,076 x 2,039.5 um for the 1,248 x 960 um tile, with the tile corners held on
-# the Metal3 tracks, which takes 0.5 um off the height). Rows cover the whole die and reach within 2 um of every
-# macro, which leaves nine rows in each channel for repeaters. The placer keeps
-# 10 um off every macro edge.
+# Rows cover the whole die and reach within 2 um of every macro, which leaves
+# nine rows in each channel for repeaters. The placer keeps 10 um off every
+# macro edge.
 export TOP_CHANNEL          = 40
 export TOP_CENTRE           = 500
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/top_die.tcl
@@ -50,7 +47,7 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/scripts/grid_keepout.tcl
 
 # Placement
-# The top's own flops take chains 4 to 7; chains 0 to 3 run through the tiles.
+# The top's flops take chains 4 to 7, because chains 0 to 3 run through the tiles.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -76,7 +73,8 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
 
 # Routing
-# Signals may climb to TopMetal1 at the top; the tiles block Metal1 to Metal5.
+# Signals at the top may climb to TopMetal1, while the tiles block Metal1 to
+# Metal5.
 # Repair aims 50% below the slew limit, because the antenna diodes added before
 # global routing load the long channel nets. Without a margin a few of them ended
 # at 1.05 to 1.09 ns.
@@ -88,7 +86,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/test_mode_repair.tcl
 export SLEW_MARGIN          = 50
 
 # Finishing
-# Decap cells break rule M1.b, so only fill cells are used. No metal fill is
-# drawn: its TopMetal2 shapes would block the top's straps over the tiles.
+# Only fill cells are used, because the kit's decap cells break rule M1.b. No
+# metal fill is drawn, because its TopMetal2 shapes would block the top's straps
+# over the tiles.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 0

@@ -1,4 +1,4 @@
-// Reset bench of the correlator tile, driving clock and reset only
+// Reset testbench of the correlator tile, driving clock and reset only
 `timescale 1ns / 1ps
 module reset_tile_tb;
 

@@ -1,4 +1,4 @@
-// Reset bench of the top, driving clocks and resets only
+// Reset testbench of the top, driving clocks and resets only
 `timescale 1ns / 1ps
 module reset_tracker_tb;
 

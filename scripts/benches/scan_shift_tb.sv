@@ -1,4 +1,4 @@
-// Scan shift bench for a level's final netlist
+// Scan shift testbench for a level's final netlist
 `timescale 1ns / 1ps
 module scan_shift_tb;
 
