@@ -73,7 +73,7 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/clock_trunks.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/test_mode_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 
 # Finishing
 # Only fill cells are used, because the kit's decap cells break rule M1.b. No

@@ -82,7 +82,7 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/test_mode_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 export SLEW_MARGIN          = 50
 
 # Finishing
