@@ -365,8 +365,8 @@ and west to the four tile clock pins and the top's clusters. Trunk segments,
 from the root to the last cluster buffer, use Metal4 and Metal5 at double width
 and double spacing, at both levels. The target is at most 5.1 ns of insertion
 delay to every tile flop, measured flat at the slow corner, against about
-4.1 ns estimated. The gate of the AXI clock divider hangs on the trunk branch
-next to the cluster buffer of its half, so that its 422 registers arrive with
+4.1 ns estimated. The gate of the AXI clock divider hangs on the trunk at its
+split, two buffers above the clusters, so that its 422 registers arrive with
 the main tree rather than a cluster tree's depth later.
 
 Power grid
