@@ -168,17 +168,19 @@ top-eco:
 
 # Sign-off of both levels
 # Every step runs even after a failure, and the target fails at the end if any
-# step failed. SIGNOFF_ARGS passes options such as --release or --record.
-SIGNOFF_ARGS ?=
+# step failed. SIGNOFF_ARGS passes options such as --release or --record. The
+# sign-off command runs alone, so it gets the machine's cores less one.
+SIGNOFF_ARGS  ?=
+SIGNOFF_CORES ?= 14
 .PHONY: signoff
 signoff:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(HANDOFF)
 	$(MAKE) tile
 	$(MAKE) top
 	status=0; \
-	signoff run signoff/$(TILE).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TILE) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TOP) || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	exit $$status
