@@ -79,7 +79,11 @@
       "+test=samples_fast +sample_ps=16290",
       "+test=samples_slow +sample_ps=16294",
       "+test=resets",
-      "+test=overrun +sample_ps=7600"
+      "+test=overrun +sample_ps=7600",
+      "+test=early_swap",
+      "+test=boundary",
+      "+test=schedule",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

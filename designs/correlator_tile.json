@@ -54,7 +54,8 @@
     "data": [],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=schedule"
     ],
     "timescale": "1ns/1ps"
   },

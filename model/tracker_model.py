@@ -397,32 +397,16 @@ class Tracker:
 
 # Result banks and status
 
-STATUS_RECORD_OVERWRITE = 1 << 6
+BANK_AGE_LIMIT = 112000
 
 
-class ResultBanks:
-    """Channels with a record in the active bank since the last swap, and the sticky RECORD_OVERWRITE."""
+def second_record(age):
+    """A record due while the active bank, `age` core cycles old, already holds one of its channel.
 
-    def __init__(self):
-        self.written = set()
-        self.record_overwrite = False
-
-    def write(self, g):
-        overwrite = g in self.written
-        self.written.add(g)
-        self.record_overwrite |= overwrite
-        return overwrite
-
-    def swap(self):
-        self.written = set()
-
-    def clear(self, bits):
-        if bits & STATUS_RECORD_OVERWRITE:
-            self.record_overwrite = False
-
-    def core_reset(self):
-        self.written = set()
-        self.record_overwrite = False
+    An old enough bank is swapped first (an early swap, which absorbs the next
+    strobe edge), and in a younger one the record is dropped.
+    """
+    return "early" if age >= BANK_AGE_LIMIT else "dropped"
 
 
 def buffer_count(words, restart=0):

@@ -22,6 +22,7 @@ OP_WRITE = 0x03
 OP_SCAN = 0x04
 OP_FINAL = 0x05
 OP_STOP = 0x06
+OP_STATUS = 0x07
 OP_CORE_RESET = 0x08
 OP_AXI_RESET = 0x09
 OP_SAMPLE_RESET = 0x0A
@@ -34,18 +35,26 @@ OP_STROBE_BURST = 0x10
 OP_BOTH_RESETS = 0x11
 OP_IDLE_SCHEDULE = 0x12
 OP_OVERRUNS = 0x13
+OP_EARLY_WINDOW = 0x14
+OP_EARLY_CHECK = 0x15
+OP_ABSORBED_SCAN = 0x16
+OP_RESUME = 0x17
+OP_FLUSH_TRIAL = 0x18
+OP_SCHEDULE = 0x19
 OP_REGMAP = 0x20
 OP_GAPS = 0x21
+OP_TEST_MODE = 0x22
 OP_END = 0xFF
 
 SELECT_ALL = 0
 SELECT_RATES = 1
 SELECT_START = 2
+SELECT_WORD_18 = 3
 
 # swaps that each operation makes when the bench performs it
 SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2}
 CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS)
-RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID)
+RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL)
 
 # channels per tile at each lane count
 CHANNELS_PER_TILE = {4: 6, 3: 5, 2: 3}
@@ -64,12 +73,25 @@ class Layout:
         return [round(k * (self.channels - 1) / (count - 1)) for k in range(count)]
 
 
+# Flushes of the boundary run, in core cycles after the first core edge that
+# can take the last word from the sample side, and the first that the tiles
+# take in time to replay its buffer
+FLUSH_OFFSETS = (2, 3, 4)
+FLUSH_REPLAY = 4
+
+# Setup writes of the schedule run, in words from the first word of the next
+# buffer and then core cycles. A write issued there reaches the tile about
+# four cycles before the schedule begins, plus the delay, and the context
+# load of the start pass reads items 0 to 3 in its first four cycles.
+SETUP_BEAT_OFFSETS = ((-1, 7), (-1, 7), (-1, 6), (-1, 6))
+
 # final check flags
 FINAL_FIGURES = 1
 FINAL_FULL_SCHEDULE = 2
 FINAL_OVERRUN = 4
 
-# sample clock of the overrun run, and the core clock
+# sample clocks, and the core clock
+SAMPLE_PS = 16292
 OVERRUN_SAMPLE_PS = 7600
 CLK_PS = 8333
 
@@ -111,12 +133,13 @@ class Satellite:
                           pc0=pc0, ps0=ps0, rc=rc)
 
 
-def code_setup(g, phase, chip_rate, start_values, rng, loop_base, pc0=None, ps0=None, rc=None, rs=1 << 30):
-    """Setup words of a channel that starts at code phase `phase`, in chips."""
+def code_setup(g, phase, chip_rate, start_values, rng, loop_base, pc0=None, ps0=None, rc=None, rs=1 << 30,
+               fraction=None):
+    """Setup words of a channel that starts at code phase `phase`, in chips (or chip `phase` and `fraction`)."""
     if start_values is None:
         start_values = [int(rng.integers(1, 1 << 14)) for _ in range(8)]
     n0 = int(phase)
-    f0 = int(round((phase - n0) * 2 ** 32)) & tm.MASK32
+    f0 = int(round((phase - n0) * 2 ** 32)) & tm.MASK32 if fraction is None else fraction
     initial = []
     previous = 0
     for code in range(4):
@@ -161,6 +184,18 @@ class Scenario:
         self.pass_limit = None
         # stream ranges that the scans must leave without a swap
         self.no_swaps = []
+        self.sample_ps = SAMPLE_PS
+        self.gaps = None
+        # (channel, dump count, buffer) of records that a later record may hide before a scan reads them
+        self.optional = set()
+        # planned numbers of dropped records and early swaps
+        self.outcomes = {"dropped": 0, "early": 0}
+
+    def cycles_per_word(self):
+        samples = 4.0
+        if self.gaps:
+            samples *= (self.gaps[0] + self.gaps[1]) / self.gaps[0]
+        return samples * self.sample_ps / CLK_PS
 
     def event(self, position, op, arg=0, extra=0, deadline=0xFFFFFFFF, **info):
         item = dict(position=position, op=op, arg=arg, extra=extra, deadline=deadline, **info)
@@ -186,45 +221,20 @@ def model_position(event, variant):
     return event.get("model_positions", {}).get(variant, event["position"])
 
 
-def simulate(scenario, stream, variant=0):
-    """Run the model over the scenario; every record gets the range of epoch counts it may carry."""
+def simulate(scenario, stream, variant=0, banks=False):
+    """Run the model over the scenario, and if asked pass its records through the result banks."""
     i_all, q_all = tm.unpack_samples(stream)
     order = sorted(range(len(scenario.events)),
                    key=lambda n: (model_position(scenario.events[n], variant), n))
     events = [scenario.events[n] for n in order]
 
-    marks = []
-    count = 0
-    for event in sorted(scenario.events, key=lambda item: item["position"]):
-        if event["op"] in CORE_RESETS:
-            count = 0
-            marks.append((event["position"], 0, True))
-        elif event["op"] in SWAPS:
-            count += SWAPS[event["op"]]
-            marks.append((event["position"], count, False))
-        elif event["op"] == OP_STROBE_BURST:
-            count += event["arg"]
-            marks.append((event["position"], count, False))
-
-    def epoch_range(buffer_end):
-        low, high = record_window(buffer_end)
-        before = 0
-        after = None
-        for position, value, reset in marks:
-            if position < low:
-                before = value
-            elif position <= high:
-                if reset:
-                    raise ValueError("%s: core reset inside a record window" % scenario.name)
-                after = value
-        return before, before if after is None else after
-
-    # buffers between restarts of the core's word count
+    # buffers between restarts of the core's word count; a flush that cuts
+    # off the last word of a buffer leaves that buffer out
     buffers = []
     start = 0
     for event in sorted(scenario.events, key=lambda item: item["position"]):
         if event["op"] in RESTARTS:
-            stop = event["position"]
+            stop = event["position"] - (1 if event.get("cut") else 0)
             while start + WPB <= stop:
                 buffers.append(start)
                 start += WPB
@@ -248,17 +258,123 @@ def simulate(scenario, stream, variant=0):
                     event["start_count"] = tm.buffer_count(start, count_base(scenario, start))
                 pending.remove(event)
         records = tracker.run_buffer(i_all[4 * start:4 * start + 2048], q_all[4 * start:4 * start + 2048])
-        if records:
-            low, high = epoch_range(end)
         for record in records:
-            record["record"][0] = (record["record"][0] & 0xFFFF) | ((low & 0xFFFF) << 16)
-            record["epoch_range"] = (low, high)
             record["buffer"] = number
             record["buffer_end"] = end
             record["generation"] = sum(1 for position in resets if position <= end)
             epoch_ends.setdefault(record["g"], []).append(end)
             results.append(record)
+    if banks:
+        bank_pass(scenario, results)
     return results, epoch_ends
+
+
+def swap_marks(scenario):
+    """Swaps that the bench's operations make: stream positions, the number of swaps and core resets."""
+    marks = []
+    for event in sorted(scenario.events, key=lambda item: item["position"]):
+        position = event["position"]
+        if event["op"] in CORE_RESETS:
+            marks.append(dict(low=position, high=position, count=0, reset=True))
+        elif event["op"] in SWAPS:
+            marks.append(dict(low=position, high=position, count=SWAPS[event["op"]], reset=False))
+        elif event["op"] == OP_STROBE_BURST:
+            # the first strobe swaps at once, the others are spread over the burst
+            length = -(-event["arg"] * event["extra"] // scenario.cycles_per_word())
+            marks.append(dict(low=position, high=position, count=1, reset=False))
+            marks.append(dict(low=position, high=position + length, count=event["arg"] - 1, reset=False))
+        elif event["op"] == OP_ABSORBED_SCAN:
+            marks.append(dict(low=position, high=position, count=1, reset=False, absorbs=True))
+    return marks
+
+
+def bank_pass(scenario, results):
+    """Epoch count, bit 10 and outcome (written, early swap or dropped) of every record.
+
+    A swap whose position falls in a record's window may come before or after
+    the record, which gives a range of epoch counts. Early swaps and drops must
+    be certain, so the scenario keeps other swaps and records out of their way.
+    """
+    cycles_per_word = scenario.cycles_per_word()
+    marks = swap_marks(scenario)
+    for record in sorted(results, key=lambda item: record_window(item["buffer_end"])[0]):
+        low, high = record_window(record["buffer_end"])
+        before = [mark for mark in marks if mark["high"] < low]
+        inside = [mark for mark in marks if mark["high"] >= low and mark["low"] <= high]
+        if any(mark["reset"] for mark in inside):
+            raise ValueError("%s: core reset inside a record window" % scenario.name)
+        last_reset = max([index for index, mark in enumerate(before) if mark["reset"]], default=-1)
+        reset_position = before[last_reset]["low"] if last_reset >= 0 else 0
+        before = before[last_reset + 1:]
+        count = sum(mark["count"] for mark in before)
+        first = count + sum(1 for mark in inside if mark["low"] < low and mark["count"])
+        last = count + sum(mark["count"] for mark in inside)
+        for mark in inside:
+            if mark.get("early") or mark.get("absorbs"):
+                raise ValueError("%s: a record of channel %d falls beside an early swap or an absorbed strobe"
+                                 % (scenario.name, record["g"]))
+
+        # an early swap is absorbed by the next strobe, which must be an absorbed scan
+        absorbed = False
+        for mark in before:
+            if mark.get("early"):
+                absorbed = True
+            elif mark["count"] and absorbed:
+                if not mark.get("absorbs"):
+                    raise ValueError("%s: the strobe after an early swap is not an absorbed scan" % scenario.name)
+                absorbed = False
+            elif mark.get("absorbs"):
+                raise ValueError("%s: an absorbed scan without an early swap" % scenario.name)
+
+        # the channel's last record in the bank, and the swaps since
+        outcome = "written"
+        previous = [other for other in results if other["g"] == record["g"] and other.get("outcome") in ("written", "early")
+                    and other["generation"] == record["generation"]
+                    and record_window(other["buffer_end"])[0] < low]
+        if previous:
+            latest = max(previous, key=lambda item: item["buffer_end"])
+            latest_high = record_window(latest["buffer_end"])[1]
+            between = [mark for mark in before if mark["low"] > latest_high and mark["count"]]
+            unsure = [mark for mark in marks if mark["count"] and not mark["reset"]
+                      and mark["high"] >= record_window(latest["buffer_end"])[0] and mark["low"] <= high
+                      and mark not in between]
+            if not between and unsure:
+                outcome = "may_drop"
+            elif not between:
+                swaps = [mark for mark in before if mark["count"]]
+                opened_low = swaps[-1]["low"] if swaps else reset_position
+                opened_high = swaps[-1]["high"] if swaps else reset_position
+                youngest = (low - opened_high) * cycles_per_word
+                oldest = (high - opened_low) * cycles_per_word
+                outcome = tm.second_record(youngest)
+                if tm.second_record(oldest) != outcome:
+                    raise ValueError("%s: channel %d's second record in a bank %d to %d cycles old is too close to "
+                                     "the limit" % (scenario.name, record["g"], youngest, oldest))
+        if outcome == "early":
+            if inside:
+                raise ValueError("%s: an early swap with another swap in its window" % scenario.name)
+            marks.append(dict(low=low, high=high, count=1, reset=False, early=True))
+            marks.sort(key=lambda mark: mark["low"])
+            count += 1
+            first = last = count
+            absorbed = True
+        record["outcome"] = outcome
+        record["epoch_range"] = (first, last)
+        record["early_bank"] = absorbed and outcome != "dropped"
+        word0 = record["record"][0] & 0x3FF
+        if record["early_bank"]:
+            word0 |= 1 << 10
+        record["record"][0] = word0 | ((first & 0xFFFF) << 16)
+
+    # an early swap must not share its window with another record
+    for record in results:
+        if record["outcome"] == "early":
+            low, high = record_window(record["buffer_end"])
+            for other in results:
+                other_low, other_high = record_window(other["buffer_end"])
+                if other is not record and other_low <= high and low <= other_high:
+                    raise ValueError("%s: the early swap of channel %d shares its window with channel %d"
+                                     % (scenario.name, record["g"], other["g"]))
 
 
 def count_base(scenario, position):
@@ -279,33 +395,6 @@ def scanned(scenario, record):
                for event in scenario.events if event["op"] == OP_SCAN)
 
 
-def mark_overwrites(results):
-    """Flag the records that replace an earlier record of their channel in the same bank."""
-    for record in results:
-        record.update(overwrites=False, may_overwrite=False, overwritten=False, may_be_overwritten=False)
-    certain = {}
-    for record in results:
-        low, high = record["epoch_range"]
-        if low == high:
-            certain.setdefault((record["generation"], low), []).append(record)
-    for records in certain.values():
-        banks = tm.ResultBanks()
-        latest = {}
-        for record in records:
-            if banks.write(record["g"]):
-                record["overwrites"] = True
-                latest[record["g"]]["overwritten"] = True
-            latest[record["g"]] = record
-    for index, record in enumerate(results):
-        for earlier in results[:index]:
-            both_certain = (earlier["epoch_range"][0] == earlier["epoch_range"][1]
-                            and record["epoch_range"][0] == record["epoch_range"][1])
-            if (earlier["g"] == record["g"] and earlier["generation"] == record["generation"]
-                    and same_bank_period(earlier, record) and not both_certain):
-                record["may_overwrite"] = True
-                earlier["may_be_overwritten"] = True
-
-
 def apply_event(tracker, scenario, event):
     op = event["op"]
     if op == OP_SETUP:
@@ -316,6 +405,8 @@ def apply_event(tracker, scenario, event):
         elif select == SELECT_RATES:
             for word in (14, 15):
                 tracker.context[setup.g][word] = setup.context[word]
+        elif select == SELECT_WORD_18:
+            tracker.context[setup.g][18] = setup.context[18]
         else:
             for word in (18, 19, 20, 21, 22, 23):
                 tracker.context[setup.g][word] = setup.context[word]
@@ -386,24 +477,29 @@ def same_bank_period(first, second):
 
 
 def write_cases(scenario, stream):
-    results, epoch_ends = simulate(scenario, stream, 0)
+    results, epoch_ends = simulate(scenario, stream, 0, banks=True)
     check_events(scenario, epoch_ends)
-    mark_overwrites(results)
-    entries = [(record, record["buffer_end"] + WPB + 48 <= scenario.must_see_before and scanned(scenario, record)
-                and not record["overwritten"] and not record["may_be_overwritten"]) for record in results]
+
+    def must_see(record):
+        return (record["buffer_end"] + WPB + 48 <= scenario.must_see_before and scanned(scenario, record)
+                and record["outcome"] in ("written", "early")
+                and (record["g"], record["dump_count"], record["buffer"]) not in scenario.optional)
+
+    entries = [(record, must_see(record)) for record in results]
 
     # A restarted channel counts its dumps from 1 again, so a key repeats. The
-    # bench tells such records apart by the epoch count of the bank they sit in.
+    # bench tells such records apart by the epoch count of the bank they sit in,
+    # which a dropped record shares with the one it would have replaced.
     keys = {}
     for record in results:
         for other in keys.get(record_key(record), []):
-            if same_bank_period(record, other) and not other["overwritten"]:
+            if same_bank_period(record, other) and "dropped" not in record["outcome"] + other["outcome"]:
                 raise ValueError("%s: record key %s repeats within epochs %s" % (scenario.name, record_key(record),
                                                                                  record["epoch_range"]))
         keys.setdefault(record_key(record), []).append(record)
     alternatives = 0
     if any("model_positions" in event for event in scenario.events):
-        for record in simulate(scenario, stream, 1)[0]:
+        for record in simulate(scenario, stream, 1, banks=True)[0]:
             original = None
             for other in keys.get(record_key(record), []):
                 if same_bank_period(record, other):
@@ -416,12 +512,12 @@ def write_cases(scenario, stream):
             alternatives += 1
 
     lines = [HEADER]
-    for record, must_see in entries:
+    for record, seen in entries:
         low, high = record["epoch_range"]
         lines.append("%08x" % (record["g"] | (record["dump_count"] << 16)))
         lines.append("%08x" % ((low & 0xFFFF) | ((high & 0xFFFF) << 16)))
-        flags = ((1 if must_see else 0) | (record.get("overwrites", False) << 1)
-                 | (record.get("may_overwrite", False) << 2) | (record.get("overwritten", False) << 3))
+        flags = ((1 if seen else 0) | ((record["outcome"] == "dropped") << 1)
+                 | ((record["outcome"] == "may_drop") << 2) | ((record["outcome"] == "early") << 3))
         lines.append("%08x" % (flags | ((record["generation"] & 0xFF) << 8)))
         lines.append("%08x" % (record["buffer"] | (record["buffer_end"] << 16)))
         lines += ["%08x" % word for word in record["record"]]
@@ -439,10 +535,12 @@ def write_cases(scenario, stream):
     with open(prefix + "_setups.hex", "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    # an ENABLE carries the BUFFER_COUNT of the buffer that the model starts the channel with
+    # An ENABLE carries the BUFFER_COUNT of the buffer that the model starts
+    # the channel with. One written while the stream pauses on a buffer
+    # boundary starts it a buffer before the one that BUFFER_COUNT shows.
     for event in scenario.events:
         if event["op"] == OP_ENABLE and (event["arg"] >> 8) & 1 and "start_count" in event:
-            event["extra"] = event["start_count"] | (1 << 16)
+            event["extra"] = event["start_count"] | (1 << 16) | ((1 if event.get("paused") else 0) << 17)
 
     lines = [HEADER]
     for event in sorted(scenario.events, key=lambda item: item["position"]):
@@ -451,8 +549,8 @@ def write_cases(scenario, stream):
     lines.append("%08x%08x%02x%06x%08x" % (0xFFFFFFFF, 0xFFFFFFFF, OP_END, 0, 0))
     with open(prefix + "_events.hex", "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    overwrites = sum(1 for record in results if record["overwrites"])
-    return len(results), sum(1 for _, must in entries if must), alternatives, scenario.words, overwrites
+    outcomes = {name: sum(1 for record in results if record["outcome"] == name) for name in ("dropped", "early")}
+    return len(results), sum(1 for _, must in entries if must), alternatives, scenario.words, outcomes
 
 
 # Building blocks of the runs
@@ -650,12 +748,14 @@ def channels_run(layout, stream, rng, buffers):
                    scenario.add_setup(quick_setup(scenario, g, rng, 35)) | (SELECT_START << 16))
     enable(scenario, restart_buffer * WPB, [g])
 
-    # a channel started in buffers 14 and 16 with no swap between its two records
+    # a channel started in buffers 14 and 16 with no swap between its two
+    # records, so the second comes to a young bank and is dropped
     twice = ([g for g in unused[:-2] if g != frozen.g] + second)[0]
     setup_channels(scenario, 13 * WPB + 100, [quick_setup(scenario, twice, extra_rng, 40)])
     enable(scenario, 14 * WPB, [twice])
     enable(scenario, 16 * WPB, [twice])
     scenario.no_swaps.append((record_window(15 * WPB - 1)[0], record_window(17 * WPB - 1)[1]))
+    scenario.outcomes["dropped"] = 1
     add_scans(scenario, stream, 5 * WPB + 200, (buffers - 2) * WPB, 3 * WPB)
     return scenario
 
@@ -693,6 +793,8 @@ def samples_run(name, layout, stream, rng, buffers, gaps):
     scenario = Scenario(name, buffers * WPB, layout)
     if gaps:
         scenario.event(0, OP_GAPS, gaps[0], gaps[1])
+        scenario.gaps = gaps
+        scenario.sample_ps = SAMPLE_PS + 2
     channels = layout.spread(6)
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 30 + 9 * g) for g in channels])
     enable(scenario, 2 * WPB, channels)
@@ -736,12 +838,13 @@ def resets_run(layout, stream, rng, buffers):
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 30 + 12 * g) for g in channels])
     enable(scenario, 2 * WPB, channels)
 
-    # a channel started in buffers 4 and 6, so that RECORD_OVERWRITE is set when the core reset comes
+    # a channel started in buffers 4 and 6, so that RECORD_DROPPED is set when the core reset comes
     twice = [g for g in range(layout.channels) if g not in channels][0]
     setup_channels(scenario, 3 * WPB + 200, [quick_setup(scenario, twice, rng, 40)])
     enable(scenario, 4 * WPB, [twice])
     enable(scenario, 6 * WPB, [twice])
     scenario.event(4 * WPB + 300, OP_SCAN)
+    scenario.outcomes["dropped"] = 1
 
     # AXI reset alone while channels run
     scenario.event(6 * WPB + 100, OP_AXI_RESET)
@@ -773,6 +876,7 @@ def overrun_run(layout, stream, rng, buffers):
     if not 0.2 < passes % 1 < 0.8:
         raise ValueError("overrun: %.2f passes fit in a buffer, too close to a whole pass" % passes)
     scenario.pass_limit = (layout.per_tile, int(passes))
+    scenario.sample_ps = OVERRUN_SAMPLE_PS
     scenario.event(0, OP_OVERRUNS, int(passes) * steps)
 
     # four channels in tile 0, one in each other tile
@@ -781,6 +885,169 @@ def overrun_run(layout, stream, rng, buffers):
     enable(scenario, 6 * WPB, channels)
     add_scans(scenario, stream, 7 * WPB, (buffers - 2) * WPB, 3 * WPB, FINAL_OVERRUN)
     return scenario
+
+
+def early_swap_run(layout, stream, satellites, rng, buffers):
+    """Second records of channels in one bank: dropped in a young bank, an early swap in an old one."""
+    scenario = Scenario("early_swap", buffers * WPB, layout)
+    late = layout.channel(2, 0)
+    first = layout.channel(1, 0)
+    tracked = layout.channel(3, 0)
+    restarted = layout.channel(0, 1)
+    ahead = layout.channel(1, 1)
+    after = layout.channel(2, 1)
+
+    # The channel in tile 2 dumps one step after the one in tile 1, so its
+    # record follows the other's at once. It is started in buffers 1 and 3,
+    # and a burst of strobes eight cycles apart covers the records of buffer 3,
+    # so a swap is waiting whenever its second record is due.
+    setups = [code_setup(first, tm.CODE_LENGTH - 20, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                         fraction=1 << 31)]
+    steps = None
+    for offset in range(1, 4 * layout.lanes):
+        candidate = code_setup(late, tm.CODE_LENGTH - 20, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                               fraction=(1 << 31) - offset * (1 << 32) // 6 // 2)
+        steps = [epoch_sample(setup) // layout.lanes for setup in (setups[0], candidate)]
+        if steps[1] == steps[0] + 1:
+            setups.append(candidate)
+            break
+    if len(setups) < 2:
+        raise ValueError("early_swap: no phase puts the second channel's epoch a step later")
+    setups += [quick_setup(scenario, g, rng, 40) for g in (tracked, restarted, ahead, after)]
+    setup_channels(scenario, 12, setups)
+    enable(scenario, 1 * WPB, [late])
+    enable(scenario, 3 * WPB, [first, late])
+    scenario.event(4 * WPB - 8, OP_STROBE_BURST, 60, 8)
+    scenario.optional.add((late, 1, 1))
+    _, epoch_ends = simulate(scenario, stream)
+    scenario.event(quiet_position(5 * WPB, epoch_ends), OP_SCAN)
+
+    # The bank opened here ages while the channel in tile 3 dumps at its start
+    # and one code period later, 29.97 buffers on, which makes the early swap.
+    # Meanwhile a channel started in buffers 7 and 9 has its second record dropped.
+    scenario.event(5 * WPB + 300, OP_SCAN)
+    enable(scenario, 5 * WPB, [tracked])
+    enable(scenario, 7 * WPB, [restarted])
+    enable(scenario, 9 * WPB, [restarted])
+    _, epoch_ends = simulate(scenario, stream)
+    scenario.event(quiet_position(10 * WPB, epoch_ends), OP_STATUS)
+    second = [end for end in epoch_ends[tracked] if end > 20 * WPB][0]
+    low, high = record_window(second)
+    scenario.event(low - 8, OP_EARLY_WINDOW)
+
+    # irq stays high from the early swap, through the strobe that it absorbs,
+    # into the next swap, which sets RESULT_OVERRUN
+    scenario.event(high + 8, OP_EARLY_CHECK, 1)
+    buffer = (high + 8) // WPB
+    enable(scenario, buffer * WPB, [ahead])
+    scenario.event((buffer + 2) * WPB + 60, OP_ABSORBED_SCAN)
+    enable(scenario, (buffer + 2) * WPB, [after])
+    scenario.outcomes.update(dropped=1, early=1)
+    add_scans(scenario, stream, (buffer + 4) * WPB + 40, (buffer + 4) * WPB + 60, WPB)
+    return scenario
+
+
+def boundary_run(layout, stream, rng, buffers):
+    """An ENABLE while the stream pauses on a buffer boundary, and flushes at a buffer's last word."""
+    scenario = Scenario("boundary", buffers * WPB, layout)
+    running = layout.channel(0, 0)
+    paused = layout.channel(1, 0)
+    setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 40) for g in (running, paused)])
+    enable(scenario, 1 * WPB, [running])
+
+    # The stream stops after the last word of buffer 3. The ENABLE completes
+    # in the pause, and the channel starts with buffer 3, whose schedule
+    # begins only with the next word.
+    stop_at(scenario, 4 * WPB)
+    item = scenario.event(4 * WPB, OP_ENABLE, paused | (1 << 8), deadline=4 * WPB, paused=True, race=True)
+    item["model_positions"] = {0: 4 * WPB - 1, 1: 4 * WPB - 1}
+    scenario.event(4 * WPB, OP_RESUME)
+    enable(scenario, 8 * WPB, [running, paused], on=False)
+
+    # Flushes with no channel running, each aimed a number of core cycles
+    # after the last word of a buffer left the sample side. Only a buffer
+    # whose last word reached the tiles is replayed after the flush.
+    position = 10 * WPB
+    for offset in FLUSH_OFFSETS:
+        replayed = offset >= FLUSH_REPLAY
+        stop_at(scenario, position)
+        scenario.event(position, OP_FLUSH_TRIAL, offset | ((1 if replayed else 0) << 8), position,
+                       cut=not replayed)
+        position += WPB
+    _, epoch_ends = simulate(scenario, stream)
+    final = quiet_position(position + 200, epoch_ends)
+    scenario.event(final, OP_SCAN)
+    scenario.event(final + 1, OP_FINAL)
+    scenario.must_see_before = final
+    first = 2 * WPB + 100
+    for spot in range(first, 8 * WPB, 3 * WPB):
+        scenario.event(quiet_position(spot, epoch_ends), OP_SCAN)
+    return scenario
+
+
+def schedule_run(layout, stream, satellites, rng, buffers):
+    """The schedule report of a pass with a dump, setup beats at schedule starts, and code rate corner cases."""
+    scenario = Scenario("schedule", buffers * WPB, layout)
+    loaded = layout.channel(0, 0)
+    idle = layout.channel(0, 1)
+    edge = layout.channel(1, 0)
+    leading = layout.channel(2, 0)
+
+    # The channel in tile 1 runs at exactly 1/6 chip a sample from a code
+    # fraction 5,000 below a chip boundary, so every third sample's fraction
+    # stays just below a chip or half-chip boundary for seven buffers. A code
+    # rate a few units too high moves those samples' chips within the pass.
+    edge_setup = code_setup(edge, tm.CODE_LENGTH - 401, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                            fraction=(1 << 32) - 5000)
+    setup_channels(scenario, 12, [edge_setup])
+    spare = scenario.add_setup(quick_setup(scenario, idle, rng, 200))
+    scenario.event(12, OP_SETUP, spare)
+    enable(scenario, 2 * WPB, [edge])
+
+    # Its first dump is in buffer 3, not its start pass, so the reports of
+    # buffers 3 and 4 differ by the cost of a dump to the tile
+    scenario.event(4 * WPB - 60, OP_SCHEDULE, 0)
+    scenario.event(5 * WPB - 60, OP_SCHEDULE, 1)
+    scenario.event(5 * WPB - 40, OP_SCHEDULE, 0)
+    scenario.event(6 * WPB - 60, OP_SCHEDULE, 2)
+
+    # The channel in tile 2 runs half a chip ahead of satellite 0, so its late
+    # taps take the signal and the code error saturates low
+    setup_channels(scenario, 3 * WPB + 40, [satellites[0].setup(leading, 4 * 2048, rng, scenario.next_loop_base(),
+                                                              code_offset=0.5)])
+    enable(scenario, 4 * WPB, [leading])
+
+    # A channel restarted in tile 0 every third buffer, with a setup write to
+    # an idle channel of its tile aimed at the context load of its start pass
+    setup_channels(scenario, 6 * WPB + 200, [quick_setup(scenario, loaded, rng, 60)])
+    for number, (offset, delay) in enumerate(SETUP_BEAT_OFFSETS):
+        start = (7 + 3 * number) * WPB
+        enable(scenario, start, [loaded])
+        scenario.event(start + WPB + offset, OP_SETUP, spare | (SELECT_WORD_18 << 16), delay)
+    results, epoch_ends = simulate(scenario, stream)
+    saturated = [record for record in results if record["g"] == leading and record["record"][11] & 0xFFFF == 0x8000]
+    if not saturated:
+        raise ValueError("schedule: the code error of channel %d does not reach -32768" % leading)
+    last = (7 + 3 * len(SETUP_BEAT_OFFSETS)) * WPB
+    add_scans(scenario, stream, 3 * WPB + 300, last, 3 * WPB)
+    return scenario
+
+
+def test_mode_run(layout):
+    scenario = Scenario("test_mode", 0, layout)
+    scenario.event(0, OP_TEST_MODE)
+    scenario.event(0, OP_FINAL)
+    scenario.must_see_before = 0
+    return scenario
+
+
+def epoch_sample(setup):
+    """Sample of a channel's first code epoch after its start, at its set-up code rate."""
+    word22 = setup.context[22]
+    fraction = word22 & tm.MASK32
+    chips = tm.CODE_LENGTH - ((word22 >> 32) & 0x3FFF)
+    rate = setup.context[15] & tm.MASK32
+    return -(-((chips << 32) - fraction) // rate)
 
 
 def main():
@@ -808,15 +1075,21 @@ def main():
             samples_run("samples_slow", layout, stream, run_rng, 18, (37, 3)),
             resets_run(layout, stream, run_rng, 22),
             overrun_run(layout, stream, run_rng, 16),
+            early_swap_run(layout, stream, satellites, np.random.default_rng(SEED + 200 + lanes), 42),
+            boundary_run(layout, stream, np.random.default_rng(SEED + 300 + lanes), 18),
+            schedule_run(layout, stream, satellites, np.random.default_rng(SEED + 400 + lanes), 22),
+            test_mode_run(layout),
         ]
         for scenario in scenarios:
             if scenario.words > len(stream):
                 raise ValueError("%s needs more samples" % scenario.name)
-            records, must, alternatives, length, overwrites = write_cases(scenario, stream)
-            if scenario.name in ("channels", "resets") and overwrites == 0:
-                raise ValueError("%s: no record overwritten within a bank" % scenario.name)
-            print("lanes %d %-13s %6d words %4d records %4d to be seen %2d alternatives %2d overwrites"
-                  % (lanes, scenario.name, length, records, must, alternatives, overwrites))
+            records, must, alternatives, length, outcomes = write_cases(scenario, stream)
+            for name, wanted in scenario.outcomes.items():
+                if outcomes[name] != wanted:
+                    raise ValueError("%s: %d records %s, %d planned" % (scenario.name, outcomes[name], name, wanted))
+            print("lanes %d %-13s %6d words %4d records %4d to be seen %2d alternatives %2d dropped %d early"
+                  % (lanes, scenario.name, length, records, must, alternatives, outcomes["dropped"],
+                     outcomes["early"]))
 
 
 if __name__ == "__main__":
