@@ -112,7 +112,12 @@ Ports
      - per chain
      - scan chains
 
-In functional use ``test_mode`` and ``scan_en`` are low. The AXI4-Lite
+In functional use ``test_mode`` and ``scan_en`` are low. In test mode
+(``test_mode`` high) every clock gate is held open, so ``axi_aclk`` follows
+``clk``, and each reset pin reaches its flops directly, past its
+synchronizer, so the logic runs from the first clock edge after the release. ``sample_rst_n``
+then resets only the sample side, and the core side of the FIFO is reset by
+``rst_n`` alone. The AXI4-Lite
 ports have no PROT signals. ``axi_wstrb`` is accepted but every write
 writes the whole register, so a register write with a partial strobe still
 writes all 32 bits.
@@ -158,7 +163,9 @@ synchronizer in its own clock.
 A reset of either side of the sample FIFO flushes the FIFO. Each side sees
 the other's reset through a synchronizer and resets its own pointer with it,
 and the core side restarts its word count, so the first word after the
-later of the two releases begins a new buffer. Words in flight are lost.
+later of the two releases begins a new buffer. Words in flight are lost,
+and so is a buffer whose last word ``BUFFER_COUNT`` has counted but the tiles
+have not yet received: it is not replayed.
 
 Sample path
 -----------
@@ -510,7 +517,8 @@ since the last swap:
   a written record.
 
 An early swap takes the place of the next strobe's swap. The first rising
-edge of ``epoch_strobe`` after an early swap is latched but swaps nothing.
+edge of ``epoch_strobe`` after an early swap is latched but swaps nothing,
+and so it sets neither ``irq`` nor ``RESULT_OVERRUN``.
 Only one edge is absorbed, however many early swaps came before it. If a
 strobe's swap is waiting for the record boundary when the record is due, or
 an edge is latched in the cycle in which the early swap would be made, that

@@ -89,9 +89,10 @@ so the design is built with three lanes and 20 channels.
 
 As built, a swap takes 36 cycles and a dump takes 14 of the tile's cycles
 (more than the 7 planned, because the sums stay in the tile until the last
-beat is taken and the epoch word is replayed). The loop engine takes one dump
-every
-21 cycles (20 for the record and one between records for a bank swap), so a
+beat is taken and the epoch word is replayed). The testbench measures 15
+cycles for a lone channel's dump in its schedule report, within the 14 to 17
+that the budget below allows for a dump and the swap that its update beats
+can hold. The loop engine takes one dump every 21 cycles (20 for the record and one between records for a bank swap), so a
 tile can wait 3 x 21 = 63 cycles, and the three update beats that answer its
 dump can hold a following swap for 3 more. The worst schedule is then
 5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, inside the 4,003 of the shortest
