@@ -460,3 +460,9 @@ die is 1,248 x 960 um with a core of 1,228.8 x 937.44 um, and the top's die is
 3,076 x 2,039.5 um. The height falls 0.5 um short of 2,040 because the tile
 rows sit on the Metal3 track grid. Later RTL changes need a reason from a
 report, a review or a failing test, named in their commit.
+
+One such change followed. Review case R30 showed that result records were
+lost in normal tracking, so the top's result store and record writer swap the
+banks early, as the Tracker interface specification states under Early swap
+(commits ``93ecf63`` and ``4bf69d9``, reviewed as R33 to R39). The tile's RTL
+is unchanged since the freeze, and the outlines are the same.
