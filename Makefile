@@ -168,8 +168,9 @@ top-eco:
 
 # Sign-off of both levels
 # Every step runs even after a failure, and the target fails at the end if any
-# step failed. SIGNOFF_ARGS passes options such as --release or --record. The
-# sign-off command runs alone, so it gets the machine's cores less one.
+# step failed. SIGNOFF_ARGS passes --record or --release, one at a time,
+# because a release run compares its figures with the record. The sign-off
+# command runs alone, so it gets the machine's cores less one.
 SIGNOFF_ARGS  ?=
 SIGNOFF_CORES ?= 14
 .PHONY: signoff
