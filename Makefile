@@ -189,7 +189,7 @@ signoff:
 # Continuous integration
 .PHONY: ci tile-placement-checks
 ci:
-	PNR_EXE=$(PNR_EXE) scripts/ci_run.sh
+	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/ci_run.sh
 
 tile-placement-checks:
 	cd $(TILE_RESULTS) && CI_ODB=3_place.odb FLOW_SDC=$(abspath $(TILE_SDC)) \

@@ -45,7 +45,7 @@ step bench verdict "$out/bench.verdict" \
   signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants --out "$build/signoff-ci/bench"
 
 # Self-tests of the project's checks
-step check_self_tests env PNR_EXE="${PNR_EXE:-}" tests/checks/run.sh
+step check_self_tests env PNR_EXE="${PNR_EXE:-}" SIM="${SIM:-}" tests/checks/run.sh
 
 # Tile through placement
 step tile_place make tile-place
