@@ -75,8 +75,8 @@ Three ways of keeping the vias out were tried:
        repair, 0 router faults after detailed routing; report passes
 
 Figures before and after, tile (before: tile-8 and its sign-off at
-``c70f330``; after: tile-11 for the flow's figures, tile-9 for sign-off's IR,
-which the final run gives again):
+``c70f330``; after: tile-11 for the flow's figures, and the final sign-off
+run for IR drop):
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ which the final run gives again):
      - after
    * - IR drop, worst rail (sign-off)
      - 0.067%
-     - 0.060%
+     - 0.067% (0.060% in tile-9)
    * - global route overflow (gcell edges)
      - 22
      - 32
