@@ -266,10 +266,32 @@ is the file named in the last column.
    * - top-14
      - top
      - GDS: divider gate at the trunk's split
-     - see final_signoff.rst
+     - n/a
      - 0.00
-     - see final_signoff.rst
+     - n/a
      - n/a
      - 0
      - divider branch +0.113 ns, local skew 0.18 ns
      - clock_skew.rst
+   * - tile-12
+     - tile
+     - whole sign-off with --record, then release: make signoff from an
+       empty build
+     - +0.668 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - 32 edges
+     - 0 (DRC deck: 0)
+     - 51.57%, IR 0.067%
+     - release_signoff.rst
+   * - top-15
+     - top
+     - whole sign-off with --record, then release: make signoff from an
+       empty build
+     - +0.753 (sign-off)
+     - 0.00
+     - +0.040 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - 83,396 cells over both levels, IR 0.090%
+     - release_signoff.rst

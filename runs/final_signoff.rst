@@ -1,5 +1,5 @@
-Final sign-off runs
-===================
+Sign-off runs before the release
+================================
 
 Both levels were run whole, with every check of the sign-off command, at
 commit ``c70f330``: the tile on the layout of its last flow change

@@ -101,7 +101,9 @@ run for IR drop):
      - 0 of 971
 
 At the top (top-11), the report passes with 1,193 trunk segments, and the
-flow's setup slack is +0.65 ns. The keep-outs are in the plan's section on
+flow's setup slack is +0.65 ns. The narrower TopMetal1 straps raised the
+top's IR drop from 0.068% to 0.090% (sign-off, final layouts), against a bar
+of 1.5%. The keep-outs are in the plan's section on
 the power grid.
 
 Not checked: whether the router's step-back can still happen beside a shape
