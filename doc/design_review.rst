@@ -409,7 +409,8 @@ specification before the RTL change.
      - high
      - As for R33, no early swap is made in a bank younger than 112,000
        cycles, and such a channel's extra records are dropped and flagged.
-     - testbench early swap run
+     - testbench early swap run (a drop in a young bank, from a re-enabled
+       channel rather than a fast one)
    * - R35
      - The specification's example was wrong. The channel's next dump comes
        before the following strobe too, so early swaps repeat every period
@@ -425,7 +426,7 @@ specification before the RTL change.
      - medium
      - Such an edge makes that swap the strobe's swap, so no swap is left
        pending (ordering table).
-     - testbench early swap run
+     - none: the testbench has no strobe edge in the early swap's own cycle
    * - R37
      - The worst schedule keeps 8 cycles of 4,003. Each setup beat into a
        tile can hold a context swap a cycle, so two ``ENABLE`` commands'
