@@ -7,9 +7,10 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Figures here come from the layouts of runs tile-8 and top-7, which passed
-sign-off (see Runs), and from the hand-off views written from those layouts.
-They must be measured again for any new layout.
+Figures here come from the layouts of the release run (tile-12 and top-15),
+built at commit ``0e0ba65``, whose whole sign-off runs passed at both levels
+(see the record Release sign-off in Runs), and from the hand-off views written
+from those layouts. They must be measured again for any new layout.
 
 Outline and pins
 ----------------
@@ -52,7 +53,11 @@ The pin table at the end gives each pin's position.
 
 Inside the macro, signals use Metal2 to TopMetal1 and TopMetal2 carries only
 the supply straps. The LEF blocks Metal1 to TopMetal2 over the whole outline,
-so the parent routes no signal over the macro.
+so the parent routes no signal over the macro. The blockage also covers a strip
+0.63 um deep below the south edge, where the top's VSS straps on TopMetal1
+end. The layout reaches past the outline by up to 0.63 um at the south edge,
+0.24 um at the west edge and 0.08 um at the east edge, which the parent must
+allow for in anything that it places against the macro.
 
 Power
 -----
@@ -60,9 +65,11 @@ Power
 The supply pins are the top grid's TopMetal2 straps. They run east-west,
 5 um wide, with VSS at y = 13.6 um plus multiples of 75.6 um and VDD 37.8 um
 above each VSS strap. These run from the west edge to x = 3,075.84 um, which is
-0.16 um inside the east edge. Three more straps (VDD at y = 26.0 um, VSS at
-1,018.0 and 2,006.0 um) are broken over the centre column. The pins also list
-the 0.16 um ends of the Metal1 rails on the west edge.
+0.16 um inside the east edge. Three more straps are broken over the centre
+column. The VDD strap at y = 26.0 um is open from x = 1,337.7 to 1,713.5 um,
+and the VSS straps at 1,018.0 and 2,006.0 um are open from 1,299.9 to
+1,751.3 um and start 12.5 um inside the west edge. The pins also list the
+0.16 um ends of the Metal1 rails on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +90,37 @@ the 0.16 um ends of the Metal1 rails on the west edge.
      - 5 um
      - 75.6 um
 
+Below the pins, the top's TopMetal1 straps, 2.2 um wide at the same pitch,
+run north-south down to the Metal1 rails, and each tile has its own grid on
+Metal1, Metal5 and TopMetal1 (see the Marowijne-TRK design plan, section Power
+grid). Blockages on Metal4 and Via4 beside the grid keep the macro's own vias
+away from it. They lie inside the outline and ask nothing of the parent.
+
 TopMetal2 is the kit's top metal, so nothing can reach the straps from above.
 The parent feeds them at their ends, for example from a ring round the macro,
 and should join every strap. The static IR-drop limit of 3% per rail is shared
-as 1.5% inside the tiles and 1.5% at the top, measured from the TopMetal2
-straps. Sign-off found 0.067% in a tile and 0.068% (VDD) and 0.040% (VSS) at
-the top with each strap an ideal source, so the parent's drop adds to these
-figures.
+as 1.5% inside the tiles and 1.5% at the top. Sign-off measures a tile's drop
+from its own TopMetal1 straps and the top's from the TopMetal2 straps, with
+every pin shape an ideal source, so the parent's drop adds to the figures
+below. Power is that of the testbench's workload run at the typical corner,
+with each tile counted at the power of its own run. Glitch power is left out,
+because the activity comes from a run without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - static IR drop, VDD
+     - 0.064% (0.77 mV)
+     - 0.081% (0.97 mV)
+   * - static IR drop, VSS
+     - 0.067% (0.80 mV)
+     - 0.090% (1.08 mV)
+   * - power, typical corner
+     - 23.5 mW
+     - 109.6 mW, tiles included
 
 Clocks and resets
 -----------------
@@ -121,18 +152,20 @@ Clocks and resets
 
 ``clk`` must arrive as a clean 120 MHz clock. The constraints assume that an
 ``sg13g2_buf_4`` drives every input, ``clk`` included, and that every output
-drives 20 fF. Read with the hand-off constraints, that gives an edge of 40 ps
-at ``clk`` and ``sample_clk`` at the slow corner (20 ps at fast) and at most
-0.38 ns at a data input (0.12 ns at fast). Transitions are limited to 1.0 ns
-on data and 0.4 ns on clock paths.
+drives 20 fF. Read with the hand-off constraints, that gives an edge of 41 ps
+at ``clk`` and 43 ps at ``sample_clk`` at the slow corner (18 ps at fast) and
+at most 0.34 ns at a data input (0.11 ns at fast). Transitions are limited to
+1.0 ns on data and 0.4 ns on clock paths.
 
 The table gives the macro's clock insertion delays as the late arrival of the
 rising edge with the grade's derates, from the earliest register to the
 latest. The clock skew report (``clock_skew_report.tcl``) reads the flow's
-parasitics. The last two rows come from the hand-off views, read as shown
-under Hand-off views with the parasitics of each corner. With the flow's
-parasitics, ``flat_timing.tcl`` puts the latest tile register at 2.450 ns at
-the slow corner.
+parasitics, at the top and in a tile timed alone. The row for the tile
+registers times the hand-off netlists and parasitics of both levels flat with
+the project's constraints, and the last row reads the hand-off views as shown
+under Hand-off views. Both use the parasitics and grade of each corner. With
+the flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
+2.553 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -143,30 +176,34 @@ the slow corner.
      - fast corner
      - source
    * - ``clk`` to the top's registers, main tree
-     - 1.627 to 1.746 ns, mean 1.701 ns
-     - 0.664 to 0.707 ns, mean 0.690 ns
+     - 1.648 to 1.806 ns, mean 1.746 ns
+     - 0.667 to 0.732 ns, mean 0.708 ns
      - clock skew report
    * - ``clk`` to the ``axi_clk`` registers, behind the divider's gate
-     - 2.637 to 2.801 ns
-     - 1.081 to 1.130 ns
+     - 1.739 to 1.865 ns
+     - 0.716 to 0.759 ns
      - clock skew report
    * - ``clk`` to the tiles' ``clk`` pins
-     - 1.325 to 1.329 ns
-     - 0.537 to 0.539 ns
+     - 1.383 to 1.385 ns
+     - 0.558 to 0.563 ns
      - clock skew report
+   * - a tile's ``clk`` pin to its registers, tile alone
+     - 0.984 to 1.273 ns
+     - 0.407 to 0.518 ns
+     - clock skew report of the tile
    * - ``clk`` to the tile registers
-     - 2.347 to 2.579 ns
-     - 0.849 to 0.954 ns
+     - 2.400 to 2.704 ns
+     - 0.863 to 0.975 ns
      - flat timing of the hand-off views
    * - ``axi_aclk`` at its pin, early and late arrival
-     - 2.88 and 3.33 ns
-     - 1.09 and 1.20 ns
+     - 2.02 and 2.33 ns
+     - 0.75 and 0.83 ns
      - hand-off views
 
 The Liberty views carry the clock tree delays, without derates, as the
-parent's tools see them. For ``clk`` they are 1.38 to 2.51 ns at slow and 0.59
-to 1.06 ns at fast, and for ``sample_clk`` 0.66 to 0.71 ns and 0.29 to
-0.32 ns, with a sharp edge at the pin. The parent's tree builder can balance
+parent's tools see them. For ``clk`` they are 1.42 to 2.30 ns at slow and 0.61
+to 0.98 ns at fast, and for ``sample_clk`` 0.64 to 0.68 ns and 0.29 to
+0.31 ns, with a sharp edge at the pin. The parent's tree builder can balance
 its registers against them.
 
 ``axi_aclk`` is an output, and the AXI master must be clocked from it, because
@@ -266,15 +303,22 @@ cells, because the kit's decap cells break rule M1.b.
 
 At the top, an antenna diode (``sg13g2_antennanp``) is placed beside each
 tile input and beside each gate that a tile output drives, before global
-routing, 960 in all. The router's
-antenna repair then added six more, on the nets from ``scan_in[3:0]``,
-``axi_araddr[0]`` and ``axi_araddr[1]`` to their input buffers, and its last
-check found no violation at either level. Sign-off's antenna check found no
-net over the rule at either level. Nothing more is added at the macro's pins.
-Every input pin drives a single buffer or inverter (``axi_wstrb``
-drives nothing), and the LEF gives each pin's gate or diffusion area and its
-metal inside the macro, so the parent's antenna check has to count the wire
-that the parent adds to each pin.
+routing, 960 in all. The router's antenna repair then added eight more, four at
+global routing and four in detailed routing. They sit on the nets from the port
+buffers of ``scan_in[1]``, ``scan_in[2]``, ``scan_in[3]`` and ``scan_in[7]``
+to their input buffers, on the net of the ``axi_wdata[9]`` pin, on the nets
+from ``dump_data[59]`` and ``dump_data[87]`` of ``u_tile1`` and on one net
+inside the loop engine. In each tile the repair added 23 diodes, two at global
+routing and 21 in detailed routing, all on the nets from the tile's inputs to
+their buffers. The router's last check found no violation at either level, and
+sign-off's antenna check found no net over the rule at either level.
+
+Apart from the diode on ``axi_wdata[9]``, nothing more is added at the
+macro's pins. Every input pin drives a single buffer or inverter
+(``axi_wstrb`` drives nothing). The LEF gives each pin's gate or diffusion
+area (both for ``axi_wdata[9]``), and for most pins the metal inside the
+macro, so the parent's antenna check has to count the wire that the parent
+adds to each pin.
 
 Test
 ----
@@ -297,10 +341,10 @@ in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
      - 2,288 (572 in each tile)
    * - 4, 5
      - ``clk``
-     - 1,019 and 1,018
+     - 1,030 each
    * - 6
      - ``axi_clk``
-     - 421
+     - 422
    * - 7
      - ``sample_clk``
      - 177
@@ -380,11 +424,10 @@ one corner, with the tiles as Liberty views:
    set ::env(SIGNOFF_ROLE) slow
    source grade.tcl
 
-Read this way in OpenSTA, the views of top-7 give a worst setup slack of
-+0.548 ns at slow and a worst hold slack of +0.011 ns at fast. Sign-off
-reported +0.667 and +0.023 ns on the same layout, with slow and fast
-parasitics that scale the nominal capacitance alone and a reference register
-chosen at each corner.
+Read this way, the views give a worst setup slack of +0.731 ns at slow and a
+worst hold slack of +0.007 ns at fast. Sign-off reported +0.753 and +0.040 ns
+on the same layout, with slow and fast parasitics that scale the nominal
+capacitance alone and a reference register chosen at each corner.
 
 Pin table
 ---------
