@@ -143,7 +143,8 @@ synchronizer in its own clock.
      - tiles (every channel is disabled), loop engine, result store state,
        ``irq``, epoch count, ``CHANNEL_ENABLE`` and every status bit and
        maximum of the core, the core side of the sample FIFO. A setup command
-       not yet complete is dropped and the busy bit clears.
+       not yet complete, also one that waits for its tile's share, is
+       dropped and the busy bit clears. Every tile's setup share renews.
      - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` stay
        low. A transfer accepted before the reset is completed (a read
        returns the data of its address or zero, with OKAY). ``irq`` is
@@ -152,7 +153,8 @@ synchronizer in its own clock.
      - the AXI slave and the register file (gains, setup registers)
      - no AXI handshake is answered. Channels keep running, and the loop
        engine uses the reset values of the gains from the next dump on. A
-       setup command already issued completes.
+       setup command already issued completes, after its wait for a share
+       if it has one, and ``STATUS`` bit 5 stays high until then.
    * - ``sample_rst_n`` alone
      - sample packing and the sample side of the FIFO
      - samples are dropped
@@ -694,17 +696,15 @@ Setup commands
 A write to ``SETUP_COMMAND`` issues one command and takes a copy of
 ``SETUP_LOW``, ``SETUP_HIGH`` and ``SETUP_MASK`` as they are at that write, so
 software may load the next command's data at once. ``STATUS`` bit 5 is high
-from the write response until the command is complete, at most 200 cycles of
-``clk`` later. A command written while the previous one is not complete, or
+from the write response until the command is complete, also while the
+command waits for its tile's share (see Setup pacing). A command is complete
+at most 4,300 cycles of ``clk`` after its write response, and at most 200
+cycles after it when its tile has a share left for it. A command written
+while the previous one is not complete, or
 naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
 23, or a loop state word above 7, returns SLVERR and is dropped. The loop
 engine executes a command only between dumps, so a command is ordered behind
-every loop update already in its pipeline. Each setup beat into a tile can
-hold one of its context swaps for a cycle, and the schedule keeps 8 cycles in
-hand (see Data flow and rates in the Marowijne-TRK design plan), so while a
-tile's channels run, software sends that
-tile at most 8 setup beats per buffer (four ``ENABLE`` commands, which write
-two words each, or eight single-word commands).
+every loop update already in its pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +722,60 @@ two words each, or eight single-word commands).
        Enabling first writes context word 16 with 0 (adjustment 0, bit 0) and
        loop state word 3 with 0, then sets the enable and start flag, so the
        tile's and the loop engine's adjustment bits agree from the start.
+
+Setup pacing
+~~~~~~~~~~~~
+
+Each setup beat into a tile can hold one of its context swaps for a cycle,
+and the worst schedule keeps 8 cycles of the shortest buffer period in hand
+(see Data flow and rates in the Marowijne-TRK design plan). The loop engine
+therefore paces setup commands, so that no sequence of register accesses can
+make a tile's schedule overrun while the sample stream and the epoch strobe
+are within their specification.
+
+- Beats. A context write (target 0) is one beat into the tile of channel
+  ``g``, a loop state write (target 1) is none, an ``ENABLE`` that enables is
+  two (context word 16, then the enable) and one that disables is one.
+- Share. Each tile has a share of 8 beats per buffer. A beat counts against
+  the share of the buffer in which the tile takes it. The shares of all four
+  tiles renew in the cycle in which the first word of a buffer reaches the
+  tiles, and also 4,096 cycles after the last renewal if no buffer has
+  started by then, so that a stopped sample stream cannot hold a command
+  for ever. While samples arrive within their specification a buffer starts
+  every 4,003 or 4,004 cycles, so the second rule does not act.
+- Running tile. A tile is paced while any of its channels is enabled, or was
+  enabled in the cycle of the last renewal (its schedule of that buffer may
+  still run). A command whose beats would take its tile past 8 in the
+  current buffer waits, before its first beat, until the shares renew. The
+  two beats of an ``ENABLE`` are admitted together and never split by the
+  pacing. If a buffer starts between them, the second beat counts in the new
+  buffer.
+- A tile with no running channel is not paced: its commands start at once,
+  and their beats still count against its share, so that a tile whose first
+  channel is enabled late in a buffer has used that buffer's beats already.
+  A loop state write has no beat and never waits for a share.
+- While a command waits, ``STATUS`` bit 5 stays high and there is no other
+  sign of the wait. A command written meanwhile returns SLVERR and is
+  dropped, as for any command that is not complete. A waiting command holds
+  no dump and no loop update, and commands are served in the order written.
+- Bound. A command waits at most 4,096 cycles for its share and then
+  completes within the 200 cycles of an unpaced command, so 4,300 cycles of
+  ``clk`` (35.8 us) bound every command. Software that sends a tile at most
+  8 beats per buffer never waits.
+- Resets. ``rst_n`` drops a waiting command (the busy bit clears, as for any
+  command not complete), clears every tile's count and restarts the
+  4,096-cycle count. ``axi_aresetn`` alone leaves a waiting command in the
+  loop engine, which completes it when its tile's share allows; ``STATUS``
+  bit 5 stays high until then. ``sample_rst_n`` alone restarts the word
+  count, so the next renewal comes with the first buffer after the flush, or
+  4,096 cycles after the last renewal if that is sooner.
+
+Each tile therefore takes at most 8 setup beats in any buffer while its
+schedule can run, and the worst schedule is 3,995 + 8 = 4,003 cycles, the
+shortest buffer period. A driver that writes ``SETUP_COMMAND``, polls
+``STATUS`` bit 5 and writes the next command at once is paced by the
+hardware: with all 20 channels running it gets 8 beats into each tile per
+buffer, 32 in all.
 
 Context slot
 ~~~~~~~~~~~~
@@ -798,6 +852,11 @@ Where requests meet on one resource, the outcome is as follows.
      - the command waits until the loop update is written
    * - setup command and a waiting dump
      - the dump is taken first. A command runs only while no dump waits
+   * - setup command whose beats exceed its running tile's share
+     - the command waits, before its first beat, until the shares renew at
+       the next buffer start (see Setup pacing)
+   * - share renewal and a setup beat in the same cycle
+     - the beat counts against the new buffer's share
    * - loop update or setup write and a tile's context swap
      - the update goes first and the swap waits a cycle. An update taken
        before the swap reads that word is used by the pass being loaded,

@@ -99,8 +99,17 @@ dump can hold a following swap for 3 more. The worst schedule is then
 buffer period, with 8 cycles in hand. An early bank swap uses the same
 cycle between records as a swap at a strobe, so it adds nothing. Setup
 commands run only while no dump waits, but each setup beat into a tile can
-hold one of its context swaps for a cycle, so the specification limits
-software to 8 setup beats per tile and buffer while the tile's channels run.
+hold one of its context swaps for a cycle. Release 1.0 left a limit of 8
+setup beats per tile and buffer to software, and a driver that polls the
+busy bit and writes the next command at once can send 20 or more. From
+release 1.1 the loop engine paces the commands (Setup pacing in the
+interface specification): each tile has a share of 8 beats per buffer while
+its channels can run, renewed at each buffer start, and a command that would
+exceed it waits for the next. With setup traffic the worst schedule is then
+3,995 + 8 = 4,003 cycles, the shortest buffer period, and no register access
+can lengthen it. A command waits at most 4,096 cycles for a share (the
+renewal also comes 4,096 cycles after the last one when no buffer starts), so
+the completion bound of a command rises from 200 cycles to 4,300.
 The workload test of the testbench, with all 20 channels running, measures
 3,733 cycles.
 
