@@ -6,7 +6,7 @@
 // from the loop state while the arctangents run. The new rates go to the tile
 // as update beats while the record goes to the result store and the next dump
 // comes in. Setup commands wait until no dump is in the steps or on the update
-// port.
+// port, and until their tile has a share of setup beats left in the buffer.
 module loop_engine
   import tracker_pkg::*;
 (
@@ -51,7 +51,8 @@ module loop_engine
   output logic [12:0]  schedule_max,
   output logic         schedule_overrun,
   input  logic         clear_latency,
-  input  logic         clear_schedule_overrun
+  input  logic         clear_schedule_overrun,
+  input  logic         buffer_start
 );
 
   // front steps, counted from the first beat
@@ -157,6 +158,17 @@ module loop_engine
   logic         setup_complete;
   logic [1:0]   setup_tile;
   logic [2:0]   setup_local;
+  logic [1:0]   setup_beats;
+  logic         setup_share_ok;
+
+  // setup pacing (Setup pacing in the interface specification)
+  localparam logic [3:0] SETUP_SHARE = 4'd8;
+  logic [3:0]   share_used [TILES];
+  logic [TILES-1:0] share_active;
+  logic [TILES-1:0] tile_enabled;
+  logic [TILES-1:0] setup_beat_taken;
+  logic [11:0]  share_age;
+  logic         share_renew;
 
   logic         state_access;
   logic         state_write;
@@ -475,7 +487,8 @@ module loop_engine
   assign setup_pending = setup_request && setup_armed;
   // A waiting dump goes ahead of a command, so commands add nothing to a
   // tile's schedule.
-  assign setup_start = setup_pending && !setup_running && !serving && !front_busy && !update_busy && !(|dump_valid);
+  assign setup_start = setup_pending && !setup_running && !serving && !front_busy && !update_busy && !(|dump_valid)
+                       && setup_share_ok;
   assign setup_enabling = setup_target == 2'd2 && setup_data[0];
   assign setup_state_write = setup_start && (setup_target == 2'd1 || setup_enabling);
   assign setup_cleared = update_taken && !sending_rates && setup_enabling && update_address == WORD_ADJUST;
@@ -494,6 +507,49 @@ module loop_engine
   end
 
   assign setup_local = 3'(setup_channel - 5'(setup_tile * CHANNELS_PER_TILE));
+
+  // Setup pacing
+  // A running tile takes at most SETUP_SHARE setup beats per buffer, so that
+  // the beats cannot hold its swaps past the shortest buffer period. The
+  // shares renew at each buffer start, or 4,096 cycles after the last renewal
+  // when the sample stream has stopped. A tile runs while one of its channels
+  // is enabled or was enabled at the last renewal, since the schedule of that
+  // buffer may still run. Beats are counted when the tile takes them, also
+  // into a tile that is not running, and the count saturates.
+  assign setup_beats = (setup_target == 2'd1) ? 2'd0 : setup_enabling ? 2'd2 : 2'd1;
+  assign share_renew = buffer_start || share_age == 12'hfff;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_share
+    assign tile_enabled[t] = |channel_enable[t * CHANNELS_PER_TILE +: CHANNELS_PER_TILE];
+    assign setup_beat_taken[t] = update_valid[t] && update_ready[t] && !sending_rates;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        share_used[t] <= '0;
+        share_active[t] <= 1'b0;
+      end else begin
+        if (share_renew) begin
+          share_used[t] <= {3'd0, setup_beat_taken[t]};
+          share_active[t] <= tile_enabled[t];
+        end else if (setup_beat_taken[t] && share_used[t] != 4'hf) begin
+          share_used[t] <= share_used[t] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_age <= '0;
+    end else if (share_renew) begin
+      share_age <= '0;
+    end else begin
+      share_age <= share_age + 12'd1;
+    end
+  end
+
+  assign setup_share_ok = !(tile_enabled[setup_tile] || share_active[setup_tile])
+                          || 5'(share_used[setup_tile]) + 5'(setup_beats) <= 5'(SETUP_SHARE);
 
   // A request stays high until the interface sees setup_done, so a finished command is not taken again.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -338,7 +338,8 @@ module tracker
     .schedule_max           (schedule_max),
     .schedule_overrun       (schedule_overrun),
     .clear_latency          (clear_latency),
-    .clear_schedule_overrun (clear_schedule_overrun)
+    .clear_schedule_overrun (clear_schedule_overrun),
+    .buffer_start           (buffer_start[0])
   );
 
   // results
