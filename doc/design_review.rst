@@ -433,10 +433,10 @@ specification before the RTL change.
        beats at each of five swaps give 4,005 and a channel slips a buffer.
        One more cycle per dump slot would cost 15.
      - medium
-     - The early swap uses the existing cycle between records. Software
-       sends a tile at most 8 setup beats per buffer while its channels run.
-     - workload run (schedule). The limit on setup beats is not exercised
-       by any run.
+     - The early swap uses the existing cycle between records. Release 1.0
+       left a limit of 8 setup beats per tile and buffer to software.
+       Release 1.1 paces the commands in hardware (R40 to R51).
+     - workload run (schedule), pacing run
    * - R38
      - A record written after an early swap carries the same epoch count as
        those after the absorbed strobe, so its time is ambiguous by one
@@ -459,3 +459,127 @@ waiting when a second record is due, code Doppler of a few ppm either way,
 schedule overruns and stream pauses (they only lengthen dump intervals),
 missing strobes, strobes at twice the rate (no early swaps), a late clear
 and a reset of the AXI domain alone.
+
+Setup pacing
+------------
+
+Release 1.0 left one timing rule to software (R37). A driver that writes a
+command, polls the busy bit and writes the next at once can send 20 or more
+beats into one tile in a buffer, and a worst-case schedule then overruns. The
+loop engine now paces setup commands. The changed specification and plan
+were reviewed against the requirements and the plan alone, by working cases
+through them: back-to-back commands into one tile and into all four, an
+``ENABLE`` split by a buffer start, resets of each domain in the middle of a
+command, strobes and early swaps during a waiting command, tiles with no
+running channel, a stopped stream and the completion bound. The first draft
+had a share of 8 beats and let a command under way hold a dump back. The
+findings below were fixed in the specification, and R40 and R42 in the RTL,
+before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R40
+     - A command under way held the next dump back until it completed (up
+       to two cycles for an ``ENABLE``), and the worst schedule had no term
+       for it. A driver that times its commands just ahead of each dump adds
+       up to 10 cycles to a schedule.
+     - high
+     - The dump arbiter no longer waits for a running command. The
+       specification states that a command never delays a dump, with an
+       ordering row.
+     - pacing run (no ``SCHEDULE_OVERRUN``, longest schedule)
+   * - R41
+     - The overrun was defined as a schedule running "when the next buffer
+       was complete", which reads as the last word of that buffer, 7 cycles
+       before the deadline that the plan uses.
+     - medium
+     - The schedule report defines completion as the cycle in which the
+       tile takes the first word of the following buffer, and the plan says
+       that no cycle is left in hand.
+     - none (wording; the RTL already used that cycle)
+   * - R42
+     - A beat taken in the last two cycles before a renewal counts in the
+       old share but writes the context after the new schedule begins, so
+       a share of 8 allows 4,004 or 4,005 cycles.
+     - medium
+     - The share is 6, so a schedule meets at most 6 + 2 beats.
+     - pacing run (largest beats per tile and buffer)
+   * - R43
+     - Software re-tasking a channel counted two buffers from the disable's
+       write. A disable that waited completes just after a buffer start,
+       and the old task's last update can then overwrite the new rates.
+     - medium
+     - The two buffers are counted from the disable's completion.
+     - none (a rule for software)
+   * - R44
+     - A flush in the middle of a schedule renews the shares while it runs
+       on, so it can meet 14 beats and report more than 4,003 cycles.
+     - low
+     - Stated, with the bound of 4,009. It is not an overrun, since the next
+       schedule begins a buffer after the flush.
+     - none
+   * - R45
+     - "Running tile", "enabled" and the count of an unpaced tile were not
+       defined, and the stated reason for counting an unpaced tile was
+       wrong.
+     - low
+     - Defined by ``CHANNEL_ENABLE`` now or at the last renewal, which
+       changes when an ``ENABLE`` completes. The count saturates at 15 and
+       runs for every tile for simplicity.
+     - pacing run
+   * - R46
+     - The ordering table had no row for a renewal meeting a share check,
+       or a buffer start on the 4,096th cycle, and left out the timed
+       renewal and the drop by ``rst_n``.
+     - low
+     - Rows added and the existing row corrected. The share check is
+       registered, and the row for a check in the renewal cycle says so.
+     - pacing run (renewal after a pause, ``rst_n`` while waiting)
+   * - R47
+     - "Software that sends at most 8 beats never waits" cannot be met from
+       ``BUFFER_COUNT``, and a waiting command blocks commands to every
+       tile.
+     - low
+     - Claims restated as limits, and the blocking stated.
+     - pacing run (back-to-back commands into one tile and into all four)
+   * - R48
+     - The documented start sequence has 10 beats, so its ``ENABLE`` waits
+       and then completes across a step of ``BUFFER_COUNT``.
+     - low
+     - The specification states which buffer such an ``ENABLE`` starts
+       with, and advises sending the context words and the ``ENABLE`` in
+       different buffers.
+     - none (a rule for software)
+   * - R49
+     - The 4,003-cycle period assumes a sample clock tolerance that was not
+       stated, and gaps in ``sample_valid`` make the timed renewal act.
+     - low
+     - A tolerance of 225 ppm is stated, and the timed renewal is said
+       never to act while a schedule runs.
+     - none
+   * - R50
+     - The setup data copy during an AXI reset, and the start of the
+       4,096-cycle count after ``rst_n``, were not stated.
+     - low
+     - Both stated.
+     - pacing run (``axi_aresetn`` while a command waits)
+   * - R51
+     - The plan did not record the pacing as an RTL change after release.
+     - low
+     - Added under RTL freeze.
+     - none
+
+Cases that passed: back-to-back commands into one tile and into four, an
+``ENABLE`` split by a buffer start, a renewal and a beat in one cycle,
+counting per buffer start against counting per schedule, disabling a tile's
+last channel in the middle of its schedule, resets of each domain while a
+command waits or between its beats, strobes, early swaps and dropped records
+while a command waits, a stopped stream and its restart just after a timed
+renewal, and the completion bound of 4,300 cycles.

@@ -564,7 +564,11 @@ Schedule report
 
 After the last pass of every buffer each tile reports the cycles it used
 from the start of its schedule, and whether a schedule was still running
-when the next buffer was complete (a schedule overrun). A tile with no
+when the next buffer was complete (a schedule overrun). A buffer is complete
+in the cycle in which the tile takes the first word of the following buffer,
+which is also the cycle in which its schedule begins, so a schedule must end
+before the tile takes the first word of the buffer after next. The report
+counts the schedule's first cycle as 1. A tile with no
 enabled channel reports 1. At an overrun the running schedule finishes the
 swap or dump under way and stops. Channels whose pass was cut or not reached
 skip that buffer and carry on from their last saved state, so they slip by
@@ -699,12 +703,16 @@ software may load the next command's data at once. ``STATUS`` bit 5 is high
 from the write response until the command is complete, also while the
 command waits for its tile's share (see Setup pacing). A command is complete
 at most 4,300 cycles of ``clk`` after its write response, and at most 200
-cycles after it when its tile has a share left for it. A command written
-while the previous one is not complete, or
+cycles after it when its tile has a share left for it. The copy of the setup
+data is held with the command in the ``clk`` domain, so an AXI reset does not
+change it. A command written while the previous one is not complete, or
 naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
 23, or a loop state word above 7, returns SLVERR and is dropped. The loop
-engine executes a command only between dumps, so a command is ordered behind
-every loop update already in its pipeline.
+engine starts a command only while no dump waits, so a command is ordered
+behind every loop update already in its pipeline. A dump that becomes ready
+while a command is under way is taken as if no command were running, so a
+command never delays a dump. Its only effect on a schedule is that each of
+its beats into a tile can hold one of that tile's context swaps for a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -736,46 +744,74 @@ are within their specification.
 - Beats. A context write (target 0) is one beat into the tile of channel
   ``g``, a loop state write (target 1) is none, an ``ENABLE`` that enables is
   two (context word 16, then the enable) and one that disables is one.
-- Share. Each tile has a share of 8 beats per buffer. A beat counts against
-  the share of the buffer in which the tile takes it. The shares of all four
-  tiles renew in the cycle in which the first word of a buffer reaches the
-  tiles, and also 4,096 cycles after the last renewal if no buffer has
-  started by then, so that a stopped sample stream cannot hold a command
-  for ever. While samples arrive within their specification a buffer starts
-  every 4,003 or 4,004 cycles, so the second rule does not act.
-- Running tile. A tile is paced while any of its channels is enabled, or was
-  enabled in the cycle of the last renewal (its schedule of that buffer may
-  still run). A command whose beats would take its tile past 8 in the
-  current buffer waits, before its first beat, until the shares renew. The
-  two beats of an ``ENABLE`` are admitted together and never split by the
-  pacing. If a buffer starts between them, the second beat counts in the new
-  buffer.
-- A tile with no running channel is not paced: its commands start at once,
-  and their beats still count against its share, so that a tile whose first
-  channel is enabled late in a buffer has used that buffer's beats already.
-  A loop state write has no beat and never waits for a share.
+- Share. Each tile has a share of 6 beats per buffer. A beat counts against
+  the share of the buffer in which the tile takes it, and the count of a tile
+  saturates at 15. The shares of all four tiles renew in the cycle in which
+  the tiles take the first word of a buffer (``buffer_start``), and also
+  4,096 cycles after the last renewal if no buffer has started by then, so
+  that a stopped sample stream cannot hold a command for ever. A buffer start
+  that falls on the 4,096th cycle is one renewal, and the count of 4,096
+  restarts from it. It also starts at the release of ``rst_n``.
+- Running tile. A tile is paced while one of its bits of ``CHANNEL_ENABLE``
+  is set, or was set in the cycle of the last renewal (its schedule of that
+  buffer may still run). ``CHANNEL_ENABLE`` changes when an ``ENABLE``
+  completes, not while it waits. A command whose beats would take its tile
+  past 6 in the current buffer waits, before its first beat, until the
+  shares renew. The check uses the counts of the cycle before, so a waiting
+  command starts at the earliest in the second cycle after the renewal. The
+  two beats of an ``ENABLE`` are admitted
+  together and never split by the pacing. If a buffer starts between them,
+  the second beat counts in the new buffer.
+- A tile with no running channel is not paced, and its commands start at
+  once. Their beats are still counted, since the count runs for every tile,
+  so such a tile may wait up to a buffer for its first commands after a
+  channel is enabled. A loop state write has no beat and never waits for a
+  share, but it waits, like any command, while an earlier command waits.
 - While a command waits, ``STATUS`` bit 5 stays high and there is no other
   sign of the wait. A command written meanwhile returns SLVERR and is
-  dropped, as for any command that is not complete. A waiting command holds
-  no dump and no loop update, and commands are served in the order written.
+  dropped, as for any command that is not complete, so a waiting command
+  holds back every later command to every tile. A waiting command holds no
+  dump and no loop update, and commands are served in the order written.
 - Bound. A command waits at most 4,096 cycles for its share and then
   completes within the 200 cycles of an unpaced command, so 4,300 cycles of
-  ``clk`` (35.8 us) bound every command. Software that sends a tile at most
-  8 beats per buffer never waits.
+  ``clk`` (35.8 us) bound every command.
 - Resets. ``rst_n`` drops a waiting command (the busy bit clears, as for any
-  command not complete), clears every tile's count and restarts the
-  4,096-cycle count. ``axi_aresetn`` alone leaves a waiting command in the
-  loop engine, which completes it when its tile's share allows; ``STATUS``
-  bit 5 stays high until then. ``sample_rst_n`` alone restarts the word
-  count, so the next renewal comes with the first buffer after the flush, or
-  4,096 cycles after the last renewal if that is sooner.
+  command not complete) and clears every tile's count. ``axi_aresetn`` alone
+  leaves a waiting command in the loop engine with its data, and it completes
+  when its tile's share allows. ``STATUS`` bit 5 stays high until then.
+  ``sample_rst_n`` alone restarts the word count, so the next renewal comes
+  with the first word after the flush, or 4,096 cycles after the last
+  renewal if that is sooner.
 
-Each tile therefore takes at most 8 setup beats in any buffer while its
-schedule can run, and the worst schedule is 3,995 + 8 = 4,003 cycles, the
-shortest buffer period. A driver that writes ``SETUP_COMMAND``, polls
-``STATUS`` bit 5 and writes the next command at once is paced by the
-hardware: with all 20 channels running it gets 8 beats into each tile per
-buffer, 32 in all.
+The share is 6 and not 8 because a beat taken in the last two cycles before a
+renewal writes the context in the first cycles after it, where it can hold
+the first swap of the new schedule. One command is outstanding at a time and
+has at most two beats, so a schedule meets at most 6 beats of its own buffer
+and 2 taken just before it begins, and the worst schedule is
+3,995 + 8 = 4,003 cycles, the shortest buffer period, with no cycle in hand.
+The figure assumes a sample clock at most 225 ppm fast, for which a buffer
+period is 4,003 cycles or more. Gaps in ``sample_valid`` only lengthen a
+buffer period, so the 4,096-cycle renewal never acts while a schedule runs.
+
+A flush in the middle of a schedule renews the shares at the first word after
+it while the schedule runs on (see Clocks and resets). That schedule can then
+meet up to 14 beats and report up to 4,009 cycles in ``SCHEDULE_MAX``. It is
+not an overrun, because the next schedule begins a whole buffer after the
+flush.
+
+For software, a tile takes at most 6 beats per buffer, and 24 in all for a
+driver that spreads its commands over the four tiles. A driver that writes
+``SETUP_COMMAND``, polls ``STATUS`` bit 5 and writes the next command at once
+is paced by the hardware and needs no rule of its own. ``BUFFER_COUNT`` steps
+a few cycles before the renewal, so software that counts its beats per value
+of ``BUFFER_COUNT`` can still find a command waiting until the next buffer
+start. The start sequence of a channel (see Loop state) has 8 context beats
+and an ``ENABLE`` of 2, more than one share, so in a running tile its
+``ENABLE`` usually waits for the next buffer start. Such an ``ENABLE``
+completes in the first cycles of the buffer that ``BUFFER_COUNT`` gives after
+it completes, and the channel starts with that buffer. Software that wants
+the start buffer from two equal reads of ``BUFFER_COUNT`` sends the context
+words in one buffer and the ``ENABLE`` in the next.
 
 Context slot
 ~~~~~~~~~~~~
@@ -821,8 +857,9 @@ adjustment bit last sent. Words 4 to 7 are unused. Software sets words 0 to
 
 A channel is therefore started by these commands, in order: context words
 14, 15 and 18 to 23, loop state words 0 to 2, then ENABLE. To re-task a
-running channel, software disables it and waits two buffers (67 us), so that
-its last dump is through the loop engine, and until ``EPOCH`` has changed, so
+running channel, software disables it and waits two buffers (67 us) from the
+completion of the disable (``STATUS`` bit 5 low), so that its last dump is
+through the loop engine, and until ``EPOCH`` has changed, so
 that the old task's last record is in a separate bank. Software then sets the
 channel up and enables it. Enabled sooner, the new task's first record can fall
 into the
@@ -853,10 +890,18 @@ Where requests meet on one resource, the outcome is as follows.
    * - setup command and a waiting dump
      - the dump is taken first. A command runs only while no dump waits
    * - setup command whose beats exceed its running tile's share
-     - the command waits, before its first beat, until the shares renew at
-       the next buffer start (see Setup pacing)
+     - the command waits, before its first beat, until the shares renew (at
+       the next buffer start, or 4,096 cycles after the last renewal), or
+       until ``rst_n`` drops it (see Setup pacing)
    * - share renewal and a setup beat in the same cycle
      - the beat counts against the new buffer's share
+   * - share renewal and the share check of a command in the same cycle
+     - the command is checked against the counts before the renewal, and
+       starts at the earliest in the second cycle after it
+   * - buffer start on the 4,096th cycle after the last renewal
+     - one renewal, and the count of 4,096 restarts from it
+   * - dump ready while a setup command is under way
+     - the dump is taken as if no command were running
    * - loop update or setup write and a tile's context swap
      - the update goes first and the swap waits a cycle. An update taken
        before the swap reads that word is used by the pass being loaded,

@@ -103,11 +103,16 @@ hold one of its context swaps for a cycle. Release 1.0 left a limit of 8
 setup beats per tile and buffer to software, and a driver that polls the
 busy bit and writes the next command at once can send 20 or more. From
 release 1.1 the loop engine paces the commands (Setup pacing in the
-interface specification): each tile has a share of 8 beats per buffer while
+interface specification). Each tile has a share of 6 beats per buffer while
 its channels can run, renewed at each buffer start, and a command that would
-exceed it waits for the next. With setup traffic the worst schedule is then
-3,995 + 8 = 4,003 cycles, the shortest buffer period, and no register access
-can lengthen it. A command waits at most 4,096 cycles for a share (the
+exceed it waits for the next. A beat taken in the last two cycles before a
+buffer start reaches the context in the first cycles after it, so a schedule
+can meet the 6 beats of its own buffer and the 2 of one command taken just
+before it begins. A command under way no longer holds a dump back, so beats
+are the only cost of setup traffic. The worst schedule is then
+3,995 + 8 = 4,003 cycles, the shortest buffer period, with no cycle in hand,
+and no register access can lengthen it. Any later change that adds a cycle to
+a pass makes it overrun. A command waits at most 4,096 cycles for a share (the
 renewal also comes 4,096 cycles after the last one when no buffer starts), so
 the completion bound of a command rises from 200 cycles to 4,300.
 The workload test of the testbench, with all 20 channels running, measures
@@ -475,3 +480,12 @@ lost in normal tracking, so the top's result store and record writer swap the
 banks early, as the Tracker interface specification states under Early swap
 (commits ``93ecf63`` and ``4bf69d9``, reviewed as R33 to R39). The tile's RTL
 is unchanged since the freeze, and the outlines are the same.
+
+Release 1.1 made a second change after release 1.0. Review case R37 had left
+a limit of 8 setup beats per tile and buffer to software, and a driver that
+polls the busy bit breaks it, so a worst-case schedule overruns and its
+channels lose lock. The loop engine now paces setup commands and no longer
+holds a dump back behind a command (reviewed as R40 to R51). Only the top's
+loop engine changed. The change was carried into release 1.0's routed top
+as a functional ECO, so the outlines, pins and clock tree are those of
+release 1.0.
