@@ -162,7 +162,7 @@ module loop_engine
   logic         setup_share_ok;
 
   // setup pacing (Setup pacing in the interface specification)
-  localparam logic [3:0] SETUP_SHARE = 4'd8;
+  localparam logic [3:0] SETUP_SHARE = 4'd6;
   logic [3:0]   share_used [TILES];
   logic [TILES-1:0] share_active;
   logic [TILES-1:0] tile_enabled;
@@ -179,6 +179,7 @@ module loop_engine
 
   // dump ports
   // The next dump is granted only in the last step, because the record of this one still reads the prompts until step 16.
+  // A setup command under way does not hold a dump back, so that commands never lengthen a schedule's waits.
   dump_arbiter u_dump_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n),
@@ -187,7 +188,7 @@ module loop_engine
     .dump_channel           (dump_channel),
     .dump_beat              (dump_beat),
     .dump_data              (dump_data),
-    .allow                  ((!front_busy || step == STEP_LAST) && !setup_running),
+    .allow                  (!front_busy || step == STEP_LAST),
     .take                   (take),
     .tile                   (tile),
     .channel                (channel),
@@ -548,8 +549,17 @@ module loop_engine
     end
   end
 
-  assign setup_share_ok = !(tile_enabled[setup_tile] || share_active[setup_tile])
-                          || 5'(share_used[setup_tile]) + 5'(setup_beats) <= 5'(SETUP_SHARE);
+  // The share check is registered to keep it off the start path. The command
+  // and the counts are steady for cycles before a command can start, and a
+  // renewal only frees a share, so the old check is never too generous.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_share_ok <= 1'b0;
+    end else begin
+      setup_share_ok <= !(tile_enabled[setup_tile] || share_active[setup_tile])
+                        || 5'(share_used[setup_tile]) + 5'(setup_beats) <= 5'(SETUP_SHARE);
+    end
+  end
 
   // A request stays high until the interface sees setup_done, so a finished command is not taken again.
   always_ff @(posedge clk or negedge rst_n) begin
