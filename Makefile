@@ -110,15 +110,19 @@ tile-equivalence: $(TILE_BUILD)/placed_equivalence.v
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/placed_equivalence.v,$(TILE_LIBERTY),clk)
 
 # Tracker top level
+# Release 1.1 is release 1.0's routed top with a functional ECO, so the top's
+# layout is the eco variant. The base variant is a full flow run of the
+# current RTL, kept for comparison.
 TOP_RTL     := $(call design_files,design.json)
 TOP_BUILD   := $(BUILD)/$(TOP)
-TOP_RESULTS := $(call results,$(TOP))
+TOP_RESULTS := $(call results,$(TOP),eco)
+TOP_FLOW_RESULTS := $(call results,$(TOP))
 TOP_SRAMS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_LIBERTY := $(CELL_LIB) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram))) $(TILE_BUILD)/$(TILE)_slow.lib
 TOP_LEFS    := $(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef
 
-.PHONY: top-synth $(addprefix top-,$(STAGES) place finish) top-abstract
-top: top-finish
+.PHONY: top-synth $(addprefix top-,$(STAGES) place finish) top-abstract top-start top-eco
+top: top-eco
 
 top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/grade.tcl tools/synth.tcl $(TILE_BUILD)/$(TILE)_slow.lib
@@ -134,13 +138,51 @@ $(addprefix top-,$(STAGES) place): top-%: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 
 top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 	$(call layout,$(TOP),$(TOP_SDC),finish)
+
+# Release 1.0 top
+# The ECO starts from release 1.0's routed top, rebuilt here from that commit's
+# own sources and make file, on the tile built from this tree. The tile's RTL
+# and flow are the same in both releases.
+TOP_START_COMMIT  := 4af0fb8
+TOP_START         := $(BUILD)/release-1.0
+TOP_START_RESULTS := $(TOP_START)/$(TOP)/results/ihp-sg13g2/$(TOP)/base
+TOP_START_REPORTS := $(TOP_START)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base
+
+top-start: $(TOP_START)/$(TOP)/final.def
+$(TOP_START)/$(TOP)/final.def: $(TILE_HANDOFF)
+	rm -rf $(TOP_START)
+	mkdir -p $(TOP_START)/source
+	git -C $(PROJECT) archive $(TOP_START_COMMIT) | tar -x -C $(TOP_START)/source
+	ln -s $(TILE_BUILD) $(TOP_START)/$(TILE)
+	$(MAKE) -C $(TOP_START)/source top BUILD=$(TOP_START) NUM_CORES=$(NUM_CORES)
+
+# Functional ECO of release 1.1
+# The patch is computed from the new RTL's synthesized netlist and the routed
+# netlist of release 1.0, and applied by flow/eco/functional.tcl in the eco
+# variant. The report and GDS steps then run as in the flow.
+TOP_ECO_BUILD := $(TOP_BUILD)/eco
+top-eco: $(TOP_BUILD)/synth.v top-start
+	rm -rf $(TOP_RESULTS) $(TOP_ECO_BUILD)
+	mkdir -p $(TOP_RESULTS) $(TOP_ECO_BUILD) $(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/eco
+	python3 scripts/eco_patch.py --new $(TOP_BUILD)/synth.v --routed $(TOP_START_RESULTS)/6_final.v \
+	  --liberty $(TOP_LIBERTY) --tcl $(TOP_ECO_BUILD)/patch.tcl --report $(TOP_ECO_BUILD)/patch.txt \
+	  > $(TOP_ECO_BUILD)/patch.log 2>&1 || (tail -20 $(TOP_ECO_BUILD)/patch.log; exit 1)
+	cp $(TOP_START_RESULTS)/6_final.odb $(TOP_RESULTS)/eco_start.odb
+	cp $(TOP_START_RESULTS)/6_final.sdc $(TOP_RESULTS)/eco_start.sdc
+	cp $(TOP_START)/$(TOP)/final.def $(TOP_ECO_BUILD)/start.def
+	$(call layout,$(TOP),$(TOP_SDC),run RUN_SCRIPT=$(PROJECT)/flow/eco/functional.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_PATCH=$(TOP_ECO_BUILD)/patch.tcl \
+	  ECO_SCAN_REPORT_IN=$(TOP_START_REPORTS)/scan_chains.txt \
+	  ECO_SCAN_REPORT_OUT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/eco/scan_chains.txt,eco)
+	test -s $(TOP_RESULTS)/6_1_fill.odb
+	$(call layout,$(TOP),$(TOP_SDC),do-6_report do-gds,eco)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
 # Routed top timing views
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
-top-abstract: top-finish
+top-abstract: top-eco
 	$(MAKE) $(TOP_VIEWS)
 
 $(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD)/$(TILE)_%.lib
@@ -152,20 +194,6 @@ $(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD
 
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
 
-# ECO on the routed top
-# As for the tile, ECO names a script of edits and the round runs in the eco
-# variant.
-TOP_ECO := $(call results,$(TOP),eco)
-.PHONY: top-eco
-top-eco:
-	test -f "$(ECO)"
-	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/eco_start.sdc
-	$(call layout,$(TOP),$(TOP_SDC),run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_EDITS=$(abspath $(ECO)),eco)
-	$(call layout,$(TOP),$(TOP_SDC),do-6_report do-gds,eco)
-
 # Sign-off of both levels
 # Every step runs even after a failure, and the target fails at the end if any
 # step failed. SIGNOFF_ARGS passes --record or --release, one at a time,
@@ -175,7 +203,7 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_CORES ?= 14
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(HANDOFF)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TOP_START) $(HANDOFF)
 	$(MAKE) tile
 	$(MAKE) top
 	status=0; \
@@ -197,7 +225,7 @@ tile-placement-checks:
 	  $(call pnr_run,flow/scripts/placement_checks.tcl,$(TILE_BUILD)/placement_checks.log)
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TOP_START)
 
 # Top layout picture
 .PHONY: picture
@@ -258,8 +286,11 @@ kit_rules_typ  :=
 kit_rules_fast := $(KIT_RULES).min.magic.rules
 
 # $(call extract,LEVEL,CORNER)
+layout_variant_$(TILE) := base
+layout_variant_$(TOP)  := eco
+
 define extract
-	cd $(call results,$(1)) && HANDOFF_ODB=6_final.odb HANDOFF_SPEF=$@ \
+	cd $(call results,$(1),$(layout_variant_$(1))) && HANDOFF_ODB=6_final.odb HANDOFF_SPEF=$@ \
 	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_KIT_NOMINAL=$(KIT_RULES).nom.magic.rules \
 	  HANDOFF_KIT_CORNER=$(kit_rules_$(2)) HANDOFF_CORNER_RULES=$(BUILD)/$(1)/rcx_$(2).rules \
 	  $(call pnr_run,flow/scripts/handoff.tcl,$(BUILD)/$(1)/extract_$(2).log)
@@ -274,7 +305,7 @@ $(HANDOFF)/$(TOP)_%.spef: $(TOP_RESULTS)/6_final.odb | $(HANDOFF)
 # Resolved constraints per mode
 # $(call resolve_constraints,LEVEL,MODE,SDC,LIBS)
 define resolve_constraints
-	cd $(call results,$(1)) && HANDOFF_ODB=6_final.odb HANDOFF_SDC=$@ HANDOFF_MODE=$(2) \
+	cd $(call results,$(1),$(layout_variant_$(1))) && HANDOFF_ODB=6_final.odb HANDOFF_SDC=$@ HANDOFF_MODE=$(2) \
 	  FLOW_SDC=$(abspath $(3)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call $(4),$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(1)_$(corner).spef) \
