@@ -658,14 +658,20 @@ proc eco_legalize { insts } {
 
 puts $report "fill cells removed [eco_legalize $::eco_new_insts]"
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] != [$inst getLocation] } {
-    incr moved
+proc eco_moved { report step start_cells } {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] != [$inst getLocation] } {
+      lappend moved $name
+    }
+  }
+  puts $report "start cells moved after $step [llength $moved]"
+  foreach name $moved {
+    puts $report "  moved $name"
   }
 }
-puts $report "start cells moved $moved"
+eco_moved $report "first places" $start_cells
 
 # Repair of the changed paths
 # Every net that the ECO did not touch is held, so repair can only size and
@@ -681,9 +687,13 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   if { [dict exists $start_cells [$inst getName]] } {
     $inst setDoNotTouch 1
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN)
+eco_moved $report "repair of design rules" $start_cells
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach net [$block getNets] {
@@ -691,6 +701,9 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+  if { [dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
 }
 # Repair may have removed new buffers, so the new cells are found again by name.
 set patch_names {}
@@ -709,7 +722,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "cells added by repair $repaired"
+eco_moved $report "hold repair" $start_cells
 puts $report "fill cells removed after repair [eco_legalize $new_cells]"
+eco_moved $report "legal places after repair" $start_cells
 check_placement -verbose
 
 set added 0
@@ -724,6 +739,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "cells added after repair $added"
+
+eco_moved $report "all placement" $start_cells
 
 # Routing of the touched nets
 set rerouted 0
@@ -742,14 +759,16 @@ puts $report "nets rerouted $rerouted"
 foreach name [lsort [dict keys $::eco_touched_nets]] {
   puts $report "  net $name"
 }
-close $report
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
+eco_moved $report "routing" $start_cells
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+eco_moved $report "fill" $start_cells
+close $report
 
 # The report and GDS steps take this as their filled database.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
