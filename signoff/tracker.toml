@@ -17,18 +17,19 @@ gds = "build/tracker/final.gds"
 [frozen]
 start = "build/tracker/eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The 33 new flops of the setup pacing join leaf nets of the clock tree as
-# sinks, and the 19 gates of the dump arbiter's grant and tile select that the
-# changed logic replaced are removed as dead. eco/patch.txt and the ECO
+# The 33 new flops of the setup pacing are new sinks of the clock tree, on
+# five new leaf inverters under existing branch nets, and the 19 gates that
+# fed the dump arbiter's grant and tile registers, which the patch rebuilt,
+# are removed as dead. eco/patch.txt and the ECO
 # report in the eco variant's reports list them. No start cell moved.
 except = [
   "u_loop_engine.share_used*", "u_loop_engine.share_active*", "u_loop_engine.share_age*",
-  "u_loop_engine.setup_share_ok*",
+  "u_loop_engine.setup_share_ok*", "clkbuf_eco_leaf_*",
   "_15182_", "_15194_", "_15195_", "_15240_", "_15242_", "_15243_", "_15244_", "_15245_",
   "_15246_", "_15247_", "_15248_", "_15249_", "_15250_", "_15251_", "_15252_",
   "_16718_", "_16719_", "_16720_", "load_slew10219",
 ]
-reason = "release 1.1 changes only the loop engine's setup path, carried into release 1.0's routed top; the exceptions are the new flops, which are new clock sinks, and the dead gates that the ECO removed"
+reason = "release 1.1 changes only the loop engine's setup path, carried into release 1.0's routed top; the exceptions are the new flops and their leaf inverters, which are new parts of the clock tree, and the dead gates that the ECO removed"
 
 # Hardened tile
 [[macro]]

@@ -16,6 +16,10 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 global_route -start_incremental
 
@@ -295,196 +299,6 @@ foreach inst $::eco_new_insts {
 }
 puts $report "new loads moved to buffered copies $retargeted"
 
-# Clock leaves of the new flops
-# A new flop joins the nearest leaf net of the ungated core clock tree that has
-# room under the fanout limit of 8.
-proc eco_clock_source { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    if { [llength [$net getBTerms]] > 0 } {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] } {
-      return [[$driver getInst] getName]
-    }
-    set input [[[$driver getInst] findITerm A] getNet]
-    if { $input == "NULL" } {
-      return ""
-    }
-    set net $input
-  }
-  return ""
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  if { ![string match clknet_leaf_* [$net getName]] || [eco_clock_source $net] != "clk" } {
-    continue
-  }
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    }
-  }
-  if { $driver != "NULL" } {
-    dict set leaves [$net getName] [list [expr { [llength [$net getITerms]] - 1 }] [eco_center [$driver getInst]]]
-  }
-}
-if { [dict size $leaves] == 0 } {
-  utl::error FLW 959 "No leaf net of the core clock was found."
-}
-
-foreach flop $::eco_new_flops {
-  lassign [eco_center $flop] x y
-  set best ""
-  set best_distance 0
-  dict for {name entry} $leaves {
-    lassign $entry loads place
-    if { $loads >= 8 } {
-      continue
-    }
-    lassign $place leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    utl::error FLW 960 "No clock leaf has room for [$flop getName]."
-  }
-  [$flop findITerm CLK] connect [$block findNet $best]
-  dict set ::eco_touched_nets $best 1
-  dict set leaves $best [lreplace [dict get $leaves $best] 0 0 [expr { [lindex [dict get $leaves $best] 0] + 1 }]]
-  puts $report "  clock [$flop getName] on $best ([format %.1f [expr { double($best_distance) / $units }]] um from its buffer)"
-}
-
-# Scan
-# The new flops take their scan enable from the nearest start flop and are
-# stitched, nearest first, into a core clock chain just ahead of the chain
-# flop nearest to them. The stitch report is rewritten with the new lengths.
-set start_flops {}
-foreach inst [$block getInsts] {
-  if { [dict exists $start_cells [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
-    lappend start_flops $inst
-  }
-}
-
-proc eco_nearest { insts x y } {
-  set best "NULL"
-  set best_distance 0
-  foreach inst $insts {
-    lassign [eco_center $inst] inst_x inst_y
-    set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
-    if { $best == "NULL" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-foreach flop $::eco_new_flops {
-  lassign [eco_center $flop] x y
-  set enable_net [[[eco_nearest $start_flops $x $y] findITerm SCE] getNet]
-  [$flop findITerm SCE] connect $enable_net
-  dict set ::eco_touched_nets [$enable_net getName] 1
-}
-
-set chains {}
-set chain_of {}
-set stitch_report $::env(ECO_SCAN_REPORT_IN)
-set stream [open $stitch_report r]
-set chain ""
-while { [gets $stream line] >= 0 } {
-  if { [regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> chain clock length] } {
-    dict set chains $chain [list $clock {}]
-  } elseif { [string trim $line] != "" && $chain != "" } {
-    set name [string map {\\ {}} [string trim $line]]
-    dict set chains $chain [list [lindex [dict get $chains $chain] 0] [concat [lindex [dict get $chains $chain] 1] [list $name]]]
-    dict set chain_of $name $chain
-  }
-}
-close $stream
-
-set sum_x 0
-set sum_y 0
-foreach flop $::eco_new_flops {
-  lassign [eco_center $flop] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set count [llength $::eco_new_flops]
-if { $count > 0 } {
-  set center_x [expr { $sum_x / $count }]
-  set center_y [expr { $sum_y / $count }]
-  set candidates {}
-  foreach inst $start_flops {
-    set name [$inst getName]
-    if { [dict exists $chain_of $name] && [lindex [dict get $chains [dict get $chain_of $name]] 0] == "clk" } {
-      lappend candidates $inst
-    }
-  }
-  set next [eco_nearest $candidates $center_x $center_y]
-  if { $next == "NULL" } {
-    utl::error FLW 961 "No core clock chain flop was found in $stitch_report."
-  }
-  set chain [dict get $chain_of [$next getName]]
-  set scan_input [$next findITerm SCD]
-  set source_net [$scan_input getNet]
-  dict set ::eco_touched_nets [$source_net getName] 1
-  $scan_input disconnect
-
-  # nearest-neighbour order from the flop ahead of the insertion point
-  set order {}
-  set left $::eco_new_flops
-  lassign [eco_center $next] x y
-  while { [llength $left] > 0 } {
-    set flop [eco_nearest $left $x $y]
-    lappend order $flop
-    set left [lsearch -all -inline -not -exact $left $flop]
-    lassign [eco_center $flop] x y
-  }
-  set order [lreverse $order]
-  foreach flop $order {
-    [$flop findITerm SCD] connect $source_net
-    set output [[$flop findITerm Q] getNet]
-    if { $output == "NULL" } {
-      set output [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm Q] connect $output
-    }
-    dict set ::eco_touched_nets [$output getName] 1
-    set source_net $output
-  }
-  $scan_input connect $source_net
-
-  set members [lindex [dict get $chains $chain] 1]
-  set position [lsearch -exact $members [$next getName]]
-  set members [linsert $members $position {*}[lmap flop $order { $flop getName }]]
-  dict set chains $chain [list clk $members]
-  puts $report "scan chain $chain takes [llength $order] flops ahead of [$next getName]"
-}
-
-set stream [open $::env(ECO_SCAN_REPORT_OUT) w]
-dict for {chain entry} $chains {
-  lassign $entry clock members
-  puts $stream "chain $chain clock $clock length [llength $members]"
-  foreach name $members {
-    puts $stream "  $name"
-  }
-}
-close $stream
-
 # Legal places
 # Every start cell stays where it is. Each new cell, largest first, takes the
 # free stretch of a row nearest to its first place, where free means holding
@@ -657,6 +471,288 @@ proc eco_legalize { insts } {
 }
 
 puts $report "fill cells removed [eco_legalize $::eco_new_insts]"
+
+proc eco_nearest { insts x y } {
+  set best "NULL"
+  set best_distance 0
+  foreach inst $insts {
+    lassign [eco_center $inst] inst_x inst_y
+    set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Clusters of new cells by place, at most size each, by halving along the
+# longer side
+proc eco_clusters { insts size } {
+  if { [llength $insts] <= $size } {
+    return [list $insts]
+  }
+  set places [lmap inst $insts { concat [list $inst] [eco_center $inst] }]
+  set xs [lmap entry $places { lindex $entry 1 }]
+  set ys [lmap entry $places { lindex $entry 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $places]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lmap entry [lrange $sorted 0 [expr { $half - 1 }]] { lindex $entry 0 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  concat [eco_clusters $low $size] [eco_clusters $high $size]
+}
+
+proc eco_centroid { insts } {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [eco_center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr { $sum_x / [llength $insts] }] [expr { $sum_y / [llength $insts] }]
+}
+
+# Clock leaves of the new flops
+# The leaves near the new flops are full, and a far leaf breaks the clock slew
+# limit, so the new flops get leaves of their own. Each cluster of up to seven
+# flops hangs on a new leaf inverter of the same cell as the nearest start
+# leaf of the ungated core clock, fed from that leaf's parent net. The new
+# leaves then sit at the same depth of the tree as their neighbours.
+proc eco_clock_source { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [eco_driver $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] } {
+      return [[$driver getInst] getName]
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+set leaf_buffers {}
+foreach net [$block getNets] {
+  if { ![string match clknet_leaf_* [$net getName]] || [eco_clock_source $net] != "clk" } {
+    continue
+  }
+  set driver [eco_driver $net]
+  if { $driver != "NULL" } {
+    lappend leaf_buffers [$driver getInst]
+  }
+}
+if { [llength $leaf_buffers] == 0 } {
+  utl::error FLW 959 "No leaf net of the core clock was found."
+}
+
+set leaf_count 0
+set new_leaves {}
+foreach cluster [eco_clusters $::eco_new_flops 7] {
+  lassign [eco_centroid $cluster] x y
+  set model "NULL"
+  foreach entry [lsort -integer -index 1 [lmap buffer $leaf_buffers {
+    lassign [eco_center $buffer] buffer_x buffer_y
+    list $buffer [expr { abs($buffer_x - $x) + abs($buffer_y - $y) }]
+  }]] {
+    set candidate [lindex $entry 0]
+    if { [llength [[[$candidate findITerm A] getNet] getITerms]] <= 8 } {
+      set model $candidate
+      break
+    }
+  }
+  if { $model == "NULL" } {
+    utl::error FLW 960 "No branch of the core clock has room for a new leaf."
+  }
+  set parent [[$model findITerm A] getNet]
+  set leaf [odb::dbInst_create $block [$model getMaster] "clkbuf_eco_leaf_$leaf_count"]
+  set leaf_net [odb::dbNet_create $block "clknet_eco_leaf_$leaf_count"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  lappend ::eco_new_insts $leaf
+  dict set ::eco_touched_nets [$parent getName] 1
+  dict set ::eco_touched_nets [$leaf_net getName] 1
+  foreach flop $cluster {
+    [$flop findITerm CLK] connect $leaf_net
+  }
+  puts $report "clock leaf clkbuf_eco_leaf_$leaf_count ([[$model getMaster] getName]) on [$parent getName] beside [$model getName], [llength $cluster] flops"
+  lappend new_leaves $leaf
+  incr leaf_count
+}
+puts $report "fill cells removed for clock leaves [eco_legalize $new_leaves]"
+
+# Scan
+# The new flops take their scan enable from the nearest start flop and are
+# stitched, nearest first, into a core clock chain just ahead of the chain
+# flop nearest to them. The stitch report is rewritten with the new lengths.
+set start_flops {}
+foreach inst [$block getInsts] {
+  if { [dict exists $start_cells [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    lappend start_flops $inst
+  }
+}
+
+
+foreach flop $::eco_new_flops {
+  lassign [eco_center $flop] x y
+  set enable_net [[[eco_nearest $start_flops $x $y] findITerm SCE] getNet]
+  [$flop findITerm SCE] connect $enable_net
+  dict set ::eco_touched_nets [$enable_net getName] 1
+}
+
+set chains {}
+set chain_of {}
+set stitch_report $::env(ECO_SCAN_REPORT_IN)
+set stream [open $stitch_report r]
+set chain ""
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> chain clock length] } {
+    dict set chains $chain [list $clock {}]
+  } elseif { [string trim $line] != "" && $chain != "" } {
+    set name [string map {\\ {}} [string trim $line]]
+    dict set chains $chain [list [lindex [dict get $chains $chain] 0] [concat [lindex [dict get $chains $chain] 1] [list $name]]]
+    dict set chain_of $name $chain
+  }
+}
+close $stream
+
+set sum_x 0
+set sum_y 0
+foreach flop $::eco_new_flops {
+  lassign [eco_center $flop] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [llength $::eco_new_flops]
+if { $count > 0 } {
+  set center_x [expr { $sum_x / $count }]
+  set center_y [expr { $sum_y / $count }]
+  set candidates {}
+  foreach inst $start_flops {
+    set name [$inst getName]
+    if { [dict exists $chain_of $name] && [lindex [dict get $chains [dict get $chain_of $name]] 0] == "clk" } {
+      lappend candidates $inst
+    }
+  }
+  set next [eco_nearest $candidates $center_x $center_y]
+  if { $next == "NULL" } {
+    utl::error FLW 961 "No core clock chain flop was found in $stitch_report."
+  }
+  set chain [dict get $chain_of [$next getName]]
+  set scan_input [$next findITerm SCD]
+  set source_net [$scan_input getNet]
+  dict set ::eco_touched_nets [$source_net getName] 1
+  $scan_input disconnect
+
+  # nearest-neighbour order from the flop ahead of the insertion point
+  set order {}
+  set left $::eco_new_flops
+  lassign [eco_center $next] x y
+  while { [llength $left] > 0 } {
+    set flop [eco_nearest $left $x $y]
+    lappend order $flop
+    set left [lsearch -all -inline -not -exact $left $flop]
+    lassign [eco_center $flop] x y
+  }
+  set order [lreverse $order]
+  foreach flop $order {
+    [$flop findITerm SCD] connect $source_net
+    set output [[$flop findITerm Q] getNet]
+    if { $output == "NULL" } {
+      set output [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm Q] connect $output
+    }
+    dict set ::eco_touched_nets [$output getName] 1
+    set source_net $output
+  }
+  $scan_input connect $source_net
+
+  set members [lindex [dict get $chains $chain] 1]
+  set position [lsearch -exact $members [$next getName]]
+  set members [linsert $members $position {*}[lmap flop $order { $flop getName }]]
+  dict set chains $chain [list clk $members]
+  puts $report "scan chain $chain takes [llength $order] flops ahead of [$next getName]"
+}
+
+set stream [open $::env(ECO_SCAN_REPORT_OUT) w]
+dict for {chain entry} $chains {
+  lassign $entry clock members
+  puts $stream "chain $chain clock $clock length [llength $members]"
+  foreach name $members {
+    puts $stream "  $name"
+  }
+}
+close $stream
+
+# Shared nets
+# A start net that the patch gives more than four new loads, such as a reset
+# or a scan enable, feeds them through new buffers, one for each cluster of up
+# to eight, so that its own loads keep their timing.
+set fanins {}
+foreach inst $::eco_new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$iterm isOutputSignal] || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { ![dict exists $start_nets [$net getName]] || [$net getSigType] != "SIGNAL" \
+           || [string match clknet_* [$net getName]] } {
+      continue
+    }
+    dict lappend fanins [$net getName] $iterm
+  }
+}
+set fanout_count 0
+set fanout_buffers {}
+dict for {name iterms} $fanins {
+  if { [llength $iterms] <= 4 } {
+    continue
+  }
+  set net [$block findNet $name]
+  set by_inst {}
+  foreach iterm $iterms {
+    dict lappend by_inst [[$iterm getInst] getName] $iterm
+  }
+  set insts [lmap inst_name [dict keys $by_inst] { $block findInst $inst_name }]
+  foreach cluster [eco_clusters $insts 8] {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_fanout_$fanout_count"]
+    set output [odb::dbNet_create $block "eco_fanout_net_$fanout_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach inst $cluster {
+      foreach iterm [dict get $by_inst [$inst getName]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    lassign [eco_centroid $cluster] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_new_insts $buffer
+    lappend fanout_buffers $buffer
+    dict set ::eco_touched_nets [$output getName] 1
+    incr fanout_count
+  }
+  puts $report "net $name feeds [llength $iterms] new loads through [llength [eco_clusters $insts 8]] buffers"
+}
+if { [llength $fanout_buffers] > 0 } {
+  puts $report "fill cells removed for fanout buffers [eco_legalize $fanout_buffers]"
+}
+
 
 proc eco_moved { report step start_cells } {
   set moved {}
