@@ -83,7 +83,7 @@
       "+test=early_swap",
       "+test=boundary",
       "+test=schedule",
-      "+test=test_mode"
+      "+test=pacing"
     ],
     "timescale": "1ns/1ps"
   },

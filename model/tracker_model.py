@@ -395,6 +395,65 @@ class Tracker:
         return records
 
 
+# Setup pacing
+
+TILES = 4
+SETUP_SHARE = 6
+SHARE_RENEWAL_CYCLES = 4096
+
+
+def setup_beats(target, enabling):
+    """Beats that a setup command sends into its tile."""
+    if target == 0:
+        return 1
+    if target == 1:
+        return 0
+    return 2 if enabling else 1
+
+
+class SetupShares:
+    """Each tile's share of setup beats in the current buffer.
+
+    The shares renew when the first word of a buffer reaches the tiles, or
+    SHARE_RENEWAL_CYCLES after the last renewal when no buffer starts. A tile
+    is paced while one of its channels is enabled or was at the last renewal.
+    Beats into a tile that is not paced count all the same.
+    """
+
+    def __init__(self, per_tile, tiles=TILES):
+        self.per_tile = per_tile
+        self.used = [0] * tiles
+        self.enabled = set()
+        self.running_at_renewal = [False] * tiles
+
+    def tile_enabled(self, tile):
+        return any(g // self.per_tile == tile for g in self.enabled)
+
+    def paced(self, tile):
+        return self.tile_enabled(tile) or self.running_at_renewal[tile]
+
+    def renew(self):
+        self.used = [0] * len(self.used)
+        self.running_at_renewal = [self.tile_enabled(tile) for tile in range(len(self.used))]
+
+    def reset(self):
+        self.used = [0] * len(self.used)
+        self.enabled = set()
+        self.running_at_renewal = [False] * len(self.used)
+
+    def admits(self, tile, beats):
+        return not self.paced(tile) or self.used[tile] + beats <= SETUP_SHARE
+
+    def take(self, tile, beats):
+        self.used[tile] += beats
+
+    def set_enable(self, g, enable):
+        if enable:
+            self.enabled.add(g)
+        else:
+            self.enabled.discard(g)
+
+
 # Result banks and status
 
 BANK_AGE_LIMIT = 112000

@@ -44,6 +44,11 @@ OP_SCHEDULE = 0x19
 OP_REGMAP = 0x20
 OP_GAPS = 0x21
 OP_TEST_MODE = 0x22
+OP_COMMAND = 0x23
+OP_STRADDLE = 0x24
+OP_WAIT_CORE_RESET = 0x25
+OP_WAIT_AXI_RESET = 0x26
+OP_PACING = 0x27
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -53,8 +58,12 @@ SELECT_WORD_18 = 3
 
 # swaps that each operation makes when the bench performs it
 SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2}
-CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS)
-RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL)
+CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET)
+RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET)
+COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE)
+
+# flag of a driver command that is left waiting for its share, for a reset to meet
+COMMAND_LEFT = 1 << 21
 
 # channels per tile at each lane count
 CHANNELS_PER_TILE = {4: 6, 3: 5, 2: 3}
@@ -84,6 +93,27 @@ FLUSH_REPLAY = 4
 # four cycles before the schedule begins, plus the delay, and the context
 # load of the start pass reads items 0 to 3 in its first four cycles.
 SETUP_BEAT_OFFSETS = ((-1, 7), (-1, 7), (-1, 6), (-1, 6))
+
+# Timing of the bench's own steps in core cycles, from traces of its runs in
+# the simulator: one AXI access, a command admitted at once from its write
+# response to complete, and the first word of a buffer from the bench's count
+# to the tiles. A scan reads every record of its bank, so its length varies.
+ACCESS_CYCLES = 6
+COMMAND_CYCLES = 12
+RENEWAL_DELAY = 9
+OP_CYCLES = {OP_WRITE: 6, OP_SCAN: 400, OP_STATUS: 20, OP_FINAL: 200, OP_EARLY_CHECK: 830,
+             OP_ABSORBED_SCAN: 640, OP_IRQ_RACE: 1500, OP_READ_ACROSS: 600, OP_STROBE_PAIR: 260,
+             OP_IDLE_SCHEDULE: 70, OP_SCHEDULE: 10, OP_OVERFLOW: 400, OP_FLUSH_TRIAL: 160, OP_AXI_RESET: 132,
+             OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150}
+# the spread of those figures over which a paced command must land in the same buffer
+TIMING_SPREAD = (0.7, 1.4)
+
+# An ENABLE whose write handshake comes 6 core edges before the tile takes
+# its first beat, aimed at a buffer start that the tiles take 4 edges after
+# the first core edge that follows the FIFO write of its first word. Both
+# were measured with the beat monitor, and a change of the command path or
+# the crossing moves them.
+STRADDLE_AIM = 6 | (4 << 8)
 
 # final check flags
 FINAL_FIGURES = 1
@@ -212,6 +242,256 @@ class Scenario:
         return self.loop_base
 
 
+# Bench timeline
+
+class Stream:
+    """Words sent by the bench's sample driver, against core cycles."""
+
+    def __init__(self, cycles_per_word):
+        self.cycles_per_word = cycles_per_word
+        self.anchor_word = 0
+        self.anchor_cycle = 0.0
+        self.stop = None
+
+    def sent(self, cycle):
+        words = self.anchor_word + int(max(0.0, cycle - self.anchor_cycle) // self.cycles_per_word)
+        return words if self.stop is None else min(words, max(self.stop, self.anchor_word))
+
+    def reaches(self, words):
+        """Cycle at which the count of words sent reaches `words`, or None if the stream stops short of it."""
+        if words <= self.anchor_word:
+            return self.anchor_cycle
+        if self.stop is not None and words > max(self.stop, self.anchor_word):
+            return None
+        return self.anchor_cycle + (words - self.anchor_word) * self.cycles_per_word
+
+    def rebase(self, cycle):
+        words = self.sent(cycle)
+        if self.stop is not None and words >= self.stop:
+            self.anchor_cycle = max(cycle, self.reaches(words))
+        else:
+            self.anchor_cycle += (words - self.anchor_word) * self.cycles_per_word
+        self.anchor_word = words
+
+    def halt(self, cycle, word):
+        self.rebase(cycle)
+        self.stop = word
+
+    def resume(self, cycle):
+        self.rebase(cycle)
+        if self.stop is not None and self.anchor_word >= self.stop:
+            self.anchor_cycle = max(self.anchor_cycle, cycle)
+        self.stop = None
+
+
+def buffer_starts(scenario):
+    """Stream words that begin a buffer at the tiles, in the order they come."""
+    starts = []
+    start = 0
+    for event in sorted(scenario.events, key=lambda item: item["position"]):
+        if event["op"] in RESTARTS:
+            while start < event["position"]:
+                starts.append(start)
+                start += WPB
+            start = event["extra"]
+    while start < scenario.words:
+        starts.append(start)
+        start += WPB
+    return starts
+
+
+def setup_commands(scenario, event):
+    """Setup commands of an operation, as the bench issues them: (g, target, beats, mask, part)."""
+    commands = []
+    if event["op"] == OP_SETUP:
+        entry = event["arg"] & 0xFFFF
+        select = (event["arg"] >> 16) & 0xFF
+        setup = scenario.setups[entry]
+        split = scenario.split[entry]
+        for index, word in enumerate((14, 15, 18, 19, 20, 21, 22, 23)):
+            if (select == SELECT_ALL or (select == SELECT_RATES and index < 2)
+                    or (select == SELECT_START and index >= 2) or (select == SELECT_WORD_18 and index == 2)):
+                for mask in ((0x0F, 0xF0) if split else (0xFF,)):
+                    commands.append((setup.g, 0, 1, mask, ("context", word)))
+        if select in (SELECT_ALL, SELECT_START):
+            for index in range(4):
+                for mask in ((0xF3, 0x03, 0x0C) if split else (0x0F,)):
+                    commands.append((setup.g, 1, 0, mask, ("loop", index)))
+    elif event["op"] in (OP_ENABLE, OP_STRADDLE):
+        on = (event["arg"] >> 8) & 1
+        commands.append((event["arg"] & 0xFF, 2, tm.setup_beats(2, on), 0xFF, ("enable", on)))
+    elif event["op"] == OP_COMMAND:
+        word, g, target, mask, on = command_fields(event)
+        part = ("context", word) if target == 0 else ("loop", word) if target == 1 else ("enable", on)
+        commands.append((g, target, tm.setup_beats(target, on), mask, part))
+    return commands
+
+
+def command_fields(event):
+    """Word, channel, target, byte mask and enable bit of a driver command."""
+    arg = event["arg"]
+    return arg & 0x1F, (arg >> 5) & 0x1F, (arg >> 10) & 3, (arg >> 12) & 0xFF, (arg >> 20) & 1
+
+
+def command(scenario, position, g, target, word=0, mask=0xFF, entry=0, on=1, left=False):
+    """One command of the polling driver, its data taken from setup `entry`."""
+    arg = word | (g << 5) | (target << 10) | (mask << 12) | (on << 20) | (COMMAND_LEFT if left else 0)
+    return scenario.event(position, OP_COMMAND, arg, entry)
+
+
+def bench_timeline(scenario, scale=1.0):
+    """Start and end of every operation in stream words, and where each setup command lands.
+
+    The bench runs its operations one after another, each once the stream
+    reaches its position, and polls every command until it is complete. A
+    command whose beats its paced tile cannot take in the current buffer
+    waits for the next renewal of the shares, and everything behind it waits
+    too.
+    """
+    access = ACCESS_CYCLES * scale
+    stream = Stream(scenario.cycles_per_word())
+    shares = tm.SetupShares(scenario.layout.per_tile)
+    starts = buffer_starts(scenario)
+    state = dict(start=0, renewal=0.0, clock=0.0, mask=None, waited=False)
+    timeline = {}
+
+    def next_renewal(after):
+        """The first renewal after a cycle, and whether a buffer start makes it."""
+        timeout = state["renewal"] + tm.SHARE_RENEWAL_CYCLES
+        while timeout <= after:
+            timeout += tm.SHARE_RENEWAL_CYCLES
+        if state["start"] < len(starts):
+            reach = stream.reaches(starts[state["start"]] + 1)
+            if reach is not None and reach + RENEWAL_DELAY <= timeout and reach + RENEWAL_DELAY > after:
+                return reach + RENEWAL_DELAY, True
+        return timeout, False
+
+    def renew_until(cycle):
+        while True:
+            if state["start"] < len(starts):
+                reach = stream.reaches(starts[state["start"]] + 1)
+                if reach is not None and reach + RENEWAL_DELAY <= state["renewal"]:
+                    state["start"] += 1
+                    continue
+            renewal, started = next_renewal(state["renewal"])
+            if renewal > cycle:
+                return
+            if started:
+                state["start"] += 1
+            state["renewal"] = renewal
+            shares.renew()
+
+    def run_command(g, target, beats, mask):
+        pre = 3 if target == 0 else 2
+        if state["mask"] != mask:
+            pre += 1
+            state["mask"] = mask
+        state["clock"] += pre * access
+        renew_until(state["clock"])
+        tile = g // scenario.layout.per_tile
+        admitted = state["clock"]
+        if not shares.admits(tile, beats):
+            admitted, _ = next_renewal(state["clock"])
+            renew_until(admitted)
+            state["waited"] = True
+        shares.take(tile, beats)
+        if target == 2:
+            shares.set_enable(g, beats == 2)
+        done = admitted + COMMAND_CYCLES
+        post = 1
+        if target == 0 and mask != 0xFF:
+            post += 1
+            state["mask"] = None
+        poll = state["clock"] + (post + 1) * access
+        while poll < done:
+            poll += access
+        state["clock"] = poll
+        return stream.sent(done), shares.paced(tile)
+
+    for event in sorted(scenario.events, key=lambda item: item["position"]):
+        op = event["op"]
+        reach = stream.reaches(event["position"])
+        if reach is None:
+            raise ValueError("%s: the stream stops before op %#x at %d" % (scenario.name, op, event["position"]))
+        state["clock"] = max(state["clock"], reach)
+        begin = stream.sent(state["clock"])
+        landings = []
+        state["waited"] = False
+        if op == OP_SETUP:
+            state["clock"] += event["extra"]
+            for g, target, beats, mask, part in setup_commands(scenario, event):
+                position, paced = run_command(g, target, beats, mask)
+                landings.append((position, part, paced))
+        elif op == OP_COMMAND and event.get("dropped"):
+            # issued and left waiting for a core reset to drop
+            state["clock"] += 4 * access
+        elif op == OP_COMMAND:
+            for g, target, beats, mask, part in setup_commands(scenario, event):
+                position, paced = run_command(g, target, beats, mask)
+                landings.append((position, part, paced))
+        elif op == OP_STRADDLE:
+            # the ENABLE's second beat is the first of the next buffer
+            renew_until(state["clock"])
+            renewal, _ = next_renewal(state["clock"])
+            renew_until(renewal)
+            g = event["arg"] & 0xFF
+            shares.take(g // scenario.layout.per_tile, 1)
+            shares.set_enable(g, True)
+            state["clock"] = renewal + 3 * access
+            landings.append((stream.sent(renewal), ("enable", 1), True))
+        elif op == OP_ENABLE:
+            on = (event["arg"] >> 8) & 1
+            if (event["extra"] >> 17) & 1 or event.get("paused"):
+                renew_until(state["clock"])
+                stopped = stream.reaches(stream.stop) if stream.stop is not None else None
+                state["clock"] = max(state["clock"], stopped or 0.0) + 50
+            if on:
+                state["clock"] += access
+            for g, target, beats, mask, part in setup_commands(scenario, event):
+                position, paced = run_command(g, target, beats, mask)
+                landings.append((position, part, paced))
+            state["clock"] += (2 if on else 1) * access
+        elif op == OP_STOP:
+            renew_until(state["clock"])
+            stream.halt(state["clock"], event["extra"])
+        elif op == OP_RESUME:
+            renew_until(state["clock"])
+            stream.resume(state["clock"])
+        elif op in (OP_CORE_RESET, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_WAIT_CORE_RESET):
+            renew_until(state["clock"])
+            stream.halt(state["clock"], event["extra"])
+            stopped = stream.reaches(event["extra"])
+            state["clock"] = max(state["clock"] + 8 * access, stopped if stopped is not None else 0.0) + 60
+            if op in (OP_CORE_RESET, OP_WAIT_CORE_RESET):
+                shares.reset()
+                state["renewal"] = state["clock"]
+                state["mask"] = None
+            state["clock"] += 10 * access
+            stream.resume(state["clock"] + 30)
+            state["clock"] += 30
+        elif op == OP_FLUSH_TRIAL:
+            renew_until(state["clock"])
+            state["clock"] += 60
+            stream.resume(state["clock"])
+            state["clock"] = max(state["clock"], stream.reaches(event["extra"] + 2)) + 100 + 4 * access
+        elif op == OP_BOTH_RESETS:
+            renew_until(state["clock"])
+            shares.reset()
+            state["clock"] += 169
+            state["renewal"] = state["clock"]
+            state["mask"] = None
+        elif op == OP_AXI_RESET:
+            state["clock"] += OP_CYCLES[op] * scale
+            state["mask"] = None
+        elif op == OP_STROBE_BURST:
+            state["clock"] += (event["arg"] * event["extra"] + 64 + 10 * ACCESS_CYCLES) * scale
+        else:
+            state["clock"] += OP_CYCLES.get(op, 0) * scale
+        timeline[id(event)] = dict(start=begin, end=stream.sent(state["clock"]), landings=landings,
+                                   waited=state["waited"], used=list(shares.used))
+    return timeline
+
+
 def record_window(buffer_end):
     """Stream positions between which the records of a buffer's epochs are written."""
     return buffer_end - 4, buffer_end + WPB + 40
@@ -221,15 +501,9 @@ def model_position(event, variant):
     return event.get("model_positions", {}).get(variant, event["position"])
 
 
-def simulate(scenario, stream, variant=0, banks=False):
-    """Run the model over the scenario, and if asked pass its records through the result banks."""
-    i_all, q_all = tm.unpack_samples(stream)
-    order = sorted(range(len(scenario.events)),
-                   key=lambda n: (model_position(scenario.events[n], variant), n))
-    events = [scenario.events[n] for n in order]
-
-    # buffers between restarts of the core's word count; a flush that cuts
-    # off the last word of a buffer leaves that buffer out
+def model_buffers(scenario):
+    """Buffers between restarts of the core's word count. A flush that cuts
+    off the last word of a buffer leaves that buffer out."""
     buffers = []
     start = 0
     for event in sorted(scenario.events, key=lambda item: item["position"]):
@@ -242,21 +516,136 @@ def simulate(scenario, stream, variant=0, banks=False):
     while start + WPB <= scenario.words:
         buffers.append(start)
         start += WPB
+    return buffers
+
+
+def buffer_of(buffers, position):
+    """The buffer before whose replay a command landing at `position` takes effect."""
+    for number, start in enumerate(buffers):
+        if position <= start + WPB - 1:
+            return number
+    return len(buffers)
+
+
+def pace(scenario):
+    """Where the bench's setup commands land once the loop engine paces them.
+
+    Each command lands in the buffer being written when it completes, which
+    for a command that waits for its tile's share is the next buffer. An
+    operation that ends later than its deadline because of the pacing gets
+    the end of its landing buffer as the new deadline. The bench's own timing
+    is only estimated, so the landings are also worked out over the spread of
+    those estimates, and simulate() checks that the records come out the same.
+    """
+    buffers = model_buffers(scenario)
+    timeline = bench_timeline(scenario)
+    spread = [bench_timeline(scenario, scale) for scale in TIMING_SPREAD]
+    for event in scenario.events:
+        entry = timeline[id(event)]
+        event["start_words"] = entry["start"]
+        given = event.setdefault("given_deadline", event["deadline"])
+        event["deadline"] = given
+        if event["op"] in COMMANDS and entry["end"] > given and given != 0xFFFFFFFF:
+            last = buffer_of(buffers, max(position for position, _, _ in entry["landings"]))
+            if last >= len(buffers) or entry["end"] > buffers[last] + WPB - 40:
+                raise ValueError("%s: op %#x at %d ends at word %d, too late for its landing buffer"
+                                 % (scenario.name, event["op"], event["position"], entry["end"]))
+            event["deadline"] = buffers[last] + WPB - 40
+    return timeline, spread, buffers
+
+
+def landing_buffers(scenario, timeline, buffers):
+    return [(id(event), [buffer_of(buffers, position) for position, _, _ in timeline[id(event)]["landings"]])
+            for event in scenario.events]
+
+
+def apply_part(tracker, scenario, event, part):
+    """One setup command of an operation, or the whole operation if `part` is None."""
+    if part is None:
+        apply_event(tracker, scenario, event)
+        return
+    kind, value = part
+    if event["op"] == OP_COMMAND:
+        word, g, target, mask, on = command_fields(event)
+        if kind == "enable":
+            tracker.request_enable(g, on)
+            return
+        source = scenario.setups[event["extra"]]
+        if kind == "context":
+            bits = sum(0xFF << (8 * byte) for byte in range(8) if (mask >> byte) & 1)
+            tracker.context[g][word] = (tracker.context[g].get(word, 0) & ~bits) | (source.context[word] & bits)
+        else:
+            bits = sum(0xFF << (8 * byte) for byte in range(4) if (mask >> byte) & 1)
+            state = list(tracker.loop_state[g])
+            state[word] = (state[word] & ~bits) | (source.loop_words[word] & bits)
+            tracker.loop_state[g] = tuple(state)
+        return
+    if kind == "enable":
+        tracker.request_enable(event["arg"] & 0xFF, value)
+        return
+    setup = scenario.setups[event["arg"] & 0xFFFF]
+    if kind == "context":
+        tracker.context[setup.g][value] = setup.context[value]
+    else:
+        state = list(tracker.loop_state[setup.g])
+        state[value] = setup.loop_words[value]
+        tracker.loop_state[setup.g] = tuple(state)
+
+
+def simulate(scenario, stream, variant=0, banks=False):
+    """Run the model over the scenario, and if asked pass its records through the result banks."""
+    timeline, spread, buffers = pace(scenario)
+    results, epoch_ends = run_model(scenario, stream, variant, timeline, buffers)
+    nominal = landing_buffers(scenario, timeline, buffers)
+    starts = {id(event): event.get("start_count") for event in scenario.events}
+    for other in spread:
+        if landing_buffers(scenario, other, buffers) != nominal:
+            check = run_model(scenario, stream, variant, other, buffers)[0]
+            if [item["record"] for item in check] != [item["record"] for item in results]:
+                moved = [(event["op"], event["position"], part, buffer_of(buffers, position))
+                         for event in scenario.events
+                         for (position, part, _), (shifted, _, _) in zip(timeline[id(event)]["landings"],
+                                                                        other[id(event)]["landings"])
+                         if buffer_of(buffers, position) != buffer_of(buffers, shifted)]
+                raise ValueError("%s: the records depend on the bench's timing of its setup commands %s"
+                                 % (scenario.name, [item for item in moved if item[0] != OP_SETUP or item[2][1] in (14, 15, 18, 19)][-6:]))
+    for event in scenario.events:
+        if starts[id(event)] is not None:
+            event["start_count"] = starts[id(event)]
+    if banks:
+        bank_pass(scenario, results)
+    return results, epoch_ends
+
+
+def run_model(scenario, stream, variant, timeline, buffers):
+    i_all, q_all = tm.unpack_samples(stream)
+    actions = []
+    for number, event in enumerate(scenario.events):
+        if "model_positions" in event:
+            actions.append((model_position(event, variant), number, 0, event, None))
+        elif event["op"] in (OP_WRITE, OP_AXI_RESET, OP_WAIT_AXI_RESET):
+            # a register write waits behind any command still polled before it
+            actions.append((max(event["position"], timeline[id(event)]["start"]), number, 0, event, None))
+        elif event["op"] not in COMMANDS:
+            actions.append((event["position"], number, 0, event, None))
+        else:
+            for order, (position, part, _) in enumerate(timeline[id(event)]["landings"]):
+                actions.append((position, number, order, event, part))
+    actions.sort(key=lambda action: action[:3])
 
     resets = sorted(event["position"] for event in scenario.events if event["op"] in CORE_RESETS)
     tracker = tm.Tracker(scenario.layout.channels)
     tracker.pass_limit = scenario.pass_limit
     results = []
     epoch_ends = {}
-    pending = list(events)
+    pending = list(actions)
     for number, start in enumerate(buffers):
         end = start + WPB - 1
-        for event in list(pending):
-            if model_position(event, variant) <= end:
-                apply_event(tracker, scenario, event)
-                if event["op"] == OP_ENABLE:
-                    event["start_count"] = tm.buffer_count(start, count_base(scenario, start))
-                pending.remove(event)
+        while pending and pending[0][0] <= end:
+            _, _, _, event, part = pending.pop(0)
+            apply_part(tracker, scenario, event, part)
+            if event["op"] in (OP_ENABLE, OP_STRADDLE):
+                event["start_count"] = tm.buffer_count(start, count_base(scenario, start))
         records = tracker.run_buffer(i_all[4 * start:4 * start + 2048], q_all[4 * start:4 * start + 2048])
         for record in records:
             record["buffer"] = number
@@ -264,8 +653,6 @@ def simulate(scenario, stream, variant=0, banks=False):
             record["generation"] = sum(1 for position in resets if position <= end)
             epoch_ends.setdefault(record["g"], []).append(end)
             results.append(record)
-    if banks:
-        bank_pass(scenario, results)
     return results, epoch_ends
 
 
@@ -273,7 +660,8 @@ def swap_marks(scenario):
     """Swaps that the bench's operations make: stream positions, the number of swaps and core resets."""
     marks = []
     for event in sorted(scenario.events, key=lambda item: item["position"]):
-        position = event["position"]
+        # an operation queued behind paced setup commands starts late
+        position = max(event["position"], event.get("start_words", 0))
         if event["op"] in CORE_RESETS:
             marks.append(dict(low=position, high=position, count=0, reset=True))
         elif event["op"] in SWAPS:
@@ -428,29 +816,39 @@ def apply_event(tracker, scenario, event):
         tracker.core_reset()
         if op == OP_BOTH_RESETS:
             tracker.settings = tm.LoopSettings()
-    elif op == OP_AXI_RESET:
+    elif op in (OP_AXI_RESET, OP_WAIT_AXI_RESET):
         tracker.settings = tm.LoopSettings()
 
 
 def check_events(scenario, epoch_ends):
     """Setup commands and gain writes must not race a dump that the model orders differently."""
     everything = sorted(end for ends in epoch_ends.values() for end in ends)
+    timeline = bench_timeline(scenario)
     for event in scenario.events:
         if event.get("race"):
             continue
         if event["op"] == OP_SETUP:
             ends = epoch_ends.get(scenario.setups[event["arg"] & 0xFFFF].g, [])
-        elif event["op"] == OP_ENABLE:
+        elif event["op"] in (OP_ENABLE, OP_STRADDLE) and (event["arg"] >> 8) & 1:
             ends = epoch_ends.get(event["arg"] & 0xFF, [])
-        elif event["op"] in (OP_WRITE, OP_AXI_RESET):
+        elif event["op"] == OP_COMMAND:
+            # words 20 to 23 are read only at a channel's start
+            word, g, target, _, on = command_fields(event)
+            if target == 0 and word >= 20 or target == 2 and not on:
+                continue
+            ends = epoch_ends.get(g, [])
+        elif event["op"] in (OP_WRITE, OP_AXI_RESET, OP_WAIT_AXI_RESET):
             ends = everything
         else:
+            # a disable takes effect at the next schedule start whatever the channel's dumps
             continue
+        landed = [position for position, _, _ in timeline[id(event)]["landings"]]
         for end in ends:
             low, high = record_window(end)
-            if low <= event["position"] <= high:
-                raise ValueError("%s: op %#x at %d races the dumps of the buffer ending at %d"
-                                 % (scenario.name, event["op"], event["position"], end))
+            for position in [event["position"]] + landed:
+                if low <= position <= high:
+                    raise ValueError("%s: op %#x at %d races the dumps of the buffer ending at %d"
+                                     % (scenario.name, event["op"], event["position"], end))
 
 
 def quiet_position(position, epoch_ends, margin=8):
@@ -555,6 +953,17 @@ def write_cases(scenario, stream):
 
 # Building blocks of the runs
 
+def enable_buffers(scenario):
+    """The buffer that each channel starts with, once the loop engine paces the bench's commands."""
+    timeline = bench_timeline(scenario)
+    buffers = model_buffers(scenario)
+    starts = {}
+    for event in sorted(scenario.events, key=lambda item: item["position"]):
+        if event["op"] == OP_ENABLE and (event["arg"] >> 8) & 1:
+            starts[event["arg"] & 0xFF] = buffer_of(buffers, timeline[id(event)]["landings"][0][0])
+    return starts
+
+
 def write_settings(scenario, position, settings):
     for address, value in settings.register_writes():
         scenario.event(position, OP_WRITE, address, value)
@@ -581,16 +990,46 @@ def quick_setup(scenario, g, rng, chips_left, start_values=None):
     return code_setup(g, phase, 1.0 / 6.0, start_values, rng, scenario.next_loop_base())
 
 
-def aligned_setups(scenario, satellites, sample, rng, chips_left):
-    """Every channel, with epochs that fall in the same cycle in all four tiles."""
+def aligned_setups(scenario, satellites, rng, chips_left, lead):
+    """Every channel, with epochs that fall in the same cycle in all four tiles.
+
+    A channel that starts `lead` buffers before the others is set that much
+    further from its epoch.
+    """
     setups = []
     for g in range(scenario.layout.channels):
         tile, local = divmod(g, scenario.layout.per_tile)
-        phase = tm.CODE_LENGTH - chips_left - 11 * local + 0.4
+        phase = (tm.CODE_LENGTH - chips_left - 11 * local + 0.4 - lead.get(g, 0) * 2048 / 6.0) % tm.CODE_LENGTH
         satellite = satellites[local]
         setups.append(code_setup(g, phase, 1.0 / 6.0, satellite.start_values if tile < 2 else None, rng,
                                  scenario.next_loop_base()))
     return setups
+
+
+def interleaved(layout):
+    """Every channel, going round the tiles."""
+    return [layout.channel(tile, local) for local in range(layout.per_tile) for tile in range(4)]
+
+
+def aligned_start(scenario, satellites, rng, chips_left, position, enable_at, split_every):
+    """Setups and ENABLEs of every channel, so that all of them dump in the same cycle in all four tiles.
+
+    The ENABLEs go round the tiles, and the pacing admits four into a running
+    tile per buffer, so they spread over two buffers. Each channel's code
+    phase is set for its own start. Returns the buffer in which all dump.
+    """
+    channels = scenario.layout.channels
+    base = scenario.loop_base
+    first = len(scenario.setups)
+    setup_channels(scenario, position, aligned_setups(scenario, satellites, copy.deepcopy(rng), chips_left, {}),
+                   split_every)
+    enable(scenario, enable_at, interleaved(scenario.layout))
+    starts = enable_buffers(scenario)
+    last = max(starts[g] for g in range(channels))
+    scenario.loop_base = base
+    scenario.setups[first:first + channels] = aligned_setups(scenario, satellites, rng, chips_left,
+                                                             {g: last - starts[g] for g in range(channels)})
+    return last
 
 
 def first_step(settings, setup, start_buffer, stream):
@@ -643,28 +1082,42 @@ def workload_run(layout, stream, satellites, rng, start_buffer, buffers):
     settings.code_shift = 2
     settings.k_res = 4000
     write_settings(scenario, 4, settings)
-    sample = start_buffer * 2048
-    setups = []
-    for g in range(layout.channels):
-        tile, local = divmod(g, layout.per_tile)
-        satellite = satellites[local]
-        base = scenario.next_loop_base()
-        variants = [dict(), dict(carrier_offset=0.125), dict(rate_offset=40000), dict(foreign=True)]
-        setups.append(satellite.setup(g, sample, rng, base, **variants[tile]))
-    setup_channels(scenario, 12, setups, split_every=6)
+    bases = [scenario.next_loop_base() for _ in range(layout.channels)]
+    variants = [dict(), dict(carrier_offset=0.125), dict(rate_offset=40000), dict(foreign=True)]
+
+    def tile_setups(random, starts):
+        setups = []
+        for g in range(layout.channels):
+            tile, local = divmod(g, layout.per_tile)
+            setups.append(satellites[local].setup(g, starts.get(g, start_buffer) * 2048, random, bases[g],
+                                                  **variants[tile]))
+        return setups
+
+    # The pacing admits four ENABLEs into a running tile per buffer, so the
+    # channels start over five buffers. Each is set up on its satellite's
+    # phase at its own start, so all twenty dump at one sample of their pass
+    # at the satellites' next code epoch, which is then the worst case for
+    # the dump port.
+    first = len(scenario.setups)
+    setup_channels(scenario, 12, tile_setups(copy.deepcopy(rng), {}), split_every=6)
     enable(scenario, start_buffer * WPB, range(layout.channels))
+    scenario.setups[first:first + layout.channels] = tile_setups(rng, enable_buffers(scenario))
     results, _ = simulate(scenario, stream)
-    first = {(record["buffer"], record["epoch_sample"]) for record in results if record["dump_count"] == 1}
-    if len(first) != 1:
-        raise ValueError("workload: first dumps fall at %s, not in one cycle of every pass" % sorted(first))
+    last = max(record["buffer"] for record in results if record["dump_count"] == 1)
+    aligned = [record["epoch_sample"] for record in results if record["buffer"] == last]
+    if len(set(aligned)) != 1 or len(aligned) != layout.channels:
+        raise ValueError("workload: the dumps of buffer %d fall at samples %s, not at one sample of every pass"
+                         % (last, sorted(aligned)))
     add_scans(scenario, stream, (start_buffer + 2) * WPB, (buffers - 2) * WPB, 6 * WPB,
               FINAL_FIGURES | FINAL_FULL_SCHEDULE)
     return scenario
 
 
 def regmap_run(layout):
+    """The register map, then test mode, in one run, so that the pacing run fits in the twelve."""
     scenario = Scenario("regmap", 0, layout)
     scenario.event(0, OP_REGMAP)
+    scenario.event(0, OP_TEST_MODE)
     scenario.event(0, OP_FINAL)
     scenario.must_see_before = 0
     return scenario
@@ -681,12 +1134,14 @@ def channels_run(layout, stream, rng, buffers):
     settings.adj_step = 0x00123456
     write_settings(scenario, 4, settings)
 
-    # channels started after reset, in two groups
+    # Channels started after reset in two groups. Every setup goes in before
+    # the first start, since the setups of the second group alone would take
+    # five buffers of their tiles' shares once the first group runs.
     first = [layout.channel(tile, tile) for tile in range(4)]
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 40 + 25 * (g % 6)) for g in first])
     enable(scenario, 2 * WPB, first)
     second = [layout.channel(tile, tile + 1) for tile in range(4)]
-    setup_channels(scenario, 3 * WPB + 60, [quick_setup(scenario, g, rng, 30 + 20 * (g % 6)) for g in second])
+    setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 30 + 20 * (g % 6)) for g in second])
     enable(scenario, 4 * WPB, second)
 
     # code loop integrators far out of range, so that rd saturates at both ends
@@ -703,7 +1158,7 @@ def channels_run(layout, stream, rng, buffers):
             setup = quick_setup(scenario, g, extra_rng, 70)
             setup.loop_words[2] = integrator
         extremes.append(setup)
-    setup_channels(scenario, 3 * WPB + 60, extremes)
+    setup_channels(scenario, 12, extremes)
     enable(scenario, 4 * WPB, [setup.g for setup in extremes])
 
     # rd written by software: one above 2^30 - 1 on a whole chip, so that the limit moves the first chip edges
@@ -711,28 +1166,31 @@ def channels_run(layout, stream, rng, buffers):
     spare = [g for g in unused[:-2] if g % layout.per_tile == 0]
     frozen = quick_setup(scenario, spare[0], extra_rng, 40)
     frozen.context[15] = 0xC0000000
-    setup_channels(scenario, 3 * WPB + 60, [frozen])
+    setup_channels(scenario, 12, [frozen])
     enable(scenario, 4 * WPB, [frozen.g])
     thawed = copy.deepcopy(frozen)
     thawed.context[15] = frozen.loop_words[2]
     scenario.event(6 * WPB + 200, OP_SETUP, scenario.add_setup(thawed) | (SELECT_RATES << 16))
     fast = code_setup(first[2], tm.CODE_LENGTH - 30, 1.0 / 6.0, None, extra_rng, scenario.next_loop_base())
     fast.context[15] = 0x40000800
-    scenario.event(10 * WPB + 4, OP_SETUP, scenario.add_setup(fast))
+    scenario.event(9 * WPB + 4, OP_SETUP, scenario.add_setup(fast))
     enable(scenario, 10 * WPB, [first[2]])
 
-    # re-task a running channel, restart in buffer 7
-    scenario.event(7 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, first[1], rng, 60), split=True))
+    # Re-task a running channel, restart in buffer 7. Its split setup is 16
+    # beats into a running tile, which the pacing spreads over buffers 4 to 7,
+    # and the rate write above waits behind it.
+    scenario.event(4 * WPB + 200, OP_SETUP, scenario.add_setup(quick_setup(scenario, first[1], rng, 60), split=True))
     enable(scenario, 7 * WPB, [first[1]])
 
-    # disable one channel and start an idle one in buffer 8
+    # disable one channel and start an idle one in buffer 8, set up the buffer before
     enable(scenario, 8 * WPB, [first[2]], on=False)
-    scenario.event(8 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, idle, rng, 50)))
+    scenario.event(7 * WPB + 100, OP_SETUP, scenario.add_setup(quick_setup(scenario, idle, rng, 50)))
     enable(scenario, 8 * WPB, [idle], late=True)
 
     # re-task a channel with a start in buffer 11 whose dump a rate write will race
     g = first[3]
-    scenario.event(11 * WPB + 4, OP_SETUP, scenario.add_setup(quick_setup(scenario, g, rng, 45)) | (SELECT_START << 16))
+    scenario.event(10 * WPB + 100, OP_SETUP,
+                   scenario.add_setup(quick_setup(scenario, g, rng, 45)) | (SELECT_START << 16))
     enable(scenario, 11 * WPB, [g])
     results, _ = simulate(scenario, stream)
     dump = [r for r in results if r["g"] == g and r["buffer"] >= 11][0]
@@ -744,7 +1202,7 @@ def channels_run(layout, stream, rng, buffers):
     # the write lands either before the loop update (which then overwrites it) or after it
     race["model_positions"] = {0: dump["buffer_end"] - 200, 1: dump["buffer_end"] + 1}
     restart_buffer = dump["buffer"] + 3
-    scenario.event(restart_buffer * WPB + 4, OP_SETUP,
+    scenario.event((restart_buffer - 1) * WPB + 100, OP_SETUP,
                    scenario.add_setup(quick_setup(scenario, g, rng, 35)) | (SELECT_START << 16))
     enable(scenario, restart_buffer * WPB, [g])
 
@@ -769,23 +1227,25 @@ def banks_run(layout, stream, satellites, rng, buffers):
     settings.code_shift = 2
     settings.k_res = 700
     write_settings(scenario, 4, settings)
-    setup_channels(scenario, 12, aligned_setups(scenario, satellites, 0, rng, 12), split_every=8)
-    enable(scenario, 4 * WPB, range(layout.channels))
+    aligned = aligned_start(scenario, satellites, rng, 12, 12, 4 * WPB, 8)
 
-    # strobes every 30 cycles through the replay of buffer 4, in which every channel dumps
-    scenario.event(5 * WPB - 2, OP_STROBE_BURST, 140, 30)
-    scenario.event(7 * WPB, OP_SCAN)
-    scenario.event(7 * WPB + 300, OP_SCAN)
-    scenario.event(8 * WPB + 100, OP_IRQ_RACE)
-    scenario.event(8 * WPB + 300, OP_READ_ACROSS, 0)
+    # strobes every 30 cycles through the replay of the buffer in which every channel dumps
+    scenario.event((aligned + 1) * WPB - 2, OP_STROBE_BURST, 140, 30)
+    scenario.event((aligned + 3) * WPB, OP_SCAN)
+    scenario.event((aligned + 3) * WPB + 300, OP_SCAN)
+    scenario.event((aligned + 4) * WPB + 100, OP_IRQ_RACE)
+    scenario.event((aligned + 4) * WPB + 300, OP_READ_ACROSS, 0)
     # with no record being written, each of two strobes two cycles apart makes its own swap
     _, epoch_ends = simulate(scenario, stream)
-    scenario.event(quiet_position(9 * WPB, epoch_ends), OP_STROBE_PAIR, 1)
+    pair = quiet_position((aligned + 5) * WPB, epoch_ends)
+    scenario.event(pair, OP_STROBE_PAIR, 1)
 
-    # a second aligned start, scanned normally
-    setup_channels(scenario, 9 * WPB + 100, aligned_setups(scenario, satellites, 0, rng, 20), split_every=5)
-    enable(scenario, 13 * WPB, range(layout.channels))
-    add_scans(scenario, stream, 14 * WPB, (buffers - 2) * WPB, 3 * WPB)
+    # A second aligned start, scanned normally. The channels are stopped
+    # first, so that their setups are not paced.
+    enable(scenario, pair // WPB * WPB + 200, range(layout.channels), on=False)
+    restart = pair // WPB + 1
+    aligned = aligned_start(scenario, satellites, rng, 20, restart * WPB + 100, (restart + 5) * WPB, 5)
+    add_scans(scenario, stream, (aligned + 1) * WPB, (buffers - 2) * WPB, 3 * WPB)
     return scenario
 
 
@@ -802,8 +1262,14 @@ def samples_run(name, layout, stream, rng, buffers, gaps):
     # sample-side reset at a buffer boundary while the channels run
     stop_at(scenario, 6 * WPB)
     scenario.event(6 * WPB, OP_SAMPLE_RESET, 0, 6 * WPB)
+    # Two running channels are set up again for a restart in buffer 7. Only
+    # their start words are written, six beats each, so that each tile's
+    # share of buffer 4 takes them, since whole setups would take three
+    # buffers and run into the sample reset.
     restart = [channels[1], channels[3]]
-    setup_channels(scenario, 6 * WPB + 20, [quick_setup(scenario, g, rng, 40 + 10 * g) for g in restart])
+    for g in restart:
+        scenario.event(4 * WPB + 60, OP_SETUP,
+                       scenario.add_setup(quick_setup(scenario, g, rng, 40 + 10 * g)) | (SELECT_START << 16))
     enable(scenario, 7 * WPB, restart)
 
     # sample-side reset in the middle of a buffer, channels stopped around it
@@ -880,7 +1346,8 @@ def overrun_run(layout, stream, rng, buffers):
     scenario.event(0, OP_OVERRUNS, int(passes) * steps)
 
     # four channels in tile 0, one in each other tile
-    channels = [layout.channel(0, local) for local in range(4)] + [layout.channel(tile, tile) for tile in (1, 2, 3)]
+    channels = [layout.channel(0, local) for local in range(min(4, layout.per_tile))]
+    channels += [layout.channel(tile, tile) for tile in (1, 2, 3)]
     setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 20 + 9 * (g % 6)) for g in channels])
     enable(scenario, 6 * WPB, channels)
     add_scans(scenario, stream, 7 * WPB, (buffers - 2) * WPB, 3 * WPB, FINAL_OVERRUN)
@@ -1033,12 +1500,141 @@ def schedule_run(layout, stream, satellites, rng, buffers):
     return scenario
 
 
-def test_mode_run(layout):
-    scenario = Scenario("test_mode", 0, layout)
-    scenario.event(0, OP_TEST_MODE)
-    scenario.event(0, OP_FINAL)
-    scenario.must_see_before = 0
+def pacing_run(layout, stream, satellites, rng, buffers):
+    """Setup commands back to back into a running tile and into all four, against the worst schedule."""
+    scenario = Scenario("pacing", buffers * WPB, layout)
+    settings = tm.LoopSettings()
+    settings.adj_step = 0
+    write_settings(scenario, 4, settings)
+    per_tile = layout.per_tile
+
+    # Every channel dumps in the same cycle in all four tiles, two buffers
+    # after the last start. The gains and ADJ_STEP are 0, so a channel started
+    # again from the same words dumps in step with the others.
+    lead = 2
+    chips = 12 + lead * 2048 / 6.0
+    first = aligned_start(scenario, satellites, rng, chips, 12, 3 * WPB, 1)
+    pattern = enable_buffers(scenario)
+    right = {setup.g: entry for entry, setup in enumerate(scenario.setups)}
+    wrong = {g: scenario.add_setup(quick_setup(scenario, g, rng, 100)) for g in range(layout.channels)}
+
+    # Into one tile: words 20 to 22 of every channel of tile 0, a wrong value
+    # first, then the set-up one, word 22 in two halves. The channels use them
+    # at the next start, so their records show the last value of each byte.
+    position = (first + 1) * WPB + 40
+    scenario.event(position, OP_PACING, 0)
+    for local in range(per_tile):
+        g = layout.channel(0, local)
+        for word in (20, 21, 22):
+            command(scenario, position, g, 0, word, 0xFF, wrong[g])
+        for word in (20, 21):
+            command(scenario, position, g, 0, word, 0xFF, right[g])
+        command(scenario, position, g, 0, 22, 0x0F, right[g])
+        command(scenario, position, g, 0, 22, 0xF0, right[g])
+    scenario.event(position, OP_PACING, 1)
+
+    # every channel started again, in a buffer of its own
+    restart = after_commands(scenario) + 1
+    restart_pattern = restart_everything(scenario, restart, pattern, first)
+
+    # Into all four tiles: words 23 and 22 of every channel, wrong and then
+    # set up, going round the tiles. The last start proves them.
+    position = (restart + 1) * WPB + 60
+    scenario.event(position, OP_PACING, 0)
+    for local in range(per_tile):
+        for word, source in ((23, wrong), (22, wrong), (23, right), (22, right)):
+            for tile in range(4):
+                g = layout.channel(tile, local)
+                command(scenario, position, g, 0, word, 0xFF, source[g])
+    aligned = restart + max(restart_pattern.values()) + lead
+    scenario.event(max(position, (aligned + 2) * WPB + 40), OP_PACING, 1)
+    last = max(after_commands(scenario) + 1, aligned + 2)
+    restart_everything(scenario, last, pattern, first)
+    aligned = last + max(restart_pattern.values()) + lead
+
+    # An ENABLE whose two beats straddle a buffer start. The bench can aim it
+    # only where the buffer start falls on the right cycle of the AXI clock, so
+    # it may take a later buffer. The channel is set up with its epoch nine
+    # buffers on and stopped again before, so its start buffer shows nowhere.
+    straddled = layout.channel(1, 0)
+    enable(scenario, (aligned + 1) * WPB, [straddled], on=False)
+    far = scenario.add_setup(quick_setup(scenario, straddled, rng, 3000))
+    command(scenario, (aligned + 1) * WPB + 100, straddled, 0, 22, 0xFF, far)
+    scenario.event((aligned + 2) * WPB + 100, OP_STRADDLE, straddled | (1 << 8), STRADDLE_AIM)
+    enable(scenario, (aligned + 7) * WPB, [straddled], on=False)
+
+    # A command that waits in a stopped stream for the renewal 4,096 cycles
+    # after the last one
+    pause = aligned + 8
+    stop_at(scenario, pause * WPB)
+    fill_share(scenario, pause * WPB, 2, right)
+    scenario.event(pause * WPB, OP_RESUME)
+
+    # An AXI reset while an ENABLE waits for its share, which then completes
+    waiting = layout.channel(3, 1)
+    enable(scenario, (pause + 1) * WPB, [waiting], on=False)
+    _, epoch_ends = simulate(scenario, stream)
+    position = quiet_position((pause + 2) * WPB + 100, epoch_ends)
+    fill_share(scenario, position, 3, right, waiting)
+    scenario.event(position, OP_WAIT_AXI_RESET)
+
+    # A core reset while an ENABLE waits, which drops it
+    dropped = layout.channel(1, 2 % per_tile)
+    reset_buffer = position // WPB + 3
+    enable(scenario, (reset_buffer - 1) * WPB, [dropped], on=False)
+    _, epoch_ends = simulate(scenario, stream)
+    position = quiet_position(reset_buffer * WPB + 100, epoch_ends)
+    fill_share(scenario, position, 1, right, dropped)
+    scenario.events[-1]["dropped"] = True
+    scenario.event(position, OP_WAIT_CORE_RESET, 0, position + 100)
+
+    add_scans(scenario, stream, (first + 3) * WPB, (reset_buffer + 3) * WPB, 3 * WPB)
+    final = [event for event in scenario.events if event["op"] == OP_FINAL][0]
+    scenario.event(final["position"], OP_PACING, 2)
+    scenario.events.remove(final)
+    scenario.events.append(final)
     return scenario
+
+
+def after_commands(scenario):
+    """The buffer in which the bench finishes the operations listed so far."""
+    timeline = bench_timeline(scenario)
+    buffers = model_buffers(scenario)
+    return max(buffer_of(buffers, timeline[id(event)]["end"]) for event in scenario.events)
+
+
+def restart_everything(scenario, buffer, pattern, first):
+    """Every channel started again from its words, its ENABLEs from `buffer` round the tiles.
+
+    The pacing must spread them as it did the first start, so that the
+    channels dump in step again.
+    """
+    enable(scenario, buffer * WPB, interleaved(scenario.layout))
+    starts = enable_buffers(scenario)
+    offsets = {g: starts[g] - buffer for g in starts}
+    if any(offsets[g] != pattern[g] - min(pattern.values()) for g in offsets):
+        raise ValueError("pacing: the ENABLEs from buffer %d land as %s, not as the first start" % (buffer, offsets))
+    return offsets
+
+
+def fill_share(scenario, position, tile, right, enabled=None):
+    """Rewrites of word 23 into a running tile until the next command waits for
+    the shares to renew. That command is the last rewrite, or an ENABLE of
+    `enabled`, which is left waiting for a reset to meet."""
+    layout = scenario.layout
+    channels = [layout.channel(tile, local) for local in range(layout.per_tile)]
+    for count in range(2 * tm.SETUP_SHARE + 2):
+        g = channels[count % len(channels)]
+        if enabled is None:
+            item = command(scenario, position, g, 0, 23, 0xFF, right[g])
+        else:
+            item = command(scenario, position, enabled, 2, 0, 0xFF, 0, 1, left=True)
+        if bench_timeline(scenario)[id(item)]["waited"]:
+            return item
+        if enabled is not None:
+            scenario.events.remove(item)
+            command(scenario, position, g, 0, 23, 0xFF, right[g])
+    raise ValueError("%s: no command into tile %d waits at %d" % (scenario.name, tile, position))
 
 
 def epoch_sample(setup):
@@ -1078,7 +1674,7 @@ def main():
             early_swap_run(layout, stream, satellites, np.random.default_rng(SEED + 200 + lanes), 42),
             boundary_run(layout, stream, np.random.default_rng(SEED + 300 + lanes), 18),
             schedule_run(layout, stream, satellites, np.random.default_rng(SEED + 400 + lanes), 22),
-            test_mode_run(layout),
+            pacing_run(layout, stream, satellites, np.random.default_rng(SEED + 500 + lanes), 34),
         ]
         for scenario in scenarios:
             if scenario.words > len(stream):
