@@ -49,6 +49,9 @@ OP_STRADDLE = 0x24
 OP_WAIT_CORE_RESET = 0x25
 OP_WAIT_AXI_RESET = 0x26
 OP_PACING = 0x27
+OP_WAIT = 0x28
+OP_AIMED_STROBE = 0x29
+OP_SWAP_CHECK = 0x2A
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -57,7 +60,7 @@ SELECT_START = 2
 SELECT_WORD_18 = 3
 
 # swaps that each operation makes when the bench performs it
-SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2}
+SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2, OP_AIMED_STROBE: 1}
 CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET)
 RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET)
 COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE)
@@ -104,7 +107,7 @@ RENEWAL_DELAY = 9
 OP_CYCLES = {OP_WRITE: 6, OP_SCAN: 400, OP_STATUS: 20, OP_FINAL: 200, OP_EARLY_CHECK: 830,
              OP_ABSORBED_SCAN: 640, OP_IRQ_RACE: 1500, OP_READ_ACROSS: 600, OP_STROBE_PAIR: 260,
              OP_IDLE_SCHEDULE: 70, OP_SCHEDULE: 10, OP_OVERFLOW: 400, OP_FLUSH_TRIAL: 160, OP_AXI_RESET: 132,
-             OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150}
+             OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150, OP_SWAP_CHECK: 500}
 # the spread of those figures over which a paced command must land in the same buffer
 TIMING_SPREAD = (0.7, 1.4)
 
@@ -114,6 +117,17 @@ TIMING_SPREAD = (0.7, 1.4)
 # were measured with the beat monitor, and a change of the command path or
 # the crossing moves them.
 STRADDLE_AIM = 6 | (4 << 8)
+
+# A strobe aimed this many core cycles, plus the epoch's step in the pass,
+# after the tiles take the first word of the buffer that replays a lone
+# channel's first pass: sampled at the edge at which the channel's record is
+# due (and an early swap would be made), and in the middle of the record
+# before it. Measured with a probe on the result store's ports, and moved by
+# a change of the loop engine's latency.
+STROBE_AT_RECORD = 34
+STROBE_IN_RECORD = 42
+# margin over 112,000 cycles for a bank aged in a stopped stream
+BANK_AGE_MARGIN = 3000
 
 # final check flags
 FINAL_FIGURES = 1
@@ -483,6 +497,11 @@ def bench_timeline(scenario, scale=1.0):
         elif op == OP_AXI_RESET:
             state["clock"] += OP_CYCLES[op] * scale
             state["mask"] = None
+        elif op == OP_WAIT:
+            state["clock"] += event["extra"]
+        elif op == OP_AIMED_STROBE:
+            reach = stream.reaches(event["arg"] + 1)
+            state["clock"] = max(state["clock"], (reach or 0.0) + RENEWAL_DELAY + event["extra"])
         elif op == OP_STROBE_BURST:
             state["clock"] += (event["arg"] * event["extra"] + 64 + 10 * ACCESS_CYCLES) * scale
         else:
@@ -664,6 +683,8 @@ def swap_marks(scenario):
         position = max(event["position"], event.get("start_words", 0))
         if event["op"] in CORE_RESETS:
             marks.append(dict(low=position, high=position, count=0, reset=True))
+        elif event["op"] == OP_AIMED_STROBE:
+            marks.append(dict(low=position, high=position, count=1, reset=False, precedes=event["aimed_at"]))
         elif event["op"] in SWAPS:
             marks.append(dict(low=position, high=position, count=SWAPS[event["op"]], reset=False))
         elif event["op"] == OP_STROBE_BURST:
@@ -683,12 +704,12 @@ def bank_pass(scenario, results):
     the record, which gives a range of epoch counts. Early swaps and drops must
     be certain, so the scenario keeps other swaps and records out of their way.
     """
-    cycles_per_word = scenario.cycles_per_word()
     marks = swap_marks(scenario)
     for record in sorted(results, key=lambda item: record_window(item["buffer_end"])[0]):
         low, high = record_window(record["buffer_end"])
-        before = [mark for mark in marks if mark["high"] < low]
-        inside = [mark for mark in marks if mark["high"] >= low and mark["low"] <= high]
+        aimed = [mark for mark in marks if mark.get("precedes") == (record["g"], record["buffer"])]
+        before = [mark for mark in marks if mark["high"] < low or mark in aimed]
+        inside = [mark for mark in marks if mark["high"] >= low and mark["low"] <= high and mark not in aimed]
         if any(mark["reset"] for mark in inside):
             raise ValueError("%s: core reset inside a record window" % scenario.name)
         last_reset = max([index for index, mark in enumerate(before) if mark["reset"]], default=-1)
@@ -732,8 +753,8 @@ def bank_pass(scenario, results):
                 swaps = [mark for mark in before if mark["count"]]
                 opened_low = swaps[-1]["low"] if swaps else reset_position
                 opened_high = swaps[-1]["high"] if swaps else reset_position
-                youngest = (low - opened_high) * cycles_per_word
-                oldest = (high - opened_low) * cycles_per_word
+                youngest = stream_cycles(scenario, opened_high, low)
+                oldest = stream_cycles(scenario, opened_low, high)
                 outcome = tm.second_record(youngest)
                 if tm.second_record(oldest) != outcome:
                     raise ValueError("%s: channel %d's second record in a bank %d to %d cycles old is too close to "
@@ -763,6 +784,12 @@ def bank_pass(scenario, results):
                 if other is not record and other_low <= high and low <= other_high:
                     raise ValueError("%s: the early swap of channel %d shares its window with channel %d"
                                      % (scenario.name, record["g"], other["g"]))
+
+
+def stream_cycles(scenario, first, last):
+    """Core cycles between two stream positions, with the bench's waits in a stopped stream."""
+    waits = sum(event["extra"] for event in scenario.events if event["op"] == OP_WAIT and first < event["position"] <= last)
+    return (last - first) * scenario.cycles_per_word() + waits
 
 
 def count_base(scenario, position):
@@ -1410,8 +1437,112 @@ def early_swap_run(layout, stream, satellites, rng, buffers):
     scenario.event((buffer + 2) * WPB + 60, OP_ABSORBED_SCAN)
     enable(scenario, (buffer + 2) * WPB, [after])
     scenario.outcomes.update(dropped=1, early=1)
-    add_scans(scenario, stream, (buffer + 4) * WPB + 40, (buffer + 4) * WPB + 60, WPB)
+    old_banks(scenario, stream, rng, buffer + 4)
     return scenario
+
+
+def old_banks(scenario, stream, rng, start):
+    """Three cases in banks old enough for an early swap, each aged in a stopped stream.
+
+    An early swap while irq is still high; a strobe edge in the cycle in which
+    a second record is due, which makes the strobe's swap and no early swap;
+    and a strobe's swap that waits for a record boundary at which a second
+    record is due, which is made there as the strobe's swap.
+    """
+    layout = scenario.layout
+    overrun = layout.channel(0, 2)
+    aimed = layout.channel(3, 2)
+    leading = layout.channel(1, 2)
+    trailing = layout.channel(2, 2)
+    scenario.words = (start + 40) * WPB
+    _, epoch_ends = simulate(scenario, stream)
+    scenario.event(quiet_position(start * WPB + 40, epoch_ends), OP_SCAN)
+
+    # every earlier channel stopped, so that these run alone in their tiles
+    enable(scenario, (start + 1) * WPB, [layout.channel(tile, local) for local in (0, 1) for tile in range(4)],
+           on=False)
+    setups = [quick_setup(scenario, g, rng, 40) for g in (overrun, aimed)]
+    setups += stepped_setups(scenario, rng, leading, trailing)
+    setup_channels(scenario, (start + 2) * WPB + 100, setups, split_every=1)
+
+    # An early swap while irq is still high: the scan that opens the bank leaves
+    # irq high, the channel's first record goes in, and after the wait its
+    # restart makes a second record in a bank older than 112,000 cycles
+    opened = start + 4
+    scenario.event(opened * WPB + 300, OP_SCAN, 1)
+    enable(scenario, opened * WPB, [overrun])
+    resume = age_bank(scenario, opened + 2, opened * WPB + 300)
+    enable(scenario, resume, [overrun])
+    _, epoch_ends = simulate(scenario, stream)
+    second = [end for end in epoch_ends[overrun] if end >= resume][0]
+    low, high = record_window(second)
+    scenario.event(low - 8, OP_EARLY_WINDOW)
+    scenario.event(high + 8, OP_EARLY_CHECK, 1)
+    absorbed = (high + 8) // WPB + 2
+    scenario.event(absorbed * WPB + 60, OP_ABSORBED_SCAN)
+
+    # A strobe's swap that waits for the leading channel's record, at whose end
+    # the trailing channel's second record is due, in the bank that the
+    # absorbed scan's second strobe opened. The leading channel starts only
+    # after the wait, so its record is the first of its channel in the bank.
+    enable(scenario, absorbed * WPB, [trailing])
+    resume = age_bank(scenario, absorbed + 2, absorbed * WPB + 60)
+    enable(scenario, resume, [leading, trailing])
+    swapped = aim_strobe(scenario, stream, trailing, resume, STROBE_IN_RECORD)
+
+    # A strobe edge latched at the edge at which the channel's second record is
+    # due, in the bank that the last strobe opened. It comes last, because the
+    # RTL as it stands fails it and the run stops there.
+    enable(scenario, swapped * WPB, [aimed])
+    resume = age_bank(scenario, swapped + 2, swapped * WPB)
+    enable(scenario, resume, [aimed])
+    swapped = aim_strobe(scenario, stream, aimed, resume, STROBE_AT_RECORD)
+    scenario.outcomes["early"] += 1
+    scenario.words = (swapped + 4) * WPB
+    add_scans(scenario, stream, (swapped + 1) * WPB, (swapped + 2) * WPB, WPB)
+
+
+def stepped_setups(scenario, rng, leading, trailing):
+    """Two channels whose epochs come one step apart, so that the trailing
+    channel's record follows the leading one's at once."""
+    lanes = scenario.layout.lanes
+    first = code_setup(leading, tm.CODE_LENGTH - 20, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                       fraction=1 << 31)
+    for offset in range(1, 4 * lanes):
+        candidate = code_setup(trailing, tm.CODE_LENGTH - 20, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                               fraction=(1 << 31) - offset * (1 << 32) // 6 // 2)
+        if epoch_sample(candidate) // lanes == epoch_sample(first) // lanes + 1:
+            return [first, candidate]
+    raise ValueError("%s: no phase puts the trailing channel's epoch a step later" % scenario.name)
+
+
+def age_bank(scenario, stop, opened):
+    """Stop the stream at buffer `stop` and wait there until the bank opened at
+    `opened` is old enough for an early swap a buffer after the stream resumes."""
+    wait = int(tm.BANK_AGE_LIMIT + BANK_AGE_MARGIN - stream_cycles(scenario, opened, (stop + 1) * WPB))
+    stop_at(scenario, stop * WPB)
+    scenario.event(stop * WPB, OP_WAIT, 0, wait)
+    scenario.event(stop * WPB, OP_RESUME)
+    return stop * WPB
+
+
+def aim_strobe(scenario, stream, g, start, offset):
+    """A strobe aimed at the second record of channel `g`, started at `start`,
+    and the check that it made one swap and no early swap. Returns the buffer
+    after the swap."""
+    _, epoch_ends = simulate(scenario, stream)
+    end = [end for end in epoch_ends[g] if end >= start][0]
+    setup = [setup for setup in scenario.setups if setup.g == g][-1]
+    step = epoch_sample(setup) // scenario.layout.lanes
+    # placed at the buffer start, so that the bank pass puts the swap inside
+    # the record windows of that buffer
+    item = scenario.event(end + 1, OP_AIMED_STROBE, end + 1, offset + step)
+    buffers = model_buffers(scenario)
+    item["aimed_at"] = (g, buffer_of(buffers, end))
+    _, epoch_ends = simulate(scenario, stream)
+    low, high = record_window(end)
+    scenario.event(high + 8, OP_SWAP_CHECK)
+    return (high + 8) // WPB + 1
 
 
 def boundary_run(layout, stream, rng, buffers):
@@ -1671,15 +1802,15 @@ def main():
             samples_run("samples_slow", layout, stream, run_rng, 18, (37, 3)),
             resets_run(layout, stream, run_rng, 22),
             overrun_run(layout, stream, run_rng, 16),
-            early_swap_run(layout, stream, satellites, np.random.default_rng(SEED + 200 + lanes), 42),
+            early_swap_run(layout, np.tile(stream, 2), satellites, np.random.default_rng(SEED + 200 + lanes), 42),
             boundary_run(layout, stream, np.random.default_rng(SEED + 300 + lanes), 18),
             schedule_run(layout, stream, satellites, np.random.default_rng(SEED + 400 + lanes), 22),
             pacing_run(layout, stream, satellites, np.random.default_rng(SEED + 500 + lanes), 34),
         ]
         for scenario in scenarios:
-            if scenario.words > len(stream):
-                raise ValueError("%s needs more samples" % scenario.name)
-            records, must, alternatives, length, outcomes = write_cases(scenario, stream)
+            # the bench takes the stream from its start again after the last word
+            records, must, alternatives, length, outcomes = write_cases(
+                scenario, np.tile(stream, -(-scenario.words // len(stream))))
             for name, wanted in scenario.outcomes.items():
                 if outcomes[name] != wanted:
                     raise ValueError("%s: %d records %s, %d planned" % (scenario.name, outcomes[name], name, wanted))
