@@ -180,6 +180,14 @@ top-eco: $(TOP_BUILD)/synth.v top-start
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
+# Equivalence of the ECO netlist to the RTL
+# The scan outputs are taken off a copy of the netlist, as for the tile.
+.PHONY: top-equivalence
+top-equivalence: $(TOP_BUILD)/final.v
+	cd $(TOP_RESULTS) && EXPORT_ODB=6_final.odb EXPORT_EQUIVALENCE_NETLIST=$(TOP_BUILD)/final_equivalence.v \
+	  $(call pnr_run,flow/scripts/export.tcl,$(TOP_BUILD)/export_final.log)
+	$(call top_equivalence,$(TOP_RTL),$(TOP_BUILD)/final_equivalence.v,$(TOP_LIBERTY))
+
 # Routed top timing views
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
 top-abstract: top-eco
