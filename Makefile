@@ -219,6 +219,7 @@ signoff:
 	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TILE) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	PNR_EXE=$(PNR_EXE) SIM="$(SIM)" scripts/run_checks.sh $(TOP) || status=1; \
+	$(MAKE) top-equivalence || status=1; \
 	$(MAKE) handoff-views || status=1; \
 	exit $$status
 
