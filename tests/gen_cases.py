@@ -134,6 +134,9 @@ FINAL_FIGURES = 1
 FINAL_FULL_SCHEDULE = 2
 FINAL_OVERRUN = 4
 
+# size of the bench's array of stream words
+BENCH_WORDS = 32768
+
 # sample clocks, and the core clock
 SAMPLE_PS = 16292
 OVERRUN_SAMPLE_PS = 7600
@@ -1787,8 +1790,10 @@ def main():
 
     workload_buffers = 40
     stream = make_stream((workload_buffers + 2) * WPB, satellites, rng)
+    # the bench reads the stream's length from the last address of its array
     with open(os.path.join(CASES, "samples.hex"), "w") as handle:
         handle.write(HEADER + "\n" + "\n".join("%08x" % int(word) for word in stream) + "\n")
+        handle.write("@%x\n%08x\n" % (BENCH_WORDS - 1, len(stream)))
 
     for lanes in (4, 3, 2):
         layout = Layout(lanes)
