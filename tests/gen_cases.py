@@ -1618,6 +1618,13 @@ def schedule_run(layout, stream, satellites, rng, buffers):
                                                               code_offset=0.5)])
     enable(scenario, 4 * WPB, [leading])
 
+    # and the channel in tile 3 half a chip behind satellite 1, so its early
+    # taps take the signal and the code error saturates high
+    lagging = layout.channel(3, 0)
+    setup_channels(scenario, 3 * WPB + 40, [satellites[1].setup(lagging, 4 * 2048, rng, scenario.next_loop_base(),
+                                                              code_offset=-0.5)])
+    enable(scenario, 4 * WPB, [lagging])
+
     # A channel restarted in tile 0 every third buffer, with a setup write to
     # an idle channel of its tile aimed at the context load of its start pass
     setup_channels(scenario, 6 * WPB + 200, [quick_setup(scenario, loaded, rng, 60)])
@@ -1629,6 +1636,8 @@ def schedule_run(layout, stream, satellites, rng, buffers):
     saturated = [record for record in results if record["g"] == leading and record["record"][11] & 0xFFFF == 0x8000]
     if not saturated:
         raise ValueError("schedule: the code error of channel %d does not reach -32768" % leading)
+    if not [record for record in results if record["g"] == lagging and record["record"][11] & 0xFFFF == 0x7FFF]:
+        raise ValueError("schedule: the code error of channel %d does not reach 32767" % lagging)
     last = (7 + 3 * len(SETUP_BEAT_OFFSETS)) * WPB
     add_scans(scenario, stream, 3 * WPB + 300, last, 3 * WPB)
     return scenario
