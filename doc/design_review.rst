@@ -426,7 +426,7 @@ specification before the RTL change.
      - medium
      - Such an edge makes that swap the strobe's swap, so no swap is left
        pending (ordering table).
-     - none: the testbench has no strobe edge in the early swap's own cycle
+     - early swap run, since release 1.1 (see R52)
    * - R37
      - The worst schedule keeps 8 cycles of 4,003. Each setup beat into a
        tile can hold a context swap a cycle, so two ``ENABLE`` commands'
@@ -575,6 +575,18 @@ before the ECO.
      - low
      - Added under RTL freeze.
      - none
+   * - R52
+     - Found by the early swap run, not by the review: "an edge latched in
+       the cycle of the early swap" (R36) did not say which ``clk`` edge
+       samples the strobe. The run aimed the strobe at the edge that makes
+       the swap and expected the strobe's swap, while the RTL latches an
+       edge one cycle after sampling it, as every swap at a strobe does.
+     - low
+     - The specification defines the cycle in which an edge is latched and
+       gives the outcome for an edge sampled at the swap's own edge. The
+       RTL is unchanged.
+     - early swap run (an edge sampled one ``clk`` edge before the swap,
+       and one at the swap's edge)
 
 Cases that passed: back-to-back commands into one tile and into four, an
 ``ENABLE`` split by a buffer start, a renewal and a beat in one cycle,

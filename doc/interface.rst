@@ -475,7 +475,9 @@ Banks
 The loop engine writes records into the active bank while software reads
 the other. A rising edge of ``epoch_strobe`` is latched, and the banks swap
 at the next record boundary: at once if no record is being written, else
-after the record's last word. At the swap the epoch count increments, and
+after the record's last word. The result store samples ``epoch_strobe`` at
+every ``clk`` edge, and an edge is latched in the cycle that follows the
+first ``clk`` edge that samples the strobe high. At the swap the epoch count increments, and
 ``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
 same cycle as a swap loses, and ``irq`` stays high. A swap while ``irq`` is high
 sets the sticky ``RESULT_OVERRUN`` bit, and a clear of that bit in the same
@@ -525,7 +527,9 @@ Only one edge is absorbed, however many early swaps came before it. If a
 strobe's swap is waiting for the record boundary when the record is due, or
 an edge is latched in the cycle in which the early swap would be made, that
 swap is the strobe's swap and not an early swap, and the absorbed-edge flag
-stays as it was. An edge that the flag absorbs makes no swap, so a second
+stays as it was. An edge first sampled at the ``clk`` edge that makes the
+early swap is latched in the cycle after the swap, so the swap is early and
+that edge is the one it absorbs. An edge that the flag absorbs makes no swap, so a second
 record due in the cycle of that edge is handled as if no edge had come, with
 an early swap in a bank old enough and a drop otherwise. A record that is due
 after an
@@ -918,9 +922,13 @@ Where requests meet on one resource, the outcome is as follows.
    * - early swap and ``EARLY_SWAP`` clear in the same cycle
      - the early swap wins, ``EARLY_SWAP`` stays high
    * - a second record due and a rising edge of ``epoch_strobe`` latched in
-       the cycle of the early swap
+       the cycle of the early swap (sampled high one ``clk`` edge before the
+       swap)
      - one swap, the strobe's, which is not an early swap. The absorbed-edge
        flag is unchanged
+   * - a second record due and a rising edge of ``epoch_strobe`` first
+       sampled at the ``clk`` edge of the early swap
+     - one swap, an early one, and the edge is the one that it absorbs
    * - swap and a ``RESULT`` read of the bank that becomes active
      - the read returns the word before or after the new record's write.
        Software reads a bank only between ``irq`` and the next swap
