@@ -120,11 +120,12 @@ STRADDLE_AIM = 6 | (4 << 8)
 
 # A strobe aimed this many core cycles, plus the epoch's step in the pass,
 # after the tiles take the first word of the buffer that replays a lone
-# channel's first pass: sampled at the edge at which the channel's record is
-# due (and an early swap would be made), and in the middle of the record
-# before it. Measured with a probe on the result store's ports, and moved by
-# a change of the loop engine's latency.
-STROBE_AT_RECORD = 34
+# channel's first pass: sampled one edge before the edge at which the
+# channel's record is due and an early swap would be made, so that it is
+# latched in that swap's cycle, and in the middle of the record before it.
+# Measured with a probe on the result store's ports, and moved by a change of
+# the loop engine's latency.
+STROBE_AT_RECORD = 33
 STROBE_IN_RECORD = 42
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
@@ -1493,9 +1494,9 @@ def old_banks(scenario, stream, rng, start):
     enable(scenario, resume, [leading, trailing])
     swapped = aim_strobe(scenario, stream, trailing, resume, STROBE_IN_RECORD)
 
-    # A strobe edge latched at the edge at which the channel's second record is
-    # due, in the bank that the last strobe opened. It comes last, because the
-    # RTL as it stands fails it and the run stops there.
+    # A strobe edge latched in the cycle in which the channel's second record
+    # is due and an early swap would be made, in the bank that the last strobe
+    # opened
     enable(scenario, swapped * WPB, [aimed])
     resume = age_bank(scenario, swapped + 2, swapped * WPB)
     enable(scenario, resume, [aimed])
