@@ -585,8 +585,9 @@ before the ECO.
      - The specification defines the cycle in which an edge is latched and
        gives the outcome for an edge sampled at the swap's own edge. The
        RTL is unchanged.
-     - early swap run (an edge sampled one ``clk`` edge before the swap,
-       and one at the swap's edge)
+     - early swap run (an edge sampled one ``clk`` edge before the swap).
+       The edge at the swap's own ``clk`` edge was run only outside the
+       committed runs, where it gave the early swap and the absorbed edge
 
 Cases that passed: back-to-back commands into one tile and into four, an
 ``ENABLE`` split by a buffer start, a renewal and a beat in one cycle,
