@@ -7,10 +7,41 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Figures here come from the layouts of the release run (tile-12 and top-15),
+Figures here come from the layouts of release 1.0 (tile-12 and top-15),
 built at commit ``0e0ba65``, whose whole sign-off runs passed at both levels
 (see the record Release sign-off in Runs), and from the hand-off views written
-from those layouts. They must be measured again for any new layout.
+from those layouts. Release 1.1 keeps the tile and carries a change of the
+top's loop engine into the routed top by a functional ECO, so its pins,
+outline and views are those of release 1.0. The figures that the ECO moved
+(the top's clock insertion and skew and a scan chain's length) are given
+from the release 1.1 layout and marked so. They must be measured again for
+any new layout.
+
+Release 1.1
+-----------
+
+What software sees differently:
+
+- Setup commands are paced in hardware (Setup pacing in the Tracker interface
+  specification). A running tile takes at most 6 setup beats per buffer, and
+  a command beyond that share waits for the next buffer start with
+  ``STATUS`` bit 5 high. A command completes within 4,300 cycles of ``clk``
+  (35.8 us) of its write response, where release 1.0 gave 200. A driver that
+  polls bit 5 needs no rule of its own, but its wait for bit 5 to fall must
+  allow the longer bound.
+- A channel's start sequence (8 context words and an ``ENABLE``) is more than
+  one share, so in a running tile its ``ENABLE`` usually starts the channel
+  a buffer later than the first command, and software that re-tasks a channel
+  counts the two buffers of its wait from the completion of the disable.
+- Register map, reset values and every other behaviour are unchanged.
+
+What the parent sees differently: nothing at the pins. The outline, pins, pin
+order, supply straps, clock entry and hand-off views are those of release
+1.0, and the ``[frozen]`` check of the sign-off confirms ports, pins, pin
+order, outline, clock tree and placement against release 1.0's routed top,
+apart from the ECO's listed cells. The top's clock insertion moved by at
+most 35 ps (table below), scan chain 5 is 33 flops longer, and the Liberty
+and SPEF views are written again from the ECO layout.
 
 Outline and pins
 ----------------
@@ -165,7 +196,7 @@ registers times the hand-off netlists and parasitics of both levels flat with
 the project's constraints, and the last row reads the hand-off views as shown
 under Hand-off views. Both use the parasitics and grade of each corner. With
 the flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
-2.553 ns at the slow corner.
+2.553 ns at the slow corner, and at 2.555 ns on the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -176,28 +207,28 @@ the flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
      - fast corner
      - source
    * - ``clk`` to the top's registers, main tree
-     - 1.648 to 1.806 ns, mean 1.746 ns
-     - 0.667 to 0.732 ns, mean 0.708 ns
+     - 1.650 to 1.841 ns, mean 1.759 ns (release 1.1)
+     - 0.668 to 0.750 ns, mean 0.714 ns (release 1.1)
      - clock skew report
    * - ``clk`` to the ``axi_clk`` registers, behind the divider's gate
-     - 1.739 to 1.865 ns
-     - 0.716 to 0.759 ns
+     - 1.745 to 1.871 ns (release 1.1)
+     - 0.718 to 0.761 ns (release 1.1)
      - clock skew report
    * - ``clk`` to the tiles' ``clk`` pins
-     - 1.383 to 1.385 ns
-     - 0.558 to 0.563 ns
+     - 1.384 to 1.386 ns (release 1.1)
+     - 0.559 to 0.563 ns (release 1.1)
      - clock skew report
    * - a tile's ``clk`` pin to its registers, tile alone
      - 0.984 to 1.273 ns
      - 0.407 to 0.518 ns
      - clock skew report of the tile
    * - ``clk`` to the tile registers
-     - 2.400 to 2.704 ns
-     - 0.863 to 0.975 ns
+     - 2.400 to 2.704 ns (release 1.0)
+     - 0.863 to 0.975 ns (release 1.0)
      - flat timing of the hand-off views
    * - ``axi_aclk`` at its pin, early and late arrival
-     - 2.02 and 2.33 ns
-     - 0.75 and 0.83 ns
+     - 2.02 and 2.33 ns (release 1.0)
+     - 0.75 and 0.83 ns (release 1.0)
      - hand-off views
 
 The Liberty views carry the clock tree delays, without derates, as the
@@ -339,9 +370,12 @@ in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
    * - 3
      - ``clk``
      - 2,288 (572 in each tile)
-   * - 4, 5
+   * - 4
      - ``clk``
-     - 1,030 each
+     - 1,030
+   * - 5
+     - ``clk``
+     - 1,063 (release 1.1: 1,030 and the ECO's 33 new flops)
    * - 6
      - ``axi_clk``
      - 422
