@@ -9,6 +9,28 @@ figure is pessimistic and is left out. Overflow is global routing's. DRC is
 the router's count, and the DRC deck's where it ran. The record of each run
 is the file named in the last column.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - signed off by
+   * - 1.0
+     - ``4af0fb8``
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at
+       ``4304335``, which differs from ``4af0fb8`` only in documents
+       (release_signoff.rst)
+   * - 1.1
+     - ``c2f9080``
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
+       commit (release_1_1_signoff.rst)
+
+Run table
+---------
+
 .. list-table::
    :header-rows: 1
 
@@ -295,3 +317,56 @@ is the file named in the last column.
      - 0 (DRC deck: 0)
      - 83,396 cells over both levels, IR 0.090%
      - release_signoff.rst
+   * - top-16
+     - top
+     - functional ECO trials on release 1.0's routed top (five rounds)
+     - -0.22 to +0.758
+     - 0.00
+     - +0.032
+     - n/a
+     - 0
+     - 202 to 603 cells added
+     - eco_release_1_1.rst
+   * - tile-13
+     - tile
+     - whole sign-off with --record on release 1.0's tile layout, with the
+       release 1.1 testbench
+     - +0.668 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - unchanged layout
+     - release_1_1_signoff.rst
+   * - top-17
+     - top
+     - whole sign-off with --record on the ECO layout
+     - +0.753 (sign-off)
+     - 0.00
+     - +0.039 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - 250 cells added, 19 removed, none moved
+     - eco_release_1_1.rst, release_1_1_signoff.rst
+   * - tile-14
+     - tile
+     - release: make signoff from an empty build at c2f9080
+     - +0.668 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to tile-13
+     - release_1_1_signoff.rst
+   * - top-18
+     - top
+     - release: make signoff from an empty build at c2f9080 (release 1.0's
+       top rebuilt from 4af0fb8, then the ECO)
+     - +0.753 (sign-off)
+     - 0.00
+     - +0.039 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to top-17; 83,609 cells over both levels, IR 0.100%
+     - release_1_1_signoff.rst
+

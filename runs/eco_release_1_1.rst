@@ -58,9 +58,11 @@ before the run below.
 Result
 ------
 
-From the sign-off command's slack, clocks and frozen checks on the ECO at
-commit ``303be35`` (``so_eco2``) against the release 1.0 record run, and
-the ECO stage's own report (``reports/.../eco/eco_changes.txt``).
+From the sign-off command's reports of the release run at commit
+``c2f9080`` against those of release 1.0's release run, and the ECO stage's
+own report (``reports/ihp-sg13g2/tracker/eco/eco_changes.txt``). The ECO was
+first run to these figures at commit ``303be35``, and the release run
+repeated them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +105,15 @@ the ECO stage's own report (``reports/.../eco/eco_changes.txt``).
      - 1,063
    * - time of ``make top-eco`` at 8 threads
      - 
-     - about 45 s (patch 10 s, then the ECO stage with its reroute, the
-       final report and the GDS)
+     - 55 s in the release run (patch 10 s, ECO stage with its reroute 21 s,
+       final report and GDS 24 s), after 2.5 minutes to rebuild release 1.0's
+       top
 
 The worst setup and hold paths are those of release 1.0 (an SRAM read into
 the result store, and the result store's write data into its SRAM), so the
 change costs no margin where it binds. The project's top checks passed on the
-ECO layout: floorplan, clock route (1,508 trunk segments), clock skew (the
+ECO layout: floorplan, clock route (1,508 trunk segments against 1,334 before
+the reroute, all on the trunk rule), clock skew (the
 divided clock's branch +0.028 ns slow and +0.026 ns fast from the main tree),
 scan shift through all eight chains, the reset checks of RTL and netlist, and
 flat timing.
