@@ -1441,17 +1441,19 @@ def early_swap_run(layout, stream, satellites, rng, buffers):
     scenario.event((buffer + 2) * WPB + 60, OP_ABSORBED_SCAN)
     enable(scenario, (buffer + 2) * WPB, [after])
     scenario.outcomes.update(dropped=1, early=1)
-    old_banks(scenario, stream, rng, buffer + 4)
+    old_banks(scenario, stream, rng, buffer + 3)
     return scenario
 
 
 def old_banks(scenario, stream, rng, start):
     """Three cases in banks old enough for an early swap, each aged in a stopped stream.
 
-    An early swap while irq is still high; a strobe edge in the cycle in which
-    a second record is due, which makes the strobe's swap and no early swap;
-    and a strobe's swap that waits for a record boundary at which a second
-    record is due, which is made there as the strobe's swap.
+    An early swap while irq is still high; a strobe's swap that waits for a
+    record boundary at which a second record is due, which is made there as
+    the strobe's swap; and a strobe edge in the cycle in which a second record
+    is due, which makes the strobe's swap and no early swap. Each bank is
+    opened by the swap that ends the case before it, so that no stream runs
+    between an aged bank's swap and the next case.
     """
     layout = scenario.layout
     overrun = layout.channel(0, 2)
@@ -1459,38 +1461,39 @@ def old_banks(scenario, stream, rng, start):
     leading = layout.channel(1, 2)
     trailing = layout.channel(2, 2)
     scenario.words = (start + 40) * WPB
-    _, epoch_ends = simulate(scenario, stream)
-    scenario.event(quiet_position(start * WPB + 40, epoch_ends), OP_SCAN)
 
-    # every earlier channel stopped, so that these run alone in their tiles
-    enable(scenario, (start + 1) * WPB, [layout.channel(tile, local) for local in (0, 1) for tile in range(4)],
-           on=False)
+    # set up while the first bank ages, long before these channels start
     setups = [quick_setup(scenario, g, rng, 40) for g in (overrun, aimed)]
     setups += stepped_setups(scenario, rng, leading, trailing)
-    setup_channels(scenario, (start + 2) * WPB + 100, setups, split_every=1)
+    setup_channels(scenario, 12 * WPB + 100, setups, split_every=1)
+
+    # every earlier channel stopped, so that these run alone in their tiles
+    enable(scenario, start * WPB, [layout.channel(tile, local) for local in (0, 1) for tile in range(4)], on=False)
 
     # An early swap while irq is still high: the scan that opens the bank leaves
     # irq high, the channel's first record goes in, and after the wait its
     # restart makes a second record in a bank older than 112,000 cycles
-    opened = start + 4
-    scenario.event(opened * WPB + 300, OP_SCAN, 1)
-    enable(scenario, opened * WPB, [overrun])
-    resume = age_bank(scenario, opened + 2, opened * WPB + 300)
+    opened = (start - 1) * WPB + 300
+    scenario.event(opened, OP_SCAN, 1)
+    enable(scenario, start * WPB, [overrun])
+    resume = age_bank(scenario, start + 2, opened)
     enable(scenario, resume, [overrun])
     _, epoch_ends = simulate(scenario, stream)
     second = [end for end in epoch_ends[overrun] if end >= resume][0]
     low, high = record_window(second)
     scenario.event(low - 8, OP_EARLY_WINDOW)
     scenario.event(high + 8, OP_EARLY_CHECK, 1)
-    absorbed = (high + 8) // WPB + 2
-    scenario.event(absorbed * WPB + 60, OP_ABSORBED_SCAN)
+    # right after the check, which takes about 110 words
+    opened = quiet_position(high + 8 + 120, epoch_ends)
+    scenario.event(opened, OP_ABSORBED_SCAN)
+    absorbed = opened // WPB + 1
 
     # A strobe's swap that waits for the leading channel's record, at whose end
     # the trailing channel's second record is due, in the bank that the
     # absorbed scan's second strobe opened. The leading channel starts only
     # after the wait, so its record is the first of its channel in the bank.
     enable(scenario, absorbed * WPB, [trailing])
-    resume = age_bank(scenario, absorbed + 2, absorbed * WPB + 60)
+    resume = age_bank(scenario, absorbed + 2, opened)
     enable(scenario, resume, [leading, trailing])
     swapped = aim_strobe(scenario, stream, trailing, resume, STROBE_IN_RECORD)
 
@@ -1502,8 +1505,8 @@ def old_banks(scenario, stream, rng, start):
     enable(scenario, resume, [aimed])
     swapped = aim_strobe(scenario, stream, aimed, resume, STROBE_AT_RECORD)
     scenario.outcomes["early"] += 1
-    scenario.words = (swapped + 4) * WPB
-    add_scans(scenario, stream, (swapped + 1) * WPB, (swapped + 2) * WPB, WPB)
+    scenario.words = (swapped + 3) * WPB
+    add_scans(scenario, stream, swapped * WPB - WPB // 2, swapped * WPB, WPB)
 
 
 def stepped_setups(scenario, rng, leading, trailing):
