@@ -55,7 +55,8 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=schedule"
+      "+test=schedule",
+      "+test=overrun +sample_ps=7600"
     ],
     "timescale": "1ns/1ps"
   },
