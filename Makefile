@@ -334,3 +334,49 @@ $(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade
 pin-table: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.def
 	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --root $(PROJECT) --output doc/$(TOP)_pins.rst
 	python3 scripts/pin_table.py $(TILE_BUILD)/final.def --root $(PROJECT) --output $(TILE_BUILD)/$(TILE)_pins.rst
+
+# Hold buffer census
+# Each hold buffer is traced to the endpoints it serves in the stage that put
+# it in, and those endpoints are timed with that stage's hold buffers taken out,
+# in the flow's own view and in both sign-off modes, at the slow and fast
+# corners. The other stages are only counted. The databases are read, never
+# written. The top's buffers come from release 1.0's top, which the ECO kept.
+HOLD_CENSUS ?= $(BUILD)/hold_census
+CENSUS_VIEWS   := flow func shift
+CENSUS_CORNERS := slow fast
+census_counted_$(TILE) := $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.odb
+census_counted_$(TOP)  := $(TOP_START_RESULTS)/3_place.odb $(TOP_START_RESULTS)/5_route.odb \
+                          $(TOP_START_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+census_stages_$(TILE)  := $(TILE_RESULTS)
+census_stages_$(TOP)   := $(TOP_START_RESULTS)
+census_libs_$(TILE)    := tile_libs
+census_libs_$(TOP)     := top_libs
+census_sdc_$(TILE)     := $(TILE_SDC)
+census_sdc_$(TOP)      := $(TOP_SDC)
+
+# $(call census_session,LEVEL,DATABASE,NAME[,VIEW,CORNER,PARASITICS,EARLIER])
+define census_session
+	CENSUS_LEVEL=$(1) CENSUS_ODB=$(2) CENSUS_OUTPUT=$(HOLD_CENSUS)/$(3).txt CENSUS_VIEW=$(or $(4),count) \
+	  CENSUS_CORNER=$(5) CENSUS_LIBS="$(if $(5),$(call $(census_libs_$(1)),$(5)))" \
+	  CENSUS_PARASITICS=$(6) CENSUS_EARLIER=$(7) \
+	  FLOW_SDC=$(abspath $(census_sdc_$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,scripts/hold_census.tcl,$(HOLD_CENSUS)/$(3).log)
+
+endef
+
+# $(call census_level,LEVEL)
+define census_level
+	$(foreach database,$(census_counted_$(1)),$(call census_session,$(1),$(database),$(1)_$(notdir $(patsubst %/,%,$(dir $(database))))_$(basename $(notdir $(database)))))
+	$(call census_session,$(1),$(census_stages_$(1))/4_1_cts.odb,$(1)_cts)
+	$(foreach view,$(CENSUS_VIEWS),$(foreach corner,$(CENSUS_CORNERS),$(call census_session,$(1),$(census_stages_$(1))/4_1_cts.odb,$(1)_cts_$(view)_$(corner),$(view),$(corner),placement)))
+	$(foreach view,$(CENSUS_VIEWS),$(foreach corner,$(CENSUS_CORNERS),$(call census_session,$(1),$(census_stages_$(1))/5_1_grt.odb,$(1)_grt_$(view)_$(corner),$(view),$(corner),global_routing,$(HOLD_CENSUS)/$(1)_cts.txt)))
+	python3 scripts/hold_census.py --level $(1) --census $(HOLD_CENSUS) --output $(HOLD_CENSUS)/$(1).rst \
+	  --buffers $(HOLD_CENSUS)/$(1)_buffers.csv
+endef
+
+.PHONY: hold-census
+hold-census:
+	rm -rf $(HOLD_CENSUS)
+	mkdir -p $(HOLD_CENSUS)
+	$(call census_level,$(TILE))
+	$(call census_level,$(TOP))
