@@ -302,8 +302,13 @@ def main():
         if uncalled:
             called_text += f", none {uncalled}"
         slacks = [endpoints[stage][endpoint]["slack"] for stage, endpoint in deciding]
+        bands = [0, 0, 0]
+        for buffer in members:
+            slack = endpoints[buffer["stage"]][buffer["endpoint"]]["slack"]
+            bands[0 if slack is not None and slack < 0 else 1 if slack is not None and slack < margin else 2] += 1
         rows.append([name, f"{by_stage['cts']} + {by_stage['grt']} = {len(members)}", served,
-                     called_text.lstrip(", "), fmt(min(s for s in slacks if s is not None)), fmt(median(slacks))])
+                     called_text.lstrip(", "), " / ".join(str(band) for band in bands),
+                     fmt(min(s for s in slacks if s is not None)), fmt(median(slacks))])
 
         # Path make-up per sign-off view, over the deciding endpoints under the margin there
         for view in SIGNOFF:
@@ -324,7 +329,8 @@ def main():
 
     out += ["", f"Classes of {args.level} (slack in ns before repair, margin {margin} ns)", "", table(
         ["class", "buffers (tree + route = all)", "endpoints served",
-         "buffers called for by (slack under margin)", "worst", "typical"], rows)]
+         "buffers called for by (slack under margin)", "buffers under 0 / in margin / over",
+         "worst", "typical"], rows)]
     out += ["", "Median make-up of the paths under the margin (ns)", "", table(
         ["class", "view", "endpoints", "capture - launch clock", "launch clock to data",
          "required - capture clock"], makeup_rows)]
