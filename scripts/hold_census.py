@@ -171,7 +171,9 @@ def census_stage(sessions, stage):
         if view is None:
             slack, view = worst_view(flow)
         timing = sessions[view].slack[name] if view else None
+        gated = capture_branch.startswith("gate:") or bool(timing and timing["start_branch"].startswith("gate:"))
         endpoints[name] = {
+            "gated": gated,
             "kind": kind,
             "class": endpoint_class(kind, capture_branch, timing),
             "slack": slack,
@@ -306,7 +308,8 @@ def main():
         for buffer in members:
             slack = endpoints[buffer["stage"]][buffer["endpoint"]]["slack"]
             bands[0 if slack is not None and slack < 0 else 1 if slack is not None and slack < margin else 2] += 1
-        rows.append([name, f"{by_stage['cts']} + {by_stage['grt']} = {len(members)}", served,
+        gated = sum(1 for buffer in members if endpoints[buffer["stage"]][buffer["endpoint"]]["gated"])
+        rows.append([name, f"{by_stage['cts']} + {by_stage['grt']} = {len(members)}", served, gated,
                      called_text.lstrip(", "), " / ".join(str(band) for band in bands),
                      fmt(min(s for s in slacks if s is not None)), fmt(median(slacks))])
 
@@ -328,7 +331,7 @@ def main():
                                     fmt(median(hold))])
 
     out += ["", f"Classes of {args.level} (slack in ns before repair, margin {margin} ns)", "", table(
-        ["class", "buffers (tree + route = all)", "endpoints served",
+        ["class", "buffers (tree + route = all)", "endpoints served", "buffers behind a clock gate",
          "buffers called for by (slack under margin)", "buffers under 0 / in margin / over",
          "worst", "typical"], rows)]
     out += ["", "Median make-up of the paths under the margin (ns)", "", table(
