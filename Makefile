@@ -334,3 +334,16 @@ $(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade
 pin-table: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.def
 	python3 scripts/pin_table.py $(TOP_BUILD)/final.def --root $(PROJECT) --output doc/$(TOP)_pins.rst
 	python3 scripts/pin_table.py $(TILE_BUILD)/final.def --root $(PROJECT) --output $(TILE_BUILD)/$(TILE)_pins.rst
+
+# Workload power by kind of cell and by unit
+# Reads the sign-off's power tables of both levels against the routed netlists.
+SIGNOFF_OUT     := $(BUILD)/signoff
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN)
+	python3 scripts/power_breakdown.py --report $(SIGNOFF_OUT)/$(TILE)/report.json --power $(SIGNOFF_OUT)/$(TILE)/power \
+	  --netlist $(TILE_BUILD)/final.v --def $(TILE_BUILD)/final.def --output $(POWER_BREAKDOWN)/$(TILE).txt
+	python3 scripts/power_breakdown.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --power $(SIGNOFF_OUT)/$(TOP)/power \
+	  --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
+	  --tile-report $(SIGNOFF_OUT)/$(TILE)/report.json --output $(POWER_BREAKDOWN)/$(TOP).txt
