@@ -616,6 +616,28 @@ def breakdown(args):
     out.append(f"{'total':<{width}}{sum(flops.values()):>7}" + "".join(f"{sum(v.get(kind, 0.0) for v in by_unit.values()):>9.3f}"
                                                 for kind in columns) + f"{unit_sum:>10.3f}{100 * unit_sum / total:>7.2f}")
     out.append("")
+    # Registers behind a clock gate against the rest
+    gated_nets, pending = set(), [net for name in clock_cells
+                                  if "clock_gate" in liberty[instances[name]["cell"]]["flags"]
+                                  for net in graph.outputs[name]]
+    while pending:
+        net = pending.pop()
+        if net not in gated_nets:
+            gated_nets.add(net)
+            pending.extend(out for sink, _ in graph.sinks[net] if sink in clock_cells for out in graph.outputs[sink])
+    groups_by_clock = {"behind a clock gate": [], "on a free-running clock": []}
+    for name, kind in kinds.items():
+        if kind == "register":
+            clock_nets = [net for pin, nets in instances[name]["pins"].items()
+                          if liberty[instances[name]["cell"]]["pins"][pin]["clock"] for net in nets]
+            gated = any(net in gated_nets for net in clock_nets)
+            groups_by_clock["behind a clock gate" if gated else "on a free-running clock"].append(powers[name][0] * 1e3)
+    for label, values in groups_by_clock.items():
+        if values:
+            values.sort()
+            out.append(f"registers {label}: {len(values)}, internal power per register {values[0]:.3f} to "
+                       f"{values[-1]:.3f} uW, median {values[len(values) // 2]:.3f} uW, {sum(values) / 1e3:.3f} mW in all")
+
     connected = [name for name in shares if name not in anchors and kinds[name] not in ("clock", "fill", "antenna", "tile")]
     out.append(f"attributed by connectivity: {len(connected)} cells, {sum(powers[name][3] for name in connected):.3f} mW, "
                f"of which {split_mw:.3f} mW is split between units reached at the same depth")
