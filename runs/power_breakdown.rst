@@ -25,7 +25,7 @@ The tables were made by ``scripts/power_breakdown.py`` through
 
    make power-breakdown POWER_BREAKDOWN=<scratch folder>
 
-at the commit that adds this record, on the build of ``c2f9080``. The target
+at ``63632e0``, on the build of ``c2f9080``. The target
 writes one text file per level (``build/power_breakdown`` by default). The
 script reads the level's ``report.json``, ``power/power.tcl`` (for the
 libraries), ``power/instances.tsv``, the routed netlist and the DEF beside

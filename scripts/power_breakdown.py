@@ -24,7 +24,6 @@ KINDS = [
     ("antenna", "antenna diodes"),
     ("fill", "fill cells"),
 ]
-KIND_NAMES = dict(KINDS)
 
 # Flow-added cells by the prefix of their name
 REPAIR_PREFIXES = ("rebuffer", "fanout", "load_slew", "max_cap", "max_length", "split", "wire", "eco_fanout")
@@ -90,7 +89,7 @@ def read_power_script(path):
     return re.findall(r'"([^"]+)"', found.group(1))
 
 
-# Liberty: pin directions and the kind of each cell
+# Liberty pin directions and cell kinds
 
 LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_][\w.\[\]]*|[-+]?[\d.]+(?:[eE][-+]?\d+)?|[(){}:;,]|\\\n|\S', re.S)
 
