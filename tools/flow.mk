@@ -120,3 +120,7 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# A testbench run in the simulator, in four states, from the repository root
+# $(call bench_sim,FILE_LIST,TOP,PLUSARGS,LOG)
+bench_sim = $(SIM) -f $(1) -nospecify --timescale 1ns/1ps --top $(2) --seed 1 $(3) > $(4) 2>&1
