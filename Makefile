@@ -236,6 +236,49 @@ tile-placement-checks:
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TOP_START)
 
+# Pacing checks
+# The testbench with the beat and schedule monitors bound into the RTL, in the
+# pacing run and the runs aimed at the edges of the pacing, none of which the
+# sign-off command runs. PACING_RTL=share7 runs them on a scratch copy of the
+# RTL with a share of 7 beats, and PACING_RTL=release-1.0 on one with the loop
+# engine of release 1.0. Both must fail.
+PACING_RTL   ?=
+PACING_BUILD := $(BUILD)/pacing-checks$(if $(PACING_RTL),-$(PACING_RTL))
+PACING_RUNS  := pacing late_beats strobe_edge worst_schedule
+PACING_LIMIT ?= 300
+pacing_args_pacing         := +test=pacing +beat_monitor
+pacing_args_late_beats     := +test=late_beats
+pacing_args_strobe_edge    := +test=strobe_edge
+pacing_args_worst_schedule := +test=worst_schedule +sample_ps=16288
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach sram,$(TILE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+
+# $(call pacing_run,RUN), its log, exit status and start and end times
+pacing_run = start=$$(date +%s.%N); \
+  timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/files.f,tracker_tb,$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log); \
+  echo $$? > $(PACING_BUILD)/$(1).status; echo "$$start $$(date +%s.%N)" > $(PACING_BUILD)/$(1).time;
+
+.PHONY: pacing-checks
+pacing-checks:
+	rm -rf $(PACING_BUILD)
+	mkdir -p $(PACING_BUILD)/rtl
+	cp rtl/*.sv $(PACING_BUILD)/rtl/
+ifeq ($(PACING_RTL),share7)
+	sed -i "s/SETUP_SHARE = 4'd6;/SETUP_SHARE = 4'd7;/" $(PACING_BUILD)/rtl/loop_engine.sv
+	grep -q "SETUP_SHARE = 4'd7;" $(PACING_BUILD)/rtl/loop_engine.sv
+else ifeq ($(PACING_RTL),release-1.0)
+	git show $(TOP_START_COMMIT):rtl/loop_engine.sv > $(PACING_BUILD)/rtl/loop_engine.sv
+	git show $(TOP_START_COMMIT):rtl/tracker.sv > $(PACING_BUILD)/rtl/tracker.sv
+else ifneq ($(PACING_RTL),)
+	@echo "PACING_RTL must be empty, share7 or release-1.0"; exit 2
+endif
+	printf '%s\n' -DFUNCTIONAL $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(TOP_RTL)) $(sort $(KIT_MODELS)) \
+	  tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv tb/pacing_bind.sv > $(PACING_BUILD)/files.f
+	$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
+	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
+
 # Top layout picture
 .PHONY: picture
 picture: $(TOP_BUILD)/final.def
