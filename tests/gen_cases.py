@@ -52,6 +52,11 @@ OP_PACING = 0x27
 OP_WAIT = 0x28
 OP_AIMED_STROBE = 0x29
 OP_SWAP_CHECK = 0x2A
+OP_AIMED_COMMAND = 0x2B
+OP_LATE_CHECK = 0x2C
+OP_EDGE_STROBE = 0x2D
+OP_EDGE_CHECK = 0x2E
+OP_WORST_CHECK = 0x2F
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -63,7 +68,7 @@ SELECT_WORD_18 = 3
 SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2, OP_AIMED_STROBE: 1}
 CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET)
 RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET)
-COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE)
+COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE, OP_AIMED_COMMAND)
 
 # flag of a driver command that is left waiting for its share, for a reset to meet
 COMMAND_LEFT = 1 << 21
@@ -107,7 +112,8 @@ RENEWAL_DELAY = 9
 OP_CYCLES = {OP_WRITE: 6, OP_SCAN: 400, OP_STATUS: 20, OP_FINAL: 200, OP_EARLY_CHECK: 830,
              OP_ABSORBED_SCAN: 640, OP_IRQ_RACE: 1500, OP_READ_ACROSS: 600, OP_STROBE_PAIR: 260,
              OP_IDLE_SCHEDULE: 70, OP_SCHEDULE: 10, OP_OVERFLOW: 400, OP_FLUSH_TRIAL: 160, OP_AXI_RESET: 132,
-             OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150, OP_SWAP_CHECK: 500}
+             OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150, OP_SWAP_CHECK: 500,
+             OP_LATE_CHECK: 10, OP_EDGE_CHECK: 560, OP_WORST_CHECK: 20}
 # the spread of those figures over which a paced command must land in the same buffer
 TIMING_SPREAD = (0.7, 1.4)
 
@@ -117,6 +123,11 @@ TIMING_SPREAD = (0.7, 1.4)
 # were measured with the beat monitor, and a change of the command path or
 # the crossing moves them.
 STRADDLE_AIM = 6 | (4 << 8)
+# the same aim one edge earlier, so that both beats of the ENABLE come in the
+# last two cycles before the buffer start
+LATE_AIM = 7 | (4 << 8)
+# An aimed command waits for the next swap of its tile, at most a pass away.
+AIMED_COMMAND_CYCLES = 760
 
 # A strobe aimed this many core cycles, plus the epoch's step in the pass,
 # after the tiles take the first word of the buffer that replays a lone
@@ -127,6 +138,11 @@ STRADDLE_AIM = 6 | (4 << 8)
 # the loop engine's latency.
 STROBE_AT_RECORD = 33
 STROBE_IN_RECORD = 42
+# The same for a strobe first sampled at the edge at which that record is due
+# (and an early swap is made) in the strobe_edge run, whose channel's record
+# comes a cycle later than the early_swap run's. Measured with the schedule
+# monitor, which fails the run if the aim is missed.
+STROBE_AT_EDGE = 35
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -338,7 +354,7 @@ def setup_commands(scenario, event):
     elif event["op"] in (OP_ENABLE, OP_STRADDLE):
         on = (event["arg"] >> 8) & 1
         commands.append((event["arg"] & 0xFF, 2, tm.setup_beats(2, on), 0xFF, ("enable", on)))
-    elif event["op"] == OP_COMMAND:
+    elif event["op"] in (OP_COMMAND, OP_AIMED_COMMAND):
         word, g, target, mask, on = command_fields(event)
         part = ("context", word) if target == 0 else ("loop", word) if target == 1 else ("enable", on)
         commands.append((g, target, tm.setup_beats(target, on), mask, part))
@@ -443,7 +459,9 @@ def bench_timeline(scenario, scale=1.0):
         elif op == OP_COMMAND and event.get("dropped"):
             # issued and left waiting for a core reset to drop
             state["clock"] += 4 * access
-        elif op == OP_COMMAND:
+        elif op in (OP_COMMAND, OP_AIMED_COMMAND):
+            if op == OP_AIMED_COMMAND:
+                state["clock"] += AIMED_COMMAND_CYCLES * scale
             for g, target, beats, mask, part in setup_commands(scenario, event):
                 position, paced = run_command(g, target, beats, mask)
                 landings.append((position, part, paced))
@@ -503,7 +521,7 @@ def bench_timeline(scenario, scale=1.0):
             state["mask"] = None
         elif op == OP_WAIT:
             state["clock"] += event["extra"]
-        elif op == OP_AIMED_STROBE:
+        elif op in (OP_AIMED_STROBE, OP_EDGE_STROBE):
             reach = stream.reaches(event["arg"] + 1)
             state["clock"] = max(state["clock"], (reach or 0.0) + RENEWAL_DELAY + event["extra"])
         elif op == OP_STROBE_BURST:
@@ -588,6 +606,9 @@ def apply_part(tracker, scenario, event, part):
         apply_event(tracker, scenario, event)
         return
     kind, value = part
+    if event["op"] == OP_AIMED_COMMAND:
+        # data as left in the setup registers, into a word that only a start reads
+        return
     if event["op"] == OP_COMMAND:
         word, g, target, mask, on = command_fields(event)
         if kind == "enable":
@@ -689,6 +710,9 @@ def swap_marks(scenario):
             marks.append(dict(low=position, high=position, count=0, reset=True))
         elif event["op"] == OP_AIMED_STROBE:
             marks.append(dict(low=position, high=position, count=1, reset=False, precedes=event["aimed_at"]))
+        elif event["op"] == OP_EDGE_STROBE:
+            # the edge that the early swap at this record absorbs
+            marks.append(dict(low=position, high=position, count=0, reset=False, absorbed_at=event["aimed_at"]))
         elif event["op"] in SWAPS:
             marks.append(dict(low=position, high=position, count=SWAPS[event["op"]], reset=False))
         elif event["op"] == OP_STROBE_BURST:
@@ -712,8 +736,9 @@ def bank_pass(scenario, results):
     for record in sorted(results, key=lambda item: record_window(item["buffer_end"])[0]):
         low, high = record_window(record["buffer_end"])
         aimed = [mark for mark in marks if mark.get("precedes") == (record["g"], record["buffer"])]
-        before = [mark for mark in marks if mark["high"] < low or mark in aimed]
-        inside = [mark for mark in marks if mark["high"] >= low and mark["low"] <= high and mark not in aimed]
+        meets = [mark for mark in marks if mark.get("absorbed_at") == (record["g"], record["buffer"])]
+        before = [mark for mark in marks if (mark["high"] < low or mark in aimed) and mark not in meets]
+        inside = [mark for mark in marks if mark["high"] >= low and mark["low"] <= high and mark not in aimed + meets]
         if any(mark["reset"] for mark in inside):
             raise ValueError("%s: core reset inside a record window" % scenario.name)
         last_reset = max([index for index, mark in enumerate(before) if mark["reset"]], default=-1)
@@ -732,6 +757,10 @@ def bank_pass(scenario, results):
         for mark in before:
             if mark.get("early"):
                 absorbed = True
+            elif mark.get("absorbed_at"):
+                if not absorbed:
+                    raise ValueError("%s: a strobe aimed at an early swap that is not made" % scenario.name)
+                absorbed = False
             elif mark["count"] and absorbed:
                 if not mark.get("absorbs"):
                     raise ValueError("%s: the strobe after an early swap is not an absorbed scan" % scenario.name)
@@ -862,7 +891,7 @@ def check_events(scenario, epoch_ends):
             ends = epoch_ends.get(scenario.setups[event["arg"] & 0xFFFF].g, [])
         elif event["op"] in (OP_ENABLE, OP_STRADDLE) and (event["arg"] >> 8) & 1:
             ends = epoch_ends.get(event["arg"] & 0xFF, [])
-        elif event["op"] == OP_COMMAND:
+        elif event["op"] in (OP_COMMAND, OP_AIMED_COMMAND):
             # words 20 to 23 are read only at a channel's start
             word, g, target, _, on = command_fields(event)
             if target == 0 and word >= 20 or target == 2 and not on:
@@ -1781,6 +1810,76 @@ def fill_share(scenario, position, tile, right, enabled=None):
     raise ValueError("%s: no command into tile %d waits at %d" % (scenario.name, tile, position))
 
 
+def late_beats_run(layout, stream, rng, buffers):
+    """Two setup beats in the last two cycles before a buffer start, and a full share after it, into a running tile."""
+    scenario = Scenario("late_beats", buffers * WPB, layout)
+    tile = 1
+    running = [layout.channel(tile, local) for local in range(layout.per_tile - 1)]
+    late = layout.channel(tile, layout.per_tile - 1)
+    setups = [quick_setup(scenario, g, rng, 60 + 150 * number) for number, g in enumerate(running)]
+    setups.append(quick_setup(scenario, late, rng, 3000))
+    first = len(scenario.setups)
+    setup_channels(scenario, 12, setups)
+    right = {setup.g: first + number for number, setup in enumerate(setups)}
+    enable(scenario, 2 * WPB, running[:2])
+    enable(scenario, 3 * WPB, running[2:])
+
+    # The ENABLE of the tile's last channel has its beats in the last two
+    # cycles before a buffer start, and six context writes follow it, each
+    # aimed at a swap of the tile's new schedule. The seventh command must
+    # wait for the next buffer. The channel reaches no epoch before it is
+    # stopped again, so its start buffer shows nowhere. The aimed writes go
+    # to words that only a start reads, of channels never started again.
+    position = 5 * WPB + 100
+    scenario.event(position, OP_STRADDLE, late | (1 << 8), LATE_AIM)
+    for number in range(tm.SETUP_SHARE):
+        g = running[number % len(running)]
+        word = 20 + number % 4
+        scenario.event(position, OP_AIMED_COMMAND, word | (g << 5) | (0xFF << 12))
+    command(scenario, position, running[0], 0, 23, 0xFF, right[running[0]])
+    scenario.event(position, OP_LATE_CHECK)
+    command(scenario, 7 * WPB + 100, late, 2, on=0)
+    add_scans(scenario, stream, 3 * WPB + 300, (buffers - 2) * WPB, 3 * WPB)
+    return scenario
+
+
+def strobe_edge_run(layout, stream, rng, buffers):
+    """Strobe edges first sampled at an early swap's own clock edge and at the edge after it.
+
+    A lone channel is started twice in a bank aged in a stopped stream, so that
+    its second record makes an early swap, and a strobe is aimed at it each
+    time: its edge must be the one that the early swap absorbs, and the next
+    strobe must swap.
+    """
+    scenario = Scenario("strobe_edge", buffers * WPB, layout)
+    aimed = layout.channel(3, 2)
+    setup_channels(scenario, 12, [quick_setup(scenario, aimed, rng, 40)])
+    start = 1
+    opened = 0
+    for offset in (0, 1):
+        enable(scenario, start * WPB, [aimed])
+        resume = age_bank(scenario, start + 2, opened)
+        enable(scenario, resume, [aimed])
+        _, epoch_ends = simulate(scenario, stream)
+        end = [end for end in epoch_ends[aimed] if end >= resume][0]
+        setup = [setup for setup in scenario.setups if setup.g == aimed][-1]
+        step = epoch_sample(setup) // layout.lanes
+        low, high = record_window(end)
+        # the early swap may raise irq a cycle before the strobe
+        scenario.event(low - 8, OP_EARLY_WINDOW)
+        item = scenario.event(end + 1, OP_EDGE_STROBE, end + 1, STROBE_AT_EDGE + offset + step)
+        item["aimed_at"] = (aimed, buffer_of(model_buffers(scenario), end))
+        scenario.event(high + 8, OP_EDGE_CHECK, offset)
+        swapped = (high + 8) // WPB + 1
+        opened = swapped * WPB + 60
+        scenario.event(opened, OP_SCAN)
+        start = swapped + 1
+        scenario.outcomes["early"] += 1
+    scenario.words = (start + 3) * WPB
+    add_scans(scenario, stream, (start + 1) * WPB, (start + 2) * WPB, WPB)
+    return scenario
+
+
 def epoch_sample(setup):
     """Sample of a channel's first code epoch after its start, at its set-up code rate."""
     word22 = setup.context[22]
@@ -1790,7 +1889,7 @@ def epoch_sample(setup):
     return -(-((chips << 32) - fraction) // rate)
 
 
-def main():
+def main(only):
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(SEED)
     workload_start = 5
@@ -1821,7 +1920,15 @@ def main():
             boundary_run(layout, stream, np.random.default_rng(SEED + 300 + lanes), 18),
             schedule_run(layout, stream, satellites, np.random.default_rng(SEED + 400 + lanes), 22),
             pacing_run(layout, stream, satellites, np.random.default_rng(SEED + 500 + lanes), 34),
-        ]
+        ] if not only else []
+        # the runs of the pacing checks, aimed from the timing of the three-lane build and run only there
+        if lanes == 3:
+            pacing_checks = [
+                ("late_beats", lambda: late_beats_run(layout, stream, np.random.default_rng(SEED + 600 + lanes), 12)),
+                ("strobe_edge", lambda: strobe_edge_run(layout, np.tile(stream, 2),
+                                                        np.random.default_rng(SEED + 700 + lanes), 24)),
+            ]
+            scenarios += [build() for name, build in pacing_checks if not only or name in only]
         for scenario in scenarios:
             # the bench takes the stream from its start again after the last word
             records, must, alternatives, length, outcomes = write_cases(
@@ -1835,4 +1942,5 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # runs named on the command line are written alone
+    main(sys.argv[1:])
