@@ -16,7 +16,7 @@ OWN = {
     "late_beats": [(r"^late_beats aim hit", "the late beats' aim")],
     "strobe_edge": [(r"^strobe_edge aim hit at offset 0$", "the strobe at the early swap's edge"),
                     (r"^strobe_edge aim hit at offset 1$", "the strobe at the edge after it")],
-    "worst_schedule": [(r"^worst_schedule tile 3 schedule \d+ of 4003 cycles", "the worst schedule of tile 3")],
+    "worst_schedule": [(r"^worst_schedule tile 0 schedule \d+ of 4003 cycles", "the worst schedule of tile 0")],
 }
 
 

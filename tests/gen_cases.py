@@ -57,6 +57,7 @@ OP_LATE_CHECK = 0x2C
 OP_EDGE_STROBE = 0x2D
 OP_EDGE_CHECK = 0x2E
 OP_WORST_CHECK = 0x2F
+OP_WORST_BUFFER = 0x30
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -143,6 +144,21 @@ STROBE_IN_RECORD = 42
 # comes a cycle later than the early_swap run's. Measured with the schedule
 # monitor, which fails the run if the aim is missed.
 STROBE_AT_EDGE = 35
+# The worst schedule's aims in the three-lane build. The dump port serves the
+# tiles in the order WORST_ORDER when all four dump in one cycle, because tile
+# 0's schedule report is the last one before. The channel of pass p in the
+# tile at place k of that order dumps at step WORST_STEP - 21 * k * p of its
+# pass, so that the dumps of all four tiles meet in every pass although each
+# tile waits 21 cycles for every tile served before it, and the first near
+# the end of the pass, where the updates of the dump meet the swap that
+# follows. Measured with the schedule monitor, which shows where the dumps
+# meet.
+WORST_SAMPLE_PS = 16288
+WORST_STEP = 675
+WORST_ORDER = (1, 2, 3, 0)
+# steps added to those of tiles 0 to 3 in passes 0 to 4, for the cycles that
+# updates and setup beats hold their swaps, as the schedule monitor measured
+WORST_TRIM = ((0, 0, 0, 0, 0), (1, 3, 2, 1, -1), (1, 3, 4, 5, 6), (1, 3, 4, 5, 6))
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -524,7 +540,7 @@ def bench_timeline(scenario, scale=1.0):
         elif op in (OP_AIMED_STROBE, OP_EDGE_STROBE):
             reach = stream.reaches(event["arg"] + 1)
             state["clock"] = max(state["clock"], (reach or 0.0) + RENEWAL_DELAY + event["extra"])
-        elif op == OP_STROBE_BURST:
+        elif op in (OP_STROBE_BURST, OP_WORST_BUFFER):
             state["clock"] += (event["arg"] * event["extra"] + 64 + 10 * ACCESS_CYCLES) * scale
         else:
             state["clock"] += OP_CYCLES.get(op, 0) * scale
@@ -715,7 +731,7 @@ def swap_marks(scenario):
             marks.append(dict(low=position, high=position, count=0, reset=False, absorbed_at=event["aimed_at"]))
         elif event["op"] in SWAPS:
             marks.append(dict(low=position, high=position, count=SWAPS[event["op"]], reset=False))
-        elif event["op"] == OP_STROBE_BURST:
+        elif event["op"] in (OP_STROBE_BURST, OP_WORST_BUFFER):
             # the first strobe swaps at once, the others are spread over the burst
             length = -(-event["arg"] * event["extra"] // scenario.cycles_per_word())
             marks.append(dict(low=position, high=position, count=1, reset=False))
@@ -1880,6 +1896,89 @@ def strobe_edge_run(layout, stream, rng, buffers):
     return scenario
 
 
+def worst_setups(scenario, rng, steps, lead):
+    """Every channel with its first epoch in the same buffer, at the step of
+    its pass that `steps` gives, from a start `lead` buffers before it."""
+    lanes = scenario.layout.lanes
+    setups = []
+    for g in range(scenario.layout.channels):
+        tile, local = divmod(g, scenario.layout.per_tile)
+        target = lead.get(g, 0) * 2048 + lanes * steps[tile][local] + 1
+        loop_base = scenario.next_loop_base()
+        for shift in (-0.5, -0.25, -0.75, 0.0):
+            setup = code_setup(g, (tm.CODE_LENGTH - (target + shift) / 6.0) % tm.CODE_LENGTH, 1.0 / 6.0, None,
+                               rng, loop_base)
+            if epoch_sample(setup) == target:
+                break
+        if epoch_sample(setup) != target:
+            raise ValueError("%s: channel %d's epoch at sample %d, not %d" % (scenario.name, g, epoch_sample(setup),
+                                                                             target))
+        setups.append(setup)
+    return setups
+
+
+def worst_step(setup, start, worst, stream):
+    """Whether a channel started alone in buffer `start` makes a cycle step at its dump in buffer `worst`."""
+    i_all, q_all = tm.unpack_samples(stream)
+    tracker = tm.Tracker()
+    tracker.write_setup(setup)
+    tracker.request_enable(setup.g, 1)
+    for number in range(start, worst + 1):
+        first, last = 4 * WPB * number, 4 * WPB * (number + 1)
+        records = tracker.run_buffer(i_all[first:last], q_all[first:last])
+    return bool(records) and (records[0]["record"][0] >> 8) & 3 != 0
+
+
+def worst_schedule_run(layout, stream, rng, buffers):
+    """The longest schedule that the bench can make, at the shortest buffer period.
+
+    Every channel dumps in one buffer, each tile's at steps that make the
+    dumps of all four tiles meet in every pass, with tile 0 served last. Six
+    setup beats are aimed at tile 0's swaps in that schedule, and strobes 30
+    cycles apart swap the banks through its records.
+    """
+    scenario = Scenario("worst_schedule", buffers * WPB, layout)
+    scenario.sample_ps = WORST_SAMPLE_PS
+    last = WORST_ORDER[-1]
+    steps = [[WORST_STEP - 21 * WORST_ORDER.index(tile) * local + WORST_TRIM[tile][local]
+              for local in range(layout.per_tile)] for tile in range(4)]
+    lead = 2
+    base = scenario.loop_base
+    first = len(scenario.setups)
+    setup_channels(scenario, 12, worst_setups(scenario, copy.deepcopy(rng), steps, {}), 1 << 20)
+    enable(scenario, 3 * WPB, interleaved(layout))
+    starts = enable_buffers(scenario)
+    worst = max(starts.values()) + lead
+    scenario.loop_base = base
+    leads = {g: worst - starts[g] for g in starts}
+    scenario.setups[first:first + layout.channels] = worst_setups(scenario, rng, steps, leads)
+
+    # The last tile's first dump must make a cycle step, so that its update
+    # has the third beat (word 16) that can hold the swap after it. Its code
+    # is foreign to the signal, so another draw of its start values will do.
+    g = layout.channel(last, 0)
+    for draw in range(40):
+        if worst_step(scenario.setups[first + g], starts[g], worst, stream):
+            break
+        scenario.setups[first + g] = worst_setups(scenario, rng, steps, leads)[g]
+    else:
+        raise ValueError("%s: no draw gives channel %d a cycle step at its first dump" % (scenario.name, g))
+    results, _ = simulate(scenario, stream)
+    met = sorted(record["g"] for record in results if record["buffer"] == worst)
+    if met != list(range(layout.channels)):
+        raise ValueError("%s: buffer %d has the dumps of channels %s, not all" % (scenario.name, worst, met))
+
+    # the schedule of that buffer runs while the next one is written
+    position = (worst + 1) * WPB
+    scenario.event(position, OP_WORST_BUFFER, 140, 30)
+    for number in range(tm.SETUP_SHARE):
+        g = layout.channel(last, number % layout.per_tile)
+        scenario.event(position, OP_AIMED_COMMAND, (20 + number % 4) | (g << 5) | (0xFF << 12))
+    scenario.event((worst + 2) * WPB + 100, OP_WORST_CHECK)
+    add_scans(scenario, stream, (worst + 3) * WPB, (buffers - 2) * WPB, 3 * WPB)
+    return scenario
+
+
 def epoch_sample(setup):
     """Sample of a channel's first code epoch after its start, at its set-up code rate."""
     word22 = setup.context[22]
@@ -1927,6 +2026,8 @@ def main(only):
                 ("late_beats", lambda: late_beats_run(layout, stream, np.random.default_rng(SEED + 600 + lanes), 12)),
                 ("strobe_edge", lambda: strobe_edge_run(layout, np.tile(stream, 2),
                                                         np.random.default_rng(SEED + 700 + lanes), 24)),
+                ("worst_schedule", lambda: worst_schedule_run(layout, stream,
+                                                              np.random.default_rng(SEED + 800 + lanes), 12)),
             ]
             scenarios += [build() for name, build in pacing_checks if not only or name in only]
         for scenario in scenarios:
