@@ -1933,8 +1933,9 @@ def worst_schedule_run(layout, stream, rng, buffers):
     """The longest schedule that the bench can make, at the shortest buffer period.
 
     Every channel dumps in one buffer, each tile's at steps that make the
-    dumps of all four tiles meet in every pass, with tile 0 served last. Six
-    setup beats are aimed at tile 0's swaps in that schedule, and strobes 30
+    dumps of all four tiles meet in every pass, with tile 0 served last. Seven
+    setup beats are aimed at tile 0's swaps in that schedule, of which the
+    share admits six, and strobes 30
     cycles apart swap the banks through its records.
     """
     scenario = Scenario("worst_schedule", buffers * WPB, layout)
@@ -1971,7 +1972,8 @@ def worst_schedule_run(layout, stream, rng, buffers):
     # the schedule of that buffer runs while the next one is written
     position = (worst + 1) * WPB
     scenario.event(position, OP_WORST_BUFFER, 140, 30)
-    for number in range(tm.SETUP_SHARE):
+    # one more than the share, which must wait for the next buffer
+    for number in range(tm.SETUP_SHARE + 1):
         g = layout.channel(last, number % layout.per_tile)
         scenario.event(position, OP_AIMED_COMMAND, (20 + number % 4) | (g << 5) | (0xFF << 12))
     scenario.event((worst + 2) * WPB + 100, OP_WORST_CHECK)
