@@ -47,6 +47,9 @@ step bench verdict "$out/bench.verdict" \
 # Self-tests of the project's checks
 step check_self_tests env PNR_EXE="${PNR_EXE:-}" SIM="${SIM:-}" tests/checks/run.sh
 
+# Setup pacing with the monitors bound into the RTL
+step pacing_checks make pacing-checks
+
 # Tile through placement
 step tile_place make tile-place
 step placement_checks make tile-placement-checks
