@@ -256,7 +256,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(foreach sram,$(TILE_SRAMS) $(TOP_SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
 
 # $(call pacing_run,RUN), its log, exit status and start and end times
-pacing_run = start=$$(date +%s.%N); \
+pacing_run = echo "run $(1): $(pacing_args_$(1))"; start=$$(date +%s.%N); \
   timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/files.f,tracker_tb,$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log); \
   echo $$? > $(PACING_BUILD)/$(1).status; echo "$$start $$(date +%s.%N)" > $(PACING_BUILD)/$(1).time;
 
@@ -276,7 +276,7 @@ else ifneq ($(PACING_RTL),)
 endif
 	printf '%s\n' -DFUNCTIONAL $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(TOP_RTL)) $(sort $(KIT_MODELS)) \
 	  tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv tb/pacing_bind.sv > $(PACING_BUILD)/files.f
-	$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
+	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
 	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
 
 # Top layout picture

@@ -13,7 +13,8 @@ COMMON = [
 OWN = {
     "pacing": [(r"^setup_beats_most \d+$", "setup_beats_most"),
                (r"^ENABLEs across a buffer start [1-9]", "an ENABLE across a buffer start")],
-    "late_beats": [(r"^late_beats aim hit", "the late beats' aim")],
+    "late_beats": [(r"^late_beats aim hit", "the late beats' aim"),
+                   (r"^late_beats dump under a command taken after 1 cycle$", "the dump under a command")],
     "strobe_edge": [(r"^strobe_edge aim hit at offset 0$", "the strobe at the early swap's edge"),
                     (r"^strobe_edge aim hit at offset 1$", "the strobe at the edge after it")],
     "worst_schedule": [(r"^worst_schedule tile 0 schedule \d+ of 4003 cycles", "the worst schedule of tile 0")],

@@ -58,6 +58,8 @@ OP_EDGE_STROBE = 0x2D
 OP_EDGE_CHECK = 0x2E
 OP_WORST_CHECK = 0x2F
 OP_WORST_BUFFER = 0x30
+OP_DUMP_COMMAND = 0x31
+OP_DUMP_CHECK = 0x32
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -69,7 +71,8 @@ SELECT_WORD_18 = 3
 SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2, OP_AIMED_STROBE: 1}
 CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET)
 RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET)
-COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE, OP_AIMED_COMMAND)
+COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE, OP_AIMED_COMMAND, OP_DUMP_COMMAND)
+AIMED_COMMANDS = (OP_AIMED_COMMAND, OP_DUMP_COMMAND)
 
 # flag of a driver command that is left waiting for its share, for a reset to meet
 COMMAND_LEFT = 1 << 21
@@ -114,7 +117,7 @@ OP_CYCLES = {OP_WRITE: 6, OP_SCAN: 400, OP_STATUS: 20, OP_FINAL: 200, OP_EARLY_C
              OP_ABSORBED_SCAN: 640, OP_IRQ_RACE: 1500, OP_READ_ACROSS: 600, OP_STROBE_PAIR: 260,
              OP_IDLE_SCHEDULE: 70, OP_SCHEDULE: 10, OP_OVERFLOW: 400, OP_FLUSH_TRIAL: 160, OP_AXI_RESET: 132,
              OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150, OP_SWAP_CHECK: 500,
-             OP_LATE_CHECK: 10, OP_EDGE_CHECK: 560, OP_WORST_CHECK: 20}
+             OP_LATE_CHECK: 10, OP_EDGE_CHECK: 560, OP_WORST_CHECK: 20, OP_DUMP_CHECK: 10}
 # the spread of those figures over which a paced command must land in the same buffer
 TIMING_SPREAD = (0.7, 1.4)
 
@@ -127,6 +130,10 @@ STRADDLE_AIM = 6 | (4 << 8)
 # the same aim one edge earlier, so that both beats of the ENABLE come in the
 # last two cycles before the buffer start
 LATE_AIM = 7 | (4 << 8)
+# A command aimed at a dump is written this many steps before the epoch, so
+# that it starts a cycle before the tile offers the dump (measured with the
+# schedule monitor, which fails the run if no dump is offered under it)
+DUMP_COMMAND_STEPS = 2
 # An aimed command waits for the next swap of its tile, at most a pass away.
 AIMED_COMMAND_CYCLES = 760
 
@@ -370,7 +377,7 @@ def setup_commands(scenario, event):
     elif event["op"] in (OP_ENABLE, OP_STRADDLE):
         on = (event["arg"] >> 8) & 1
         commands.append((event["arg"] & 0xFF, 2, tm.setup_beats(2, on), 0xFF, ("enable", on)))
-    elif event["op"] in (OP_COMMAND, OP_AIMED_COMMAND):
+    elif event["op"] in (OP_COMMAND,) + AIMED_COMMANDS:
         word, g, target, mask, on = command_fields(event)
         part = ("context", word) if target == 0 else ("loop", word) if target == 1 else ("enable", on)
         commands.append((g, target, tm.setup_beats(target, on), mask, part))
@@ -475,8 +482,8 @@ def bench_timeline(scenario, scale=1.0):
         elif op == OP_COMMAND and event.get("dropped"):
             # issued and left waiting for a core reset to drop
             state["clock"] += 4 * access
-        elif op in (OP_COMMAND, OP_AIMED_COMMAND):
-            if op == OP_AIMED_COMMAND:
+        elif op in (OP_COMMAND,) + AIMED_COMMANDS:
+            if op in AIMED_COMMANDS:
                 state["clock"] += AIMED_COMMAND_CYCLES * scale
             for g, target, beats, mask, part in setup_commands(scenario, event):
                 position, paced = run_command(g, target, beats, mask)
@@ -622,7 +629,7 @@ def apply_part(tracker, scenario, event, part):
         apply_event(tracker, scenario, event)
         return
     kind, value = part
-    if event["op"] == OP_AIMED_COMMAND:
+    if event["op"] in AIMED_COMMANDS:
         # data as left in the setup registers, into a word that only a start reads
         return
     if event["op"] == OP_COMMAND:
@@ -907,7 +914,7 @@ def check_events(scenario, epoch_ends):
             ends = epoch_ends.get(scenario.setups[event["arg"] & 0xFFFF].g, [])
         elif event["op"] in (OP_ENABLE, OP_STRADDLE) and (event["arg"] >> 8) & 1:
             ends = epoch_ends.get(event["arg"] & 0xFF, [])
-        elif event["op"] in (OP_COMMAND, OP_AIMED_COMMAND):
+        elif event["op"] in (OP_COMMAND,) + AIMED_COMMANDS:
             # words 20 to 23 are read only at a channel's start
             word, g, target, _, on = command_fields(event)
             if target == 0 and word >= 20 or target == 2 and not on:
@@ -1839,6 +1846,16 @@ def late_beats_run(layout, stream, rng, buffers):
     right = {setup.g: first + number for number, setup in enumerate(setups)}
     enable(scenario, 2 * WPB, running[:2])
     enable(scenario, 3 * WPB, running[2:])
+
+    # A command written a few steps before a channel's epoch, so that its dump
+    # is offered while the command is under way. The dump must be taken as if
+    # no command were running.
+    results, _ = simulate(scenario, stream)
+    dump = min((record for record in results if record["buffer_end"] >= 3 * WPB),
+               key=lambda record: record["buffer_end"])
+    aim = (dump["g"] % layout.per_tile) << 16 | (dump["epoch_sample"] // layout.lanes - DUMP_COMMAND_STEPS)
+    scenario.event(dump["buffer_end"] + 1, OP_DUMP_COMMAND, 21 | (running[0] << 5) | (0xFF << 12), aim)
+    scenario.event(dump["buffer_end"] + 1, OP_DUMP_CHECK)
 
     # The ENABLE of the tile's last channel has its beats in the last two
     # cycles before a buffer start, and six context writes follow it, each
