@@ -131,8 +131,9 @@ STRADDLE_AIM = 6 | (4 << 8)
 # last two cycles before the buffer start
 LATE_AIM = 7 | (4 << 8)
 # A command aimed at a dump is written this many steps before the epoch, so
-# that it starts a cycle before the tile offers the dump (measured with the
-# schedule monitor, which fails the run if no dump is offered under it)
+# that it starts in the cycle before the tile offers the dump or in that
+# cycle, depending on the phase of the AXI clock (measured with the schedule
+# monitor, which fails the run if no dump is offered under it)
 DUMP_COMMAND_STEPS = 2
 # An aimed command waits for the next swap of its tile, at most a pass away.
 AIMED_COMMAND_CYCLES = 760
@@ -629,10 +630,10 @@ def apply_part(tracker, scenario, event, part):
         apply_event(tracker, scenario, event)
         return
     kind, value = part
-    if event["op"] in AIMED_COMMANDS:
+    if event["op"] in AIMED_COMMANDS and kind == "context":
         # data as left in the setup registers, into a word that only a start reads
         return
-    if event["op"] == OP_COMMAND:
+    if event["op"] in (OP_COMMAND,) + AIMED_COMMANDS:
         word, g, target, mask, on = command_fields(event)
         if kind == "enable":
             tracker.request_enable(g, on)
@@ -1841,20 +1842,25 @@ def late_beats_run(layout, stream, rng, buffers):
     late = layout.channel(tile, layout.per_tile - 1)
     setups = [quick_setup(scenario, g, rng, 60 + 150 * number) for number, g in enumerate(running)]
     setups.append(quick_setup(scenario, late, rng, 3000))
+    idle = layout.channel(2, 0)
+    setups.append(quick_setup(scenario, idle, rng, 3000))
     first = len(scenario.setups)
     setup_channels(scenario, 12, setups)
     right = {setup.g: first + number for number, setup in enumerate(setups)}
     enable(scenario, 2 * WPB, running[:2])
     enable(scenario, 3 * WPB, running[2:])
 
-    # A command written a few steps before a channel's epoch, so that its dump
-    # is offered while the command is under way. The dump must be taken as if
-    # no command were running.
+    # An ENABLE of a channel in an idle tile, written a few steps before a
+    # channel's epoch in tile 1, so that the dump is offered while the ENABLE
+    # is under way. Its two beats keep it under way for two cycles, which
+    # covers either phase of the AXI clock. The dump must be taken as if no
+    # command were running. That channel is stopped before its epoch.
     results, _ = simulate(scenario, stream)
     dump = min((record for record in results if record["buffer_end"] >= 3 * WPB),
                key=lambda record: record["buffer_end"])
-    aim = (dump["g"] % layout.per_tile) << 16 | (dump["epoch_sample"] // layout.lanes - DUMP_COMMAND_STEPS)
-    scenario.event(dump["buffer_end"] + 1, OP_DUMP_COMMAND, 21 | (running[0] << 5) | (0xFF << 12), aim)
+    aim = ((dump["g"] // layout.per_tile) << 20 | (dump["g"] % layout.per_tile) << 16
+           | (dump["epoch_sample"] // layout.lanes - DUMP_COMMAND_STEPS))
+    scenario.event(dump["buffer_end"] + 1, OP_DUMP_COMMAND, (idle << 5) | (2 << 10) | (0xFF << 12) | (1 << 20), aim)
     scenario.event(dump["buffer_end"] + 1, OP_DUMP_CHECK)
 
     # The ENABLE of the tile's last channel has its beats in the last two
@@ -1872,6 +1878,7 @@ def late_beats_run(layout, stream, rng, buffers):
     command(scenario, position, running[0], 0, 23, 0xFF, right[running[0]])
     scenario.event(position, OP_LATE_CHECK)
     command(scenario, 7 * WPB + 100, late, 2, on=0)
+    command(scenario, 7 * WPB + 100, idle, 2, on=0)
     add_scans(scenario, stream, 3 * WPB + 300, (buffers - 2) * WPB, 3 * WPB)
     return scenario
 
