@@ -436,7 +436,9 @@ specification before the RTL change.
      - The early swap uses the existing cycle between records. Release 1.0
        left a limit of 8 setup beats per tile and buffer to software.
        Release 1.1 paces the commands in hardware (R40 to R51).
-     - workload run (schedule), pacing run
+     - workload run (schedule), pacing run, and the worst_schedule run of
+       the pacing checks (six setup beats holding swaps in a schedule of
+       3,995 cycles)
    * - R38
      - A record written after an early swap carries the same epoch count as
        those after the absorbed strobe, so its time is ambiguous by one
@@ -494,7 +496,9 @@ before the ECO.
      - The dump arbiter no longer waits for a running command. The
        specification states that a command never delays a dump, with an
        ordering row.
-     - pacing run (no ``SCHEDULE_OVERRUN``, longest schedule)
+     - late_beats run of the pacing checks (a dump offered while an
+       ``ENABLE`` is under way is taken at the next edge, where release 1.0's
+       loop engine takes it two cycles later)
    * - R41
      - The overrun was defined as a schedule running "when the next buffer
        was complete", which reads as the last word of that buffer, 7 cycles
@@ -510,7 +514,12 @@ before the ECO.
        a share of 8 allows 4,004 or 4,005 cycles.
      - medium
      - The share is 6, so a schedule meets at most 6 + 2 beats.
-     - pacing run (largest beats per tile and buffer)
+     - pacing run (a command past the share must stay busy until the
+       shares renew, which fails a share of 7), and the pacing checks: the
+       beat monitor fails any of their runs in which a running tile takes a
+       seventh beat in a buffer, the late_beats run has 2 beats in the last
+       two cycles before a buffer start and 6 after it, and the
+       worst_schedule run has 6 beats holding one tile's swaps
    * - R43
      - Software re-tasking a channel counted two buffers from the disable's
        write. A disable that waited completes just after a buffer start,
@@ -533,7 +542,10 @@ before the ECO.
      - Defined by ``CHANNEL_ENABLE`` now or at the last renewal, which
        changes when an ``ENABLE`` completes. The count saturates at 15 and
        runs for every tile for simplicity.
-     - pacing run
+     - every run, in part: the bench requires commands into a tile with no
+       running channel to complete within 200 cycles, and commands past the
+       share of a tile with one to wait. A tile still paced after its last
+       channel is disabled, and the saturation at 15, are in no run
    * - R46
      - The ordering table had no row for a renewal meeting a share check,
        or a buffer start on the 4,096th cycle, and left out the timed
@@ -541,14 +553,18 @@ before the ECO.
      - low
      - Rows added and the existing row corrected. The share check is
        registered, and the row for a check in the renewal cycle says so.
-     - pacing run (renewal after a pause, ``rst_n`` while waiting)
+     - pacing run (the renewal 4,096 cycles after the last one in a stopped
+       stream, ``rst_n`` while a command waits). A share check in the
+       renewal cycle and a buffer start on the 4,096th cycle are in no run
    * - R47
      - "Software that sends at most 8 beats never waits" cannot be met from
        ``BUFFER_COUNT``, and a waiting command blocks commands to every
        tile.
      - low
      - Claims restated as limits, and the blocking stated.
-     - pacing run (back-to-back commands into one tile and into all four)
+     - pacing run (back-to-back commands into one tile and into all four),
+       regmap run (SLVERR for a command written while another is busy, one
+       that does not wait for a share)
    * - R48
      - The documented start sequence has 10 beats, so its ``ENABLE`` waits
        and then completes across a step of ``BUFFER_COUNT``.
@@ -563,13 +579,16 @@ before the ECO.
      - low
      - A tolerance of 225 ppm is stated, and the timed renewal is said
        never to act while a schedule runs.
-     - none
+     - worst_schedule run of the pacing checks (sample clock 225 ppm fast,
+       longest schedule 3,995 of 4,003 cycles). The timed renewal during a
+       schedule is in no run
    * - R50
      - The setup data copy during an AXI reset, and the start of the
        4,096-cycle count after ``rst_n``, were not stated.
      - low
      - Both stated.
-     - pacing run (``axi_aresetn`` while a command waits)
+     - pacing run (``axi_aresetn`` while a command waits). The start of the
+       4,096-cycle count at the release of ``rst_n`` is in no run
    * - R51
      - The plan did not record the pacing as an RTL change after release.
      - low
@@ -585,9 +604,10 @@ before the ECO.
      - The specification defines the cycle in which an edge is latched and
        gives the outcome for an edge sampled at the swap's own edge. The
        RTL is unchanged.
-     - early swap run (an edge sampled one ``clk`` edge before the swap).
-       The edge at the swap's own ``clk`` edge was run only outside the
-       committed runs, where it gave the early swap and the absorbed edge
+     - early swap run (an edge sampled one ``clk`` edge before the swap), and
+       strobe_edge run of the pacing checks (edges first sampled at the
+       swap's own ``clk`` edge and at the next one, each an early swap that
+       absorbs it, with the aim seen by the schedule monitor)
 
 Cases that passed: back-to-back commands into one tile and into four, an
 ``ENABLE`` split by a buffer start, a renewal and a beat in one cycle,
