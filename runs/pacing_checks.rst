@@ -118,6 +118,16 @@ the run record "Worst schedule"), and a simulator that cannot be started
 (``SIM=no-such-simulator``) failed every run with ``simulator exit 127`` and
 the missing summaries.
 
+The aims were each seen to fail while they were set. The strobe_edge run's
+first aim, one cycle early, gave an edge sampled one before the record
+(``STATUS after an early swap that absorbs an aimed strobe reads 00000011,
+expected 00000051`` and ``strobe edge first sampled -1 edges after the early
+swap's edge, aimed at 0``). The late_beats run's dump aim, with a context
+write that started too early, gave ``no dump offered while a setup command
+was under way``, and the worst_schedule run with tile 3 taken for the last
+served gave ``tile 3's longest schedule had 5 dumps waiting 47 cycles, aimed
+at 5 waiting at least 300``.
+
 The share at the ports
 ----------------------
 
@@ -145,8 +155,16 @@ new case branches with cases generated for the three-lane build only.
 Not checked
 -----------
 
-The four-state simulator runs the checks, and none of the new runs was run in
-Verilator. The early_swap run fails in the four-state simulator on
+The four-state simulator runs the checks. The four runs were also built by
+hand in Verilator with the monitors (the testbench README's command with the
+three files of the pacing checks added, a build of 12 to 20 minutes on a
+shared machine) at ``686db51``, and passed there, with tile 0's worst
+schedule again 3,995 cycles. There the late_beats run's first dump aim, a
+single context write, started a cycle before the dump and was over when the
+dump was offered, so the aim now uses an ENABLE, whose two beats cover
+either phase of the AXI clock. The absorbed-edge flag check of the
+strobe_edge run came later and ran only in the four-state simulator. The
+early_swap run fails in the four-state simulator on
 ``dd62952`` already (``record of channel 10, dump 1 written twice (epochs 19
 and 0)``), while it passes in the sign-off's Verilator build. That was not
 examined here. The aims are set from the three-lane build's timing, and each
