@@ -39,21 +39,21 @@ fails the same way.
 Results
 -------
 
-On ``140dc3e`` all four runs pass, in 26 s together with the builds (each
+On ``c6a2e1c`` all four runs pass, in 17 s together with the builds (each
 run compiles the design anew) on a shared machine:
 
 .. code-block:: text
 
-   pacing          PASS (7.8 s)
-   late_beats      PASS (3.0 s)
+   pacing          PASS (5.0 s)
+   late_beats      PASS (2.2 s)
        late_beats dump under a command taken after 1 cycle
        late_beats aim hit: 1 cases, at most 6 swap cycles of a schedule held by setup beats, 0 of them by beats taken before it began
-   strobe_edge     PASS (11.0 s)
+   strobe_edge     PASS (6.8 s)
        strobe_edge aim hit at offset 0
        strobe_edge aim hit at offset 1
-   worst_schedule  PASS (3.8 s)
+   worst_schedule  PASS (3.0 s)
        worst_schedule tile 0 schedule 3995 of 4003 cycles
-   PACING CHECKS PASS: 4 runs, 26 s
+   PACING CHECKS PASS: 4 runs, 17 s
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,9 @@ run compiles the design anew) on a shared machine:
 Failures on bad inputs
 ----------------------
 
-The checks were run on scratch copies of the RTL that the make target writes
-under ``build/`` (never into ``rtl/``):
+The checks were run on ``686db51`` on scratch copies of the RTL that the
+make target writes under ``build/`` (never into ``rtl/``), with ``SIM`` set
+to two threads while another build ran:
 
 .. code-block:: sh
 
@@ -140,6 +141,12 @@ share of 6 beats complete before the shares renewed`` and the channels run
 twice, with the bench of ``c2f9080`` as well as with this one (four-state
 simulator). That check sees the share only where the driver's timing makes a
 seventh beat wait, so the monitor's count is the direct check.
+
+The sign-off's design and bench checks pass on ``c6a2e1c`` (``signoff run
+signoff/tracker.toml --only design,bench -j 4 --out build/so_bench``: design
+14 of 14, bench 16 of 16, the twelve runs 59 s together on a shared
+machine), and CI runs the pacing checks as the step ``pacing_checks``, about
+30 s beside the other steps. CI as a whole was not run.
 
 Changes to the bench
 --------------------

@@ -7,8 +7,8 @@ overrun on it (Data flow and rates in the design plan, Setup pacing in the
 interface specification). The ``worst_schedule`` run of the pacing checks
 builds that schedule as far as the testbench can, and the schedule monitor
 measures each of its parts. The figures below come from ``make
-pacing-checks`` on ``140dc3e`` (three-lane build, four-state simulator), and
-were the same at ``aa8a89a``.
+pacing-checks`` on ``c6a2e1c`` (three-lane build, four-state simulator), and
+were the same at ``aa8a89a`` and in Verilator at ``686db51``.
 
 How the run builds it
 ---------------------
