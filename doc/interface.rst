@@ -743,7 +743,9 @@ and the worst schedule keeps 8 cycles of the shortest buffer period in hand
 (see Data flow and rates in the Marowijne-TRK design plan). The loop engine
 therefore paces setup commands, so that no sequence of register accesses can
 make a tile's schedule overrun while the sample stream and the epoch strobe
-are within their specification.
+are within their specification. The plan's derivation of that worst schedule
+adds up to 4,007 cycles with the delays that the RTL has, so the claim rests
+on the longest schedule that can be built (3,995 cycles) and is not proved.
 
 - Beats. A context write (target 0) is one beat into the tile of channel
   ``g``, a loop state write (target 1) is none, an ``ENABLE`` that enables is

@@ -112,7 +112,18 @@ before it begins. A command under way no longer holds a dump back, so beats
 are the only cost of setup traffic. The worst schedule is then
 3,995 + 8 = 4,003 cycles, the shortest buffer period, with no cycle in hand,
 and no register access can lengthen it. Any later change that adds a cycle to
-a pass makes it overrun. A command waits at most 4,096 cycles for a share (the
+a pass makes it overrun. Measured on the RTL, this derivation is not a bound
+(Worst schedule, in the run records). A wait behind three dumps takes 64
+cycles rather than 63, because the dump port grants in the cycle after a dump
+is offered, a five-pass schedule without dumps takes 3,596 cycles, and the
+two beats taken just before a buffer start hold nothing. The terms then add
+up to 3,596 + 5 x (64 + 14 + 3) + 6 = 4,007 cycles, four over the period.
+The sum is not reached, because the tile served last falls 64 cycles a pass
+behind the others and its update beats can then meet its swap only in the
+first pass, and the longest schedule that the testbench can build is 3,995
+cycles. That argument is not proved, so the claim that no register access
+can make a schedule overrun rests on it. A change that restores a proved
+margin changes the function and needs a release of its own. A command waits at most 4,096 cycles for a share (the
 renewal also comes 4,096 cycles after the last one when no buffer starts), so
 the completion bound of a command rises from 200 cycles to 4,300.
 The workload test of the testbench, with all 20 channels running, measures
