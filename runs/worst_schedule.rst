@@ -8,7 +8,11 @@ interface specification). The ``worst_schedule`` run of the pacing checks
 builds that schedule as far as the testbench can, and the schedule monitor
 measures each of its parts. The figures below come from ``make
 pacing-checks`` on ``c6a2e1c`` (three-lane build, four-state simulator), and
-were the same at ``aa8a89a`` and in Verilator at ``686db51``.
+were the same at ``aa8a89a`` and in Verilator at ``686db51``. Those
+four-state runs had the bench's clocks rounded to the cell models' 10 ps
+(a sample clock of 16,280 ps), because the bench did not yet set its own
+timescale. The run at ``c290088``, with the bench at 1 ps and the sample
+clock at 16,288 ps, gave the same schedules in every tile.
 
 How the run builds it
 ---------------------
