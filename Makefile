@@ -436,3 +436,25 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --power $(SIGNOFF_OUT)/$(TOP)/power \
 	  --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
 	  --tile-report $(SIGNOFF_OUT)/$(TILE)/report.json --output $(POWER_BREAKDOWN)/$(TOP).txt
+
+# Layouts against release 1.1
+# Builds both levels of release 1.1 from that commit's own sources and make
+# file, in a detached work tree of this repository under build/, and compares
+# its layouts and views with those of this tree's build: DEF, netlists, LEF
+# and timing views byte for byte, GDS shape by shape. Run make tile top (or
+# make signoff) first, at the same NUM_CORES, since the flow repeats exactly
+# only at a fixed thread count.
+REFERENCE_COMMIT ?= c2f9080
+REFERENCE_BUILD  ?= $(BUILD)/release-1.1
+.PHONY: compare-release
+compare-release:
+	rm -rf $(REFERENCE_BUILD)
+	git -C $(PROJECT) worktree prune
+	mkdir -p $(REFERENCE_BUILD)
+	git -C $(PROJECT) worktree add --detach $(REFERENCE_BUILD)/source $(REFERENCE_COMMIT)
+	status=0; \
+	$(MAKE) -C $(REFERENCE_BUILD)/source tile top BUILD=$(REFERENCE_BUILD) NUM_CORES=$(NUM_CORES) \
+	  > $(REFERENCE_BUILD)/build.log 2>&1 || { tail -20 $(REFERENCE_BUILD)/build.log; status=1; }; \
+	git -C $(PROJECT) worktree remove --force $(REFERENCE_BUILD)/source; \
+	test $$status = 0
+	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(BUILD)
