@@ -18,6 +18,11 @@ Releases
    * - release
      - commit
      - signed off by
+   * - 1.1.1
+     - ``4cfd427``
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
+       commit; the layouts of release 1.1 (``make compare-release``), with
+       the testbench, CI and records changed (release_1_1_1_signoff.rst)
    * - 1.0
      - ``4af0fb8``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at
@@ -369,4 +374,46 @@ Run table
      - 0 (DRC deck: 0)
      - figures equal to top-17; 83,609 cells over both levels, IR 0.100%
      - release_1_1_signoff.rst
-
+   * - tile-15
+     - tile
+     - whole sign-off with --record at 6457b3e on a rebuild of release
+       1.1's tile, with the testbench of release 1.1.1
+     - +0.668 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - layout equal to release 1.1's; figures equal to tile-13
+     - release_1_1_1_signoff.rst
+   * - top-19
+     - top
+     - whole sign-off with --record at 4cfd427 on a rebuild at 6457b3e of
+       release 1.1's ECO layout, with the testbench of release 1.1.1
+     - +0.753 (sign-off)
+     - 0.00
+     - +0.039 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - layout equal to release 1.1's; figures equal to top-17
+     - release_1_1_1_signoff.rst
+   * - tile-16
+     - tile
+     - release: make signoff from an empty build at 4cfd427
+     - +0.668 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to tile-15; layout equal to release 1.1's
+     - release_1_1_1_signoff.rst
+   * - top-20
+     - top
+     - release: make signoff from an empty build at 4cfd427 (release 1.0's
+       top rebuilt from 4af0fb8, then the ECO)
+     - +0.753 (sign-off)
+     - 0.00
+     - +0.039 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to top-19; 83,609 cells over both levels, IR 0.100%; layout equal to release 1.1's
+     - release_1_1_1_signoff.rst

@@ -139,11 +139,43 @@ uncovered branches are the same two as before, a schedule report that waits
 for an idle dump port and a front step of the loop engine that waits for its
 next beat.
 
+Release 1.1.1 runs
+------------------
+
+The testbench did not change after ``ee0a70f``. On the machine of the
+release 1.1.1 runs (an Intel Xeon at 2.0 GHz, 15 cores) the twelve runs
+took longer than in the table above, with the same core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - the twelve runs
+     - early_swap
+   * - whole sign-off with ``--record`` at ``6457b3e``, ``-j 14``, the
+       runs beside the other checks (``rtl_simulation_s``)
+     - 66.3 s
+     - 26.9 s
+   * - the same build's runs one after another on the otherwise idle
+       machine (processor time that Verilator prints)
+     - 64.5 s
+     - 23.7 s
+   * - release run at ``4cfd427`` (``rtl_simulation_s``)
+     - 62.1 s
+     - 20.8 s
+
+That is about 21,000 core cycles a second. The eleven runs besides
+early_swap hold 850,314 core cycles and took 40.7 s one after another, so
+on this machine the 40 s would be missed even with no early_swap run. The
+tile's three runs took 12.0 s in its record run. Each run's time is in the
+testbench's description (Run time).
+
 Not reached
 -----------
 
 The runs stay above the 40 s that the sign-off command asks for, at 44 s
-to 59 s in three sign-off runs. The four bank ages of the early_swap run
+to 59 s in three sign-off runs at ``ee0a70f`` and the commits before it,
+and at 65 s to 66 s on the release 1.1.1 runs' machine. The four bank ages of the early_swap run
 alone are about 466,000 core cycles, 15 s to 23 s at the speeds measured
 here, and the other runs are set by the buffers in
 which their channels dump. Below 40 s a case would have to go, or a run
