@@ -3,7 +3,7 @@ Functional ECO of release 1.1
 
 Release 1.1 paces setup commands in the loop engine (Setup pacing in the
 Tracker interface specification). The change touches only the top's loop
-engine, so we carried it into the routed top of release 1.0 instead of running
+engine, so it was carried into the routed top of release 1.0 instead of running
 the flow again. ``make top`` now does this in three steps:
 
 1. ``make top-start`` rebuilds release 1.0's top from commit ``4af0fb8``, with

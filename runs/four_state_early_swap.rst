@@ -3,7 +3,7 @@ Early swap run in the four-state simulator
 
 The early_swap run of the testbench failed in the four-state simulator from
 ``dd62952`` on, with ``record of channel 10, dump 1 written twice (epochs 19
-and 0)``, while it passed in Verilator. We reproduced it at ``c9049d1`` with
+and 0)``, while it passed in Verilator. It was reproduced at ``c9049d1`` with
 the file list of ``make pacing-checks`` (the RTL, then the kit models, then
 the bench), four threads and seed 1. The other eleven runs of
 ``design.json`` passed there. The design is not at fault, and two faults of
@@ -27,13 +27,13 @@ buffer 1 (``buffer_start[0]``), at cycle 4,065 rather than 4,066, and the
 gap grows by about a cycle a buffer (48 cycles by the aimed strobe at word
 27,648).
 
-With the same clocks the two simulators agree cycle for cycle. We logged
-every buffer start, strobe edge, bank swap and first record word with a
-probe bound into the bench outside the repository. The four-state simulator
-with the bench at 1 ps gives exactly Verilator's log, and Verilator with
+With the same clocks the two simulators agree cycle for cycle. A probe
+bound into the bench outside the repository logged every buffer start,
+strobe edge, bank swap and first record word. The four-state simulator with
+the bench at 1 ps gives exactly Verilator's log, and Verilator with
 ``+period_ns=8.34 +sample_ps=16300`` gives exactly the four-state failure,
 with the same six failure lines and times. No unknown value, race or model
-difference is involved. Our Verilator build for this took the kit models in
+difference is involved. The Verilator build for this took the kit models in
 the same order as the four-state list, beside the probe, and not the
 sign-off's models.
 
@@ -145,7 +145,7 @@ items, twelve runs with ``BENCH PASS``, 110 s with the build), and its
 early_swap run printed the same lines as the four-state run above. The
 twelve runs at ``e9e99e4`` took 1 to 12 s each in the four-state
 simulator on four threads. Since the timescale also changes the clocks of
-``make pacing-checks``, we ran it again: ``PACING CHECKS PASS: 4 runs, 14
+``make pacing-checks``, it was run again: ``PACING CHECKS PASS: 4 runs, 14
 s``, with tile 0's worst schedule still 3,995 cycles. The earlier four-state
 figures of the pacing checks were made with the rounded clocks.
 

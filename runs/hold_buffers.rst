@@ -3,8 +3,8 @@ Hold buffers of release 1.1
 
 Release 1.1's tile carries 1,743 hold buffers and its top 615. The repair
 puts them in after the clock tree and again after global routing, each time
-against a margin of 0.1 ns (``HOLD_SLACK_MARGIN``). Before we try to win any
-of them back we need to know which endpoints they serve, which mode and
+against a margin of 0.1 ns (``HOLD_SLACK_MARGIN``). Before any of them can
+be won back, a recovery needs to know which endpoints they serve, which mode and
 corner asked for them, and how far those endpoints stood from the margin
 before the repair. This census gives those figures. It changed no layout.
 

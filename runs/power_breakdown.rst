@@ -3,7 +3,7 @@ Workload power breakdown
 
 Release 1.1 signs off at 23.28 mW for the correlator tile and 108.8 mW for
 the tracker, in which each of the four tiles counts at the tile's own
-23.28 mW. To plan power recovery we need to know where that power goes, so
+23.28 mW. A plan for power recovery needs to know where that power goes, so
 this record splits the signed-off power of both levels by kind of cell and by
 RTL unit. Nothing was rebuilt. The breakdown only reads the sign-off outputs
 and the routed netlists, and no layout, RTL or constraint changed.
