@@ -458,3 +458,18 @@ compare-release:
 	git -C $(PROJECT) worktree remove --force $(REFERENCE_BUILD)/source; \
 	test $$status = 0
 	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(BUILD)
+
+# Clock gate duty
+# The workload run of the testbench with scripts/benches/gate_duty.sv bound into
+# every clock gate, which counts the clk cycles with the gate's enable high.
+GATE_DUTY ?= $(BUILD)/gate-duty
+GATE_DUTY_TEST ?= workload
+.PHONY: gate-duty
+gate-duty:
+	rm -rf $(GATE_DUTY)
+	mkdir -p $(GATE_DUTY)
+	printf '%s\n' -DFUNCTIONAL $(TOP_RTL) $(sort $(KIT_MODELS)) tb/tracker_tb.sv scripts/benches/gate_duty.sv \
+	  > $(GATE_DUTY)/files.f
+	$(call bench_sim,$(GATE_DUTY)/files.f,tracker_tb,+test=$(GATE_DUTY_TEST) +period_ns=8.333,$(GATE_DUTY)/run.log) \
+	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
+	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
