@@ -124,3 +124,46 @@ comma := ,
 # A testbench run in the simulator, in four states, from the repository root
 # $(call bench_sim,FILE_LIST,TOP,PLUSARGS,LOG)
 bench_sim = $(SIM) -f $(1) -nospecify --timescale 1ns/1ps --top $(2) --seed 1 $(3) > $(4) 2>&1
+
+# Register equivalence to an earlier release
+# $(call register_equivalence,LEVEL,DESIGN_JSON,LIBERTY,CLOCKS,BLACKBOXES,JOB_LINE)
+# The reference is the RTL of REGISTER_REFERENCE and the candidate this tree's
+# synthesized netlist. Registers are paired one to one and compared from the
+# first cycle, and a clock gate may stand for the enable of its flops, so a pass
+# shows that every register takes the same value in every cycle as before.
+define register_equivalence
+	rm -rf $(BUILD)/$(1)/register-equivalence
+	mkdir -p $(BUILD)/$(1)/register-equivalence/inputs $(BUILD)/$(1)/register-equivalence/reference
+	git -C $(PROJECT) archive $(REGISTER_REFERENCE) rtl designs design.json \
+	  | tar -x -C $(BUILD)/$(1)/register-equivalence/reference
+	cd $(BUILD)/$(1)/register-equivalence/reference && \
+	  $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  --findings ../inputs/reference.found -o ../inputs/reference.v \
+	  $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2)) \
+	  > ../reference.log 2>&1 || (tail -20 ../reference.log; exit 1)
+	cp $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/register-equivalence/inputs/netlist.v
+	cp -r $(BUILD)/$(1)/synthesis/stages $(BUILD)/$(1)/register-equivalence/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(3)))]" \
+	  "registers: paired" \
+	  "mode: strict" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock_gates: as_enables" \
+	  "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" \
+	  "constants: {scan_en: 0}" \
+	  $(if $(6),"$(6)") \
+	  "hints: ['inputs/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(NUM_CORES)" \
+	  > $(BUILD)/$(1)/register-equivalence/job.yaml
+	cd $$(realpath $(BUILD)/$(1)/register-equivalence) && \
+	  $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1; \
+	  status=$$?; tail -1 equivalence.log; \
+	  if [ $$status -ne 0 ]; then echo "register equivalence of $(1): exit $$status"; exit 1; fi
+endef
