@@ -473,3 +473,17 @@ gate-duty:
 	$(call bench_sim,$(GATE_DUTY)/files.f,tracker_tb,+test=$(GATE_DUTY_TEST) +period_ns=8.333,$(GATE_DUTY)/run.log) \
 	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
 	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
+
+# Registers against release 1.1.1
+# Proves that every register of this tree's synthesized netlist takes the same
+# value in every cycle as the same register of release 1.1.1's RTL, with each
+# clock gate read as the enable of its flops. The top's tiles are boxes.
+REGISTER_REFERENCE ?= 4cfd427
+.PHONY: register-equivalence tile-register-equivalence top-register-equivalence
+register-equivalence: tile-register-equivalence top-register-equivalence
+
+tile-register-equivalence: $(TILE_BUILD)/synth.v
+	$(call register_equivalence,$(TILE),designs/$(TILE).json,$(TILE_LIBERTY),clk)
+
+top-register-equivalence: $(TOP_BUILD)/synth.v
+	$(call register_equivalence,$(TOP),design.json,$(TOP_LIBERTY),clk sample_clk,$(TILE),control_rule: off)
