@@ -474,16 +474,17 @@ gate-duty:
 	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
 	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
 
-# Registers against release 1.1.1
-# Proves that every register of this tree's synthesized netlist takes the same
-# value in every cycle as the same register of release 1.1.1's RTL, with each
-# clock gate read as the enable of its flops. The top's tiles are boxes.
-REGISTER_REFERENCE ?= 4cfd427
-.PHONY: register-equivalence tile-register-equivalence top-register-equivalence
-register-equivalence: tile-register-equivalence top-register-equivalence
+# Equivalence to release 1.1.1
+# The tile's synthesized netlist is proved register by register against release
+# 1.1.1's RTL, so every register takes the same value in every cycle, with each
+# clock gate read as the enable of its flops. The top is proved at its ports
+# from a reset of every domain, with the tiles as boxes.
+RELEASE_REFERENCE ?= 4cfd427
+.PHONY: release-equivalence tile-release-equivalence top-release-equivalence
+release-equivalence: tile-release-equivalence top-release-equivalence
 
-tile-register-equivalence: $(TILE_BUILD)/synth.v
-	$(call register_equivalence,$(TILE),designs/$(TILE).json,$(TILE_LIBERTY),clk)
+tile-release-equivalence: $(TILE_BUILD)/synth.v
+	$(call release_equivalence,$(TILE),designs/$(TILE).json,$(TILE_LIBERTY),clk,,registers)
 
-top-register-equivalence: $(TOP_BUILD)/synth.v
-	$(call register_equivalence,$(TOP),design.json,$(TOP_LIBERTY),clk sample_clk,$(TILE),control_rule: off)
+top-release-equivalence: $(TOP_BUILD)/synth.v
+	$(call release_equivalence,$(TOP),design.json,$(TOP_LIBERTY),clk sample_clk,$(TILE),ports)
