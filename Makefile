@@ -437,27 +437,36 @@ power-breakdown:
 	  --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
 	  --tile-report $(SIGNOFF_OUT)/$(TILE)/report.json --output $(POWER_BREAKDOWN)/$(TOP).txt
 
-# Layouts against release 1.1
-# Builds both levels of release 1.1 from that commit's own sources and make
-# file, in a detached work tree of this repository under build/, and compares
-# its layouts and views with those of this tree's build: DEF, netlists, LEF
-# and timing views byte for byte, GDS shape by shape. Run make tile top (or
-# make signoff) first, at the same NUM_CORES, since the flow repeats exactly
-# only at a fixed thread count.
+# Release 1.1.1 against release 1.1
+# Builds both levels of release 1.1.1 and of release 1.1 from their commits'
+# own sources and make files, each in a detached work tree of this repository
+# under build/, and compares the layouts and views: DEF, netlists, LEF and
+# timing views byte for byte, GDS shape by shape. Release 1.1.1 changed no
+# layout, so the two must be equal. The flow repeats exactly only at a fixed
+# thread count, so both builds run at the same NUM_CORES.
 REFERENCE_COMMIT ?= c2f9080
 REFERENCE_BUILD  ?= $(BUILD)/release-1.1
+CANDIDATE_COMMIT ?= 4cfd427
+CANDIDATE_BUILD  ?= $(BUILD)/release-1.1.1
+
+# $(call release_build,COMMIT,FOLDER)
+define release_build
+	rm -rf $(2)
+	git -C $(PROJECT) worktree prune
+	mkdir -p $(2)
+	git -C $(PROJECT) worktree add --detach $(2)/source $(1)
+	status=0; \
+	$(MAKE) -C $(2)/source tile top BUILD=$(2) NUM_CORES=$(NUM_CORES) \
+	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; status=1; }; \
+	git -C $(PROJECT) worktree remove --force $(2)/source; \
+	test $$status = 0
+endef
+
 .PHONY: compare-release
 compare-release:
-	rm -rf $(REFERENCE_BUILD)
-	git -C $(PROJECT) worktree prune
-	mkdir -p $(REFERENCE_BUILD)
-	git -C $(PROJECT) worktree add --detach $(REFERENCE_BUILD)/source $(REFERENCE_COMMIT)
-	status=0; \
-	$(MAKE) -C $(REFERENCE_BUILD)/source tile top BUILD=$(REFERENCE_BUILD) NUM_CORES=$(NUM_CORES) \
-	  > $(REFERENCE_BUILD)/build.log 2>&1 || { tail -20 $(REFERENCE_BUILD)/build.log; status=1; }; \
-	git -C $(PROJECT) worktree remove --force $(REFERENCE_BUILD)/source; \
-	test $$status = 0
-	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(BUILD)
+	$(call release_build,$(REFERENCE_COMMIT),$(REFERENCE_BUILD))
+	$(call release_build,$(CANDIDATE_COMMIT),$(CANDIDATE_BUILD))
+	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(CANDIDATE_BUILD)
 
 # Clock gate duty
 # The workload run of the testbench with scripts/benches/gate_duty.sv bound into
