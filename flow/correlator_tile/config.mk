@@ -65,6 +65,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 
+# SRAM clocks
+# The SRAM clock pins leave the tree before it is built and join it again
+# 0.8 ns (late arrivals, slow corner) ahead of the registers that feed them,
+# which covers the SRAMs' hold time. The tile's tree is too shallow for that,
+# so one buffer stage below the root delays every register alike.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/sram_clock_detach.tcl
+export SRAM_CLOCK_LEAD        = 0.8
+export SRAM_CLOCK_STAGES      = 1
+
 # Hold into the SRAM inputs needs a margin of 0.1 ns at the fast corner.
 export HOLD_SLACK_MARGIN      = 0.1
 

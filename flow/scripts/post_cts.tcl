@@ -6,6 +6,11 @@ source $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# SRAM clocks onto the register tree, ahead of timing repair
+if { [info exists ::sram_clock_pins] } {
+  source [file join [file dirname [info script]] sram_clock_lead.tcl]
+}
+
 # Small gated branches
 # A clock gate with ten registers or fewer can be left without a tree, so each
 # such branch gets a buffer here.
