@@ -41,3 +41,5 @@ utl::info FLW 932 "Buffered $added bare port nets."
 
 detailed_placement
 global_route -end_incremental
+
+source [file join [file dirname [info script]] hold_report.tcl]
