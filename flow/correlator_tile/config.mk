@@ -74,8 +74,14 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/sram_clock_detach.tcl
 export SRAM_CLOCK_LEAD        = 0.8
 export SRAM_CLOCK_STAGES      = 1
 
-# Hold into the SRAM inputs needs a margin of 0.1 ns at the fast corner.
-export HOLD_SLACK_MARGIN      = 0.1
+# Hold margin
+# The sign-off's extracted hold at the fast corner came out below the
+# repair's own slack after global routing by up to 0.073 ns at SRAM inputs,
+# 0.041 ns register to register, 0.038 ns at ports and 0.032 ns on scan shift
+# paths, over the endpoints that the repair left within 0.15 ns (first tile
+# with the SRAM clock lead, repaired to 0.1 ns). The margin covers the SRAM
+# inputs' difference.
+export HOLD_SLACK_MARGIN      = 0.08
 
 # Routing
 export MIN_ROUTING_LAYER    = Metal2
