@@ -306,9 +306,9 @@ The 512x32 SRAM takes 6.38 to 6.55 ns from clock to data at the slow corner,
 about 7.1 ns with the aging derate, which leaves about 0.9 ns of the 8.083 ns
 budget. Every read data bit therefore goes straight into a flop beside the
 macro, and the macro's clock should arrive at least 0.2 ns before that flop's.
-The 256-word SRAMs take 5.2 ns (5.7 derated). Hold into the SRAM inputs needs
-0.85 to 1.05 ns at the slow corner and 0.34 ns at the fast one, so those paths
-get delay cells. A scan flop's clock to output (0.43 ns aged) and setup
+The 256-word SRAMs take 5.2 ns (5.7 derated). Hold into the SRAM inputs is
+long, so each SRAM is clocked ahead of the registers that feed it (SRAM clock
+lead, below). A scan flop's clock to output (0.43 ns aged) and setup
 (0.37 ns) leave 7.28 ns, and launch and capture clocks derated apart cost up to
 0.3 ns more, so all other pipeline stages are budgeted at 6.8 ns of logic.
 
@@ -317,6 +317,94 @@ Port budgets are fractions of the clock that times each port: samples 7.3 ns
 and the interrupt 3.3 ns (40% of the core clock), and every port 16 ns of 40 ns
 in shift mode. Every tile output comes from a flop and every tile input goes to
 a flop, so the tile's budgets are half a cycle each way.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The kit's Liberty asks for 0.81 to 0.98 ns of hold at an SRAM input at the
+slow corner and 0.29 to 0.38 ns at the fast one, with the slews seen in the
+tile (0.06 and 0.03 ns on the SRAM clock, 0.10 and 0.05 ns on the data). The
+flop that drives an input stands beside the macro, so its clock to output is
+nearly all the data path has. Release 1.1 padded these paths with 1,473 hold
+buffers in the tile and 415 at the top. From release 1.2 each SRAM clock pin
+is taken off the tree before it is built and hung on the register tree after,
+at a point that puts it ahead of the registers that feed it by a designed lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - SRAM inputs
+     - hold needed (ns)
+     - clock to output (ns)
+     - lead needed (ns)
+     - lead available (ns)
+     - setup cost (ns)
+   * - slow
+     - 512x32 and 256x32
+     - 0.89
+     - 0.34
+     - 0.55
+     - 6.50
+     - 0.80
+   * - slow
+     - 256x64
+     - 1.03
+     - 0.34
+     - 0.69
+     - 6.50
+     - 0.80
+   * - fast
+     - 512x32 and 256x32
+     - 0.38
+     - 0.15
+     - 0.23
+     - 7.46
+     - 0.36
+   * - fast
+     - 256x64
+     - 0.43
+     - 0.15
+     - 0.28
+     - 7.46
+     - 0.36
+
+Hold needed is the Liberty hold time of the data and mask pins (the address
+pins ask for a little less) plus the 0.05 ns hold uncertainty. Clock to output
+is that of ``sg13g2_sdfrbp_1`` with a 10 fF load, derated early by 5%. Lead
+needed is the difference, for a flop that drives the pin directly. Lead
+available is the worst setup slack into the SRAM inputs in the sign-off of
+release 1.1.1, which the lead spends one for one. The read paths gain the
+lead, and only their hold at the fast corner (1.74 ns in that sign-off)
+bounds it from the other side.
+
+The lead is set to 0.8 ns at the slow corner, as the flow measures it: the
+mean late clock arrival of the registers that feed the SRAM, aging derate
+included, less that of the SRAM clock pin. The launch and capture clocks of a
+hold check are derated apart over the registers' branch, which takes about
+0.12 ns of that, so about 0.68 ns reaches the check, the need of the 256x64
+SRAM. The same tree gives about 0.36 ns at the fast corner. The read data's
+flop then sees the SRAM clock far more than the 0.2 ns ahead that the read
+path needs.
+
+The tile's tree is about 1.0 ns deep at the slow corner, and the deepest tap
+that serves its SRAMs, the net below the root, gives only about 0.58 ns. A
+buffer stage on the registers' side of that net delays every register of the
+tile alike, and the SRAMs, each through an inverter beside its clock pin,
+then lead by 0.80 to 0.82 ns. The tile's insertion delay rises from 1.03 to
+1.24 ns (mean at the slow corner, in sign-off).
+
+Hold margin
+~~~~~~~~~~~
+
+The repair aims at a hold margin above zero, because its estimates of the
+wires after global routing are not the sign-off's extraction. The margin is
+set from the difference between the repair's own slack of an endpoint and the
+sign-off's, over the endpoints that the repair leaves near the margin, taken
+by class. In the tile at the fast corner the sign-off read up to 0.073 ns
+less at SRAM inputs and at most 0.041 ns less in the other classes (register
+to register, ports and scan shift paths), both in a layout repaired to 0.1 ns
+and in one repaired to 0.08 ns, so the tile's margin is 0.08 ns.
 
 Partitions and floorplan
 ------------------------
