@@ -417,3 +417,14 @@ Run table
      - 0 (DRC deck: 0)
      - figures equal to top-19; 83,609 cells over both levels, IR 0.100%; layout equal to release 1.1's
      - release_1_1_1_signoff.rst
+   * - tile-17
+     - tile
+     - GDS at 955ebc5, with the SRAM clock lead and a hold margin of
+       0.08 ns; sign-off's slack, electrical and clocks checks only
+     - +1.113 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - n/a
+     - n/a
+     - 389 hold buffers (1,743 in tile-16), 21,362 cells without fill
+     - sram_clock_lead.rst
