@@ -13,7 +13,8 @@ foreach corner [sta::corners] {
     if { [llength [get_ports -quiet $endpoint]] > 0 || [llength [get_ports -quiet $startpoint]] > 0 } {
       set class port
     } elseif { [[[sta::sta_to_db_pin [get_property $path endpoint]] getInst] isBlock] } {
-      set class sram
+      set master_name [[[[sta::sta_to_db_pin [get_property $path endpoint]] getInst] getMaster] getName]
+      set class [expr { [string match RM_IHPSG13_* $master_name] ? "sram" : "block" }]
     } elseif { [string match */SCD $endpoint] } {
       set class scan
     } else {
