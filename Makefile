@@ -110,19 +110,15 @@ tile-equivalence: $(TILE_BUILD)/placed_equivalence.v
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/placed_equivalence.v,$(TILE_LIBERTY),clk)
 
 # Tracker top level
-# Release 1.1 is release 1.0's routed top with a functional ECO, so the top's
-# layout is the eco variant. The base variant is a full flow run of the
-# current RTL, kept for comparison.
 TOP_RTL     := $(call design_files,design.json)
 TOP_BUILD   := $(BUILD)/$(TOP)
-TOP_RESULTS := $(call results,$(TOP),eco)
-TOP_FLOW_RESULTS := $(call results,$(TOP))
+TOP_RESULTS := $(call results,$(TOP))
 TOP_SRAMS   := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_LIBERTY := $(CELL_LIB) $(foreach sram,$(TOP_SRAMS),$(call sram_lib,$(sram))) $(TILE_BUILD)/$(TILE)_slow.lib
 TOP_LEFS    := $(foreach sram,$(TOP_SRAMS),$(call sram_lef,$(sram))) $(TILE_BUILD)/$(TILE).lef
 
-.PHONY: top-synth $(addprefix top-,$(STAGES) place finish) top-abstract top-start top-eco
-top: top-eco
+.PHONY: top-synth $(addprefix top-,$(STAGES) place finish) top-abstract
+top: top-finish
 
 top-synth: $(TOP_BUILD)/synth.v
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) constraints/grade.tcl tools/synth.tcl $(TILE_BUILD)/$(TILE)_slow.lib
@@ -138,49 +134,11 @@ $(addprefix top-,$(STAGES) place): top-%: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 
 top-finish: $(TOP_BUILD)/synth.v $(TILE_HANDOFF)
 	$(call layout,$(TOP),$(TOP_SDC),finish)
-
-# Release 1.0 top
-# The ECO starts from release 1.0's routed top, rebuilt here from that commit's
-# own sources and make file, on the tile built from this tree. The tile's RTL
-# and flow are the same in both releases.
-TOP_START_COMMIT  := 4af0fb8
-TOP_START         := $(BUILD)/release-1.0
-TOP_START_RESULTS := $(TOP_START)/$(TOP)/results/ihp-sg13g2/$(TOP)/base
-TOP_START_REPORTS := $(TOP_START)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base
-
-top-start: $(TOP_START)/$(TOP)/final.def
-$(TOP_START)/$(TOP)/final.def: $(TILE_HANDOFF)
-	rm -rf $(TOP_START)
-	mkdir -p $(TOP_START)/source
-	git -C $(PROJECT) archive $(TOP_START_COMMIT) | tar -x -C $(TOP_START)/source
-	ln -s $(TILE_BUILD) $(TOP_START)/$(TILE)
-	$(MAKE) -C $(TOP_START)/source top BUILD=$(TOP_START) NUM_CORES=$(NUM_CORES)
-
-# Functional ECO of release 1.1
-# The patch is computed from the new RTL's synthesized netlist and the routed
-# netlist of release 1.0, and applied by flow/eco/functional.tcl in the eco
-# variant. The report and GDS steps then run as in the flow.
-TOP_ECO_BUILD := $(TOP_BUILD)/eco
-top-eco: $(TOP_BUILD)/synth.v top-start
-	rm -rf $(TOP_RESULTS) $(TOP_ECO_BUILD)
-	mkdir -p $(TOP_RESULTS) $(TOP_ECO_BUILD) $(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/eco
-	python3 scripts/eco_patch.py --new $(TOP_BUILD)/synth.v --routed $(TOP_START_RESULTS)/6_final.v \
-	  --liberty $(TOP_LIBERTY) --tcl $(TOP_ECO_BUILD)/patch.tcl --report $(TOP_ECO_BUILD)/patch.txt \
-	  > $(TOP_ECO_BUILD)/patch.log 2>&1 || (tail -20 $(TOP_ECO_BUILD)/patch.log; exit 1)
-	cp $(TOP_START_RESULTS)/6_final.odb $(TOP_RESULTS)/eco_start.odb
-	cp $(TOP_START_RESULTS)/6_final.sdc $(TOP_RESULTS)/eco_start.sdc
-	cp $(TOP_START)/$(TOP)/final.def $(TOP_ECO_BUILD)/start.def
-	$(call layout,$(TOP),$(TOP_SDC),run RUN_SCRIPT=$(PROJECT)/flow/eco/functional.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=eco_start ECO_PATCH=$(TOP_ECO_BUILD)/patch.tcl \
-	  ECO_SCAN_REPORT_IN=$(TOP_START_REPORTS)/scan_chains.txt \
-	  ECO_SCAN_REPORT_OUT=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/eco/scan_chains.txt,eco)
-	test -s $(TOP_RESULTS)/6_1_fill.odb
-	$(call layout,$(TOP),$(TOP_SDC),do-6_report do-gds,eco)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
-# Equivalence of the ECO netlist to the RTL
+# Equivalence of the routed top to the RTL
 # The scan outputs are taken off a copy of the netlist, as for the tile.
 .PHONY: top-equivalence
 top-equivalence: $(TOP_BUILD)/final.v
@@ -190,7 +148,7 @@ top-equivalence: $(TOP_BUILD)/final.v
 
 # Routed top timing views
 TOP_VIEWS := $(foreach corner,slow typ fast,$(TOP_BUILD)/$(TOP)_$(corner).lib)
-top-abstract: top-eco
+top-abstract: top-finish
 	$(MAKE) $(TOP_VIEWS)
 
 $(TOP_VIEWS): $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_RESULTS)/6_final.odb $(TILE_BUILD)/$(TILE)_%.lib
@@ -211,7 +169,7 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_CORES ?= 14
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TOP_START) $(HANDOFF)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(HANDOFF)
 	$(MAKE) tile
 	$(MAKE) top
 	status=0; \
@@ -234,7 +192,7 @@ tile-placement-checks:
 	  $(call pnr_run,flow/scripts/placement_checks.tcl,$(TILE_BUILD)/placement_checks.log)
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(TOP_START)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 
 # Pacing checks
 # The testbench with the beat and schedule monitors bound into the RTL, in the
@@ -243,6 +201,7 @@ clean:
 # RTL with a share of 7 beats, and PACING_RTL=release-1.0 on one with the loop
 # engine of release 1.0. Both must fail.
 PACING_RTL   ?=
+RELEASE_1_0_COMMIT := 4af0fb8
 PACING_BUILD := $(BUILD)/pacing-checks$(if $(PACING_RTL),-$(PACING_RTL))
 PACING_RUNS  := pacing late_beats strobe_edge worst_schedule
 PACING_LIMIT ?= 300
@@ -269,8 +228,8 @@ ifeq ($(PACING_RTL),share7)
 	sed -i "s/SETUP_SHARE = 4'd6;/SETUP_SHARE = 4'd7;/" $(PACING_BUILD)/rtl/loop_engine.sv
 	grep -q "SETUP_SHARE = 4'd7;" $(PACING_BUILD)/rtl/loop_engine.sv
 else ifeq ($(PACING_RTL),release-1.0)
-	git show $(TOP_START_COMMIT):rtl/loop_engine.sv > $(PACING_BUILD)/rtl/loop_engine.sv
-	git show $(TOP_START_COMMIT):rtl/tracker.sv > $(PACING_BUILD)/rtl/tracker.sv
+	git show $(RELEASE_1_0_COMMIT):rtl/loop_engine.sv > $(PACING_BUILD)/rtl/loop_engine.sv
+	git show $(RELEASE_1_0_COMMIT):rtl/tracker.sv > $(PACING_BUILD)/rtl/tracker.sv
 else ifneq ($(PACING_RTL),)
 	@echo "PACING_RTL must be empty, share7 or release-1.0"; exit 2
 endif
@@ -339,7 +298,7 @@ kit_rules_fast := $(KIT_RULES).min.magic.rules
 
 # $(call extract,LEVEL,CORNER)
 layout_variant_$(TILE) := base
-layout_variant_$(TOP)  := eco
+layout_variant_$(TOP)  := base
 
 define extract
 	cd $(call results,$(1),$(layout_variant_$(1))) && HANDOFF_ODB=6_final.odb HANDOFF_SPEF=$@ \
@@ -383,15 +342,14 @@ pin-table: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.def
 # it in, and those endpoints are timed with that stage's hold buffers taken out,
 # in the flow's own view and in both sign-off modes, at the slow and fast
 # corners. The other stages are only counted. The databases are read, never
-# written. The top's buffers come from release 1.0's top, which the ECO kept.
+# written.
 HOLD_CENSUS ?= $(BUILD)/hold_census
 CENSUS_VIEWS   := flow func shift
 CENSUS_CORNERS := slow fast
 census_counted_$(TILE) := $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.odb
-census_counted_$(TOP)  := $(TOP_START_RESULTS)/3_place.odb $(TOP_START_RESULTS)/5_route.odb \
-                          $(TOP_START_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+census_counted_$(TOP)  := $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.odb
 census_stages_$(TILE)  := $(TILE_RESULTS)
-census_stages_$(TOP)   := $(TOP_START_RESULTS)
+census_stages_$(TOP)   := $(TOP_RESULTS)
 census_libs_$(TILE)    := tile_libs
 census_libs_$(TOP)     := top_libs
 census_sdc_$(TILE)     := $(TILE_SDC)

@@ -46,10 +46,8 @@ run() {
 
 export CHECK_LEVEL="$level"
 
-# The top's layout is release 1.0's routed top with the functional ECO, which
-# the flow's eco variant holds.
 if [ "$level" = tracker ]; then
-  variant="${TOP_VARIANT:-eco}"
+  variant="${TOP_VARIANT:-base}"
   export SCAN_REPORT="${SCAN_REPORT:-$build/tracker/reports/ihp-sg13g2/tracker/$variant/scan_chains.txt}"
   export CLOCK_SKEW_SPEF="${CLOCK_SKEW_SPEF:-$build/tracker/results/ihp-sg13g2/tracker/$variant/6_final.spef}"
   export FLAT_TOP_SPEF="${FLAT_TOP_SPEF:-$build/tracker/results/ihp-sg13g2/tracker/$variant/6_final.spef}"

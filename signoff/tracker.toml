@@ -9,33 +9,6 @@ synth = "build/tracker/synth.v"
 def = "build/tracker/final.def"
 gds = "build/tracker/final.gds"
 
-# Functional ECO
-# Release 1.1 is release 1.0's routed top with the loop engine's setup pacing
-# carried in by a functional ECO (make top-eco), so the layout is judged
-# against release 1.0's routed top, which make top-start rebuilds from its
-# commit.
-[frozen]
-start = "build/tracker/eco/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# Every start cell keeps its place. The exceptions are listed by kind, with the
-# ECO report of the eco variant (eco_changes.txt) naming each one.
-except = [
-  # 33 new flops of the setup pacing, new sinks of the clock tree
-  "u_loop_engine.share_used*", "u_loop_engine.share_active*", "u_loop_engine.share_age*",
-  "u_loop_engine.setup_share_ok*",
-  # 8 new leaf inverters that clock those flops, under existing branch nets
-  "clkbuf_eco_leaf_*",
-  # 18 gates of the cones into the dump arbiter's dump_ready and tile
-  # registers, dead once the patch rebuilt those cones, and removed
-  "_15182_", "_15194_", "_15195_", "_15240_", "_15242_", "_15243_", "_15244_", "_15245_",
-  "_15246_", "_15247_", "_15248_", "_15249_", "_15250_", "_15251_", "_15252_",
-  "_16718_", "_16719_", "_16720_",
-  # release 1.0's slew buffer whose only load was the dead gate _15194_, removed
-  # with it
-  "load_slew10219",
-]
-reason = "release 1.1 changes only the loop engine's setup path, carried into release 1.0's routed top; the exceptions are the 33 new flops and their 8 leaf inverters, which are new parts of the clock tree, the 18 gates that the patch left dead, and the slew buffer that fed only one of them, all removed"
-
 # Hardened tile
 [[macro]]
 name = "correlator_tile"
