@@ -587,4 +587,5 @@ channels lose lock. The loop engine now paces setup commands and no longer
 holds a dump back behind a command (reviewed as R40 to R51). Only the top's
 loop engine changed. The change was carried into release 1.0's routed top
 as a functional ECO, so the outlines, pins and clock tree are those of
-release 1.0.
+release 1.0. From release 1.2 the top is laid out again from the present RTL
+by the flow, with the same outlines and floorplan.

@@ -24,6 +24,7 @@ proc trunk_buffer { block master name x y input_net } {
 }
 
 # Sinks of clk
+# The SRAMs' clock pins come off first and join the tree after it is built.
 # Tile clock pins are grouped by tile row, every other sink by half of the die.
 # A clock gate on clk, such as the AXI clock divider's, hangs on the trunk at the
 # split rather than in a cluster. Its tree then starts two buffers above the
@@ -31,6 +32,7 @@ proc trunk_buffer { block master name x y input_net } {
 # registers arrive with the main tree. As a cluster sink the gate's registers
 # came 1.03 ns after the main tree at the slow corner, and beside the cluster
 # buffer still 0.22 to 0.39 ns after it.
+source $::env(FLOW_DIR)/scripts/sram_clock_detach.tcl
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins [dict create north {} south {}]
 set cluster_pins [dict create north {} south {}]
@@ -87,13 +89,18 @@ foreach iterm [concat [dict get $gate_pins north] [dict get $gate_pins south]] {
   $iterm connect $split
 }
 
+# The tiles' buffers hang on the split, two stages above the clusters, because
+# the SRAM clock lead in the tile delays all of its registers by a buffer stage
+# (0.21 ns at the slow corner). Beside the clusters' buffer, 51 tile inputs
+# missed hold at the fast corner after the tree, by up to 0.100 ns; on the split
+# one did, by 0.016 ns.
 set cluster_nets {}
 foreach half {north south} {
   set target [dict get $branch_y $half]
   set net [climb $block $trunk_master clk_trunk_$half $trunk_x $split_y $target $step $split]
   set branch [trunk_buffer $block $trunk_master clk_branch_$half $trunk_x $target $net]
 
-  set tiles [trunk_buffer $block $trunk_master clk_tiles_$half $trunk_x $target $branch]
+  set tiles [trunk_buffer $block $trunk_master clk_tiles_$half $trunk_x $target $split]
   foreach iterm [dict get $tile_pins $half] {
     $iterm connect $tiles
   }

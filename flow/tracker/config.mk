@@ -72,6 +72,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
 
+# SRAM clocks
+# The SRAMs hang on the register tree 0.8 ns ahead of the registers that feed
+# them. No delay stage is allowed, because a stage would delay the top's
+# registers and not the tiles'.
+export SRAM_CLOCK_LEAD        = 0.8
+export SRAM_CLOCK_STAGES      = 0
+
 # Routing
 # Signals at the top may climb to TopMetal1, while the tiles block Metal1 to
 # Metal5.
