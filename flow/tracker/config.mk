@@ -69,8 +69,17 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
                                 -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.05
+
+# Hold margin
+# Over the endpoints that the repair left within 0.15 ns (first full top with
+# the SRAM clock lead, repaired to 0.1 ns), the sign-off's extracted hold at
+# the fast corner came out at most 0.002 ns below the repair's own slack at
+# tile inputs and 0.014 ns on scan shift paths, and above it at ports and
+# register to register. No SRAM input came within 0.15 ns. Over every endpoint
+# within 0.3 ns the difference stayed under 0.045 ns, but for one port path
+# (epoch_strobe, 0.061 ns at a slack of 0.150 ns).
+export HOLD_SLACK_MARGIN      = 0.05
 
 # SRAM clocks
 # The SRAMs hang on the register tree 0.8 ns ahead of the registers that feed
