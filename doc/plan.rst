@@ -394,6 +394,15 @@ tile alike, and the SRAMs, each through an inverter beside its clock pin,
 then lead by 0.80 to 0.82 ns. The tile's insertion delay rises from 1.03 to
 1.24 ns (mean at the slow corner, in sign-off).
 
+At the top the trunk from the clock pin to the clusters is deep enough. The
+first tap that gives 0.8 ns lies on the trunk below its split, and gives the
+three SRAMs 1.01 to 1.10 ns, so no stage is added there. A stage at the top
+would delay the top's registers and not the tiles'. The tile's stage makes
+its registers later against the top's, and with the tiles' clock buffers
+beside the clusters' buffers, as in release 1.1, 51 tile inputs missed hold
+at the fast corner after the tree. The tiles' buffers therefore hang on the
+split, two stages above the clusters.
+
 Hold margin
 ~~~~~~~~~~~
 
@@ -404,7 +413,10 @@ sign-off's, over the endpoints that the repair leaves near the margin, taken
 by class. In the tile at the fast corner the sign-off read up to 0.073 ns
 less at SRAM inputs and at most 0.041 ns less in the other classes (register
 to register, ports and scan shift paths), both in a layout repaired to 0.1 ns
-and in one repaired to 0.08 ns, so the tile's margin is 0.08 ns.
+and in one repaired to 0.08 ns, so the tile's margin is 0.08 ns. At the
+top no SRAM input comes near the margin, and over the endpoints that do, the
+sign-off read at most 0.014 ns less (scan shift paths, 0.002 ns at tile
+inputs), so the top's margin is 0.05 ns.
 
 Partitions and floorplan
 ------------------------
