@@ -428,3 +428,37 @@ Run table
      - n/a
      - 389 hold buffers (1,743 in tile-16), 21,362 cells without fill
      - sram_clock_lead.rst
+   * - top-21
+     - top
+     - full flow run of the present RTL on tile-17's views, SRAM clock lead,
+       tiles' clock beside the clusters' buffers, hold margin 0.1 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 383 hold buffers; tile inputs missed hold by up to 0.100 ns after the tree
+     - top_full_flow.rst
+   * - top-22
+     - top
+     - as top-21 with the tiles' clock from the trunk's split; sign-off's
+       slack, electrical, clocks and routing checks only
+     - +0.426 (sign-off)
+     - 0.00
+     - +0.089 (sign-off)
+     - n/a
+     - 0 (router's check in sign-off)
+     - 185 hold buffers
+     - top_full_flow.rst
+   * - top-23
+     - top
+     - as top-22 with a hold margin of 0.05 ns, at 3ebd19c; sign-off's slack,
+       electrical, clocks and routing checks only
+     - +0.451 (sign-off)
+     - 0.00
+     - +0.066 (sign-off)
+     - n/a
+     - 0 (router's check in sign-off)
+     - 91 hold buffers (615 in top-20), 21,672 cells without fill; flat
+       insertion 2.774 ns
+     - top_full_flow.rst, hold_buffers_1_2.rst
