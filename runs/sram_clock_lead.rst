@@ -123,26 +123,29 @@ the worst over the sign-off's endpoint slacks (``sta.tsv``), mode func.
      - release 1.2
    * - insertion, all registers, min / mean / max (ns)
      - 0.984 / 1.089 / 1.273
-     - 1.213 / 1.295 / 1.446
+     - 1.227 / 1.309 / 1.457
    * - SRAM clock pins (ns)
      - 0.919 to 0.996
-     - 0.389 to 0.393
+     - 0.400 to 0.405
    * - local skew, setup / hold pairs (ns)
      - 0.240 / 0.286
-     - 0.195 / 0.223
+     - 0.201 / 0.222
    * - gated branches against the main tree (ns)
      - +0.10 to +0.13
-     - +0.104 to +0.127
+     - +0.103 to +0.127
 
-At the fast corner the SRAM clock pins arrive at 0.162 to 0.167 ns and the
-registers at 0.521 ns on average, a lead of about 0.36 ns.
-``scripts/clock_route_report.tcl`` passed on the new layout: 69 trunk nets at
-double width and spacing, 958 trunk segments all on Metal4 and Metal5.
+At the fast corner the SRAM clock pins arrive at 0.167 to 0.172 ns and the
+registers at 0.526 ns on average, a lead of about 0.36 ns.
+``scripts/run_checks.sh correlator_tile`` passed all six of its checks on the
+new layout (floorplan, clock route, clock skew, scan shift, and the reset
+checks of the RTL and the netlist). The clock route report found 69 trunk
+nets at double width and spacing and 962 trunk segments, all on Metal4 and
+Metal5.
 
 Not checked
 -----------
 
-The whole sign-off, the project's scan, reset and equivalence checks and the
-DRC deck were not run on this tile. The remaining 389 buffers were not traced
+The whole sign-off, ``make tile-equivalence`` and the DRC deck were not run
+on this tile. The remaining 389 buffers were not traced
 by the census here (see the census record of release 1.2, once both levels
 are laid out).
