@@ -85,7 +85,7 @@ repair's report (``hold_endpoints.txt``) as in the tile. At the fast corner:
    * - ports
      - 2
      - none (sign-off 0.026 higher)
-     - 0.062 (``epoch_strobe``, at a repair slack of 0.150)
+     - 0.062 (``epoch_strobe`` paths, at a repair slack of 0.150 or more)
    * - register to register
      - 2
      - none (0.004 higher)
@@ -194,9 +194,13 @@ spacing, 1,348 trunk segments all on Metal4 and Metal5. The worst setup path
 is now a loop engine path of the new placement, 0.30 ns below release
 1.1.1's worst, which was the SRAM read that the lead relieves.
 
+``scripts/run_checks.sh tracker`` passed all seven of its checks on this
+layout (floorplan, clock route, clock skew, scan shift through the eight
+chains, the reset checks of the RTL and the netlist, and flat timing).
+
 Not checked
 -----------
 
-The whole sign-off of the top, ``make top-equivalence``, the project's scan,
-reset and floorplan checks and the hand-off views were not run on this
-layout. The integration notes still give release 1.1's figures.
+The whole sign-off of the top, ``make top-equivalence`` and the hand-off
+views were not run on this layout. The integration notes still give release
+1.1's figures.
