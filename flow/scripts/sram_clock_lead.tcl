@@ -1,13 +1,9 @@
 # SRAM clock lead
-# Each SRAM clock pin that sram_clock_detach.tcl took off is hung on the
-# register tree through a buffer (an inverter below an odd number of tree
-# inverters) beside the pin. The tap is the deepest tree net above the
-# registers that feed the SRAM which puts the SRAM clock SRAM_CLOCK_LEAD ahead
-# of theirs, or the net that gives the most lead where none does. Lead is the
-# mean late clock arrival of those registers less that of the SRAM pin.
-# Where even the best tap falls short and every register of the clock lies
-# below it, the registers' side of the tap gets up to SRAM_CLOCK_STAGES
-# buffers, which delay all of them alike and leave their skew as it was.
+# Each SRAM clock pin goes back on the tree through a buffer beside it, at the
+# deepest tree net that puts it SRAM_CLOCK_LEAD ahead of the registers feeding
+# the SRAM (mean late arrivals), or at the one that comes nearest. Where that
+# falls short and the net lies above every register of the clock, buffer
+# stages on the registers' side delay all of them alike, so their skew stays.
 set block [ord::get_db_block]
 set lead_target $::env(SRAM_CLOCK_LEAD)
 set ::lead_buffer [[ord::get_db] findMaster sg13g2_buf_4]
