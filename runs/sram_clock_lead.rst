@@ -73,7 +73,8 @@ Release 1.1.1's figures are those of its sign-off run
 (``/var/cache/marowijne/build/signoff/correlator_tile``). Release 1.2's come from
 ``make tile NUM_CORES=8`` at ``955ebc5`` and
 ``signoff run signoff/correlator_tile.toml --only slack,electrical,clocks -j 8
---out build/so-tile``, which passed its three checks. SRAM path figures are
+--out build/so-tile``, which passed its three checks. A rebuild at ``8ed44bf``
+gave the same DEF. SRAM path figures are
 the worst over the sign-off's endpoint slacks (``sta.tsv``), mode func.
 
 .. list-table::

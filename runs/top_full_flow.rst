@@ -101,7 +101,8 @@ most 0.014 ns (scan shift paths) over the endpoints under 0.15 ns.
 Results
 -------
 
-The final run is top-23 at ``3ebd19c``. Release 1.1.1's figures come from its
+The final run is top-23 at ``3ebd19c``, and a rebuild of both levels at
+``8ed44bf`` gave the same DEF. Release 1.1.1's figures come from its
 sign-off run (``/var/cache/marowijne/build/signoff/tracker``) and, for the
 clock reports, from its layout in ``/var/cache/marowijne/build``.
 ``signoff run signoff/tracker.toml --only slack,electrical,clocks,routing -j 8
