@@ -126,18 +126,16 @@ comma := ,
 bench_sim = $(SIM) -f $(1) -nospecify --timescale 1ns/1ps --top $(2) --seed 1 $(3) > $(4) 2>&1
 
 # Equivalence to an earlier release
-# $(call release_equivalence,LEVEL,DESIGN_JSON,LIBERTY,CLOCKS,BLACKBOXES,CLAIM)
+# $(call release_equivalence,LEVEL,DESIGN_JSON,LIBERTY,CLOCKS,BLACKBOXES,RESETS)
 # The reference is the RTL of RELEASE_REFERENCE and the candidate this tree's
 # synthesized netlist, with each clock gate read as the enable of its flops.
-# CLAIM registers pairs registers one to one and compares them from the first
-# cycle, so a pass shows that every register takes the same value in every
-# cycle as before. CLAIM ports compares the ports only, from a reset of every
-# domain, because on the top the paired claim gives no answer (exit 2) even
-# for two copies of one RTL.
-release_claim_registers = "registers: paired" "mode: strict" "golden_x: free"
-release_claim_ports = "mode: replace" "golden_x: dont_care" "control_rule: off" \
-  "reset: {rst_n: 0, axi_aresetn: 0, sample_rst_n: 0}" "reset_cycles: 4" "unset_registers: chosen_after_reset"
-
+# The ports are compared from a reset of every domain, with test_mode low,
+# because a gated register without its hold branch loads in every cycle while
+# test_mode holds the gates open. Each reset is released by a synchronizer in
+# its clock, so a clock edge never meets the end of a reset (race: hold), and
+# the gates that stay open during a reset pass no edge that counts. Registers
+# are not paired one to one, because the sums' high and low parts have new
+# names and the paired claim gives no answer on the top even for one RTL.
 define release_equivalence
 	rm -rf $(BUILD)/$(1)/release-equivalence
 	mkdir -p $(BUILD)/$(1)/release-equivalence/inputs $(BUILD)/$(1)/release-equivalence/reference
@@ -157,11 +155,17 @@ define release_equivalence
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(3)))]" \
-	  $(release_claim_$(6)) \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "control_rule: off" \
+	  "reset: {$(subst @, ,$(subst $(space),$(comma) ,$(strip $(foreach reset,$(6),$(reset):@0))))}" \
+	  "reset_cycles: 4" \
+	  "unset_registers: chosen_after_reset" \
+	  "race: hold" \
 	  "coarse_cells: true" \
 	  "clock_gates: as_enables" \
 	  "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" \
-	  "constants: {scan_en: 0}" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['inputs/stages']" \
 	  "budget_wall_s: 1800" \
 	  "threads: $(NUM_CORES)" \
