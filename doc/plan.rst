@@ -418,6 +418,289 @@ top no SRAM input comes near the margin, and over the endpoints that do, the
 sign-off read at most 0.014 ns less (scan shift paths, 0.002 ns at tile
 inputs), so the top's margin is 0.05 ns.
 
+Clock gates
+~~~~~~~~~~~
+
+A register group that loads only under a condition is clocked through a
+``clock_gate`` whose enable is exactly that condition, taken from the logic
+that already loads the group. Where the registers of a group have different
+conditions, the gate takes their OR and each register keeps its own condition
+inside. A register then holds the same value in every cycle as it did on the
+free clock, so function does not change. Where the gate's enable is a
+register's whole load condition, the register has no hold branch, and its
+enable multiplexer goes away. Registers that load in every cycle stay on the
+free clock, as do the synchronizers and the sample FIFO's pointers, memory
+and drop flag. The gate of a group with an asynchronous reset is also open
+while that reset is asserted, so that the reset acts at a clock edge in
+simulation too, where a reset that is low from time zero has no falling edge.
+In hardware the reset holds those registers anyway.
+
+``test_mode`` opens every gate, as before, so in shift mode every flop on a
+gated clock shifts. A register without a hold branch then loads in every
+capture cycle, which only the scan patterns see. Every gated flop is a scan
+flop like the rest. The gate cell (``sg13g2_slgcp_1``) latches its enable
+while the clock is low, so its enable must arrive before the rising edge at
+the gate's own clock pin, which stands ahead of its flops by the branch below
+it. These gating checks are timed like any setup and hold check, in both
+modes, at both corners, with the aging derate at the slow corner.
+
+A gate pays when its idle flops save more than the gate draws. In release
+1.1.1's workload power (typical corner), a flop on the free clock draws a
+median of 5.1 uW at the tile and 4.95 uW at the top (2.53 uW on the half-rate
+``axi_clk``), an idle flop behind a gate about 0.06 uW, and a gate about
+1.8 uW with its branch buffer. The expected saving of a group is therefore
+taken as flops x (1 - duty) x 4.5 uW (4.89 uW at the top, 2.47 uW on
+``axi_clk``) less 2 uW for the gate and its enable. The duty is the share of
+``clk`` cycles (``axi_clk`` cycles for the AXI slave) in which the enable is
+high over the testbench's workload run, measured by ``make gate-duty``. Groups
+of fewer than about eight flops are not gated.
+
+The tile has 35 gates over 1,001 of its 2,294 flops. The sums' high parts are
+the largest group. A sum's upper 15 bits change only when the low part
+carries or borrows, which in the workload happens in about 2% of cycles.
+
+.. list-table:: Clock gates of the tile (per tile; duty over tiles 0 to 3)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+     - duty
+     - saving (uW)
+   * - ``accumulator_bank`` (24 gates)
+     - high 15 bits of each sum (``sum_high``)
+     - 360
+     - a load of a high bit, a clear, or ``low[11]``
+     - 1.7 to 2.3%
+     - 1,540
+   * - ``code_generator``
+     - ``lfsr`` (each register's own load inside)
+     - 112
+     - an LFSR context word, or a chip boundary
+     - 32.3 to 35.7%
+     - 322 to 339
+   * - ``code_generator``
+     - ``start_value`` (gate of release 1.0)
+     - 112
+     - a start value context word
+     - 0.19 to 0.21%
+     - 500
+   * - ``code_generator``
+     - ``rate``
+     - 32
+     - the adjustment or code rate context word
+     - 0.19 to 0.21%
+     - 142
+   * - ``code_generator``
+     - ``chip_index``, ``chip_previous``
+     - 18
+     - the code context word, or a chip boundary
+     - 32.2 to 35.6%
+     - 50 to 53
+   * - ``code_generator``
+     - ``fraction``
+     - 32
+     - the code context word, or an advance
+     - 64.4 to 71.1%
+     - 40 to 49
+   * - ``carrier_nco``
+     - ``phase_centre``, ``phase_sub``
+     - 64
+     - the carrier context word, or an advance
+     - 64.4 to 71.1%
+     - 81 to 101
+   * - ``carrier_nco``
+     - rates (gate of release 1.0)
+     - 64
+     - a rate context word
+     - 0.09 to 0.10%
+     - 286
+   * - ``sample_buffer``
+     - ``window``
+     - 64
+     - a word shifts in (``shift_stage[2]``)
+     - 48.3 to 53.3%
+     - 132 to 147
+   * - ``sample_buffer``
+     - ``write_bank``, ``write_address``, ``buffer_full``
+     - 11
+     - ``sample_write``, or reset
+     - 12.8%
+     - 41
+   * - ``pass_scheduler``
+     - channel enables and start flags, ``start_pending``, ``overrun``
+     - 22
+     - a control write, a schedule start, a save, a buffer end or the report,
+       or reset
+     - 0.15 to 0.17%
+     - 97
+   * - ``dump_port``
+     - beat registers (gate of release 1.0)
+     - 110
+     - a dump beat
+     - 0.07 to 0.09%
+     - 493
+
+The new gates of the tile are expected to save about 2.5 mW per tile. Not
+gated: the sums' low parts, the lane pipelines, the NCO and code pipeline
+stages, the context store's update beat, SRAM input and read data registers,
+and the read data flops of the sample buffer, which all load in every cycle.
+The scheduler's sample counters (64 to 75%) and single flops such as
+``applied`` and ``wrap_pending`` are left on the free clock.
+
+At the top, 48 gates cover 1,728 of 2,692 flops. The loop engine is busy for
+about 20 cycles a dump, so its groups load in well under 1% of cycles.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - clock
+     - flops
+     - enable
+     - duty
+     - saving (uW)
+   * - ``loop_engine``
+     - dump capture and gains
+     - ``clk``
+     - 158
+     - first beat of a dump
+     - 0.015%
+     - 771
+   * - ``loop_engine``
+     - prompts
+     - ``clk``
+     - 208
+     - first or second beat
+     - 0.030%
+     - 1,015
+   * - ``loop_engine``
+     - front step counters (``front_busy``, ``step``, ``elapsed``)
+     - ``clk``
+     - 14
+     - first beat, or busy, or reset
+     - 0.33%
+     - 66
+   * - ``loop_engine`` (5 gates)
+     - carrier, subcarrier and code integrators, dump count, errors
+     - ``clk``
+     - 163
+     - the step of each
+     - 0.015 to 0.030%
+     - 788
+   * - ``loop_engine`` and ``arctangent``
+     - both arctangents' iteration registers
+     - ``clk``
+     - 120
+     - start or iterate
+     - 0.14%
+     - 584
+   * - ``loop_engine`` (4 gates)
+     - adjustment, code, carrier and subcarrier rates
+     - ``clk``
+     - 128
+     - the step of each
+     - 0.015%
+     - 620
+   * - ``loop_engine``
+     - setup shares (``share_used``, ``share_active``)
+     - ``clk``
+     - 20
+     - a renewal or a share step, or reset
+     - 0.13%
+     - 96
+   * - ``loop_engine``
+     - ``channel_enable``
+     - ``clk``
+     - 24
+     - an enable command, or reset
+     - 0.029%
+     - 116
+   * - ``loop_engine``
+     - update port and its state
+     - ``clk``
+     - 87
+     - a commit, a setup start or a taken beat, or reset
+     - 0.37%
+     - 422
+   * - ``loop_engine``
+     - latency count and ``loop_latency``
+     - ``clk``
+     - 16
+     - a commit, rates under way or a clear, or reset
+     - 0.075%
+     - 76
+   * - ``code_discriminator`` (6 gates)
+     - envelopes, difference, code error
+     - ``clk``
+     - 155
+     - the beat or step of each
+     - 0.015 to 0.045%
+     - 746
+   * - ``dump_arbiter``
+     - ``schedule_max``
+     - ``clk``
+     - 13
+     - a report above it or a clear, or reset
+     - 0.022%
+     - 62
+   * - ``record_writer`` (3 gates)
+     - slot, channel, store port, written marks
+     - ``clk``
+     - 73
+     - a record start or under way, or a swap, or reset
+     - 0.04 to 0.33%
+     - 351
+   * - ``loop_state``
+     - SRAM address, data and mask registers
+     - ``clk``
+     - 44
+     - an access
+     - 0.21%
+     - 213
+   * - ``result_store`` (2 gates)
+     - ``read_bank``, ``epoch_count``, ``read_data``
+     - ``clk``
+     - 49
+     - a swap, or reset; a read completion
+     - 0.02 to 0.31%
+     - 235
+   * - ``axi_slave`` (16 gates)
+     - write address and data, register file, setup command, read data and
+       address
+     - ``axi_clk``
+     - 399
+     - the write, command or read of each, or reset
+     - 0.003 to 4.4%
+     - 947
+   * - ``sample_broadcast``
+     - ``word_count``, ``buffer_count``
+     - ``clk``
+     - 25
+     - a word, or reset
+     - 12.8%
+     - 105
+   * - ``sample_crossing``
+     - read word (``word_data``)
+     - ``clk``
+     - 32
+     - the FIFO not empty
+     - 12.8%
+     - 135
+
+The top's gates are expected to save about 7.3 mW. The code discriminator's
+and loop filters' pipelines, the sample words and strobes of the broadcast,
+the result store's write path and the AXI handshake registers load in every
+cycle and stay on ``clk`` or ``axi_clk``. The bank age counts in every
+workload cycle and stays too.
+
+The placer puts each gate next to the flops it clocks, and the tree is built
+through the gates, so that a gate is a buffer of the tree. Trunk segments keep
+the rule above, and every gated branch is held to the project's 0.3 ns skew
+rule against the free branches.
+
 Partitions and floorplan
 ------------------------
 
@@ -576,6 +859,46 @@ centre column's vertical wiring.
 
 Static IR drop is held to 3% per rail in all, shared as 1.5% in the tile and
 1.5% at the top, because the drops of the two levels add.
+
+Power
+-----
+
+Power is signed off on the workload run of the testbench, at the typical
+corner, with the activity of every pin. In release 1.1.1 the tile drew
+23.28 mW and the top 108.78 mW, of which the four tiles took 93.13 mW.
+Registers took 57% of the chip, almost all of it the internal power of clock
+pins on flops that were idle in most cycles. SRAMs took 15%, the clock network
+14% and the combinational logic 11%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1.1
+     - target of release 1.2
+   * - workload power of the tile
+     - 23.28 mW
+     - at most 20.5 mW
+   * - workload power of the top
+     - 108.78 mW
+     - at most 92.0 mW
+   * - hold buffers in the tile
+     - 1,743
+     - at most 435
+   * - hold buffers at the top
+     - 615
+     - at most 154
+
+The clock gates above are expected to save about 2.5 mW per tile and 7.3 mW
+at the top's own logic, so about 17 mW over the chip. Gated branches of the
+tree also stop toggling below their gates, which is not counted in those
+figures. The SRAM clock lead and the measured hold margins remove most of the
+hold buffers, which saves area rather than power (0.5 mW over the chip in
+release 1.1.1). The lead's buffer stage adds one large buffer ahead of every
+register of the tile. The SRAMs' own power does not change, because every
+access stays where it was. ``make power-breakdown`` splits the signed-off
+power of both levels by kind of cell and by unit, so that each release can be
+compared class by class.
 
 RTL freeze
 ----------
