@@ -455,7 +455,7 @@ taken as flops x (1 - duty) x 4.5 uW (4.89 uW at the top, 2.47 uW on
 high over the testbench's workload run, measured by ``make gate-duty``. Groups
 of fewer than about eight flops are not gated.
 
-The tile has 35 gates over 1,001 of its 2,294 flops. The sums' high parts are
+The tile has 35 gates over 1,065 of its 2,294 flops. The sums' high parts are
 the largest group. A sum's upper 15 bits change only when the low part
 carries or borrows, which in the workload happens in about 2% of cycles.
 
@@ -512,10 +512,10 @@ carries or borrows, which in the workload happens in about 2% of cycles.
      - 81 to 101
    * - ``carrier_nco``
      - rates (gate of release 1.0)
-     - 64
+     - 128
      - a rate context word
      - 0.09 to 0.10%
-     - 286
+     - 573
    * - ``sample_buffer``
      - ``window``
      - 64
