@@ -71,6 +71,7 @@ module correlator_tile
   sample_buffer u_sample_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .sample_word     (sample_word),
     .sample_write    (sample_write),
     .buffer_start    (buffer_start),

@@ -4,6 +4,7 @@ module sample_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic [31:0]            sample_word,
   input  logic                   sample_write,
   input  logic                   buffer_start,
@@ -28,19 +29,33 @@ module sample_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_bank <= 1'b0;
-      write_address <= 9'd0;
-      buffer_full <= 1'b0;
       buffer_complete <= 1'b0;
     end else begin
       buffer_complete <= bank_switch;
+    end
+  end
+
+  // Write position, clocked only on a sample word
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (sample_write),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      write_address <= 9'd0;
+      buffer_full <= 1'b0;
+    end else begin
       if (bank_switch) begin
         write_bank <= ~write_bank;
       end
-      if (sample_write) begin
-        write_address <= address_next + 9'd1;
-        buffer_full <= (address_next == 9'd511);
-      end
+      write_address <= address_next + 9'd1;
+      buffer_full <= (address_next == 9'd511);
     end
   end
 
