@@ -85,6 +85,7 @@ module correlator_tile
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),

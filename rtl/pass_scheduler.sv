@@ -10,6 +10,7 @@ module pass_scheduler
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   buffer_complete,
   input  logic                   control_write,
   input  logic [2:0]             control_channel,
@@ -317,8 +318,21 @@ module pass_scheduler
     end
   end
 
+  // Flags, clocked only at control writes and schedule events
+  logic flag_enable;
+  logic flag_clk;
+
+  assign flag_enable = control_write || begin_schedule || pass_saved || buffer_complete || (report_request && port_idle);
+
+  clock_gate u_flag_gate (
+    .clk       (clk),
+    .enable    (flag_enable),
+    .test_mode (test_mode),
+    .gated_clk (flag_clk)
+  );
+
   // Enables and start flags, sampled at the start of a schedule
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_enable <= '0;
       channel_start <= '0;
@@ -349,11 +363,10 @@ module pass_scheduler
 
   assign busy = state != IDLE && state != REPORT;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       overrun <= 1'b0;
-      cycles <= 13'd0;
     end else begin
       if (begin_schedule) begin
         start_pending <= 1'b0;
@@ -365,6 +378,13 @@ module pass_scheduler
       end else if (report_request && port_idle) begin
         overrun <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles <= 13'd0;
+    end else begin
       if (begin_schedule) begin
         cycles <= 13'd1;
       end else if (busy && cycles != 13'h1fff) begin

@@ -19,8 +19,8 @@ import tempfile
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 HERE = os.path.dirname(os.path.abspath(__file__))
 
-# The start values of the code generator are clocked through a clock gate.
-# The proof takes the gate as the flop enable that it stands for.
+# Registers clocked through a clock gate are taken as flops with the enable
+# that the gate stands for, with test_mode opening it as the gate does.
 START_GATE = (
     """  clock_gate u_start_gate (
     .clk       (clk),
@@ -36,11 +36,48 @@ START_FLOPS = (
     if (load_start_values || test_mode)
     for (int code = 0; code < 4; code++) begin""")
 
+FLAG_GATE = (
+    """  clock_gate u_flag_gate (
+    .clk       (clk),
+    .enable    (flag_enable),
+    .test_mode (test_mode),
+    .gated_clk (flag_clk)
+  );
+""", "")
+CHANNEL_FLAGS = (
+    """  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= '0;
+      channel_start <= '0;
+      scheduled_enable <= '0;
+      scheduled_start <= '0;
+    end else begin""",
+    """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= '0;
+      channel_start <= '0;
+      scheduled_enable <= '0;
+      scheduled_start <= '0;
+    end else if (flag_enable || test_mode) begin""")
+SCHEDULE_FLAGS = (
+    """  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      overrun <= 1'b0;
+    end else begin""",
+    """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      overrun <= 1'b0;
+    end else if (flag_enable || test_mode) begin""")
+SCHEDULER_GATES = [FLAG_GATE, CHANNEL_FLAGS, SCHEDULE_FLAGS]
+
 PROOFS = {
     # top draw: pass_scheduler.sv line 339, start flag written as 1 by every control write
     "scheduler_start_flag": dict(
         module="pass_scheduler",
         files=["pass_scheduler.sv"],
+        edits={"pass_scheduler.sv": SCHEDULER_GATES},
         mutation=("channel_start[index] <= control_enable || (channel_start[index] && !begin_schedule);",
                   "channel_start[index] <= control_enable || 1'b1;"),
         control=("assign busy = state != IDLE && state != REPORT;", "assign busy = state != IDLE;"),
@@ -50,7 +87,7 @@ PROOFS = {
     "window_chip_select": dict(
         module="code_generator",
         files=["code_generator.sv"],
-        edits=[START_GATE, START_FLOPS],
+        edits={"code_generator.sv": [START_GATE, START_FLOPS]},
         mutation=("start_chip_0 : lfsr[code][0][11] ^ lfsr[code][1][11];",
                   "start_chip_0 : lfsr[code == 2 ? 0 : code][0][11] ^ lfsr[code][1][11];"),
         control=("start_chip_0 : lfsr[code][0][12] ^ lfsr[code][1][12];",
@@ -62,6 +99,7 @@ PROOFS = {
     "sum_load_enable": dict(
         module="accumulator_bank",
         files=["pass_scheduler.sv", "sum_accumulator.sv", "accumulator_bank.sv"],
+        edits={"pass_scheduler.sv": SCHEDULER_GATES},
         mutation=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
                   "assign load_enable[j] = (x == 4 && j == 8 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
         control=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
@@ -88,7 +126,7 @@ def prepare(name, proof, control, work):
     shutil.copy(os.path.join(ROOT, "rtl", "tracker_pkg.sv"), work)
     for filename in proof["files"]:
         with open(os.path.join(ROOT, "rtl", filename)) as handle:
-            text = edited(handle.read(), proof.get("edits", []), filename)
+            text = edited(handle.read(), proof.get("edits", {}).get(filename, []), filename)
         with open(os.path.join(work, filename), "w") as handle:
             handle.write(text)
         sources.append(filename)

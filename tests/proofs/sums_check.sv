@@ -32,6 +32,7 @@ module sums_check
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),
