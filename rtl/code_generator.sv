@@ -83,10 +83,23 @@ module code_generator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Rate, clocked only at its two context words
+  logic load_rate;
+  logic rate_clk;
+
+  assign load_rate = load_valid && (load_word == 5'(CTX_ADJUST) || load_word == 5'(CTX_CODE_RATE));
+
+  clock_gate u_rate_gate (
+    .clk       (clk),
+    .enable    (load_rate),
+    .test_mode (test_mode),
+    .gated_clk (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
     if (load_valid && load_word == 5'(CTX_ADJUST)) begin
       rate <= (starting || load_data[32] == applied) ? 32'd0 : load_data[31:0];
-    end else if (load_valid && load_word == 5'(CTX_CODE_RATE)) begin
+    end else begin
       rate <= rate_limited;
     end
   end
@@ -182,20 +195,54 @@ module code_generator
   always_ff @(posedge clk) begin
     if (load_valid && load_word == 5'(CTX_CODE)) begin
       fraction <= load_data[31:0];
-      chip_index <= load_data[45:32];
-      chip_previous <= load_data[51:48];
     end else if (advance) begin
       fraction <= next_fraction[31:0];
-      if (next_fraction[32]) begin
-        chip_index <= last_chip ? 14'd0 : chip_index + 14'd1;
-        for (int code = 0; code < 4; code++) begin
-          chip_previous[code] <= window[code][1];
-        end
+    end
+  end
+
+  // Chip index and registers, clocked only at their context words and at a
+  // chip boundary
+  logic chip_boundary;
+  logic chip_enable;
+  logic chip_clk;
+
+  assign chip_boundary = advance && next_fraction[32];
+  assign chip_enable = (load_valid && load_word == 5'(CTX_CODE)) || chip_boundary;
+
+  clock_gate u_chip_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .test_mode (test_mode),
+    .gated_clk (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    if (load_valid && load_word == 5'(CTX_CODE)) begin
+      chip_index <= load_data[45:32];
+      chip_previous <= load_data[51:48];
+    end else begin
+      chip_index <= last_chip ? 14'd0 : chip_index + 14'd1;
+      for (int code = 0; code < 4; code++) begin
+        chip_previous[code] <= window[code][1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // All four codes share one gate. A gate for each context word would write
+  // the lfsr array on two clocks, which the formal tools cannot map to flops.
+  logic lfsr_enable;
+  logic lfsr_clk;
+
+  assign lfsr_enable = (load_valid && (load_word == 5'(CTX_LFSR_LOW) || load_word == 5'(CTX_LFSR_HIGH))) || chip_boundary;
+
+  clock_gate u_lfsr_gate (
+    .clk       (clk),
+    .enable    (lfsr_enable),
+    .test_mode (test_mode),
+    .gated_clk (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk) begin
     for (int code = 0; code < 4; code++) begin
       for (int register = 0; register < 2; register++) begin
         if (load_valid && load_word == 5'(CTX_LFSR_LOW + code / 2)) begin

@@ -36,6 +36,39 @@ START_FLOPS = (
     if (load_start_values || test_mode)
     for (int code = 0; code < 4; code++) begin""")
 
+RATE_GATE = (
+    """  clock_gate u_rate_gate (
+    .clk       (clk),
+    .enable    (load_rate),
+    .test_mode (test_mode),
+    .gated_clk (rate_clk)
+  );
+""", "")
+RATE_FLOPS = (
+    """  always_ff @(posedge rate_clk) begin
+    if (load_valid && load_word == 5'(CTX_ADJUST)) begin""",
+    """  always_ff @(posedge clk) if (load_rate || test_mode) begin
+    if (load_valid && load_word == 5'(CTX_ADJUST)) begin""")
+CHIP_GATE = (
+    """  clock_gate u_chip_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .test_mode (test_mode),
+    .gated_clk (chip_clk)
+  );
+""", "")
+CHIP_FLOPS = ("always_ff @(posedge chip_clk) begin", "always_ff @(posedge clk) if (chip_enable || test_mode) begin")
+LFSR_GATE = (
+    """  clock_gate u_lfsr_gate (
+    .clk       (clk),
+    .enable    (lfsr_enable),
+    .test_mode (test_mode),
+    .gated_clk (lfsr_clk)
+  );
+""", "")
+LFSR_FLOPS = ("always_ff @(posedge lfsr_clk) begin", "always_ff @(posedge clk) if (lfsr_enable || test_mode) begin")
+CODE_GATES = [START_GATE, START_FLOPS, RATE_GATE, RATE_FLOPS, CHIP_GATE, CHIP_FLOPS, LFSR_GATE, LFSR_FLOPS]
+
 FLAG_GATE = (
     """  clock_gate u_flag_gate (
     .clk       (clk),
@@ -87,7 +120,7 @@ PROOFS = {
     "window_chip_select": dict(
         module="code_generator",
         files=["code_generator.sv"],
-        edits={"code_generator.sv": [START_GATE, START_FLOPS]},
+        edits={"code_generator.sv": CODE_GATES},
         mutation=("start_chip_0 : lfsr[code][0][11] ^ lfsr[code][1][11];",
                   "start_chip_0 : lfsr[code == 2 ? 0 : code][0][11] ^ lfsr[code][1][11];"),
         control=("start_chip_0 : lfsr[code][0][12] ^ lfsr[code][1][12];",
