@@ -3,6 +3,7 @@ module accumulator_bank
   import tracker_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           test_mode,
   input  logic [LANES*SUMS*8-1:0]        lane_products,
   input  logic [LANES*SUMS-1:0]          lane_corrections,
   input  logic                           clear,
@@ -31,6 +32,7 @@ module accumulator_bank
 
     sum_accumulator u_sum (
       .clk         (clk),
+      .test_mode   (test_mode),
       .products    (products),
       .corrections (corrections),
       .clear       (clear),

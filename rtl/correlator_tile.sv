@@ -187,6 +187,7 @@ module correlator_tile
 
   accumulator_bank u_accumulator_bank (
     .clk              (clk),
+    .test_mode        (test_mode),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),

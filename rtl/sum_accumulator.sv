@@ -3,6 +3,7 @@ module sum_accumulator
   import tracker_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           test_mode,
   input  logic [LANES*8-1:0]             products,
   input  logic [LANES-1:0]               corrections,
   input  logic                           clear,
@@ -99,18 +100,46 @@ module sum_accumulator
   end
 
   // Sum register
+  logic [10:0] sum_low;
+  logic [HIGH_WIDTH-1:0] sum_high;
+
   always_ff @(posedge clk) begin
-    for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
       if (load_enable[bit_index]) begin
-        sum[bit_index] <= load_value[bit_index];
+        sum_low[bit_index] <= load_value[bit_index];
       end else if (clear) begin
-        sum[bit_index] <= 1'b0;
-      end else if (bit_index < 11) begin
-        sum[bit_index] <= low[bit_index];
+        sum_low[bit_index] <= 1'b0;
       end else begin
-        sum[bit_index] <= high[bit_index - 11];
+        sum_low[bit_index] <= low[bit_index];
       end
     end
   end
+
+  // High part, clocked at a load, a clear or a carry or borrow out of the low part
+  logic high_enable;
+  logic high_clk;
+
+  assign high_enable = (|load_enable[SUM_WIDTH-1:11]) || clear || low[11];
+
+  clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (high_enable),
+    .test_mode (test_mode),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    for (int bit_index = 0; bit_index < HIGH_WIDTH; bit_index++) begin
+      if (load_enable[11 + bit_index]) begin
+        sum_high[bit_index] <= load_value[11 + bit_index];
+      end else if (clear) begin
+        sum_high[bit_index] <= 1'b0;
+      end else begin
+        sum_high[bit_index] <= high[bit_index];
+      end
+    end
+  end
+
+  assign sum = {sum_high, sum_low};
 
 endmodule
