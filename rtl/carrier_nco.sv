@@ -70,12 +70,23 @@ module carrier_nco
   // Phase accumulators, one step per advance
   logic [31:0] phase_centre;
   logic [31:0] phase_sub;
+  logic load_phase;
+  logic phase_clk;
 
-  always_ff @(posedge clk) begin
-    if (load_valid && load_word == 5'(CTX_CARRIER)) begin
+  assign load_phase = load_valid && load_word == 5'(CTX_CARRIER);
+
+  clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (load_phase || advance),
+    .test_mode (test_mode),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (load_phase) begin
       phase_centre <= load_data[31:0];
       phase_sub <= load_data[63:32];
-    end else if (advance) begin
+    end else begin
       phase_centre <= phase_centre + step_centre;
       phase_sub <= phase_sub + step_sub;
     end

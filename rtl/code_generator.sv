@@ -192,10 +192,22 @@ module code_generator
 
   assign next_fraction = {1'b0, fraction} + {1'b0, short_step ? rate_multiple[SHORT_LANES] : rate_multiple[LANES]};
 
-  always_ff @(posedge clk) begin
-    if (load_valid && load_word == 5'(CTX_CODE)) begin
+  logic load_fraction;
+  logic fraction_clk;
+
+  assign load_fraction = load_valid && load_word == 5'(CTX_CODE);
+
+  clock_gate u_fraction_gate (
+    .clk       (clk),
+    .enable    (load_fraction || advance),
+    .test_mode (test_mode),
+    .gated_clk (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
+    if (load_fraction) begin
       fraction <= load_data[31:0];
-    end else if (advance) begin
+    end else begin
       fraction <= next_fraction[31:0];
     end
   end

@@ -319,10 +319,12 @@ module pass_scheduler
   end
 
   // Flags, clocked only at control writes and schedule events
+  // The gate is also open while rst_n is asserted, so that the reset acts at a
+  // clock edge as it did on the free clock.
   logic flag_enable;
   logic flag_clk;
 
-  assign flag_enable = control_write || begin_schedule || pass_saved || buffer_complete || (report_request && port_idle);
+  assign flag_enable = control_write || begin_schedule || pass_saved || buffer_complete || (report_request && port_idle) || !rst_n;
 
   clock_gate u_flag_gate (
     .clk       (clk),

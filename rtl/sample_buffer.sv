@@ -36,11 +36,13 @@ module sample_buffer
   end
 
   // Write position, clocked only on a sample word
+  // The gate is also open while rst_n is asserted, so that the reset acts at a
+  // clock edge as it did on the free clock.
   logic write_clk;
 
   clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (sample_write),
+    .enable    (sample_write || !rst_n),
     .test_mode (test_mode),
     .gated_clk (write_clk)
   );
@@ -152,7 +154,20 @@ module sample_buffer
         shift_stage[stage] <= shift_stage[stage - 1];
         offset_stage[stage] <= offset_stage[stage - 1];
       end
-      window <= window_next;
+    end
+
+    // Window, clocked only when a word shifts in
+    logic window_clk;
+
+    clock_gate u_window_gate (
+      .clk       (clk),
+      .enable    (shift_stage[2]),
+      .test_mode (test_mode),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window <= {replay_word, window[63:32]};
     end
 
     assign window_next = shift_stage[2] ? {replay_word, window[63:32]} : window;
