@@ -71,6 +71,7 @@ module correlator_tile
   sample_buffer u_sample_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .sample_word     (sample_word),
     .sample_write    (sample_write),
     .buffer_start    (buffer_start),
@@ -84,6 +85,7 @@ module correlator_tile
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),
@@ -185,6 +187,7 @@ module correlator_tile
 
   accumulator_bank u_accumulator_bank (
     .clk              (clk),
+    .test_mode        (test_mode),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),

@@ -4,6 +4,7 @@ module sample_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic [31:0]            sample_word,
   input  logic                   sample_write,
   input  logic                   buffer_start,
@@ -28,19 +29,35 @@ module sample_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_bank <= 1'b0;
-      write_address <= 9'd0;
-      buffer_full <= 1'b0;
       buffer_complete <= 1'b0;
     end else begin
       buffer_complete <= bank_switch;
+    end
+  end
+
+  // Write position, clocked only on a sample word
+  // The gate is also open while rst_n is asserted, so that the reset acts at a
+  // clock edge as it did on the free clock.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (sample_write || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      write_address <= 9'd0;
+      buffer_full <= 1'b0;
+    end else begin
       if (bank_switch) begin
         write_bank <= ~write_bank;
       end
-      if (sample_write) begin
-        write_address <= address_next + 9'd1;
-        buffer_full <= (address_next == 9'd511);
-      end
+      write_address <= address_next + 9'd1;
+      buffer_full <= (address_next == 9'd511);
     end
   end
 
@@ -137,7 +154,20 @@ module sample_buffer
         shift_stage[stage] <= shift_stage[stage - 1];
         offset_stage[stage] <= offset_stage[stage - 1];
       end
-      window <= window_next;
+    end
+
+    // Window, clocked only when a word shifts in
+    logic window_clk;
+
+    clock_gate u_window_gate (
+      .clk       (clk),
+      .enable    (shift_stage[2]),
+      .test_mode (test_mode),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window <= {replay_word, window[63:32]};
     end
 
     assign window_next = shift_stage[2] ? {replay_word, window[63:32]} : window;
