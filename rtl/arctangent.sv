@@ -4,13 +4,15 @@
 // register, and a start scales the pair by it, folds the left half plane onto
 // the right by negating both, and clears the phase. Each iterate then runs
 // two CORDIC vectoring iterations, so eight of them give the phase in 65,536ths
-// of a cycle. The pair is one-hot, so the shifts are plain selects.
+// of a cycle. The pair is one-hot, so the shifts are plain selects. The
+// iteration registers run on cordic_clk, which the engine's clock gate lets
+// through only at a start or an iterate.
 module arctangent (
   input  logic        clk,
+  input  logic        cordic_clk,
   input  logic [25:0] in_phase,
   input  logic [25:0] quadrature,
   input  logic        start,
-  input  logic        iterate,
   input  logic [7:0]  pair,
   output logic [3:0]  shift,
   output logic [15:0] phase
@@ -156,12 +158,12 @@ module arctangent (
     shift <= smallest;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cordic_clk) begin
     if (start) begin
       x <= x_start;
       y <= y_start;
       phase <= '0;
-    end else if (iterate) begin
+    end else begin
       x <= x_next;
       y <= y_next;
       phase <= phase_next;

@@ -12,6 +12,7 @@ module loop_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   dump_valid,
   output logic [3:0]   dump_ready,
   input  logic [11:0]  dump_channel,
@@ -167,6 +168,7 @@ module loop_engine
   logic [TILES-1:0] share_active;
   logic [TILES-1:0] tile_enabled;
   logic [TILES-1:0] setup_beat_taken;
+  logic [TILES-1:0] share_step;
   logic [11:0]  share_age;
   logic         share_renew;
 
@@ -176,6 +178,35 @@ module loop_engine
   logic [31:0]  state_write_data;
   logic [3:0]   state_byte_mask;
   logic [31:0]  state_read_data;
+
+  logic         front_clk;
+  logic         capture_clk;
+  logic         prompt_clk;
+  logic         carrier_integrator_load;
+  logic         carrier_integrator_clk;
+  logic         subcarrier_integrator_load;
+  logic         subcarrier_integrator_clk;
+  logic         code_integrator_load;
+  logic         code_integrator_clk;
+  logic         status_load;
+  logic         status_clk;
+  logic         cordic_clk;
+  logic         errors_load;
+  logic         errors_clk;
+  logic         adjustment_load;
+  logic         adjustment_clk;
+  logic         code_rate_load;
+  logic         code_rate_clk;
+  logic         carrier_rate_load;
+  logic         carrier_rate_clk;
+  logic         subcarrier_rate_load;
+  logic         subcarrier_rate_clk;
+  logic         share_clk;
+  logic         enable_load;
+  logic         enable_clk;
+  logic         update_load;
+  logic         update_clk;
+  logic         latency_clk;
 
   // dump ports
   // The next dump is granted only in the last step, because the record of this one still reads the prompts until step 16.
@@ -214,7 +245,14 @@ module loop_engine
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_front_gate (
+    .clk       (clk),
+    .enable    (first_beat || front_busy),
+    .test_mode (test_mode),
+    .gated_clk (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_busy <= 1'b0;
       step <= '0;
@@ -223,7 +261,7 @@ module loop_engine
       front_busy <= 1'b1;
       step <= '0;
       elapsed <= 8'd1;
-    end else if (front_busy) begin
+    end else begin
       elapsed <= elapsed + 8'd1;
       if (advance) begin
         front_busy <= step != STEP_LAST;
@@ -233,21 +271,39 @@ module loop_engine
   end
 
   // dump capture and settings
-  always_ff @(posedge clk) begin
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (first_beat),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    dump_tile <= tile;
+    dump_local <= channel;
+    dump_global <= 5'(tile * CHANNELS_PER_TILE) + 5'(channel);
+    gain_c1 <= k_c1;
+    gain_c2 <= k_c2;
+    gain_s1 <= k_s1;
+    gain_s2 <= k_s2;
+    gain_d1 <= k_d1;
+    gain_d2 <= k_d2;
+    dump_code_shift <= code_shift;
+    gain_res <= k_res;
+    dump_adj_step <= adj_step;
+  end
+
+  // Both halves stay under one gate, because one vector is not written on two clocks.
+  clock_gate u_prompt_gate (
+    .clk       (clk),
+    .enable    (first_beat || second_beat),
+    .test_mode (test_mode),
+    .gated_clk (prompt_clk)
+  );
+
+  always_ff @(posedge prompt_clk) begin
     if (first_beat) begin
-      dump_tile <= tile;
-      dump_local <= channel;
-      dump_global <= 5'(tile * CHANNELS_PER_TILE) + 5'(channel);
       prompts[103:0] <= data;
-      gain_c1 <= k_c1;
-      gain_c2 <= k_c2;
-      gain_s1 <= k_s1;
-      gain_s2 <= k_s2;
-      gain_d1 <= k_d1;
-      gain_d2 <= k_d2;
-      dump_code_shift <= code_shift;
-      gain_res <= k_res;
-      dump_adj_step <= adj_step;
     end
     if (second_beat) begin
       prompts[207:104] <= data;
@@ -255,43 +311,83 @@ module loop_engine
   end
 
   // integrators from the loop state, then updated in place
-  always_ff @(posedge clk) begin
-    if (front_busy) begin
-      case (step)
-        5'd4: carrier_integrator <= state_read_data;
-        5'd5: subcarrier_integrator <= state_read_data;
-        5'd6: code_integrator <= state_read_data;
-        5'd7: begin
-          dump_count <= state_read_data[31:16];
-          adjust_bit <= state_read_data[0];
-        end
-        5'd12: code_integrator <= filter_sum;
-        5'd13: carrier_integrator <= filter_sum;
-        5'd14: subcarrier_integrator <= filter_sum;
-        default: ;
-      endcase
-    end
+  assign carrier_integrator_load = front_busy && (step == 5'd4 || step == 5'd13);
+  assign subcarrier_integrator_load = front_busy && (step == 5'd5 || step == 5'd14);
+  assign code_integrator_load = front_busy && (step == 5'd6 || step == 5'd12);
+  assign status_load = front_busy && step == 5'd7;
+
+  clock_gate u_carrier_integrator_gate (
+    .clk       (clk),
+    .enable    (carrier_integrator_load),
+    .test_mode (test_mode),
+    .gated_clk (carrier_integrator_clk)
+  );
+
+  clock_gate u_subcarrier_integrator_gate (
+    .clk       (clk),
+    .enable    (subcarrier_integrator_load),
+    .test_mode (test_mode),
+    .gated_clk (subcarrier_integrator_clk)
+  );
+
+  clock_gate u_code_integrator_gate (
+    .clk       (clk),
+    .enable    (code_integrator_load),
+    .test_mode (test_mode),
+    .gated_clk (code_integrator_clk)
+  );
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_load),
+    .test_mode (test_mode),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge carrier_integrator_clk) begin
+    carrier_integrator <= (step == 5'd4) ? state_read_data : filter_sum;
+  end
+
+  always_ff @(posedge subcarrier_integrator_clk) begin
+    subcarrier_integrator <= (step == 5'd5) ? state_read_data : filter_sum;
+  end
+
+  always_ff @(posedge code_integrator_clk) begin
+    code_integrator <= (step == 5'd6) ? state_read_data : filter_sum;
+  end
+
+  always_ff @(posedge status_clk) begin
+    dump_count <= state_read_data[31:16];
+    adjust_bit <= state_read_data[0];
   end
 
   // pilot arctangents
   assign cordic_start = front_busy && step == STEP_START;
   assign cordic_iterate = front_busy && advance && step > STEP_START && step < STEP_ERRORS;
 
+  // The pair and both arctangents' iteration registers share one gate.
+  clock_gate u_cordic_gate (
+    .clk       (clk),
+    .enable    (cordic_start || cordic_iterate),
+    .test_mode (test_mode),
+    .gated_clk (cordic_clk)
+  );
+
   // A one-hot pair of its own keeps the step decode off the iteration path.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cordic_clk) begin
     if (cordic_start) begin
       cordic_pair <= 8'd1;
-    end else if (cordic_iterate) begin
+    end else begin
       cordic_pair <= cordic_pair << 1;
     end
   end
 
   arctangent u_arctangent_a (
     .clk        (clk),
+    .cordic_clk (cordic_clk),
     .in_phase   (prompts[2*SUM_WIDTH +: SUM_WIDTH]),
     .quadrature (prompts[3*SUM_WIDTH +: SUM_WIDTH]),
     .start      (cordic_start),
-    .iterate    (cordic_iterate),
     .pair       (cordic_pair),
     .shift      (shift_a),
     .phase      (phase_a)
@@ -299,10 +395,10 @@ module loop_engine
 
   arctangent u_arctangent_b (
     .clk        (clk),
+    .cordic_clk (cordic_clk),
     .in_phase   (prompts[6*SUM_WIDTH +: SUM_WIDTH]),
     .quadrature (prompts[7*SUM_WIDTH +: SUM_WIDTH]),
     .start      (cordic_start),
-    .iterate    (cordic_iterate),
     .pair       (cordic_pair),
     .shift      (shift_b),
     .phase      (phase_b)
@@ -314,11 +410,18 @@ module loop_engine
   assign next_carrier_error = 16'(phase_sum >> 1);
   assign next_subcarrier_error = 16'(phase_difference >> 1);
 
-  always_ff @(posedge clk) begin
-    if (front_busy && step == STEP_ERRORS) begin
-      carrier_error <= next_carrier_error;
-      subcarrier_error <= next_subcarrier_error;
-    end
+  assign errors_load = front_busy && step == STEP_ERRORS;
+
+  clock_gate u_errors_gate (
+    .clk       (clk),
+    .enable    (errors_load),
+    .test_mode (test_mode),
+    .gated_clk (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
+    carrier_error <= next_carrier_error;
+    subcarrier_error <= next_subcarrier_error;
   end
 
   // envelopes and code error
@@ -394,38 +497,66 @@ module loop_engine
     .sum      (filter_sum)
   );
 
-  always_ff @(posedge clk) begin
-    if (front_busy) begin
-      case (step)
-        5'd15: begin
-          if (filter_sum[31]) begin
-            code_rate <= '0;
-          end else if (filter_sum[30]) begin
-            code_rate <= 32'h3fffffff;
-          end else begin
-            code_rate <= filter_sum;
-          end
-        end
-        5'd16: carrier_rate <= filter_sum;
-        STEP_COMMIT: subcarrier_rate <= filter_sum;
-        default: ;
-      endcase
+  // new rates
+  assign code_rate_load = front_busy && step == 5'd15;
+  assign carrier_rate_load = front_busy && step == 5'd16;
+  assign subcarrier_rate_load = front_busy && step == STEP_COMMIT;
+
+  clock_gate u_code_rate_gate (
+    .clk       (clk),
+    .enable    (code_rate_load),
+    .test_mode (test_mode),
+    .gated_clk (code_rate_clk)
+  );
+
+  clock_gate u_carrier_rate_gate (
+    .clk       (clk),
+    .enable    (carrier_rate_load),
+    .test_mode (test_mode),
+    .gated_clk (carrier_rate_clk)
+  );
+
+  clock_gate u_subcarrier_rate_gate (
+    .clk       (clk),
+    .enable    (subcarrier_rate_load),
+    .test_mode (test_mode),
+    .gated_clk (subcarrier_rate_clk)
+  );
+
+  always_ff @(posedge code_rate_clk) begin
+    if (filter_sum[31]) begin
+      code_rate <= '0;
+    end else if (filter_sum[30]) begin
+      code_rate <= 32'h3fffffff;
+    end else begin
+      code_rate <= filter_sum;
     end
+  end
+
+  always_ff @(posedge carrier_rate_clk) begin
+    carrier_rate <= filter_sum;
+  end
+
+  always_ff @(posedge subcarrier_rate_clk) begin
+    subcarrier_rate <= filter_sum;
   end
 
   // coarse estimate, cycle step and adjustment
   assign difference = 17'(signed'(coarse)) - 17'(signed'(subcarrier_error));
 
-  always_ff @(posedge clk) begin
-    if (front_busy && step == 5'd11) begin
-      if (signed'(filter_sum) > 32'sh007fffff) begin
-        coarse <= 16'h7fff;
-      end else if (signed'(filter_sum) < -32'sh00800000) begin
-        coarse <= 16'h8000;
-      end else begin
-        coarse <= filter_sum[23:8];
-      end
+  // The coarse estimate is taken in the step of the errors, so it shares their gate.
+  always_ff @(posedge errors_clk) begin
+    if (signed'(filter_sum) > 32'sh007fffff) begin
+      coarse <= 16'h7fff;
+    end else if (signed'(filter_sum) < -32'sh00800000) begin
+      coarse <= 16'h8000;
+    end else begin
+      coarse <= filter_sum[23:8];
     end
+  end
+
+  // The cycle step is taken in step 12, one of the code integrator's two steps.
+  always_ff @(posedge code_integrator_clk) begin
     if (front_busy && step == 5'd12) begin
       if (difference >= 17'sd8192) begin
         cycle_step <= 2'b01;
@@ -435,13 +566,23 @@ module loop_engine
         cycle_step <= 2'b00;
       end
     end
-    if (front_busy && step == 5'd13) begin
-      case (cycle_step)
-        2'b01:   adjustment <= dump_adj_step;
-        2'b11:   adjustment <= -dump_adj_step;
-        default: adjustment <= '0;
-      endcase
-    end
+  end
+
+  assign adjustment_load = front_busy && step == 5'd13;
+
+  clock_gate u_adjustment_gate (
+    .clk       (clk),
+    .enable    (adjustment_load),
+    .test_mode (test_mode),
+    .gated_clk (adjustment_clk)
+  );
+
+  always_ff @(posedge adjustment_clk) begin
+    case (cycle_step)
+      2'b01:   adjustment <= dump_adj_step;
+      2'b11:   adjustment <= -dump_adj_step;
+      default: adjustment <= '0;
+    endcase
   end
 
   assign new_adjust_bit = adjust_bit ^ (cycle_step != 2'b00);
@@ -520,11 +661,19 @@ module loop_engine
   assign setup_beats = (setup_target == 2'd1) ? 2'd0 : setup_enabling ? 2'd2 : 2'd1;
   assign share_renew = buffer_start || share_age == 12'hfff;
 
+  clock_gate u_share_gate (
+    .clk       (clk),
+    .enable    (share_renew || (|share_step)),
+    .test_mode (test_mode),
+    .gated_clk (share_clk)
+  );
+
   for (genvar t = 0; t < TILES; t++) begin : g_share
     assign tile_enabled[t] = |channel_enable[t * CHANNELS_PER_TILE +: CHANNELS_PER_TILE];
     assign setup_beat_taken[t] = update_valid[t] && update_ready[t] && !sending_rates;
+    assign share_step[t] = setup_beat_taken[t] && share_used[t] != 4'hf;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge share_clk or negedge rst_n) begin
       if (!rst_n) begin
         share_used[t] <= '0;
         share_active[t] <= 1'b0;
@@ -532,7 +681,7 @@ module loop_engine
         if (share_renew) begin
           share_used[t] <= {3'd0, setup_beat_taken[t]};
           share_active[t] <= tile_enabled[t];
-        end else if (setup_beat_taken[t] && share_used[t] != 4'hf) begin
+        end else if (share_step[t]) begin
           share_used[t] <= share_used[t] + 4'd1;
         end
       end
@@ -567,7 +716,6 @@ module loop_engine
       setup_armed <= 1'b1;
       setup_running <= 1'b0;
       setup_done <= 1'b0;
-      channel_enable <= '0;
     end else begin
       setup_done <= setup_complete;
       if (setup_complete) begin
@@ -580,9 +728,24 @@ module loop_engine
       end else if (!setup_request) begin
         setup_armed <= 1'b1;
       end
-      if (setup_complete && setup_target == 2'd2) begin
-        channel_enable[setup_channel] <= setup_data[0];
-      end
+    end
+  end
+
+  // channel enables
+  assign enable_load = setup_complete && setup_target == 2'd2;
+
+  clock_gate u_enable_gate (
+    .clk       (clk),
+    .enable    (enable_load),
+    .test_mode (test_mode),
+    .gated_clk (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= '0;
+    end else begin
+      channel_enable[setup_channel] <= setup_data[0];
     end
   end
 
@@ -652,8 +815,16 @@ module loop_engine
   assign update_busy = |update_valid;
   assign update_taken = |(update_valid & update_ready);
   assign rates_done = update_taken && sending_rates && !(update_address == WORD_RATES) && !(update_address == WORD_CODE_RATE && adjust_pending);
+  assign update_load = commit || (setup_start && setup_target != 2'd1) || update_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_load),
+    .test_mode (test_mode),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= '0;
       update_channel <= '0;
@@ -707,7 +878,15 @@ module loop_engine
   end
 
   // loop latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  // rates_done comes only while rates are sent, so the enable leaves it out.
+  clock_gate u_latency_gate (
+    .clk       (clk),
+    .enable    (commit || sending_rates || clear_latency),
+    .test_mode (test_mode),
+    .gated_clk (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_count <= '0;
       loop_latency <= '0;

@@ -299,6 +299,7 @@ module tracker
   loop_engine u_loop_engine (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
