@@ -9,6 +9,7 @@
 module code_discriminator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   input  logic         beat_valid,
   input  logic [2:0]   beat,
@@ -40,6 +41,16 @@ module code_discriminator (
   logic [26:0]        held;
   logic signed [28:0] difference;
   logic signed [28:0] shifted;
+  logic               prompt_load;
+  logic               early_load;
+  logic               late_load;
+  logic               held_load;
+  logic               prompt_clk;
+  logic               early_clk;
+  logic               late_clk;
+  logic               held_clk;
+  logic               difference_clk;
+  logic               code_error_clk;
 
   // The largest envelope is 1.5 * 2^25, so 26 bits hold it without a carry.
   function automatic logic [25:0] envelope_of(input logic [25:0] first, input logic [25:0] second);
@@ -84,15 +95,53 @@ module code_discriminator (
   assign data_operand = (envelope_beat[2:1] != 2'd0) ? data_envelope : '0;
   assign total = 28'(held_operand) + 28'(pilot_envelope) + 28'(data_operand);
 
-  always_ff @(posedge clk) begin
-    if (envelope_valid) begin
-      case (envelope_beat)
-        3'd1:    prompt <= total[26:0];
-        3'd3:    early <= total;
-        3'd5:    late <= total;
-        default: held <= total[26:0];
-      endcase
-    end
+  assign prompt_load = envelope_valid && envelope_beat == 3'd1;
+  assign early_load = envelope_valid && envelope_beat == 3'd3;
+  assign late_load = envelope_valid && envelope_beat == 3'd5;
+  assign held_load = envelope_valid && !(envelope_beat inside {3'd1, 3'd3, 3'd5});
+
+  clock_gate u_prompt_gate (
+    .clk       (clk),
+    .enable    (prompt_load),
+    .test_mode (test_mode),
+    .gated_clk (prompt_clk)
+  );
+
+  clock_gate u_early_gate (
+    .clk       (clk),
+    .enable    (early_load),
+    .test_mode (test_mode),
+    .gated_clk (early_clk)
+  );
+
+  clock_gate u_late_gate (
+    .clk       (clk),
+    .enable    (late_load),
+    .test_mode (test_mode),
+    .gated_clk (late_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (held_load),
+    .test_mode (test_mode),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge prompt_clk) begin
+    prompt <= total[26:0];
+  end
+
+  always_ff @(posedge early_clk) begin
+    early <= total;
+  end
+
+  always_ff @(posedge late_clk) begin
+    late <= total;
+  end
+
+  always_ff @(posedge held_clk) begin
+    held <= total[26:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,10 +155,15 @@ module code_discriminator (
   end
 
   // code error
-  always_ff @(posedge clk) begin
-    if (difference_load) begin
-      difference <= signed'({1'b0, early}) - signed'({1'b0, late});
-    end
+  clock_gate u_difference_gate (
+    .clk       (clk),
+    .enable    (difference_load),
+    .test_mode (test_mode),
+    .gated_clk (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    difference <= signed'({1'b0, early}) - signed'({1'b0, late});
   end
 
   assign shifted = difference >>> code_shift;
@@ -124,10 +178,15 @@ module code_discriminator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (error_load) begin
-      code_error <= next_code_error;
-    end
+  clock_gate u_code_error_gate (
+    .clk       (clk),
+    .enable    (error_load),
+    .test_mode (test_mode),
+    .gated_clk (code_error_clk)
+  );
+
+  always_ff @(posedge code_error_clk) begin
+    code_error <= next_code_error;
   end
 
 endmodule

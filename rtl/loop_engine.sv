@@ -428,6 +428,7 @@ module loop_engine
   code_discriminator u_code_discriminator (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (first_beat),
     .beat_valid      (take && beat != REPORT_BEAT),
     .beat            (beat),
