@@ -4,6 +4,7 @@ module dump_arbiter
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   dump_valid,
   output logic [3:0]   dump_ready,
   input  logic [11:0]  dump_channel,
@@ -26,6 +27,8 @@ module dump_arbiter
   logic       requested;
   logic       last_beat;
   logic       report;
+  logic       schedule_raise;
+  logic       schedule_clk;
 
   // next tile after the one served last
   always_comb begin
@@ -62,12 +65,21 @@ module dump_arbiter
 
   // schedule reports
   // A report in the same cycle as a clear is kept, as if the clear came first.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign schedule_raise = report && (clear_latency || data[12:0] > schedule_max);
+
+  clock_gate u_schedule_gate (
+    .clk       (clk),
+    .enable    (schedule_raise || clear_latency),
+    .test_mode (test_mode),
+    .gated_clk (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_max <= '0;
-    end else if (report && (clear_latency || data[12:0] > schedule_max)) begin
+    end else if (schedule_raise) begin
       schedule_max <= data[12:0];
-    end else if (clear_latency) begin
+    end else begin
       schedule_max <= '0;
     end
   end

@@ -214,6 +214,7 @@ module loop_engine
   dump_arbiter u_dump_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .test_mode              (test_mode),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
