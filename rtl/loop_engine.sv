@@ -595,6 +595,7 @@ module loop_engine
   record_writer u_record_writer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (front_busy && advance && step == STEP_JOIN),
     .channel          (dump_global),
     .cycle_step       (cycle_step),

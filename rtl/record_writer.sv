@@ -15,6 +15,7 @@ module record_writer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   input  logic [4:0]   channel,
   input  logic [1:0]   cycle_step,
@@ -54,22 +55,32 @@ module record_writer
   logic        swapped;
   logic        repeated;
   logic [CHANNELS-1:0] written;
+  logic        slot_clk;
+  logic        word_clk;
+  logic        written_clk;
 
   // record slots
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (start || busy),
+    .test_mode (test_mode),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       slot <= '0;
     end else if (start) begin
       busy <= 1'b1;
       slot <= '0;
-    end else if (busy) begin
+    end else begin
       busy <= slot != 5'(RECORD_WORDS - 1);
       slot <= slot + 5'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (start) begin
       record_channel <= channel;
     end
@@ -137,22 +148,34 @@ module record_writer
     if (!rst_n) begin
       record_write <= 1'b0;
       record_first <= 1'b0;
-      record_address <= '0;
-      record_data <= '0;
     end else begin
       record_write <= busy;
       record_first <= busy && slot == '0;
-      if (busy) begin
-        record_address <= 9'(record_channel) * 9'(RECORD_WORDS) + 9'(word);
-        record_data <= word_data;
-      end
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_address <= '0;
+      record_data <= '0;
+    end else begin
+      record_address <= 9'(record_channel) * 9'(RECORD_WORDS) + 9'(word);
+      record_data <= word_data;
     end
   end
 
   // record due ahead of an absorbed strobe edge
   // The flag is taken in the first word's cycle, when it shows the outcome of
-  // the free cycle before it, and held for word 0.
-  always_ff @(posedge clk) begin
+  // the free cycle before it, and held for word 0. It is taken only when the
+  // marks are written, so it shares their gate.
+  always_ff @(posedge written_clk) begin
     if (record_first) begin
       record_early <= strobe_absorbed;
     end
@@ -169,10 +192,23 @@ module record_writer
     if (!rst_n) begin
       written_epoch <= 1'b0;
       repeated <= 1'b0;
-      written <= '0;
     end else begin
       written_epoch <= epoch_count[0];
       repeated <= start && written[channel] && !swapped;
+    end
+  end
+
+  clock_gate u_written_gate (
+    .clk       (clk),
+    .enable    (record_first || swapped),
+    .test_mode (test_mode),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
       for (int index = 0; index < CHANNELS; index++) begin
         if (record_first && record_channel == 5'(index)) begin
           written[index] <= 1'b1;
