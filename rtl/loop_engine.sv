@@ -806,6 +806,7 @@ module loop_engine
   loop_state u_loop_state (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .access     (state_access),
     .write      (state_write),
     .address    (state_address),

@@ -2,6 +2,7 @@
 module loop_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        access,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,6 +17,7 @@ module loop_state (
   logic [31:0] data_q;
   logic [3:0]  mask_q;
   logic [31:0] macro_data;
+  logic        access_clk;
 
   // macro inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,12 +30,17 @@ module loop_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      address_q <= address;
-      data_q <= write_data;
-      mask_q <= byte_mask;
-    end
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    address_q <= address;
+    data_q <= write_data;
+    mask_q <= byte_mask;
   end
 
   sram_256x32 u_sram (
