@@ -8,6 +8,7 @@
 module result_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        axi_edge,
   input  logic        epoch_strobe,
   output logic        irq,
@@ -56,6 +57,8 @@ module result_store (
   logic [31:0] write_data;
   logic [31:0] bank_read_data [2];
   logic [31:0] bank_data [2];
+  logic        swap_clk;
+  logic        read_clk;
 
   // epoch strobe edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,14 +86,25 @@ module result_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_pending <= 1'b0;
+    end else begin
+      swap_pending <= swap_request && record_open;
+    end
+  end
+
+  clock_gate u_swap_gate (
+    .clk       (clk),
+    .enable    (swap),
+    .test_mode (test_mode),
+    .gated_clk (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_bank <= 1'b0;
       epoch_count <= 16'd0;
     end else begin
-      swap_pending <= swap_request && record_open;
-      if (swap) begin
-        read_bank <= !read_bank;
-        epoch_count <= epoch_count + 16'd1;
-      end
+      read_bank <= !read_bank;
+      epoch_count <= epoch_count + 16'd1;
     end
   end
 
@@ -183,10 +197,15 @@ module result_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_stage[2]) begin
-      read_data <= bank_data[read_request_bank];
-    end
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_stage[2]),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_data[read_request_bank];
   end
 
   // SRAM input registers

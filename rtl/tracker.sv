@@ -347,6 +347,7 @@ module tracker
   result_store u_result_store (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .axi_edge             (axi_edge),
     .epoch_strobe         (epoch_strobe),
     .irq                  (irq),
