@@ -67,9 +67,10 @@ module dump_arbiter
   // A report in the same cycle as a clear is kept, as if the clear came first.
   assign schedule_raise = report && (clear_latency || data[12:0] > schedule_max);
 
+  // The gate is also open in reset, so that the maximum takes its reset at a clock edge.
   clock_gate u_schedule_gate (
     .clk       (clk),
-    .enable    (schedule_raise || clear_latency),
+    .enable    (schedule_raise || clear_latency || !rst_n),
     .test_mode (test_mode),
     .gated_clk (schedule_clk)
   );

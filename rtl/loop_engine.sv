@@ -246,9 +246,13 @@ module loop_engine
     endcase
   end
 
+  // The gates of registers with a reset are also open while it is asserted, so
+  // that those registers take their reset at a clock edge as they did on clk. A
+  // simulation whose reset is low from time zero has no falling edge to reset
+  // them otherwise.
   clock_gate u_front_gate (
     .clk       (clk),
-    .enable    (first_beat || front_busy),
+    .enable    (first_beat || front_busy || !rst_n),
     .test_mode (test_mode),
     .gated_clk (front_clk)
   );
@@ -666,7 +670,7 @@ module loop_engine
 
   clock_gate u_share_gate (
     .clk       (clk),
-    .enable    (share_renew || (|share_step)),
+    .enable    (share_renew || (|share_step) || !rst_n),
     .test_mode (test_mode),
     .gated_clk (share_clk)
   );
@@ -739,7 +743,7 @@ module loop_engine
 
   clock_gate u_enable_gate (
     .clk       (clk),
-    .enable    (enable_load),
+    .enable    (enable_load || !rst_n),
     .test_mode (test_mode),
     .gated_clk (enable_clk)
   );
@@ -823,7 +827,7 @@ module loop_engine
 
   clock_gate u_update_gate (
     .clk       (clk),
-    .enable    (update_load),
+    .enable    (update_load || !rst_n),
     .test_mode (test_mode),
     .gated_clk (update_clk)
   );
@@ -885,7 +889,7 @@ module loop_engine
   // rates_done comes only while rates are sent, so the enable leaves it out.
   clock_gate u_latency_gate (
     .clk       (clk),
-    .enable    (commit || sending_rates || clear_latency),
+    .enable    (commit || sending_rates || clear_latency || !rst_n),
     .test_mode (test_mode),
     .gated_clk (latency_clk)
   );

@@ -60,9 +60,11 @@ module record_writer
   logic        written_clk;
 
   // record slots
+  // Every gate here is also open in reset, so that the registers take their
+  // reset at a clock edge as they did on clk.
   clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (start || busy),
+    .enable    (start || busy || !rst_n),
     .test_mode (test_mode),
     .gated_clk (slot_clk)
   );
@@ -156,7 +158,7 @@ module record_writer
 
   clock_gate u_word_gate (
     .clk       (clk),
-    .enable    (busy),
+    .enable    (busy || !rst_n),
     .test_mode (test_mode),
     .gated_clk (word_clk)
   );
@@ -200,7 +202,7 @@ module record_writer
 
   clock_gate u_written_gate (
     .clk       (clk),
-    .enable    (record_first || swapped),
+    .enable    (record_first || swapped || !rst_n),
     .test_mode (test_mode),
     .gated_clk (written_clk)
   );

@@ -91,9 +91,10 @@ module result_store (
     end
   end
 
+  // The gate is also open in reset, so that both registers take their reset at a clock edge.
   clock_gate u_swap_gate (
     .clk       (clk),
-    .enable    (swap),
+    .enable    (swap || !rst_n),
     .test_mode (test_mode),
     .gated_clk (swap_clk)
   );
