@@ -11,6 +11,7 @@ module sample_crossing (
   input  logic [3:0]  sample_q,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        flush_rst_n,
   input  logic        clear_overflow,
   output logic        word_valid,
@@ -37,6 +38,7 @@ module sample_crossing (
   logic        dropped;
   logic        dropped_synced;
   logic        drop_seen;
+  logic        read_clk;
 
   // input registers
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin
@@ -121,10 +123,16 @@ module sample_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!empty) begin
-      word_data <= memory[read_binary[1:0]];
-    end
+  // The read word is qualified by the synchronized pointer at the gate's enable.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (!empty),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    word_data <= memory[read_binary[1:0]];
   end
 
   // overflow flag

@@ -181,6 +181,7 @@ module tracker
     .sample_q       (sample_q),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .flush_rst_n    (flush_rst_n),
     .clear_overflow (clear_sample_overflow),
     .word_valid     (word_valid),
