@@ -240,8 +240,9 @@ clean:
 # The testbench with the beat and schedule monitors bound into the RTL, in the
 # pacing run and the runs aimed at the edges of the pacing, none of which the
 # sign-off command runs. PACING_RTL=share7 runs them on a scratch copy of the
-# RTL with a share of 7 beats, and PACING_RTL=release-1.0 on one with the loop
-# engine of release 1.0. Both must fail.
+# RTL with a share of 7 beats, and PACING_RTL=release-1.0 on one with the top's
+# own units and the loop engine of release 1.0 beside this tree's tile. Both
+# must fail.
 PACING_RTL   ?=
 PACING_BUILD := $(BUILD)/pacing-checks$(if $(PACING_RTL),-$(PACING_RTL))
 PACING_RUNS  := pacing late_beats strobe_edge worst_schedule
@@ -269,8 +270,7 @@ ifeq ($(PACING_RTL),share7)
 	sed -i "s/SETUP_SHARE = 4'd6;/SETUP_SHARE = 4'd7;/" $(PACING_BUILD)/rtl/loop_engine.sv
 	grep -q "SETUP_SHARE = 4'd7;" $(PACING_BUILD)/rtl/loop_engine.sv
 else ifeq ($(PACING_RTL),release-1.0)
-	git show $(TOP_START_COMMIT):rtl/loop_engine.sv > $(PACING_BUILD)/rtl/loop_engine.sv
-	git show $(TOP_START_COMMIT):rtl/tracker.sv > $(PACING_BUILD)/rtl/tracker.sv
+	$(foreach file,$(filter-out $(TILE_RTL),$(TOP_RTL)),git show $(TOP_START_COMMIT):$(file) > $(PACING_BUILD)/$(file) &&) true
 else ifneq ($(PACING_RTL),)
 	@echo "PACING_RTL must be empty, share7 or release-1.0"; exit 2
 endif
