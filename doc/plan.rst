@@ -318,6 +318,21 @@ and the interrupt 3.3 ns (40% of the core clock), and every port 16 ns of 40 ns
 in shift mode. Every tile output comes from a flop and every tile input goes to
 a flop, so the tile's budgets are half a cycle each way.
 
+From release 1.2 a register group at the top that loads only under a condition
+is clocked through a ``clock_gate`` enabled by exactly that condition, so it
+draws clock power only in the cycles in which it loads. Each group has the
+registers of one condition, or of a few conditions whose OR then enables the
+gate while each register keeps its own. The top has 48 such gates over 1,728
+flops (the loop engine, the result store, the AXI slave, the word counts of
+the sample broadcast and the FIFO's read word), 16 of them on ``axi_clk``.
+Registers that load in every cycle stay on their free clock, as do the
+synchronizers and the FIFO's pointers, memory and drop flag. The gate of a
+group with a reset is also enabled while that reset is asserted, so that its
+registers take the reset value at a clock edge as they did on the free clock.
+A simulation whose reset is low from time zero has no falling reset edge to
+reset them otherwise. Each gate's clock arrives ahead of its flops' own, so its
+enable has that much less of the cycle than a flop's data input.
+
 Partitions and floorplan
 ------------------------
 
