@@ -181,6 +181,7 @@ module tracker
     .sample_q       (sample_q),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .flush_rst_n    (flush_rst_n),
     .clear_overflow (clear_sample_overflow),
     .word_valid     (word_valid),
@@ -191,6 +192,7 @@ module tracker
   sample_broadcast u_sample_broadcast (
     .clk          (clk),
     .rst_n        (flush_rst_n),
+    .test_mode    (test_mode),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .sample_word  (sample_word),
@@ -299,6 +301,7 @@ module tracker
   loop_engine u_loop_engine (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_mode              (test_mode),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
@@ -346,6 +349,7 @@ module tracker
   result_store u_result_store (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_mode            (test_mode),
     .axi_edge             (axi_edge),
     .epoch_strobe         (epoch_strobe),
     .irq                  (irq),
@@ -375,6 +379,7 @@ module tracker
   axi_slave u_axi_slave (
     .axi_clk                (axi_clk),
     .axi_rst_n              (axi_rst_n),
+    .test_mode              (test_mode),
     .core_alive             (core_alive),
     .clk                    (clk),
     .rst_n                  (core_rst_n),
