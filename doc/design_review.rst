@@ -616,3 +616,111 @@ last channel in the middle of its schedule, resets of each domain while a
 command waits or between its beats, strobes, early swaps and dropped records
 while a command waits, a stopped stream and its restart just after a timed
 renewal, and the completion bound of 4,300 cycles.
+
+Release 1.2
+-----------
+
+The clock gates, the SRAM clock lead, the hold margins and the power section
+of the plan were reviewed against the requirements alone, before the RTL
+changes landed. The cases worked were: an enable one cycle early or late at
+each kind of gated group, the latest enables at the slow corner with the gate
+ahead of its flops, scan shift and capture through the gates, a reset of each
+domain alone with the gates closed, the SRAM clock's lead at both corners
+against its setup and read paths, and insertion delay, trunks and skew with
+the new tree. Kit figures were recomputed from the SG13G2 Liberty. Findings
+R53, R58 and R60 were not borne out by the layouts, and the row says by which
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R53
+     - The plan hung each tile SRAM "through an inverter beside its clock
+       pin" on the net below the root, while the registers reach that net
+       through buffers. If that net has the clock's sense, the SRAM is
+       clocked on the falling edge, and a 512x32 read misses setup by
+       2.85 ns at the slow corner.
+     - high
+     - No fault in the layout. The net below the tile's root is driven by an
+       inverter of the tree, and the lead script counts the inversions from
+       the root and uses an inverter only where they are odd. The plan now
+       says so.
+     - sign-off setup in mode ``func`` at the slow corner, on the SRAM read
+       paths of both levels (tile +1.431 ns, top +1.380 ns in the lead
+       record)
+   * - R54
+     - The 0.8 ns lead leaves about 0.68 ns at the slow hold check, below
+       the 256x64 SRAM's need of 0.69 to 0.71 ns plus the 0.08 ns margin,
+       so its 128 data and mask pins keep hold buffers.
+     - medium
+     - Kept at 0.8 ns. A larger lead costs setup on every SRAM input and a
+       longer stage, while one buffer a pin fits the target. The plan states
+       the shortfall.
+     - hold census of release 1.2 (SRAM input class), sign-off hold in mode
+       ``func`` at both corners
+   * - R55
+     - The tile's margin of 0.08 ns was measured at the fast corner only,
+       while with the lead the SRAM inputs nearest the margin are at the slow
+       corner.
+     - low
+     - None. The sign-off passes hold at both corners on the layouts built
+       with that margin.
+     - sign-off hold in modes ``func`` and ``shift`` at the slow and fast
+       corners, both levels
+   * - R56
+     - ``test_mode`` opens every gate in capture as well as in shift, so no
+       scan pattern observes an enable. A stuck-at-0 on the top's dump
+       capture enable freezes the loop engine's input and passes every
+       pattern.
+     - medium
+     - Not changed in release 1.2. ``test_mode`` holds every gate open as in
+       earlier releases, which the scan and integration notes assume. The
+       plan states the loss, and the README lists it as a weakness.
+     - none (no fault simulation of the scan patterns is run)
+   * - R57
+     - A stage that ends at a gate's enable has 7.1 ns less the branch below
+       the gate (6.39 ns for the prompts gate), not the plan's 6.8 ns.
+     - low
+     - The plan gives the enable budget.
+     - sign-off setup (gating checks at the ``GATE`` pins) in mode ``func``
+       at the slow corner, both levels
+   * - R58
+     - A gate that drives seven flops of a 15-flop group itself gives about
+       0.20 ns of clock slew at the typical corner.
+     - low
+     - No fault in the layout: the tree builder buffers each gated branch,
+       and the tile's worst clock slew is 95 ps.
+     - sign-off clocks and electrical checks, both levels
+   * - R59
+     - The power section prices a gated tile flop at 4.5 uW where its own
+       figures give 5.04 uW. At 4.5 uW the new gates leave the tile at about
+       20.8 mW, over its 20.5 mW target.
+     - low
+     - None to the estimate. The measured figure decides, and a miss stands
+       in ``signoff/pending`` with its cause.
+     - sign-off power on the workload run, both levels, and ``make
+       power-breakdown`` against release 1.1.1
+   * - R60
+     - The hold buffer targets are a quarter of release 1.1.1's counts and
+       not derived by class. With 128 SRAM-input buffers (R54) and one
+       buffer for each shift link into a gated branch, the tile could
+       exceed 435.
+     - low
+     - None. The counts are measured on every layout.
+     - hold buffer counts of the routed layouts and the hold census by class
+
+Cases that passed: an enable one cycle early or late at every kind of gated
+group, including the sums' carry, the chip boundary, the loop engine's steps,
+the AXI slave, the sample FIFO's read word and the groups open in reset. The
+dump capture enable from tile outputs (2.8 ns against about 1.1 ns needed),
+enables on ``axi_clk`` from ``clk`` (about 6 ns), enables from flops on the
+gate's own clock (hold), shift through open gates, a reset of each domain
+alone or together (removal and recovery as for a free flop), the lead's
+setup cost and read paths, the tile's port budgets, flat insertion delay
+within 5.1 ns, and the top's lead.

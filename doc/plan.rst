@@ -383,15 +383,20 @@ mean late clock arrival of the registers that feed the SRAM, aging derate
 included, less that of the SRAM clock pin. The launch and capture clocks of a
 hold check are derated apart over the registers' branch, which takes about
 0.12 ns of that, so about 0.68 ns reaches the check, the need of the 256x64
-SRAM. The same tree gives about 0.36 ns at the fast corner. The read data's
+SRAM without the repair's margin. Its data and mask pins therefore keep about
+one hold buffer each, which the hold buffer target allows for (R54). The same
+tree gives about 0.36 ns at the fast corner. The read data's
 flop then sees the SRAM clock far more than the 0.2 ns ahead that the read
 path needs.
 
 The tile's tree is about 1.0 ns deep at the slow corner, and the deepest tap
 that serves its SRAMs, the net below the root, gives only about 0.58 ns. A
 buffer stage on the registers' side of that net delays every register of the
-tile alike, and the SRAMs, each through an inverter beside its clock pin,
-then lead by 0.80 to 0.82 ns. The tile's insertion delay rises from 1.03 to
+tile alike, and the SRAMs then lead by 0.80 to 0.82 ns. The net below the
+root is driven by an inverter of the tree, so each SRAM takes it through an
+inverter beside its clock pin and sees the same edge as the registers. The
+lead script counts the inversions from the root to the tapped net and uses a
+buffer where they are even (R53). The tile's insertion delay rises from 1.03 to
 1.24 ns (mean at the slow corner, in sign-off).
 
 At the top the trunk from the clock pin to the clusters is deep enough. The
@@ -437,12 +442,16 @@ In hardware the reset holds those registers anyway.
 
 ``test_mode`` opens every gate, as before, so in shift mode every flop on a
 gated clock shifts. A register without a hold branch then loads in every
-capture cycle, which only the scan patterns see. Every gated flop is a scan
+capture cycle, which only the scan patterns see. Because the gates stay open
+in capture too, the scan patterns do not observe the enables and the logic
+that feeds only them (R56). Every gated flop is a scan
 flop like the rest. The gate cell (``sg13g2_slgcp_1``) latches its enable
 while the clock is low, so its enable must arrive before the rising edge at
 the gate's own clock pin, which stands ahead of its flops by the branch below
 it. These gating checks are timed like any setup and hold check, in both
-modes, at both corners, with the aging derate at the slow corner.
+modes, at both corners, with the aging derate at the slow corner. An enable
+therefore has about 7.1 ns less the branch below its gate, 6.4 to 6.6 ns for
+the largest groups, rather than the 6.8 ns of a data path (R57).
 
 A gate pays when its idle flops save more than the gate draws. In release
 1.1.1's workload power (typical corner), a flop on the free clock draws a
