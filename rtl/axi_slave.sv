@@ -143,8 +143,6 @@ module axi_slave
   logic        read_respond;
   logic [31:0] register_value;
   logic        read_error;
-  logic        write_address_clk;
-  logic        write_value_clk;
   logic        k_c1_write;
   logic        k_c2_write;
   logic        k_s1_write;
@@ -168,8 +166,6 @@ module axi_slave
   logic        setup_high_clk;
   logic        setup_mask_clk;
   logic        command_clk;
-  logic        read_address_clk;
-  logic        read_data_clk;
 
   // write channel
   assign accept_address = axi_awvalid && axi_awready;
@@ -199,26 +195,15 @@ module axi_slave
     end
   end
 
-  clock_gate u_write_address_gate (
-    .clk       (axi_clk),
-    .enable    (accept_address),
-    .test_mode (test_mode),
-    .gated_clk (write_address_clk)
-  );
-
-  clock_gate u_write_value_gate (
-    .clk       (axi_clk),
-    .enable    (accept_data),
-    .test_mode (test_mode),
-    .gated_clk (write_value_clk)
-  );
-
-  always_ff @(posedge write_address_clk) begin
-    write_address <= axi_awaddr;
-  end
-
-  always_ff @(posedge write_value_clk) begin
-    write_value <= axi_wdata;
+  // Port registers stay on axi_clk, because a gate ahead of them would clock
+  // them later than the handshake registers beside them by the gate's branch.
+  always_ff @(posedge axi_clk) begin
+    if (accept_address) begin
+      write_address <= axi_awaddr;
+    end
+    if (accept_data) begin
+      write_value <= axi_wdata;
+    end
   end
 
   // write decode
@@ -550,18 +535,11 @@ module axi_slave
     end
   end
 
-  clock_gate u_read_data_gate (
-    .clk       (axi_clk),
-    .enable    (read_respond || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       axi_rdata <= 32'd0;
       axi_rresp <= RESPONSE_OKAY;
-    end else begin
+    end else if (read_respond) begin
       if (!read_is_result) begin
         axi_rdata <= register_value;
       end else if (core_alive) begin
@@ -573,16 +551,11 @@ module axi_slave
     end
   end
 
-  clock_gate u_read_address_gate (
-    .clk       (axi_clk),
-    .enable    (accept_read),
-    .test_mode (test_mode),
-    .gated_clk (read_address_clk)
-  );
-
-  always_ff @(posedge read_address_clk) begin
-    read_address <= axi_araddr;
-    result_bank <= read_bank;
+  always_ff @(posedge axi_clk) begin
+    if (accept_read) begin
+      read_address <= axi_araddr;
+      result_bank <= read_bank;
+    end
   end
 
   assign result_request = read_held && read_is_result;
