@@ -67,7 +67,29 @@ LFSR_GATE = (
   );
 """, "")
 LFSR_FLOPS = ("always_ff @(posedge lfsr_clk) begin", "always_ff @(posedge clk) if (lfsr_enable || test_mode) begin")
-CODE_GATES = [START_GATE, START_FLOPS, RATE_GATE, RATE_FLOPS, CHIP_GATE, CHIP_FLOPS, LFSR_GATE, LFSR_FLOPS]
+FRACTION_GATE = (
+    """  clock_gate u_fraction_gate (
+    .clk       (clk),
+    .enable    (load_fraction || advance),
+    .test_mode (test_mode),
+    .gated_clk (fraction_clk)
+  );
+""", "")
+FRACTION_FLOPS = ("always_ff @(posedge fraction_clk) begin",
+                  "always_ff @(posedge clk) if (load_fraction || advance || test_mode) begin")
+CODE_GATES = [START_GATE, START_FLOPS, RATE_GATE, RATE_FLOPS, CHIP_GATE, CHIP_FLOPS, LFSR_GATE, LFSR_FLOPS,
+              FRACTION_GATE, FRACTION_FLOPS]
+
+HIGH_GATE = (
+    """  clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (high_enable),
+    .test_mode (test_mode),
+    .gated_clk (high_clk)
+  );
+""", "")
+HIGH_FLOPS = ("always_ff @(posedge high_clk) begin", "always_ff @(posedge clk) if (high_enable || test_mode) begin")
+SUM_GATES = [HIGH_GATE, HIGH_FLOPS]
 
 FLAG_GATE = (
     """  clock_gate u_flag_gate (
@@ -132,7 +154,7 @@ PROOFS = {
     "sum_load_enable": dict(
         module="accumulator_bank",
         files=["pass_scheduler.sv", "sum_accumulator.sv", "accumulator_bank.sv"],
-        edits={"pass_scheduler.sv": SCHEDULER_GATES},
+        edits={"pass_scheduler.sv": SCHEDULER_GATES, "sum_accumulator.sv": SUM_GATES},
         mutation=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
                   "assign load_enable[j] = (x == 4 && j == 8 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
         control=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",

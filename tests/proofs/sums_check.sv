@@ -65,6 +65,7 @@ module sums_check
 
   accumulator_bank u_gold (
     .clk              (clk),
+    .test_mode        (1'b0),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),
@@ -76,6 +77,7 @@ module sums_check
 
   accumulator_bank_mutant u_gate (
     .clk              (clk),
+    .test_mode        (1'b0),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),
