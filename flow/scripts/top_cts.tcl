@@ -26,12 +26,12 @@ proc trunk_buffer { block master name x y input_net } {
 # Sinks of clk
 # The SRAMs' clock pins come off first and join the tree after it is built.
 # Tile clock pins are grouped by tile row, every other sink by half of the die.
-# A clock gate on clk, such as the AXI clock divider's, hangs on the trunk at the
-# split rather than in a cluster. Its tree then starts two buffers above the
-# clusters' trees, which makes up for the gate's delay and wire, and its
-# registers arrive with the main tree. As a cluster sink the gate's registers
-# came 1.03 ns after the main tree at the slow corner, and beside the cluster
-# buffer still 0.22 to 0.39 ns after it.
+# A clock gate on clk hangs on the trunk below the split rather than in a
+# cluster. The AXI clock divider's gate hangs on the split itself, so that its
+# tree starts two buffers above the clusters' trees, which makes up for the
+# gate's delay and wire, and its registers arrive with the main tree. As a
+# cluster sink the divider's registers came 1.03 ns after the main tree at the
+# slow corner, and beside the cluster buffer still 0.22 to 0.39 ns after it.
 source $::env(FLOW_DIR)/scripts/sram_clock_detach.tcl
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins [dict create north {} south {}]
@@ -85,8 +85,48 @@ set split_y [expr { ([dict get $branch_y north] + [dict get $branch_y south]) / 
 set net [trunk_buffer $block $trunk_master clk_root $trunk_x $root_y $clock_net]
 set net [climb $block $trunk_master clk_trunk $trunk_x $root_y $split_y $step $net]
 set split [trunk_buffer $block $trunk_master clk_split $trunk_x $split_y $net]
-foreach iterm [concat [dict get $gate_pins north] [dict get $gate_pins south]] {
-  $iterm connect $split
+
+# Clock gates on clk
+# The divider's gate hangs on the split itself. Every other gate stands beside
+# the registers that it clocks, so the split feeds one buffer for each half,
+# and that buffer one buffer for each group of up to eight gates, at the
+# group's centre. This keeps the split within the fanout limit of 8 and starts
+# the gated registers two stages below the split, as the clusters' registers
+# start below the branch and cluster buffers.
+set divider_gate [$block findInst u_clock_divider.u_gate.u_cell]
+foreach half {north south} {
+  set gates {}
+  foreach iterm [dict get $gate_pins $half] {
+    if { [$iterm getInst] == $divider_gate } {
+      $iterm connect $split
+    } else {
+      lassign [box_centre [$iterm getBBox]] x y
+      lappend gates [list $y $x $iterm]
+    }
+  }
+  if { [llength $gates] == 0 } {
+    continue
+  }
+  set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x $split_y $split]
+  set gates [lsort -integer -index 0 $gates]
+  set group 0
+  for { set first 0 } { $first < [llength $gates] } { incr first 8 } {
+    set members [lrange $gates $first [expr { $first + 7 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member y x
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set net [trunk_buffer $block $trunk_master clk_gates_${half}_$group \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $feed]
+    foreach member $members {
+      [lindex $member 2] connect $net
+    }
+    incr group
+  }
 }
 
 # The tiles' buffers hang on the split, two stages above the clusters, because
@@ -141,11 +181,60 @@ foreach clock [all_clocks] {
   }
 }
 
+# AXI clock
+# The divider's gate feeds one buffer for the registers on axi_clk, whose tree
+# the tree builder makes, and one for each group of up to eight of the AXI
+# slave's own gates. As sinks of the registers' tree the gates started a branch
+# below them, and their registers came 0.6 to 0.7 ns after the others at the
+# slow corner, which broke the AXI port skew.
+set divider_net [[$divider_gate findITerm GCLK] getNet]
+lassign [box_centre [$divider_gate getBBox]] divider_x divider_y
+set axi_gates {}
+set axi_registers {}
+foreach iterm [$divider_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
+    lassign [box_centre [$iterm getBBox]] x y
+    lappend axi_gates [list $y $x $iterm]
+  } else {
+    lappend axi_registers $iterm
+  }
+  $iterm disconnect
+}
+set axi_register_net [trunk_buffer $block $trunk_master axi_registers $divider_x $divider_y $divider_net]
+foreach iterm $axi_registers {
+  $iterm connect $axi_register_net
+}
+if { [llength $axi_gates] > 0 } {
+  set axi_gates [lsort -integer -index 0 $axi_gates]
+  set group 0
+  for { set first 0 } { $first < [llength $axi_gates] } { incr first 8 } {
+    set members [lrange $axi_gates $first [expr { $first + 7 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member y x
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set net [trunk_buffer $block $trunk_master axi_gates_$group \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $divider_net]
+    foreach member $members {
+      [lindex $member 2] connect $net
+    }
+    incr group
+  }
+}
+
 # Gated clock roots
 # Listed nets are the only ones that get a tree, so the outputs of clock gates are
-# named as well.
+# named as well. The divider's own output drives only the buffers above.
+lappend other_roots [$axi_register_net getName]
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+  if { $inst != $divider_gate && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
     lappend other_roots [[[$inst findITerm GCLK] getNet] getName]
   }
 }
