@@ -9,7 +9,6 @@ module axi_slave
 (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
-  input  logic        test_mode,
   input  logic        core_alive,
   input  logic        clk,
   input  logic        rst_n,
@@ -143,29 +142,6 @@ module axi_slave
   logic        read_respond;
   logic [31:0] register_value;
   logic        read_error;
-  logic        k_c1_write;
-  logic        k_c2_write;
-  logic        k_s1_write;
-  logic        k_s2_write;
-  logic        k_d1_write;
-  logic        k_d2_write;
-  logic        k_res_write;
-  logic        adj_step_write;
-  logic        setup_low_write;
-  logic        setup_high_write;
-  logic        setup_mask_write;
-  logic        k_c1_clk;
-  logic        k_c2_clk;
-  logic        k_s1_clk;
-  logic        k_s2_clk;
-  logic        k_d1_clk;
-  logic        k_d2_clk;
-  logic        k_res_clk;
-  logic        adj_step_clk;
-  logic        setup_low_clk;
-  logic        setup_high_clk;
-  logic        setup_mask_clk;
-  logic        command_clk;
 
   // write channel
   assign accept_address = axi_awvalid && axi_awready;
@@ -195,8 +171,6 @@ module axi_slave
     end
   end
 
-  // Port registers stay on axi_clk, because a gate ahead of them would clock
-  // them later than the handshake registers beside them by the gate's branch.
   always_ff @(posedge axi_clk) begin
     if (accept_address) begin
       write_address <= axi_awaddr;
@@ -243,193 +217,36 @@ module axi_slave
   end
 
   // register file
-  // Every register but the four-bit code shift, too small to pay for one, has
-  // a clock gate of its own. Each gate is also open in reset, so that its
-  // register takes the reset value at a clock edge as it did on axi_clk. A
-  // simulation whose reset is low from time zero has no falling edge to reset
-  // it otherwise.
-  assign k_c1_write = write_commit && write_address == ADDRESS_K_C1;
-  assign k_c2_write = write_commit && write_address == ADDRESS_K_C2;
-  assign k_s1_write = write_commit && write_address == ADDRESS_K_S1;
-  assign k_s2_write = write_commit && write_address == ADDRESS_K_S2;
-  assign k_d1_write = write_commit && write_address == ADDRESS_K_D1;
-  assign k_d2_write = write_commit && write_address == ADDRESS_K_D2;
-  assign k_res_write = write_commit && write_address == ADDRESS_K_RES;
-  assign adj_step_write = write_commit && write_address == ADDRESS_ADJ_STEP;
-  assign setup_low_write = write_commit && write_address == ADDRESS_SETUP_LOW;
-  assign setup_high_write = write_commit && write_address == ADDRESS_SETUP_HIGH;
-  assign setup_mask_write = write_commit && write_address == ADDRESS_SETUP_MASK;
-
-  clock_gate u_k_c1_gate (
-    .clk       (axi_clk),
-    .enable    (k_c1_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_c1_clk)
-  );
-
-  clock_gate u_k_c2_gate (
-    .clk       (axi_clk),
-    .enable    (k_c2_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_c2_clk)
-  );
-
-  clock_gate u_k_s1_gate (
-    .clk       (axi_clk),
-    .enable    (k_s1_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_s1_clk)
-  );
-
-  clock_gate u_k_s2_gate (
-    .clk       (axi_clk),
-    .enable    (k_s2_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_s2_clk)
-  );
-
-  clock_gate u_k_d1_gate (
-    .clk       (axi_clk),
-    .enable    (k_d1_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_d1_clk)
-  );
-
-  clock_gate u_k_d2_gate (
-    .clk       (axi_clk),
-    .enable    (k_d2_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_d2_clk)
-  );
-
-  clock_gate u_k_res_gate (
-    .clk       (axi_clk),
-    .enable    (k_res_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (k_res_clk)
-  );
-
-  clock_gate u_adj_step_gate (
-    .clk       (axi_clk),
-    .enable    (adj_step_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (adj_step_clk)
-  );
-
-  clock_gate u_setup_low_gate (
-    .clk       (axi_clk),
-    .enable    (setup_low_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (setup_low_clk)
-  );
-
-  clock_gate u_setup_high_gate (
-    .clk       (axi_clk),
-    .enable    (setup_high_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (setup_high_clk)
-  );
-
-  clock_gate u_setup_mask_gate (
-    .clk       (axi_clk),
-    .enable    (setup_mask_write || !axi_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (setup_mask_clk)
-  );
-
-  always_ff @(posedge k_c1_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_c1 <= 16'd0;
-    end else begin
-      register_k_c1 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_c2_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_c2 <= 16'd0;
-    end else begin
-      register_k_c2 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_s1_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_s1 <= 16'd0;
-    end else begin
-      register_k_s1 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_s2_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_s2 <= 16'd0;
-    end else begin
-      register_k_s2 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_d1_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_d1 <= 16'd0;
-    end else begin
-      register_k_d1 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_d2_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_d2 <= 16'd0;
-    end else begin
-      register_k_d2 <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge k_res_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_k_res <= 16'd0;
-    end else begin
-      register_k_res <= write_value[15:0];
-    end
-  end
-
-  always_ff @(posedge adj_step_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      register_adj_step <= ADJ_STEP_RESET;
-    end else begin
-      register_adj_step <= write_value;
-    end
-  end
-
-  always_ff @(posedge setup_low_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      setup_low <= 32'd0;
-    end else begin
-      setup_low <= write_value;
-    end
-  end
-
-  always_ff @(posedge setup_high_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      setup_high <= 32'd0;
-    end else begin
-      setup_high <= write_value;
-    end
-  end
-
-  always_ff @(posedge setup_mask_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      setup_byte_mask <= 8'd0;
-    end else begin
-      setup_byte_mask <= write_value[7:0];
-    end
-  end
-
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      register_k_c1 <= 16'd0;
+      register_k_c2 <= 16'd0;
+      register_k_s1 <= 16'd0;
+      register_k_s2 <= 16'd0;
+      register_k_d1 <= 16'd0;
+      register_k_d2 <= 16'd0;
       register_code_shift <= 4'd0;
-    end else if (write_commit && write_address == ADDRESS_CODE_SHIFT) begin
-      register_code_shift <= write_value[3:0];
+      register_k_res <= 16'd0;
+      register_adj_step <= ADJ_STEP_RESET;
+      setup_low <= 32'd0;
+      setup_high <= 32'd0;
+      setup_byte_mask <= 8'd0;
+    end else if (write_commit) begin
+      case (write_address)
+        ADDRESS_K_C1: register_k_c1 <= write_value[15:0];
+        ADDRESS_K_C2: register_k_c2 <= write_value[15:0];
+        ADDRESS_K_S1: register_k_s1 <= write_value[15:0];
+        ADDRESS_K_S2: register_k_s2 <= write_value[15:0];
+        ADDRESS_K_D1: register_k_d1 <= write_value[15:0];
+        ADDRESS_K_D2: register_k_d2 <= write_value[15:0];
+        ADDRESS_CODE_SHIFT: register_code_shift <= write_value[3:0];
+        ADDRESS_K_RES: register_k_res <= write_value[15:0];
+        ADDRESS_ADJ_STEP: register_adj_step <= write_value;
+        ADDRESS_SETUP_LOW: setup_low <= write_value;
+        ADDRESS_SETUP_HIGH: setup_high <= write_value;
+        ADDRESS_SETUP_MASK: setup_byte_mask <= write_value[7:0];
+        default: ;
+      endcase
     end
   end
 
@@ -446,19 +263,14 @@ module axi_slave
 
   // Command fields are held without reset, so an AXI reset cannot change them under a
   // request that the loop engine is still executing.
-  clock_gate u_command_gate (
-    .clk       (axi_clk),
-    .enable    (command_issue),
-    .test_mode (test_mode),
-    .gated_clk (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    setup_word <= write_value[4:0];
-    setup_channel <= write_value[12:8];
-    setup_target <= write_value[17:16];
-    setup_data <= {setup_high, setup_low};
-    setup_mask <= setup_byte_mask;
+  always_ff @(posedge axi_clk) begin
+    if (command_issue) begin
+      setup_word <= write_value[4:0];
+      setup_channel <= write_value[12:8];
+      setup_target <= write_value[17:16];
+      setup_data <= {setup_high, setup_low};
+      setup_mask <= setup_byte_mask;
+    end
   end
 
   // setup busy and clear pulses
@@ -528,26 +340,22 @@ module axi_slave
       read_held <= 1'b0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
+      axi_rdata <= 32'd0;
+      axi_rresp <= RESPONSE_OKAY;
     end else begin
       read_held <= read_held_next;
       axi_arready <= core_alive && !read_held_next && !rvalid_next;
       axi_rvalid <= rvalid_next;
-    end
-  end
-
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      axi_rdata <= 32'd0;
-      axi_rresp <= RESPONSE_OKAY;
-    end else if (read_respond) begin
-      if (!read_is_result) begin
-        axi_rdata <= register_value;
-      end else if (core_alive) begin
-        axi_rdata <= result_data;
-      end else begin
-        axi_rdata <= 32'd0;
+      if (read_respond) begin
+        if (!read_is_result) begin
+          axi_rdata <= register_value;
+        end else if (core_alive) begin
+          axi_rdata <= result_data;
+        end else begin
+          axi_rdata <= 32'd0;
+        end
+        axi_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end
-      axi_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end
   end
 

@@ -379,7 +379,6 @@ module tracker
   axi_slave u_axi_slave (
     .axi_clk                (axi_clk),
     .axi_rst_n              (axi_rst_n),
-    .test_mode              (test_mode),
     .core_alive             (core_alive),
     .clk                    (clk),
     .rst_n                  (core_rst_n),
