@@ -88,12 +88,15 @@ set split [trunk_buffer $block $trunk_master clk_split $trunk_x $split_y $net]
 
 # Clock gates on clk
 # The divider's gate hangs on the split itself. Every other gate stands beside
-# the registers that it clocks, so the split feeds one buffer for each half,
-# and that buffer one buffer for each group of up to eight gates, at the
-# group's centre. This keeps the split within the fanout limit of 8 and starts
-# the gated registers two stages below the split, as the clusters' registers
-# start below the branch and cluster buffers.
+# the registers that it clocks and hangs below the split, through a buffer for
+# each half and one for each group of up to eight gates, at the group's centre.
+# This keeps the split within the fanout limit of 8. At the slow corner the
+# gated registers came up to 0.54 ns after the main tree with the groups on the
+# branch nets, and up to 0.50 ns before it with the groups level with the
+# split, and the repair then put in 2,098 and 2,734 hold buffers at global
+# routing.
 set divider_gate [$block findInst u_clock_divider.u_gate.u_cell]
+set gate_groups [dict create north {} south {}]
 foreach half {north south} {
   set gates {}
   foreach iterm [dict get $gate_pins $half] {
@@ -104,11 +107,10 @@ foreach half {north south} {
       lappend gates [list $y $x $iterm]
     }
   }
-  if { [llength $gates] == 0 } {
-    continue
-  }
-  set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x $split_y $split]
-  set gates [lsort -integer -index 0 $gates]
+  dict set gate_groups $half [lsort -integer -index 0 $gates]
+}
+
+proc hang_gates { block master name gates net } {
   set group 0
   for { set first 0 } { $first < [llength $gates] } { incr first 8 } {
     set members [lrange $gates $first [expr { $first + 7 }]]
@@ -120,12 +122,19 @@ foreach half {north south} {
       incr sum_y $y
     }
     set count [llength $members]
-    set net [trunk_buffer $block $trunk_master clk_gates_${half}_$group \
-      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $feed]
+    set group_net [trunk_buffer $block $master ${name}_$group \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $net]
     foreach member $members {
-      [lindex $member 2] connect $net
+      [lindex $member 2] connect $group_net
     }
     incr group
+  }
+}
+
+foreach half {north south} {
+  if { [llength [dict get $gate_groups $half]] > 0 } {
+    set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x $split_y $split]
+    hang_gates $block $trunk_master clk_gates_$half [dict get $gate_groups $half] $feed
   }
 }
 
@@ -181,60 +190,11 @@ foreach clock [all_clocks] {
   }
 }
 
-# AXI clock
-# The divider's gate feeds one buffer for the registers on axi_clk, whose tree
-# the tree builder makes, and one for each group of up to eight of the AXI
-# slave's own gates. As sinks of the registers' tree the gates started a branch
-# below them, and their registers came 0.6 to 0.7 ns after the others at the
-# slow corner, which broke the AXI port skew.
-set divider_net [[$divider_gate findITerm GCLK] getNet]
-lassign [box_centre [$divider_gate getBBox]] divider_x divider_y
-set axi_gates {}
-set axi_registers {}
-foreach iterm [$divider_net getITerms] {
-  if { ![$iterm isInputSignal] } {
-    continue
-  }
-  if { [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
-    lassign [box_centre [$iterm getBBox]] x y
-    lappend axi_gates [list $y $x $iterm]
-  } else {
-    lappend axi_registers $iterm
-  }
-  $iterm disconnect
-}
-set axi_register_net [trunk_buffer $block $trunk_master axi_registers $divider_x $divider_y $divider_net]
-foreach iterm $axi_registers {
-  $iterm connect $axi_register_net
-}
-if { [llength $axi_gates] > 0 } {
-  set axi_gates [lsort -integer -index 0 $axi_gates]
-  set group 0
-  for { set first 0 } { $first < [llength $axi_gates] } { incr first 8 } {
-    set members [lrange $axi_gates $first [expr { $first + 7 }]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member y x
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $members]
-    set net [trunk_buffer $block $trunk_master axi_gates_$group \
-      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $divider_net]
-    foreach member $members {
-      [lindex $member 2] connect $net
-    }
-    incr group
-  }
-}
-
 # Gated clock roots
 # Listed nets are the only ones that get a tree, so the outputs of clock gates are
-# named as well. The divider's own output drives only the buffers above.
-lappend other_roots [$axi_register_net getName]
+# named as well.
 foreach inst [$block getInsts] {
-  if { $inst != $divider_gate && [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
     lappend other_roots [[[$inst findITerm GCLK] getNet] getName]
   }
 }
