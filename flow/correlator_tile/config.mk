@@ -69,12 +69,17 @@ export SETUP_SLACK_MARGIN     = 0.05
 
 # SRAM clocks
 # The SRAM clock pins leave the tree before it is built and join it again
-# 0.8 ns (late arrivals, slow corner) ahead of the registers that feed them,
+# SRAM_CLOCK_LEAD (late arrivals, slow corner) ahead of the registers that feed them,
 # which covers the SRAMs' hold time. The tile's tree is too shallow for that,
-# so one buffer stage below the root delays every register alike.
+# so buffer stages below the root delay every register alike, added only while
+# the lead falls short. In the outline of 243 rows one stage gave a lead of
+# 0.70 ns and 526 hold buffers, two 0.81 ns and 450. The lead is 0.9 ns, near
+# the 0.95 ns that the 256x64 SRAM's pins need with the repair's margin and
+# the derates (design review R54), and three stages give 0.91 ns and 382 hold
+# buffers.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/sram_clock_detach.tcl
-export SRAM_CLOCK_LEAD        = 0.8
-export SRAM_CLOCK_STAGES      = 1
+export SRAM_CLOCK_LEAD        = 0.9
+export SRAM_CLOCK_STAGES      = 3
 
 # Hold margin
 # The sign-off's extracted hold at the fast corner came out below the
