@@ -558,7 +558,7 @@ and the read data flops of the sample buffer, which all load in every cycle.
 The scheduler's sample counters (64 to 75%) and single flops such as
 ``applied`` and ``wrap_pending`` are left on the free clock.
 
-At the top, 44 gates cover 1,629 of 2,692 flops. The loop engine is busy for
+At the top, 32 gates cover 1,329 of 2,692 flops. The loop engine is busy for
 about 20 cycles a dump, so its groups load in well under 1% of cycles.
 
 .. list-table:: Clock gates of the top
@@ -676,13 +676,6 @@ about 20 cycles a dump, so its groups load in well under 1% of cycles.
      - a swap, or reset; a read completion
      - 0.02 to 0.31%
      - 235
-   * - ``axi_slave`` (12 gates)
-     - register file, setup command
-     - ``axi_clk``
-     - 300
-     - the write or command of each, or reset
-     - 0.003 to 0.85%
-     - 717
    * - ``sample_broadcast``
      - ``word_count``, ``buffer_count``
      - ``clk``
@@ -698,12 +691,13 @@ about 20 cycles a dump, so its groups load in well under 1% of cycles.
      - 12.8%
      - 135
 
-The top's gates are expected to save about 7.1 mW. The AXI slave's port
-registers (write address and data, read address, read data) stay on
-``axi_clk``, because behind gates they came 0.69 ns after the handshake
-registers beside them, over the 0.5 ns port skew of the AXI ports. The code discriminator's
+The top's gates are expected to save about 6.4 mW. The AXI slave stays on
+``axi_clk``. Its port registers behind gates came 0.69 ns after the handshake
+registers beside them, over the 0.5 ns port skew of the AXI ports, and its
+register file behind gates of its own, one level below the divider's gate,
+arrived up to 0.6 ns after the divider's other registers at the slow corner. The code discriminator's
 and loop filters' pipelines, the sample words and strobes of the broadcast,
-the result store's write path and the AXI handshake registers load in every
+the result store's write path and the AXI slave's handshake registers load in every
 cycle and stay on ``clk`` or ``axi_clk``. The bank age counts in every
 workload cycle and stays too.
 
@@ -900,8 +894,8 @@ pins on flops that were idle in most cycles. SRAMs took 15%, the clock network
      - 615
      - at most 154
 
-The clock gates above are expected to save about 2.5 mW per tile and 7.1 mW
-at the top's own logic, so about 17 mW over the chip. Gated branches of the
+The clock gates above are expected to save about 2.5 mW per tile and 6.4 mW
+at the top's own logic, so about 16 mW over the chip. Gated branches of the
 tree also stop toggling below their gates, which is not counted in those
 figures. The SRAM clock lead and the measured hold margins remove most of the
 hold buffers, which saves area rather than power (0.5 mW over the chip in
