@@ -46,7 +46,6 @@ module code_discriminator (
   logic               late_load;
   logic               held_load;
   logic               prompt_clk;
-  logic               early_clk;
   logic               late_clk;
   logic               held_clk;
   logic               difference_clk;
@@ -107,13 +106,6 @@ module code_discriminator (
     .gated_clk (prompt_clk)
   );
 
-  clock_gate u_early_gate (
-    .clk       (clk),
-    .enable    (early_load),
-    .test_mode (test_mode),
-    .gated_clk (early_clk)
-  );
-
   clock_gate u_late_gate (
     .clk       (clk),
     .enable    (late_load),
@@ -132,8 +124,12 @@ module code_discriminator (
     prompt <= total[26:0];
   end
 
-  always_ff @(posedge early_clk) begin
-    early <= total;
+  // The early envelope stays on clk. Behind its own gate its registers came
+  // 0.31 ns after the main tree, over the 0.3 ns skew rule.
+  always_ff @(posedge clk) begin
+    if (early_load) begin
+      early <= total;
+    end
   end
 
   always_ff @(posedge late_clk) begin

@@ -4,7 +4,6 @@ module sample_broadcast
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
   input  logic                 word_valid,
   input  logic [31:0]          word_data,
   output logic [TILES*32-1:0]  sample_word,
@@ -14,24 +13,15 @@ module sample_broadcast
 );
 
   logic [$clog2(WORDS_PER_BUFFER)-1:0] word_count;
-  logic                                word_clk;
-
-  // The gate is also open in reset, so that both counts take their reset at a clock edge.
-  clock_gate u_word_gate (
-    .clk       (clk),
-    .enable    (word_valid || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (word_clk)
-  );
 
   // The buffer count steps with the last word of a buffer, a word ahead of the
   // next buffer start, so it never lags the tiles, which sample their channel
   // enables two cycles after buffer_start.
-  always_ff @(posedge word_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
       buffer_count <= '0;
-    end else begin
+    end else if (word_valid) begin
       word_count <= word_count + 1'b1;
       if (word_count == '1) begin
         buffer_count <= buffer_count + 16'd1;

@@ -192,7 +192,6 @@ module tracker
   sample_broadcast u_sample_broadcast (
     .clk          (clk),
     .rst_n        (flush_rst_n),
-    .test_mode    (test_mode),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .sample_word  (sample_word),
