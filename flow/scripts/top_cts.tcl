@@ -84,6 +84,7 @@ proc climb { block master name x from to step net } {
 set split_y [expr { ([dict get $branch_y north] + [dict get $branch_y south]) / 2 }]
 set net [trunk_buffer $block $trunk_master clk_root $trunk_x $root_y $clock_net]
 set net [climb $block $trunk_master clk_trunk $trunk_x $root_y $split_y $step $net]
+set split_input $net
 set split [trunk_buffer $block $trunk_master clk_split $trunk_x $split_y $net]
 
 # Clock gates on clk
@@ -131,12 +132,32 @@ proc hang_gates { block master name gates net } {
   }
 }
 
+# A gate of more than 40 registers has a deeper tree below it, so its group
+# buffer hangs on the split itself, a stage higher, and one of more than 100
+# on the split's input, two stages higher. Below the half buffers such gates'
+# registers came 0.35 to 0.48 ns after the main tree, and with the groups of
+# more than 40 on the split the capture gate's still 0.37 ns after it.
+set large_gates {}
+set largest_gates {}
 foreach half {north south} {
-  if { [llength [dict get $gate_groups $half]] > 0 } {
+  set small_gates {}
+  foreach gate [dict get $gate_groups $half] {
+    set sinks [llength [[[[[lindex $gate 2] getInst] findITerm GCLK] getNet] getITerms]]
+    if { $sinks > 100 } {
+      lappend largest_gates $gate
+    } elseif { $sinks > 40 } {
+      lappend large_gates $gate
+    } else {
+      lappend small_gates $gate
+    }
+  }
+  if { [llength $small_gates] > 0 } {
     set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x $split_y $split]
-    hang_gates $block $trunk_master clk_gates_$half [dict get $gate_groups $half] $feed
+    hang_gates $block $trunk_master clk_gates_$half $small_gates $feed
   }
 }
+hang_gates $block $trunk_master clk_gates_large [lsort -integer -index 0 $large_gates] $split
+hang_gates $block $trunk_master clk_gates_largest [lsort -integer -index 0 $largest_gates] $split_input
 
 # The tiles' buffers hang on the split, two stages above the clusters, because
 # the SRAM clock lead in the tile delays all of its registers by a buffer stage
