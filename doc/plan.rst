@@ -558,7 +558,7 @@ and the read data flops of the sample buffer, which all load in every cycle.
 The scheduler's sample counters (64 to 75%) and single flops such as
 ``applied`` and ``wrap_pending`` are left on the free clock.
 
-At the top, 32 gates cover 1,329 of 2,692 flops. The loop engine is busy for
+At the top, 30 gates cover 1,276 of 2,692 flops. The loop engine is busy for
 about 20 cycles a dump, so its groups load in well under 1% of cycles.
 
 .. list-table:: Clock gates of the top
@@ -641,13 +641,13 @@ about 20 cycles a dump, so its groups load in well under 1% of cycles.
      - a commit, rates under way or a clear, or reset
      - 0.075%
      - 76
-   * - ``code_discriminator`` (6 gates)
-     - envelopes, difference, code error
+   * - ``code_discriminator`` (5 gates)
+     - prompt, late and held envelopes, difference, code error
      - ``clk``
-     - 155
+     - 127
      - the beat or step of each
      - 0.015 to 0.045%
-     - 746
+     - 611
    * - ``dump_arbiter``
      - ``schedule_max``
      - ``clk``
@@ -676,13 +676,6 @@ about 20 cycles a dump, so its groups load in well under 1% of cycles.
      - a swap, or reset; a read completion
      - 0.02 to 0.31%
      - 235
-   * - ``sample_broadcast``
-     - ``word_count``, ``buffer_count``
-     - ``clk``
-     - 25
-     - a word, or reset
-     - 12.8%
-     - 105
    * - ``sample_crossing``
      - read word (``word_data``)
      - ``clk``
@@ -691,14 +684,17 @@ about 20 cycles a dump, so its groups load in well under 1% of cycles.
      - 12.8%
      - 135
 
-The top's gates are expected to save about 6.4 mW. The AXI slave stays on
-``axi_clk``. Its port registers behind gates came 0.69 ns after the handshake
-registers beside them, over the 0.5 ns port skew of the AXI ports, and its
-register file behind gates of its own, one level below the divider's gate,
-arrived up to 0.6 ns after the divider's other registers at the slow corner. The code discriminator's
-and loop filters' pipelines, the sample words and strobes of the broadcast,
-the result store's write path and the AXI slave's handshake registers load in every
-cycle and stay on ``clk`` or ``axi_clk``. The bank age counts in every
+The top's gates are expected to save about 6.2 mW. The sample broadcast's
+word and buffer counts and the code discriminator's early envelope stay on
+``clk``, because behind their gates their registers came 0.41 and 0.31 ns
+after the main tree at the slow corner, over the 0.3 ns rule. The AXI slave
+stays on ``axi_clk``. Its port registers behind gates came 0.69 ns after the
+handshake registers beside them, over the 0.5 ns port skew of the AXI ports,
+and its register file behind gates of its own, one level below the divider's
+gate, arrived up to 0.6 ns after the divider's other registers at the slow
+corner. The code discriminator's and loop filters' pipelines, the sample words
+and strobes of the broadcast, the result store's write path and the AXI
+slave's handshake registers load in every cycle and stay on ``clk`` or ``axi_clk``. The bank age counts in every
 workload cycle and stays too.
 
 The placer puts each gate next to the flops it clocks, and the tree is built
@@ -894,7 +890,7 @@ pins on flops that were idle in most cycles. SRAMs took 15%, the clock network
      - 615
      - at most 154
 
-The clock gates above are expected to save about 2.5 mW per tile and 6.4 mW
+The clock gates above are expected to save about 2.5 mW per tile and 6.2 mW
 at the top's own logic, so about 16 mW over the chip. Gated branches of the
 tree also stop toggling below their gates, which is not counted in those
 figures. The SRAM clock lead and the measured hold margins remove most of the
