@@ -152,7 +152,10 @@ foreach half {north south} {
     }
   }
   if { [llength $small_gates] > 0 } {
-    set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x $split_y $split]
+    # The half's buffer stands 20 um from the split towards its half, clear of
+    # the split buffer, whose place the legalizer would otherwise share out.
+    set offset [expr { round(($half eq "north" ? 20 : -20) * $units) }]
+    set feed [trunk_buffer $block $trunk_master clk_gates_$half $trunk_x [expr { $split_y + $offset }] $split]
     hang_gates $block $trunk_master clk_gates_$half $small_gates $feed
   }
 }
