@@ -118,3 +118,68 @@ Not examined
 The census's caveats stand: the figures rest on the router's estimates, and
 at global routing its fresh route is not the flow's. It did not try to repair
 again with fewer buffers.
+
+Census of the gated layouts
+---------------------------
+
+The census was run again on the layouts of release 1.2 (tile-22 and top-33,
+``runs/release_1_2_layouts.rst``), which carry the clock gates, the tile's
+outline of 243 rows and a lead of 0.9 ns, with
+
+.. code-block:: sh
+
+   make hold-census HOLD_CENSUS=<scratch folder>
+
+at ``9a04392``. Slack is in ns before the stage's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and class
+     - buffers (tree + route)
+     - under 0 / in margin / over
+     - worst
+     - cause
+   * - tile, SRAM inputs
+     - 63 + 12
+     - 0 / 65 / 10
+     - +0.059
+     - no SRAM input misses hold before repair; the 0.08 ns margin asks for
+       the rest
+   * - tile, ports
+     - 203 + 85
+     - 0 / 154 / 134
+     - +0.040
+     - inputs with a minimum delay of 0 at the mean clock arrival, which the
+       lead's three stages move later; only the margin fails
+   * - tile, scan shift paths
+     - 10 + 9
+     - 0 / 2 / 17
+     - +0.078
+     - links into gated branches; the flow's view alone asks for most
+   * - top, tile inputs
+     - 149 + 21
+     - 105 / 50 / 15
+     - -0.061
+     - ``sample_word`` into the tiles, whose registers the lead's stages
+       delay
+   * - top, scan shift paths
+     - 56 + 215
+     - 6 / 128 / 137
+     - -0.034
+     - links between free and gated branches that arrive up to 0.3 ns apart
+   * - top, gated clock branches
+     - 0 + 405
+     - 0 / 15 / 390
+     - +0.039
+     - none found: 370 of them serve endpoints that no view of the census
+       puts under the margin, and the repair at global routing puts them in
+   * - top, register to register
+     - 0 + 1
+     - 0 / 0 / 1
+     - +0.070
+     - none in any view
+
+The tile's 382 buffers meet its target of 435. The top's 847 miss its target
+of 154, mostly through the 405 buffers on gated branches that the census
+cannot account for, and the 271 on scan links between branches.

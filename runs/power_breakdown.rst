@@ -497,3 +497,120 @@ Not examined
   tile's own sign-off figure, so the tile rows are four equal copies.
 * Whether clock gating of the loop engine would meet timing and the
   integration notes. That is left to the change that takes it up.
+
+Release 1.2 against release 1.1.1
+---------------------------------
+
+``make power-breakdown`` was run again on the sign-off runs with ``--record``
+of release 1.2 (tile-22 and top-33, commit ``3f5665a``), with the same script
+and rules. The tile draws 21.160 mW (23.282 mW in release 1.1.1) and the top
+93.570 mW (108.781 mW), of which the top's own cells take 8.932 mW (15.653 mW).
+
+.. list-table:: Tile by kind of cell (mW)
+   :header-rows: 1
+
+   * - kind
+     - release 1.1.1
+     - release 1.2
+   * - registers
+     - 12.673
+     - 10.707
+   * - SRAM macros
+     - 4.021
+     - 4.021
+   * - combinational logic
+     - 3.091
+     - 3.003
+   * - clock network
+     - 2.855
+     - 2.757
+   * - repair buffers
+     - 0.512
+     - 0.662
+   * - hold buffers
+     - 0.126
+     - 0.005
+   * - I/O buffers and the rest
+     - 0.004
+     - 0.005
+   * - total
+     - 23.282
+     - 21.160
+
+.. list-table:: Tile by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - release 1.1.1
+     - release 1.2
+   * - ``u_accumulator_bank``
+     - 5.860
+     - 4.630
+   * - ``u_sample_buffer``
+     - 5.031
+     - 4.843
+   * - ``u_code_generator``
+     - 2.303
+     - 1.843
+   * - ``u_carrier_nco``
+     - 2.168
+     - 2.128
+   * - ``u_context_store``
+     - 2.087
+     - 2.047
+   * - lanes (three)
+     - 2.366
+     - 2.356
+   * - ``u_pass_scheduler``
+     - 0.557
+     - 0.469
+   * - ``u_dump_port``
+     - 0.055
+     - 0.087
+   * - clock network
+     - 2.855
+     - 2.757
+
+The 1,065 flops behind gates draw 1.516 mW in all (median 0.128 uW) and the
+1,229 on the free clock 8.000 mW (median 5.343 uW). The accumulator bank
+gained most, 1.23 mW from its sums' high parts. The carrier NCO gained only
+0.04 mW, because its phases load in 64 to 71% of cycles and its pipeline in
+every cycle. The clock network fell by 0.10 mW although the lead adds three
+delay stages ahead of every register, because the gated branches below the
+gates toggle rarely. Repair buffers rose by 0.15 mW with the smaller outline.
+
+.. list-table:: The top's own cells (mW)
+   :header-rows: 1
+
+   * - kind or unit
+     - release 1.1.1
+     - release 1.2
+   * - registers
+     - 11.463
+     - 5.673
+   * - clock network
+     - 3.793
+     - 2.893
+   * - repair, hold and I/O buffers, logic and SRAMs
+     - 0.397
+     - 0.365
+   * - ``u_loop_engine``
+     - 8.044
+     - 2.528
+   * - ``u_axi_slave``
+     - 1.073
+     - 1.081
+   * - ``u_result_store``
+     - 1.098
+     - 0.871
+   * - ``u_sample_broadcast``
+     - 0.784
+     - 0.786
+   * - ``u_sample_crossing``
+     - 0.789
+     - 0.699
+
+At the top the loop engine fell from 8.04 to 2.53 mW. The AXI slave and the
+sample broadcast, which stay on their free clocks (plan, Clock gates), did not
+change. The four tiles take 84.64 mW, so the top's target of 92.0 mW is
+missed through the tiles' power, as the tile's target of 20.5 mW is.
