@@ -713,11 +713,11 @@ Partitions and floorplan
      - routing
      - grid
    * - ``correlator_tile``
-     - rectangle at 52% utilization, 1,248 x 960 um
+     - rectangle at 52% utilization, 1,248 x 941.1 um
      - Metal1 to Metal5
      - Metal5 and TopMetal1, supply pins on TopMetal1
    * - ``tracker``
-     - 1.5:1, 3,076 x 2,039.5 um
+     - 1.54:1, 3,076 x 2,001.7 um
      - Metal1 to TopMetal1
      - TopMetal1 and TopMetal2
 
@@ -730,7 +730,11 @@ is sized as the synthesized area with scan flops counted, times 1.2, plus the
 that is about 1.3 mm2. The first routed tile, in a 1,300 x 1,000 um outline,
 came out at 49%, because its cells grew by only about 5% from placement to
 routing, so the outline was cut to a core of 1,228.8 x 937.44 um. The width
-of 1,248 um was chosen so that the top keeps its 1.5:1 shape.
+of 1,248 um was chosen so that the top keeps its 1.5:1 shape. In release 1.2
+the clock gates and the SRAM clock lead took enough cells out for the tile to
+fall to 50.85%, and ``scripts/tile_outline.py``, which reads the routed tile,
+gave 243 rows for 52%: a core of 1,228.8 x 918.54 um and a die of
+1,248 x 941.1 um (51.93% in the sign-off of tile-22).
 
 In the tile all signal pins are on the east edge, with the clock pin at its
 middle. The two 512x32 SRAMs lie side by side along the north edge with their
@@ -745,7 +749,7 @@ in orientation R0, and ``u_tile2`` (north) and ``u_tile3`` (south) form the
 east column mirrored (MY), so every tile faces the centre column with its pins.
 Each tile sits 40 um inside the die edges and 40 um from the other tile of its
 column, which gives 40 + 1,248 + 500 + 1,248 + 40 = 3,076 um across and
-40 + 960 + 40 + 960 + 40 = 2,040 um high. The tiles' lower edges are rounded
+40 + 941.1 + 40 + 941.1 + 40 = 2,002.2 um high (2,040 um before release 1.2). The tiles' lower edges are rounded
 down to the Metal3 track grid, so that their pins land on the top's tracks
 and no channel is wider than 40 um. Each column thus has three
 east-west channels of 40 um (north, middle and south), which hold only wires
@@ -923,5 +927,11 @@ channels lose lock. The loop engine now paces setup commands and no longer
 holds a dump back behind a command (reviewed as R40 to R51). Only the top's
 loop engine changed. The change was carried into release 1.0's routed top
 as a functional ECO, so the outlines, pins and clock tree are those of
-release 1.0. From release 1.2 the top is laid out again from the present RTL
-by the flow, with the same outlines and floorplan.
+release 1.0.
+
+Release 1.2 changes no function. It adds the clock gates above (reviewed as
+R53 to R60), whose registers are proved to give release 1.1.1's results at
+both levels' ports (``make release-equivalence``), and the testbench gives
+release 1.1.1's figures cycle for cycle. Both levels are laid out again from
+the present RTL by the flow, the tile in 243 rows (1,248 x 941.1 um) and the
+top at 3,076 x 2,001.7 um, with the same floorplan otherwise.

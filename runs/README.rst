@@ -18,6 +18,11 @@ Releases
    * - release
      - commit
      - signed off by
+   * - 1.2
+     - ``3f5665a``
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build in a
+       fresh work tree at that commit (release_1_2_layouts.rst); targets
+       missed are listed in ``signoff/pending``
    * - 1.1.1
      - ``4cfd427``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
@@ -32,6 +37,86 @@ Releases
      - ``c2f9080``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
        commit (release_1_1_signoff.rst)
+
+Release 1.1.1
+~~~~~~~~~~~~~
+
+Release 1.1.1 has the RTL, constraints, flow scripts and layouts of release
+1.1. At release 1.1.1, ``make compare-release`` built both levels of release
+1.1 from its commit and compared them with the tree's build: the DEF and netlists of
+both levels and the tile's LEF and timing views were equal byte for byte,
+and the GDS of both levels shape for shape (``strmcmp``); the same
+comparison fails on release 1.0's top (``runs/release_1_1_1_signoff.rst``).
+Only the testbench's checks, the project's scripts and make targets, CI,
+documents and records changed:
+
+- The share of setup beats is checked in CI. ``make pacing-checks`` binds the
+  beat and schedule monitors into an RTL run of the pacing case and three
+  runs of its own, prints one line a run and ``PACING CHECKS PASS`` or
+  ``FAIL``, and fails on a copy of the RTL with a share of 7 and on release
+  1.0's loop engine (``runs/pacing_checks.rst``). The sign-off's bench keeps
+  no reference into the design.
+- The worst_schedule run of the pacing checks forces as many terms of the
+  plan's worst-schedule derivation at once as the testbench can, at the
+  shortest buffer period of 4,003 cycles: the longest schedules are 3,995,
+  3,682, 3,778 and 3,883 cycles in tiles 0 to 3, with no overrun
+  (``runs/worst_schedule.rst``). The late_beats run holds the 6 + 2 beat
+  case of review case R42 and the strobe_edge run R52's strobe edge at the
+  early swap's own ``clk`` edge. The derivation itself does not hold term by
+  term (see Known weaknesses).
+- The design review's "covered by" entries name only what each run checks,
+  and the items that no run reaches are listed there.
+- The tile's sign-off bench also runs the overrun run, which brings the
+  tile's coverage to 99.04% of lines and 98.45% of branches (96.6% and 95.3%
+  in release 1.1). The early_swap run is chained (525,079 core cycles
+  instead of 564,267) and the port monitors share the share ledger's time
+  step (run record Bench run time). The early_swap run also passes in the
+  four-state simulator, with the bench's own timescale
+  (``runs/four_state_early_swap.rst``).
+- Census records for a later recovery of area and power, with no change to
+  the layouts: every hold buffer of both levels by the endpoint it serves
+  (``runs/hold_buffers.rst``, ``make hold-census``) and the workload power by
+  kind of cell and by unit (``runs/power_breakdown.rst``, ``make
+  power-breakdown``).
+- The comment on ``[frozen]`` in ``signoff/tracker.toml`` counts the ECO's
+  eight new leaf inverters and gives each group of exceptions its reason.
+  What the check judges did not change.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.0 left one timing rule to software (review case R37): while a
+tile's channels ran, software was to send that tile at most 8 setup beats per
+buffer, since each beat can hold one of the tile's context swaps for a cycle
+and the worst schedule keeps 8 cycles in hand. A driver that writes a command,
+polls ``STATUS`` bit 5 and writes the next at once breaks that rule, and a
+worst-case schedule would then overrun and its channels slip a buffer. Release
+1.1 moves the rule into hardware.
+
+- The loop engine paces setup commands (Setup pacing in the interface
+  specification). Each running tile takes at most 6 setup beats per buffer,
+  renewed at each buffer start or 4,096 cycles after the last renewal, and a
+  command beyond the share waits with ``STATUS`` bit 5 high. A command now
+  completes within 4,300 cycles of ``clk`` (35.8 us) instead of 200.
+- A dump is no longer held back behind a setup command under way (review case
+  R40), and the share is 6 rather than 8 because a beat just before a buffer
+  start can hold the first swap of the next schedule (R42). The review of the
+  change is R40 to R51 in the design review.
+- Only the top's loop engine changed, so the change went into release 1.0's
+  routed top as a functional ECO (``make top-eco``, record
+  ``runs/eco_release_1_1.rst``): 250 cells added, 19 removed, none moved, and
+  the outline, pins, pin order, clock tree and placement of release 1.0 kept
+  apart from the listed exceptions, which the sign-off's ``[frozen]`` check
+  judges. The new flops are scan flops in chain 5, now 1,063 flops long.
+- The testbench has a pacing run, and its early swap run now covers a strobe
+  edge in the early swap's own cycle, an early swap with ``irq`` high and a
+  strobe's swap waiting in an old bank (``runs/setup_pacing_bench.rst``).
+  ``make pacing-checks`` adds the share count, a dump under a command, the
+  6 + 2 beats, the strobe edges of R52 and the worst schedule
+  (``runs/pacing_checks.rst``).
+
+Pins, views and outline are those of release 1.0. ``doc/integration.rst``
+says what software and the parent see differently.
 
 Run table
 ---------
@@ -462,3 +547,91 @@ Run table
      - 91 hold buffers (615 in top-20), 21,672 cells without fill; flat
        insertion 2.774 ns
      - top_full_flow.rst, hold_buffers_1_2.rst
+   * - tile-18
+     - tile
+     - GDS of the first gated RTL (195 new gated flops) with the SRAM clock
+       lead; sign-off's slack, clocks and power checks only
+     - +1.102 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - n/a
+     - 468 hold buffers; power 22.998 mW
+     - release_1_2_layouts.rst
+   * - tile-19
+     - tile
+     - as tile-18 with the sums' high parts, the window, the phases and the
+       fraction gated (35 gates over 1,065 flops)
+     - +1.050 (sign-off)
+     - 0.00
+     - +0.047 (sign-off)
+     - n/a
+     - n/a
+     - 410 hold buffers; power 20.913 mW; 50.85% utilization
+     - release_1_2_layouts.rst
+   * - tile-20
+     - tile
+     - as tile-19 in 243 rows (1,248 x 941.1 um), one lead stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lead 0.70 ns, 526 hold buffers, 52.05% utilization
+     - release_1_2_layouts.rst
+   * - tile-21
+     - tile
+     - as tile-20 with two lead stages
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lead 0.81 ns, 450 hold buffers
+     - release_1_2_layouts.rst
+   * - tile-22
+     - tile
+     - as tile-20 with a lead of 0.9 ns and three stages; whole sign-off with
+       ``--record`` at 5082f69
+     - +1.229 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - 0
+     - 0 (DRC deck: 0)
+     - 382 hold buffers; power 21.160 mW; 51.93% utilization
+     - release_1_2_layouts.rst
+   * - top-24
+     - top
+     - full flow run of the first gated RTL on tile-19's views, every gate on
+       the trunk's split; sign-off's clocks, electrical, slack and power
+     - +1.026 (sign-off)
+     - 0.00
+     - +0.013 (sign-off)
+     - n/a
+     - n/a
+     - split drives 37 pins (limit 8); AXI port skew 0.693 ns; 970 hold
+       buffers; the top's own cells 7.281 mW
+     - release_1_2_layouts.rst
+   * - top-25 to top-32, top-34
+     - top
+     - the gates hung at other levels of the trunk (table in the record)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 741 to 3,653 hold buffers
+     - release_1_2_layouts.rst
+   * - top-33
+     - top
+     - full flow run of release 1.2's RTL on tile-22's views, gates hung by
+       size below the trunk's split; whole sign-off with ``--record`` at
+       3f5665a
+     - +0.688 (sign-off)
+     - 0.00
+     - +0.054 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - 847 hold buffers; power 93.570 mW (own cells 8.932 mW); IR 0.078%;
+       flat insertion 3.121 ns
+     - release_1_2_layouts.rst
