@@ -7,48 +7,73 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Figures here come from the layouts of release 1.0 (tile-12 and top-15),
-built at commit ``0e0ba65``, whose whole sign-off runs passed at both levels
-(see the record Release sign-off in Runs), and from the hand-off views written
-from those layouts. Release 1.1 keeps the tile and carries a change of the
-top's loop engine into the routed top by a functional ECO, so its pins,
-outline and views are those of release 1.0. The figures that the ECO moved
-(the top's clock insertion and skew and a scan chain's length) are given
-from the release 1.1 layout and marked so. They must be measured again for
-any new layout.
+Figures here come from the layouts of release 1.2 (tile-22 and top-33 in the
+run table of Runs), built at commit ``9a04392``, and from their whole sign-off
+runs with ``--record``, which passed at both levels. Release 1.2's commit,
+``3f5665a``, adds only the record of those runs. Each figure names the run that
+made it. The hand-off views of release 1.2 have not been read back, so
+the figures that only those views give are release 1.1's and are marked so.
+Every figure must be measured again for any new layout.
 
-Release 1.1
+Release 1.2
 -----------
 
-What software sees differently:
+Release 1.2 lays out both levels again from the RTL, with the clock gates and
+the SRAM clock lead of the Marowijne-TRK design plan (sections Clock gates and
+SRAM clock lead). The tile's outline is 1,248 x 941.1 um instead of
+1,248 x 960 um, and the top is a full flow run rather than a functional ECO of
+release 1.0's routed top. The runs that decided these changes are in the
+record Layouts of release 1.2 in Runs.
 
-- Setup commands are paced in hardware (Setup pacing in the Tracker interface
-  specification). A running tile takes at most 6 setup beats per buffer, and
-  a command beyond that share waits for the next buffer start with
-  ``STATUS`` bit 5 high. A command completes within 4,300 cycles of ``clk``
-  (35.8 us) of its write response, where release 1.0 gave 200. A driver that
-  polls bit 5 needs no rule of its own, but its wait for bit 5 to fall must
-  allow the longer bound.
-- A channel's start sequence (8 context words and an ``ENABLE``) is more than
-  one share, so in a running tile its ``ENABLE`` usually starts the channel
-  a buffer later than the first command, and software that re-tasks a channel
-  counts the two buffers of its wait from the completion of the disable.
-- Register map, reset values and every other behaviour are unchanged.
+What software sees differently: nothing. The register map, reset values and
+behaviour are those of release 1.1.1. ``make release-equivalence`` proved every
+register of both levels to give release 1.1.1's results at the ports. It
+compares each level's synthesized netlist with that release's RTL from a
+reset, with ``test_mode`` and ``scan_en`` low and each clock gate read as the
+enable of its flops.
 
-What the parent sees differently: nothing at the pins. The outline, pins, pin
-order, supply straps, clock entry and hand-off views are those of release
-1.0, and the ``[frozen]`` check of the sign-off confirms ports, pins, pin
-order, outline, clock tree and placement against release 1.0's routed top,
-apart from the ECO's listed cells. The top's clock insertion moved by at
-most 35 ps (table below), scan chain 5 is 33 flops longer, and the Liberty
-and SPEF views are written again from the ECO layout.
+What the parent sees differently:
+
+- The outline is 3,076 x 2,001.7 um, 37.8 um lower than release 1.1's
+  3,076 x 2,039.5 um, because each tile is 18.9 um lower.
+- Every pin stays on its edge, on its layer and in its order, but the pins
+  move with the outline. The west pins and the east group at the middle
+  channel are 18.9 um lower, and the east group at the north channel is
+  37.8 um lower. The south pins and the east group at the south channel keep
+  their places. The pin table at the end gives the new positions.
+- The supply straps follow the outline, with 29 VDD and 27 VSS straps instead
+  of 28 and 29, and the three straps that are open over the centre column are
+  now all VDD (see Power).
+- Every hand-off view changes, and release 1.1's views must not be used with
+  release 1.2's layout. The clock insertion delays change (see Clocks and
+  resets). In the tile, the SRAM clock lead's three delay stages stand ahead of
+  every register, so a tile's registers see the clock 1.479 to 1.743 ns after
+  its ``clk`` pin at the slow corner instead of 0.984 to 1.273 ns. The top's
+  tree hangs the tiles' clock buffers on the trunk's split, two stages above
+  the clusters, to make up for those stages. Flat, the latest tile register
+  now sees the clock 3.121 ns after ``clk`` at the slow corner, against
+  2.555 ns in release 1.1.
+- Clock gates now clock 1,065 of the 2,294 flops in each tile (35 gates) and
+  1,276 of the top's 2,692 (30 gates), beside the AXI clock divider's gate.
+  ``test_mode`` opens all of them.
+- Workload power at the typical corner is 21.16 mW a tile and 93.57 mW for the
+  macro, against 23.28 and 108.78 mW in the sign-off of release 1.1.1.
+- Each tile has 382 hold buffers instead of 1,743, and the top 847 instead of
+  615.
+- Scan chains 4 and 5 hold 1,047 and 1,046 flops instead of 1,030 and 1,063.
+  The other chains keep their lengths.
+- The router's antenna diodes at the macro's pins sit on ``axi_araddr[3]`` and
+  ``axi_araddr[4]`` instead of ``axi_wdata[9]``.
+- The sign-off's ``[frozen]`` check no longer applies, because nothing is kept
+  from release 1.0's top.
 
 Outline and pins
 ----------------
 
-The macro is 3,076 x 2,039.5 um. The height falls 0.5 um short of the 2,040 um
-derived in the plan, because the tile rows sit on the Metal3 track grid. The
-north edge has no pins.
+The macro is 3,076 x 2,001.7 um (top-33). The height falls 0.5 um short of the
+2,002.2 um that the floorplan of the Marowijne-TRK design plan (section
+Partitions and floorplan) gives with tiles 941.1 um high, because the tile rows
+sit on the Metal3 track grid. The north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -62,16 +87,16 @@ north edge has no pins.
      - Metal3
      - 11: ``sample_clk``, ``sample_rst_n``, ``sample_valid``,
        ``sample_i``, ``sample_q``
-     - y = 1,015.56 to 1,023.96 um, at the mouth of the middle channel
+     - y = 996.66 to 1,005.06 um, at the mouth of the middle channel
    * - east
      - Metal3 and Metal5 in turn
      - 118: the AXI4-Lite ports, ``axi_aclk``, ``axi_aresetn``,
        ``epoch_strobe``, ``irq``
      - three groups of about 40, one at each channel mouth: write data at
        y = 12.18 to 27.72 um, the read channel with ``axi_aclk``,
-       ``axi_aresetn``, ``epoch_strobe`` and ``irq`` at 1,011.36 to
-       1,027.74 um, write address, write response and read address at
-       2,011.38 to 2,027.76 um
+       ``axi_aresetn``, ``epoch_strobe`` and ``irq`` at 992.46 to
+       1,008.84 um, write address, write response and read address at
+       1,973.58 to 1,989.96 um
    * - south
      - Metal4
      - 20: ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
@@ -86,21 +111,21 @@ Inside the macro, signals use Metal2 to TopMetal1 and TopMetal2 carries only
 the supply straps. The LEF blocks Metal1 to TopMetal2 over the whole outline,
 so the parent routes no signal over the macro. The blockage also covers a strip
 0.63 um deep below the south edge, where the top's VSS straps on TopMetal1
-end. The layout reaches past the outline by up to 0.63 um at the south edge,
-0.24 um at the west edge and 0.08 um at the east edge, which the parent must
-allow for in anything that it places against the macro.
+end. The layout of top-33 reaches past the outline by up to 0.63 um at the
+south edge, 0.24 um at the west edge and 0.08 um at the east edge, which the
+parent must allow for in anything that it places against the macro.
 
 Power
 -----
 
 The supply pins are the top grid's TopMetal2 straps. They run east-west,
 5 um wide, with VSS at y = 13.6 um plus multiples of 75.6 um and VDD 37.8 um
-above each VSS strap. These run from the west edge to x = 3,075.84 um, which is
-0.16 um inside the east edge. Three more straps are broken over the centre
-column. The VDD strap at y = 26.0 um is open from x = 1,337.7 to 1,713.5 um,
-and the VSS straps at 1,018.0 and 2,006.0 um are open from 1,299.9 to
-1,751.3 um and start 12.5 um inside the west edge. The pins also list the
-0.16 um ends of the Metal1 rails on the west edge.
+above each VSS strap but the last. These run from the west edge to
+x = 3,075.84 um, which is 0.16 um inside the east edge. Three more VDD straps,
+at y = 26.0, 1,010.0 and 1,970.0 um, also start at the west edge but are open
+over the centre column, from x = 1,337.7 to 1,713.5 um. The pins also list the
+0.16 um ends of the Metal1 rails on the west edge. The straps are those of
+top-33.
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +137,12 @@ and the VSS straps at 1,018.0 and 2,006.0 um are open from 1,299.9 to
      - pitch
    * - VDD
      - TopMetal2
-     - 28, from y = 26.0 to 2,017.0 um
+     - 29, from y = 26.0 to 1,970.0 um
      - 5 um
      - 75.6 um
    * - VSS
      - TopMetal2
-     - 29, from y = 13.6 to 2,006.0 um
+     - 27, from y = 13.6 to 1,979.2 um
      - 5 um
      - 75.6 um
 
@@ -129,7 +154,7 @@ away from it. They lie inside the outline and ask nothing of the parent.
 
 TopMetal2 is the kit's top metal, so nothing can reach the straps from above.
 The parent feeds them at their ends, for example from a ring round the macro,
-and should join every strap. The static IR-drop limit of 3% per rail is shared
+and should join every strap. The static IR-drop limit of 3% per rail is split
 as 1.5% inside the tiles and 1.5% at the top. Sign-off measures a tile's drop
 from its own TopMetal1 straps and the top's from the TopMetal2 straps, with
 every pin shape an ideal source, so the parent's drop adds to the figures
@@ -141,17 +166,17 @@ because the activity comes from a run without cell delays.
    :header-rows: 1
 
    * - figure
-     - tile
-     - top
+     - tile (tile-22)
+     - top (top-33)
    * - static IR drop, VDD
-     - 0.064% (0.77 mV)
-     - 0.081% (0.97 mV)
+     - 0.072% (0.863 mV)
+     - 0.078% (0.940 mV)
    * - static IR drop, VSS
-     - 0.067% (0.80 mV)
-     - 0.090% (1.08 mV)
+     - 0.075% (0.900 mV)
+     - 0.070% (0.835 mV)
    * - power, typical corner
-     - 23.5 mW
-     - 109.6 mW, tiles included
+     - 21.16 mW
+     - 93.57 mW, tiles included
 
 Clocks and resets
 -----------------
@@ -183,20 +208,21 @@ Clocks and resets
 
 ``clk`` must arrive as a clean 120 MHz clock. The constraints assume that an
 ``sg13g2_buf_4`` drives every input, ``clk`` included, and that every output
-drives 20 fF. Read with the hand-off constraints, that gives an edge of 41 ps
-at ``clk`` and 43 ps at ``sample_clk`` at the slow corner (18 ps at fast) and
-at most 0.34 ns at a data input (0.11 ns at fast). Transitions are limited to
-1.0 ns on data and 0.4 ns on clock paths.
+drives 20 fF. Read with release 1.1's hand-off constraints, that gave an edge
+of 41 ps at ``clk`` and 43 ps at ``sample_clk`` at the slow corner (18 ps at
+fast) and at most 0.34 ns at a data input (0.11 ns at fast). These have not
+been measured on release 1.2's views. Transitions are limited to 1.0 ns on
+data and 0.4 ns on clock paths.
 
 The table gives the macro's clock insertion delays as the late arrival of the
 rising edge with the grade's derates, from the earliest register to the
 latest. The clock skew report (``clock_skew_report.tcl``) reads the flow's
-parasitics, at the top and in a tile timed alone. The row for the tile
-registers times the hand-off netlists and parasitics of both levels flat with
-the project's constraints, and the last row reads the hand-off views as shown
-under Hand-off views. Both use the parasitics and grade of each corner. With
-the flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
-2.553 ns at the slow corner, and at 2.555 ns on the release 1.1 layout.
+parasitics, at the top and in a tile timed alone. The flat row times the routed
+netlists of both levels together with the flow's parasitics and the project's
+constraints (``flat_timing.tcl``), which reports only the latest tile register
+and only at the slow corner, against the plan's target of at most 5.1 ns. The
+last row reads the sign-off's timing of the top, the early arrival from its
+setup checks and the late one from its hold checks.
 
 .. list-table::
    :header-rows: 1
@@ -207,35 +233,44 @@ the flow's parasitics, ``flat_timing.tcl`` puts the latest tile register at
      - fast corner
      - source
    * - ``clk`` to the top's registers, main tree
-     - 1.650 to 1.841 ns, mean 1.759 ns (release 1.1)
-     - 0.668 to 0.750 ns, mean 0.714 ns (release 1.1)
-     - clock skew report
+     - 2.013 to 2.161 ns, mean 2.092 ns
+     - 0.823 to 0.880 ns, mean 0.852 ns
+     - clock skew report of top-33
+   * - ``clk`` to the registers behind the top's 30 clock gates
+     - 1.825 to 2.338 ns
+     - 0.743 to 0.934 ns
+     - clock skew report of top-33
    * - ``clk`` to the ``axi_clk`` registers, behind the divider's gate
-     - 1.745 to 1.871 ns (release 1.1)
-     - 0.718 to 0.761 ns (release 1.1)
-     - clock skew report
+     - 2.181 to 2.234 ns
+     - 0.888 to 0.903 ns
+     - clock skew report of top-33
    * - ``clk`` to the tiles' ``clk`` pins
-     - 1.384 to 1.386 ns (release 1.1)
-     - 0.559 to 0.563 ns (release 1.1)
-     - clock skew report
+     - 1.486 to 1.487 ns
+     - 0.606 to 0.609 ns
+     - clock skew report of top-33
    * - a tile's ``clk`` pin to its registers, tile alone
-     - 0.984 to 1.273 ns
-     - 0.407 to 0.518 ns
-     - clock skew report of the tile
-   * - ``clk`` to the tile registers
-     - 2.400 to 2.704 ns (release 1.0)
-     - 0.863 to 0.975 ns (release 1.0)
-     - flat timing of the hand-off views
+     - 1.479 to 1.743 ns
+     - 0.602 to 0.705 ns
+     - clock skew report of tile-22
+   * - ``clk`` to the tile registers, flat
+     - at most 3.121 ns
+     - not measured
+     - flat timing of top-33 with tile-22
    * - ``axi_aclk`` at its pin, early and late arrival
-     - 2.02 and 2.33 ns (release 1.0)
-     - 0.75 and 0.83 ns (release 1.0)
-     - hand-off views
+     - 2.46 and 2.83 ns
+     - 1.06 and 1.18 ns
+     - sign-off of top-33
+
+Inside a tile, the SRAM clock pins see the clock 0.559 to 0.563 ns after the
+tile's ``clk`` pin at the slow corner and 0.225 to 0.229 ns after it at fast
+(tile-22), ahead of every register of the tile.
 
 The Liberty views carry the clock tree delays, without derates, as the
-parent's tools see them. For ``clk`` they are 1.42 to 2.30 ns at slow and 0.61
-to 0.98 ns at fast, and for ``sample_clk`` 0.64 to 0.68 ns and 0.29 to
-0.31 ns, with a sharp edge at the pin. The parent's tree builder can balance
-its registers against them.
+parent's tools see them, and the parent's tree builder can balance its
+registers against them. In release 1.1's views they were 1.42 to 2.30 ns at
+slow and 0.61 to 0.98 ns at fast for ``clk``, and 0.64 to 0.68 ns and 0.29 to
+0.31 ns for ``sample_clk``, with a sharp edge at the pin. They have not been
+measured in release 1.2's views.
 
 ``axi_aclk`` is an output, and the AXI master must be clocked from it, because
 the AXI ports are timed against that forwarded clock. Each reset is asserted
@@ -334,22 +369,24 @@ cells, because the kit's decap cells break rule M1.b.
 
 At the top, an antenna diode (``sg13g2_antennanp``) is placed beside each
 tile input and beside each gate that a tile output drives, before global
-routing, 960 in all. The router's antenna repair then added eight more, four at
-global routing and four in detailed routing. They sit on the nets from the port
-buffers of ``scan_in[1]``, ``scan_in[2]``, ``scan_in[3]`` and ``scan_in[7]``
-to their input buffers, on the net of the ``axi_wdata[9]`` pin, on the nets
-from ``dump_data[59]`` and ``dump_data[87]`` of ``u_tile1`` and on one net
-inside the loop engine. In each tile the repair added 23 diodes, two at global
-routing and 21 in detailed routing, all on the nets from the tile's inputs to
-their buffers. The router's last check found no violation at either level, and
-sign-off's antenna check found no net over the rule at either level.
+routing, 960 in all. In top-33 the router's antenna repair then added eight
+more, three at global routing and five in detailed routing. They sit on the
+nets from the port buffers of ``scan_in[0]``, ``scan_in[1]`` and
+``scan_in[2]`` to their input buffers, on the nets of the ``axi_araddr[3]`` and
+``axi_araddr[4]`` pins, on the net from ``dump_data[2]`` of ``u_tile3`` and on
+two nets from the loop state SRAM's read data inside the loop engine. In each
+tile (tile-22) the repair added eight diodes, all in detailed routing, on the
+nets from the inputs ``buffer_start``, ``sample_word[1:0]``, ``sample_write``
+and ``update_mask[3:0]`` to their buffers. The router's last check found no
+violation at either level, and sign-off's antenna check found no net over the
+rule at either level.
 
-Apart from the diode on ``axi_wdata[9]``, nothing more is added at the
-macro's pins. Every input pin drives a single buffer or inverter
-(``axi_wstrb`` drives nothing). The LEF gives each pin's gate or diffusion
-area (both for ``axi_wdata[9]``), and for most pins the metal inside the
-macro, so the parent's antenna check has to count the wire that the parent
-adds to each pin.
+Apart from the diodes on ``axi_araddr[3]`` and ``axi_araddr[4]``, nothing more
+is added at the macro's pins. Every input pin drives a single buffer or
+inverter (``axi_wstrb`` drives nothing). The LEF gives each pin's gate area,
+its diffusion area where a diode sits on the pin, and for most pins the metal
+inside the macro, so the parent's antenna check has to count the wire that the
+parent adds to each pin.
 
 Test
 ----
@@ -357,6 +394,7 @@ Test
 Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
 ``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
 in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
+The lengths are those of top-33 and tile-22.
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +410,10 @@ in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
      - 2,288 (572 in each tile)
    * - 4
      - ``clk``
-     - 1,030
+     - 1,047
    * - 5
      - ``clk``
-     - 1,063 (release 1.1: 1,030 and the ECO's 33 new flops)
+     - 1,046
    * - 6
      - ``axi_clk``
      - 422
@@ -394,8 +432,8 @@ so ``axi_clk`` follows ``clk``, and routes the raw resets past their
 synchronizers. A bit is applied and compared at the falling edge and moves one
 flop at each rising edge. The ``shift`` mode of the constraints times this with
 the same SDC, and the project's scan shift simulation passed 64 bits through
-each chain of the routed netlists. The SRAMs' BIST ports are tied off inside
-the macro.
+each chain of the routed netlists of top-33 and tile-22. The SRAMs' BIST ports
+are tied off inside the macro.
 
 What was not analysed
 ---------------------
@@ -458,10 +496,12 @@ one corner, with the tiles as Liberty views:
    set ::env(SIGNOFF_ROLE) slow
    source grade.tcl
 
-Read this way, the views give a worst setup slack of +0.731 ns at slow and a
-worst hold slack of +0.007 ns at fast. Sign-off reported +0.753 and +0.040 ns
-on the same layout, with slow and fast parasitics that scale the nominal
-capacitance alone and a reference register chosen at each corner.
+Read this way, release 1.1's views gave a worst setup slack of +0.731 ns at
+slow and a worst hold slack of +0.007 ns at fast. Its sign-off reported +0.753
+and +0.040 ns on the same layout, with slow and fast parasitics that scale the
+nominal capacitance alone and a reference register chosen at each corner.
+Release 1.2's views have not been read back this way. The sign-off of top-33,
+with the tiles as tile-22's Liberty views, reported +0.688 ns and +0.054 ns.
 
 Pin table
 ---------
