@@ -21,8 +21,9 @@ Releases
    * - 1.2
      - ``3f5665a``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build in a
-       fresh work tree at that commit (release_1_2_layouts.rst); targets
-       missed are listed in ``signoff/pending``
+       fresh work tree at that commit: SIGNOFF PASS at both levels, two of
+       the top's project checks failed, and missed targets are listed in
+       ``signoff/pending`` (release_1_2_signoff.rst)
    * - 1.1.1
      - ``4cfd427``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
@@ -635,3 +636,23 @@ Run table
      - 847 hold buffers; power 93.570 mW (own cells 8.932 mW); IR 0.078%;
        flat insertion 3.121 ns
      - release_1_2_layouts.rst
+   * - tile-23
+     - tile
+     - release: make signoff from an empty build at 3f5665a
+     - +1.229 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to tile-22
+     - release_1_2_signoff.rst
+   * - top-35
+     - top
+     - release: make signoff from an empty build at 3f5665a
+     - +0.688 (sign-off)
+     - 0.00
+     - +0.054 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to top-33; floorplan and clock-route checks failed
+     - release_1_2_signoff.rst
