@@ -382,6 +382,42 @@ hold-census:
 	$(call census_level,$(TILE))
 	$(call census_level,$(TOP))
 
+# Hold terms of the top's repair against the census
+# The global-route stage of the top runs again in the holdterms variant from
+# the base's tree database, and its repair is wrapped so that the terms of the
+# endpoints that the most hold buffers served are reported just before it, with
+# both corners loaded. The saved state is then timed one corner at a time in
+# the census' view and in the sign-off's functional view. HOLD_CENSUS must hold
+# a census of the base.
+HOLD_TERMS ?= $(BUILD)/hold_terms
+HOLD_TERMS_RESULTS := $(call results,$(TOP),holdterms)
+hold_terms_env = HOLD_TERMS_ENDPOINTS=$(HOLD_TERMS)/endpoints.txt HOLD_TERMS_OUTPUT=$(HOLD_TERMS)/terms.tsv \
+  HOLD_TERMS_TCL=$(PROJECT)/scripts/hold_terms.tcl
+
+# $(call hold_terms_session,VIEW,CORNER)
+define hold_terms_session
+	HOLD_TERMS_VIEW=$(1) HOLD_TERMS_CORNER=$(2) HOLD_TERMS_LIBS="$(call top_libs,$(2))" \
+	  HOLD_TERMS_ODB=$(HOLD_TERMS)/repair.odb HOLD_TERMS_SPEF=$(HOLD_TERMS)/repair_$(2).spef \
+	  HOLD_TERMS_MARGIN=$(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/$(TOP)/config.mk) \
+	  FLOW_SDC=$(abspath $(TOP_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) $(hold_terms_env) \
+	  $(call pnr_run,scripts/hold_terms.tcl,$(HOLD_TERMS)/$(1)_$(2).log)
+
+endef
+
+.PHONY: hold-terms
+hold-terms:
+	rm -rf $(HOLD_TERMS) $(HOLD_TERMS_RESULTS)
+	mkdir -p $(HOLD_TERMS) $(HOLD_TERMS_RESULTS)
+	python3 scripts/hold_terms.py select --census $(HOLD_CENSUS)/$(TOP)_grt_flow_fast.txt \
+	  --output $(HOLD_TERMS)/endpoints.txt
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(HOLD_TERMS_RESULTS)/
+	$(call layout,$(TOP),$(TOP_SDC),do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/flow/scripts/hold_state.tcl \
+	  HOLD_STATE_LEVEL_HOOK=$(PROJECT)/flow/scripts/top_route.tcl HOLD_STATE_DIR=$(HOLD_TERMS) \
+	  $(hold_terms_env),holdterms)
+	$(foreach corner,slow fast,$(call hold_terms_session,census,$(corner)))
+	$(call hold_terms_session,signoff,fast)
+	python3 scripts/hold_terms.py compare --terms $(HOLD_TERMS)/terms.tsv --output $(HOLD_TERMS)/terms.rst
+
 # Workload power by kind of cell and by unit
 # Reads the sign-off's power tables of both levels against the routed netlists.
 SIGNOFF_OUT     := $(BUILD)/signoff
