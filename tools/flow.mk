@@ -47,7 +47,7 @@ define layout
 	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
 	fi
 	cat $(PROJECT)/flow/$(1)/* $(PROJECT)/flow/scripts/*.tcl $(PROJECT)/constraints/* $(PROJECT)/tools/flow.mk \
-	  $(PROJECT)/tools/trunk_routing.tcl \
+	  $(PROJECT)/tools/trunk_routing.tcl $(PROJECT)/tools/hold_repair.tcl \
 	  | sha256sum > $(call results,$(1),$(4))/flow_inputs.new
 	if ! cmp -s $(call results,$(1),$(4))/flow_inputs.new $(call results,$(1),$(4))/flow_inputs.sha; then \
 	  rm -f $(call results,$(1),$(4))/1_synth.odb; \
@@ -58,6 +58,7 @@ define layout
 	  FLOW_VARIANT=$(or $(4),base) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
 	  SDC_FILE=$(abspath $(2)) SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth.v \
 	  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" TRUNK_ROUTING_TCL=$(PROJECT)/tools/trunk_routing.tcl \
+	  HOLD_REPAIR_TCL=$(PROJECT)/tools/hold_repair.tcl \
 	  TILE_VIEWS=$(BUILD)/correlator_tile \
 	  -o $(call results,$(1),$(4))/1_2_yosys.v -o $(call results,$(1),$(4))/1_2_yosys.sdc $(3)
 endef
