@@ -402,11 +402,15 @@ buffer where they are even (R53). The tile's insertion delay rises from 1.03 to
 At the top the trunk from the clock pin to the clusters is deep enough. The
 first tap that gives 0.8 ns lies on the trunk below its split, and gives the
 three SRAMs 1.01 to 1.10 ns, so no stage is added there. A stage at the top
-would delay the top's registers and not the tiles'. The tile's stage makes
-its registers later against the top's, and with the tiles' clock buffers
-beside the clusters' buffers, as in release 1.1, 51 tile inputs missed hold
-at the fast corner after the tree. The tiles' buffers therefore hang on the
-split, two stages above the clusters.
+would delay the top's registers and not the tiles'. The tile's stages make
+its registers later against the top's. Its timing views ask for 0.31 ns of
+hold at a tile input at the fast corner and 0.62 ns at the slow one, while
+a path out of a tile has 0.73 ns of hold and only 0.12 ns of setup to spare
+at the top. The tiles' clock buffers therefore hang on the split's input,
+three stages above the clusters, which moves about 0.19 ns (fast) and 0.4 ns
+(slow) from the paths out of the tiles to the paths into them. With the
+buffers on the split, as in release 1.2, 62 tile inputs missed hold after the
+tree and took 156 hold buffers.
 
 Hold margin
 ~~~~~~~~~~~
@@ -422,6 +426,34 @@ and in one repaired to 0.08 ns, so the tile's margin is 0.08 ns. At the
 top no SRAM input comes near the margin, and over the endpoints that do, the
 sign-off read at most 0.014 ns less (scan shift paths, 0.002 ns at tile
 inputs), so the top's margin is 0.05 ns.
+
+The repair pads only endpoints that are under the margin. By default the
+router's repair also keeps slack in hand at endpoints that already meet it.
+In release 1.2's top that put about 570 of the 642 hold buffers of global
+routing on endpoints with 0.05 to 0.2 ns of hold slack in the repair's own
+timing, which is the census' timing term for term (run record Hold terms of
+the top). The flow's session holds both corners and cannot derate by corner,
+so the slow corner's aging derate also lengthens the capture clock at the
+fast corner. That costs about 0.04 ns of capture latency, less 0.011 ns of
+common path credit, against the sign-off's fresh cells, and is kept as part
+of the margin.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+Chains are stitched by location after global placement, before the tree
+exists. The clock gates' branches then arrive up to 0.17 ns apart at the fast
+corner, and a chain that steps from an early branch into a later one misses
+hold in shift, which in release 1.2 took 271 hold buffers. Once the tree is
+built, the flops of each chain clock are therefore stitched again with the
+branches in order of their mean arrival at the fast corner, latest first, and
+by location within a branch. Every step between branches then goes from a
+later clock to an earlier one, which only adds hold slack. The chain ends keep
+their rule (a flop with a reset and no synchronizer's first stage), and the
+one or two steps that the ends force into a later branch are left to the
+repair. Each chain keeps its length, and a chain clock's chains split its
+order at equal lengths. The slow corner keeps the branches in nearly the same
+order, with swaps of at most 0.03 ns, which its hold slack covers.
 
 Clock gates
 ~~~~~~~~~~~

@@ -30,6 +30,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan order by clock branch, where the level asks for it
+if { [info exists ::env(SCAN_ORDER_TCL)] } {
+  source $::env(SCAN_ORDER_TCL)
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 if { [info exists ::env(CHANNEL_SWEEP_TCL)] } {

@@ -162,18 +162,20 @@ foreach half {north south} {
 hang_gates $block $trunk_master clk_gates_large [lsort -integer -index 0 $large_gates] $split
 hang_gates $block $trunk_master clk_gates_largest [lsort -integer -index 0 $largest_gates] $split_input
 
-# The tiles' buffers hang on the split, two stages above the clusters, because
-# the SRAM clock lead in the tile delays all of its registers by a buffer stage
-# (0.21 ns at the slow corner). Beside the clusters' buffer, 51 tile inputs
-# missed hold at the fast corner after the tree, by up to 0.100 ns; on the split
-# one did, by 0.016 ns.
+# The tiles' buffers hang on the split's input, three stages above the
+# clusters, because the tile's SRAM clock lead puts three buffer stages ahead of
+# all of its registers, so that a tile input asks for 0.31 ns of hold at the fast
+# corner and 0.62 ns at the slow one. With the tiles on the split, 62 tile
+# inputs missed hold after the tree, by up to 0.061 ns, and took 156 hold
+# buffers. Paths out of the tiles had 0.73 ns of hold in hand at the fast corner
+# and only 0.12 ns of setup at the slow one, so both gain from the earlier tap.
 set cluster_nets {}
 foreach half {north south} {
   set target [dict get $branch_y $half]
   set net [climb $block $trunk_master clk_trunk_$half $trunk_x $split_y $target $step $split]
   set branch [trunk_buffer $block $trunk_master clk_branch_$half $trunk_x $target $net]
 
-  set tiles [trunk_buffer $block $trunk_master clk_tiles_$half $trunk_x $target $split]
+  set tiles [trunk_buffer $block $trunk_master clk_tiles_$half $trunk_x $target $split_input]
   foreach iterm [dict get $tile_pins $half] {
     $iterm connect $tiles
   }
@@ -227,3 +229,8 @@ utl::info FLW 972 [format "Clock trunk split at %.1f um, branches at %.1f and %.
   [expr { $split_y / $units }] [expr { [dict get $branch_y south] / $units }] \
   [expr { [dict get $branch_y north] / $units }]]
 utl::info FLW 973 "Tree roots: [concat $cluster_nets [lsort -unique $other_roots]]."
+
+# Hold repair options of the router, for the repair after the tree
+if { [info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne "" } {
+  source $::env(HOLD_REPAIR_TCL)
+}

@@ -1,5 +1,8 @@
 # Before global routing at the top
 source $::env(FLOW_DIR)/scripts/clock_trunks.tcl
+if { [info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne "" } {
+  source $::env(HOLD_REPAIR_TCL)
+}
 source $::env(FLOW_DIR)/scripts/top_geometry.tcl
 set block [ord::get_db_block]
 

@@ -69,6 +69,9 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
                                 -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+# Once the tree stands, each clock's chains are stitched again with the clock
+# gates' branches in order of arrival, latest first.
+export SCAN_ORDER_TCL         = $(FLOW_DIR)/scripts/scan_order.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 
 # Hold margin
