@@ -757,10 +757,33 @@ and repeaters. The centre column, about 500 um wide, holds the shared logic.
 The tiles block Metal1 to Metal5 and carry their grid on TopMetal1, so every
 top signal between an outer edge and the centre column runs in these channels.
 The top's TopMetal1 straps stop at the tiles, which carry a routing
-blockage on that layer. Soft placement blockages over the tile columns keep
-the netlist's cells in the centre column and leave the channels to buffers.
-With a fence in their place, the legalizer pushed hold buffers and the clock
-trunk out of the column.
+blockage on that layer.
+
+Hard placement blockages cover both tile columns, so that global placement,
+every legalization, every repair and an ECO round keep the top's logic in the
+centre column, together with the cells that the flow adds. The floorplan
+check fails on any cell in a tile column other than a buffer, inverter, delay
+cell, antenna diode or tie cell.
+
+The only cells in the channels are the repeaters of the 128 signal ports on
+the east and west edges. Before global placement each of these ports gets a
+buffer beside its pin and a second one at the channel's mouth, next to the
+centre column, and the channel wire runs between the two. Both are fixed and
+kept from the repairs. Repeaters may sit in a plain channel because each one
+carries a single port's signal along the route that the signal takes anyway,
+and holds no state or logic that the column's placement has to reach. Being
+fixed before global placement, they draw no logic out of the column. Without
+them a port net runs about 1,290 um from the die edge to the column on one
+driver, and with the blockages alone the buffer of the forwarded clock
+``axi_aclk`` stood in the column and drove its pin at 1.29 ns of slew,
+against a limit of 1 ns. The clock tree step puts a root buffer at the pin of
+each clock input (``sample_clk``), and the blockages leave room for it there.
+
+A fence round the centre column does not serve. The placer and the repairs
+put every cell outside the fence's group outside the fence, and the port,
+clock, repair and hold buffers join no group. In a layout with such a fence,
+1,754 hold buffers stood in the channels after the clock tree, and global
+routing failed.
 
 The sample pins lie on the west edge at the middle channel's mouth and run to
 ``sample_crossing`` at the centre column's west side. The 118 east pins (AXI,

@@ -39,11 +39,6 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 932 "Buffered $added bare port nets."
 
-# The repairs above can leave a cell across a column edge at the top, which
-# the channel sweep sets back into the centre column before legalizing.
-if { [info exists ::env(CHANNEL_SWEEP_TCL)] } {
-  source $::env(CHANNEL_SWEEP_TCL)
-}
 detailed_placement
 global_route -end_incremental
 

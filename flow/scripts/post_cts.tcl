@@ -32,9 +32,6 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 repair_timing_helper
-if { [info exists ::env(CHANNEL_SWEEP_TCL)] } {
-  source $::env(CHANNEL_SWEEP_TCL)
-}
 detailed_placement
 check_placement -verbose
 report_clock_skew
