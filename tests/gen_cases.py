@@ -167,6 +167,20 @@ WORST_ORDER = (1, 2, 3, 0)
 # steps added to those of tiles 0 to 3 in passes 0 to 4, for the cycles that
 # updates and setup beats hold their swaps, as the schedule monitor measured
 WORST_TRIM = ((0, 0, 0, 0, 0), (1, 3, 2, 1, -1), (1, 3, 4, 5, 6), (1, 3, 4, 5, 6))
+# Aims of the boundary_races run in the three-lane build. RACE_TILES are the
+# tiles of the two channels whose dumps meet, the first one served first.
+# RACE_ADJUST and RACE_CLEAR give the word after a buffer start and the core
+# cycles after it at which the bench writes ADJ_STEP between the two first
+# beats, and clears RECORD_DROPPED so that the clear acts one edge after the
+# drop sets it. The code fraction of the dropped channel puts its drop on a
+# clk edge that is not an axi_aclk edge, since a clear acts only on those.
+# Measured with a probe on the loop engine and the result store, and moved
+# by a change of their latency or of the bench's AXI timing.
+RACE_TILES = (1, 2)
+RACE_ADJUST = (54, 22)
+RACE_CLEAR = (0, 166)
+RACE_DROP_FRACTION = 0xC0000000
+RACE_ADJ_STEP = 0x00123456
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -278,6 +292,8 @@ class Scenario:
         self.optional = set()
         # planned numbers of dropped records and early swaps
         self.outcomes = {"dropped": 0, "early": 0}
+        # (channel, last word of its buffer) of dropped records whose RECORD_DROPPED an aimed clear takes back
+        self.cleared_drops = set()
 
     def cycles_per_word(self):
         samples = 4.0
@@ -998,7 +1014,8 @@ def write_cases(scenario, stream):
         low, high = record["epoch_range"]
         lines.append("%08x" % (record["g"] | (record["dump_count"] << 16)))
         lines.append("%08x" % ((low & 0xFFFF) | ((high & 0xFFFF) << 16)))
-        flags = ((1 if seen else 0) | ((record["outcome"] == "dropped") << 1)
+        cleared = (record["g"], record["buffer_end"]) in scenario.cleared_drops
+        flags = ((1 if seen else 0) | ((record["outcome"] == "dropped" and not cleared) << 1)
                  | ((record["outcome"] == "may_drop") << 2) | ((record["outcome"] == "early") << 3))
         lines.append("%08x" % (flags | ((record["generation"] & 0xFF) << 8)))
         lines.append("%08x" % (record["buffer"] | (record["buffer_end"] << 16)))
@@ -1643,6 +1660,63 @@ def boundary_run(layout, stream, rng, buffers):
     return scenario
 
 
+def boundary_races_run(layout, stream, rng, buffers):
+    """The boundary run, then an ADJ_STEP write between two dumps and a clear at the edge after a drop."""
+    scenario = boundary_run(layout, stream, np.random.default_rng(SEED + 300 + layout.lanes), buffers)
+    scenario.name = "boundary_races"
+    scenario.events = [event for event in scenario.events if event["op"] != OP_FINAL]
+    first, second = layout.channel(RACE_TILES[0], 0), layout.channel(RACE_TILES[1], 0)
+    twice = layout.channel(3, 0)
+    start = 14
+
+    # Two channels in two tiles dump in the same cycle, so the loop engine
+    # takes the second one's first beat about 20 cycles after the first's.
+    # The first dump must make a cycle step and the second none, because the
+    # ADJ_STEP written between their first beats reaches only the second.
+    phase = tm.CODE_LENGTH - 200 + float(rng.uniform(0.05, 0.95))
+    for draw in range(60):
+        pair = [code_setup(g, phase, 1.0 / 6.0, None, rng, scenario.next_loop_base()) for g in (first, second)]
+        trial = copy.deepcopy(scenario)
+        setup_channels(trial, 13 * WPB + 300, pair)
+        enable(trial, start * WPB, [first, second])
+        results, _ = simulate(trial, stream)
+        steps = {record["g"]: (record["record"][0] >> 8) & 3 for record in results
+                 if record["buffer_end"] == (start + 1) * WPB - 1}
+        if steps.get(first, 0) != 0 and steps.get(second) == 0:
+            break
+    else:
+        raise ValueError("%s: no draw gives the first channel a cycle step and the second none" % scenario.name)
+    setup_channels(scenario, 13 * WPB + 300, pair)
+
+    # a channel started twice, whose second record is dropped in the young
+    # bank, ahead of the pair in the pass
+    setup_channels(scenario, 13 * WPB + 300, [code_setup(twice, tm.CODE_LENGTH - 61, 1.0 / 6.0, None, rng,
+                                                         scenario.next_loop_base(), fraction=RACE_DROP_FRACTION)])
+    enable(scenario, start * WPB, [first, second, twice])
+    enable(scenario, (start + 2) * WPB, [twice])
+    scenario.outcomes["dropped"] = 1
+
+    # ADJ_STEP between the two first beats, from the next buffer on for the model
+    position, wait = RACE_ADJUST
+    scenario.event((start + 1) * WPB + position, OP_WAIT, 0, wait)
+    scenario.event((start + 1) * WPB + position, OP_WRITE, 0x040, RACE_ADJ_STEP, race=True)
+
+    # A clear that acts one edge after the drop leaves RECORD_DROPPED low, so
+    # the record is written out as one that leaves the bit clear
+    position, wait = RACE_CLEAR
+    scenario.event((start + 3) * WPB + position, OP_WAIT, 0, wait)
+    scenario.event((start + 3) * WPB + position, OP_WRITE, 0x00C, 0x80, race=True)
+    scenario.cleared_drops = {(twice, (start + 3) * WPB - 1)}
+    _, epoch_ends = simulate(scenario, stream)
+    check = quiet_position((start + 3) * WPB + 100, epoch_ends)
+    scenario.event(check, OP_STATUS)
+    final = quiet_position(check + 100, epoch_ends)
+    scenario.event(final, OP_SCAN)
+    scenario.event(final + 1, OP_FINAL)
+    scenario.must_see_before = final
+    return scenario
+
+
 def schedule_run(layout, stream, satellites, rng, buffers):
     """The schedule report of a pass with a dump, setup beats at schedule starts, and code rate corner cases."""
     scenario = Scenario("schedule", buffers * WPB, layout)
@@ -2049,6 +2123,9 @@ def main(only):
             schedule_run(layout, stream, satellites, np.random.default_rng(SEED + 400 + lanes), 22),
             pacing_run(layout, stream, satellites, np.random.default_rng(SEED + 500 + lanes), 34),
         ] if not only else []
+        # the boundary run with two races aimed from the timing of the three-lane build, listed in its place
+        if lanes == 3 and (not only or "boundary_races" in only):
+            scenarios.append(boundary_races_run(layout, stream, np.random.default_rng(SEED + 900 + lanes), 18))
         # the runs of the pacing checks, aimed from the timing of the three-lane build and run only there
         if lanes == 3:
             pacing_checks = [
