@@ -81,7 +81,7 @@
       "+test=resets",
       "+test=overrun +sample_ps=7600",
       "+test=early_swap",
-      "+test=boundary",
+      "+test=boundary_races",
       "+test=schedule",
       "+test=pacing"
     ],
