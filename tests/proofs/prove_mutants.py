@@ -127,6 +127,30 @@ SCHEDULE_FLAGS = (
     end else if (flag_enable || test_mode) begin""")
 SCHEDULER_GATES = [FLAG_GATE, CHANNEL_FLAGS, SCHEDULE_FLAGS]
 
+BEAT_GATE = (
+    """  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_enable),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+""", "")
+BEAT_FLOPS = (
+    """  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_channel <= 3'd0;
+      dump_beat <= 3'd0;
+      dump_data <= '0;
+    end else if (!dump_valid) begin""",
+    """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_channel <= 3'd0;
+      dump_beat <= 3'd0;
+      dump_data <= '0;
+    end else if (!(beat_enable || test_mode)) begin
+    end else if (!dump_valid) begin""")
+PORT_GATES = [BEAT_GATE, BEAT_FLOPS]
+
 PROOFS = {
     # top draw: pass_scheduler.sv line 339, start flag written as 1 by every control write
     "scheduler_start_flag": dict(
@@ -137,6 +161,59 @@ PROOFS = {
                   "channel_start[index] <= control_enable || 1'b1;"),
         control=("assign busy = state != IDLE && state != REPORT;", "assign busy = state != IDLE;"),
         engine="checker",
+    ),
+    # top draw of release 1.2: dump_port.sv line 66, dump_beat without its reset
+    "dump_beat_reset": dict(
+        module="dump_port",
+        files=["dump_port.sv"],
+        edits={"dump_port.sv": PORT_GATES},
+        mutation=("""      dump_beat <= 3'd0;
+      dump_data <= '0;
+    end else if (!(beat_enable || test_mode)) begin
+    end else if (!dump_valid) begin
+      dump_channel <= dump_request ? channel : 3'd0;
+      dump_beat <= dump_request ? 3'd0 : REPORT_BEAT;
+      dump_data <= dump_request ? sum_vector[DUMP_WIDTH-1:0] : DUMP_WIDTH'(report);
+    end else begin
+      dump_beat <= next_beat;
+      dump_data <= final_beat ? '0 : beats[DUMP_WIDTH*next_beat +: DUMP_WIDTH];
+    end
+  end""", """      dump_data <= '0;
+    end else if (!(beat_enable || test_mode)) begin
+    end else if (!dump_valid) begin
+      dump_channel <= dump_request ? channel : 3'd0;
+      dump_data <= dump_request ? sum_vector[DUMP_WIDTH-1:0] : DUMP_WIDTH'(report);
+    end else begin
+      dump_data <= final_beat ? '0 : beats[DUMP_WIDTH*next_beat +: DUMP_WIDTH];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(beat_enable || test_mode)) begin
+    end else if (!dump_valid) begin
+      dump_beat <= dump_request ? 3'd0 : REPORT_BEAT;
+    end else begin
+      dump_beat <= next_beat;
+    end
+  end"""),
+        control=("dump_beat <= dump_request ? 3'd0 : REPORT_BEAT;", "dump_beat <= dump_request ? 3'd1 : REPORT_BEAT;"),
+        wrapper=("beats_check", "beats_zero"),
+        engine="pdr",
+        zero_undefined=True,
+    ),
+    # tile draw of release 1.2: sum_accumulator.sv line 96, the carry's case
+    # taken for every cycle without a borrow, which only test mode clocks
+    "sum_high_select": dict(
+        module="sum_accumulator",
+        files=["sum_accumulator.sv"],
+        edits={"sum_accumulator.sv": SUM_GATES},
+        mutation=("""      2'b01:   high = high_plus;
+      2'b11:   high = high_minus;
+      default: high = sum[SUM_WIDTH-1:11];""", """      2'b11:   high = high_minus;
+      default: high = high_plus;"""),
+        control=("2'b11:   high = high_minus;", "2'b11:   high = high_plus;"),
+        wrapper=("high_check", "high_zero"),
+        engine="pdr",
     ),
     # tile draw: code_generator.sv line 144, chip n+2 of code 2 read from the registers of code 0
     "window_chip_select": dict(
@@ -157,6 +234,18 @@ PROOFS = {
         edits={"pass_scheduler.sv": SCHEDULER_GATES, "sum_accumulator.sv": SUM_GATES},
         mutation=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
                   "assign load_enable[j] = (x == 4 && j == 8 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
+        control=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
+                 "assign load_enable[j] = (x == 0 && j == 0 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
+        wrapper=("sums_check", "sums_zero"),
+        engine="pdr",
+    ),
+    # tile draw of release 1.2: the same at bit 19 of sum 4, in the same context word
+    "sum_load_enable_19": dict(
+        module="accumulator_bank",
+        files=["pass_scheduler.sv", "sum_accumulator.sv", "accumulator_bank.sv"],
+        edits={"pass_scheduler.sv": SCHEDULER_GATES, "sum_accumulator.sv": SUM_GATES},
+        mutation=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
+                  "assign load_enable[j] = (x == 4 && j == 19 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
         control=("assign load_enable[j] = load_valid && (load_word == 5'((SUM_WIDTH*x + j) / 64));",
                  "assign load_enable[j] = (x == 0 && j == 0 || load_valid) && (load_word == 5'((SUM_WIDTH*x + j) / 64));"),
         wrapper=("sums_check", "sums_zero"),
@@ -220,7 +309,10 @@ def prepare(name, proof, control, work):
         "miter -equiv -flatten -make_assert %s %s miter" % (gold, gate),
         "hierarchy -top miter",
         "prep -top miter",
-        "setundef -init -zero",
+        "setundef -init -zero"] + (
+        # an indexed select past its vector reads x in both copies, which the
+        # mapping to gates must show before the x can be set to zero
+        ["techmap", "setundef -zero"] if proof.get("zero_undefined") else []) + [
         "", "[files]"] + sorted(set(sources))
     with open(os.path.join(work, name + ".sby"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
