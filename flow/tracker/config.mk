@@ -102,6 +102,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 export SLEW_MARGIN          = 50
 
+# Repair also aims 20% below each pin's capacitance limit. With no margin the
+# 256x32 SRAM's read data pin A_DOUT[13] drove a repeater 330 um away, and the
+# sign-off's extraction read 65.7 fF against the kit's 64 fF.
+export CAP_MARGIN           = 20
+
 # Finishing
 # Only fill cells are used, because the kit's decap cells break rule M1.b. No
 # metal fill is drawn, because its TopMetal2 shapes would block the top's straps
