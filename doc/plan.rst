@@ -702,6 +702,26 @@ through the gates, so that a gate is a buffer of the tree. Trunk segments keep
 the rule above, and every gated branch is held to the project's 0.3 ns skew
 rule against the free branches.
 
+Trunk routing
+~~~~~~~~~~~~~
+
+Every trunk net gets the ``clock_trunk`` rule before global routing, the
+global router takes clock nets on Metal4 and Metal5 only, and the detailed
+router is held to those two layers for the nets with the rule. Blockages beside
+the grid's via stacks keep routing vias out of the rule's reach (see Power
+grid below).
+
+The detailed router still leaves the rule now and then. At the top of release
+1.2 it took a 1.26 um step of ``clk_split`` on TopMetal1, where the trunk came
+up on Metal4 to the loop state SRAM's south edge and the Metal5 along that
+edge was full of the SRAM's data wires. It also narrowed a south cluster net
+to the default width for 0.22 um, where the wire turned beside a grid via pad
+on Metal5. After detailed routing the flow therefore reads the wires of every
+trunk net, and each piece that is neither on Metal4 or Metal5 at double width nor
+pin access is blocked on its layer while its net is routed again. Pin access
+is a piece of at most 15 um within 15 um of a pin of the net. The blockages are
+removed once the net is routed, and up to three rounds are run.
+
 Partitions and floorplan
 ------------------------
 

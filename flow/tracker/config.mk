@@ -99,6 +99,7 @@ export MAX_ROUTING_LAYER    = TopMetal1
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_repair.tcl
 export SLEW_MARGIN          = 50
 
 # Finishing
