@@ -751,8 +751,12 @@ to the default width for 0.22 um, where the wire turned beside a grid via pad
 on Metal5. After detailed routing the flow therefore reads the wires of every
 trunk net, and each piece that is neither on Metal4 or Metal5 at double width nor
 pin access is blocked on its layer while its net is routed again. Pin access
-is a piece of at most 15 um within 15 um of a pin of the net. The blockages are
-removed once the net is routed, and up to three rounds are run.
+is a piece of at most 15 um within 15 um of a pin of the net. A net routed again
+beside a narrow blockage can leave the rule a few tracks further on, so up to
+five rounds are run, each with the earlier rounds' blockages still in place and
+a wider clearance round its own pieces (0.1, 1, 2, 4 and 8 um). The blockages
+are removed after the last round. In the first layout of release 1.2.1 a north
+cluster net needed four rounds.
 
 Partitions and floorplan
 ------------------------

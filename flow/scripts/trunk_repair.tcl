@@ -2,7 +2,7 @@
 # The router can still take a short step of a trunk net outside Metal4 and
 # Metal5, or narrow a trunk wire to the default width where it turns beside a
 # grid via pad. Each such piece that is not pin access is blocked on its layer
-# and its net is routed again, for up to three rounds, and the blockages are
+# and its net is routed again, for up to five rounds, and the blockages are
 # removed afterwards. Pin access is counted as in the clock-route report, up to
 # 15 um long and within 15 um of a pin of the net.
 set block [ord::get_db_block]
@@ -81,10 +81,17 @@ proc trunk_nets { block } {
 }
 
 # Repair rounds
-set margin [expr { round(0.1 * $units) }]
-for { set round 1 } { $round <= 3 } { incr round } {
-  set blockages {}
+# Each round's blockages stay until the last round, and each round blocks a
+# wider margin round its pieces (0.1, 1, 2, 4 and 8 um), because a net routed
+# again beside a narrow blockage often leaves the rule a few tracks further on.
+set blockages {}
+set round_margins {0.1 1 2 4 8}
+set rounds 0
+foreach margin_um $round_margins {
+  incr rounds
+  set margin [expr { round($margin_um * $units) }]
   set repaired {}
+  set blocked 0
   foreach net [trunk_nets $block] {
     set pieces [off_rule_pieces $net $trunk_layers $access_limit]
     if { [llength $pieces] == 0 } {
@@ -95,6 +102,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       set half [expr { [$layer getWidth] / 2 + $margin }]
       lappend blockages [odb::dbObstruction_create $block $layer [expr { $x0 - $half }] \
         [expr { $y0 - $half }] [expr { $x1 + $half }] [expr { $y1 + $half }]]
+      incr blocked
     }
     lappend repaired [$net getName]
     odb::dbWire_destroy [$net getWire]
@@ -102,12 +110,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
   if { [llength $repaired] == 0 } {
     break
   }
-  utl::info FLW 925 "Round $round: routing [llength $repaired] trunk nets again\
-    around [llength $blockages] pieces off the rule: $repaired."
+  utl::info FLW 925 "Round $rounds: routing [llength $repaired] trunk nets again\
+    around $blocked pieces off the rule, $margin_um um clear: $repaired."
   detailed_route -droute_end_iter 64 -verbose 0
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
 # Pieces left
@@ -116,7 +124,7 @@ foreach net [trunk_nets $block] {
   incr left [llength [off_rule_pieces $net $trunk_layers $access_limit]]
 }
 if { $left > 0 } {
-  utl::warn FLW 926 "$left trunk pieces are still off the rule after three rounds."
+  utl::warn FLW 926 "$left trunk pieces are still off the rule after $rounds rounds."
 } else {
   utl::info FLW 926 "Every trunk piece is on Metal4 or Metal5 at double width, or pin access."
 }
