@@ -724,3 +724,107 @@ gate's own clock (hold), shift through open gates, a reset of each domain
 alone or together (removal and recovery as for a free flop), the lead's
 setup cost and read paths, the tile's port budgets, flat insertion delay
 within 5.1 ns, and the top's lead.
+
+Release 1.2.1
+-------------
+
+The plan's new text on the top was reviewed against the requirements alone,
+after the layouts that it describes: the hard placement blockages over the
+tile columns and the port repeaters in the channels, the trunk routing and its
+repair after detailed routing, the scan chain order by clock branch, the hold
+repair and the tiles' clock tap. The cases worked were: a repair or ECO cell
+at a centre column edge, beside a result bank and in a channel, a trunk pin on
+each edge of the die, a chain crossing gated branches in shift at the fast
+corner, and an AXI write that lands in a gated register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R61
+     - The plan held the forwarded clock ``axi_aclk`` to the data limit of
+       1 ns, where a clock net's limit is 0.4 ns, and gave no slew for the
+       fixed channel repeaters of ``axi_aclk`` or for the ``sample_clk``
+       root wire, which no repair can buffer inside the blockages.
+     - medium
+     - The plan quotes 0.4 ns and the measured slews of release 1.2.1's
+       top: 0.145 ns at the ``axi_aclk`` pin buffer's input and 0.19 ns at
+       the first ``sample_clk`` tree buffer in the column (slow corner).
+     - sign-off electrical check (clock transition at every clock pin),
+       top, both modes
+   * - R62
+     - The floorplan check allows any buffer, inverter, delay cell, diode or
+       tie in a tile column, while the plan said that the channels hold only
+       the port repeaters. A stray repeater or a tree cell in the gap at the
+       ``sample_clk`` pin would pass the check.
+     - medium
+     - The check's rule stays. The plan says that it is looser than the
+       layout and names the cells in the columns of release 1.2.1 (256 port
+       repeaters, the ``sample_clk`` root buffer and its tree's first
+       inverter), and each run record counts them.
+     - project floorplan check (``channels``) and the count of cells in the
+       tile columns in the run record of the release's layouts
+   * - R63
+     - The trunk repair and the clock-route report allow any piece of up to
+       15 um within 15 um of a pin, on any layer and width, so a TopMetal1
+       hop beside a cluster buffer would pass both. Spacing is not
+       measured, and the plan did not say what happens after the last
+       round.
+     - medium
+     - The plan states the allowance as the report's and that spacing is
+       given to the router by the trunk rule and not measured. A piece left
+       after the fifth round fails the clock-route report. The report's
+       rule was not changed.
+     - project clock-route report (``trunk:segments``) on every routed top;
+       spacing unchecked, listed as a weakness
+   * - R64
+     - Branches ordered by mean arrival can overlap: the last flop of an
+       earlier-ranked branch can arrive before the first flop of the next,
+       so a step between them goes a few picoseconds into a later clock,
+       and "only adds hold slack" does not hold.
+     - low
+     - The plan says so, and that the repair pads such a step where it falls
+       under the margin.
+     - hold census of the top (scan shift paths class) and the sign-off's
+       hold check in mode ``shift``
+   * - R65
+     - With a 0.48 um Metal3 pitch the rounded tile edges would leave a
+       40.02 um middle channel, and the plan gave the die as 2,002.2 um high
+       where the table says 2,001.7 um.
+     - low
+     - Not borne out: the Metal3 tracks are 0.42 um apart, which puts the
+       tiles at 39.9 and 1,020.6 um, the channels at 39.9, 39.6 and 40 um
+       and the die at 2,001.7 um. The plan now gives these figures.
+     - project floorplan check (``tiles``: channels of 40 um or less)
+   * - R66
+     - The power section's counted savings leave the tile at 20.80 mW and
+       the top at 92.70 mW, over the targets of 20.5 and 92.0 mW.
+     - low
+     - None. Release 1.2's power misses stand in ``signoff/pending`` with
+       their cause and were not taken up again.
+     - sign-off power on the workload run, both levels
+   * - R67
+     - Moving the tiles' clock tap up a stage costs the paths into the tiles
+       about 0.4 ns of setup at the slow corner, and the plan gave neither
+       their slack after the move nor the new hold buffer count.
+     - low
+     - The plan gives them for release 1.2.1's top: 3.68 ns of setup into
+       the tiles, 0.66 ns of setup and hold out of them, and 51 hold
+       buffers.
+     - sign-off slack check, top, and the hold census
+
+Cases that passed: a repair cell at a centre column edge or beside a result
+bank legalizes inside the column, the ``clk`` trunk rises on Metal4 at the
+south edge, the east edge has only the output ``axi_aclk``, and the north edge
+has no clock. The aging derate that the flow keeps at the fast corner makes
+hold only more pessimistic (0.029 ns net), and padding only endpoints under
+the margin agrees with the measured margins. Chain ends and corner swaps of
+up to 0.03 ns are covered by the slow corner's clock to output. In shift,
+``test_mode`` opens every gate, the divider's too. An AXI write into a gated
+register comes from the ungated AXI slave on the main tree, so the gate's enable
+has hold slack and 8.333 ns less the gated branch for setup.

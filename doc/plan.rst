@@ -410,7 +410,10 @@ at the top. The tiles' clock buffers therefore hang on the split's input,
 three stages above the clusters, which moves about 0.19 ns (fast) and 0.4 ns
 (slow) from the paths out of the tiles to the paths into them. With the
 buffers on the split, as in release 1.2, 62 tile inputs missed hold after the
-tree and took 156 hold buffers.
+tree and took 156 hold buffers. In release 1.2.1's top the paths into the
+tiles keep 3.68 ns of setup at the slow corner, the paths out of them 0.66 ns
+of setup and 0.66 ns of hold at the fast corner, and the whole top takes 51
+hold buffers.
 
 Hold margin
 ~~~~~~~~~~~
@@ -448,7 +451,10 @@ hold in shift, which in release 1.2 took 271 hold buffers. Once the tree is
 built, the flops of each chain clock are therefore stitched again with the
 branches in order of their mean arrival at the fast corner, latest first, and
 by location within a branch. Every step between branches then goes from a
-later clock to an earlier one, which only adds hold slack. The chain ends keep
+later branch to an earlier one. Where two branches' arrival ranges do not
+overlap this only adds hold slack. Branches about 5 ps apart can overlap, and
+a step between them can then go a few picoseconds into a later clock, which
+the repair pads where it falls under the margin. The chain ends keep
 their rule (a flop with a reset and no synchronizer's first stage), and the
 one or two steps that the ends force into a later branch are left to the
 repair. Each chain keeps its length, and a chain clock's chains split its
@@ -756,7 +762,11 @@ beside a narrow blockage can leave the rule a few tracks further on, so up to
 five rounds are run, each with the earlier rounds' blockages still in place and
 a wider clearance round its own pieces (0.1, 1, 2, 4 and 8 um). The blockages
 are removed after the last round. In the first layout of release 1.2.1 a north
-cluster net needed four rounds.
+cluster net needed four rounds. Pieces still off the rule after the fifth
+round are reported by the flow and fail the clock-route report. The
+pin-access allowance is the clock-route report's, so a short piece near a pin
+passes both on any layer. Double spacing is given to the router by the trunk
+rule and is not measured by the report.
 
 Partitions and floorplan
 ------------------------
@@ -806,8 +816,11 @@ east column mirrored (MY), so every tile faces the centre column with its pins.
 Each tile sits 40 um inside the die edges and 40 um from the other tile of its
 column, which gives 40 + 1,248 + 500 + 1,248 + 40 = 3,076 um across and
 40 + 941.1 + 40 + 941.1 + 40 = 2,002.2 um high (2,040 um before release 1.2). The tiles' lower edges are rounded
-down to the Metal3 track grid, so that their pins land on the top's tracks
-and no channel is wider than 40 um. Each column thus has three
+down to the Metal3 track grid (0.42 um), so that their pins land on the top's
+tracks and no channel is wider than 40 um. The south tile's edge goes to
+39.9 um and the north tile's to 1,020.6 um, 40 um above the south tile's top
+rounded down, so the channels are 39.9, 39.6 and 40 um and the die is
+2,001.7 um high. Each column thus has three
 east-west channels of 40 um (north, middle and south), which hold only wires
 and repeaters. The centre column, about 500 um wide, holds the shared logic.
 The tiles block Metal1 to Metal5 and carry their grid on TopMetal1, so every
@@ -819,7 +832,12 @@ Hard placement blockages cover both tile columns, so that global placement,
 every legalization, every repair and an ECO round keep the top's logic in the
 centre column, together with the cells that the flow adds. The floorplan
 check fails on any cell in a tile column other than a buffer, inverter, delay
-cell, antenna diode or tie cell.
+cell, antenna diode or tie cell. That rule is looser than the layout, so the
+cells that stand in the columns are counted in each run record. In release
+1.2.1's top they are the 256 port repeaters below, the root buffer of
+``sample_clk`` and the first inverter of its tree, both at its pin. A cell
+that a repair or the tree wants in a channel finds no site there and is
+legalized into the centre column.
 
 The only cells in the channels are the repeaters of the 128 signal ports on
 the east and west edges. Before global placement each of these ports gets a
@@ -831,9 +849,14 @@ and holds no state or logic that the column's placement has to reach. Being
 fixed before global placement, they draw no logic out of the column. Without
 them a port net runs about 1,290 um from the die edge to the column on one
 driver, and with the blockages alone the buffer of the forwarded clock
-``axi_aclk`` stood in the column and drove its pin at 1.29 ns of slew,
-against a limit of 1 ns. The clock tree step puts a root buffer at the pin of
-each clock input (``sample_clk``), and the blockages leave room for it there.
+``axi_aclk`` stood in the column and drove its pin at 1.29 ns of slew.
+``axi_aclk`` is a clock, so its limit is 0.4 ns. With the repeaters its
+channel buffer (``sg13g2_buf_8`` at the mouth) drives about 1,280 um of wire
+to the pin buffer (``sg13g2_buf_2``), whose input sees 0.145 ns at the slow
+corner. The clock tree step puts a root buffer at the pin of each clock input
+(``sample_clk``), and the blockages leave room for it and the tree's first
+inverter there. That inverter drives about 1,600 um to the first tree buffer
+in the column, which sees 0.19 ns at the slow corner.
 
 A fence round the centre column does not serve. The placer and the repairs
 put every cell outside the fence's group outside the fence, and the port,
