@@ -365,6 +365,18 @@ dict for {name kind} $served {
 # The buffers are taken out in this session alone. Wires are estimated as the
 # stage's repair saw them: from placement after the tree, and from a global
 # route with the flow's layer settings after global routing.
+# The top's port repeaters and their channel nets are kept from the repairs,
+# which also stops remove_buffers beside them, so this session clears the mark.
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
 remove_buffers [lmap inst $new_buffers { sta::db_inst_to_sta $inst }]
 set left 0
 foreach inst [$block getInsts] {
@@ -400,7 +412,13 @@ dict for {name kind} $served {
   }
   set path [lindex $paths 0]
   lassign [start_of $path] start_kind start_name start_branch launch
-  set capture [clock_arrival [sta::sta_to_db_pin [get_property $path endpoint_clock_pin]] max]
+  # An output port's check has no clock pin of its own
+  set clock_pin [get_property $path endpoint_clock_pin]
+  if { $kind eq "port" || $clock_pin eq "" || $clock_pin eq "NULL" } {
+    set capture -
+  } else {
+    set capture [clock_arrival [sta::sta_to_db_pin $clock_pin] max]
+  }
   record slack $name [format %.4f [get_property $path slack]] [format %.4f [get_property $path arrival]] \
     [format %.4f [get_property $path required]] $launch $capture $start_kind $start_name $start_branch
 }
