@@ -18,8 +18,8 @@ failed on three short pieces of two trunk nets:
         {clk_split TopMetal1 width 1.64 length 1.26} {clknet_3_2__f_clk_cluster_south Metal5
         width 0.2 length 0.08} {clknet_3_2__f_clk_cluster_south Metal5 width 0.2 length 0.14}
 
-These lines come from the report run on top-33's ``final.def`` as it stands in
-the release build, with the report and its settings unchanged:
+These lines come from the report run on top-33's ``final.def`` in the release
+build, with the report and its settings unchanged:
 
 .. code-block:: sh
 
