@@ -7,13 +7,40 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Figures here come from the layouts of release 1.2 (tile-22 and top-33 in the
-run table of Runs), built at commit ``9a04392``, and from their whole sign-off
-runs with ``--record``, which passed at both levels. Release 1.2's commit,
-``3f5665a``, adds only the record of those runs. Each figure names the run that
-made it. The hand-off views of release 1.2 have not been read back, so
-the figures that only those views give are release 1.1's and are marked so.
-Every figure must be measured again for any new layout.
+Figures here come from the layouts of release 1.2.1: the tile of release 1.2
+(tile-22 in the run table of Runs), which is not laid out again, and the top
+top-43, built at commit ``c910550``, with their whole sign-off runs with
+``--record``, which passed at both levels. Each figure names the run that made
+it. Figures of the top that were not measured again are marked as top-33's
+(release 1.2). The hand-off views of releases 1.2 and 1.2.1 have not been read
+back, so the figures that only those views give are release 1.1's and are
+marked so. Every figure must be measured again for any new layout.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 lays out the top again on release 1.2's tile. The RTL, the
+register map and the tile are those of release 1.2, so software sees nothing
+new, and ``make release-equivalence`` still proves both levels' synthesized
+netlists equal at their ports to release 1.1.1's RTL.
+
+What the parent sees differently:
+
+- The outline, the pins and the supply straps are those of release 1.2.
+- Each of the 128 signal ports on the east and west edges now has a buffer
+  beside its pin, ``sg13g2_buf_2`` at the pin and ``sg13g2_buf_8`` at the
+  channel's mouth. An input pin drives the pin buffer alone, and an output pin
+  is driven by it. The router's antenna repair added no diode at the macro's
+  pins (two in release 1.2).
+- The tiles' clock buffers hang one stage higher on the trunk, so the tiles'
+  ``clk`` pins see the clock 1.052 to 1.104 ns after ``clk`` at the slow corner
+  instead of 1.486 ns, and the latest tile register 2.738 ns after it, flat,
+  instead of 3.121 ns.
+- The top has 51 hold buffers instead of 847.
+- Scan chains 4 and 5 keep their lengths, but their flops are ordered by clock
+  branch (see Test), so the bit order of both chains changes.
+- Workload power at the typical corner is 93.48 mW for the macro (top-43),
+  against 93.57 mW in release 1.2, with each tile at 21.16 mW.
 
 Release 1.2
 -----------
@@ -233,29 +260,29 @@ setup checks and the late one from its hold checks.
      - fast corner
      - source
    * - ``clk`` to the top's registers, main tree
-     - 2.013 to 2.161 ns, mean 2.092 ns
-     - 0.823 to 0.880 ns, mean 0.852 ns
-     - clock skew report of top-33
+     - 1.927 to 1.993 ns, mean 1.963 ns
+     - 0.784 to 0.811 ns, mean 0.800 ns
+     - clock skew report of top-43
    * - ``clk`` to the registers behind the top's 30 clock gates
-     - 1.825 to 2.338 ns
-     - 0.743 to 0.934 ns
-     - clock skew report of top-33
+     - gate means 1.843 to 2.239 ns
+     - gate means 0.750 to 0.901 ns
+     - clock skew report of top-43
    * - ``clk`` to the ``axi_clk`` registers, behind the divider's gate
-     - 2.181 to 2.234 ns
-     - 0.888 to 0.903 ns
-     - clock skew report of top-33
+     - mean 2.153 ns
+     - mean 0.879 ns
+     - clock skew report of top-43
    * - ``clk`` to the tiles' ``clk`` pins
-     - 1.486 to 1.487 ns
-     - 0.606 to 0.609 ns
-     - clock skew report of top-33
+     - 1.052 to 1.104 ns
+     - 0.410 to 0.462 ns
+     - clock skew report of top-43
    * - a tile's ``clk`` pin to its registers, tile alone
      - 1.479 to 1.743 ns
      - 0.602 to 0.705 ns
      - clock skew report of tile-22
    * - ``clk`` to the tile registers, flat
-     - at most 3.121 ns
+     - at most 2.738 ns
      - not measured
-     - flat timing of top-33 with tile-22
+     - flat timing of top-43 with tile-22
    * - ``axi_aclk`` at its pin, early and late arrival
      - 2.46 and 2.83 ns
      - 1.06 and 1.18 ns
@@ -369,20 +396,18 @@ cells, because the kit's decap cells break rule M1.b.
 
 At the top, an antenna diode (``sg13g2_antennanp``) is placed beside each
 tile input and beside each gate that a tile output drives, before global
-routing, 960 in all. In top-33 the router's antenna repair then added eight
-more, three at global routing and five in detailed routing. They sit on the
-nets from the port buffers of ``scan_in[0]``, ``scan_in[1]`` and
-``scan_in[2]`` to their input buffers, on the nets of the ``axi_araddr[3]`` and
-``axi_araddr[4]`` pins, on the net from ``dump_data[2]`` of ``u_tile3`` and on
-two nets from the loop state SRAM's read data inside the loop engine. In each
+routing, 961 in all. In top-43 the router's antenna repair then added nine
+more. They sit on the nets from the port buffers of ``scan_in[0]`` to
+``scan_in[3]`` to their input buffers, on the nets from ``dump_data[54]`` and
+``dump_data[80]`` of ``u_tile3`` and on three nets from the loop state SRAM's
+read data inside the loop engine. In each
 tile (tile-22) the repair added eight diodes, all in detailed routing, on the
 nets from the inputs ``buffer_start``, ``sample_word[1:0]``, ``sample_write``
 and ``update_mask[3:0]`` to their buffers. The router's last check found no
 violation at either level, and sign-off's antenna check found no net over the
 rule at either level.
 
-Apart from the diodes on ``axi_araddr[3]`` and ``axi_araddr[4]``, nothing more
-is added at the macro's pins. Every input pin drives a single buffer or
+Nothing more is added at the macro's pins. Every input pin drives a single buffer or
 inverter (``axi_wstrb`` drives nothing). The LEF gives each pin's gate area,
 its diffusion area where a diode sits on the pin, and for most pins the metal
 inside the macro, so the parent's antenna check has to count the wire that the
@@ -394,7 +419,7 @@ Test
 Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
 ``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
 in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
-The lengths are those of top-33 and tile-22.
+The lengths are those of top-43 and tile-22, and the same as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +446,15 @@ The lengths are those of top-33 and tile-22.
      - ``sample_clk``
      - 177
 
-Within a level, the flops of a clock are ordered along horizontal strips
-20 um high, left to right and back, and cut into chains of equal length. Each
-chain ends on a flop with a reset and not on the first stage of a
-synchronizer.
+Within a level, the flops of a clock are first ordered along horizontal strips
+20 um high, left to right and back, and cut into chains of equal length. At
+the top, once the clock tree is built, the flops of each chain clock are
+ordered again by clock branch, the branch whose registers arrive latest at the
+fast corner first and the main tree among them by its mean arrival, and by
+the strips within a branch, and cut again at the same lengths. The stitch
+report of the layout (``scan_chains.txt`` among the flow's reports) lists
+every chain in order. Each chain ends on a flop with a reset and not on the
+first stage of a synchronizer.
 
 To shift, ``test_mode`` and ``scan_en`` are held high, every clock runs at
 25 MHz and the resets are held released. ``test_mode`` opens every clock gate,

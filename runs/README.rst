@@ -656,3 +656,115 @@ Run table
      - 0 (DRC deck: 0)
      - figures equal to top-33; floorplan and clock-route checks failed
      - release_1_2_signoff.rst
+   * - top-36
+     - top
+     - full flow run of release 1.2's RTL on tile-22's views, hold repair
+       padding only endpoints under the margin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 278 hold buffers (205 after the tree, 73 at global routing)
+     - hold_terms_1_2_1.rst
+   * - top-37
+     - top
+     - as top-36 with the chains stitched again by clock branch after the
+       tree; sign-off's slack, electrical and clocks
+     - +0.881 (sign-off)
+     - 0.00
+     - +0.051 (sign-off)
+     - n/a
+     - n/a
+     - 171 hold buffers; scan shift class 2
+     - hold_terms_1_2_1.rst
+   * - top-38
+     - top
+     - as top-37 with the tiles' clock buffers on the split's input;
+       sign-off's slack, electrical and clocks
+     - +1.033 (sign-off)
+     - 0.00
+     - +0.087 (sign-off)
+     - n/a
+     - n/a
+     - 26 hold buffers; flat insertion 2.711 ns; floorplan check failed
+       as in top-33
+     - hold_terms_1_2_1.rst
+   * - chan-1 to chan-8
+     - top
+     - a fence, then hard blockages with port repeaters, on release 1.2's
+       flow; chan-8 with sign-off's slack, electrical, clocks and placement
+     - +0.302 (sign-off, chan-8)
+     - 0.00
+     - +0.073 (sign-off, chan-8)
+     - 3,788
+     - 0
+     - floorplan check passed; 900 hold buffers
+     - top_channels_1_2_1.rst
+   * - trunk-1 to trunk-9
+     - top
+     - trunk pieces traced and the repair after detailed routing, on release
+       1.2's flow; trunk-9 with sign-off's routing, clocks and slack
+     - +0.688 (sign-off, trunk-9)
+     - 0.00
+     - +0.054 (sign-off, trunk-9)
+     - n/a
+     - 0 (DRC deck: off-grid Metal1 pins inside the kit's SRAM cells,
+       with the tile checked flat)
+     - no trunk piece off the rule
+     - trunk_pieces_1_2_1.rst
+   * - top-39
+     - top
+     - top-38's changes merged with the blockages and port repeaters;
+       sign-off's slack, electrical, clocks and placement
+     - +0.566 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - 3,904
+     - n/a
+     - 52 hold buffers; one SRAM read data pin at 65.73 fF (limit 64)
+     - release_1_2_1_layouts.rst
+   * - top-40
+     - top
+     - as top-39 with a capacitance margin of 20%
+     - +0.488 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - 3,972
+     - n/a
+     - 51 hold buffers; clock-route report failed (5 pieces)
+     - release_1_2_1_layouts.rst
+   * - top-41, top-42
+     - top
+     - as top-40 with the trunk repair, three narrow rounds (top-41), then
+       widening rounds (top-42, 6 threads)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 trunk pieces left (top-41), none (top-42)
+     - release_1_2_1_layouts.rst
+   * - tile-24
+     - tile
+     - whole sign-off with ``--record`` on tile-22's layout, testbench of
+       release 1.2.1
+     - +1.229 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to tile-22; mutants 28 of 30 and 19 of 20
+     - release_1_2_1_signoff.rst
+   * - top-43
+     - top
+     - full flow run at 8 threads at c910550 on tile-22's views; whole
+       sign-off with ``--record``
+     - +0.488 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - 4,158
+     - 0 (DRC deck: 0)
+     - 51 hold buffers; power 93.484 mW; IR 0.075%; flat insertion
+       2.738 ns; mutants 29 of 30 and 18 of 20
+     - release_1_2_1_layouts.rst, release_1_2_1_signoff.rst

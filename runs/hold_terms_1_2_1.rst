@@ -38,14 +38,14 @@ credit 0.011 ns smaller, because the flow's session cannot derate by corner
 and keeps the slow corner's aging derate at the fast one. It finds 33
 endpoints under the margin.
 
-============================================  ==========  ==========  ===========  =====  ======  =========  ======
-endpoint, view (fast corner, ns)              launch      data path   capture      unc.   CRPR    hold time  slack
-============================================  ==========  ==========  ===========  =====  ======  =========  ======
-record_data[22]/SCD, repair and census        0.7807      0.1969      1.0740       0.050  -0.036  -0.086     -0.025
-record_data[22]/SCD, sign-off                 0.7807      0.1969      1.0338       0.050  -0.025  -0.086     +0.005
-gain_d2[7]/D, repair and census               0.9178      0.1361      0.9992       0.050  -0.036  -0.092     +0.132
-gain_d2[7]/D, sign-off                        0.9178      0.1361      0.9609       0.050  -0.025  -0.092     +0.160
-============================================  ==========  ==========  ===========  =====  ======  =========  ======
+======================================  ======  =========  =======  =====  ======  =========  ======
+endpoint, view (fast corner, ns)        launch  data path  capture  unc.   CRPR    hold time  slack
+======================================  ======  =========  =======  =====  ======  =========  ======
+record_data[22]/SCD, repair and census  0.7807  0.1969     1.0740   0.050  -0.036  -0.086     -0.025
+record_data[22]/SCD, sign-off           0.7807  0.1969     1.0338   0.050  -0.025  -0.086     +0.005
+gain_d2[7]/D, repair and census         0.9178  0.1361     0.9992   0.050  -0.036  -0.092     +0.132
+gain_d2[7]/D, sign-off                  0.9178  0.1361     0.9609   0.050  -0.025  -0.092     +0.160
+======================================  ======  =========  =======  =====  ======  =========  ======
 
 So the timing was not the cause. ``gain_d2[7]/D`` met the margin by 0.08 ns
 in the repair's own timing and still took a buffer, as did the other nine
@@ -92,14 +92,14 @@ had the tile pin's clock 0.134 ns before the launching register and asked for
 stages put there. Paths out of the tiles had 0.73 ns of hold and only 0.12 ns
 of setup at the slow corner, so the tap moved one stage up.
 
-=====================  ===========  ===========  ======  ===============  ==============
-run                    tree stage   global route  total  setup (sign-off)  hold (sign-off)
-=====================  ===========  ===========  ======  ===============  ==============
-top-33 (release 1.2)   205          642          847     +0.688           +0.054
-top-36                 205          73           278     not run          not run
-top-37                 148          23           171     +0.881           +0.051
-top-38                 15           11           26      +1.033           +0.087
-=====================  ===========  ===========  ======  ===============  ==============
+====================  ==========  ============  =====  ================  ===============
+run                   tree stage  global route  total  setup (sign-off)  hold (sign-off)
+====================  ==========  ============  =====  ================  ===============
+top-33 (release 1.2)  205         642           847    +0.688            +0.054
+top-36                205         73            278    not run           not run
+top-37                148         23            171    +0.881            +0.051
+top-38                15          11            26     +1.033            +0.087
+====================  ==========  ============  =====  ================  ===============
 
 Sign-off figures are from ``signoff run signoff/tracker.toml --only
 slack,electrical,clocks`` on each layout, which passed for top-37 and top-38.

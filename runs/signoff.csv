@@ -19,17 +19,17 @@ tracker,bench_channels,20
 tracker,bench_lanes,3
 tracker,bench_schedule_cycles,3734
 tracker,bench_turnaround_cycles,26
-tracker,cell_area_um2,350306
+tracker,cell_area_um2,351001
 tracker,channels_over_plan,0
 tracker,core_area_um2,6.15051e+06
 tracker,die_area_um2,6.15723e+06
 tracker,excepted_endpoints,1572
 tracker,exceptions,8
-tracker,hold_slack_ns,0.054336
+tracker,hold_slack_ns,0.075876
 tracker,max_delays_ns,8
 tracker,period_ns,8.333
-tracker,power_mw,93.5699
-tracker,setup_slack_ns,0.688162
+tracker,power_mw,93.4842
+tracker,setup_slack_ns,0.488133
 tracker,synth_cells,14447
 tracker,timed_endpoints,13565
-tracker,wire_length_um,1.92614e+06
+tracker,wire_length_um,1.98562e+06

@@ -1,0 +1,39 @@
+Sign-off of release 1.2.1
+=========================
+
+Runs with --record
+------------------
+
+The tile was not laid out again. Its sign-off with ``--record`` (tile-24) ran
+on release 1.2's layout (tile-22) with the testbench of release 1.2.1, and the
+top's (top-43) on the top built by ``make top NUM_CORES=8`` at ``c910550``:
+
+::
+
+   SIGNOFF PASS correlator_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The tile's figures equal tile-22's (setup +1.229 ns, hold +0.076 ns,
+21.16 mW). The project's checks passed on both layouts (tile 6 of 6 from
+release 1.2's run, top 7 of 7).
+
+========================  ====================  ======================
+figure                    top-33 (release 1.2)  top-43 (release 1.2.1)
+========================  ====================  ======================
+setup slack (ns)          +0.688                +0.488
+hold slack (ns)           +0.054                +0.076
+workload power (mW)       93.570                93.484
+IR drop, worst rail       0.078%                0.075%
+placed cells              20,801                20,474
+hold buffers              847                   51
+wire length (um)          1,926,136             1,985,617
+lines, branches           100%, 99.82%          100%, 99.82%
+mutants, all and control  28 of 30, 17 of 20    29 of 30, 18 of 20
+bench runs (s)            98                    104
+========================  ====================  ======================
+
+The tile's mutants stay at 28 of 30 and 19 of 20 on the same draw. The three
+survivors are proved equal in functional use (tb/README.rst), and so are two
+of the top's three. The top's setup fell by 0.2 ns with the blockages, whose
+effect on the loop engine's arctangent path was not traced (the worst path in
+every run, see top_channels_1_2_1.rst).
