@@ -216,3 +216,14 @@ LVS, power, IR drop, antenna and the rest of the sign-off were not run on
 trunk-9, and neither were the equivalence proof and the timing views. DRC
 with the tile as a black box was not repeated (see above). The tile was not
 touched.
+
+In the integrated top
+---------------------
+
+With the channel blockages and the hold changes merged, the router narrowed a
+north cluster net (``clknet_1_0_0_clk_cluster_north``) on Metal5 beside a grid
+via pad instead, and three rounds of the repair moved the pieces along the net
+(5, 3 and 2) without clearing them (top-41). The repair now keeps each round's
+blockages until the last round and widens the clearance from round to round
+(0.1, 1, 2, 4 and 8 um, five rounds at most), and the net came onto the rule
+in four rounds (top-42, top-43; release_1_2_1_layouts.rst).
