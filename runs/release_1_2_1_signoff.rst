@@ -37,3 +37,19 @@ survivors are proved equal in functional use (tb/README.rst), and so are two
 of the top's three. The top's setup fell by 0.2 ns with the blockages, whose
 effect on the loop engine's arctangent path was not traced (the worst path in
 every run, see top_channels_1_2_1.rst).
+
+Function and earlier releases
+-----------------------------
+
+The RTL is release 1.2's. ``make release-equivalence`` proved both levels'
+synthesized netlists equal at their ports to release 1.1.1's RTL (exit 0, 2
+minutes). The twelve runs of the sign-off's bench passed with turnaround 26,
+schedule 3,734, three lanes and 20 channels, and CI's ``make pacing-checks``
+passed. ``make compare-release`` rebuilt releases 1.1.1 and 1.1 from their
+commits and printed ``LAYOUTS EQUAL: 10 of 10 files``. Release 1.2, built
+again from ``3f5665a`` in a work tree of its own (``make tile top
+NUM_CORES=8``), gave the same ten files as its release run
+(``scripts/compare_layouts.py``, ``LAYOUTS EQUAL: 10 of 10 files``).
+
+CI (``bash .ci/run`` in a fresh clone of ``4e8036e`` with an empty ``HOME``)
+passed 11 of 11 steps in 846 s, beside the release run.
