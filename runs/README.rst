@@ -18,6 +18,13 @@ Releases
    * - release
      - commit
      - signed off by
+   * - 1.2.1
+     - ``4e8036e``
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
+       build in a fresh work tree at that commit: SIGNOFF PASS at both
+       levels, every project check passed (tile 6 of 6, top 7 of 7), make
+       exited with 0; power and mutant misses are listed in
+       ``signoff/pending`` (release_1_2_1_signoff.rst)
    * - 1.2
      - ``3f5665a``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build in a
@@ -38,6 +45,37 @@ Releases
      - ``c2f9080``
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
        commit (release_1_1_signoff.rst)
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 keeps release 1.2's RTL and tile and lays out the top again.
+
+- The top's logic stays in the centre column by hard placement blockages over
+  the tile columns, which every placement, repair and ECO step honours, and
+  each east and west signal port gets two fixed repeaters in its channel
+  (``runs/top_channels_1_2_1.rst``). The channel sweep is gone.
+- Every trunk piece is held to the trunk rule by a repair after detailed
+  routing that blocks each piece off the rule and routes its net again
+  (``runs/trunk_pieces_1_2_1.rst``).
+- The top's hold buffers fell from 847 to 51. The repair pads only endpoints
+  under the margin, the chains are stitched again by clock branch after the
+  tree, and the tiles' clock buffers hang one stage higher
+  (``runs/hold_terms_1_2_1.rst``).
+- The run boundary_races takes the boundary run's place and catches two of
+  release 1.2's mutant survivors, and three more proofs join
+  ``tests/proofs/prove_mutants.py``.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 recovers power and area without changing what the design does.
+Register groups that load rarely are clocked through clock gates, each SRAM
+is clocked ahead of the registers that feed it, the hold margin of each level
+is set from measured figures, the tile's outline is sized again to 52%
+utilization, and the top is a full flow run of the RTL. Both levels'
+synthesized netlists are proved to give release 1.1.1's results at their
+ports (``runs/release_1_2_layouts.rst``).
 
 Release 1.1.1
 ~~~~~~~~~~~~~
@@ -768,3 +806,23 @@ Run table
      - 51 hold buffers; power 93.484 mW; IR 0.075%; flat insertion
        2.738 ns; mutants 29 of 30 and 18 of 20
      - release_1_2_1_layouts.rst, release_1_2_1_signoff.rst
+   * - tile-25
+     - tile
+     - release: make signoff from an empty build at 4e8036e
+     - +1.229 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - figures equal to tile-24
+     - release_1_2_1_signoff.rst
+   * - top-44
+     - top
+     - release: make signoff from an empty build at 4e8036e
+     - +0.488 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - 4,158
+     - 0 (DRC deck: 0)
+     - final.def equal to top-43's; every project check passed
+     - release_1_2_1_signoff.rst

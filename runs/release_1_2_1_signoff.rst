@@ -1,6 +1,30 @@
 Sign-off of release 1.2.1
 =========================
 
+Release run
+-----------
+
+One ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` ran from an empty
+``build/`` in a fresh work tree at ``4e8036e``, from 19:45 to 20:27 on one
+machine, beside CI. It rebuilt both levels, ran the sign-off command and the
+project's checks at each level, proved the routed top equal to the RTL and
+wrote the hand-off views (23 files). make exited with 0.
+
+::
+
+   SIGNOFF PASS correlator_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   6 passed, 0 failed
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   7 passed, 0 failed
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The record item passed at both levels: every figure lies within 2% of the
+runs with ``--record`` below. The tile is release 1.2's tile-22 again, and the
+top's ``final.def`` is byte for byte top-43's (tile-25 and top-44 in the run
+table). The top took 51 hold buffers, and the project's floorplan and
+clock-route checks passed with the rules of release 1.2.
+
+
 Runs with --record
 ------------------
 
