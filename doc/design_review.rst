@@ -788,8 +788,11 @@ corner, and an AXI write that lands in a gated register.
        so a step between them goes a few picoseconds into a later clock,
        and "only adds hold slack" does not hold.
      - low
-     - The plan says so, and that the repair pads such a step where it falls
-       under the margin.
+     - The plan says so, and how such a step's hold is met: by the
+       launching flop's clock to output, with the repair padding any step
+       under the margin. In release 1.2.1's top 57 steps go more than 5 ps
+       into a later clock (at most 0.074 ns, at a chain end), and each keeps
+       at least 0.139 ns of hold slack at the fast corner in shift.
      - hold census of the top (scan shift paths class) and the sign-off's
        hold check in mode ``shift``
    * - R65

@@ -453,12 +453,15 @@ branches in order of their mean arrival at the fast corner, latest first, and
 by location within a branch. Every step between branches then goes from a
 later branch to an earlier one. Where two branches' arrival ranges do not
 overlap this only adds hold slack. Branches about 5 ps apart can overlap, and
-a step between them can then go a few picoseconds into a later clock, which
-the repair pads where it falls under the margin. The chain ends keep
-their rule (a flop with a reset and no synchronizer's first stage), and the
-one or two steps that the ends force into a later branch are left to the
-repair. Each chain keeps its length, and a chain clock's chains split its
-order at equal lengths. The slow corner keeps the branches in nearly the same
+within a branch, the main tree included, the flops follow their location, so
+a step can still go a few picoseconds into a later clock. Such a step's hold
+is met by the launching flop's clock to output, and the repair pads any that
+falls under the margin. In release 1.2.1's top 57 steps go more than 5 ps into
+a later clock, the two that the chain ends force by up to 0.074 ns and the
+others by at most 0.036 ns, and each keeps at least 0.139 ns of hold slack at
+the fast corner in shift, with no hold buffer. The chain ends keep their rule
+(a flop with a reset and no synchronizer's first stage). Each chain keeps its
+length, and a chain clock's chains split its order at equal lengths. The slow corner keeps the branches in nearly the same
 order, with swaps of at most 0.03 ns, which its hold slack covers.
 
 Clock gates
