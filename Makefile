@@ -418,6 +418,29 @@ hold-terms:
 	$(call hold_terms_session,signoff,fast)
 	python3 scripts/hold_terms.py compare --terms $(HOLD_TERMS)/terms.tsv --output $(HOLD_TERMS)/terms.rst
 
+# Boundary, channel and scan step figures of the routed top
+# Paths into and out of the tiles, the cells in the tile columns, the slews of
+# the clocks that cross a channel, and the scan steps into a later clock, each
+# corner and mode in a session of its own, with the sign-off's corner roles.
+TOP_REPORT ?= $(BUILD)/top_report
+
+# $(call top_report_session,MODE,CORNER)
+define top_report_session
+	REPORT_CORNER=$(2) REPORT_MODE=$(1) REPORT_LIBS="$(call top_libs,$(2))" \
+	  REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  REPORT_CHAINS=$(BUILD)/$(TOP)/reports/ihp-sg13g2/$(TOP)/base/scan_chains.txt \
+	  FLOW_SDC=$(abspath $(TOP_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,scripts/top_report.tcl,$(TOP_REPORT)/$(1)_$(2).log)
+
+endef
+
+.PHONY: top-report
+top-report:
+	rm -rf $(TOP_REPORT)
+	mkdir -p $(TOP_REPORT)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_report_session,$(mode),$(corner))))
+	grep -h "^corner\|^tiles\|^columns\|^slew\|^scan" $(TOP_REPORT)/*.log
+
 # Workload power by kind of cell and by unit
 # Reads the sign-off's power tables of both levels against the routed netlists.
 SIGNOFF_OUT     := $(BUILD)/signoff

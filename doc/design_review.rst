@@ -753,8 +753,9 @@ corner, and an AXI write that lands in a gated register.
        root wire, which no repair can buffer inside the blockages.
      - medium
      - The plan quotes 0.4 ns and the measured slews of release 1.2.1's
-       top: 0.145 ns at the ``axi_aclk`` pin buffer's input and 0.19 ns at
-       the first ``sample_clk`` tree buffer in the column (slow corner).
+       top (``make top-report`` on top-43): 0.145 ns at the ``axi_aclk`` pin
+       buffer's input and 0.19 ns at the first ``sample_clk`` tree buffer in
+       the column (slow corner).
      - sign-off electrical check (clock transition at every clock pin),
        top, both modes
    * - R62
@@ -816,9 +817,9 @@ corner, and an AXI write that lands in a gated register.
        about 0.4 ns of setup at the slow corner, and the plan gave neither
        their slack after the move nor the new hold buffer count.
      - low
-     - The plan gives them for release 1.2.1's top: 3.68 ns of setup into
-       the tiles, 0.66 ns of setup and hold out of them, and 51 hold
-       buffers.
+     - The plan gives them for release 1.2.1's top (``make top-report`` on
+       top-43): 3.68 ns of setup and 0.10 ns of hold into the tiles, 1.30 ns
+       of setup and 0.66 ns of hold out of them, and 51 hold buffers.
      - sign-off slack check, top, and the hold census
 
 Cases that passed: a repair cell at a centre column edge or beside a result

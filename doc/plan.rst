@@ -405,15 +405,15 @@ three SRAMs 1.01 to 1.10 ns, so no stage is added there. A stage at the top
 would delay the top's registers and not the tiles'. The tile's stages make
 its registers later against the top's. Its timing views ask for 0.31 ns of
 hold at a tile input at the fast corner and 0.62 ns at the slow one, while
-a path out of a tile has 0.73 ns of hold and only 0.12 ns of setup to spare
-at the top. The tiles' clock buffers therefore hang on the split's input,
+a path out of a tile had 0.75 ns of hold at the fast corner and 1.50 ns of
+setup at the slow one to spare at the top (top-37, ``make top-report``). The tiles' clock buffers therefore hang on the split's input,
 three stages above the clusters, which moves about 0.19 ns (fast) and 0.4 ns
 (slow) from the paths out of the tiles to the paths into them. With the
 buffers on the split, as in release 1.2, 62 tile inputs missed hold after the
-tree and took 156 hold buffers. In release 1.2.1's top the paths into the
-tiles keep 3.68 ns of setup at the slow corner, the paths out of them 0.66 ns
-of setup and 0.66 ns of hold at the fast corner, and the whole top takes 51
-hold buffers.
+tree and took 156 hold buffers. In release 1.2.1's top (top-43) the paths
+into the tiles keep 3.68 ns of setup at the slow corner and 0.10 ns of hold at
+the fast one, the paths out of them 1.30 ns of setup and 0.66 ns of hold, and
+the whole top takes 51 hold buffers.
 
 Hold margin
 ~~~~~~~~~~~
@@ -459,7 +459,8 @@ is met by the launching flop's clock to output, and the repair pads any that
 falls under the margin. In release 1.2.1's top 57 steps go more than 5 ps into
 a later clock, the two that the chain ends force by up to 0.074 ns and the
 others by at most 0.036 ns, and each keeps at least 0.139 ns of hold slack at
-the fast corner in shift, with no hold buffer. The chain ends keep their rule
+the fast corner in shift, with no hold buffer (``make top-report``). The chain
+ends keep their rule
 (a flop with a reset and no synchronizer's first stage). Each chain keeps its
 length, and a chain clock's chains split its order at equal lengths. The slow corner keeps the branches in nearly the same
 order, with swaps of at most 0.03 ns, which its hold slack covers.

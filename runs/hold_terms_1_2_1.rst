@@ -89,8 +89,8 @@ lead). In top-37 the tile inputs were the largest class left (156 buffers on
 73 endpoints, 105 of them under zero). Their median path at the fast corner
 had the tile pin's clock 0.134 ns before the launching register and asked for
 0.31 ns of hold inside the tile's view, which the tile's three SRAM lead
-stages put there. Paths out of the tiles had 0.73 ns of hold and only 0.12 ns
-of setup at the slow corner, so the tap moved one stage up.
+stages put there. Paths out of the tiles had 0.75 ns of hold at the fast
+corner (``make top-report`` on top-37), so the tap moved one stage up.
 
 ====================  ==========  ============  =====  ================  ===============
 run                   tree stage  global route  total  setup (sign-off)  hold (sign-off)

@@ -167,8 +167,8 @@ hang_gates $block $trunk_master clk_gates_largest [lsort -integer -index 0 $larg
 # all of its registers, so that a tile input asks for 0.31 ns of hold at the fast
 # corner and 0.62 ns at the slow one. With the tiles on the split, 62 tile
 # inputs missed hold after the tree, by up to 0.061 ns, and took 156 hold
-# buffers. Paths out of the tiles had 0.73 ns of hold in hand at the fast corner
-# and only 0.12 ns of setup at the slow one, so both gain from the earlier tap.
+# buffers. Paths out of the tiles had 0.75 ns of hold in hand at the fast
+# corner, which the earlier tap can spare.
 set cluster_nets {}
 foreach half {north south} {
   set target [dict get $branch_y $half]
