@@ -76,4 +76,6 @@ NUM_CORES=8``), gave the same ten files as its release run
 (``scripts/compare_layouts.py``, ``LAYOUTS EQUAL: 10 of 10 files``).
 
 CI (``bash .ci/run`` in a fresh clone of ``4e8036e`` with an empty ``HOME``)
-passed 11 of 11 steps in 846 s, beside the release run.
+passed 11 of 11 steps in 846 s, beside the release run, and 11 of 11 in
+707 s in a fresh clone of ``cd00760``, which adds ``make top-report`` and
+documents.
