@@ -100,12 +100,12 @@ Ports
      - in
      - 1
      - static
-     - holds every clock gate open
+     - takes each reset pin past its synchronizer
    * - ``scan_en``
      - in
      - 1
-     - static
-     - scan shift enable
+     - static in functional use
+     - scan shift enable. It also holds every clock gate open
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -113,11 +113,15 @@ Ports
      - scan chains
 
 In functional use ``test_mode`` and ``scan_en`` are low. In test mode
-(``test_mode`` high) every clock gate is held open, so ``axi_aclk`` follows
-``clk``, and each reset pin reaches its flops directly, past its
-synchronizer, so the logic runs from the first clock edge after the release. ``sample_rst_n``
-then resets only the sample side, and the core side of the FIFO is reset by
-``rst_n`` alone. The AXI4-Lite
+(``test_mode`` high) each reset pin reaches its flops directly, past its
+synchronizer, so the logic runs from the first clock edge after the release.
+``sample_rst_n`` then resets only the sample side, and the core side of the
+FIFO is reset by ``rst_n`` alone. ``scan_en`` holds every clock gate open,
+so in shift every gated flop shifts and ``axi_aclk`` follows ``clk``. In a
+capture cycle (``test_mode`` high, ``scan_en`` low) each gate runs on its
+functional enable, so a gated flop loads only when its enable is high, and
+the divider's gate gives ``axi_aclk`` a pulse only when the divider's own
+flop enables it. The AXI4-Lite
 ports have no PROT signals. ``axi_wstrb`` is accepted but every write
 writes the whole register, so a register write with a partial strobe still
 writes all 32 bits.
@@ -431,7 +435,9 @@ the edge at which the loop engine takes the first beat of a dump to the edge
 at which the tile takes the dump's last update beat. With the last accumulate
 at edge t, the first beat is at the tile port after edge t + 2 and is taken at
 edge t + 3 at the earliest, and an update beat taken at edge u is in the
-context at edge u + 2.
+context at edge u + 2 when the tile's swap engine leaves the context port
+free. A beat that meets a swap waits in the tile until the swap ends (see
+Correlator tile), which is contention.
 
 Result records
 --------------
@@ -582,6 +588,42 @@ sticky
 ``SCHEDULE_OVERRUN``. A schedule must end within 4,003 cycles, the shortest
 buffer period.
 
+Schedule bound
+~~~~~~~~~~~~~~
+
+A schedule of the three-lane build lasts at most 3,986 cycles, 17 cycles
+inside the shortest buffer period of 4,003 cycles (a sample clock 225 ppm
+fast), whatever the register accesses, strobes, early swaps, dumps and
+other tiles do. It is the sum of the following terms, each read from the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - five passes of 683 steps, each with a swap of 36 cycles (20 context
+       reads, 15 writes and the cycle that ends the replay), and the first
+       cycle of the schedule
+     - 5 x (683 + 36) + 1 = 3,596
+   * - one dump in each pass, from the stop of the replay to its restart,
+       less the wait for the port
+     - 5 x 14 = 70
+   * - the wait for the port: the grant in the cycle after the request, and
+       three other tiles' dumps ahead, which the loop engine takes one every
+       21 cycles (20 record words and one cycle between records, which also
+       serves a bank swap, early or at a strobe)
+     - 5 x (1 + 3 x 21) = 320
+   * - update and setup beats
+     - 0
+   * - total
+     - 3,986
+
+A channel has one epoch in a 1 ms code period, so it dumps at most once in
+a pass. A start pass reads 10 context words instead of 20 and waits 4
+cycles for the set-up registers, so it is 6 cycles shorter than a running
+pass. A tile with no enabled channel reports 1.
+
 Registers
 ---------
 
@@ -713,10 +755,11 @@ change it. A command written while the previous one is not complete, or
 naming a channel above 19, target 3, a context word other than 14, 15 or 18 to
 23, or a loop state word above 7, returns SLVERR and is dropped. The loop
 engine starts a command only while no dump waits, so a command is ordered
-behind every loop update already in its pipeline. A dump that becomes ready
-while a command is under way is taken as if no command were running, so a
-command never delays a dump. Its only effect on a schedule is that each of
-its beats into a tile can hold one of that tile's context swaps for a cycle.
+behind every loop update already in its pipeline, and only while the tile of
+its channel has room for its beats (``setup_ready``, see Correlator tile). A
+dump that becomes ready while a command is under way is taken as if no
+command were running, so a command never delays a dump. A command has no
+effect on any schedule, because a beat never holds a context swap.
 
 .. list-table::
    :header-rows: 1
@@ -738,14 +781,12 @@ its beats into a tile can hold one of that tile's context swaps for a cycle.
 Setup pacing
 ~~~~~~~~~~~~
 
-Each setup beat into a tile can hold one of its context swaps for a cycle,
-and the worst schedule keeps 8 cycles of the shortest buffer period in hand
-(see Data flow and rates in the Marowijne-TRK design plan). The loop engine
-therefore paces setup commands, so that no sequence of register accesses can
-make a tile's schedule overrun while the sample stream and the epoch strobe
-are within their specification. The plan's derivation of that worst schedule
-adds up to 4,007 cycles with the delays that the RTL has, so the claim rests
-on the longest schedule that can be built (3,995 cycles) and is not proved.
+The loop engine paces setup commands with a share of beats per tile and
+buffer. Up to release 1.2.1 each beat into a tile could hold one of its
+context swaps for a cycle, and the share kept such beats from making a
+schedule overrun. From release 1.3 a beat never holds a swap, and the
+schedule is bounded without the share (see Schedule bound). The share is
+kept, so a driver sees the same command timing as before.
 
 - Beats. A context write (target 0) is one beat into the tile of channel
   ``g``, a loop state write (target 1) is none, an ``ENABLE`` that enables is
@@ -789,21 +830,13 @@ on the longest schedule that can be built (3,995 cycles) and is not proved.
   with the first word after the flush, or 4,096 cycles after the last
   renewal if that is sooner.
 
-The share is 6 and not 8 because a beat taken in the last two cycles before a
-renewal writes the context in the first cycles after it, where it can hold
-the first swap of the new schedule. One command is outstanding at a time and
-has at most two beats, so a schedule meets at most 6 beats of its own buffer
-and 2 taken just before it begins, and the worst schedule is
-3,995 + 8 = 4,003 cycles, the shortest buffer period, with no cycle in hand.
-The figure assumes a sample clock at most 225 ppm fast, for which a buffer
-period is 4,003 cycles or more. Gaps in ``sample_valid`` only lengthen a
-buffer period, so the 4,096-cycle renewal never acts while a schedule runs.
+Gaps in ``sample_valid`` only lengthen a buffer period, so the 4,096-cycle
+renewal never acts while a schedule runs.
 
 A flush in the middle of a schedule renews the shares at the first word after
-it while the schedule runs on (see Clocks and resets). That schedule can then
-meet up to 14 beats and report up to 4,009 cycles in ``SCHEDULE_MAX``. It is
-not an overrun, because the next schedule begins a whole buffer after the
-flush.
+it while the schedule runs on (see Clocks and resets). That schedule is
+bounded like any other, and the next schedule begins a whole buffer after
+the flush.
 
 For software, a tile takes at most 6 beats per buffer, and 24 in all for a
 driver that spreads its commands over the four tiles. A driver that writes
@@ -909,11 +942,16 @@ Where requests meet on one resource, the outcome is as follows.
    * - dump ready while a setup command is under way
      - the dump is taken as if no command were running
    * - loop update or setup write and a tile's context swap
-     - the update goes first and the swap waits a cycle. An update taken
-       before the swap reads that word is used by the pass being loaded,
-       else from the following pass. The swap reads words 17, 16, 15 and
-       14 in that order, so new ``rc`` and ``rs`` can meet the old ``rd``
-       for one pass, but not the reverse
+     - the swap goes first and never waits. The beat waits in the tile and
+       is written in the first cycle without a swap access, after any beat
+       taken before it. A beat written before the swap reads that word is
+       used by the pass being loaded, else from the following pass. The
+       swap reads words 17, 16, 15 and 14 in that order, so new ``rc`` and
+       ``rs`` can meet the old ``rd`` for one pass, but not the reverse
+   * - control write held behind a context write and a schedule start
+     - the control write takes effect after the context write is in the
+       SRAM. A schedule that begins before then does not see the new
+       enable, and the channel starts with the following buffer
    * - dumps of several tiles at once
      - served round robin. A tile's sums wait in the tile and are not lost
    * - two epoch strobes before a record boundary
@@ -981,14 +1019,22 @@ input goes to a flop through at most a level of handshake logic.
      - in
      - 3, 5
      - local channel and context word (word 31 is the channel control word)
+   * - ``update_setup``
+     - in
+     - 1
+     - high for a beat of a setup command, low for a loop update beat
+   * - ``setup_ready``
+     - out
+     - 1
+     - the tile can take a whole setup command (both of its beats)
    * - ``update_mask``, ``update_data``
      - in
      - 8, 64
      - byte mask and data
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - in, in, in, out
-     - 1, 1, 4, 4
-     - test controls and four scan chains
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan enable, which also opens the clock gates, and four scan chains
 
 A dump is six beats in order 0 to 5 with the prompts first. ``dump_valid``
 stays high with the same beat until it is taken, and the sums are held in
@@ -999,9 +1045,22 @@ the last pass of each buffer. It waits behind a dump that is under way, and
 a dump waits behind a report that is under way.
 
 An update beat to words 0 to 23 writes the context SRAM with the byte mask.
-Update beats take the SRAM port ahead of the tile's swap engine, which waits
-for them, so ``update_ready`` is high whenever the tile's update register is
-free and a beat is never held up by a swap. An update beat to word 31 is a
-control write. Bit 0 of the data sets the channel's enable, and a 1 also sets
-its start flag. Enables and start flags
+An update beat to word 31 is a control write. Bit 0 of the data sets the
+channel's enable, and a 1 also sets its start flag. Enables and start flags
 are sampled at the start of each schedule.
+
+The tile's swap engine has the SRAM port whenever it asks, so no beat ever
+holds a swap. A beat taken in a cycle in which the port is free, with no
+earlier beat waiting, is written in the next cycle as before. Otherwise it
+waits in the tile and is written in the first cycles without a swap access,
+in the order in which the beats were taken. A control write waits behind
+the context writes taken before it, and takes effect in the cycle in which
+it would have been written. The tile holds one loop update (its two or three
+beats) and one setup command (a context write, a control write, or both for
+an ``ENABLE``). A loop update arrives at most once in a pass, so its hold is
+always free when the next arrives. ``update_ready`` is high from the first
+cycle after reset on. ``setup_ready`` is high, one cycle late, while the
+setup hold is empty. The loop engine starts a command only while its tile's
+``setup_ready`` is high, and a tile never receives a setup beat while its
+setup hold is full. A held beat waits at most for one swap (35 cycles of
+port access) after the cycle in which it is taken.

@@ -89,43 +89,66 @@ so the design is built with three lanes and 20 channels.
 
 As built, a swap takes 36 cycles and a dump takes 14 of the tile's cycles
 (more than the 7 planned, because the sums stay in the tile until the last
-beat is taken and the epoch word is replayed). The testbench measures 15
-cycles for a lone channel's dump in its schedule report, within the 14 to 17
-that the budget below allows for a dump and the swap that its update beats
-can hold. The loop engine takes one dump every 21 cycles (20 for the record and one between records for a bank swap), so a
-tile can wait 3 x 21 = 63 cycles, and the three update beats that answer its
-dump can hold a following swap for 3 more. The worst schedule is then
-5 x (683 + 36 + 63 + 14 + 3) = 3,995 cycles, inside the 4,003 of the shortest
-buffer period, with 8 cycles in hand. An early bank swap uses the same
-cycle between records as a swap at a strobe, so it adds nothing. Setup
-commands run only while no dump waits, but each setup beat into a tile can
-hold one of its context swaps for a cycle. Release 1.0 left a limit of 8
-setup beats per tile and buffer to software, and a driver that polls the
-busy bit and writes the next command at once can send 20 or more. From
-release 1.1 the loop engine paces the commands (Setup pacing in the
-interface specification). Each tile has a share of 6 beats per buffer while
-its channels can run, renewed at each buffer start, and a command that would
-exceed it waits for the next. A beat taken in the last two cycles before a
-buffer start reaches the context in the first cycles after it, so a schedule
-can meet the 6 beats of its own buffer and the 2 of one command taken just
-before it begins. A command under way no longer holds a dump back, so beats
-are the only cost of setup traffic. The worst schedule is then
-3,995 + 8 = 4,003 cycles, the shortest buffer period, with no cycle in hand,
-and no register access can lengthen it. Any later change that adds a cycle to
-a pass makes it overrun. Measured on the RTL, this derivation is not a bound
-(Worst schedule, in the run records). A wait behind three dumps takes 64
-cycles rather than 63, because the dump port grants in the cycle after a dump
-is offered, a five-pass schedule without dumps takes 3,596 cycles, and the
-two beats taken just before a buffer start hold nothing. The terms then add
-up to 3,596 + 5 x (64 + 14 + 3) + 6 = 4,007 cycles, four over the period.
-The sum is not reached, because the tile served last falls 64 cycles a pass
-behind the others and its update beats can then meet its swap only in the
-first pass, and the longest schedule that the testbench can build is 3,995
-cycles. That argument is not proved, so the claim that no register access
-can make a schedule overrun rests on it. A change that restores a proved
-margin changes the function and needs a release of its own. A command waits at most 4,096 cycles for a share (the
-renewal also comes 4,096 cycles after the last one when no buffer starts), so
-the completion bound of a command rises from 200 cycles to 4,300.
+beat is taken and the epoch word is replayed). The loop engine takes one dump
+every 21 cycles (20 for the record and one between records for a bank swap),
+and the dump port grants in the cycle after a dump is offered, so a tile that
+finds all three others ahead of it waits 1 + 3 x 21 = 64 cycles. An early
+bank swap uses the same cycle between records as a swap at a strobe, so it
+adds nothing. A five-pass schedule without dumps takes 5 x (683 + 36) + 1 =
+3,596 cycles, and the worst schedule is therefore
+
+    3,596 + 5 x (14 + 64) = 3,986 cycles,
+
+17 cycles inside the 4,003 of the shortest buffer period. Schedule bound, in
+the interface specification, lists the terms with the RTL's reasons.
+
+Up to release 1.2.1 each update or setup beat into a tile took the context
+port ahead of the swap engine and held a swap for a cycle. With three update
+beats after each dump and the 6 setup beats of a buffer's share, the terms
+added up to 3,596 + 5 x (14 + 64 + 3) + 6 = 4,007 cycles, four over the
+period, and the claim that no register access can make a schedule overrun
+rested on the longest schedule that the testbench could build (3,995 cycles,
+Worst schedule in the run records). Release 1.3 removes the beats from the
+sum. The swap engine has the port whenever it asks, and a beat that meets a
+swap waits in the tile and is written in the first free cycles, in order.
+A tile takes at most one loop update in a pass, of three beats at most, and
+the loop engine starts a setup command only while the tile's setup hold is
+empty (``setup_ready``). The holds therefore never fill, ``update_ready``
+stays high, and a held beat never stalls the loop engine or another tile.
+The loop engine still paces setup commands with a share of 6 beats per tile
+and buffer, which no longer bounds anything but keeps the command timing
+that drivers of earlier releases see. A command waits at most 4,096 cycles
+for a share (the renewal also comes 4,096 cycles after the last one when no
+buffer starts), so a command completes within 4,300 cycles.
+
+Three ways to bring the sum at least 16 cycles under the period were weighed
+by the flops that they add, counted from their registers before synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mechanism
+     - cycles in hand
+     - added flops per tile
+     - comment
+   * - beats held behind a swap (built)
+     - 17
+     - about 220 (one loop update of 129 data bits, one setup beat of 80
+       bits and a control write)
+     - setup commands wait for the tile's hold
+   * - a general queue of four beats
+     - 17
+     - about 320
+     - no new port for the beat's kind
+   * - a dump port that holds all six beats, so a tile never waits for the
+       loop engine
+     - over 300
+     - about 520 (the 24 sums of 26 bits, less the beat held now)
+     - does not fit the 3% of area that the specification leaves
+
+The cells and power that the change took at both levels are given beside
+release 1.2.1's in Release 1.3 under RTL freeze.
+
 The workload test of the testbench, with all 20 channels running, measures
 3,733 cycles.
 
@@ -482,11 +505,13 @@ while that reset is asserted, so that the reset acts at a clock edge in
 simulation too, where a reset that is low from time zero has no falling edge.
 In hardware the reset holds those registers anyway.
 
-``test_mode`` opens every gate, as before, so in shift mode every flop on a
-gated clock shifts. A register without a hold branch then loads in every
-capture cycle, which only the scan patterns see. Because the gates stay open
-in capture too, the scan patterns do not observe the enables and the logic
-that feeds only them (R56). Every gated flop is a scan
+``scan_en`` opens every gate, so in shift mode every flop on a gated clock
+shifts. In a capture cycle ``scan_en`` is low and each gate runs on its
+functional enable, so a gated register loads only when its enable is high,
+and the scan patterns observe the enables and the logic that feeds only them.
+Up to release 1.2.1 ``test_mode`` held the gates open in capture too, so no
+pattern observed an enable (R56). ``test_mode`` now only takes the resets
+past their synchronizers. Every gated flop is a scan
 flop like the rest. The gate cell (``sg13g2_slgcp_1``) latches its enable
 while the clock is low, so its enable must arrive before the rising edge at
 the gate's own clock pin, which stands ahead of its flops by the branch below
@@ -1041,3 +1066,15 @@ both levels' ports (``make release-equivalence``), and the testbench gives
 release 1.1.1's figures cycle for cycle. Both levels are laid out again from
 the present RTL by the flow, the tile in 243 rows (1,248 x 941.1 um) and the
 top at 3,076 x 2,001.7 um, with the same floorplan otherwise.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the function in two places, both at both levels. The
+tile's swap engine has the context port whenever it asks, and update and
+setup beats that meet a swap wait in the tile (Data flow and rates). The
+tile gains ``update_setup`` and ``setup_ready`` and loses ``test_mode``,
+and the loop engine starts a setup command only while its tile's
+``setup_ready`` is high. Every clock gate's test enable is ``scan_en``
+instead of ``test_mode`` (Clock gates), so scan capture observes the
+enables.
