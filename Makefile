@@ -323,11 +323,11 @@ define resolve_constraints
 	  $(call pnr_run,flow/scripts/handoff.tcl,$(BUILD)/$(1)/constraints_$(2).log)
 endef
 
-$(HANDOFF)/$(TILE)_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) constraints/grade.tcl \
+$(HANDOFF)/$(TILE)_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) constraints/grade.tcl constraints/shift_enables.tcl \
                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).spef)
 	$(call resolve_constraints,$(TILE),$*,$(TILE_SDC),tile_libs)
 
-$(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade.tcl \
+$(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade.tcl constraints/shift_enables.tcl \
                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(TILE_BUILD)/$(TILE)_$(corner).lib)
 	$(call resolve_constraints,$(TOP),$*,$(TOP_SDC),top_libs)
 

@@ -19,12 +19,15 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 source [file join [file dirname [info script]] grade.tcl]
 
-# Test controls
-set test_value [expr {$mode eq "shift" ? 1 : 0}]
-# test_mode opens the clock gates and scan_en selects the scan inputs. Both are
-# low in functional use and high while the chains shift.
-set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $test_value [get_ports scan_en]
+# Scan enable
+# scan_en selects the scan inputs and opens the clock gates. It is low in
+# functional use.
+if {$mode eq "func"} {
+    # low in functional use, so every gate runs on its enable
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    source [file join [file dirname [info script]] shift_enables.tcl]
+}
 
 # Loads and drivers
 # Timing views are written with NO_PORT_DRIVERS set, because the model

@@ -45,11 +45,18 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source [file join [file dirname [info script]] grade.tcl]
 
 # Test controls
+# test_mode takes the resets past their synchronizers. It is low in functional
+# use and high while the chains shift. scan_en selects the scan inputs and
+# opens the clock gates, and is low in functional use.
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-# test_mode opens the clock gates and scan_en selects the scan inputs. Both are
-# low in functional use and high while the chains shift.
+# a static pin, high only in test
 set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $test_value [get_ports scan_en]
+if {$mode eq "func"} {
+    # low in functional use, so every gate runs on its enable
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    source [file join [file dirname [info script]] shift_enables.tcl]
+}
 
 # Loads and drivers
 set_load 0.020 [all_outputs]
@@ -89,6 +96,14 @@ set_input_delay {*}$core -max $core_budget [get_ports epoch_strobe]
 set_input_delay {*}$core -min 0.0 [get_ports epoch_strobe]
 set_output_delay {*}$core -max $core_budget [get_ports irq]
 set_output_delay {*}$core -min 0.0 [get_ports irq]
+
+# Scan enable
+# In shift the scan enable is timed to the clock gates, because it falls
+# before each capture pulse.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max $core_budget [get_ports scan_en]
+    set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
 
 # Scan chains
 # Chains 0 to 3 run through the four tiles and chains 4 to 7 hold the top's

@@ -14,8 +14,8 @@ proc east_band { height patterns low high } {
 
 east_band $height {sample_word* sample_write buffer_start} 0.66 0.78
 east_band $height {dump_*} 0.52 0.64
-east_band $height {rst_n test_mode scan_en} 0.46 0.49
-east_band $height {update_*} 0.20 0.44
+east_band $height {rst_n scan_en} 0.46 0.49
+east_band $height {update_* setup_ready} 0.20 0.44
 east_band $height {scan_in* scan_out*} 0.14 0.18
 
 # Clock pin

@@ -6,10 +6,16 @@ global_route -start_incremental
 # The case on test_mode is released and its nets repaired here with global
 # routing's parasitics, because repair passes over the slew of a constant net
 # while sign-off still limits it. At the top the net reached 1.54 ns at the slow
-# corner. A fifth of the limit is kept for the detailed routes.
-unset_case_analysis [get_ports test_mode]
+# corner. A fifth of the limit is kept for the detailed routes. The tile has no
+# test_mode, and scan_en is free from the scan swap on.
+set test_ports [get_ports -quiet test_mode]
+if { [llength $test_ports] > 0 } {
+  unset_case_analysis $test_ports
+}
 repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+if { [llength $test_ports] > 0 } {
+  set_case_analysis 0 $test_ports
+}
 
 # Port buffers
 # Timing repair removes and rebuilds the buffers at the ports, and after the

@@ -9,6 +9,7 @@ module reset_tile_tb;
   logic [2:0]   dump_beat;
   logic [103:0] dump_data;
   logic         update_ready;
+  logic         setup_ready;
   logic [3:0]   scan_out;
 
   correlator_tile dut (
@@ -28,7 +29,8 @@ module reset_tile_tb;
     .update_address (5'd0),
     .update_mask    (8'd0),
     .update_data    (64'd0),
-    .test_mode      (1'b0),
+    .update_setup   (1'b0),
+    .setup_ready    (setup_ready),
     .scan_en        (1'b0),
     .scan_in        (4'd0),
     .scan_out       (scan_out)
@@ -44,11 +46,11 @@ module reset_tile_tb;
     #1;
     if (checking) begin
       checks++;
-      if ($isunknown({dump_valid, update_ready, dump_beat, dump_channel})) begin
+      if ($isunknown({dump_valid, update_ready, setup_ready, dump_beat, dump_channel})) begin
         unknown++;
         if (unknown <= 10) begin
-          $display("unknown at %0t: dump_valid %b update_ready %b dump_beat %b dump_channel %b",
-                   $time, dump_valid, update_ready, dump_beat, dump_channel);
+          $display("unknown at %0t: dump_valid %b update_ready %b setup_ready %b dump_beat %b dump_channel %b",
+                   $time, dump_valid, update_ready, setup_ready, dump_beat, dump_channel);
         end
       end
     end

@@ -19,8 +19,8 @@ module scan_shift_tb;
     .sample_clk   (clk),
     .sample_rst_n (1'b1),
     .axi_aresetn  (1'b1),
-`endif
     .test_mode    (1'b1),
+`endif
     .scan_en      (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
