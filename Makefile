@@ -454,17 +454,16 @@ power-breakdown:
 	  --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
 	  --tile-report $(SIGNOFF_OUT)/$(TILE)/report.json --output $(POWER_BREAKDOWN)/$(TOP).txt
 
-# Release 1.1.1 against release 1.1
-# Builds both levels of release 1.1.1 and of release 1.1 from their commits'
-# own sources and make files, each in a detached work tree of this repository
-# under build/, and compares the layouts and views: DEF, netlists, LEF and
-# timing views byte for byte, GDS shape by shape. Release 1.1.1 changed no
-# layout, so the two must be equal. The flow repeats exactly only at a fixed
-# thread count, so both builds run at the same NUM_CORES.
-REFERENCE_COMMIT ?= c2f9080
-REFERENCE_BUILD  ?= $(BUILD)/release-1.1
-CANDIDATE_COMMIT ?= 4cfd427
-CANDIDATE_BUILD  ?= $(BUILD)/release-1.1.1
+# Release 1.2.1 against its release build
+# Builds both levels of release 1.2.1 from its commit's own sources and make
+# files, in a detached work tree of this repository under build/, and compares
+# the layouts and views with those of release 1.2.1's release run, whose build
+# folder RELEASE_BUILD names: DEF, netlists, LEF and timing views byte for byte,
+# GDS shape by shape. The flow repeats exactly only at a fixed thread count, so
+# the build runs at the release run's NUM_CORES of 8.
+RELEASE_COMMIT ?= 4e8036e
+RELEASE_BUILD  ?=
+REBUILD        ?= $(BUILD)/release-1.2.1
 
 # $(call release_build,COMMIT,FOLDER)
 define release_build
@@ -481,9 +480,9 @@ endef
 
 .PHONY: compare-release
 compare-release:
-	$(call release_build,$(REFERENCE_COMMIT),$(REFERENCE_BUILD))
-	$(call release_build,$(CANDIDATE_COMMIT),$(CANDIDATE_BUILD))
-	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(CANDIDATE_BUILD)
+	@test -n "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name release 1.2.1's release build folder"; exit 2; }
+	$(call release_build,$(RELEASE_COMMIT),$(REBUILD))
+	python3 scripts/compare_layouts.py $(RELEASE_BUILD) $(REBUILD)
 
 # Clock gate duty
 # The workload run of the testbench with scripts/benches/gate_duty.sv bound into
