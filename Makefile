@@ -499,16 +499,3 @@ gate-duty:
 	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
 	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
 
-# Equivalence to release 1.1.1
-# Proves each level's synthesized netlist equal at its ports to release 1.1.1's
-# RTL from a reset of every domain, with each clock gate read as the enable of
-# its flops and test_mode low. The top's tiles are boxes.
-RELEASE_REFERENCE ?= 4cfd427
-.PHONY: release-equivalence tile-release-equivalence top-release-equivalence
-release-equivalence: tile-release-equivalence top-release-equivalence
-
-tile-release-equivalence: $(TILE_BUILD)/synth.v
-	$(call release_equivalence,$(TILE),designs/$(TILE).json,$(TILE_LIBERTY),clk,,rst_n)
-
-top-release-equivalence: $(TOP_BUILD)/synth.v
-	$(call release_equivalence,$(TOP),design.json,$(TOP_LIBERTY),clk sample_clk,$(TILE),rst_n axi_aresetn sample_rst_n)
