@@ -832,3 +832,219 @@ up to 0.03 ns are covered by the slow corner's clock to output. In shift,
 ``test_mode`` opens every gate, the divider's too. An AXI write into a gated
 register comes from the ungated AXI slave on the main tree, so the gate's enable
 has hold slack and 8.333 ns less the gated branch for setup.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the function. The tile's swap engine takes the context
+port whenever it asks, update and setup beats that meet a swap wait in the
+tile, setup commands wait for the tile's ``setup_ready``, and every clock gate
+opens on ``scan_en`` instead of ``test_mode``. The new text of the plan and the
+specification was reviewed against the requirements alone, before any run of
+this release. The cases worked were: setup and loop update beats taken in the
+cycle of a swap and in the cycles just before and after it, an ``ENABLE``
+whose two beats are split by a swap, a schedule start while a control write is
+held, four tiles dumping in one cycle in every pass with the sample clock
+225 ppm fast, a reset of each domain with beats held, an AXI write into a
+gated register during scan capture, ``scan_en`` falling in the cycle of a
+gate's enable change, and a clock trunk beside a grid strap at the kit's
+minimum spacing. Kit figures come from the SG13G2 technology LEF and Liberty.
+The runs named under "covered by" do not exist yet for this release and are
+to be confirmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R68
+     - A lone channel, with no other dump anywhere, has its epoch in the last
+       word of its pass. Its first beat is taken at t + 3 and its last update
+       beat at t + 23 or t + 24, while the replay has restarted at about
+       t + 15 and the next swap has run from about t + 16. The beats wait
+       for the swap and reach the context at about t + 55, up to 61 cycles by
+       the specification's own 35-cycle hold, against the target of 29.
+       Epochs in the last 8 or so steps of a pass do this, about one dump in
+       85. The specification still says the turnaround is at most 29 cycles
+       when no other dump waits, and then calls the tile's own swap
+       contention, which R10 treated as a fault. ``LOOP_LATENCY`` plus 5
+       cannot see the wait, because the tile takes the beats at once, so the
+       workload figure of 26 says nothing about these dumps.
+     - high
+     - Give loop update beats the port ahead of the swap again and hold
+       only setup beats. One update of at most three beats a pass holds each
+       swap for at most 3 cycles, so the sum becomes 3,596 + 5 x (14 + 64 + 3)
+       = 4,001 cycles, 2 inside the period (still enough for a buffer start
+       that the sample FIFO's synchronizer shows a cycle early), and the
+       update hold goes away. Keeping the hold for updates leaves the target
+       unmet, and no target may be relaxed.
+     - a testbench case with a lone channel whose epoch falls in each of the
+       last 10 steps of a pass, with the turnaround measured from the last
+       accumulate to the context SRAM write, not from ``LOOP_LATENCY``
+   * - R69
+     - A beat is taken in cycle c with the port free and no beat waiting,
+       and the swap's first access is in cycle c + 1. The specification says
+       such a beat is written in the next cycle as before, and also that the
+       swap has the port whenever it asks and never waits. Both cannot hold,
+       and the text does not say which gives way. If the beat goes first,
+       each swap can wait a cycle and the bound's term of 0 for beats does
+       not hold. The turnaround text ("in the context at edge u + 2 when the
+       swap engine leaves the port free") has the same gap.
+     - medium
+     - State the rule on the cycle of the write. A beat is written in the
+       first cycle after the one in which it is taken in which the swap
+       engine does not use the port and no earlier beat waits. Add ordering
+       rows for a beat taken in the cycle before a swap's first access and in
+       the cycle of its last one.
+     - testbench cases with a setup beat and with a loop update beat taken
+       in the cycle before, of and after a swap's first and last access,
+       checking the write cycle of each beat and that no swap waits
+   * - R70
+     - Software writes context word 22 of channel 7. Tile 1 takes the beat in
+       the first cycle of a swap and holds it for 35 cycles, and ``rst_n`` is
+       asserted 10 cycles later. The reset table drops a command "not yet
+       complete", but completion is not defined against the hold, and the
+       specification does not say whether a held beat reaches the context
+       SRAM, which keeps its contents through the reset. A driver that
+       restarts its channels after a core reset with ``ENABLE`` alone then
+       starts channel 7 from the old initial phase or the new one. The level
+       of ``setup_ready``, a registered output that follows the hold "one
+       cycle late", is not given in reset or in the first cycle after it,
+       which the four-state reset simulation needs.
+     - medium
+     - Define a command as complete once its beats are written (its tile's
+       ``setup_ready`` high again), and state in the reset table that
+       ``rst_n`` drops every held beat, a held loop update included, which is
+       harmless because every channel is disabled. Give ``setup_ready`` low
+       during ``rst_n`` and the first cycle in which it is high after the
+       release. ``axi_aresetn`` and ``sample_rst_n`` alone leave held beats
+       alone, which is worth a sentence too.
+     - testbench reset run with ``rst_n`` asserted while a setup beat and a
+       loop update are held in one tile, a command in the first cycle after
+       the release, and the four-state reset simulation with ``setup_ready``
+       known
+   * - R71
+     - The tile's Metal5 straps are horizontal and 1.6 um wide, and the trunk
+       leaves the ``clk`` pin on Metal5 between them. A double-width trunk
+       piece (0.40 um) that runs east-west beside a strap at 0.24 um over a
+       few micrometres is legal in the kit (0.24 um for a wire of 0.39 um or
+       more over a parallel run of 1 um or more), lies outside every keepout
+       (the Via4 keepout beside the straps stops only vias), and passes the
+       clock-route report, which measures layer and width. It has little more
+       than half of the double spacing of 0.42 um that the requirements ask
+       for. The plan leaves double spacing to the trunk rule in the router,
+       does not show that the rule holds against fixed grid shapes, and
+       records the router leaving the rule beside grid pads before. R63 noted
+       that spacing is unmeasured, and this case shows a layout that meets
+       every present check and still misses the grade.
+     - medium
+     - Measure spacing in the clock-route report (clearance of each trunk
+       piece to any shape of another net on its layer, at least 0.42 um,
+       with the pin-access allowance), and in the trunk repair rounds block
+       0.42 um of Metal5 beside each Metal5 strap, which costs about one
+       track per strap edge while only trunk nets are routed again.
+     - project clock-route report with the spacing measure, on every routed
+       tile and top
+   * - R72
+     - A context write into tile 0 is taken in the first cycle of a swap.
+       If the command completes when the beat is taken, a driver that polls
+       ``STATUS`` and writes its next command to tile 0 about 12 cycles later
+       waits about 25 cycles more for ``setup_ready``. If it completes at the
+       write, bit 5 stays high up to 35 cycles longer. Either way the claim
+       that drivers see the same command timing as before is wrong, the
+       200-cycle completion bound is carried over without a derivation that
+       includes the wait for a swap, and "the enable is in the tile when the
+       ``ENABLE`` command completes" holds only for the second definition.
+       The plan's "the holds never fill" also reads against the specification,
+       where a setup command fills the setup hold and lowers ``setup_ready``.
+     - low
+     - With the definition of R70, drop the claim of unchanged timing,
+       derive the 200 cycles with one swap's wait of 35 cycles (or raise the
+       bound), and say "never overflow" for the holds.
+     - pacing run with back-to-back commands into one tile, the first beat
+       held by a swap, timed against the completion bound
+   * - R73
+     - ``scan_en`` now drives the ``SCE`` pin of every gate, where
+       ``sg13g2_slgcp_1`` has setup and hold arcs to the rising clock, and it
+       changes between shift and capture. The plan names only the ``func``
+       and ``shift`` modes, and if shift holds ``scan_en`` at 1 to open the
+       gates, no mode times its fall at the ``SCE`` pins. A fall that reaches
+       a gate after the low phase ahead of the capture edge leaves the gate
+       open, so its flops load whatever their enable and the pattern
+       miscompares, and a fall inside the setup window gives a runt pulse.
+       Before release 1.3 the gates' test input was ``test_mode``, which does
+       not change during a test.
+     - low
+     - Time ``scan_en`` in mode ``shift`` as an input with the port budget
+       (16 ns of 40 ns) at the ``SE`` and ``SCE`` pins rather than as a
+       constant, and state in the plan how the gating checks at ``SCE`` are
+       run.
+     - sign-off setup and hold in mode ``shift`` at the ``SCE`` pins of
+       every gate, both levels, and a capture cycle in the scan shift
+       simulation with a gated flop whose enable is low
+   * - R74
+     - Clocking and timing in the plan still says that in shift mode
+       ``test_mode`` holds the clock gates open, against Clock gates and the
+       specification's ports. Constraints or a test protocol written from it
+       hold ``test_mode`` high with ``scan_en`` low and expect every gated
+       flop to load. The change touches only the plan and the specification,
+       while R56 recorded that the scan and integration notes assume the old
+       behaviour.
+     - low
+     - Correct the sentence (``scan_en`` opens the gates in shift, and
+       ``test_mode`` only takes the resets past their synchronizers) and the
+       integration notes' scan section.
+     - document review of the integration notes, and the scan shift
+       simulation through every chain with ``scan_en`` high
+   * - R75
+     - Data flow and rates says that the cells and power of the change are
+       given beside release 1.2.1's in Release 1.3 under RTL freeze. That
+       subsection gives neither, so the choice of the held beats (about 220
+       flops per tile) within the 3% of die area, and the rejection of the
+       520-flop dump port, cannot be checked.
+     - low
+     - Add the figures (cells, flops, area, utilization and power at both
+       levels), marked as estimates until the layouts exist.
+     - synthesis and sign-off area and power of release 1.3 at both levels,
+       against the locked die-area maxima
+
+Cases that passed: a setup beat and a loop update beat cannot be taken in one
+cycle, since they share the tile's update port. Beats taken during one swap
+are written after it in the order taken, and a beat with others ahead of it
+still waits at most 35 cycles, because those were taken later in the same
+swap. The next loop update of a tile comes at least a swap, a dump and the
+loop latency after a held one, so the update hold is free. An ``ENABLE`` split
+by a swap takes effect when the swap ends, and enables are sampled only at a
+schedule start. A schedule ends at least 17 cycles before the next start and
+the holds drain within 5 cycles of the last swap, so no schedule starts with a
+control write held unless the schedule overran. The 50-cycle start window
+still covers a 35-cycle hold, and so do equal ``BUFFER_COUNT`` reads. A loop
+update of a schedule's last channel, when the next schedule runs only that
+channel, is written before that schedule's first swap. The bound's terms add
+up as stated (5 x 719 + 1 = 3,596, 5 x 14 = 70, 5 x 64 = 320, 3,986 cycles,
+and 4,007 for release 1.2.1), round robin lets at most three tiles ahead of a
+waiting one, and four tiles dumping in one cycle in every pass keep the same
+tile last, which the 64-cycle term covers. A bank swap is a register change
+and a ``RESULT`` read uses the read bank's SRAM, so neither takes a cycle from
+the record writer. A start pass is 6 cycles shorter. A code rate at its
+ceiling of 2^30 - 1 gives a period of 40,920 samples, so one epoch a pass
+holds. A sample clock 225 ppm fast gives 4,003.01-cycle periods, and a buffer
+start that the FIFO's synchronizer sees one cycle late and the next one on
+time gives 4,002, within the 17 in hand. The schedule report, which has no
+term, could hold a tile's first dump of the next schedule only after a
+schedule of 3,977 cycles or more with three other tiles still dumping at its
+end, while that tile was served last in every pass. We found no such case,
+but the bound's text should say why the report adds nothing. An AXI write
+into a gated register during capture lands in the register file on the
+divider's clock, which pulses only when the divider flop enables it, and the
+gated register loads only when its enable, formed from the loaded state, is
+high, as the pattern expects. Setup and hold at those gates are those of mode
+``func`` on the same tree. ``scan_en`` and ``GATE`` changing in one low phase
+cannot glitch a gate, because the cell ORs them ahead of its latch and its
+output is low while the latch is open. A Metal4 trunk beside a via stack
+column keeps the kit's spacing from the 0.24 um keepout, at least 0.45 um
+from the pads, which meets double spacing.
