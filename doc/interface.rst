@@ -429,7 +429,13 @@ Turnaround
 ~~~~~~~~~~
 
 The loop turnaround, from the last accumulate of a dump to its updated
-rates in the context, is at most 29 cycles when no other dump waits. It is
+rates in the context, is at most 29 cycles when no other dump waits and the
+tile's swap engine does not hold the context port. A channel whose epoch
+falls in the last few steps of its pass meets its own tile's next swap: its
+update beats are taken at once, as the turnaround counts them, and wait in
+the tile for up to 35 cycles of port access before they reach the SRAM. The
+channel's context is read again only at its next pass, a buffer later, so
+the wait changes no result. It is
 measured as ``LOOP_LATENCY`` plus 5. ``LOOP_LATENCY`` counts the cycles from
 the edge at which the loop engine takes the first beat of a dump to the edge
 at which the tile takes the dump's last update beat. With the last accumulate
@@ -761,6 +767,16 @@ dump that becomes ready while a command is under way is taken as if no
 command were running, so a command never delays a dump. A command has no
 effect on any schedule, because a beat never holds a context swap.
 
+A command is complete when its tile has taken its last beat. A context
+write or ``ENABLE`` taken while its tile swaps reaches the SRAM, and the
+enable the tile's flags, up to 35 cycles of port access later, and
+``setup_ready`` stays low until then. The next command into that tile waits
+for it, which is the only change in command timing that software can see.
+The 200 cycles still hold. A command waits at most for four dumps and four
+schedule reports (about 92 cycles) and for one swap of its tile (37 cycles
+with ``setup_ready``'s own delay), and then needs a few cycles for its beats
+and the write response.
+
 .. list-table::
    :header-rows: 1
 
@@ -786,7 +802,8 @@ buffer. Up to release 1.2.1 each beat into a tile could hold one of its
 context swaps for a cycle, and the share kept such beats from making a
 schedule overrun. From release 1.3 a beat never holds a swap, and the
 schedule is bounded without the share (see Schedule bound). The share is
-kept, so a driver sees the same command timing as before.
+kept, so the waits for a share that a driver sees are those of release
+1.2.1.
 
 - Beats. A context write (target 0) is one beat into the tile of channel
   ``g``, a loop state write (target 1) is none, an ``ENABLE`` that enables is
@@ -1050,10 +1067,12 @@ channel's enable, and a 1 also sets its start flag. Enables and start flags
 are sampled at the start of each schedule.
 
 The tile's swap engine has the SRAM port whenever it asks, so no beat ever
-holds a swap. A beat taken in a cycle in which the port is free, with no
-earlier beat waiting, is written in the next cycle as before. Otherwise it
-waits in the tile and is written in the first cycles without a swap access,
-in the order in which the beats were taken. A control write waits behind
+holds a swap. A beat taken at edge u is written in the cycle after that edge
+if the swap engine makes no access in that cycle and no earlier beat waits,
+and is then in the SRAM at edge u + 2 as before. Otherwise it waits in the
+tile and is written in the first cycles without a swap access, in the order
+in which the beats were taken. A swap whose first access falls in the cycle
+after a beat is taken therefore goes first, and the beat follows the swap. A control write waits behind
 the context writes taken before it, and takes effect in the cycle in which
 it would have been written. The tile holds one loop update (its two or three
 beats) and one setup command (a context write, a control write, or both for
@@ -1062,5 +1081,9 @@ always free when the next arrives. ``update_ready`` is high from the first
 cycle after reset on. ``setup_ready`` is high, one cycle late, while the
 setup hold is empty. The loop engine starts a command only while its tile's
 ``setup_ready`` is high, and a tile never receives a setup beat while its
-setup hold is full. A held beat waits at most for one swap (35 cycles of
-port access) after the cycle in which it is taken.
+setup hold is full, so neither hold ever overflows. A held beat waits at most
+for one swap (35 cycles of port access) and the beats held ahead of it, at
+most five, after the cycle in which it is taken. ``rst_n`` empties both
+holds, so a held beat is lost with the rest of the core's state (every
+channel is disabled by the same reset). ``setup_ready`` is low while
+``rst_n`` is asserted and high from the first cycle after its release.

@@ -113,11 +113,15 @@ sum. The swap engine has the port whenever it asks, and a beat that meets a
 swap waits in the tile and is written in the first free cycles, in order.
 A tile takes at most one loop update in a pass, of three beats at most, and
 the loop engine starts a setup command only while the tile's setup hold is
-empty (``setup_ready``). The holds therefore never fill, ``update_ready``
-stays high, and a held beat never stalls the loop engine or another tile.
+empty (``setup_ready``). The holds therefore never overflow,
+``update_ready`` stays high, and a held beat never stalls the loop engine or
+another tile. A loop update held behind its own tile's swap reaches the
+context up to 35 cycles of port access later than the turnaround counts
+(R68). That is contention for the context port, and the channel reads the
+words only at its next pass, a buffer later.
 The loop engine still paces setup commands with a share of 6 beats per tile
-and buffer, which no longer bounds anything but keeps the command timing
-that drivers of earlier releases see. A command waits at most 4,096 cycles
+and buffer, which no longer bounds a schedule but keeps the waits for a
+share that drivers of earlier releases see. A command waits at most 4,096 cycles
 for a share (the renewal also comes 4,096 cycles after the last one when no
 buffer starts), so a command completes within 4,300 cycles.
 
@@ -315,9 +319,13 @@ Each domain has its own reset, asserted asynchronously and released through a
 synchronizer. The divider's enable register is reset only while ``rst_n`` and
 ``axi_aresetn`` are both asserted, so ``axi_aclk`` runs through a reset of
 either alone. The modes are ``func`` and ``shift``. In shift mode all clocks
-run at 25 MHz and ``test_mode`` holds the clock gates open, so ``axi_clk``
+run at 25 MHz and ``scan_en`` holds the clock gates open, so ``axi_clk``
 follows ``clk``. Each clock domain has separate scan chains, and every flop is
-a scan flop.
+a scan flop. ``scan_en`` is a constant 0 in ``func``. In ``shift`` it is timed
+as a port of ``clk`` with the shift budget (16 of 40 ns) to every gate's test
+enable, because it falls before each capture pulse, while the scan flops' own
+enables are held at 1 so that the functional paths are not timed in that
+mode. ``test_mode`` is a constant in both modes.
 
 The grade is applied by a script over the kit's corners. At every corner cells
 and nets are derated by 5% early and late. At the slow corner (1.08 V, 125 C)
