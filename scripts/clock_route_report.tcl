@@ -195,7 +195,7 @@ proc segment_kind { segment pins trunk_layers reach_limit } {
 
 # One shape against the rectangles in its bins
 proc nearest_visit { owner layer x0 y0 x1 y1 what reach bin } {
-  global nearest_bins nearest_best nearest_what nearest_rectangles
+  global nearest_bins nearest_best nearest_what nearest_box nearest_rectangles
   for { set ix [expr { ($x0 - $reach) / $bin }] } { $ix <= ($x1 + $reach) / $bin } { incr ix } {
     for { set iy [expr { ($y0 - $reach) / $bin }] } { $iy <= ($y1 + $reach) / $bin } { incr iy } {
       if { ![info exists nearest_bins($layer,$ix,$iy)] } {
@@ -212,6 +212,7 @@ proc nearest_visit { owner layer x0 y0 x1 y1 what reach bin } {
         if { $distance <= $reach
              && (![info exists nearest_best($index)] || $distance < $nearest_best($index)) } {
           set nearest_best($index) $distance
+          set nearest_box($index) [list $x0 $y0 $x1 $y1]
           set nearest_what($index) [format "%s (%.3f %.3f) (%.3f %.3f)" $what \
             [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
         }
@@ -224,15 +225,16 @@ proc nearest_visit { owner layer x0 y0 x1 y1 what reach bin } {
 # rectangles {owner layer x0 y0 x1 y1}, looked for within a reach in database
 # units. Other nets' wires and vias, power and ground straps and their vias,
 # obstructions of the block and of every instance, and all pins are shapes.
-# Obstructions in the skip list are passed over. Returns {distance shape} for
-# each rectangle, with a distance of -1 where nothing lies within reach.
+# Obstructions in the skip list are passed over. Returns {distance shape box}
+# for each rectangle, with a distance of -1 where nothing lies within reach.
 proc nearest_shapes { rectangles reach skip } {
-  global nearest_bins nearest_best nearest_what nearest_rectangles
+  global nearest_bins nearest_best nearest_what nearest_box nearest_rectangles
   set block [ord::get_db_block]
   set bin 20000
   array unset nearest_bins
   array unset nearest_best
   array unset nearest_what
+  array unset nearest_box
   set nearest_rectangles $rectangles
   set layers {}
   set index 0
@@ -367,9 +369,9 @@ proc nearest_shapes { rectangles reach skip } {
   set result {}
   for { set index 0 } { $index < [llength $rectangles] } { incr index } {
     if { [info exists nearest_best($index)] } {
-      lappend result [list $nearest_best($index) $nearest_what($index)]
+      lappend result [list $nearest_best($index) $nearest_what($index) $nearest_box($index)]
     } else {
-      lappend result [list -1 ""]
+      lappend result [list -1 "" {}]
     }
   }
   return $result
