@@ -52,6 +52,11 @@ if { [info exists ::env(TRUNK_ROUTING_TCL)] && $::env(TRUNK_ROUTING_TCL) ne "" }
 
 global_route
 detailed_route -output_drc $out/route_drc.rpt
+
+# Trunk repair as at the top
+# The stand-in's own route leaves clk 0.29 um from a scan_en via on Metal4, so
+# it gets the repair that the top's flow runs, to stay a good input.
+source $project/flow/scripts/trunk_repair.tcl
 write_def $out/routed.def
 write_verilog $out/routed.v
 write_abstract_lef $out/correlator_tile.lef

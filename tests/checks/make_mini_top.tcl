@@ -61,6 +61,7 @@ if { [info exists ::env(TRUNK_ROUTING_TCL)] && $::env(TRUNK_ROUTING_TCL) ne "" }
 
 global_route
 detailed_route -output_drc $out/top_route_drc.rpt
+source $project/flow/scripts/trunk_repair.tcl
 write_def $out/top_routed.def
 write_verilog $out/top_routed.v
 define_process_corner -ext_model_index 0 slow

@@ -110,6 +110,38 @@ expect clock_route pass clock_route "$mini/routed.def"
 sed 's/ + NONDEFAULTRULE clock_trunk//' "$mini/routed.def" > "$work/narrow_trunk.def"
 expect clock_route_narrow "FAIL trunk:segments" clock_route "$work/narrow_trunk.def"
 
+# The same with a blockage 0.3 um beside the clk trunk, and with a 1.26 um
+# TopMetal1 hop or a 6 um Metal3 piece added to clock_trunk at the first pin
+# that it reaches through Via1. The old allowance of 15 um on any layer passed
+# both pieces as pin access.
+GOOD_DEF="$mini/routed.def" BAD_DEF="$work/trunk_spacing.def" DAMAGE_NET=clk \
+  "$pnr" -exit -no_init "$here/damage_trunk.tcl" > "$work/damage_trunk_spacing.log" 2>&1
+expect clock_route_spacing "FAIL trunk:spacing .*clk Metal[45] .*obstruction" clock_route "$work/trunk_spacing.def"
+add_piece() {
+  awk -v piece="$1" '
+    FNR == NR {
+      if ($1 == "-") net = $2
+      if (net == "clock_trunk" && x == "" && match($0, /\( [0-9]+ [0-9]+ \) Via1_/)) {
+        split(substr($0, RSTART + 2, RLENGTH), point, " ")
+        x = point[1]
+        y = point[2]
+      }
+      next
+    }
+    { print }
+    $1 == "-" { net = $2 }
+    net == "clock_trunk" && $1 == "+" && $2 == "ROUTED" {
+      if (piece == "hop") printf "      NEW TopMetal1 ( %d %d ) ( * %d )\n", x, y, y + 1260
+      if (piece == "long") printf "      NEW Metal3 ( %d %d ) ( %d * )\n", x, y, x + 6000
+    }' "$mini/routed.def" "$mini/routed.def"
+}
+add_piece hop > "$work/trunk_hop.def"
+add_piece long > "$work/trunk_long_access.def"
+expect clock_route_access_layer "FAIL trunk:segments .*clock_trunk TopMetal1 width 1.64 length 1.26" \
+  clock_route "$work/trunk_hop.def"
+expect clock_route_access_length "FAIL trunk:segments .*clock_trunk Metal3 width 0.20 length 6.00" \
+  clock_route "$work/trunk_long_access.def"
+
 # The same at the top, whose clock_root trunk runs from the clk pin to the
 # spine buffer at mid-height: its longest wire moved to Metal3, and apart from
 # that drawn at default width. Were there no such wire, both copies would
@@ -132,8 +164,10 @@ awk -v line="$trunk_wire" 'NR == line { sub(/Metal[45]/, "Metal3") } { print }' 
   > "$work/top_metal3_trunk.def"
 awk -v line="$trunk_wire" 'NR == line { sub(/Metal[45]/, "& TAPER") } { print }' "$mini/top_routed.def" \
   > "$work/top_narrow_trunk.def"
-expect clock_route_top_metal3 "FAIL trunk:segments" clock_route_top "$work/top_metal3_trunk.def"
-expect clock_route_top_narrow "FAIL trunk:segments" clock_route_top "$work/top_narrow_trunk.def"
+expect clock_route_top_metal3 "FAIL trunk:segments .*clock_root Metal3 .*off Metal4 Metal5" \
+  clock_route_top "$work/top_metal3_trunk.def"
+expect clock_route_top_narrow "FAIL trunk:segments .*clock_root Metal[45] width 0.20 .*below double width" \
+  clock_route_top "$work/top_narrow_trunk.def"
 
 # Scan shift, against a stitch report that claims one flop too many
 printf 'chain %d clocks {clk} length 2\n' 0 1 2 3 > "$work/chains.txt"
