@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] check_common.tcl]
 
 # Pin access allowance
 # The farthest that a pin access piece reaches from its pin in release 1.2.1's
-# routed layouts is 3.20 um at the top (a Metal3 jog of clknet_0__00564_ at
+# routed layouts is 3.195 um at the top (a Metal3 jog of clknet_0__00564_ at
 # clkbuf_0__00564_/Y) and 2.61 um in the tile (clknet_0_clk at sram_lead_0/A).
-# One Metal4 pitch is added to the longer, for a landing one track farther on.
+# One Metal4 pitch (0.48 um) is added to the longer and the sum rounded up,
+# for a landing one track farther on.
 set access_reach_um 3.7
 
 proc is_clock_leaf { inst } {
