@@ -91,7 +91,12 @@ pieces at the Metal4 and Metal5 pins of the ports and tiles.
      - Metal3 of ``clknet_0__00564_`` at ``clkbuf_0__00564_/Y``
 
 The three pieces at 4.40 to 12.84 um are no pin access (see below). The
-farthest access is therefore 3.195 um. One Metal4 pitch (0.48 um) is added for
+farthest access is therefore 3.195 um. We also traced each accepted piece back
+to its pin. At the top every one reaches its pin through other pieces at the
+default width and vias alone. In the tile all but one do. The exception is a
+0.63 um Metal4 taper of ``clknet_0__00129_`` where the trunk passes over its
+own driver's output pin (0.05 um beyond it), which shows that the router also
+narrows a trunk over a pin of its net that it does not connect there. One Metal4 pitch (0.48 um) is added for
 a landing one track farther on, and the sum is rounded up to 3.7 um, which is
 set beside this measurement in the report.
 
