@@ -146,7 +146,8 @@ Repair on a copy of the top
 ---------------------------
 
 The repair was run once on a copy of release 1.2.1's ``5_2_route.odb`` at the
-top, with the trunk layers held as in the flow (crr-3):
+top, with the trunk layers held as in the flow and the routing layers stored
+in the database (Metal2 to TopMetal1) (crr-3):
 
 .. code-block:: text
 
@@ -210,8 +211,10 @@ round clears it). All 32 self-tests pass in 9 s (crr-4).
      - failed
 
 The column "report before" is the report at ``bdcfb68`` on the same damaged
-DEFs. A second blockage test, run by hand on the repair, gave a stand-in that
-came onto the rule in four rounds.
+DEFs. The repair was also run by hand on the copy with the blockage, with the
+stand-in's routing layers, and one round brought ``clk`` back onto the rule.
+Without those layers the router took ``clk`` up to TopMetal2 and five rounds
+did not bring it back, so a repair outside the flow must set them first.
 
 Before and after
 ----------------
