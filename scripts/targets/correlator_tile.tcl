@@ -34,4 +34,3 @@ set clock_roots {clk {port clk}}
 
 # Clock trunks
 set trunk_layers {Metal4 Metal5}
-set access_limit_um 15.0

@@ -72,4 +72,3 @@ set clock_roots {
 
 # Clock trunks
 set trunk_layers {Metal4 Metal5}
-set access_limit_um 15.0
