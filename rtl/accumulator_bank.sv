@@ -3,7 +3,7 @@ module accumulator_bank
   import tracker_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
   input  logic [LANES*SUMS*8-1:0]        lane_products,
   input  logic [LANES*SUMS-1:0]          lane_corrections,
   input  logic                           clear,
@@ -32,7 +32,7 @@ module accumulator_bank
 
     sum_accumulator u_sum (
       .clk         (clk),
-      .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .products    (products),
       .corrections (corrections),
       .clear       (clear),

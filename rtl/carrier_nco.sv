@@ -3,7 +3,7 @@ module carrier_nco
   import tracker_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   short_step,
   input  logic                   load_valid,
@@ -20,10 +20,10 @@ module carrier_nco
   assign load_rates = load_valid && (load_word == 5'(CTX_CARRIER_RATES));
 
   clock_gate u_rate_gate (
-    .clk       (clk),
-    .enable    (load_rates),
-    .test_mode (test_mode),
-    .gated_clk (rate_clk)
+    .clk         (clk),
+    .enable      (load_rates),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
   );
 
   localparam int PASS_STEPS = (SAMPLES_PER_BUFFER + LANES - 1) / LANES;
@@ -76,10 +76,10 @@ module carrier_nco
   assign load_phase = load_valid && load_word == 5'(CTX_CARRIER);
 
   clock_gate u_phase_gate (
-    .clk       (clk),
-    .enable    (load_phase || advance),
-    .test_mode (test_mode),
-    .gated_clk (phase_clk)
+    .clk         (clk),
+    .enable      (load_phase || advance),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
   );
 
   always_ff @(posedge phase_clk) begin

@@ -2,7 +2,7 @@
 module clock_divider (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic axi_clk,
   output logic axi_edge
 );
@@ -19,10 +19,10 @@ module clock_divider (
   end
 
   clock_gate u_gate (
-    .clk       (clk),
-    .enable    (enable),
-    .test_mode (test_mode),
-    .gated_clk (axi_clk)
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (axi_clk)
   );
 
   // high in the clk cycle that ends on an axi_clk edge

@@ -9,7 +9,7 @@
 module code_discriminator (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         beat_valid,
   input  logic [2:0]   beat,
@@ -100,24 +100,24 @@ module code_discriminator (
   assign held_load = envelope_valid && !(envelope_beat inside {3'd1, 3'd3, 3'd5});
 
   clock_gate u_prompt_gate (
-    .clk       (clk),
-    .enable    (prompt_load),
-    .test_mode (test_mode),
-    .gated_clk (prompt_clk)
+    .clk         (clk),
+    .enable      (prompt_load),
+    .test_enable (scan_en),
+    .gated_clk   (prompt_clk)
   );
 
   clock_gate u_late_gate (
-    .clk       (clk),
-    .enable    (late_load),
-    .test_mode (test_mode),
-    .gated_clk (late_clk)
+    .clk         (clk),
+    .enable      (late_load),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
   );
 
   clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    (held_load),
-    .test_mode (test_mode),
-    .gated_clk (held_clk)
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
   );
 
   always_ff @(posedge prompt_clk) begin
@@ -152,10 +152,10 @@ module code_discriminator (
 
   // code error
   clock_gate u_difference_gate (
-    .clk       (clk),
-    .enable    (difference_load),
-    .test_mode (test_mode),
-    .gated_clk (difference_clk)
+    .clk         (clk),
+    .enable      (difference_load),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
   );
 
   always_ff @(posedge difference_clk) begin
@@ -175,10 +175,10 @@ module code_discriminator (
   end
 
   clock_gate u_code_error_gate (
-    .clk       (clk),
-    .enable    (error_load),
-    .test_mode (test_mode),
-    .gated_clk (code_error_clk)
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_error_clk)
   );
 
   always_ff @(posedge code_error_clk) begin

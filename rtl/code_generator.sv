@@ -8,7 +8,7 @@ module code_generator
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   advance,
   input  logic                   short_step,
   input  logic                   starting,
@@ -45,10 +45,10 @@ module code_generator
   assign load_start_values = load_valid && (load_word == 5'(CTX_START_LOW) || load_word == 5'(CTX_START_HIGH));
 
   clock_gate u_start_gate (
-    .clk       (clk),
-    .enable    (load_start_values),
-    .test_mode (test_mode),
-    .gated_clk (start_clk)
+    .clk         (clk),
+    .enable      (load_start_values),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
   );
 
   // Start values, two registers per code
@@ -90,10 +90,10 @@ module code_generator
   assign load_rate = load_valid && (load_word == 5'(CTX_ADJUST) || load_word == 5'(CTX_CODE_RATE));
 
   clock_gate u_rate_gate (
-    .clk       (clk),
-    .enable    (load_rate),
-    .test_mode (test_mode),
-    .gated_clk (rate_clk)
+    .clk         (clk),
+    .enable      (load_rate),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
   );
 
   always_ff @(posedge rate_clk) begin
@@ -198,10 +198,10 @@ module code_generator
   assign load_fraction = load_valid && load_word == 5'(CTX_CODE);
 
   clock_gate u_fraction_gate (
-    .clk       (clk),
-    .enable    (load_fraction || advance),
-    .test_mode (test_mode),
-    .gated_clk (fraction_clk)
+    .clk         (clk),
+    .enable      (load_fraction || advance),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clk)
   );
 
   always_ff @(posedge fraction_clk) begin
@@ -222,10 +222,10 @@ module code_generator
   assign chip_enable = (load_valid && load_word == 5'(CTX_CODE)) || chip_boundary;
 
   clock_gate u_chip_gate (
-    .clk       (clk),
-    .enable    (chip_enable),
-    .test_mode (test_mode),
-    .gated_clk (chip_clk)
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
   );
 
   always_ff @(posedge chip_clk) begin
@@ -248,10 +248,10 @@ module code_generator
   assign lfsr_enable = (load_valid && (load_word == 5'(CTX_LFSR_LOW) || load_word == 5'(CTX_LFSR_HIGH))) || chip_boundary;
 
   clock_gate u_lfsr_gate (
-    .clk       (clk),
-    .enable    (lfsr_enable),
-    .test_mode (test_mode),
-    .gated_clk (lfsr_clk)
+    .clk         (clk),
+    .enable      (lfsr_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lfsr_clk)
   );
 
   always_ff @(posedge lfsr_clk) begin

@@ -18,7 +18,6 @@ module correlator_tile
   input  logic [4:0]             update_address,
   input  logic [7:0]             update_mask,
   input  logic [63:0]            update_data,
-  input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic [3:0]             scan_in,
   output logic [3:0]             scan_out
@@ -71,7 +70,7 @@ module correlator_tile
   sample_buffer u_sample_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .sample_word     (sample_word),
     .sample_write    (sample_write),
     .buffer_start    (buffer_start),
@@ -85,7 +84,7 @@ module correlator_tile
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),
@@ -144,7 +143,7 @@ module correlator_tile
 
   carrier_nco u_carrier_nco (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .advance    (carrier_advance),
     .short_step (carrier_short),
     .load_valid (load_valid),
@@ -157,7 +156,7 @@ module correlator_tile
   code_generator u_code_generator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .advance         (advance),
     .short_step      (short_step),
     .starting        (starting),
@@ -187,7 +186,7 @@ module correlator_tile
 
   accumulator_bank u_accumulator_bank (
     .clk              (clk),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),
@@ -200,7 +199,7 @@ module correlator_tile
   dump_port u_dump_port (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .sum_vector     (sum_vector),
     .dump_request   (dump_request),
     .channel        (swap_channel),

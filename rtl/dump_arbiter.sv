@@ -4,7 +4,7 @@ module dump_arbiter
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [3:0]   dump_valid,
   output logic [3:0]   dump_ready,
   input  logic [11:0]  dump_channel,
@@ -69,10 +69,10 @@ module dump_arbiter
 
   // The gate is also open in reset, so that the maximum takes its reset at a clock edge.
   clock_gate u_schedule_gate (
-    .clk       (clk),
-    .enable    (schedule_raise || clear_latency || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (schedule_clk)
+    .clk         (clk),
+    .enable      (schedule_raise || clear_latency || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
   );
 
   always_ff @(posedge schedule_clk or negedge rst_n) begin

@@ -4,7 +4,7 @@ module dump_port
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
   input  logic [SUMS*SUM_WIDTH-1:0]      sum_vector,
   input  logic                           dump_request,
   input  logic [2:0]                     channel,
@@ -54,10 +54,10 @@ module dump_port
   assign beat_enable = dump_valid ? dump_ready : (dump_request || report_request);
 
   clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (beat_enable),
-    .test_mode (test_mode),
-    .gated_clk (beat_clk)
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
   );
 
   // Beat registers

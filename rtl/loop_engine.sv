@@ -12,7 +12,7 @@ module loop_engine
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [3:0]   dump_valid,
   output logic [3:0]   dump_ready,
   input  logic [11:0]  dump_channel,
@@ -214,7 +214,7 @@ module loop_engine
   dump_arbiter u_dump_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
@@ -251,10 +251,10 @@ module loop_engine
   // simulation whose reset is low from time zero has no falling edge to reset
   // them otherwise.
   clock_gate u_front_gate (
-    .clk       (clk),
-    .enable    (first_beat || front_busy || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (front_clk)
+    .clk         (clk),
+    .enable      (first_beat || front_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk or negedge rst_n) begin
@@ -277,10 +277,10 @@ module loop_engine
 
   // dump capture and settings
   clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (first_beat),
-    .test_mode (test_mode),
-    .gated_clk (capture_clk)
+    .clk         (clk),
+    .enable      (first_beat),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
@@ -300,10 +300,10 @@ module loop_engine
 
   // Both halves stay under one gate, because one vector is not written on two clocks.
   clock_gate u_prompt_gate (
-    .clk       (clk),
-    .enable    (first_beat || second_beat),
-    .test_mode (test_mode),
-    .gated_clk (prompt_clk)
+    .clk         (clk),
+    .enable      (first_beat || second_beat),
+    .test_enable (scan_en),
+    .gated_clk   (prompt_clk)
   );
 
   always_ff @(posedge prompt_clk) begin
@@ -322,31 +322,31 @@ module loop_engine
   assign status_load = front_busy && step == 5'd7;
 
   clock_gate u_carrier_integrator_gate (
-    .clk       (clk),
-    .enable    (carrier_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (carrier_integrator_clk)
+    .clk         (clk),
+    .enable      (carrier_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_integrator_clk)
   );
 
   clock_gate u_subcarrier_integrator_gate (
-    .clk       (clk),
-    .enable    (subcarrier_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (subcarrier_integrator_clk)
+    .clk         (clk),
+    .enable      (subcarrier_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (subcarrier_integrator_clk)
   );
 
   clock_gate u_code_integrator_gate (
-    .clk       (clk),
-    .enable    (code_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (code_integrator_clk)
+    .clk         (clk),
+    .enable      (code_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_integrator_clk)
   );
 
   clock_gate u_status_gate (
-    .clk       (clk),
-    .enable    (status_load),
-    .test_mode (test_mode),
-    .gated_clk (status_clk)
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
   );
 
   always_ff @(posedge carrier_integrator_clk) begin
@@ -372,10 +372,10 @@ module loop_engine
 
   // The pair and both arctangents' iteration registers share one gate.
   clock_gate u_cordic_gate (
-    .clk       (clk),
-    .enable    (cordic_start || cordic_iterate),
-    .test_mode (test_mode),
-    .gated_clk (cordic_clk)
+    .clk         (clk),
+    .enable      (cordic_start || cordic_iterate),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_clk)
   );
 
   // A one-hot pair of its own keeps the step decode off the iteration path.
@@ -418,10 +418,10 @@ module loop_engine
   assign errors_load = front_busy && step == STEP_ERRORS;
 
   clock_gate u_errors_gate (
-    .clk       (clk),
-    .enable    (errors_load),
-    .test_mode (test_mode),
-    .gated_clk (errors_clk)
+    .clk         (clk),
+    .enable      (errors_load),
+    .test_enable (scan_en),
+    .gated_clk   (errors_clk)
   );
 
   always_ff @(posedge errors_clk) begin
@@ -433,7 +433,7 @@ module loop_engine
   code_discriminator u_code_discriminator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .start           (first_beat),
     .beat_valid      (take && beat != REPORT_BEAT),
     .beat            (beat),
@@ -509,24 +509,24 @@ module loop_engine
   assign subcarrier_rate_load = front_busy && step == STEP_COMMIT;
 
   clock_gate u_code_rate_gate (
-    .clk       (clk),
-    .enable    (code_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (code_rate_clk)
+    .clk         (clk),
+    .enable      (code_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_rate_clk)
   );
 
   clock_gate u_carrier_rate_gate (
-    .clk       (clk),
-    .enable    (carrier_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (carrier_rate_clk)
+    .clk         (clk),
+    .enable      (carrier_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_rate_clk)
   );
 
   clock_gate u_subcarrier_rate_gate (
-    .clk       (clk),
-    .enable    (subcarrier_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (subcarrier_rate_clk)
+    .clk         (clk),
+    .enable      (subcarrier_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (subcarrier_rate_clk)
   );
 
   always_ff @(posedge code_rate_clk) begin
@@ -577,10 +577,10 @@ module loop_engine
   assign adjustment_load = front_busy && step == 5'd13;
 
   clock_gate u_adjustment_gate (
-    .clk       (clk),
-    .enable    (adjustment_load),
-    .test_mode (test_mode),
-    .gated_clk (adjustment_clk)
+    .clk         (clk),
+    .enable      (adjustment_load),
+    .test_enable (scan_en),
+    .gated_clk   (adjustment_clk)
   );
 
   always_ff @(posedge adjustment_clk) begin
@@ -599,7 +599,7 @@ module loop_engine
   record_writer u_record_writer (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .start            (front_busy && advance && step == STEP_JOIN),
     .channel          (dump_global),
     .cycle_step       (cycle_step),
@@ -669,10 +669,10 @@ module loop_engine
   assign share_renew = buffer_start || share_age == 12'hfff;
 
   clock_gate u_share_gate (
-    .clk       (clk),
-    .enable    (share_renew || (|share_step) || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (share_clk)
+    .clk         (clk),
+    .enable      (share_renew || (|share_step) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (share_clk)
   );
 
   for (genvar t = 0; t < TILES; t++) begin : g_share
@@ -742,10 +742,10 @@ module loop_engine
   assign enable_load = setup_complete && setup_target == 2'd2;
 
   clock_gate u_enable_gate (
-    .clk       (clk),
-    .enable    (enable_load || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (enable_clk)
+    .clk         (clk),
+    .enable      (enable_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
   );
 
   always_ff @(posedge enable_clk or negedge rst_n) begin
@@ -810,7 +810,7 @@ module loop_engine
   loop_state u_loop_state (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .access     (state_access),
     .write      (state_write),
     .address    (state_address),
@@ -826,10 +826,10 @@ module loop_engine
   assign update_load = commit || (setup_start && setup_target != 2'd1) || update_taken;
 
   clock_gate u_update_gate (
-    .clk       (clk),
-    .enable    (update_load || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (update_clk)
+    .clk         (clk),
+    .enable      (update_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
   );
 
   always_ff @(posedge update_clk or negedge rst_n) begin
@@ -888,10 +888,10 @@ module loop_engine
   // loop latency
   // rates_done comes only while rates are sent, so the enable leaves it out.
   clock_gate u_latency_gate (
-    .clk       (clk),
-    .enable    (commit || sending_rates || clear_latency || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (latency_clk)
+    .clk         (clk),
+    .enable      (commit || sending_rates || clear_latency || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
   );
 
   always_ff @(posedge latency_clk or negedge rst_n) begin

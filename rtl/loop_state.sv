@@ -2,7 +2,7 @@
 module loop_state (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        access,
   input  logic        write,
   input  logic [7:0]  address,
@@ -31,10 +31,10 @@ module loop_state (
   end
 
   clock_gate u_access_gate (
-    .clk       (clk),
-    .enable    (access),
-    .test_mode (test_mode),
-    .gated_clk (access_clk)
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
   );
 
   always_ff @(posedge access_clk) begin

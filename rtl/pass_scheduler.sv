@@ -10,7 +10,7 @@ module pass_scheduler
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   buffer_complete,
   input  logic                   control_write,
   input  logic [2:0]             control_channel,
@@ -327,10 +327,10 @@ module pass_scheduler
   assign flag_enable = control_write || begin_schedule || pass_saved || buffer_complete || (report_request && port_idle) || !rst_n;
 
   clock_gate u_flag_gate (
-    .clk       (clk),
-    .enable    (flag_enable),
-    .test_mode (test_mode),
-    .gated_clk (flag_clk)
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
   );
 
   // Enables and start flags, sampled at the start of a schedule

@@ -15,7 +15,7 @@ module record_writer
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [4:0]   channel,
   input  logic [1:0]   cycle_step,
@@ -63,10 +63,10 @@ module record_writer
   // Every gate here is also open in reset, so that the registers take their
   // reset at a clock edge as they did on clk.
   clock_gate u_slot_gate (
-    .clk       (clk),
-    .enable    (start || busy || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (slot_clk)
+    .clk         (clk),
+    .enable      (start || busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
   );
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
@@ -157,10 +157,10 @@ module record_writer
   end
 
   clock_gate u_word_gate (
-    .clk       (clk),
-    .enable    (busy || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (word_clk)
+    .clk         (clk),
+    .enable      (busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
   );
 
   always_ff @(posedge word_clk or negedge rst_n) begin
@@ -201,10 +201,10 @@ module record_writer
   end
 
   clock_gate u_written_gate (
-    .clk       (clk),
-    .enable    (record_first || swapped || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (written_clk)
+    .clk         (clk),
+    .enable      (record_first || swapped || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
   );
 
   always_ff @(posedge written_clk or negedge rst_n) begin

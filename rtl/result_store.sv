@@ -8,7 +8,7 @@
 module result_store (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        axi_edge,
   input  logic        epoch_strobe,
   output logic        irq,
@@ -93,10 +93,10 @@ module result_store (
 
   // The gate is also open in reset, so that both registers take their reset at a clock edge.
   clock_gate u_swap_gate (
-    .clk       (clk),
-    .enable    (swap || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (swap_clk)
+    .clk         (clk),
+    .enable      (swap || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
   );
 
   always_ff @(posedge swap_clk or negedge rst_n) begin
@@ -199,10 +199,10 @@ module result_store (
   end
 
   clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (read_stage[2]),
-    .test_mode (test_mode),
-    .gated_clk (read_clk)
+    .clk         (clk),
+    .enable      (read_stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin

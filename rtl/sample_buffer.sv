@@ -4,7 +4,7 @@ module sample_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic [31:0]            sample_word,
   input  logic                   sample_write,
   input  logic                   buffer_start,
@@ -41,10 +41,10 @@ module sample_buffer
   logic write_clk;
 
   clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (sample_write || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (write_clk)
+    .clk         (clk),
+    .enable      (sample_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk or negedge rst_n) begin
@@ -160,10 +160,10 @@ module sample_buffer
     logic window_clk;
 
     clock_gate u_window_gate (
-      .clk       (clk),
-      .enable    (shift_stage[2]),
-      .test_mode (test_mode),
-      .gated_clk (window_clk)
+      .clk         (clk),
+      .enable      (shift_stage[2]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
     );
 
     always_ff @(posedge window_clk) begin

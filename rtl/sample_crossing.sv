@@ -11,7 +11,7 @@ module sample_crossing (
   input  logic [3:0]  sample_q,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        flush_rst_n,
   input  logic        clear_overflow,
   output logic        word_valid,
@@ -125,10 +125,10 @@ module sample_crossing (
 
   // The read word is qualified by the synchronized pointer at the gate's enable.
   clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (!empty),
-    .test_mode (test_mode),
-    .gated_clk (read_clk)
+    .clk         (clk),
+    .enable      (!empty),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin

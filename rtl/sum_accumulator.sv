@@ -3,7 +3,7 @@ module sum_accumulator
   import tracker_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
   input  logic [LANES*8-1:0]             products,
   input  logic [LANES-1:0]               corrections,
   input  logic                           clear,
@@ -122,10 +122,10 @@ module sum_accumulator
   assign high_enable = (|load_enable[SUM_WIDTH-1:11]) || clear || low[11];
 
   clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (high_enable),
-    .test_mode (test_mode),
-    .gated_clk (high_clk)
+    .clk         (clk),
+    .enable      (high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
   );
 
   always_ff @(posedge high_clk) begin

@@ -165,7 +165,7 @@ module tracker
   clock_divider u_clock_divider (
     .clk       (clk),
     .rst_n     (divider_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .axi_clk   (axi_clk),
     .axi_edge  (axi_edge)
   );
@@ -181,7 +181,7 @@ module tracker
     .sample_q       (sample_q),
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .flush_rst_n    (flush_rst_n),
     .clear_overflow (clear_sample_overflow),
     .word_valid     (word_valid),
@@ -218,7 +218,6 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (tile_scan_out[0])
@@ -241,7 +240,6 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[0]),
     .scan_out       (tile_scan_out[1])
@@ -264,7 +262,6 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[1]),
     .scan_out       (tile_scan_out[2])
@@ -287,7 +284,6 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[2]),
     .scan_out       (tile_scan_out[3])
@@ -300,7 +296,7 @@ module tracker
   loop_engine u_loop_engine (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
-    .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
@@ -348,7 +344,7 @@ module tracker
   result_store u_result_store (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .axi_edge             (axi_edge),
     .epoch_strobe         (epoch_strobe),
     .irq                  (irq),
