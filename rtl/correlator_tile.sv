@@ -18,6 +18,8 @@ module correlator_tile
   input  logic [4:0]             update_address,
   input  logic [7:0]             update_mask,
   input  logic [63:0]            update_data,
+  input  logic                   update_setup,
+  output logic                   setup_ready,
   input  logic                   scan_en,
   input  logic [3:0]             scan_in,
   output logic [3:0]             scan_out
@@ -36,7 +38,6 @@ module correlator_tile
   logic carrier_advance;
   logic carrier_short;
   logic [LANES-1:0] lane_enable;
-  logic swap_grant;
   logic swap_read;
   logic swap_write;
   logic [2:0] swap_channel;
@@ -89,7 +90,6 @@ module correlator_tile
     .control_write   (control_write),
     .control_channel (control_channel),
     .control_enable  (control_enable),
-    .swap_grant      (swap_grant),
     .epoch_found     (epoch_found),
     .epoch_lane      (epoch_lane),
     .port_idle       (port_idle),
@@ -118,13 +118,15 @@ module correlator_tile
   context_store u_context_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_ready    (update_ready),
     .update_channel  (update_channel),
     .update_address  (update_address),
     .update_mask     (update_mask),
     .update_data     (update_data),
-    .swap_grant      (swap_grant),
+    .update_setup    (update_setup),
+    .setup_ready     (setup_ready),
     .swap_read       (swap_read),
     .swap_write      (swap_write),
     .swap_channel    (swap_channel),

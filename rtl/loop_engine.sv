@@ -6,7 +6,8 @@
 // from the loop state while the arctangents run. The new rates go to the tile
 // as update beats while the record goes to the result store and the next dump
 // comes in. Setup commands wait until no dump is in the steps or on the update
-// port, and until their tile has a share of setup beats left in the buffer.
+// port, until their tile's setup hold is empty, and until the tile has a share
+// of setup beats left in the buffer.
 module loop_engine
   import tracker_pkg::*;
 (
@@ -24,6 +25,8 @@ module loop_engine
   output logic [4:0]   update_address,
   output logic [7:0]   update_mask,
   output logic [63:0]  update_data,
+  output logic         update_setup,
+  input  logic [3:0]   setup_ready,
   output logic         record_write,
   output logic [8:0]   record_address,
   output logic [31:0]  record_data,
@@ -637,7 +640,7 @@ module loop_engine
   // A waiting dump goes ahead of a command, so commands add nothing to a
   // tile's schedule.
   assign setup_start = setup_pending && !setup_running && !serving && !front_busy && !update_busy && !(|dump_valid)
-                       && setup_share_ok;
+                       && setup_share_ok && setup_ready[setup_tile];
   assign setup_enabling = setup_target == 2'd2 && setup_data[0];
   assign setup_state_write = setup_start && (setup_target == 2'd1 || setup_enabling);
   assign setup_cleared = update_taken && !sending_rates && setup_enabling && update_address == WORD_ADJUST;
@@ -658,13 +661,14 @@ module loop_engine
   assign setup_local = 3'(setup_channel - 5'(setup_tile * CHANNELS_PER_TILE));
 
   // Setup pacing
-  // A running tile takes at most SETUP_SHARE setup beats per buffer, so that
-  // the beats cannot hold its swaps past the shortest buffer period. The
-  // shares renew at each buffer start, or 4,096 cycles after the last renewal
-  // when the sample stream has stopped. A tile runs while one of its channels
-  // is enabled or was enabled at the last renewal, since the schedule of that
-  // buffer may still run. Beats are counted when the tile takes them, also
-  // into a tile that is not running, and the count saturates.
+  // A running tile takes at most SETUP_SHARE setup beats per buffer. Beats no
+  // longer hold a swap, and the share is kept so that drivers see the command
+  // timing of earlier releases. The shares renew at each buffer start, or
+  // 4,096 cycles after the last renewal when the sample stream has stopped. A
+  // tile runs while one of its channels is enabled or was enabled at the last
+  // renewal, since the schedule of that buffer may still run. Beats are
+  // counted when the tile takes them, also into a tile that is not running,
+  // and the count saturates.
   assign setup_beats = (setup_target == 2'd1) ? 2'd0 : setup_enabling ? 2'd2 : 2'd1;
   assign share_renew = buffer_start || share_age == 12'hfff;
 
@@ -839,6 +843,7 @@ module loop_engine
       update_address <= '0;
       update_mask <= '0;
       update_data <= '0;
+      update_setup <= 1'b0;
       sending_rates <= 1'b0;
       adjust_pending <= 1'b0;
       sent_adjust_bit <= 1'b0;
@@ -848,12 +853,14 @@ module loop_engine
       update_address <= WORD_RATES;
       update_mask <= 8'hff;
       update_data <= {filter_sum, carrier_rate};
+      update_setup <= 1'b0;
       sending_rates <= 1'b1;
       adjust_pending <= cycle_step != 2'b00;
       sent_adjust_bit <= new_adjust_bit;
     end else if (setup_start && setup_target != 2'd1) begin
       update_valid <= 4'b0001 << setup_tile;
       update_channel <= setup_local;
+      update_setup <= 1'b1;
       if (setup_enabling) begin
         update_address <= WORD_ADJUST;
         update_mask <= 8'h1f;

@@ -15,7 +15,6 @@ module pass_scheduler
   input  logic                   control_write,
   input  logic [2:0]             control_channel,
   input  logic                   control_enable,
-  input  logic                   swap_grant,
   input  logic                   epoch_found,
   input  logic [1:0]             epoch_lane,
   input  logic                   port_idle,
@@ -199,15 +198,13 @@ module pass_scheduler
       end
 
       LOAD: begin
-        if (swap_grant) begin
-          swap_read = 1'b1;
-          swap_word = starting ? start_address(item) : load_order(item);
-          tag_next = load_order(item);
-          item_next = item + 5'd1;
-          if (item == last_item) begin
-            counter_next = 3'd0;
-            state_next = starting ? SETTLE : REPLAY;
-          end
+        swap_read = 1'b1;
+        swap_word = starting ? start_address(item) : load_order(item);
+        tag_next = load_order(item);
+        item_next = item + 5'd1;
+        if (item == last_item) begin
+          counter_next = 3'd0;
+          state_next = starting ? SETTLE : REPLAY;
         end
       end
 
@@ -269,17 +266,15 @@ module pass_scheduler
       end
 
       SAVE: begin
-        if (swap_grant) begin
-          swap_write = 1'b1;
-          swap_word = save_order(item);
-          item_next = item + 5'd1;
-          if (item == 5'(SAVE_ITEMS - 1)) begin
-            pass_saved = 1'b1;
-            channel_next = following;
-            item_next = 5'd0;
-            step_index_next = 11'd0;
-            state_next = (start_pending || following == NO_CHANNEL) ? REPORT : LOAD;
-          end
+        swap_write = 1'b1;
+        swap_word = save_order(item);
+        item_next = item + 5'd1;
+        if (item == 5'(SAVE_ITEMS - 1)) begin
+          pass_saved = 1'b1;
+          channel_next = following;
+          item_next = 5'd0;
+          step_index_next = 11'd0;
+          state_next = (start_pending || following == NO_CHANNEL) ? REPORT : LOAD;
         end
       end
 

@@ -69,6 +69,8 @@ module tracker
   logic [4:0]   update_address;
   logic [7:0]   update_mask;
   logic [63:0]  update_data;
+  logic         update_setup;
+  logic [3:0]   setup_ready;
   logic [3:0]   tile_scan_out [4];
 
   logic         record_write;
@@ -218,6 +220,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (tile_scan_out[0])
@@ -240,6 +244,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[1]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[0]),
     .scan_out       (tile_scan_out[1])
@@ -262,6 +268,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[2]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[1]),
     .scan_out       (tile_scan_out[2])
@@ -284,6 +292,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[3]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[2]),
     .scan_out       (tile_scan_out[3])
@@ -308,6 +318,8 @@ module tracker
     .update_address         (update_address),
     .update_mask            (update_mask),
     .update_data            (update_data),
+    .update_setup           (update_setup),
+    .setup_ready            (setup_ready),
     .record_write           (record_write),
     .record_address         (record_address),
     .record_data            (record_data),
