@@ -26,12 +26,12 @@ export DONT_USE_CELLS       = sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg1
                               sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_sighold
 
 # Floorplan
-# The core holds 243 rows of 3.78 um, with its edges on the site width (0.48 um)
+# The core holds 250 rows of 3.78 um, with its edges on the site width (0.48 um)
 # and on whole rows from the die origin. scripts/tile_outline.py gave the row
-# count for 52% utilization from the routed tile of release 1.2's RTL in the
-# outline of release 1.1 (50.85% there, 51.90% in 243 rows).
-export DIE_AREA            = 0 0 1248 941.10
-export CORE_AREA           = 9.6 11.34 1238.4 929.88
+# count for 52% utilization from the routed tile of release 1.3's RTL in the
+# outline of release 1.2 (53.54% there in 243 rows, 52.04% in 250).
+export DIE_AREA            = 0 0 1248 967.56
+export CORE_AREA           = 9.6 11.34 1238.4 956.34
 export MAKE_TRACKS         = $(FLOW_DIR)/scripts/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/correlator_tile/pins.tcl
