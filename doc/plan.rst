@@ -792,18 +792,24 @@ up on Metal4 to the loop state SRAM's south edge and the Metal5 along that
 edge was full of the SRAM's data wires. It also narrowed a south cluster net
 to the default width for 0.22 um, where the wire turned beside a grid via pad
 on Metal5. After detailed routing the flow therefore reads the wires of every
-trunk net, and each piece that is neither on Metal4 or Metal5 at double width nor
-pin access is blocked on its layer while its net is routed again. Pin access
-is a piece of at most 15 um within 15 um of a pin of the net. A net routed again
+trunk net, and each piece that is neither on Metal4 or Metal5 at double width
+and double spacing nor pin access is blocked on its layer while its net is
+routed again. Double spacing is twice the layer's minimum spacing of the
+technology LEF (0.42 um on both layers), measured from each trunk wire to the
+nearest shape of another net, grid straps, vias and obstructions included.
+Pin access is a piece on a layer between the pin's own and the trunk layer,
+every point of which lies within 3.7 um of a pin of the net. The longest
+access in release 1.2.1's layouts was 3.195 um (a Metal3 piece at a clock
+buffer's output at the top, 2.61 um in the tile), and the allowance adds one
+Metal4 pitch for a landing a track further on. A net routed again
 beside a narrow blockage can leave the rule a few tracks further on, so up to
 five rounds are run, each with the earlier rounds' blockages still in place and
 a wider clearance round its own pieces (0.1, 1, 2, 4 and 8 um). The blockages
 are removed after the last round. In the first layout of release 1.2.1 a north
 cluster net needed four rounds. Pieces still off the rule after the fifth
-round are reported by the flow and fail the clock-route report. The
-pin-access allowance is the clock-route report's, so a short piece near a pin
-passes both on any layer. Double spacing is given to the router by the trunk
-rule and is not measured by the report.
+round are reported by the flow and fail the clock-route report, whose rules
+the repair reads, so both judge a piece alike. The report measures trunk
+wires only, and not the via pads on the trunk layers.
 
 Partitions and floorplan
 ------------------------
