@@ -500,16 +500,42 @@ run_check check_floorplan {
     fail scan:enable "no scan_en port or net"
   } else {
     set enabled {}
+    set gates_enabled {}
     foreach sink [sinks_through_buffers [$enable_port getNet]] {
-      if { [lindex $sink 0] eq "pin" && [lindex $sink 3] eq "SCE" } {
-        dict set enabled [[lindex $sink 2] getName] 1
+      if { [lindex $sink 0] ne "pin" || [lindex $sink 3] ne "SCE" } {
+        continue
+      }
+      set sink_inst [lindex $sink 2]
+      if { [string match sg13g2_sdfrbp* [[$sink_inst getMaster] getName]] } {
+        dict set enabled [$sink_inst getName] 1
+      } else {
+        dict set gates_enabled [$sink_inst getName] 1
       }
     }
     set missing [expr { [llength $flops] - [dict size $enabled] }]
     if { $missing != 0 } {
       fail scan:enable "$missing scan flops have SCE off scan_en"
     } else {
-      pass scan:enable "every SCE on scan_en"
+      pass scan:enable "every scan flop's SCE on scan_en"
+    }
+
+    # Clock gates open on scan_en, so that capture runs them on their enables
+    set gates {}
+    foreach inst $cells {
+      if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+        lappend gates [$inst getName]
+      }
+    }
+    set loose {}
+    foreach gate $gates {
+      if { ![dict exists $gates_enabled $gate] } {
+        lappend loose $gate
+      }
+    }
+    if { [llength $loose] > 0 } {
+      fail scan:gates "[llength $loose] of [llength $gates] clock gates have SCE off scan_en: [lrange $loose 0 4]"
+    } else {
+      pass scan:gates "every clock gate's SCE on scan_en ([llength $gates] gates)"
     }
   }
 

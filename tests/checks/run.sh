@@ -101,6 +101,11 @@ for damage in tile_channel:tiles sample_pin:pins; do
     TILE_LEF="$mini/correlator_tile.lef" "$pnr" -exit -no_init "$project/scripts/check_floorplan.tcl"
 done
 
+# The stand-in top's divider gate takes its test enable from test_mode, as
+# every gate did up to release 1.2.1, so the check must find it off scan_en.
+expect floorplan_top_gate_enable "FAIL scan:gates" env CHECK_LEVEL=tracker CHECK_DEF="$mini/top_placed.def" \
+  TILE_LEF="$mini/correlator_tile.lef" "$pnr" -exit -no_init "$project/scripts/check_floorplan.tcl"
+
 # Clock route report, with the trunk rule taken off the root net
 clock_route() {
   CHECK_LEVEL=correlator_tile CHECK_DEF="$1" "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
