@@ -197,19 +197,38 @@ clean:
 # Pacing checks
 # The testbench with the beat and schedule monitors bound into the RTL, in the
 # pacing run and the runs aimed at the edges of the pacing, none of which the
-# sign-off command runs. PACING_RTL=share7 runs them on a scratch copy of the
-# RTL with a share of 7 beats, and PACING_RTL=release-1.0 on one with the top's
-# own units and the loop engine of release 1.0 beside this tree's tile. Both
-# must fail.
+# sign-off command runs, and the directed cases of the pacing bench, which
+# times the pacing and the schedules at the tiles' ports. PACING_RTL=share7
+# runs them on a scratch copy of the RTL with a share of 7 beats,
+# PACING_RTL=release-1.0 on one with the top's own units and the loop engine
+# of release 1.0 beside this tree's tile, and PACING_RTL=release-1.2.1 on the
+# whole RTL of release 1.2.1, whose beats hold swaps. All three must fail.
 PACING_RTL   ?=
 RELEASE_1_0_COMMIT := 4af0fb8
+RELEASE_1_2_1_COMMIT := 4e8036e
 PACING_BUILD := $(BUILD)/pacing-checks$(if $(PACING_RTL),-$(PACING_RTL))
-PACING_RUNS  := pacing late_beats strobe_edge worst_schedule
+PACING_BENCH_RUNS := pacing late_beats strobe_edge worst_schedule
+PACING_CASES := disabled_tile share_saturation renewal_check start_on_renewal timed_renewal reset_count flush_schedule
+PACING_RUNS  := $(PACING_BENCH_RUNS) $(PACING_CASES)
 PACING_LIMIT ?= 300
 pacing_args_pacing         := +test=pacing +beat_monitor
 pacing_args_late_beats     := +test=late_beats
 pacing_args_strobe_edge    := +test=strobe_edge
 pacing_args_worst_schedule := +test=worst_schedule +sample_ps=16288
+$(foreach case,$(PACING_CASES),$(eval pacing_args_$(case) := +case=$(case)))
+pacing_args_start_on_renewal += +sample_locked
+$(foreach run,$(PACING_BENCH_RUNS),$(eval pacing_top_$(run) := tracker_tb))
+$(foreach case,$(PACING_CASES),$(eval pacing_top_$(case) := pacing_cases_tb))
+
+# Release 1.2.1's RTL is listed from its own design description
+ifeq ($(PACING_RTL),release-1.2.1)
+PACING_RTL_FILES = $(shell git show $(RELEASE_1_2_1_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+PACING_DEFINES := -DPACING_RELEASE_1_2_1
+else
+PACING_RTL_FILES = $(TOP_RTL)
+PACING_DEFINES :=
+endif
+
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -217,24 +236,32 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 
 # $(call pacing_run,RUN), its log, exit status and start and end times
 pacing_run = echo "run $(1): $(pacing_args_$(1))"; start=$$(date +%s.%N); \
-  timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/files.f,tracker_tb,$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log); \
+  timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/$(pacing_top_$(1)).f,$(pacing_top_$(1)),$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log); \
   echo $$? > $(PACING_BUILD)/$(1).status; echo "$$start $$(date +%s.%N)" > $(PACING_BUILD)/$(1).time;
 
 .PHONY: pacing-checks
 pacing-checks:
 	rm -rf $(PACING_BUILD)
 	mkdir -p $(PACING_BUILD)/rtl
+ifeq ($(PACING_RTL),release-1.2.1)
+	git archive $(RELEASE_1_2_1_COMMIT) rtl | tar -x -C $(PACING_BUILD)
+else
 	cp rtl/*.sv $(PACING_BUILD)/rtl/
+endif
 ifeq ($(PACING_RTL),share7)
 	sed -i "s/SETUP_SHARE = 4'd6;/SETUP_SHARE = 4'd7;/" $(PACING_BUILD)/rtl/loop_engine.sv
 	grep -q "SETUP_SHARE = 4'd7;" $(PACING_BUILD)/rtl/loop_engine.sv
 else ifeq ($(PACING_RTL),release-1.0)
 	$(foreach file,$(filter-out $(TILE_RTL),$(TOP_RTL)),git show $(RELEASE_1_0_COMMIT):$(file) > $(PACING_BUILD)/$(file) &&) true
-else ifneq ($(PACING_RTL),)
-	@echo "PACING_RTL must be empty, share7 or release-1.0"; exit 2
+else ifneq ($(filter-out release-1.2.1,$(PACING_RTL)),)
+	@echo "PACING_RTL must be empty, share7, release-1.0 or release-1.2.1"; exit 2
 endif
-	printf '%s\n' -DFUNCTIONAL $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(TOP_RTL)) $(sort $(KIT_MODELS)) \
-	  tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv tb/pacing_bind.sv > $(PACING_BUILD)/files.f
+	printf '%s\n' -DFUNCTIONAL $(PACING_DEFINES) $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(PACING_RTL_FILES)) \
+	  $(sort $(KIT_MODELS)) > $(PACING_BUILD)/rtl.f
+	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv \
+	  tb/pacing_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
+	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv \
+	  tb/pacing_cases_bind.sv; } > $(PACING_BUILD)/pacing_cases_tb.f
 	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
 	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
 

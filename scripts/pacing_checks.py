@@ -5,11 +5,13 @@ import os
 import re
 import sys
 
-# lines that every run must print, and those of each run
+# lines that every run of the testbench with the monitors must print, and those of each run
 COMMON = [
     (r"^beat monitor: share 6, \d+ renewals, .* 0 past the share,", "beat monitor summary with no beat past the share"),
-] + [(r"^schedule monitor: tile %d longest schedule \d+ cycles .*, [1-9]\d* reports, 0 overruns$" % tile,
-      "schedule monitor summary of tile %d with no overrun" % tile) for tile in range(4)]
+] + [(r"^schedule monitor: tile %d longest schedule \d+ cycles .*, [1-9]\d* reports, 0 overruns, 0 over the bound of 3986$"
+      % tile, "schedule monitor summary of tile %d with no overrun and none over the bound" % tile) for tile in range(4)]
+CASES = ["disabled_tile", "share_saturation", "renewal_check", "start_on_renewal", "timed_renewal", "reset_count",
+         "flush_schedule"]
 OWN = {
     "pacing": [(r"^setup_beats_most \d+$", "setup_beats_most"),
                (r"^ENABLEs across a buffer start [1-9]", "an ENABLE across a buffer start")],
@@ -17,8 +19,10 @@ OWN = {
                    (r"^late_beats dump under a command taken after 1 cycle$", "the dump under a command")],
     "strobe_edge": [(r"^strobe_edge aim hit at offset 0$", "the strobe at the early swap's edge"),
                     (r"^strobe_edge aim hit at offset 1$", "the strobe at the edge after it")],
-    "worst_schedule": [(r"^worst_schedule tile 0 schedule \d+ of 4003 cycles", "the worst schedule of tile 0")],
+    "worst_schedule": [(r"^worst_schedule tile 0 schedule \d+ of 4003 cycles", "the worst schedule of tile 0"),
+                       (r"^worst_schedule terms of tile 0: ", "the terms of tile 0's worst schedule")],
 }
+OWN.update({case: [(r"^%s checked: " % case, "the outcome of the case")] for case in CASES})
 
 
 def check(folder, run):
@@ -43,7 +47,7 @@ def check(folder, run):
         problems.append("%d BENCH FAIL lines, first: %s" % (len(failures), failures[0]))
     if not bench or bench[-1] != "BENCH PASS":
         problems.append("no BENCH PASS at the end")
-    for pattern, name in COMMON + OWN.get(run, []):
+    for pattern, name in ([] if run in CASES else COMMON) + OWN.get(run, []):
         if not any(re.search(pattern, line) for line in lines):
             problems.append("missing: " + name)
     return problems, seconds
@@ -68,7 +72,8 @@ def main():
         log_path = os.path.join(folder, run + ".log")
         if os.path.exists(log_path):
             for line in open(log_path, errors="replace"):
-                if re.match(r"^(schedule monitor|beat monitor|worst_schedule|late_beats|strobe_edge)", line):
+                if re.match(r"^(schedule monitor|beat monitor|worst_schedule|late_beats|strobe_edge|%s)" % "|".join(CASES),
+                            line):
                     print("    " + line.rstrip())
     if failed:
         print("PACING CHECKS FAIL: %s of %d runs failed (%s), %.0f s" % (len(failed), len(sys.argv) - 2,
