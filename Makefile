@@ -259,9 +259,9 @@ endif
 	printf '%s\n' -DFUNCTIONAL $(PACING_DEFINES) $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(PACING_RTL_FILES)) \
 	  $(sort $(KIT_MODELS)) > $(PACING_BUILD)/rtl.f
 	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv \
-	  tb/pacing_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
-	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv \
-	  tb/pacing_cases_bind.sv; } > $(PACING_BUILD)/pacing_cases_tb.f
+	  tb/pacing_bind.sv tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
+	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv tb/pacing_cases_bind.sv \
+	  tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/pacing_cases_tb.f
 	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
 	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
 

@@ -10,6 +10,9 @@ COMMON = [
     (r"^beat monitor: share 6, \d+ renewals, .* 0 past the share,", "beat monitor summary with no beat past the share"),
 ] + [(r"^schedule monitor: tile %d longest schedule \d+ cycles .*, [1-9]\d* reports, 0 overruns, 0 over the bound of 3986$"
       % tile, "schedule monitor summary of tile %d with no overrun and none over the bound" % tile) for tile in range(4)]
+# every run, and the context port monitor of each tile
+PORTS = [(r"^context port monitor: \S*u_tile%d\S*, \d+ beats .*, 0 faults$" % tile,
+          "context port monitor summary of tile %d with no fault" % tile) for tile in range(4)]
 CASES = ["disabled_tile", "share_saturation", "renewal_check", "start_on_renewal", "timed_renewal", "reset_count",
          "flush_schedule"]
 OWN = {
@@ -47,7 +50,7 @@ def check(folder, run):
         problems.append("%d BENCH FAIL lines, first: %s" % (len(failures), failures[0]))
     if not bench or bench[-1] != "BENCH PASS":
         problems.append("no BENCH PASS at the end")
-    for pattern, name in ([] if run in CASES else COMMON) + OWN.get(run, []):
+    for pattern, name in ([] if run in CASES else COMMON) + PORTS + OWN.get(run, []):
         if not any(re.search(pattern, line) for line in lines):
             problems.append("missing: " + name)
     return problems, seconds
@@ -72,7 +75,7 @@ def main():
         log_path = os.path.join(folder, run + ".log")
         if os.path.exists(log_path):
             for line in open(log_path, errors="replace"):
-                if re.match(r"^(schedule monitor|beat monitor|worst_schedule|late_beats|strobe_edge|%s)" % "|".join(CASES),
+                if re.match(r"^(schedule monitor|beat monitor|context port monitor|worst_schedule|late_beats|strobe_edge|%s)" % "|".join(CASES),
                             line):
                     print("    " + line.rstrip())
     if failed:
