@@ -220,6 +220,13 @@ pacing_args_start_on_renewal += +sample_locked
 $(foreach run,$(PACING_BENCH_RUNS),$(eval pacing_top_$(run) := tracker_tb))
 $(foreach case,$(PACING_CASES),$(eval pacing_top_$(case) := pacing_cases_tb))
 
+# The worst schedule's aims follow the tiles' timing. Release 1.3's cases are
+# written into the build folder, where that run starts, and release 1.2.1's
+# are those in tests/cases.
+ifneq ($(PACING_RTL),release-1.2.1)
+pacing_folder_worst_schedule := $(PACING_BUILD)/worst_schedule
+endif
+
 # Release 1.2.1's RTL is listed from its own design description
 ifeq ($(PACING_RTL),release-1.2.1)
 PACING_RTL_FILES = $(shell git show $(RELEASE_1_2_1_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
@@ -236,7 +243,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 
 # $(call pacing_run,RUN), its log, exit status and start and end times
 pacing_run = echo "run $(1): $(pacing_args_$(1))"; start=$$(date +%s.%N); \
-  timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/$(pacing_top_$(1)).f,$(pacing_top_$(1)),$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log); \
+  (cd $(or $(pacing_folder_$(1)),$(CURDIR)) && timeout $(PACING_LIMIT) $(call bench_sim,$(PACING_BUILD)/$(pacing_top_$(1)).f,$(pacing_top_$(1)),$(pacing_args_$(1)) +period_ns=8.333,$(PACING_BUILD)/$(1).log)); \
   echo $$? > $(PACING_BUILD)/$(1).status; echo "$$start $$(date +%s.%N)" > $(PACING_BUILD)/$(1).time;
 
 .PHONY: pacing-checks
@@ -258,10 +265,13 @@ else ifneq ($(filter-out release-1.2.1,$(PACING_RTL)),)
 endif
 	printf '%s\n' -DFUNCTIONAL $(PACING_DEFINES) $(patsubst rtl/%,$(PACING_BUILD)/rtl/%,$(PACING_RTL_FILES)) \
 	  $(sort $(KIT_MODELS)) > $(PACING_BUILD)/rtl.f
-	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/tracker_tb.sv tb/setup_beat_monitor.sv tb/schedule_monitor.sv \
-	  tb/pacing_bind.sv tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
-	{ cat $(PACING_BUILD)/rtl.f; printf '%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv tb/pacing_cases_bind.sv \
+	{ cat $(PACING_BUILD)/rtl.f; printf '$(CURDIR)/%s\n' tb/tracker_tb.sv tb/setup_beat_monitor.sv \
+	  tb/schedule_monitor.sv tb/pacing_bind.sv tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
+	{ cat $(PACING_BUILD)/rtl.f; printf '$(CURDIR)/%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv tb/pacing_cases_bind.sv \
 	  tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/pacing_cases_tb.f
+ifneq ($(PACING_RTL),release-1.2.1)
+	python3 tb/worst_schedule_cases.py $(PACING_BUILD)/worst_schedule > $(PACING_BUILD)/worst_schedule_cases.log
+endif
 	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
 	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
 

@@ -137,6 +137,8 @@ module context_port_monitor #(
       if (update_valid === 1'b1 && update_ready === 1'b1) begin
         beat_t beat;
         beats++;
+        if (SETUP_HOLD && update_setup !== 1'b0 && update_setup !== 1'b1)
+          fault($sformatf("update_setup unknown at a beat to word %0d", update_address));
         if (SETUP_HOLD && update_setup === 1'b1) begin
           setup_beats++;
           // the first beat of a command, which is every setup beat but an ENABLE's control write
