@@ -360,11 +360,11 @@ define resolve_constraints
 	  $(call pnr_run,flow/scripts/handoff.tcl,$(BUILD)/$(1)/constraints_$(2).log)
 endef
 
-$(HANDOFF)/$(TILE)_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) constraints/grade.tcl \
+$(HANDOFF)/$(TILE)_%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_SDC) constraints/grade.tcl constraints/shift_enables.tcl \
                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TILE)_$(corner).spef)
 	$(call resolve_constraints,$(TILE),$*,$(TILE_SDC),tile_libs)
 
-$(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade.tcl \
+$(HANDOFF)/$(TOP)_%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/grade.tcl constraints/shift_enables.tcl \
                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(TILE_BUILD)/$(TILE)_$(corner).lib)
 	$(call resolve_constraints,$(TOP),$*,$(TOP_SDC),top_libs)
 
@@ -491,17 +491,16 @@ power-breakdown:
 	  --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
 	  --tile-report $(SIGNOFF_OUT)/$(TILE)/report.json --output $(POWER_BREAKDOWN)/$(TOP).txt
 
-# Release 1.1.1 against release 1.1
-# Builds both levels of release 1.1.1 and of release 1.1 from their commits'
-# own sources and make files, each in a detached work tree of this repository
-# under build/, and compares the layouts and views: DEF, netlists, LEF and
-# timing views byte for byte, GDS shape by shape. Release 1.1.1 changed no
-# layout, so the two must be equal. The flow repeats exactly only at a fixed
-# thread count, so both builds run at the same NUM_CORES.
-REFERENCE_COMMIT ?= c2f9080
-REFERENCE_BUILD  ?= $(BUILD)/release-1.1
-CANDIDATE_COMMIT ?= 4cfd427
-CANDIDATE_BUILD  ?= $(BUILD)/release-1.1.1
+# Release 1.2.1 against its release build
+# Builds both levels of release 1.2.1 from its commit's own sources and make
+# files, in a detached work tree of this repository under build/, and compares
+# the layouts and views with those of release 1.2.1's release run, whose build
+# folder RELEASE_BUILD names: DEF, netlists, LEF and timing views byte for byte,
+# GDS shape by shape. The flow repeats exactly only at a fixed thread count, so
+# the build runs at the release run's NUM_CORES of 8.
+RELEASE_COMMIT ?= 4e8036e
+RELEASE_BUILD  ?=
+REBUILD        ?= $(BUILD)/release-1.2.1
 
 # $(call release_build,COMMIT,FOLDER)
 define release_build
@@ -518,9 +517,9 @@ endef
 
 .PHONY: compare-release
 compare-release:
-	$(call release_build,$(REFERENCE_COMMIT),$(REFERENCE_BUILD))
-	$(call release_build,$(CANDIDATE_COMMIT),$(CANDIDATE_BUILD))
-	python3 scripts/compare_layouts.py $(REFERENCE_BUILD) $(CANDIDATE_BUILD)
+	@test -n "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name release 1.2.1's release build folder"; exit 2; }
+	$(call release_build,$(RELEASE_COMMIT),$(REBUILD))
+	python3 scripts/compare_layouts.py $(RELEASE_BUILD) $(REBUILD)
 
 # Clock gate duty
 # The workload run of the testbench with scripts/benches/gate_duty.sv bound into
@@ -537,16 +536,3 @@ gate-duty:
 	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
 	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
 
-# Equivalence to release 1.1.1
-# Proves each level's synthesized netlist equal at its ports to release 1.1.1's
-# RTL from a reset of every domain, with each clock gate read as the enable of
-# its flops and test_mode low. The top's tiles are boxes.
-RELEASE_REFERENCE ?= 4cfd427
-.PHONY: release-equivalence tile-release-equivalence top-release-equivalence
-release-equivalence: tile-release-equivalence top-release-equivalence
-
-tile-release-equivalence: $(TILE_BUILD)/synth.v
-	$(call release_equivalence,$(TILE),designs/$(TILE).json,$(TILE_LIBERTY),clk,,rst_n)
-
-top-release-equivalence: $(TOP_BUILD)/synth.v
-	$(call release_equivalence,$(TOP),design.json,$(TOP_LIBERTY),clk sample_clk,$(TILE),rst_n axi_aresetn sample_rst_n)

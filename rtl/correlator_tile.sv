@@ -18,7 +18,8 @@ module correlator_tile
   input  logic [4:0]             update_address,
   input  logic [7:0]             update_mask,
   input  logic [63:0]            update_data,
-  input  logic                   test_mode,
+  input  logic                   update_setup,
+  output logic                   setup_ready,
   input  logic                   scan_en,
   input  logic [3:0]             scan_in,
   output logic [3:0]             scan_out
@@ -37,7 +38,6 @@ module correlator_tile
   logic carrier_advance;
   logic carrier_short;
   logic [LANES-1:0] lane_enable;
-  logic swap_grant;
   logic swap_read;
   logic swap_write;
   logic [2:0] swap_channel;
@@ -71,7 +71,7 @@ module correlator_tile
   sample_buffer u_sample_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .sample_word     (sample_word),
     .sample_write    (sample_write),
     .buffer_start    (buffer_start),
@@ -85,12 +85,11 @@ module correlator_tile
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),
     .control_enable  (control_enable),
-    .swap_grant      (swap_grant),
     .epoch_found     (epoch_found),
     .epoch_lane      (epoch_lane),
     .port_idle       (port_idle),
@@ -119,13 +118,15 @@ module correlator_tile
   context_store u_context_store (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_ready    (update_ready),
     .update_channel  (update_channel),
     .update_address  (update_address),
     .update_mask     (update_mask),
     .update_data     (update_data),
-    .swap_grant      (swap_grant),
+    .update_setup    (update_setup),
+    .setup_ready     (setup_ready),
     .swap_read       (swap_read),
     .swap_write      (swap_write),
     .swap_channel    (swap_channel),
@@ -144,7 +145,7 @@ module correlator_tile
 
   carrier_nco u_carrier_nco (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .advance    (carrier_advance),
     .short_step (carrier_short),
     .load_valid (load_valid),
@@ -157,7 +158,7 @@ module correlator_tile
   code_generator u_code_generator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .advance         (advance),
     .short_step      (short_step),
     .starting        (starting),
@@ -187,7 +188,7 @@ module correlator_tile
 
   accumulator_bank u_accumulator_bank (
     .clk              (clk),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),
@@ -200,7 +201,7 @@ module correlator_tile
   dump_port u_dump_port (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .sum_vector     (sum_vector),
     .dump_request   (dump_request),
     .channel        (swap_channel),

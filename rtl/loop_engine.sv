@@ -6,13 +6,14 @@
 // from the loop state while the arctangents run. The new rates go to the tile
 // as update beats while the record goes to the result store and the next dump
 // comes in. Setup commands wait until no dump is in the steps or on the update
-// port, and until their tile has a share of setup beats left in the buffer.
+// port, until their tile's setup hold is empty, and until the tile has a share
+// of setup beats left in the buffer.
 module loop_engine
   import tracker_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [3:0]   dump_valid,
   output logic [3:0]   dump_ready,
   input  logic [11:0]  dump_channel,
@@ -24,6 +25,8 @@ module loop_engine
   output logic [4:0]   update_address,
   output logic [7:0]   update_mask,
   output logic [63:0]  update_data,
+  output logic         update_setup,
+  input  logic [3:0]   setup_ready,
   output logic         record_write,
   output logic [8:0]   record_address,
   output logic [31:0]  record_data,
@@ -214,7 +217,7 @@ module loop_engine
   dump_arbiter u_dump_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
@@ -251,10 +254,10 @@ module loop_engine
   // simulation whose reset is low from time zero has no falling edge to reset
   // them otherwise.
   clock_gate u_front_gate (
-    .clk       (clk),
-    .enable    (first_beat || front_busy || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (front_clk)
+    .clk         (clk),
+    .enable      (first_beat || front_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk or negedge rst_n) begin
@@ -277,10 +280,10 @@ module loop_engine
 
   // dump capture and settings
   clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (first_beat),
-    .test_mode (test_mode),
-    .gated_clk (capture_clk)
+    .clk         (clk),
+    .enable      (first_beat),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
@@ -300,10 +303,10 @@ module loop_engine
 
   // Both halves stay under one gate, because one vector is not written on two clocks.
   clock_gate u_prompt_gate (
-    .clk       (clk),
-    .enable    (first_beat || second_beat),
-    .test_mode (test_mode),
-    .gated_clk (prompt_clk)
+    .clk         (clk),
+    .enable      (first_beat || second_beat),
+    .test_enable (scan_en),
+    .gated_clk   (prompt_clk)
   );
 
   always_ff @(posedge prompt_clk) begin
@@ -322,31 +325,31 @@ module loop_engine
   assign status_load = front_busy && step == 5'd7;
 
   clock_gate u_carrier_integrator_gate (
-    .clk       (clk),
-    .enable    (carrier_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (carrier_integrator_clk)
+    .clk         (clk),
+    .enable      (carrier_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_integrator_clk)
   );
 
   clock_gate u_subcarrier_integrator_gate (
-    .clk       (clk),
-    .enable    (subcarrier_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (subcarrier_integrator_clk)
+    .clk         (clk),
+    .enable      (subcarrier_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (subcarrier_integrator_clk)
   );
 
   clock_gate u_code_integrator_gate (
-    .clk       (clk),
-    .enable    (code_integrator_load),
-    .test_mode (test_mode),
-    .gated_clk (code_integrator_clk)
+    .clk         (clk),
+    .enable      (code_integrator_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_integrator_clk)
   );
 
   clock_gate u_status_gate (
-    .clk       (clk),
-    .enable    (status_load),
-    .test_mode (test_mode),
-    .gated_clk (status_clk)
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
   );
 
   always_ff @(posedge carrier_integrator_clk) begin
@@ -372,10 +375,10 @@ module loop_engine
 
   // The pair and both arctangents' iteration registers share one gate.
   clock_gate u_cordic_gate (
-    .clk       (clk),
-    .enable    (cordic_start || cordic_iterate),
-    .test_mode (test_mode),
-    .gated_clk (cordic_clk)
+    .clk         (clk),
+    .enable      (cordic_start || cordic_iterate),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_clk)
   );
 
   // A one-hot pair of its own keeps the step decode off the iteration path.
@@ -418,10 +421,10 @@ module loop_engine
   assign errors_load = front_busy && step == STEP_ERRORS;
 
   clock_gate u_errors_gate (
-    .clk       (clk),
-    .enable    (errors_load),
-    .test_mode (test_mode),
-    .gated_clk (errors_clk)
+    .clk         (clk),
+    .enable      (errors_load),
+    .test_enable (scan_en),
+    .gated_clk   (errors_clk)
   );
 
   always_ff @(posedge errors_clk) begin
@@ -433,7 +436,7 @@ module loop_engine
   code_discriminator u_code_discriminator (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .start           (first_beat),
     .beat_valid      (take && beat != REPORT_BEAT),
     .beat            (beat),
@@ -509,24 +512,24 @@ module loop_engine
   assign subcarrier_rate_load = front_busy && step == STEP_COMMIT;
 
   clock_gate u_code_rate_gate (
-    .clk       (clk),
-    .enable    (code_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (code_rate_clk)
+    .clk         (clk),
+    .enable      (code_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (code_rate_clk)
   );
 
   clock_gate u_carrier_rate_gate (
-    .clk       (clk),
-    .enable    (carrier_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (carrier_rate_clk)
+    .clk         (clk),
+    .enable      (carrier_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_rate_clk)
   );
 
   clock_gate u_subcarrier_rate_gate (
-    .clk       (clk),
-    .enable    (subcarrier_rate_load),
-    .test_mode (test_mode),
-    .gated_clk (subcarrier_rate_clk)
+    .clk         (clk),
+    .enable      (subcarrier_rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (subcarrier_rate_clk)
   );
 
   always_ff @(posedge code_rate_clk) begin
@@ -577,10 +580,10 @@ module loop_engine
   assign adjustment_load = front_busy && step == 5'd13;
 
   clock_gate u_adjustment_gate (
-    .clk       (clk),
-    .enable    (adjustment_load),
-    .test_mode (test_mode),
-    .gated_clk (adjustment_clk)
+    .clk         (clk),
+    .enable      (adjustment_load),
+    .test_enable (scan_en),
+    .gated_clk   (adjustment_clk)
   );
 
   always_ff @(posedge adjustment_clk) begin
@@ -599,7 +602,7 @@ module loop_engine
   record_writer u_record_writer (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .start            (front_busy && advance && step == STEP_JOIN),
     .channel          (dump_global),
     .cycle_step       (cycle_step),
@@ -637,7 +640,7 @@ module loop_engine
   // A waiting dump goes ahead of a command, so commands add nothing to a
   // tile's schedule.
   assign setup_start = setup_pending && !setup_running && !serving && !front_busy && !update_busy && !(|dump_valid)
-                       && setup_share_ok;
+                       && setup_share_ok && setup_ready[setup_tile];
   assign setup_enabling = setup_target == 2'd2 && setup_data[0];
   assign setup_state_write = setup_start && (setup_target == 2'd1 || setup_enabling);
   assign setup_cleared = update_taken && !sending_rates && setup_enabling && update_address == WORD_ADJUST;
@@ -658,21 +661,22 @@ module loop_engine
   assign setup_local = 3'(setup_channel - 5'(setup_tile * CHANNELS_PER_TILE));
 
   // Setup pacing
-  // A running tile takes at most SETUP_SHARE setup beats per buffer, so that
-  // the beats cannot hold its swaps past the shortest buffer period. The
-  // shares renew at each buffer start, or 4,096 cycles after the last renewal
-  // when the sample stream has stopped. A tile runs while one of its channels
-  // is enabled or was enabled at the last renewal, since the schedule of that
-  // buffer may still run. Beats are counted when the tile takes them, also
-  // into a tile that is not running, and the count saturates.
+  // A running tile takes at most SETUP_SHARE setup beats per buffer. Beats no
+  // longer hold a swap, and the share is kept so that drivers see the command
+  // timing of earlier releases. The shares renew at each buffer start, or
+  // 4,096 cycles after the last renewal when the sample stream has stopped. A
+  // tile runs while one of its channels is enabled or was enabled at the last
+  // renewal, since the schedule of that buffer may still run. Beats are
+  // counted when the tile takes them, also into a tile that is not running,
+  // and the count saturates.
   assign setup_beats = (setup_target == 2'd1) ? 2'd0 : setup_enabling ? 2'd2 : 2'd1;
   assign share_renew = buffer_start || share_age == 12'hfff;
 
   clock_gate u_share_gate (
-    .clk       (clk),
-    .enable    (share_renew || (|share_step) || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (share_clk)
+    .clk         (clk),
+    .enable      (share_renew || (|share_step) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (share_clk)
   );
 
   for (genvar t = 0; t < TILES; t++) begin : g_share
@@ -742,10 +746,10 @@ module loop_engine
   assign enable_load = setup_complete && setup_target == 2'd2;
 
   clock_gate u_enable_gate (
-    .clk       (clk),
-    .enable    (enable_load || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (enable_clk)
+    .clk         (clk),
+    .enable      (enable_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
   );
 
   always_ff @(posedge enable_clk or negedge rst_n) begin
@@ -810,7 +814,7 @@ module loop_engine
   loop_state u_loop_state (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .access     (state_access),
     .write      (state_write),
     .address    (state_address),
@@ -826,10 +830,10 @@ module loop_engine
   assign update_load = commit || (setup_start && setup_target != 2'd1) || update_taken;
 
   clock_gate u_update_gate (
-    .clk       (clk),
-    .enable    (update_load || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (update_clk)
+    .clk         (clk),
+    .enable      (update_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
   );
 
   always_ff @(posedge update_clk or negedge rst_n) begin
@@ -839,6 +843,7 @@ module loop_engine
       update_address <= '0;
       update_mask <= '0;
       update_data <= '0;
+      update_setup <= 1'b0;
       sending_rates <= 1'b0;
       adjust_pending <= 1'b0;
       sent_adjust_bit <= 1'b0;
@@ -848,12 +853,14 @@ module loop_engine
       update_address <= WORD_RATES;
       update_mask <= 8'hff;
       update_data <= {filter_sum, carrier_rate};
+      update_setup <= 1'b0;
       sending_rates <= 1'b1;
       adjust_pending <= cycle_step != 2'b00;
       sent_adjust_bit <= new_adjust_bit;
     end else if (setup_start && setup_target != 2'd1) begin
       update_valid <= 4'b0001 << setup_tile;
       update_channel <= setup_local;
+      update_setup <= 1'b1;
       if (setup_enabling) begin
         update_address <= WORD_ADJUST;
         update_mask <= 8'h1f;
@@ -888,10 +895,10 @@ module loop_engine
   // loop latency
   // rates_done comes only while rates are sent, so the enable leaves it out.
   clock_gate u_latency_gate (
-    .clk       (clk),
-    .enable    (commit || sending_rates || clear_latency || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (latency_clk)
+    .clk         (clk),
+    .enable      (commit || sending_rates || clear_latency || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
   );
 
   always_ff @(posedge latency_clk or negedge rst_n) begin
