@@ -225,6 +225,7 @@ $(foreach case,$(PACING_CASES),$(eval pacing_top_$(case) := pacing_cases_tb))
 # are those in tests/cases.
 ifneq ($(PACING_RTL),release-1.2.1)
 pacing_folder_worst_schedule := $(PACING_BUILD)/worst_schedule
+pacing_args_worst_schedule += +worst_tile=3
 endif
 
 # Release 1.2.1's RTL is listed from its own design description

@@ -23,7 +23,7 @@ OWN = {
     "strobe_edge": [(r"^strobe_edge aim hit at offset 0$", "the strobe at the early swap's edge"),
                     (r"^strobe_edge aim hit at offset 1$", "the strobe at the edge after it")],
     "worst_schedule": [(r"^worst_schedule tile 0 schedule \d+ of 4003 cycles", "the worst schedule of tile 0"),
-                       (r"^worst_schedule terms of tile 0: ", "the terms of tile 0's worst schedule")],
+                       (r"^worst_schedule terms of tile [03]: ", "the terms of the worst tile's longest schedule")],
 }
 OWN.update({case: [(r"^%s checked: " % case, "the outcome of the case")] for case in CASES})
 

@@ -84,7 +84,8 @@ module context_port_monitor #(
       pending.delete();
       controls_ahead = 0;
       setup_open = 1'b0;
-      if (SETUP_HOLD && setup_ready !== 1'b0)
+      // from the first clk edge, since a reset low from time zero acts only there
+      if (SETUP_HOLD && setup_ready !== 1'b0 && edge_count > 1)
         fault("setup_ready not low in core reset");
       reset_before = 1'b1;
     end else begin
