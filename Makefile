@@ -200,9 +200,9 @@ clean:
 # sign-off command runs, and the directed cases of the pacing bench, which
 # times the pacing and the schedules at the tiles' ports. PACING_RTL=share7
 # runs them on a scratch copy of the RTL with a share of 7 beats,
-# PACING_RTL=release-1.0 on one with the top's own units and the loop engine
-# of release 1.0 beside this tree's tile, and PACING_RTL=release-1.2.1 on the
-# whole RTL of release 1.2.1, whose beats hold swaps. All three must fail.
+# PACING_RTL=release-1.2.1 on the whole RTL of release 1.2.1, whose beats hold
+# swaps, and PACING_RTL=release-1.0 on that with the top's own units and the
+# loop engine of release 1.0 beside release 1.2.1's tile. All three must fail.
 PACING_RTL   ?=
 RELEASE_1_0_COMMIT := 4af0fb8
 RELEASE_1_2_1_COMMIT := 4e8036e
@@ -223,13 +223,14 @@ $(foreach case,$(PACING_CASES),$(eval pacing_top_$(case) := pacing_cases_tb))
 # The worst schedule's aims follow the tiles' timing. Release 1.3's cases are
 # written into the build folder, where that run starts, and release 1.2.1's
 # are those in tests/cases.
-ifneq ($(PACING_RTL),release-1.2.1)
+PACING_OLD_TILE := $(filter release-1.2.1 release-1.0,$(PACING_RTL))
+ifeq ($(PACING_OLD_TILE),)
 pacing_folder_worst_schedule := $(PACING_BUILD)/worst_schedule
 pacing_args_worst_schedule += +worst_tile=3
 endif
 
 # Release 1.2.1's RTL is listed from its own design description
-ifeq ($(PACING_RTL),release-1.2.1)
+ifneq ($(PACING_OLD_TILE),)
 PACING_RTL_FILES = $(shell git show $(RELEASE_1_2_1_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 PACING_DEFINES := -DPACING_RELEASE_1_2_1
 else
@@ -251,7 +252,7 @@ pacing_run = echo "run $(1): $(pacing_args_$(1))"; start=$$(date +%s.%N); \
 pacing-checks:
 	rm -rf $(PACING_BUILD)
 	mkdir -p $(PACING_BUILD)/rtl
-ifeq ($(PACING_RTL),release-1.2.1)
+ifneq ($(PACING_OLD_TILE),)
 	git archive $(RELEASE_1_2_1_COMMIT) rtl | tar -x -C $(PACING_BUILD)
 else
 	cp rtl/*.sv $(PACING_BUILD)/rtl/
@@ -270,7 +271,7 @@ endif
 	  tb/schedule_monitor.sv tb/pacing_bind.sv tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/tracker_tb.f
 	{ cat $(PACING_BUILD)/rtl.f; printf '$(CURDIR)/%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv tb/pacing_cases_bind.sv \
 	  tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(PACING_BUILD)/pacing_cases_tb.f
-ifneq ($(PACING_RTL),release-1.2.1)
+ifeq ($(PACING_OLD_TILE),)
 	python3 tb/worst_schedule_cases.py $(PACING_BUILD)/worst_schedule > $(PACING_BUILD)/worst_schedule_cases.log
 endif
 	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))

@@ -1,9 +1,4 @@
 // Update and setup beats of one tile from its update port to its context SRAM
-//
-// Bound into every correlator_tile by the pacing checks. The beats' words
-// (14 to 16 and 18 to 23) are never written by the swap engine, so every SRAM
-// write of such a word is a beat's. A control write (word 31) has no SRAM
-// access and is only counted.
 
 module context_port_monitor #(
   parameter bit SETUP_HOLD = 1'b1
@@ -71,6 +66,7 @@ module context_port_monitor #(
       $display("BENCH FAIL %0t context port monitor %s: %s", $time, name, message);
   endfunction
 
+  // The swap engine never writes these words, so an SRAM write of one is a beat's
   function automatic bit beat_word(input logic [4:0] word);
     return word inside {[5'd14:5'd16], [5'd18:5'd23]};
   endfunction
@@ -155,6 +151,7 @@ module context_port_monitor #(
         end else begin
           setup_open = 1'b0;
         end
+        // a control write has no SRAM access, only a write cycle
         if (update_address == 5'd31) begin
           controls_ahead++;
           last_control = taken;
