@@ -1016,7 +1016,8 @@ def write_cases(scenario, stream):
         lines.append("%08x" % ((low & 0xFFFF) | ((high & 0xFFFF) << 16)))
         cleared = (record["g"], record["buffer_end"]) in scenario.cleared_drops
         flags = ((1 if seen else 0) | ((record["outcome"] == "dropped" and not cleared) << 1)
-                 | ((record["outcome"] == "may_drop") << 2) | ((record["outcome"] == "early") << 3))
+                 | ((record["outcome"] == "may_drop") << 2) | ((record["outcome"] == "early") << 3)
+                 | ((record["outcome"] == "dropped" and cleared) << 4))
         lines.append("%08x" % (flags | ((record["generation"] & 0xFF) << 8)))
         lines.append("%08x" % (record["buffer"] | (record["buffer_end"] << 16)))
         lines += ["%08x" % word for word in record["record"]]
