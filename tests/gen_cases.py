@@ -60,6 +60,7 @@ OP_WORST_CHECK = 0x2F
 OP_WORST_BUFFER = 0x30
 OP_DUMP_COMMAND = 0x31
 OP_DUMP_CHECK = 0x32
+OP_STRONG_STREAM = 0x33
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -181,6 +182,20 @@ RACE_ADJUST = (54, 22)
 RACE_CLEAR = (0, 166)
 RACE_DROP_FRACTION = 0xC0000000
 RACE_ADJ_STEP = 0x00123456
+# The strong stream of the boundary_races run starts at this stream word. It
+# holds only the E5a pilot of one channel, each sample at the corner of the
+# 4-bit range that its carrier and chip point to. Its carrier stands still at
+# a phase where the subcarrier's four steps all meet table entries whose
+# cosine and sine add up to 10, so the prompt pilot sum grows by about 75 a
+# sample and passes 2^21 after 5,400 chips, the length of the first dump.
+STRONG_FROM = 19 * WPB
+STRONG_PHASE = 0x18000000
+STRONG_CHIPS = 5400
+# A strobe every two cycles from a few words before the end of the record
+# window of a channel's first record, through the record writes of the next
+# buffer, which lose most of the burst's swaps after that record
+BURST_SPACING = 2
+BURST_LEAD = 2
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -272,6 +287,30 @@ def make_stream(words, satellites, rng):
     return tm.pack_samples(i_samples, q_samples)
 
 
+def strong_stream(words, setup, start_sample):
+    """Samples that give the channel of `setup`, started at `start_sample`, the largest prompt pilot sums of E5a.
+
+    Each sample sits at the corner of the 4-bit range that the signs of the
+    channel's carrier (cosine, sine) and its E5a pilot chip point to.
+    """
+    t = np.arange(words * 4, dtype=np.int64) - start_sample
+    word22 = setup.context[22]
+    word23 = setup.context[23]
+    rc = setup.context[14] & tm.MASK32
+    rs = (setup.context[14] >> 32) & tm.MASK32
+    rd = setup.context[15] & tm.MASK32
+    pc = (int(word23 & tm.MASK32) + t * rc) & tm.MASK32
+    ps = (int(word23 >> 32) + t * rs) & tm.MASK32
+    k = ((pc - ps) & tm.MASK32) >> 28
+    chip = (int(((word22 >> 32) & 0x3FFF) << 32 | (word22 & tm.MASK32)) + t * rd) >> 32
+    start_values = tm.unpack_code_pair(setup.context[18])
+    pilot = tm.chip_sequence(start_values[2], start_values[3], 1, tm.CODE_LENGTH)
+    sign = 1 - 2 * pilot[chip % tm.CODE_LENGTH].astype(np.int64)
+    i_samples = np.where(sign * tm.COS_TABLE[k] > 0, 7, -8)
+    q_samples = np.where(sign * tm.SIN_TABLE[k] > 0, 7, -8)
+    return tm.pack_samples(i_samples, q_samples)
+
+
 # Scenario
 
 class Scenario:
@@ -294,6 +333,9 @@ class Scenario:
         self.outcomes = {"dropped": 0, "early": 0}
         # (channel, last word of its buffer) of dropped records whose RECORD_DROPPED an aimed clear takes back
         self.cleared_drops = set()
+        # a run's own stream, and the words of it that the bench reads from samples_strong.hex
+        self.stream = None
+        self.strong = None
 
     def cycles_per_word(self):
         samples = 4.0
@@ -755,6 +797,13 @@ def swap_marks(scenario):
             marks.append(dict(low=position, high=position, count=0, reset=False, absorbed_at=event["aimed_at"]))
         elif event["op"] in SWAPS:
             marks.append(dict(low=position, high=position, count=SWAPS[event["op"]], reset=False))
+        elif event["op"] == OP_STROBE_BURST and event.get("each"):
+            # each strobe at its own position, from the bench's read of EPOCH on
+            for index in range(event["arg"]):
+                cycles = ACCESS_CYCLES + index * event["extra"]
+                marks.append(dict(low=position + int(cycles // scenario.cycles_per_word()),
+                                  high=position + int(-(-(cycles + 2 * ACCESS_CYCLES) // scenario.cycles_per_word())) + 1,
+                                  count=1, reset=False))
         elif event["op"] in (OP_STROBE_BURST, OP_WORST_BUFFER):
             # the first strobe swaps at once, the others are spread over the burst
             length = -(-event["arg"] * event["extra"] // scenario.cycles_per_word())
@@ -1662,7 +1711,7 @@ def boundary_run(layout, stream, rng, buffers):
 
 
 def boundary_races_run(layout, stream, rng, buffers):
-    """The boundary run, then an ADJ_STEP write between two dumps and a clear at the edge after a drop."""
+    """The boundary run, two races (ADJ_STEP between two dumps, a clear after a drop), a strong stream and a burst."""
     scenario = boundary_run(layout, stream, np.random.default_rng(SEED + 300 + layout.lanes), buffers)
     scenario.name = "boundary_races"
     scenario.events = [event for event in scenario.events if event["op"] != OP_FINAL]
@@ -1711,10 +1760,63 @@ def boundary_races_run(layout, stream, rng, buffers):
     _, epoch_ends = simulate(scenario, stream)
     check = quiet_position((start + 3) * WPB + 100, epoch_ends)
     scenario.event(check, OP_STATUS)
-    final = quiet_position(check + 100, epoch_ends)
-    scenario.event(final, OP_SCAN)
-    scenario.event(final + 1, OP_FINAL)
-    scenario.must_see_before = final
+    scan = quiet_position(check + 100, epoch_ends)
+    scenario.event(scan, OP_SCAN)
+    return strong_and_burst(scenario, stream, rng, scan + 20)
+
+
+def strong_and_burst(scenario, stream, rng, position):
+    """A strong stream for one channel in tile 0, and a strobe burst whose lost swaps all come after a record.
+
+    Tile 0 has no running channel here, so the setups are not paced. The
+    leading channel's first record is due one buffer before those of the
+    trailing channels, and the burst starts just before the end of the
+    leading record's window and goes on through the trailing records, which
+    lose most of its swaps. The leading record keeps the epoch count from
+    before the burst.
+    """
+    layout = scenario.layout
+    strong, leading = layout.channel(0, 1), layout.channel(0, 2)
+    trailing = [layout.channel(0, local) for local in (0, 3, 4)]
+    channels = [strong, leading] + trailing
+    scenario.words = 40 * WPB
+    scenario.event(0, OP_STRONG_STREAM, 0, STRONG_FROM)
+    first = len(scenario.setups)
+    setup_channels(scenario, position, [quick_setup(scenario, g, rng, 1000) for g in channels])
+    enable(scenario, STRONG_FROM + WPB, channels)
+    starts = enable_buffers(scenario)
+    buffers = model_buffers(scenario)
+
+    # the strong channel's carrier stands still, and its stream is made for its start
+    setups = [code_setup(strong, tm.CODE_LENGTH - STRONG_CHIPS + 0.5, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
+                         pc0=STRONG_PHASE, ps0=0, rc=0)]
+    target = starts[leading] + 2
+    for g in channels[1:]:
+        buffer = target if g == leading else target + 1
+        chips = ((buffer - starts[g]) * 2048 + 1024) / 6.0
+        setups.append(quick_setup(scenario, g, rng, chips))
+    scenario.setups[first:first + len(channels)] = setups
+    strong_start = 4 * (buffers[starts[strong]] - STRONG_FROM)
+    if strong_start < 0:
+        raise ValueError("%s: the strong channel starts before its stream" % scenario.name)
+    scenario.strong = strong_stream(scenario.words - STRONG_FROM, setups[0], strong_start)
+    scenario.stream = np.concatenate([stream[:STRONG_FROM], scenario.strong])
+
+    results, epoch_ends = simulate(scenario, scenario.stream)
+    firsts = {g: min((record for record in results if record["g"] == g and record["buffer"] >= starts[g]),
+                     key=lambda record: record["buffer"]) for g in channels}
+    if any(firsts[g]["buffer"] != target + 1 for g in trailing) or firsts[leading]["buffer"] != target:
+        raise ValueError("%s: the burst's records are not in buffers %d and %d" % (scenario.name, target, target + 1))
+    shift = firsts[strong]["record"][18] & 0xF
+    if shift != 7:
+        raise ValueError("%s: the strong channel's E5a shift is %d, not 7" % (scenario.name, shift))
+
+    # from just inside the leading record's window to the end of the trailing ones'
+    position = record_window(firsts[leading]["buffer_end"])[1] - BURST_LEAD
+    end = record_window(firsts[trailing[0]]["buffer_end"])[1] + 4
+    count = int((end - position) * scenario.cycles_per_word() / BURST_SPACING)
+    scenario.event(position, OP_STROBE_BURST, count, BURST_SPACING, each=True)
+    add_scans(scenario, scenario.stream, end + 100, firsts[strong]["buffer_end"] + WPB + 100, 3 * WPB)
     return scenario
 
 
@@ -2139,8 +2241,12 @@ def main(only):
             scenarios += [build() for name, build in pacing_checks if not only or name in only]
         for scenario in scenarios:
             # the bench takes the stream from its start again after the last word
-            records, must, alternatives, length, outcomes = write_cases(
-                scenario, np.tile(stream, -(-scenario.words // len(stream))))
+            own = scenario.stream if scenario.stream is not None else np.tile(stream, -(-scenario.words // len(stream)))
+            records, must, alternatives, length, outcomes = write_cases(scenario, own)
+            if scenario.strong is not None:
+                with open(os.path.join(CASES, "samples_strong.hex"), "w") as handle:
+                    handle.write(HEADER + "\n" + "\n".join("%08x" % int(word) for word in scenario.strong) + "\n")
+                    handle.write("@%x\n%08x\n" % (BENCH_WORDS - 1, len(scenario.strong)))
             for name, wanted in scenario.outcomes.items():
                 if outcomes[name] != wanted:
                     raise ValueError("%s: %d records %s, %d planned" % (scenario.name, outcomes[name], name, wanted))
