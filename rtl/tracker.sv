@@ -69,6 +69,8 @@ module tracker
   logic [4:0]   update_address;
   logic [7:0]   update_mask;
   logic [63:0]  update_data;
+  logic         update_setup;
+  logic [3:0]   setup_ready;
   logic [3:0]   tile_scan_out [4];
 
   logic         record_write;
@@ -165,7 +167,7 @@ module tracker
   clock_divider u_clock_divider (
     .clk       (clk),
     .rst_n     (divider_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .axi_clk   (axi_clk),
     .axi_edge  (axi_edge)
   );
@@ -181,7 +183,7 @@ module tracker
     .sample_q       (sample_q),
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .flush_rst_n    (flush_rst_n),
     .clear_overflow (clear_sample_overflow),
     .word_valid     (word_valid),
@@ -218,7 +220,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (tile_scan_out[0])
@@ -241,7 +244,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[1]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[0]),
     .scan_out       (tile_scan_out[1])
@@ -264,7 +268,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[2]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[1]),
     .scan_out       (tile_scan_out[2])
@@ -287,7 +292,8 @@ module tracker
     .update_address (update_address),
     .update_mask    (update_mask),
     .update_data    (update_data),
-    .test_mode      (test_mode),
+    .update_setup   (update_setup),
+    .setup_ready    (setup_ready[3]),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_out[2]),
     .scan_out       (tile_scan_out[3])
@@ -300,7 +306,7 @@ module tracker
   loop_engine u_loop_engine (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
-    .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .dump_valid             (dump_valid),
     .dump_ready             (dump_ready),
     .dump_channel           (dump_channel),
@@ -312,6 +318,8 @@ module tracker
     .update_address         (update_address),
     .update_mask            (update_mask),
     .update_data            (update_data),
+    .update_setup           (update_setup),
+    .setup_ready            (setup_ready),
     .record_write           (record_write),
     .record_address         (record_address),
     .record_data            (record_data),
@@ -348,7 +356,7 @@ module tracker
   result_store u_result_store (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .axi_edge             (axi_edge),
     .epoch_strobe         (epoch_strobe),
     .irq                  (irq),
