@@ -56,7 +56,8 @@
     "plusargs": [
       "+test=workload",
       "+test=schedule",
-      "+test=overrun +sample_ps=7600"
+      "+test=overrun +sample_ps=7600",
+      "+test=boundary_races"
     ],
     "timescale": "1ns/1ps"
   },

@@ -196,6 +196,11 @@ STRONG_CHIPS = 5400
 # buffer, which lose most of the burst's swaps after that record
 BURST_SPACING = 2
 BURST_LEAD = 2
+# The trailing records' epochs come this many samples into their buffer, near
+# the end of a pass, so that their update beats meet the swap after it and wait
+# in the tile. Each trailing channel is drawn until its first dump makes a
+# cycle step, which adds the adjustment's beat.
+TRAILING_SAMPLE = 2022
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -1198,6 +1203,19 @@ def first_step(settings, setup, start_buffer, stream):
     return None
 
 
+def lone_step(setup, start, buffers, stream):
+    """Cycle step of the first dump of a channel started alone at stream word `start`, within `buffers` buffers."""
+    i_all, q_all = tm.unpack_samples(stream[start:start + (buffers + 1) * WPB])
+    tracker = tm.Tracker()
+    tracker.write_setup(setup)
+    tracker.request_enable(setup.g, 1)
+    for number in range(buffers + 1):
+        records = tracker.run_buffer(i_all[2048 * number:2048 * (number + 1)], q_all[2048 * number:2048 * (number + 1)])
+        if records:
+            return {0: 0, 1: 1, 3: -1}[(records[0]["record"][0] >> 8) & 3]
+    return None
+
+
 def add_scans(scenario, stream, first, last, every, final_flags=0):
     """Epoch scans at quiet positions, then the final checks."""
     _, epoch_ends = simulate(scenario, stream)
@@ -1790,17 +1808,24 @@ def strong_and_burst(scenario, stream, rng, position):
     # the strong channel's carrier stands still, and its stream is made for its start
     setups = [code_setup(strong, tm.CODE_LENGTH - STRONG_CHIPS + 0.5, 1.0 / 6.0, None, rng, scenario.next_loop_base(),
                          pc0=STRONG_PHASE, ps0=0, rc=0)]
-    target = starts[leading] + 2
-    for g in channels[1:]:
-        buffer = target if g == leading else target + 1
-        chips = ((buffer - starts[g]) * 2048 + 1024) / 6.0
-        setups.append(quick_setup(scenario, g, rng, chips))
-    scenario.setups[first:first + len(channels)] = setups
     strong_start = 4 * (buffers[starts[strong]] - STRONG_FROM)
     if strong_start < 0:
         raise ValueError("%s: the strong channel starts before its stream" % scenario.name)
     scenario.strong = strong_stream(scenario.words - STRONG_FROM, setups[0], strong_start)
     scenario.stream = np.concatenate([stream[:STRONG_FROM], scenario.strong])
+    target = starts[leading] + 2
+    chips = ((target - starts[leading]) * 2048 + 1024) / 6.0
+    setups.append(quick_setup(scenario, leading, rng, chips))
+    for g in trailing:
+        chips = ((target + 1 - starts[g]) * 2048 + TRAILING_SAMPLE) / 6.0
+        for draw in range(40):
+            setup = quick_setup(scenario, g, rng, chips)
+            if lone_step(setup, buffers[starts[g]], 3, scenario.stream) != 0:
+                break
+        else:
+            raise ValueError("%s: no draw gives channel %d a cycle step" % (scenario.name, g))
+        setups.append(setup)
+    scenario.setups[first:first + len(channels)] = setups
 
     results, epoch_ends = simulate(scenario, scenario.stream)
     firsts = {g: min((record for record in results if record["g"] == g and record["buffer"] >= starts[g]),
