@@ -96,6 +96,9 @@ export MAX_ROUTING_LAYER    = Metal5
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/clock_trunks.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
+# The first tile of release 1.3 left a 2.52 um Metal3 piece of a leaf clock net
+# 3.71 um from the flag gate's clock pin, past the 3.7 um of pin access.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_repair.tcl
 
 # Finishing
 # Only fill cells are used, because the kit's decap cells break rule M1.b. No
