@@ -160,7 +160,29 @@ foreach half {north south} {
   }
 }
 hang_gates $block $trunk_master clk_gates_large [lsort -integer -index 0 $large_gates] $split
-hang_gates $block $trunk_master clk_gates_largest [lsort -integer -index 0 $largest_gates] $split_input
+# Release 1.3's taller tiles put the main tree later. With the largest groups
+# on the split's input the CORDIC's, the prompts' and the dump capture's
+# registers came 0.36, 0.44 and 0.34 ns before it at the slow corner, and
+# through one buffer 0.24, 0.32 and about 0.22 ns. The CORDIC's and the
+# prompts' gates therefore hang two buffers below the split's input and the
+# dump capture gate one. The capture registers take the AXI settings from the
+# divider's early branch, and two buffers lower the repair put 155 hold buffers
+# on them.
+set capture_gates {}
+set late_gates {}
+foreach gate $largest_gates {
+  if { [string match *u_capture_gate* [[[lindex $gate 2] getInst] getName]] } {
+    lappend capture_gates $gate
+  } else {
+    lappend late_gates $gate
+  }
+}
+set capture_feed [trunk_buffer $block $trunk_master clk_gates_capture_feed $trunk_x \
+  [expr { $split_y + round(40 * $units) }] $split_input]
+hang_gates $block $trunk_master clk_gates_capture [lsort -integer -index 0 $capture_gates] $capture_feed
+set late_feed [trunk_buffer $block $trunk_master clk_gates_late_feed $trunk_x \
+  [expr { $split_y + round(60 * $units) }] $capture_feed]
+hang_gates $block $trunk_master clk_gates_late [lsort -integer -index 0 $late_gates] $late_feed
 
 # The tiles' buffers hang on the split's input, three stages above the
 # clusters, because the tile's SRAM clock lead puts three buffer stages ahead of
