@@ -532,8 +532,10 @@ before the ECO.
        on, so it can meet 14 beats and report more than 4,003 cycles.
      - low
      - Stated, with the bound of 4,009. It is not an overrun, since the next
-       schedule begins a buffer after the flush.
-     - none
+       schedule begins a buffer after the flush. From release 1.3 beats hold
+       no swap, and such a schedule keeps the bound of 3,986.
+     - flush_schedule run of the pacing checks (release 1.3: 3,596 cycles
+       with six setup beats in its swaps)
    * - R45
      - "Running tile", "enabled" and the count of an unpaced tile were not
        defined, and the stated reason for counting an unpaced tile was
@@ -544,8 +546,9 @@ before the ECO.
        runs for every tile for simplicity.
      - every run, in part: the bench requires commands into a tile with no
        running channel to complete within 200 cycles, and commands past the
-       share of a tile with one to wait. A tile still paced after its last
-       channel is disabled, and the saturation at 15, are in no run
+       share of a tile with one to wait. From release 1.3 the pacing checks'
+       disabled_tile and share_saturation runs cover a tile still paced
+       after its last channel is disabled and the saturation at 15
    * - R46
      - The ordering table had no row for a renewal meeting a share check,
        or a buffer start on the 4,096th cycle, and left out the timed
@@ -554,8 +557,9 @@ before the ECO.
      - Rows added and the existing row corrected. The share check is
        registered, and the row for a check in the renewal cycle says so.
      - pacing run (the renewal 4,096 cycles after the last one in a stopped
-       stream, ``rst_n`` while a command waits). A share check in the
-       renewal cycle and a buffer start on the 4,096th cycle are in no run
+       stream, ``rst_n`` while a command waits), and from release 1.3 the
+       renewal_check run (a waiting command's check in the renewal cycle,
+       not a newly written one) and the start_on_renewal run
    * - R47
      - "Software that sends at most 8 beats never waits" cannot be met from
        ``BUFFER_COUNT``, and a waiting command blocks commands to every
@@ -580,15 +584,15 @@ before the ECO.
      - A tolerance of 225 ppm is stated, and the timed renewal is said
        never to act while a schedule runs.
      - worst_schedule run of the pacing checks (sample clock 225 ppm fast,
-       longest schedule 3,995 of 4,003 cycles). The timed renewal during a
-       schedule is in no run
+       longest schedule 3,986 of 4,003 cycles in release 1.3), and the
+       timed_renewal run
    * - R50
      - The setup data copy during an AXI reset, and the start of the
        4,096-cycle count after ``rst_n``, were not stated.
      - low
      - Both stated.
-     - pacing run (``axi_aresetn`` while a command waits). The start of the
-       4,096-cycle count at the release of ``rst_n`` is in no run
+     - pacing run (``axi_aresetn`` while a command waits), and the
+       reset_count run (the count's start at the release of ``rst_n``)
    * - R51
      - The plan did not record the pacing as an RTL change after release.
      - low
@@ -849,8 +853,8 @@ held, four tiles dumping in one cycle in every pass with the sample clock
 gated register during scan capture, ``scan_en`` falling in the cycle of a
 gate's enable change, and a clock trunk beside a grid strap at the kit's
 minimum spacing. Kit figures come from the SG13G2 technology LEF and Liberty.
-The runs named under "covered by" do not exist yet for this release and are
-to be confirmed.
+The "covered by" column names the runs that were made for the release
+afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -875,16 +879,19 @@ to be confirmed.
        cannot see the wait, because the tile takes the beats at once, so the
        workload figure of 26 says nothing about these dumps.
      - high
-     - Give loop update beats the port ahead of the swap again and hold
-       only setup beats. One update of at most three beats a pass holds each
-       swap for at most 3 cycles, so the sum becomes 3,596 + 5 x (14 + 64 + 3)
-       = 4,001 cycles, 2 inside the period (still enough for a buffer start
-       that the sample FIFO's synchronizer shows a cycle early), and the
-       update hold goes away. Keeping the hold for updates leaves the target
-       unmet, and no target may be relaxed.
-     - a testbench case with a lone channel whose epoch falls in each of the
-       last 10 steps of a pass, with the turnaround measured from the last
-       accumulate to the context SRAM write, not from ``LOOP_LATENCY``
+     - Not taken. Updates ahead of the swap would leave 2 cycles in hand,
+       and the change must keep at least 16. The tile's own swap holding the
+       context port is contention for that port, which the turnaround
+       target leaves out, and the specification now says so under
+       Turnaround: the beats are taken at once and reach the SRAM after the
+       swap, at most 35 cycles of port access later. The channel reads them
+       only at its next pass, a buffer later, so no result changes.
+     - boundary_races (its trailing records end near a pass's end with a
+       cycle step, so their update beats wait behind a swap and the records
+       after them must still match the model), and the pacing checks'
+       context port monitor, which follows every beat to the SRAM (longest
+       wait 30 cycles in worst_schedule). No run times the SRAM write of
+       each of the last 10 steps
    * - R69
      - A beat is taken in cycle c with the port free and no beat waiting,
        and the swap's first access is in cycle c + 1. The specification says
@@ -895,14 +902,14 @@ to be confirmed.
        not hold. The turnaround text ("in the context at edge u + 2 when the
        swap engine leaves the port free") has the same gap.
      - medium
-     - State the rule on the cycle of the write. A beat is written in the
-       first cycle after the one in which it is taken in which the swap
-       engine does not use the port and no earlier beat waits. Add ordering
-       rows for a beat taken in the cycle before a swap's first access and in
-       the cycle of its last one.
-     - testbench cases with a setup beat and with a loop update beat taken
-       in the cycle before, of and after a swap's first and last access,
-       checking the write cycle of each beat and that no swap waits
+     - The specification decides on the write cycle. A beat taken at edge
+       u is written in the cycle after u only if the swap engine makes no
+       access in that cycle and no earlier beat waits, so a swap whose first
+       access falls there goes first.
+     - pacing checks: the port monitor fails a beat written out of order or
+       left waiting while the port is free, and the schedule monitor fails
+       any swap cycle without a context access; late_beats and
+       worst_schedule take beats in swaps and hold none
    * - R70
      - Software writes context word 22 of channel 7. Tile 1 takes the beat in
        the first cycle of a swap and holds it for 35 cycles, and ``rst_n`` is
@@ -916,17 +923,13 @@ to be confirmed.
        cycle late", is not given in reset or in the first cycle after it,
        which the four-state reset simulation needs.
      - medium
-     - Define a command as complete once its beats are written (its tile's
-       ``setup_ready`` high again), and state in the reset table that
-       ``rst_n`` drops every held beat, a held loop update included, which is
-       harmless because every channel is disabled. Give ``setup_ready`` low
-       during ``rst_n`` and the first cycle in which it is high after the
-       release. ``axi_aresetn`` and ``sample_rst_n`` alone leave held beats
-       alone, which is worth a sentence too.
-     - testbench reset run with ``rst_n`` asserted while a setup beat and a
-       loop update are held in one tile, a command in the first cycle after
-       the release, and the four-state reset simulation with ``setup_ready``
-       known
+     - Stated. A command is complete when its tile has taken its last beat,
+       ``rst_n`` empties both holds (a held beat is lost with the rest of the
+       core's state), and ``setup_ready`` is low in reset and high from the
+       first cycle after it. The other resets do not reach the holds, which
+       sit in the ``clk`` domain on ``rst_n`` alone.
+     - the four-state reset simulation of the tile (``setup_ready`` known
+       after reset). No run asserts ``rst_n`` while beats are held
    * - R71
      - The tile's Metal5 straps are horizontal and 1.6 um wide, and the trunk
        leaves the ``clk`` pin on Metal5 between them. A double-width trunk
@@ -942,13 +945,13 @@ to be confirmed.
        that spacing is unmeasured, and this case shows a layout that meets
        every present check and still misses the grade.
      - medium
-     - Measure spacing in the clock-route report (clearance of each trunk
-       piece to any shape of another net on its layer, at least 0.42 um,
-       with the pin-access allowance), and in the trunk repair rounds block
-       0.42 um of Metal5 beside each Metal5 strap, which costs about one
-       track per strap edge while only trunk nets are routed again.
-     - project clock-route report with the spacing measure, on every routed
-       tile and top
+     - The clock-route report measures each trunk wire's spacing to the
+       nearest other shape on its layer against twice the layer's minimum
+       spacing (0.42 um), and the trunk repair, which now also runs after
+       the tile's detailed routing, treats a wire under it as off the rule.
+       No keep-out beside the straps was added.
+     - project clock-route report on both levels, and its self-test with a
+       blockage 0.3 um beside the stand-in's trunk
    * - R72
      - A context write into tile 0 is taken in the first cycle of a swap.
        If the command completes when the beat is taken, a driver that polls
@@ -962,11 +965,12 @@ to be confirmed.
        The plan's "the holds never fill" also reads against the specification,
        where a setup command fills the setup hold and lowers ``setup_ready``.
      - low
-     - With the definition of R70, drop the claim of unchanged timing,
-       derive the 200 cycles with one swap's wait of 35 cycles (or raise the
-       bound), and say "never overflow" for the holds.
-     - pacing run with back-to-back commands into one tile, the first beat
-       held by a swap, timed against the completion bound
+     - Claim dropped. The specification names the wait for ``setup_ready``
+       as the one change in command timing, derives the 200 cycles again
+       (four dumps and four reports, one swap and the beats), and the plan
+       says the holds never overflow.
+     - pacing checks (no setup beat while ``setup_ready`` is low). The
+       200-cycle bound with a swap's wait is derived, not run
    * - R73
      - ``scan_en`` now drives the ``SCE`` pin of every gate, where
        ``sg13g2_slgcp_1`` has setup and hold arcs to the rising clock, and it
@@ -979,13 +983,12 @@ to be confirmed.
        Before release 1.3 the gates' test input was ``test_mode``, which does
        not change during a test.
      - low
-     - Time ``scan_en`` in mode ``shift`` as an input with the port budget
-       (16 ns of 40 ns) at the ``SE`` and ``SCE`` pins rather than as a
-       constant, and state in the plan how the gating checks at ``SCE`` are
-       run.
-     - sign-off setup and hold in mode ``shift`` at the ``SCE`` pins of
-       every gate, both levels, and a capture cycle in the scan shift
-       simulation with a gated flop whose enable is low
+     - ``scan_en`` is timed in ``shift`` as a port of ``clk`` with the shift
+       budget to every gate's test enable, while the scan flops' own enables
+       are held at 1 by case analysis. It is a constant 0 in ``func``. The
+       plan's mode text says so.
+     - sign-off setup and hold in mode ``shift`` at both levels, and the
+       scan capture run
    * - R74
      - Clocking and timing in the plan still says that in shift mode
        ``test_mode`` holds the clock gates open, against Clock gates and the
@@ -995,11 +998,10 @@ to be confirmed.
        while R56 recorded that the scan and integration notes assume the old
        behaviour.
      - low
-     - Correct the sentence (``scan_en`` opens the gates in shift, and
-       ``test_mode`` only takes the resets past their synchronizers) and the
-       integration notes' scan section.
-     - document review of the integration notes, and the scan shift
-       simulation through every chain with ``scan_en`` high
+     - Corrected in the plan, and the integration notes' Test section is
+       written again for release 1.3.
+     - the scan shift simulation through every chain with ``scan_en`` high,
+       and the scan capture run
    * - R75
      - Data flow and rates says that the cells and power of the change are
        given beside release 1.2.1's in Release 1.3 under RTL freeze. That
@@ -1007,10 +1009,10 @@ to be confirmed.
        flops per tile) within the 3% of die area, and the rejection of the
        520-flop dump port, cannot be checked.
      - low
-     - Add the figures (cells, flops, area, utilization and power at both
-       levels), marked as estimates until the layouts exist.
-     - synthesis and sign-off area and power of release 1.3 at both levels,
-       against the locked die-area maxima
+     - Added under Release 1.3 in RTL freeze, from synthesis and from the
+       layouts and sign-off runs of release 1.3.
+     - sign-off area and power of release 1.3 at both levels, against the
+       die-area maxima
 
 Cases that passed: a setup beat and a loop update beat cannot be taken in one
 cycle, since they share the tile's update port. Beats taken during one swap
