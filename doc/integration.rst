@@ -7,14 +7,52 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Figures here come from the layouts of release 1.2.1: the tile of release 1.2
-(tile-22 in the run table of Runs), which is not laid out again, and the top
-top-43, built at commit ``c910550``, with their whole sign-off runs with
-``--record``, which passed at both levels. Each figure names the run that made
-it. Figures of the top that were not measured again are marked as top-33's
-(release 1.2). The hand-off views of releases 1.2 and 1.2.1 have not been read
-back, so the figures that only those views give are release 1.1's and are
-marked so. Every figure must be measured again for any new layout.
+Release 1.3 lays out both levels again. Its figures are in the section
+Release 1.3 below and in Test, and come from the runs named there. The other
+sections still give release 1.2.1's figures, from the tile of release 1.2
+(tile-22 in the run table of Runs) and the top top-43, with their whole
+sign-off runs with ``--record``. Figures of the top that were not measured
+again are marked as top-33's (release 1.2), and the figures that only the
+hand-off views give are release 1.1's and are marked so. Every figure of those
+sections must be measured again on release 1.3's layouts before it is used.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the function at both levels. The tile's swap engine has
+its context port whenever it asks, and update and setup beats that meet a
+swap wait in the tile, so the worst schedule is 3,986 cycles, 17 inside the
+shortest buffer period, whatever the register accesses do (Schedule bound in
+the Tracker interface specification). Every clock gate opens on ``scan_en``
+instead of ``test_mode``, so scan capture observes the gates' enables.
+
+What software sees differently:
+
+- The register map, the reset values and the result records are those of
+  release 1.2.1, and the workload run gives the same records in the same
+  epochs.
+- A setup command into a tile waits while that tile's setup hold is full,
+  which lasts at most one context swap (about 37 cycles) after the previous
+  command's beats. This is the only change in command timing, and the
+  200-cycle completion bound still holds.
+- No sequence of register accesses can make a schedule overrun while the
+  sample clock is within 225 ppm.
+
+What the parent sees differently:
+
+- The outline is 3,076 x 2,054.62 um instead of 3,076 x 2,001.7 um, because
+  the tile grew to 1,248 x 967.56 um. Pins keep their edges and order, and
+  their positions follow from the new outline (Pin table).
+- ``scan_en`` opens every clock gate and ``test_mode`` only takes the resets
+  past their synchronizers. In capture the gates run on their enables, and
+  ``axi_aclk`` pulses only when the divider's flop enables it (see Test).
+- ``scan_en`` is a constant 0 in the ``func`` mode of the constraints, and in
+  ``shift`` it is timed as a port of ``clk`` with the shift budget of 16 ns
+  to every gate's test enable. The scan flops' own enables are held at 1 by
+  case analysis in that mode.
+- The equivalence to release 1.1.1 at the ports (``make
+  release-equivalence``) is retired, because the function changed at both
+  levels' ports.
 
 Release 1.2.1
 -------------
@@ -419,7 +457,7 @@ Test
 Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
 ``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
 in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
-The lengths are those of top-43 and tile-22, and the same as in release 1.2.
+The lengths are those of release 1.3's layouts (top-50 and tile-28).
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +467,16 @@ The lengths are those of top-43 and tile-22, and the same as in release 1.2.
      - flops
    * - 0, 1, 2
      - ``clk``
-     - 2,296 each (574 in each tile)
+     - 2,528 each (632 in each tile)
    * - 3
      - ``clk``
-     - 2,288 (572 in each tile)
+     - 2,516 (629 in each tile)
    * - 4
      - ``clk``
      - 1,047
    * - 5
      - ``clk``
-     - 1,046
+     - 1,047
    * - 6
      - ``axi_clk``
      - 422
@@ -457,13 +495,27 @@ every chain in order. Each chain ends on a flop with a reset and not on the
 first stage of a synchronizer.
 
 To shift, ``test_mode`` and ``scan_en`` are held high, every clock runs at
-25 MHz and the resets are held released. ``test_mode`` opens every clock gate,
-so ``axi_clk`` follows ``clk``, and routes the raw resets past their
-synchronizers. A bit is applied and compared at the falling edge and moves one
-flop at each rising edge. The ``shift`` mode of the constraints times this with
-the same SDC, and the project's scan shift simulation passed 64 bits through
-each chain of the routed netlists of top-33 and tile-22. The SRAMs' BIST ports
-are tied off inside the macro.
+25 MHz and the resets are held released. ``scan_en`` opens every clock gate,
+so ``axi_clk`` follows ``clk``, and ``test_mode`` routes the raw resets past
+their synchronizers. A bit is applied and compared at the falling edge and
+moves one flop at each rising edge. The ``shift`` mode of the constraints
+times this with the same SDC, and the project's scan shift simulation passes
+64 bits through each chain of the routed netlists. The SRAMs' BIST ports are
+tied off inside the macro.
+
+To capture, the tester lowers ``scan_en`` and gives ``clk`` one rising edge,
+with ``test_mode`` high, the resets released, ``sample_clk`` low and every
+other input low. Each clock gate then runs on its functional enable, so a
+gated flop loads only when the loaded state sets its enable, and the divider's
+gate passes the edge to ``axi_clk`` only when the divider's flop is set. The
+project's scan capture run (``make scan-capture``, and in the project checks)
+loads the chains, captures once with a chosen gate's enable low and once with
+it high, unloads and checks that the gated flops held and then loaded, for a
+gate of each kind at each level, the dump capture gate among them. It fails on
+release 1.2.1's netlists, whose gates stayed open in capture. The tile's
+chain lengths and its ports changed in release 1.3 (``test_mode`` is gone,
+``update_setup`` and ``setup_ready`` are new), so test patterns of release
+1.2.1 do not apply.
 
 What was not analysed
 ---------------------

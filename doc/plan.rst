@@ -1092,3 +1092,54 @@ and the loop engine starts a setup command only while its tile's
 ``setup_ready`` is high. Every clock gate's test enable is ``scan_en``
 instead of ``test_mode`` (Clock gates), so scan capture observes the
 enables.
+
+Both levels are laid out again from the RTL, the tile in 250 rows
+(1,248 x 967.56 um, 52.04%) and the top at 3,076 x 2,054.62 um (Layouts of
+release 1.3, in the run records).
+
+.. list-table:: Cost of the change (synthesis, and sign-off on the workload run)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1
+     - release 1.3
+   * - tile cells after synthesis
+     - 17,681
+     - 18,215
+   * - tile flops (gated)
+     - 2,294 (1,065)
+     - 2,525 (1,281)
+   * - tile clock gates
+     - 35
+     - 39
+   * - tile die (um2)
+     - 1,174,493
+     - 1,207,515
+   * - top flops
+     - 2,692
+     - 2,693
+   * - top die (um2)
+     - 6,157,229
+     - 6,320,011
+   * - tile power (mW)
+     - 21.16
+     - 21.614
+   * - top power (mW)
+     - 93.484
+     - TOP_POWER
+
+The testbench's expectations that the change moves:
+
+- Test mode. With ``test_mode`` high and ``scan_en`` low, ``axi_aclk`` runs
+  on the divider and follows ``clk`` only with ``scan_en`` high, because the
+  gates' test enable moved to ``scan_en``. The checks that ran with
+  ``test_mode`` alone run with both high.
+- Worst schedule. The longest schedule falls from 3,995 to 3,986 cycles and
+  is now a hard bound in the pacing checks. Without held swaps every earlier
+  schedule lasts 3,596 cycles and the tiles report in order, so the tile
+  served last is tile 3 instead of tile 0, and the aims lose their trims.
+  The run requires each term of the bound (five passes, five dumps, each
+  wait 64 cycles), and beats that were counted as holding swaps (3 update
+  and 6 setup) are now taken in swaps and hold none.
+- Late beats. "Six beats hold six swap cycles" becomes "six beats are taken
+  in the new schedule's swaps", since none holds a swap.
