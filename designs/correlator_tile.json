@@ -57,7 +57,8 @@
       "+test=workload",
       "+test=schedule",
       "+test=overrun +sample_ps=7600",
-      "+test=boundary_races"
+      "+test=boundary_races",
+      "+test=held_updates"
     ],
     "timescale": "1ns/1ps"
   },

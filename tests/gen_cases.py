@@ -1203,10 +1203,12 @@ def first_step(settings, setup, start_buffer, stream):
     return None
 
 
-def lone_step(setup, start, buffers, stream):
+def lone_step(setup, start, buffers, stream, settings=None):
     """Cycle step of the first dump of a channel started alone at stream word `start`, within `buffers` buffers."""
     i_all, q_all = tm.unpack_samples(stream[start:start + (buffers + 1) * WPB])
     tracker = tm.Tracker()
+    if settings is not None:
+        tracker.settings = settings
     tracker.write_setup(setup)
     tracker.request_enable(setup.g, 1)
     for number in range(buffers + 1):
@@ -1845,6 +1847,54 @@ def strong_and_burst(scenario, stream, rng, position):
     return scenario
 
 
+def held_updates_run(layout, stream, rng, buffers):
+    """Loop updates that wait behind a swap in tile 0, then shown by a restart of every channel."""
+    scenario = Scenario("held_updates", buffers * WPB, layout)
+    settings = tm.LoopSettings()
+    settings.k_c1, settings.k_c2 = -90, 3
+    settings.k_s1, settings.k_s2 = 70, -2
+    settings.k_d1, settings.k_d2 = 25, 1
+    settings.code_shift = 3
+    settings.k_res = -500
+    write_settings(scenario, 4, settings)
+    channels = [layout.channel(0, local) for local in range(layout.per_tile)]
+    first = len(scenario.setups)
+    setup_channels(scenario, 12, [quick_setup(scenario, g, rng, 1000) for g in channels])
+    enable(scenario, 2 * WPB, channels)
+    starts = enable_buffers(scenario)
+    buffers_at = model_buffers(scenario)
+    target = max(starts.values()) + 2
+
+    # Every first dump comes near the end of its pass, so its updates meet the
+    # swap that follows. The gains are those of the channels run, so every
+    # update changes the rates. Channels 1 and 3 make no cycle step and send
+    # no word 16, so their held words 14 and 15 find the channel of the update
+    # before them in the hold's channel register, unless they load it
+    # themselves.
+    setups = []
+    for local, g in enumerate(channels):
+        chips = ((target - starts[g]) * 2048 + TRAILING_SAMPLE) / 6.0
+        stepped = local % 2 == 0
+        for draw in range(40):
+            setup = quick_setup(scenario, g, rng, chips)
+            if (lone_step(setup, buffers_at[starts[g]], target - starts[g] + 1, stream, settings) != 0) == stepped:
+                break
+        else:
+            raise ValueError("%s: no draw gives channel %d the cycle step it needs" % (scenario.name, g))
+        setups.append(setup)
+    scenario.setups[first:first + len(channels)] = setups
+    results, _ = simulate(scenario, stream)
+    firsts = {g: min(record["buffer"] for record in results if record["g"] == g) for g in channels}
+    if any(buffer != target for buffer in firsts.values()):
+        raise ValueError("%s: the first dumps are not all in buffer %d" % (scenario.name, target))
+
+    # A start pass loads the rates and the adjustment that the held updates
+    # wrote, so a restart makes the next records show them.
+    enable(scenario, (target + 2) * WPB, channels)
+    add_scans(scenario, stream, (target + 2) * WPB + 300, (buffers - 2) * WPB, 3 * WPB)
+    return scenario
+
+
 def schedule_run(layout, stream, satellites, rng, buffers):
     """The schedule report of a pass with a dump, setup beats at schedule starts, and code rate corner cases."""
     scenario = Scenario("schedule", buffers * WPB, layout)
@@ -2254,6 +2304,9 @@ def main(only):
         # the boundary run with two races aimed from the timing of the three-lane build, listed in its place
         if lanes == 3 and (not only or "boundary_races" in only):
             scenarios.append(boundary_races_run(layout, stream, np.random.default_rng(SEED + 900 + lanes), 18))
+        # loop updates held by swaps in tile 0, aimed as the boundary_races run's trailing records are
+        if lanes == 3 and (not only or "held_updates" in only):
+            scenarios.append(held_updates_run(layout, stream, np.random.default_rng(SEED + 1000 + lanes), 14))
         # the runs of the pacing checks, aimed from the timing of the three-lane build and run only there
         if lanes == 3:
             pacing_checks = [
