@@ -201,6 +201,11 @@ BURST_LEAD = 2
 # in the tile. Each trailing channel is drawn until its first dump makes a
 # cycle step, which adds the adjustment's beat.
 TRAILING_SAMPLE = 2022
+# Aim of the held_updates run's restart of channel 0: the word after a buffer
+# start and the core cycles after it at which the bench writes the ENABLE, so
+# that its beats meet the start of tile 0's swap after that channel's pass.
+# Measured with a probe on tile 0's context store.
+HELD_ENABLE = (80, 86)
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -1848,7 +1853,7 @@ def strong_and_burst(scenario, stream, rng, position):
 
 
 def held_updates_run(layout, stream, rng, buffers):
-    """Loop updates that wait behind a swap in tile 0, then shown by a restart of every channel."""
+    """Loop updates that wait behind a swap in tile 0, shown by restarts, and a restart that waits in the hold."""
     scenario = Scenario("held_updates", buffers * WPB, layout)
     settings = tm.LoopSettings()
     settings.k_c1, settings.k_c2 = -90, 3
@@ -1889,8 +1894,27 @@ def held_updates_run(layout, stream, rng, buffers):
         raise ValueError("%s: the first dumps are not all in buffer %d" % (scenario.name, target))
 
     # A start pass loads the rates and the adjustment that the held updates
-    # wrote, so a restart makes the next records show them.
-    enable(scenario, (target + 2) * WPB, channels)
+    # wrote, so a restart makes the next records show them. The ENABLE of
+    # channel 0 comes first, aimed at the swap after that channel's pass so
+    # that its beats wait in the hold, and a context write to an idle channel
+    # of tile 1 passes on the shared update port before they are written.
+    # Channel 4 is not started again, and that write carries its local number
+    # and a 1 in bit 0, so a held command that took its channel and enable
+    # from the port would start channel 4 and leave a record the model lacks.
+    last = layout.per_tile - 1
+    for draw in range(40):
+        spare_setup = quick_setup(scenario, layout.channel(1, last), rng, 1000)
+        if spare_setup.context[20] & 1:
+            break
+    else:
+        raise ValueError("%s: no draw gives word 20 a 1 in bit 0" % scenario.name)
+    spare = scenario.add_setup(spare_setup)
+    position, wait = HELD_ENABLE
+    scenario.event((target + 2) * WPB + position, OP_WAIT, 0, wait)
+    command(scenario, (target + 2) * WPB + position, channels[0], 2)
+    command(scenario, (target + 2) * WPB + position, layout.channel(1, last), 0, 20, 0xFF, spare)
+    for g in channels[1:last]:
+        scenario.event((target + 2) * WPB + position + 40, OP_ENABLE, g | (1 << 8), deadline=(target + 3) * WPB - 40)
     add_scans(scenario, stream, (target + 2) * WPB + 300, (buffers - 2) * WPB, 3 * WPB)
     return scenario
 
