@@ -201,6 +201,11 @@ BURST_LEAD = 2
 # in the tile. Each trailing channel is drawn until its first dump makes a
 # cycle step, which adds the adjustment's beat.
 TRAILING_SAMPLE = 2022
+# Aim of the held_updates run's context write into tile 0, as HELD_ENABLE,
+# from the start of the buffer whose schedule holds the first dumps. The loop
+# engine starts the command once it has sent channel 1's update, so its beat
+# waits in the hold behind that update's beats.
+HELD_WRITE = (180, 40)
 # Aim of the held_updates run's restart of channel 0: the word after a buffer
 # start and the core cycles after it at which the bench writes the ENABLE, so
 # that its beats meet the start of tile 0's swap after that channel's pass.
@@ -1893,6 +1898,14 @@ def held_updates_run(layout, stream, rng, buffers):
     if any(buffer != target for buffer in firsts.values()):
         raise ValueError("%s: the first dumps are not all in buffer %d" % (scenario.name, target))
 
+    # A context write of a word that only a start reads, sent while channel
+    # 1's update waits in the hold, so that both holds are full when the port
+    # is free again. The update must still be written to its own words.
+    last = layout.per_tile - 1
+    position, wait = HELD_WRITE
+    scenario.event((target + 1) * WPB + position, OP_WAIT, 0, wait)
+    command(scenario, (target + 1) * WPB + position, channels[last], 0, 20, 0xFF, first + last)
+
     # A start pass loads the rates and the adjustment that the held updates
     # wrote, so a restart makes the next records show them. The ENABLE of
     # channel 0 comes first, aimed at the swap after that channel's pass so
@@ -1901,7 +1914,6 @@ def held_updates_run(layout, stream, rng, buffers):
     # Channel 4 is not started again, and that write carries its local number
     # and a 1 in bit 0, so a held command that took its channel and enable
     # from the port would start channel 4 and leave a record the model lacks.
-    last = layout.per_tile - 1
     for draw in range(40):
         spare_setup = quick_setup(scenario, layout.channel(1, last), rng, 1000)
         if spare_setup.context[20] & 1:
