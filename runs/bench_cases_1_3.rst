@@ -1,0 +1,142 @@
+Bench cases of release 1.3
+==========================
+
+Three gaps of the testbench were closed in the boundary_races run, which
+the sign-off's bench list holds in the boundary run's place: a bound on a
+record's epoch that was too low inside a strobe burst, the check that a
+dropped record is never read, and a record whose arctangent shift reaches 7.
+The run has 149,537 core cycles against about 74,000 before, and its case
+files are the only ones that changed (``python3 tests/gen_cases.py`` leaves
+every other file byte for byte). The tile's bench list takes the run too.
+
+Highest epoch in a burst
+------------------------
+
+Strobes latched before one record boundary make one swap (Banks and Ordering
+in the interface specification), so a burst can make fewer swaps than
+strobes. The bench counted the burst's swaps from ``EPOCH`` and took the
+lost ones off both ends of every later record's epoch range. A record due
+inside the burst has seen only the losses before it, so its highest epoch was
+too low when the losses came after it. The bench now moves the highest epoch
+only by the swaps that the burst lost beyond its strobes after the record,
+and ``add_bias`` takes the number of strobes for that.
+
+No earlier run had such a record, because the generator counted a whole
+burst into the range of any record whose window it touched. The new burst
+(2,025 strobes two cycles apart) marks its strobes one by one. It starts two
+words before the end of a leading record's window and runs through the
+records of the next buffer, so the leading record, written at epoch 4
+before the burst, gets the range 4 to 13, and the burst loses its swaps at
+the trailing records only. With the old bound the run fails:
+
+::
+
+   2025 strobes 2 cycles apart gave 1997 swaps
+   BENCH FAIL 1246163000 boundary_races: record of channel 2, dump 1 (buffer 20) never seen
+
+With the new bound it passes and reads the record at epoch 4. The same
+line came with the new bound when the record's range was set to 0 to 3 in a
+scratch copy of its case file.
+
+Dropped record never read
+-------------------------
+
+The race of a ``RECORD_DROPPED`` clear against a drop writes the dropped
+record without flag bit 1, because the clear wins and the bit must read
+clear. Flag bit 1 also carried the check that the record is never read, so
+that check was lost. Such a record now carries flag bit 4, which the bench
+holds to the same check and leaves out of the expected ``RECORD_DROPPED``.
+
+A scratch copy of the RTL whose result store writes a dropped record into
+its bank (``bank_written`` without ``!dropping``) passes the run as it stood
+at ``bdcfb68`` and fails it now:
+
+::
+
+   BENCH FAIL 617396000 boundary_races: record of channel 15, dump 1 (buffer 14) written, but its bank already held the channel
+
+Strong signal
+-------------
+
+The largest prompt pilot sum in ``samples.hex`` is near 600,000, a shift of
+5, so the mutant that holds bit 1 of the arctangent's shift at 0 above a
+shift of 6 survived releases 1.2 and 1.2.1. From buffer 19 the run takes its
+samples from ``samples_strong.hex``, made for one channel of tile 0 whose
+carrier stands still. Each sample sits at the corner of the 4-bit range
+that the signs of the carrier and of the E5a pilot chip point to, so the sum
+grows by about 75 a sample. The channel's first dump sums 5,400 chips and
+gives:
+
+::
+
+   word 3 (S[2])  0025101a   2,428,954
+   word 18        00010007   shift 7 at E5a
+   largest prompt shift of the records read: 7 at E5a, 0 at E5b
+
+On a scratch copy of the RTL with that mutation the run fails with
+``record of channel 1, dump 1 (buffer 33) differs from the model`` and word
+18 read ``00010005`` for ``00010007``, on release 1.2.1's RTL and on 1.3's.
+A ``samples_strong.hex`` without its length word fails the run at once with
+``stream length 0 in tests/cases/samples_strong.hex``. The generator stops
+with ``the strong channel's E5a shift is 6, not 7`` for a dump of 4,000
+chips.
+
+Sign-off runs
+-------------
+
+All runs used ``-j 4`` and the four-state simulator's checks used 4
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit, RTL
+     - result
+   * - top, lock, design, bench, coverage
+     - ``d8bd4d1``, release 1.2.1
+     - PASS, 12 runs in 114 s, lines 100 % (1,301), branches 99.82 % (561 of
+       562)
+   * - top, the same
+     - ``bb52a99``, release 1.3
+     - FAIL: regmap ``axi_aclk does not follow clk in test mode with both
+       resets asserted``, as expected before the test mode test followed
+       the new specification; coverage not computed
+   * - tile, the same
+     - ``bb52a99``, release 1.3, three runs
+     - PASS, lines 92.93 % (473 of 509), branches 94.79 % (200 of 211)
+   * - top, the same
+     - ``b39978e``, release 1.3
+     - PASS, 12 runs in 121 s, lines 100 % (1,382), branches 99.83 % (578 of
+       579)
+   * - tile, the same
+     - ``b39978e``, release 1.3, four runs
+     - PASS, 34 s, lines 99.21 % (505 of 509), branches 99.05 % (209 of 211)
+
+Against release 1.2.1 (top 100 % and 99.82 %, tile 99.07 % and 98.45 %), no
+FIGURE line moved: turnaround 26, schedule 3,734, three lanes and 20
+channels. The top leaves only ``pass_scheduler.sv:283`` open, the schedule
+report that waits for an idle dump port, as before. Release 1.3 added the
+tile's holds for beats that meet a swap, and no update beat of the tile's
+three runs meets one, so the tile fell to 92.93 % of lines with them. The
+trailing records of the burst end their passes with a cycle step, so their
+three update beats wait behind a swap, and with boundary_races in its list
+the tile leaves only the dump beat's reset branch (``dump_port.sv:67``) and
+the same wait for the port.
+
+The runs' own time rose from 101 s (release 1.2.1, ``9623fda``) to 121 s at
+the top and from 17 s to 34 s in the tile. Of that, boundary_races takes
+13 s at the top and 14 s in the tile, and the rest is the load of a shared
+machine (early_swap took 30 to 42 s in these runs for the same 525,079
+cycles). ``make pacing-checks`` passed after the merge (``PACING CHECKS
+PASS: 11 runs, 59 s``).
+
+Not checked
+-----------
+
+The sign-off's mutants were not part of these runs. Only the three-lane
+build and seed 1 were run. The burst's one-by-one marks estimate each
+strobe's stream word from the bench's step times, and the case holds
+because the leading record is written long before the burst begins.
+The project README's list of known weaknesses still names the old bound as
+open.
