@@ -112,6 +112,10 @@ threads.
    * - tile, the same
      - ``b39978e``, release 1.3, four runs
      - PASS, 34 s, lines 99.21 % (505 of 509), branches 99.05 % (209 of 211)
+   * - top, design, bench, mutants
+     - ``b39978e``, release 1.3
+     - PASS, 29 of 30 caught over all modules (3 proved equivalent), 19 of
+       20 in control logic, 1,131 s
 
 Against release 1.2.1 (top 100 % and 99.82 %, tile 99.07 % and 98.45 %), no
 FIGURE line moved: turnaround 26, schedule 3,734, three lanes and 20
@@ -134,8 +138,18 @@ PASS: 11 runs, 59 s``).
 Not checked
 -----------
 
-The sign-off's mutants were not part of these runs. Only the three-lane
-build and seed 1 were run. The burst's one-by-one marks estimate each
+The sign-off's draw at the top caught the arctangent's shift bit with
+boundary_races:
+
+::
+
+   108,control,caught,test=boundary_races,"rtl/arctangent.sv:85: bit 1 of the value after 'smallest = 4'(h);' stuck at 0 ..."
+
+Its survivors were the scheduler's start flag (``pass_scheduler.sv:350``)
+and the dump beat without its reset (``dump_port.sv:66``), both proved
+equivalent on release 1.2.1's RTL and not proved again here, so the top
+catches 29 of 30 and 19 of 20 against release 1.2.1's 29 and 18. The tile's
+mutants were not run. Only the three-lane build and seed 1 were run. The burst's one-by-one marks estimate each
 strobe's stream word from the bench's step times, and the case holds
 because the leading record is written long before the burst begins.
 The project README's list of known weaknesses still names the old bound as
