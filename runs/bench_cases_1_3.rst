@@ -129,14 +129,11 @@ the tile leaves only the dump beat's reset branch (``dump_port.sv:67``) and
 the same wait for the port.
 
 The runs' own time rose from 101 s (release 1.2.1, ``9623fda``) to 121 s at
-the top and from 17 s to 34 s in the tile. Of that, boundary_races takes
-13 s at the top and 14 s in the tile, and the rest is the load of a shared
-machine (early_swap took 30 to 42 s in these runs for the same 525,079
-cycles). ``make pacing-checks`` passed after the merge (``PACING CHECKS
+the top and from 17 s to 34 s in the tile. boundary_races took 13 s at the
+top, with about twice its earlier cycles, and 14 s in the tile, where it is
+new. The rest of the rise is the load of a shared machine (early_swap took
+30 to 42 s in these runs for the same 525,079 cycles). ``make pacing-checks`` passed after the merge (``PACING CHECKS
 PASS: 11 runs, 59 s``).
-
-Not checked
------------
 
 The sign-off's draw at the top caught the arctangent's shift bit with
 boundary_races:
@@ -148,9 +145,14 @@ boundary_races:
 Its survivors were the scheduler's start flag (``pass_scheduler.sv:350``)
 and the dump beat without its reset (``dump_port.sv:66``), both proved
 equivalent on release 1.2.1's RTL and not proved again here, so the top
-catches 29 of 30 and 19 of 20 against release 1.2.1's 29 and 18. The tile's
-mutants were not run. Only the three-lane build and seed 1 were run. The burst's one-by-one marks estimate each
-strobe's stream word from the bench's step times, and the case holds
-because the leading record is written long before the burst begins.
+catches 29 of 30 and 19 of 20 against release 1.2.1's 29 and 18.
+
+Not checked
+-----------
+
+The tile's mutants were not run. Only the three-lane build and seed 1 were
+run. The burst's one-by-one marks estimate each strobe's stream word from
+the bench's step times, and the case holds because the leading record is
+written long before the burst begins.
 The project README's list of known weaknesses still names the old bound as
 open.
