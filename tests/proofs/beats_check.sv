@@ -4,7 +4,7 @@ module beats_check
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic [SUMS*SUM_WIDTH-1:0] sum_vector,
   input  logic                      dump_request,
   input  logic [2:0]                channel,
@@ -30,7 +30,7 @@ module beats_check
   dump_port u_gold (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .sum_vector     (sum_vector),
     .dump_request   (dump_request),
     .channel        (channel),
@@ -48,7 +48,7 @@ module beats_check
   dump_port_mutant u_gate (
     .clk            (clk),
     .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .sum_vector     (sum_vector),
     .dump_request   (dump_request),
     .channel        (channel),

@@ -4,7 +4,7 @@ module beats_zero
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic [SUMS*SUM_WIDTH-1:0] sum_vector,
   input  logic                      dump_request,
   input  logic [2:0]                channel,

@@ -17,7 +17,7 @@ module high_check
   // Sum 23 lies in context word 9 alone, so a load writes all of its bits at once.
   sum_accumulator u_gold (
     .clk         (clk),
-    .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .products    (products),
     .corrections (corrections),
     .clear       (clear),
@@ -28,7 +28,7 @@ module high_check
 
   sum_accumulator_mutant u_gate (
     .clk         (clk),
-    .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .products    (products),
     .corrections (corrections),
     .clear       (clear),

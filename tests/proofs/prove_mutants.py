@@ -20,83 +20,83 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # Registers clocked through a clock gate are taken as flops with the enable
-# that the gate stands for, with test_mode opening it as the gate does.
+# that the gate stands for, with scan_en opening it as the gate does.
 START_GATE = (
     """  clock_gate u_start_gate (
-    .clk       (clk),
-    .enable    (load_start_values),
-    .test_mode (test_mode),
-    .gated_clk (start_clk)
+    .clk         (clk),
+    .enable      (load_start_values),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
   );
 """, "")
 START_FLOPS = (
     """  always_ff @(posedge start_clk) begin
     for (int code = 0; code < 4; code++) begin""",
     """  always_ff @(posedge clk) begin
-    if (load_start_values || test_mode)
+    if (load_start_values || scan_en)
     for (int code = 0; code < 4; code++) begin""")
 
 RATE_GATE = (
     """  clock_gate u_rate_gate (
-    .clk       (clk),
-    .enable    (load_rate),
-    .test_mode (test_mode),
-    .gated_clk (rate_clk)
+    .clk         (clk),
+    .enable      (load_rate),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
   );
 """, "")
 RATE_FLOPS = (
     """  always_ff @(posedge rate_clk) begin
     if (load_valid && load_word == 5'(CTX_ADJUST)) begin""",
-    """  always_ff @(posedge clk) if (load_rate || test_mode) begin
+    """  always_ff @(posedge clk) if (load_rate || scan_en) begin
     if (load_valid && load_word == 5'(CTX_ADJUST)) begin""")
 CHIP_GATE = (
     """  clock_gate u_chip_gate (
-    .clk       (clk),
-    .enable    (chip_enable),
-    .test_mode (test_mode),
-    .gated_clk (chip_clk)
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
   );
 """, "")
-CHIP_FLOPS = ("always_ff @(posedge chip_clk) begin", "always_ff @(posedge clk) if (chip_enable || test_mode) begin")
+CHIP_FLOPS = ("always_ff @(posedge chip_clk) begin", "always_ff @(posedge clk) if (chip_enable || scan_en) begin")
 LFSR_GATE = (
     """  clock_gate u_lfsr_gate (
-    .clk       (clk),
-    .enable    (lfsr_enable),
-    .test_mode (test_mode),
-    .gated_clk (lfsr_clk)
+    .clk         (clk),
+    .enable      (lfsr_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lfsr_clk)
   );
 """, "")
-LFSR_FLOPS = ("always_ff @(posedge lfsr_clk) begin", "always_ff @(posedge clk) if (lfsr_enable || test_mode) begin")
+LFSR_FLOPS = ("always_ff @(posedge lfsr_clk) begin", "always_ff @(posedge clk) if (lfsr_enable || scan_en) begin")
 FRACTION_GATE = (
     """  clock_gate u_fraction_gate (
-    .clk       (clk),
-    .enable    (load_fraction || advance),
-    .test_mode (test_mode),
-    .gated_clk (fraction_clk)
+    .clk         (clk),
+    .enable      (load_fraction || advance),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clk)
   );
 """, "")
 FRACTION_FLOPS = ("always_ff @(posedge fraction_clk) begin",
-                  "always_ff @(posedge clk) if (load_fraction || advance || test_mode) begin")
+                  "always_ff @(posedge clk) if (load_fraction || advance || scan_en) begin")
 CODE_GATES = [START_GATE, START_FLOPS, RATE_GATE, RATE_FLOPS, CHIP_GATE, CHIP_FLOPS, LFSR_GATE, LFSR_FLOPS,
               FRACTION_GATE, FRACTION_FLOPS]
 
 HIGH_GATE = (
     """  clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (high_enable),
-    .test_mode (test_mode),
-    .gated_clk (high_clk)
+    .clk         (clk),
+    .enable      (high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
   );
 """, "")
-HIGH_FLOPS = ("always_ff @(posedge high_clk) begin", "always_ff @(posedge clk) if (high_enable || test_mode) begin")
+HIGH_FLOPS = ("always_ff @(posedge high_clk) begin", "always_ff @(posedge clk) if (high_enable || scan_en) begin")
 SUM_GATES = [HIGH_GATE, HIGH_FLOPS]
 
 FLAG_GATE = (
     """  clock_gate u_flag_gate (
-    .clk       (clk),
-    .enable    (flag_enable),
-    .test_mode (test_mode),
-    .gated_clk (flag_clk)
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
   );
 """, "")
 CHANNEL_FLAGS = (
@@ -113,7 +113,7 @@ CHANNEL_FLAGS = (
       channel_start <= '0;
       scheduled_enable <= '0;
       scheduled_start <= '0;
-    end else if (flag_enable || test_mode) begin""")
+    end else if (flag_enable || scan_en) begin""")
 SCHEDULE_FLAGS = (
     """  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,15 +124,15 @@ SCHEDULE_FLAGS = (
     if (!rst_n) begin
       start_pending <= 1'b0;
       overrun <= 1'b0;
-    end else if (flag_enable || test_mode) begin""")
+    end else if (flag_enable || scan_en) begin""")
 SCHEDULER_GATES = [FLAG_GATE, CHANNEL_FLAGS, SCHEDULE_FLAGS]
 
 BEAT_GATE = (
     """  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (beat_enable),
-    .test_mode (test_mode),
-    .gated_clk (beat_clk)
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
   );
 """, "")
 BEAT_FLOPS = (
@@ -147,7 +147,7 @@ BEAT_FLOPS = (
       dump_channel <= 3'd0;
       dump_beat <= 3'd0;
       dump_data <= '0;
-    end else if (!(beat_enable || test_mode)) begin
+    end else if (!(beat_enable || scan_en)) begin
     end else if (!dump_valid) begin""")
 PORT_GATES = [BEAT_GATE, BEAT_FLOPS]
 
@@ -169,7 +169,7 @@ PROOFS = {
         edits={"dump_port.sv": PORT_GATES},
         mutation=("""      dump_beat <= 3'd0;
       dump_data <= '0;
-    end else if (!(beat_enable || test_mode)) begin
+    end else if (!(beat_enable || scan_en)) begin
     end else if (!dump_valid) begin
       dump_channel <= dump_request ? channel : 3'd0;
       dump_beat <= dump_request ? 3'd0 : REPORT_BEAT;
@@ -179,7 +179,7 @@ PROOFS = {
       dump_data <= final_beat ? '0 : beats[DUMP_WIDTH*next_beat +: DUMP_WIDTH];
     end
   end""", """      dump_data <= '0;
-    end else if (!(beat_enable || test_mode)) begin
+    end else if (!(beat_enable || scan_en)) begin
     end else if (!dump_valid) begin
       dump_channel <= dump_request ? channel : 3'd0;
       dump_data <= dump_request ? sum_vector[DUMP_WIDTH-1:0] : DUMP_WIDTH'(report);
@@ -189,7 +189,7 @@ PROOFS = {
   end
 
   always_ff @(posedge clk) begin
-    if (!(beat_enable || test_mode)) begin
+    if (!(beat_enable || scan_en)) begin
     end else if (!dump_valid) begin
       dump_beat <= dump_request ? 3'd0 : REPORT_BEAT;
     end else begin
@@ -202,7 +202,7 @@ PROOFS = {
         zero_undefined=True,
     ),
     # tile draw of release 1.2: sum_accumulator.sv line 96, the carry's case
-    # taken for every cycle without a borrow, which only test mode clocks
+    # taken for every cycle without a borrow, which only scan shift clocks
     "sum_high_select": dict(
         module="sum_accumulator",
         files=["sum_accumulator.sv"],

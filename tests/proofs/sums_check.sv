@@ -8,7 +8,6 @@ module sums_check
   input  logic                      control_write,
   input  logic [2:0]                control_channel,
   input  logic                      control_enable,
-  input  logic                      swap_grant,
   input  logic                      epoch_found,
   input  logic [1:0]                epoch_lane,
   input  logic                      port_idle,
@@ -32,12 +31,11 @@ module sums_check
   pass_scheduler u_pass_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
-    .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .buffer_complete (buffer_complete),
     .control_write   (control_write),
     .control_channel (control_channel),
     .control_enable  (control_enable),
-    .swap_grant      (swap_grant),
     .epoch_found     (epoch_found),
     .epoch_lane      (epoch_lane),
     .port_idle       (port_idle),
@@ -65,7 +63,7 @@ module sums_check
 
   accumulator_bank u_gold (
     .clk              (clk),
-    .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),
@@ -77,7 +75,7 @@ module sums_check
 
   accumulator_bank_mutant u_gate (
     .clk              (clk),
-    .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .lane_products    (lane_products),
     .lane_corrections (lane_corrections),
     .clear            (clear_sums),

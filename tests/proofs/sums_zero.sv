@@ -8,7 +8,6 @@ module sums_zero
   input  logic                      control_write,
   input  logic [2:0]                control_channel,
   input  logic                      control_enable,
-  input  logic                      swap_grant,
   input  logic                      epoch_found,
   input  logic [1:0]                epoch_lane,
   input  logic                      port_idle,
