@@ -143,9 +143,16 @@ boundary_races:
    108,control,caught,test=boundary_races,"rtl/arctangent.sv:85: bit 1 of the value after 'smallest = 4'(h);' stuck at 0 ..."
 
 Its survivors were the scheduler's start flag (``pass_scheduler.sv:350``)
-and the dump beat without its reset (``dump_port.sv:66``), both proved
-equivalent on release 1.2.1's RTL and not proved again here, so the top
-catches 29 of 30 and 19 of 20 against release 1.2.1's 29 and 18.
+and the dump beat without its reset (``dump_port.sv:66``), so the top
+catches 29 of 30 and 19 of 20 against release 1.2.1's 29 and 18. Both
+survivors are proved equivalent by ``tests/proofs/prove_mutants.py``, which
+was ported to release 1.3's ports (``scan_en`` opens the clock gates, the
+pass scheduler has no ``swap_grant``):
+
+::
+
+   python3 tests/proofs/prove_mutants.py            6 passed, 0 failed (323 s)
+   python3 tests/proofs/prove_mutants.py --control  6 passed, 0 failed (every control change found)
 
 Not checked
 -----------
