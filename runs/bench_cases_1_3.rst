@@ -154,11 +154,31 @@ pass scheduler has no ``swap_grant``):
    python3 tests/proofs/prove_mutants.py            6 passed, 0 failed (323 s)
    python3 tests/proofs/prove_mutants.py --control  6 passed, 0 failed (every control change found)
 
+The tile's draw (``signoff run signoff/correlator_tile.toml --only
+design,bench,mutants -j 4`` at ``d11687c``, 637 s) caught 28 of 30 over all
+modules (3 set aside) and 16 of 20 in control logic, against release
+1.2.1's 28 and 19. Five survivors are in the holds that release 1.3 added to
+``context_store.sv`` (lines 87, 103, 208, 237 and 256), and the sixth is the
+chip select of ``code_generator.sv:157`` that ``window_chip_select`` proves
+equivalent:
+
+::
+
+   survivor 90 (control): rtl/context_store.sv:87: u_context_store.loop_any stuck at 0
+   survivor 107 (control): rtl/context_store.sv:208: 'loop_rates_load || loop_code_rate_load' stuck at 0 ...
+
+A held loop update changes only the channel's next pass. The trailing
+channels of boundary_races, whose updates wait, have zero gains and dump
+next 30 buffers later, past the run's end, so no run sees a lost or
+misdirected held update.
+
 Not checked
 -----------
 
-The tile's mutants were not run. Only the three-lane build and seed 1 were
-run. The burst's one-by-one marks estimate each strobe's stream word from
+No run holds a loop update in the tile and then checks the channel's next
+record, which would take a channel that dumps again within the run, with
+gains that change its rates. The five survivors of the holds stand until
+such a case is built. Only the three-lane build and seed 1 were run. The burst's one-by-one marks estimate each strobe's stream word from
 the bench's step times, and the case holds because the leading record is
 written long before the burst begins.
 The project README's list of known weaknesses still names the old bound as
