@@ -1801,6 +1801,9 @@ def strong_and_burst(scenario, stream, rng, position):
     scenario.event(0, OP_STRONG_STREAM, 0, STRONG_FROM)
     first = len(scenario.setups)
     setup_channels(scenario, position, [quick_setup(scenario, g, rng, 1000) for g in channels])
+    # carrier gains, so that the trailing channels' updates change their rates
+    scenario.event(position, OP_WRITE, 0x020, 1)
+    scenario.event(position, OP_WRITE, 0x024, 1)
     enable(scenario, STRONG_FROM + WPB, channels)
     starts = enable_buffers(scenario)
     buffers = model_buffers(scenario)
@@ -1841,7 +1844,22 @@ def strong_and_burst(scenario, stream, rng, position):
     end = record_window(firsts[trailing[0]]["buffer_end"])[1] + 4
     count = int((end - position) * scenario.cycles_per_word() / BURST_SPACING)
     scenario.event(position, OP_STROBE_BURST, count, BURST_SPACING, each=True)
-    add_scans(scenario, scenario.stream, end + 100, firsts[strong]["buffer_end"] + WPB + 100, 3 * WPB)
+
+    # Two scans read both banks before the restart below writes a record of
+    # the same key
+    _, epoch_ends = simulate(scenario, scenario.stream)
+    scan = quiet_position(end + 100, epoch_ends)
+    scenario.event(scan, OP_SCAN)
+    scenario.event(quiet_position(scan + 600, epoch_ends), OP_SCAN)
+
+    # A restart keeps the rates that the first trailing channel's held update
+    # wrote, and its first record, a buffer later, shows them
+    restarted = trailing[0]
+    start = (end // WPB + 2) * WPB
+    scenario.event(end + 20, OP_SETUP, scenario.add_setup(quick_setup(scenario, restarted, rng, 2048 * 1.5 / 6.0))
+                   | (SELECT_START << 16))
+    enable(scenario, start, [restarted])
+    add_scans(scenario, scenario.stream, start + WPB, firsts[strong]["buffer_end"] + WPB + 100, 3 * WPB)
     return scenario
 
 
