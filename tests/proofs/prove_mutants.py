@@ -202,7 +202,7 @@ PROOFS = {
         zero_undefined=True,
     ),
     # tile draw of release 1.2: sum_accumulator.sv line 96, the carry's case
-    # taken for every cycle without a borrow, which only test mode clocks
+    # taken for every cycle without a borrow, which only scan shift clocks
     "sum_high_select": dict(
         module="sum_accumulator",
         files=["sum_accumulator.sv"],
