@@ -46,6 +46,29 @@ Releases
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
        commit (release_1_1_signoff.rst)
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the function at both levels and lays both out again from
+the RTL.
+
+- The tile's swap engine has the context port whenever it asks, and update
+  and setup beats that meet a swap wait in holds in the tile. The worst
+  schedule is 3,986 cycles term by term, 17 inside the shortest buffer
+  period, and the pacing checks' worst_schedule run reaches it exactly and
+  fails on release 1.2.1's RTL at 3,995 (``runs/worst_schedule_1_3.rst``).
+  Seven pacing cases that were in no run are now in CI
+  (``runs/pacing_cases_1_3.rst``).
+- Every clock gate opens on ``scan_en``, and a scan capture run checks a gate
+  of each kind at each level (``runs/scan_capture_1_3.rst``).
+- The clock-route report measures trunk spacing and takes pin access by
+  layer within a measured 3.7 um (``runs/clock_route_1_3.rst``).
+- boundary_races gains a strong stream, a burst whose lost swaps follow a
+  record and the dropped-record check again, and the tile's bench gains
+  held_updates (``runs/bench_cases_1_3.rst``).
+- The tile is laid out in 250 rows, and the top's largest gated branches
+  hang lower on the trunk (``runs/release_1_3_layouts.rst``).
+
 Release 1.2.1
 ~~~~~~~~~~~~~
 
@@ -826,3 +849,97 @@ Run table
      - 0 (DRC deck: 0)
      - final.def equal to top-43's; every project check passed
      - release_1_2_1_signoff.rst
+   * - tile-26
+     - tile
+     - GDS at d63a2cd's RTL in release 1.2's outline (243 rows)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.54% utilization
+     - release_1_3_layouts.rst
+   * - tile-27
+     - tile
+     - GDS in 250 rows (1,248 x 967.56 um); partial sign-off
+     - +0.885 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - n/a
+     - 0
+     - 52.04% utilization; clock-route report failed on one Metal3 piece
+     - release_1_3_layouts.rst
+   * - tile-28
+     - tile
+     - GDS with the trunk repair after detailed routing, at f333bbf; whole
+       sign-off without ``--record``
+     - +0.885 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - 224 hold buffers; power 21.614 mW; every item passed but the record
+       (figures against release 1.2.1's)
+     - release_1_3_layouts.rst
+   * - top-45
+     - top
+     - GDS on tile-27, largest gates on the split's input; partial sign-off
+     - +1.029 (sign-off)
+     - 0.00
+     - +0.063 (sign-off)
+     - n/a
+     - 0
+     - 85 hold buffers; clock skew report failed on two gated branches
+     - release_1_3_layouts.rst
+   * - top-46
+     - top
+     - GDS on tile-27 at 4 threads, largest gates on the split
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 269 hold buffers
+     - release_1_3_layouts.rst
+   * - top-47
+     - top
+     - GDS on tile-27 at 4 threads, largest gates one buffer lower
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72 hold buffers; prompt gate 0.323 ns early
+     - release_1_3_layouts.rst
+   * - top-48
+     - top
+     - GDS on tile-28, largest gates two buffers lower
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 219 hold buffers
+     - release_1_3_layouts.rst
+   * - top-49
+     - top
+     - GDS on tile-28, capture gate on the split's input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77 hold buffers; capture gate 0.341 ns early
+     - release_1_3_layouts.rst
+   * - top-50
+     - top
+     - GDS on tile-28 at 5de649d, capture gate one buffer lower, the others
+       two; whole sign-off without ``--record`` (stopped after gatesim)
+     - n/a
+     - 0.00
+     - n/a
+     - 2,590
+     - 0
+     - 77 hold buffers; 7 of 7 project checks; gatesim failed on the
+       test-mode test (fixed in the bench)
+     - release_1_3_layouts.rst
