@@ -5,7 +5,7 @@ Three gaps of the testbench were closed in the boundary_races run, which
 the sign-off's bench list holds in the boundary run's place: a bound on a
 record's epoch that was too low inside a strobe burst, the check that a
 dropped record is never read, and a record whose arctangent shift reaches 7.
-The run has 149,537 core cycles against about 74,000 before, and its case
+The run has 149,337 core cycles against about 74,000 before, and its case
 files are the only ones that changed (``python3 tests/gen_cases.py`` leaves
 every other file byte for byte). The tile's bench list takes the run too.
 
@@ -112,6 +112,13 @@ threads.
    * - tile, the same
      - ``b39978e``, release 1.3, four runs
      - PASS, 34 s, lines 99.21 % (505 of 509), branches 99.05 % (209 of 211)
+   * - top, the same
+     - ``23520f9``, release 1.3, with the restart
+     - PASS, 12 runs in 98 s, lines 100 % (1,382), branches 99.83 % (578 of
+       579)
+   * - tile, the same
+     - ``23520f9``, release 1.3, with the restart
+     - PASS, 30 s, lines 99.21 % (505 of 509), branches 99.05 % (209 of 211)
    * - top, design, bench, mutants
      - ``b39978e``, release 1.3
      - PASS, 29 of 30 caught over all modules (3 proved equivalent), 19 of
@@ -128,11 +135,12 @@ three update beats wait behind a swap, and with boundary_races in its list
 the tile leaves only the dump beat's reset branch (``dump_port.sv:67``) and
 the same wait for the port.
 
-The runs' own time rose from 101 s (release 1.2.1, ``9623fda``) to 121 s at
-the top and from 17 s to 34 s in the tile. boundary_races took 13 s at the
-top, with about twice its earlier cycles, and 14 s in the tile, where it is
-new. The rest of the rise is the load of a shared machine (early_swap took
-30 to 42 s in these runs for the same 525,079 cycles). ``make pacing-checks`` passed after the merge (``PACING CHECKS
+The runs' own time was 98 to 121 s at the top against 101 s in release
+1.2.1 (``9623fda``), and 30 to 34 s in the tile against 17 s. boundary_races
+took 10 to 13 s at the top, with about twice its earlier cycles, and 12 to
+14 s in the tile, where it is new. The rest of the spread is the load of a
+shared machine (early_swap took 30 to 42 s in these runs for the same
+525,079 cycles). ``make pacing-checks`` passed after the merge (``PACING CHECKS
 PASS: 11 runs, 59 s``).
 
 The sign-off's draw at the top caught the arctangent's shift bit with
@@ -155,31 +163,48 @@ pass scheduler has no ``swap_grant``):
    python3 tests/proofs/prove_mutants.py --control  6 passed, 0 failed (every control change found)
 
 The tile's draw (``signoff run signoff/correlator_tile.toml --only
-design,bench,mutants -j 4`` at ``d11687c``, 637 s) caught 28 of 30 over all
+design,bench,mutants -j 4``) moved into the holds that release 1.3 added to
+``context_store.sv``. At ``d11687c`` (637 s) it caught 28 of 30 over all
 modules (3 set aside) and 16 of 20 in control logic, against release
-1.2.1's 28 and 19. Five survivors are in the holds that release 1.3 added to
-``context_store.sv`` (lines 87, 103, 208, 237 and 256), and the sixth is the
-chip select of ``code_generator.sv:157`` that ``window_chip_select`` proves
-equivalent:
+1.2.1's 28 and 19:
 
 ::
 
    survivor 90 (control): rtl/context_store.sv:87: u_context_store.loop_any stuck at 0
-   survivor 107 (control): rtl/context_store.sv:208: 'loop_rates_load || loop_code_rate_load' stuck at 0 ...
+   survivor 104 (control): rtl/context_store.sv:103: u_context_store.pending_setup inverted in '!pending_setup' ...
 
-A held loop update changes only the channel's next pass. The trailing
-channels of boundary_races, whose updates wait, have zero gains and dump
-next 30 buffers later, past the run's end, so no run sees a lost or
-misdirected held update.
+A held loop update changes only the channel's next pass, and the trailing
+channels, whose updates wait, had zero gains and dumped next 30 buffers
+later, past the run's end. boundary_races now writes carrier gains of 1
+with their setups and starts the first trailing channel again after its
+update waited, so its next record shows the rates that the update wrote. A
+scratch copy of the RTL with ``loop_any`` stuck at 0 then fails the run in
+the four-state simulator with ``record of channel 0, dump 1 (buffer 26)
+differs from the model``, and the draw at ``23520f9`` (626 s) catches 28 of
+30 and 18 of 20:
+
+::
+
+   90,control,caught,test=boundary_races,rtl/context_store.sv:87: u_context_store.loop_any stuck at 0
+   104,control,caught,test=boundary_races,"rtl/context_store.sv:103: u_context_store.pending_setup inverted ..."
+   survivor 30 (all): rtl/context_store.sv:256: u_context_store.from_setup stuck at 1 in 'issue_held && from_setup' ...
+   survivor 107 (control): rtl/context_store.sv:208: 'loop_rates_load || loop_code_rate_load' stuck at 0 ...
+   survivor 108 (control): rtl/context_store.sv:237: u_context_store.setup_control_load stuck at 1 ...
+
+The fourth survivor, the chip select of ``code_generator.sv:157``, is proved
+equivalent by ``window_chip_select``.
 
 Not checked
 -----------
 
-No run holds a loop update in the tile and then checks the channel's next
-record, which would take a channel that dumps again within the run, with
-gains that change its rates. The five survivors of the holds stand until
-such a case is built. Only the three-lane build and seed 1 were run. The burst's one-by-one marks estimate each strobe's stream word from
-the bench's step times, and the case holds because the leading record is
-written long before the burst begins.
-The project README's list of known weaknesses still names the old bound as
+The restarted channel is local channel 0 of tile 0, and no run checks the
+next record of another channel whose update waited, or holds a setup
+command and an update in one tile at once. The three remaining survivors of
+the holds (lines 208, 237 and 256 of ``context_store.sv``) were not
+analysed further and stand as misses of the bench. The top's mutants were
+not run again after the restart was added (``23520f9``). Only the
+three-lane build and seed 1 were run. The burst's one-by-one marks estimate
+each strobe's stream word from the bench's step times, and the case holds
+because the leading record is written long before the burst begins. The
+project README's list of known weaknesses still names the old bound as
 open.
