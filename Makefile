@@ -500,6 +500,18 @@ gate-duty:
 	  || (tail -20 $(GATE_DUTY)/run.log; exit 1)
 	python3 scripts/gate_duty.py $(GATE_DUTY)/run.log | tee $(GATE_DUTY)/duty.txt
 
+# Scan capture through one clock gate of each kind
+# BUILD may name another release's build, so the work goes to this tree's
+# build folder.
+CAPTURE_WORK ?= $(PROJECT)/build/checks
+.PHONY: scan-capture
+scan-capture:
+	status=0; \
+	for level in $(TILE) $(TOP); do \
+	  BUILD=$(BUILD) CHECK_WORK=$(CAPTURE_WORK) SIM="$(SIM)" scripts/scan_capture_sim $$level || status=1; \
+	done; \
+	exit $$status
+
 # Equivalence to release 1.1.1
 # Proves each level's synthesized netlist equal at its ports to release 1.1.1's
 # RTL from a reset of every domain, with each clock gate read as the enable of

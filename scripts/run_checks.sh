@@ -63,6 +63,7 @@ else
   run clock_route "$pnr" -exit -no_init "$project/scripts/clock_route_report.tcl"
   run clock_skew "$pnr" -exit -no_init "$project/scripts/clock_skew_report.tcl"
   run scan_shift "$project/scripts/scan_shift_sim" "$level"
+  run scan_capture "$project/scripts/scan_capture_sim" "$level"
   run reset_rtl "$project/scripts/reset_xcheck" "$level" rtl
   run reset_netlist "$project/scripts/reset_xcheck" "$level" netlist
   if [ "$level" = tracker ]; then
