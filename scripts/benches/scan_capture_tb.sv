@@ -87,6 +87,7 @@ module scan_capture_tb;
       end
       load();
       scan_en = 1'b0;
+      scan_in = '0;
       #10;
       enable = gate_enable(gate);
       differ = 0;
