@@ -247,7 +247,7 @@ What is not covered
   simulated, each with one random pattern per enable value. These are not ATPG patterns, and no fault coverage is
   claimed.
 - Only the flops behind the gate under test are compared after capture.
-- The simulation has no timing (``-nospecify``), and its capture pulse comes
-  at the 25 MHz shift rate, so the enables' timing in capture is not
+- The simulation has no timing (the cells' specify blocks are off), and its
+  capture pulse comes at the 25 MHz shift rate, so the enables' timing in capture is not
   simulated.
 - ``sample_clk`` stays low in capture, so the sample domain captures nothing.
