@@ -227,6 +227,10 @@ The simulation took 13 s at the tile and 213 to 218 s at the top, with four
 threads and the two levels' runs side by side on a shared machine. Most of
 the top's time is shifting: 41 loads and 10 unloads of 2,296 cycles each.
 
+Other seeds (``CAPTURE_SEED``) give the same verdicts on both netlists: 2 and
+3 at the tile, 2 at the top. With seed 2 the dump capture gate's high capture
+took 65 loads to find its enable high, and the top took 313 to 319 s.
+
 Release 1.3's netlists were not yet built when this record was written. Run
 on them with ``make scan-capture BUILD=<release 1.3 build>`` and add the
 column.
