@@ -235,6 +235,26 @@ Release 1.3's netlists were not yet built when this record was written. Run
 on them with ``make scan-capture BUILD=<release 1.3 build>`` and add the
 column.
 
+Failures on bad inputs
+----------------------
+
+The project's check self-tests (``tests/checks/run.sh``) run the check on the
+stand-in top's divider gate, which clocks one AXI flop. It passes with the
+gate's test enable on the ``scan_en`` tree and fails in three damaged copies,
+33 of 33 self-tests passing in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damaged input
+     - expected line
+   * - the gate's test enable on ``test_mode``, as up to release 1.2.1
+     - ``enable 0: FAIL, 1 of 1 flops did not hold``
+   * - the gate's enable tied to ``rst_n``, which the tester holds high
+     - ``enable 0: FAIL, no pattern``
+   * - a stitch report with the AXI and sample flops swapped
+     - ``u_axi_flop holds 0 after the load`` (or 1)
+
 What is not covered
 -------------------
 

@@ -150,21 +150,26 @@ expect scan_shift_long "scan_shift: [0-9]* of" shift_sim "$work/long_chain.txt"
 
 # Scan capture through the stand-in top's divider gate with its test enable on
 # scan_en, then on test_mode as up to release 1.2.1, then with the enable tied
-# to rst_n, which the tester holds high
+# to rst_n, which the tester holds high, and with a stitch report that swaps
+# the AXI and sample flops
 printf 'chain %d clocks {clk} length 2\n  u_flop%d\n  u_flop%d\n' 0 0 1 1 2 3 2 4 5 3 6 7 > "$work/tile_flops.txt"
 printf 'chain %d clocks {%s} length 1\n  u_%s_flop\n' 4 clk core 5 clk irq 6 axi_clk axi 7 sample_clk sample \
   > "$work/top_flops.txt"
 sed 's/\.SCE(test_mode)/.SCE(enable_tree)/' "$mini/top_routed.v" > "$work/gated_top.v"
 sed 's/\.GATE(scan_out\[4\])/.GATE(rst_n)/' "$work/gated_top.v" > "$work/stuck_top.v"
+sed 's/u_axi_flop/u_swap_flop/; s/u_sample_flop/u_axi_flop/; s/u_swap_flop/u_sample_flop/' "$work/top_flops.txt" \
+  > "$work/swapped_flops.txt"
 capture_sim() {
   CHECK_WORK="$work/$2" CAPTURE_GATES=divider:u_clock_divider_u_gate_u_cell CAPTURE_TRIALS=8 NETLIST="$1" \
-    TILE_NETLIST="$mini/routed.v" SCAN_REPORT="$work/top_flops.txt" TILE_SCAN_REPORT="$work/tile_flops.txt" \
+    TILE_NETLIST="$mini/routed.v" SCAN_REPORT="${3:-$work/top_flops.txt}" TILE_SCAN_REPORT="$work/tile_flops.txt" \
     "$project/scripts/scan_capture_sim" tracker
 }
 export -f capture_sim
 expect scan_capture pass capture_sim "$work/gated_top.v" gated
 expect scan_capture_open "enable 0: FAIL, 1 of 1 flops did not hold" capture_sim "$mini/top_routed.v" open
 expect scan_capture_stuck "enable 0: FAIL, no pattern" capture_sim "$work/stuck_top.v" stuck
+expect scan_capture_order "u_axi_flop holds . after the load" capture_sim "$work/gated_top.v" order \
+  "$work/swapped_flops.txt"
 
 # Reset check, on a copy of the RTL whose clock divider has lost its reset
 cp -r "$project/rtl" "$work/rtl"
