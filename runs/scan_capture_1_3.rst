@@ -20,9 +20,9 @@ it clocks, and places each flop in its chain from the stitch report (at the
 top, chains 0 to 3 run through ``u_tile0`` to ``u_tile3``). The testbench
 then does two captures per gate, each from a load of its own:
 
-1. Random bits (seed 1) are shifted into every chain with ``test_mode`` and
-   ``scan_en`` high and every clock at 25 MHz, as in the scan shift
-   simulation.
+1. Random bits (seed 1) are shifted into every chain with ``scan_en`` high,
+   ``test_mode`` high where the level has it, and every clock at 25 MHz, as
+   in the scan shift simulation.
 2. ``scan_en`` goes low and the gate's enable net is read. A load whose
    enable is not the wanted value is thrown away and the next one is tried,
    up to 200 loads. With the enable high, at least one flop behind the gate
@@ -35,8 +35,8 @@ then does two captures per gate, each from a load of its own:
 
 With the enable low, every flop behind the gate must unload the value it was
 loaded with. With it high, every flop must unload the D it had before the
-edge, and at least one must have changed. A load that cannot set the enable
-fails the capture. Nothing in the design is forced. The enable is set only by
+edge, and at least one must have changed. If none of the 200 loads sets the
+enable, the capture fails. Nothing in the design is forced. The enable is set only by
 the loaded bits.
 
 Gates
