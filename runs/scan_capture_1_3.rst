@@ -53,7 +53,7 @@ also open while its reset is asserted.
    * - level
      - kind
      - gate instance
-     - flops (chain)
+     - flops (chains in release 1.2.1)
      - enable
    * - tile
      - whole
@@ -173,55 +173,55 @@ release 1.3.
    * - gate, enable
      - release 1.2.1
      - 1.2.1 with ``SCE`` on ``scan_en``
-     - release 1.3
+     - release 1.3, interim layout
    * - tile whole, low
      - FAIL (12 of 32 loaded)
      - PASS
-     - not run
+     - PASS
    * - tile whole, high
      - PASS
      - PASS
-     - not run
+     - PASS
    * - tile or, low
      - PASS, hold not observable
      - PASS, hold not observable
-     - not run
+     - PASS, hold not observable
    * - tile or, high
      - PASS
      - PASS
-     - not run
+     - PASS
    * - tile reset, low
      - PASS, hold not observable
      - PASS, hold not observable
-     - not run
+     - PASS, hold not observable
    * - tile reset, high
      - PASS
      - PASS
-     - not run
+     - PASS
    * - top whole, low
      - FAIL (19 of 44 loaded)
      - PASS
-     - not run
+     - PASS
    * - top or, low
      - PASS, hold not observable
      - PASS, hold not observable
-     - not run
+     - PASS, hold not observable
    * - top reset, low
      - FAIL (4 of 14 loaded)
      - PASS
-     - not run
+     - PASS
    * - top divider, low
      - FAIL (5 of 422 loaded)
      - PASS
-     - not run
+     - PASS
    * - top capture, low
      - FAIL (81 of 158 loaded)
      - PASS
-     - not run
+     - PASS
    * - top, every gate high
      - PASS
      - PASS
-     - not run
+     - PASS
 
 The simulation took 13 s at the tile and 213 to 218 s at the top, with four
 threads and the two levels' runs side by side on a shared machine. Most of
@@ -231,9 +231,12 @@ Other seeds (``CAPTURE_SEED``) give the same verdicts on both netlists: 2 and
 3 at the tile, 2 at the top. With seed 2 the dump capture gate's high capture
 took 65 loads to find its enable high, and the top took 313 to 319 s.
 
-Release 1.3's netlists were not yet built when this record was written. Run
-on them with ``make scan-capture BUILD=<release 1.3 build>`` and add the
-column.
+The release 1.3 column is an interim layout of the release 1.3 build (tile
+``final.v`` of 22:00 UTC, top of 22:10 UTC, copied before the run), with the
+new port list: the tile has no ``test_mode`` and holds ``update_setup`` low.
+Every gate's test enable reads 0 in capture, and the check passes at both
+levels, in 19 s at the tile and 315 s at the top. The tile's chains are 632,
+632, 632 and 629 flops long, and the top's tile chains four times that.
 
 Failures on bad inputs
 ----------------------
