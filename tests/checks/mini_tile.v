@@ -1,6 +1,6 @@
 // Small stand-in tile for the self-tests of the layout checks
-module correlator_tile (clk, rst_n, test_mode, scan_en, sample_write, buffer_start, update_valid, dump_valid, scan_in, scan_out);
-  input clk, rst_n, test_mode, scan_en, sample_write, buffer_start, update_valid;
+module correlator_tile (clk, rst_n, scan_en, sample_write, buffer_start, update_valid, dump_valid, scan_in, scan_out);
+  input clk, rst_n, scan_en, sample_write, buffer_start, update_valid;
   output dump_valid;
   input [3:0] scan_in;
   output [3:0] scan_out;

@@ -25,13 +25,13 @@ module tracker (clk, rst_n, sample_clk, sample_rst_n, sample_valid, axi_aclk, ax
   assign irq = scan_out[5];
   assign axi_rvalid = scan_out[6];
 
-  correlator_tile u_tile0 (.clk(clock_spine), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .sample_write(sample_valid),
+  correlator_tile u_tile0 (.clk(clock_spine), .rst_n(rst_n), .scan_en(scan_en), .sample_write(sample_valid),
                           .buffer_start(epoch_strobe), .update_valid(axi_wvalid), .dump_valid(dump_valid[0]), .scan_in(scan_in[3:0]), .scan_out(chain_0));
-  correlator_tile u_tile1 (.clk(clock_spine), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .sample_write(sample_valid),
+  correlator_tile u_tile1 (.clk(clock_spine), .rst_n(rst_n), .scan_en(scan_en), .sample_write(sample_valid),
                           .buffer_start(epoch_strobe), .update_valid(axi_wvalid), .dump_valid(dump_valid[1]), .scan_in(chain_0), .scan_out(chain_1));
-  correlator_tile u_tile2 (.clk(clock_spine), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .sample_write(sample_valid),
+  correlator_tile u_tile2 (.clk(clock_spine), .rst_n(rst_n), .scan_en(scan_en), .sample_write(sample_valid),
                           .buffer_start(epoch_strobe), .update_valid(axi_wvalid), .dump_valid(dump_valid[2]), .scan_in(chain_1), .scan_out(chain_2));
-  correlator_tile u_tile3 (.clk(clock_spine), .rst_n(rst_n), .test_mode(test_mode), .scan_en(scan_en), .sample_write(sample_valid),
+  correlator_tile u_tile3 (.clk(clock_spine), .rst_n(rst_n), .scan_en(scan_en), .sample_write(sample_valid),
                           .buffer_start(epoch_strobe), .update_valid(axi_wvalid), .dump_valid(dump_valid[3]), .scan_in(chain_2), .scan_out(scan_out[3:0]));
 
   RM_IHPSG13_1P_512x32_c2_bm_bist u_result_store_bank0 (.A_CLK(clock_spine));
