@@ -238,6 +238,11 @@ Every gate's test enable reads 0 in capture, and the check passes at both
 levels, in 19 s at the tile and 315 s at the top. The tile's chains are 632,
 632, 632 and 629 flops long, and the top's tile chains four times that.
 
+The release 1.3 netlists that come after that layout (``final.v`` newer than
+23:30 UTC) were not in the build folder at 23:48 UTC, so they were not run.
+Their run is ``make scan-capture BUILD=<release 1.3 build>``, which must
+pass at both levels.
+
 Failures on bad inputs
 ----------------------
 
