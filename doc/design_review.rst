@@ -683,10 +683,12 @@ check.
        capture enable freezes the loop engine's input and passes every
        pattern.
      - medium
-     - Not changed in release 1.2. ``test_mode`` holds every gate open as in
-       earlier releases, which the scan and integration notes assume. The
-       plan states the loss, and the README lists it as a weakness.
-     - none (no fault simulation of the scan patterns is run)
+     - Not changed in release 1.2. ``test_mode`` held every gate open as in
+       earlier releases. From release 1.3 every gate's test enable is
+       ``scan_en``, so in capture each gate runs on its enable.
+     - scan capture run (release 1.3), which captures through the dump
+       capture gate with its enable low and high at the top; no fault
+       simulation of test patterns is run
    * - R57
      - A stage that ends at a gate's enable has 7.1 ns less the branch below
        the gate (6.39 ns for the prompts gate), not the plan's 6.8 ns.

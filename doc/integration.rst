@@ -524,8 +524,10 @@ Only static IR drop was analysed, and dynamic drop was not. Electromigration
 was not checked, and no current density was compared with the kit's limits.
 Crosstalk was not analysed either. No noise or delta-delay analysis was run,
 and the timing here counts coupling capacitance as grounded. The kit's extra
-DRC rules were not run on either level, and scan was checked for shift only,
-with no capture or test patterns.
+DRC rules were not run on either level. Scan was checked by a shift through
+every chain and by the scan capture run's captures through eight gates, with
+random loads and no timing, so no test patterns and no fault simulation
+exist.
 
 Hand-off views
 --------------
