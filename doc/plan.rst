@@ -1126,7 +1126,7 @@ release 1.3, in the run records).
      - 21.614
    * - top power (mW)
      - 93.484
-     - TOP_POWER
+     - 95.107
 
 The testbench's expectations that the change moves:
 

@@ -943,3 +943,25 @@ Run table
      - 77 hold buffers; 7 of 7 project checks; gatesim failed on the
        test-mode test (fixed in the bench)
      - release_1_3_layouts.rst
+   * - tile-29
+     - tile
+     - whole sign-off with ``--record`` on tile-28, at a49de61
+     - +0.885 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF PASS 29; power 21.614 mW; IR 0.067%; mutants 29 of 30 and
+       20 of 20; coverage 99.21% and 99.05%
+     - release_1_3_signoff.rst
+   * - top-51
+     - top
+     - whole sign-off with ``--record`` on top-50, at a49de61
+     - +0.982 (sign-off)
+     - 0.00
+     - +0.022 (sign-off)
+     - 2,590
+     - 0 (DRC deck: 0)
+     - SIGNOFF PASS 30; power 95.107 mW; IR 0.065%; mutants 29 of 30 and
+       19 of 20; flat insertion 2.666 ns
+     - release_1_3_signoff.rst
