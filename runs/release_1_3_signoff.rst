@@ -1,0 +1,55 @@
+Sign-off of release 1.3
+=======================
+
+Both levels of release 1.3 were laid out from the RTL at 8 threads (tile-28
+and top-50, ``runs/release_1_3_layouts.rst``) and signed off with
+``--record`` at ``a49de61`` (``signoff run signoff/LEVEL.toml -j 14
+--record``), the tile first, since the top's LVS takes the tile as clean only
+once the tile is signed off. A whole run of the top beside the tile's, before
+the record, had stopped at that item:
+
+::
+
+   ERROR lvs          12 of 13 items passed, 1663 s
+           error inside/correlator_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+That run's gate-level simulation also failed the test-mode test, whose reset
+checks ran in shift, where the netlist's scan flops take their scan inputs.
+The checks now run in capture (``tb/tracker_tb.sv``, do_test_mode):
+
+::
+
+   FAIL  gatesim      23 of 24 items passed, 3296 s
+           fail final/test=regmap: ... WREADY not high at the first clk edge after the AXI reset in test mode
+
+Record runs
+-----------
+
+::
+
+   SIGNOFF PASS correlator_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==========================  ==============  ==============  ==================
+figure                      tile-29         top-51          release 1.2.1
+==========================  ==============  ==============  ==================
+setup slack (ns)            +0.885          +0.982          +1.229, +0.488
+hold slack (ns)             +0.055          +0.022          +0.076, +0.076
+workload power (mW)         21.614          95.107          21.16, 93.484
+static IR drop              0.067%          0.065%          0.075%, 0.075%
+cells after synthesis       18,215          14,305          17,678, 14,447
+placed cells                21,654          19,830          21,265, 20,474
+coverage, lines/branches    99.21%, 99.05%  100%, 99.48%    99.07/98.45, 100/99.82
+mutants, all/control        29/30, 20/20    29/30, 19/20    28/30 19/20, 29/30 18/20
+==========================  ==============  ==============  ==================
+
+The top's hold slack is a scan input into the first flop of chain 5
+(``gain_c2[0]``), whose dump capture gate now hangs one buffer lower. The
+top's branch coverage of the record run lost two branches of the loop
+engine, which only a clock edge without the register's enable reaches: up to
+release 1.2.1 the test-mode test held the gates open with ``test_mode``, and
+from release 1.3 only ``scan_en`` opens them. The test-mode test now also
+shifts with the resets released, which checks that ``axi_aclk`` follows
+``clk`` there, and the top's bench, coverage and gate-level runs after that
+change (``--only lock,design,bench,coverage,gatesim``) passed with 578 of 579
+branches (99.83%) and 24 of 24 gate-level runs.
