@@ -539,9 +539,14 @@ taken as flops x (1 - duty) x 4.5 uW (4.89 uW at the top, 2.47 uW on
 high over the testbench's workload run, measured by ``make gate-duty``. Groups
 of fewer than about eight flops are not gated.
 
-The tile has 35 gates over 1,065 of its 2,294 flops. The sums' high parts are
-the largest group. A sum's upper 15 bits change only when the low part
-carries or borrows, which in the workload happens in about 2% of cycles.
+The tile had 35 gates over 1,065 of its 2,294 flops in release 1.2, and the
+table below gives them. Release 1.3 adds four, over 216 of the context
+store's new hold registers (the held loop update's three words of 64, 32 and
+40 bits, and the held setup beat of 80 bits), each loaded only when a beat
+meets a swap, so the tile has 39 gates over 1,281 of its 2,525 flops. The
+sums' high parts are the largest group. A sum's upper 15 bits change only
+when the low part carries or borrows, which in the workload happens in about
+2% of cycles.
 
 .. list-table:: Clock gates of the tile (per tile; duty over tiles 0 to 3)
    :header-rows: 1
