@@ -942,7 +942,9 @@ Where requests meet on one resource, the outcome is as follows.
    * - setup command while another is running
      - SLVERR, dropped
    * - setup command and a loop update of the same channel
-     - the command waits until the loop update is written
+     - the command starts once the tile has taken the update's beats, and
+       the tile writes its beats after the update's, also when both wait
+       behind a swap
    * - setup command and a waiting dump
      - the dump is taken first. A command runs only while no dump waits
    * - setup command whose beats exceed its running tile's share
