@@ -9,8 +9,8 @@ foreach pin [get_pins -quiet -hierarchical */SCE] {
         lappend scan_enables $pin
     }
 }
-if {[llength $scan_enables] == 0} {
-    error "shift mode: the netlist has no scan flops"
+# A netlist from before the scan swap has no scan flops and so nothing to hold.
+if {[llength $scan_enables] > 0} {
+    # held high through shift, so only the scan paths are timed
+    set_case_analysis 1 $scan_enables
 }
-# held high through shift, so only the scan paths are timed
-set_case_analysis 1 $scan_enables
