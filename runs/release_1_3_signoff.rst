@@ -53,3 +53,24 @@ shifts with the resets released, which checks that ``axi_aclk`` follows
 ``clk`` there, and the top's bench, coverage and gate-level runs after that
 change (``--only lock,design,bench,coverage,gatesim``) passed with 578 of 579
 branches (99.83%) and 24 of 24 gate-level runs.
+
+Release 1.2.1 rebuilt
+---------------------
+
+``make compare-release RELEASE_BUILD=<release 1.2.1's release build>
+NUM_CORES=8`` now builds release 1.2.1 from ``4e8036e`` in a work tree of its
+own and compares it with that release's release build. At ``f2e84c0`` it
+took 4 min 40 s and printed:
+
+::
+
+   SAME  correlator_tile/final.def: sha256 1cc7572116348813
+   SAME  tracker/final.def: sha256 b0a1eb704314d2d6
+   SAME  correlator_tile/final.gds: strmcmp finds no difference
+   SAME  tracker/final.gds: strmcmp finds no difference
+   LAYOUTS EQUAL: 10 of 10 files
+
+``make release-equivalence`` is retired, because release 1.3 changes the
+function at both levels' ports, so neither level can be equal to release
+1.1.1's RTL there. Each level is proved equal to its own RTL by the
+sign-off's equivalence item and the top also by ``make top-equivalence``.
