@@ -74,3 +74,22 @@ took 4 min 40 s and printed:
 function at both levels' ports, so neither level can be equal to release
 1.1.1's RTL there. Each level is proved equal to its own RTL by the
 sign-off's equivalence item and the top also by ``make top-equivalence``.
+
+CI
+--
+
+CI (``bash .ci/run`` in a fresh clone with an empty ``HOME``) failed one
+step at the first release candidate, ``7b941af``, after 838 s:
+
+::
+
+   == top_early
+   ERROR constrained  0 of 1 items passed, 5 s
+           error run: openroad exited with 1: Error: constraints/shift_enables.tcl:13: shift mode: the netlist has no scan flops
+   10 passed, 1 failed
+
+The early check times the top's synthesized netlist, which has no scan flops
+yet, and the shift mode's constraints stopped on it. They now hold the scan
+flops' enables only where there are scan flops (``0d7de32``), and the early
+check of that netlist passes. At ``0d7de32`` CI passed 11 of 11 steps in
+855 s, beside the release run.
