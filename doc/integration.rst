@@ -53,6 +53,11 @@ What the parent sees differently:
 - The equivalence to release 1.1.1 at the ports (``make
   release-equivalence``) is retired, because the function changed at both
   levels' ports.
+- The top has 77 hold buffers (51 in release 1.2.1) and each tile 224
+  (382). The latest tile register sees the clock 2.666 ns after ``clk``,
+  flat, at the slow corner (2.738 ns). Workload power at the typical corner
+  is 95.107 mW for the macro (93.48 mW), with each tile at 21.614 mW
+  (21.16 mW), from the sign-off runs with ``--record`` (top-51 and tile-29).
 
 Release 1.2.1
 -------------
