@@ -18,6 +18,13 @@ Releases
    * - release
      - commit
      - signed off by
+   * - 1.3
+     - ``0d7de32``
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
+       build in a fresh work tree at that commit: SIGNOFF PASS at both
+       levels, every project check passed (tile 7 of 7, top 8 of 8), make
+       exited with 0; power and the top's control mutants are listed in
+       ``signoff/pending`` (release_1_3_signoff.rst)
    * - 1.2.1
      - ``4e8036e``
      - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
@@ -964,4 +971,24 @@ Run table
      - 0 (DRC deck: 0)
      - SIGNOFF PASS 30; power 95.107 mW; IR 0.065%; mutants 29 of 30 and
        19 of 20; flat insertion 2.666 ns
+     - release_1_3_signoff.rst
+   * - tile-30
+     - tile
+     - release: make signoff from an empty build at 0d7de32
+     - +0.885 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - final.def equal to tile-28's; figures equal to tile-29
+     - release_1_3_signoff.rst
+   * - top-52
+     - top
+     - release: make signoff from an empty build at 0d7de32
+     - +0.982 (sign-off)
+     - 0.00
+     - +0.022 (sign-off)
+     - 2,590
+     - 0 (DRC deck: 0)
+     - final.def equal to top-50's; every project check passed
      - release_1_3_signoff.rst

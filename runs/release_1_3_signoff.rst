@@ -93,3 +93,30 @@ yet, and the shift mode's constraints stopped on it. They now hold the scan
 flops' enables only where there are scan flops (``0d7de32``), and the early
 check of that netlist passes. At ``0d7de32`` CI passed 11 of 11 steps in
 855 s, beside the release run.
+
+Release run
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty ``build/``
+in a fresh work tree at ``0d7de32`` ran from 00:53 to 01:41 (48 min) and
+exited with 0:
+
+::
+
+   SIGNOFF PASS correlator_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ...      (make top-equivalence)
+
+The tile's project checks passed 7 of 7 and the top's 8 of 8 (floorplan,
+clock route, clock skew, scan shift, scan capture, reset on RTL and netlist,
+and at the top flat timing), and the 23 hand-off files were written. Both
+levels' ``final.def`` equal those of tile-28 and top-50 byte for byte, and
+every figure equals the record's: coverage tile 99.21% and 99.05%, top 100%
+and 99.83%, mutants tile 29 of 30 and 20 of 20, top 29 of 30 and 19 of 20.
+
+An earlier attempt at the same commit was stopped. The sign-off of the
+first candidate's release run, stopped when CI failed at ``7b941af``, had
+kept writing into the build folder of the next attempt after that folder was
+made again at the same place, and the top's sign-off then refused it
+(``holds files that signoff did not write``). The run above used a new work
+tree and build folder.
