@@ -105,7 +105,7 @@ exited with 0:
 
    SIGNOFF PASS correlator_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ...      (make top-equivalence)
+   Verdict: EQUIVALENT (exit 0) ...      (make top-equivalence)
 
 The tile's project checks passed 7 of 7 and the top's 8 of 8 (floorplan,
 clock route, clock skew, scan shift, scan capture, reset on RTL and netlist,
