@@ -61,6 +61,7 @@ OP_WORST_BUFFER = 0x30
 OP_DUMP_COMMAND = 0x31
 OP_DUMP_CHECK = 0x32
 OP_STRONG_STREAM = 0x33
+OP_RESET_BURST = 0x34
 OP_END = 0xFF
 
 SELECT_ALL = 0
@@ -70,8 +71,9 @@ SELECT_WORD_18 = 3
 
 # swaps that each operation makes when the bench performs it
 SWAPS = {OP_SCAN: 1, OP_IRQ_RACE: 7, OP_READ_ACROSS: 6, OP_STROBE_PAIR: 2, OP_AIMED_STROBE: 1}
-CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET)
-RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET)
+CORE_RESETS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_WAIT_CORE_RESET, OP_RESET_BURST)
+RESTARTS = (OP_CORE_RESET, OP_BOTH_RESETS, OP_SAMPLE_RESET, OP_SAMPLE_RESET_MID, OP_FLUSH_TRIAL, OP_WAIT_CORE_RESET,
+            OP_RESET_BURST)
 COMMANDS = (OP_SETUP, OP_ENABLE, OP_COMMAND, OP_STRADDLE, OP_AIMED_COMMAND, OP_DUMP_COMMAND)
 AIMED_COMMANDS = (OP_AIMED_COMMAND, OP_DUMP_COMMAND)
 
@@ -119,6 +121,7 @@ OP_CYCLES = {OP_WRITE: 6, OP_SCAN: 400, OP_STATUS: 20, OP_FINAL: 200, OP_EARLY_C
              OP_IDLE_SCHEDULE: 70, OP_SCHEDULE: 10, OP_OVERFLOW: 400, OP_FLUSH_TRIAL: 160, OP_AXI_RESET: 132,
              OP_EARLY_WINDOW: 0, OP_PACING: 20, OP_WAIT_AXI_RESET: 150, OP_SWAP_CHECK: 500,
              OP_LATE_CHECK: 10, OP_EDGE_CHECK: 560, OP_WORST_CHECK: 20, OP_DUMP_CHECK: 10}
+RESET_BURST_CYCLES = 1500
 # the spread of those figures over which a paced command must land in the same buffer
 TIMING_SPREAD = (0.7, 1.4)
 
@@ -607,10 +610,10 @@ def bench_timeline(scenario, scale=1.0):
             state["clock"] += 60
             stream.resume(state["clock"])
             state["clock"] = max(state["clock"], stream.reaches(event["extra"] + 2)) + 100 + 4 * access
-        elif op == OP_BOTH_RESETS:
+        elif op in (OP_BOTH_RESETS, OP_RESET_BURST):
             renew_until(state["clock"])
             shares.reset()
-            state["clock"] += 169
+            state["clock"] += 169 if op == OP_BOTH_RESETS else RESET_BURST_CYCLES
             state["renewal"] = state["clock"]
             state["mask"] = None
         elif op == OP_AXI_RESET:
@@ -1511,6 +1514,9 @@ def resets_run(layout, stream, rng, buffers):
     # both resets, the AXI clock stops
     stop_at(scenario, final + 300)
     scenario.event(final + 300, OP_BOTH_RESETS, 0, final + 300)
+
+    # 40 core resets alone under back-to-back reads and writes
+    scenario.event(final + 300, OP_RESET_BURST, 0, final + 300)
     return scenario
 
 
