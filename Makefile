@@ -208,7 +208,8 @@ RELEASE_1_0_COMMIT := 4af0fb8
 RELEASE_1_2_1_COMMIT := 4e8036e
 PACING_BUILD := $(BUILD)/pacing-checks$(if $(PACING_RTL),-$(PACING_RTL))
 PACING_BENCH_RUNS := pacing late_beats strobe_edge worst_schedule
-PACING_CASES := disabled_tile share_saturation renewal_check start_on_renewal timed_renewal reset_count flush_schedule
+PACING_CASES := disabled_tile share_saturation renewal_check start_on_renewal timed_renewal reset_count flush_schedule \
+                idle_state_write
 PACING_RUNS  := $(PACING_BENCH_RUNS) $(PACING_CASES)
 PACING_LIMIT ?= 300
 pacing_args_pacing         := +test=pacing +beat_monitor

@@ -14,7 +14,7 @@ COMMON = [
 PORTS = [(r"^context port monitor: \S*u_tile%d\S*, \d+ beats .*, 0 faults$" % tile,
           "context port monitor summary of tile %d with no fault" % tile) for tile in range(4)]
 CASES = ["disabled_tile", "share_saturation", "renewal_check", "start_on_renewal", "timed_renewal", "reset_count",
-         "flush_schedule"]
+         "flush_schedule", "idle_state_write"]
 OWN = {
     "pacing": [(r"^setup_beats_most \d+$", "setup_beats_most"),
                (r"^ENABLEs across a buffer start [1-9]", "an ENABLE across a buffer start")],

@@ -4,6 +4,7 @@
 
 module pacing_cases_tb;
 
+  localparam logic [15:0] CONFIG_ADDRESS = 16'h004;
   localparam logic [15:0] STATUS_ADDRESS = 16'h008;
   localparam logic [15:0] CHANNEL_ENABLE_ADDRESS = 16'h01c;
   localparam logic [15:0] SETUP_LOW_ADDRESS = 16'h050;
@@ -97,6 +98,8 @@ module pacing_cases_tb;
 
   string case_name;
   int errors = 0;
+  // channels per tile, which only the cases that read CONFIG set
+  int per_tile = 5;
 
   function automatic void fail(input string message);
     errors++;
@@ -369,7 +372,7 @@ module pacing_cases_tb;
   endtask
 
   task automatic issue(input int g, input int target, input int word);
-    command_tile = g / 5;
+    command_tile = g / per_tile;
     command_first = beats[command_tile].size();
     axi_write(SETUP_COMMAND_ADDRESS, (target << 16) | (g << 8) | word);
     command_edge = edge_count;
@@ -819,6 +822,60 @@ module pacing_cases_tb;
                reports[0][reports_before + 1].length);
   endtask
 
+  // A tile with no running channel takes a channel's whole start sequence at
+  // once, 10 beats in one buffer, and then runs. A loop state write into it
+  // has no beat, so it must not wait for the next buffer start although the
+  // count stands past the share.
+  task automatic case_idle_state_write();
+    longint renewal;
+    longint done;
+    int tile;
+    int g;
+    int taken;
+    logic [31:0] value;
+    axi_read(CONFIG_ADDRESS, value);
+    per_tile = value[7:4];
+    streaming = 1'b1;
+    tile = 1;
+    g = tile * per_tile;
+    wait_buffer_start(5000, renewal);
+
+    // start sequence, each command after the one before completed
+    setup_channel(g, COMMAND_LIMIT);
+    for (int word = 0; word < 3; word++)
+      run_command(g, 1, word, 64'h0400_0000 << word, COMMAND_LIMIT);
+    enable(g, 1'b1, COMMAND_LIMIT);
+    axi_read(CHANNEL_ENABLE_ADDRESS, value);
+    if (value[g] !== 1'b1)
+      fail($sformatf("CHANNEL_ENABLE reads %h after the ENABLE of channel %0d", value, g));
+    taken = beats_since(tile, renewal);
+    if (buffer_starts[$] != renewal || taken != 10)
+      fail($sformatf("aim missed: %0d beats into tile %0d before the next buffer start, aimed at 10 in one buffer",
+                     taken, tile));
+
+    // loop state write to another channel of the now running tile
+    load_data(64'h0123_4567, 8'h0f);
+    issue(g + 1, 1, 2);
+    do begin
+      done = edge_count;
+      axi_read(STATUS_ADDRESS, value);
+    end while (value[5] !== 1'b0 && done < command_edge + WAITING_LIMIT);
+    if (value[5] !== 1'b0)
+      fail($sformatf("loop state write to channel %0d still busy %0d cycles after its write response", g + 1,
+                     done - command_edge));
+    else if (done - command_edge > COMMAND_LIMIT)
+      fail($sformatf("loop state write to channel %0d complete %0d cycles after its write response, limit %0d%s",
+                     g + 1, done - command_edge, COMMAND_LIMIT,
+                     buffer_starts[$] != renewal ? ", released by the next buffer start" : ""));
+    else if (buffer_starts[$] != renewal)
+      fail("aim missed: a buffer start came before the loop state write completed");
+    if (beats_since(tile, renewal) != taken)
+      fail($sformatf("the loop state write took %0d beats into tile %0d", beats_since(tile, renewal) - taken, tile));
+    if (errors == 0)
+      $display("idle_state_write checked: %0d beats into idle tile %0d after the buffer start, then a loop state write complete %0d cycles after its write response (limit %0d), %0d cycles after the buffer start",
+               taken, tile, done - command_edge, COMMAND_LIMIT, done - renewal);
+  endtask
+
   initial begin
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
@@ -850,6 +907,7 @@ module pacing_cases_tb;
       "timed_renewal": case_timed_renewal();
       "reset_count": case_reset_count();
       "flush_schedule": case_flush_schedule();
+      "idle_state_write": case_idle_state_write();
       default: fail($sformatf("no case %s", case_name));
     endcase
 
