@@ -12,6 +12,7 @@ module code_generator
   input  logic                   advance,
   input  logic                   short_step,
   input  logic                   starting,
+  input  logic                   clear,
   input  logic                   load_valid,
   input  logic [4:0]             load_word,
   input  logic [63:0]            load_data,
@@ -270,16 +271,18 @@ module code_generator
     if (!rst_n) begin
       wrap_pending <= 1'b0;
     end else if (load_valid && load_word == 5'(CTX_CODE)) begin
-      wrap_pending <= load_data[52] && !starting;
+      wrap_pending <= 1'b0;
     end else if (advance) begin
       wrap_pending <= next_fraction[32] && last_chip && !step_carry;
+    end else if (clear) begin
+      wrap_pending <= 1'b0;
     end
   end
 
   // Saved state
-  // Bit 52 keeps a wrap at the end of a pass, whose epoch falls on the first
-  // sample of the next pass
-  assign phase_word = {11'd0, wrap_pending, chip_previous, 2'b00, chip_index, fraction};
+  // A wrap on the last addition of a pass is dumped in that pass, so the
+  // flag is never saved
+  assign phase_word = {12'd0, chip_previous, 2'b00, chip_index, fraction};
   assign state_low_word = {2'b00, lfsr[1][1], 2'b00, lfsr[1][0], 2'b00, lfsr[0][1], 2'b00, lfsr[0][0]};
   assign state_high_word = {2'b00, lfsr[3][1], 2'b00, lfsr[3][0], 2'b00, lfsr[2][1], 2'b00, lfsr[2][0]};
 

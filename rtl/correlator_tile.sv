@@ -162,6 +162,7 @@ module correlator_tile
     .advance         (advance),
     .short_step      (short_step),
     .starting        (starting),
+    .clear           (clear_sums),
     .load_valid      (load_valid),
     .load_word       (load_word),
     .load_data       (context_data),

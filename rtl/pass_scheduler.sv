@@ -222,8 +222,10 @@ module pass_scheduler
           abandon_next = 1'b1;
           counter_next = 3'd0;
           state_next = DRAIN;
-        end else if (epoch_found && step_index != END_STEP) begin
-          // Old sums take the lanes before the epoch of this step first
+        end else if (epoch_found && (step_index != END_STEP || epoch_lane == 2'd0)) begin
+          // Old sums take the lanes before the epoch of this step first. An
+          // epoch in lane 0 after the last step is a wrap on the pass's last
+          // addition, which is dumped here rather than in the next pass.
           issue = epoch_lane != 2'd0;
           issue_mask = before_epoch;
           saved_lane_next = epoch_lane;
@@ -257,11 +259,16 @@ module pass_scheduler
       DUMP: begin
         if (dump_done) begin
           clear_sums = 1'b1;
-          issue = 1'b1;
-          issue_mask = from_epoch & step_lanes;
-          advance = 1'b1;
-          step_index_next = step_index + 11'd1;
-          state_next = REPLAY;
+          if (step_index == END_STEP) begin
+            item_next = 5'd0;
+            state_next = SAVE;
+          end else begin
+            issue = 1'b1;
+            issue_mask = from_epoch & step_lanes;
+            advance = 1'b1;
+            step_index_next = step_index + 11'd1;
+            state_next = REPLAY;
+          end
         end
       end
 
@@ -417,7 +424,7 @@ module pass_scheduler
   always_ff @(posedge clk) begin
     if (issue) begin
       read_sample <= 11'(LANES * step_index);
-      read_restart <= step_index == 11'd0 && state == REPLAY;
+      read_restart <= step_index == 11'd0;
     end
   end
 
