@@ -442,7 +442,7 @@ class SetupShares:
         self.running_at_renewal = [False] * len(self.used)
 
     def admits(self, tile, beats):
-        return not self.paced(tile) or self.used[tile] + beats <= SETUP_SHARE
+        return beats == 0 or not self.paced(tile) or self.used[tile] + beats <= SETUP_SHARE
 
     def take(self, tile, beats):
         self.used[tile] += beats

@@ -668,7 +668,8 @@ module loop_engine
   // tile runs while one of its channels is enabled or was enabled at the last
   // renewal, since the schedule of that buffer may still run. Beats are
   // counted when the tile takes them, also into a tile that is not running,
-  // and the count saturates.
+  // and the count saturates. A count can so pass the share, and a loop state
+  // write, which has no beat, must still go at once.
   assign setup_beats = (setup_target == 2'd1) ? 2'd0 : setup_enabling ? 2'd2 : 2'd1;
   assign share_renew = buffer_start || share_age == 12'hfff;
 
@@ -717,6 +718,7 @@ module loop_engine
       setup_share_ok <= 1'b0;
     end else begin
       setup_share_ok <= !(tile_enabled[setup_tile] || share_active[setup_tile])
+                        || setup_beats == 2'd0
                         || 5'(share_used[setup_tile]) + 5'(setup_beats) <= 5'(SETUP_SHARE);
     end
   end
