@@ -3,7 +3,9 @@
 // store in the core clock domain. The core-side flags at the end run on clk, which is
 // synchronous to axi_clk, and axi_edge marks the clk cycles that end on an axi_clk edge.
 // While the core is in reset the address channels stay closed, and a RESULT read that was
-// already taken completes with zero.
+// already taken completes with zero. The core reset is asserted asynchronously, so the slave
+// takes the core's state through one synchronizer and every flop here sees it change at the
+// same edge. Only the address readies follow the core reset at once, by their own clear.
 module axi_slave
   import tracker_pkg::*;
 (
@@ -142,6 +144,19 @@ module axi_slave
   logic        read_respond;
   logic [31:0] register_value;
   logic        read_error;
+  logic        alive;
+  logic        ready_rst_n;
+  logic        request_held;
+
+  // core state on axi_clk
+  sync_cell u_alive_sync (
+    .clk      (axi_clk),
+    .rst_n    (axi_rst_n),
+    .data_in  (core_alive),
+    .data_out (alive)
+  );
+
+  assign ready_rst_n = axi_rst_n && rst_n;
 
   // write channel
   assign accept_address = axi_awvalid && axi_awready;
@@ -155,19 +170,29 @@ module axi_slave
     if (!axi_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      axi_awready <= core_alive && !address_held_next && !bvalid_next;
       axi_wready <= !data_held_next && !bvalid_next;
       axi_bvalid <= bvalid_next;
       if (write_commit) begin
         axi_bresp <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end
+    end
+  end
+
+  // The address readies fall as soon as the core reset is asserted, so no
+  // request is taken at the edge before the synchronized state shows it.
+  always_ff @(posedge axi_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axi_awready <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+      axi_awready <= alive && !address_held_next && !bvalid_next;
+      axi_arready <= alive && !read_held_next && !rvalid_next;
     end
   end
 
@@ -194,7 +219,7 @@ module axi_slave
       default: command_word_valid = 1'b0;
     endcase
   end
-  assign command_issue = write_commit && command_write && command_valid && core_alive;
+  assign command_issue = write_commit && command_write && command_valid && alive;
 
   always_comb begin
     case (write_address)
@@ -274,16 +299,20 @@ module axi_slave
   end
 
   // setup busy and clear pulses
-  assign setup_pending = setup_busy || setup_request;
+  // A request still open after an AXI reset keeps the busy bit, through a flop
+  // because the core reset clears the request asynchronously.
+  assign setup_pending = setup_busy || request_held;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       setup_busy <= 1'b0;
       setup_issue <= 1'b0;
+      request_held <= 1'b0;
       clear_bits <= 7'd0;
     end else begin
       setup_issue <= command_issue;
-      if (!core_alive) begin
+      request_held <= setup_request;
+      if (!alive) begin
         setup_busy <= 1'b0;
       end else if (command_issue) begin
         setup_busy <= 1'b1;
@@ -301,7 +330,7 @@ module axi_slave
   // read channel
   assign accept_read = axi_arvalid && axi_arready;
   assign read_is_result = read_address[15:11] == 5'b00010 && read_address[1:0] == 2'd0;
-  assign read_respond = read_held && (!read_is_result || result_done || !core_alive);
+  assign read_respond = read_held && (!read_is_result || result_done || !alive);
   assign read_held_next = (read_held && !read_respond) || accept_read;
   assign rvalid_next = read_respond || (axi_rvalid && !axi_rready);
 
@@ -338,18 +367,16 @@ module axi_slave
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       read_held <= 1'b0;
-      axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rdata <= 32'd0;
       axi_rresp <= RESPONSE_OKAY;
     end else begin
       read_held <= read_held_next;
-      axi_arready <= core_alive && !read_held_next && !rvalid_next;
       axi_rvalid <= rvalid_next;
       if (read_respond) begin
         if (!read_is_result) begin
           axi_rdata <= register_value;
-        end else if (core_alive) begin
+        end else if (alive) begin
           axi_rdata <= result_data;
         end else begin
           axi_rdata <= 32'd0;

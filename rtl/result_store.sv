@@ -8,6 +8,7 @@
 module result_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        axi_rst_n,
   input  logic        scan_en,
   input  logic        axi_edge,
   input  logic        epoch_strobe,
@@ -187,14 +188,20 @@ module result_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= 3'd0;
-      read_done <= 1'b0;
     end else begin
       read_stage <= {read_stage[1:0], read_issue};
-      if (read_stage[2]) begin
-        read_done <= 1'b1;
-      end else if (axi_edge) begin
-        read_done <= 1'b0;
-      end
+    end
+  end
+
+  // The AXI slave reads the done flag as data in several flops, so it is
+  // reset with the slave and never falls at the core reset's assertion.
+  always_ff @(posedge clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      read_done <= 1'b0;
+    end else if (read_stage[2]) begin
+      read_done <= 1'b1;
+    end else if (axi_edge) begin
+      read_done <= 1'b0;
     end
   end
 

@@ -356,6 +356,7 @@ module tracker
   result_store u_result_store (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .axi_rst_n            (axi_rst_n),
     .scan_en              (scan_en),
     .axi_edge             (axi_edge),
     .epoch_strobe         (epoch_strobe),
