@@ -23,7 +23,8 @@ foreach pin [get_pins -hierarchical */GCLK] {
     }
 }
 if {$mode eq "shift"} {
-    # test_mode holds the divider's gate open, so axi_clk follows clk.
+    # scan_en holds the divider's gate open while the chains shift, so
+    # axi_clk follows clk.
     create_generated_clock -name axi_clk -combinational -source [get_ports clk] $divider_output
 } else {
     # The gate passes every other pulse of clk: a rising edge every two core

@@ -125,7 +125,8 @@ What the parent sees differently:
   2.555 ns in release 1.1.
 - Clock gates now clock 1,065 of the 2,294 flops in each tile (35 gates) and
   1,276 of the top's 2,692 (30 gates), beside the AXI clock divider's gate.
-  ``test_mode`` opens all of them.
+  In this release ``test_mode`` opened all of them. Since release 1.3
+  ``scan_en`` does.
 - Workload power at the typical corner is 21.16 mW a tile and 93.57 mW for the
   macro, against 23.28 and 108.78 mW in the sign-off of release 1.1.1.
 - Each tile has 382 hold buffers instead of 1,743, and the top 847 instead of
@@ -390,9 +391,11 @@ output may change from the edge on.
      - 8.0 ns
 
 The budgets are 45% of the sample clock, 50% of the AXI clock and 40% of the
-core clock, and 16 ns of the 40 ns in shift. ``axi_aclk``, ``test_mode`` and
-``scan_en`` have no budget, because the first is a clock and the other two are
-static.
+core clock, and 16 ns of the 40 ns in shift. ``axi_aclk`` and ``test_mode``
+have no budget, because the first is a clock and the second is static.
+``scan_en`` is a constant 0 in ``func``. In ``shift`` it has the 16 ns budget
+of a ``clk`` input, to every clock gate's test enable, because it falls
+before each capture pulse.
 
 Timing exceptions
 -----------------
@@ -405,16 +408,20 @@ Timing exceptions
      - where
      - reason
    * - case analysis on ``test_mode`` and ``scan_en``
-     - 0 in ``func``, 1 in ``shift``
-     - ``test_mode`` opens the clock gates and ``scan_en`` selects the scan
-       inputs. Both are low in functional use and high while the chains
-       shift.
+     - ``test_mode`` 0 in ``func`` and 1 in ``shift``, ``scan_en`` 0 in
+       ``func`` and timed as an input in ``shift``
+     - ``test_mode`` only takes the resets past their synchronizers, and is
+       low in functional use and high in test. ``scan_en`` opens every clock
+       gate and selects the scan inputs. It is low in functional use, and in
+       shift it falls before each capture pulse, so it is timed there, and
+       only the scan flops' own enables are held at 1.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` and
        ``set_false_path -hold``
      - from ``rst_n``, ``axi_aresetn`` and ``sample_rst_n``
      - Each reset is asserted at once and released through a reset
-       synchronizer in its own clock, so the raw ports have no clock and get
-       a bound instead.
+       synchronizer, those of ``rst_n`` and ``axi_aresetn`` on ``clk`` and
+       those of ``sample_rst_n`` on ``sample_clk`` and ``clk``, so the raw
+       ports have no clock and get a bound instead.
    * - ``set_max_delay 8.0 -ignore_clock_latency`` and
        ``set_false_path -hold``
      - between ``sample_clk`` and ``clk`` or ``axi_clk``, both ways
@@ -424,7 +431,7 @@ Timing exceptions
    * - generated clocks
      - ``axi_clk`` on the divider's clock gate, ``axi_aclk`` on its pin
      - The gate passes every other pulse of ``clk`` (edges 1, 2 and 5). In
-       shift ``test_mode`` holds it open, so ``axi_clk`` follows ``clk``.
+       shift ``scan_en`` holds it open, so ``axi_clk`` follows ``clk``.
 
 What the layout leaves out
 --------------------------

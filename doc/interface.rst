@@ -8,7 +8,12 @@ engine. Software sets up channels and reads one result record per channel
 and epoch over AXI4-Lite. The behaviour at the ports and registers is given
 here in enough detail to build a reference model and a testbench. Sizes below
 are those of the built design, three lanes per tile
-(``LANES`` = 3).
+(``LANES`` = 3). The package also builds with 2 or 4 lanes. At ``L`` lanes a
+tile serves ``C`` channels (3, 5 or 6 at 2, 3 or 4 lanes), global channel
+``g`` is local channel ``g mod C`` of tile ``g div C``, and a channel of
+``4C`` or above is refused like channel 20. ``CONFIG`` then reads ``L``,
+``C``, ``4C`` and 4, a pass has ``ceil(2,048 / L)`` steps, and the terms of
+the schedule bound scale with ``C`` and the steps.
 
 Ports
 -----
@@ -135,7 +140,14 @@ of ``clk``. The divider runs through a reset of either ``rst_n`` or
 ``axi_aresetn`` alone and stops only while both are asserted.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock.
+synchronizer. The synchronizers of ``rst_n`` and ``axi_aresetn`` run on
+``clk``. ``sample_rst_n`` is released by one on ``sample_clk`` for the
+sample side and one on ``clk`` for the core side of the FIFO, and ``rst_n``
+releases both sides too. The AXI slave takes the core's reset state through
+one more two-stage synchronizer on ``axi_aclk``, so after a release of
+``rst_n`` or ``axi_aresetn`` its ``axi_awready`` and ``axi_arready`` rise at
+the third ``axi_aclk`` edge after the later of the two synchronizers of
+``rst_n`` and ``axi_aresetn`` has released.
 
 .. list-table::
    :header-rows: 1
@@ -146,11 +158,13 @@ synchronizer in its own clock.
    * - ``rst_n`` alone
      - tiles (every channel is disabled), loop engine, result store state,
        ``irq``, epoch count, ``CHANNEL_ENABLE`` and every status bit and
-       maximum of the core, the core side of the sample FIFO. A setup command
+       maximum of the core, the sample FIFO and the sample packing (a
+       word begun before the reset is not completed after it). A setup command
        not yet complete, also one that waits for its tile's share, is
        dropped and the busy bit clears. Every tile's setup share renews.
-     - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` stay
-       low. A transfer accepted before the reset is completed (a read
+     - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` fall
+       at the assertion and stay low. A transfer accepted before the reset
+       is completed (a read
        returns the data of its address or zero, with OKAY). ``irq`` is
        low. Samples are dropped.
    * - ``axi_aresetn`` alone
@@ -358,7 +372,10 @@ sideband ``b`` times the chip of tap ``t`` of code ``2b+d`` is added to sum
 A code epoch closes the sums. The sample whose code phase first has
 ``n = 0`` after the wrap is the first sample of the next integration. The
 sums over the samples before it are dumped to the loop engine and the sums
-restart from zero. The first dump after a channel's start therefore covers
+restart from zero. When the wrap falls on the addition after the last sample
+of a buffer, the integration closes with that pass: the dump follows the
+pass's last accumulate, its rates are taken at the channel's next pass, and
+the next integration begins with the first sample of the next buffer. The first dump after a channel's start therefore covers
 only the part of a code period from the start to the first epoch.
 
 Loop engine
@@ -378,7 +395,8 @@ Shifts are arithmetic and products are signed, unless stated otherwise.
    ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``, else
    ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``, where ``A`` =
    8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
-   The phases are ``phase_a`` and ``phase_b`` (65,536 to a cycle).
+   The phases ``phase_a`` and ``phase_b`` are signed 16-bit values
+   (65,536 to a cycle).
 4. ``carrier_error = (phase_a + phase_b) >> 1`` and
    ``subcarrier_error = (phase_b - phase_a) >> 1``, formed in 17 bits and
    kept as 16.
@@ -489,7 +507,10 @@ the other. A rising edge of ``epoch_strobe`` is latched, and the banks swap
 at the next record boundary: at once if no record is being written, else
 after the record's last word. The result store samples ``epoch_strobe`` at
 every ``clk`` edge, and an edge is latched in the cycle that follows the
-first ``clk`` edge that samples the strobe high. At the swap the epoch count increments, and
+first ``clk`` edge that samples the strobe high. A strobe that is high when
+``rst_n`` is released counts as a rising edge, also for a pulse that began
+before the release, so the banks swap at once (``irq`` rises and ``EPOCH``
+reads 1). At the swap the epoch count increments, and
 ``irq`` rises and stays high until cleared through ``CLEAR``. A clear in the
 same cycle as a swap loses, and ``irq`` stays high. A swap while ``irq`` is high
 sets the sticky ``RESULT_OVERRUN`` bit, and a clear of that bit in the same
@@ -634,7 +655,9 @@ Registers
 ---------
 
 Addresses are byte addresses, and every register is 32 bits wide. Reads of
-write-only registers return 0.
+write-only registers return 0. Bits that a register's row does not name
+read as 0 and are ignored when written, also in ``SETUP_COMMAND``, where
+they never cause SLVERR.
 An access to an address not listed returns SLVERR (reads give 0) and has no
 effect. A write to a read-only register returns SLVERR and has no effect.
 
@@ -793,6 +816,8 @@ and the write response.
        Enabling first writes context word 16 with 0 (adjustment 0, bit 0) and
        loop state word 3 with 0, then sets the enable and start flag, so the
        tile's and the loop engine's adjustment bits agree from the start.
+       The mask, the word field and the other bits of the setup data are
+       ignored.
 
 Setup pacing
 ~~~~~~~~~~~~

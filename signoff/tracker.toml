@@ -53,12 +53,13 @@ sdc = ["constraints/tracker.sdc"]
 
 # Resets
 # Each reset is asserted asynchronously and released through a two-stage
-# synchronizer in every clock that it resets.
+# synchronizer on clk or sample_clk. axi_clk is divided from clk, so a release
+# on clk is timed into it.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn", "sample_rst_n"]
 modes = ["func"]
-reason = "outside pins, released through reset_sync chains in clk, axi_clk and sample_clk"
+reason = "outside pins, released through reset_sync chains on clk (rst_n, axi_aresetn, and sample_rst_n at the FIFO's core side) and on sample_clk (rst_n and sample_rst_n at the sample side); the AXI slave takes the core reset's state through a sync_cell on axi_clk, and only its two address readies are cleared by the core reset directly"
 
 # In test mode the reset pins take the raw resets past their synchronizers, so
 # that no reset is launched by a flop of the chains while they shift.
