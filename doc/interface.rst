@@ -449,7 +449,8 @@ Turnaround
 The loop turnaround, from the last accumulate of a dump to its updated
 rates in the context, is at most 29 cycles when no other dump waits and the
 tile's swap engine does not hold the context port. A channel whose epoch
-falls in the last few steps of its pass meets its own tile's next swap: its
+falls in the last few steps of its pass, or on the addition after its last
+sample, meets its own tile's next swap: its
 update beats are taken at once, as the turnaround counts them, and wait in
 the tile for up to 35 cycles of port access before they reach the SRAM. The
 channel's context is read again only at its next pass, a buffer later, so

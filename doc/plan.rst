@@ -87,9 +87,12 @@ corner gave:
 
 so the design is built with three lanes and 20 channels.
 
-As built, a swap takes 36 cycles and a dump takes 14 of the tile's cycles
-(more than the 7 planned, because the sums stay in the tile until the last
-beat is taken and the epoch word is replayed). The loop engine takes one dump
+As built, a swap takes 36 cycles and a dump takes at most 14 of the tile's
+cycles (more than the 7 planned, because the sums stay in the tile until the
+last beat is taken and the epoch word is replayed). A dump whose epoch falls
+on the first sample of a step takes 13, and so does one whose wrap falls on
+the addition after the pass's last sample, which is dumped before the save
+with no step to replay. The loop engine takes one dump
 every 21 cycles (20 for the record and one between records for a bank swap),
 and the dump port grants in the cycle after a dump is offered, so a tile that
 finds all three others ahead of it waits 1 + 3 x 21 = 64 cycles. An early
