@@ -196,8 +196,11 @@ module axi_slave
     end
   end
 
+  // The address registers follow a waiting request rather than the
+  // handshake, because the readies can fall at any time at a core reset.
+  // Only the held flags then see the handshake.
   always_ff @(posedge axi_clk) begin
-    if (accept_address) begin
+    if (axi_awvalid && !address_held) begin
       write_address <= axi_awaddr;
     end
     if (accept_data) begin
@@ -387,7 +390,7 @@ module axi_slave
   end
 
   always_ff @(posedge axi_clk) begin
-    if (accept_read) begin
+    if (axi_arvalid && !read_held) begin
       read_address <= axi_araddr;
       result_bank <= read_bank;
     end
