@@ -65,6 +65,9 @@ else
   run scan_shift "$project/scripts/scan_shift_sim" "$level"
   run scan_capture "$project/scripts/scan_capture_sim" "$level"
   run reset_rtl "$project/scripts/reset_xcheck" "$level" rtl
+  if [ "$level" = tracker ]; then
+    run reset_crossings "$project/scripts/reset_crossings"
+  fi
   run reset_netlist "$project/scripts/reset_xcheck" "$level" netlist
   if [ "$level" = tracker ]; then
     run flat_timing "$timer" -exit -no_init "$project/scripts/flat_timing.tcl"
