@@ -220,6 +220,46 @@ export -f reset_check
 expect reset_xcheck pass reset_check "$project/rtl"
 expect reset_xcheck_divider "unknown control output" reset_check "$work/rtl"
 
+# Reset crossings of the stand-in top, then with its read data taken straight
+# from the core synchronizer, once unlisted and once listed, and with an
+# exception that matches nothing
+sed 's/read_data <= alive ? /read_data <= core_synced_n ? /' "$here/mini_crossing.sv" > "$work/mini_crossing.sv"
+sed "s#tests/checks/mini_crossing.sv#$work/mini_crossing.sv#" "$here/mini_crossing.json" > "$work/mini_crossing.json"
+: > "$work/no_exceptions.txt"
+echo 'u_core_reset.rst_out_n read_data[0],read_data[1],read_data[2],read_data[3],u_alive_sync.first_stage stand-in' \
+  > "$work/listed_sync.txt"
+echo 'u_core_reset.first_stage read_data[0],read_data[1] stand-in' > "$work/stale.txt"
+crossings() {
+  CHECK_WORK="$work" DESIGN_JSON="$1" CROSSING_EXCEPTIONS="$2" RTL_DIR="${3:-$project/rtl}" \
+    "$project/scripts/reset_crossings"
+}
+export -f crossings
+expect reset_crossings_mini pass crossings "$here/mini_crossing.json" "$work/no_exceptions.txt"
+expect reset_crossings_mini_sync "FAIL u_core_reset.rst_out_n (core_synced_n) -> 5 " \
+  crossings "$work/mini_crossing.json" "$work/no_exceptions.txt"
+expect reset_crossings_mini_listed pass crossings "$work/mini_crossing.json" "$work/listed_sync.txt"
+expect reset_crossings_mini_stale "FAIL exception u_core_reset.first_stage" \
+  crossings "$here/mini_crossing.json" "$work/stale.txt"
+
+# The same on the top's RTL, on release 1.3's RTL, whose AXI slave samples
+# core_alive and read_done straight from the core reset, on a copy whose read
+# response takes the interrupt flag, with read_bank's exception taken out, and
+# on a missing folder
+exceptions="$project/scripts/targets/reset_crossings.txt"
+mkdir -p "$work/release_1_3" "$work/crossing_rtl"
+git -C "$project" archive 0d7de3252cd1ee3410dfa69dc82516675fd4676c rtl | tar -x -C "$work/release_1_3"
+cp -r "$project/rtl/." "$work/crossing_rtl"
+sed -i 's/axi_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;/axi_rresp <= {2{irq}};/' \
+  "$work/crossing_rtl/axi_slave.sv"
+grep -v '^u_result_store.read_bank ' "$exceptions" > "$work/unlisted_bank.txt"
+design="$project/design.json"
+expect reset_crossings pass crossings "$design" "$exceptions" "${CROSSINGS_RTL:-$project/rtl}"
+expect reset_crossings_release_1_3 "FAIL u_core_reset.rst_out_n (core_alive" \
+  crossings "$design" "$exceptions" "$work/release_1_3/rtl"
+expect reset_crossings_irq "FAIL u_result_store.irq (irq) -> 3 " crossings "$design" "$exceptions" "$work/crossing_rtl"
+expect reset_crossings_unlisted "FAIL u_result_store.read_bank " crossings "$design" "$work/unlisted_bank.txt"
+expect reset_crossings_missing "cannot read the RTL folder" crossings "$design" "$exceptions" "$work/no_rtl"
+
 # Flat timing of four stand-in tiles, then with 6 ns of source latency added,
 # then with only the first net of the top's parasitics
 cp "$here/mini_top.sdc" "$work/late_clock.sdc"
