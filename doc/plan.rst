@@ -327,6 +327,29 @@ enable, because it falls before each capture pulse, while the scan flops' own
 enables are held at 1 so that the functional paths are not timed in that
 mode. ``test_mode`` is a constant in both modes.
 
+Because ``clk`` and ``axi_clk`` are one synchronous family, the sign-off's
+crossing check sees nothing between them, but the core reset still makes a
+reset-domain crossing. Its assertion clears every flop on ``core_rst_n`` and
+``flush_rst_n`` at once, and a value that falls close to an ``axi_clk`` edge
+can reach one AXI flop before the edge and another after it. A value
+launched by a flop that the core reset clears (the core synchronizer's
+output included) must therefore enter the AXI side, the flops on
+``axi_clk`` and those reset by ``axi_rst_n``, through exactly one flop. The
+core reset may still clear an AXI flop directly, because a clear is not a
+sample. ``scripts/reset_crossings`` checks this on the top's RTL, and the
+project checks run it. It traces the data, enable and synchronous controls
+of every AXI flop back through combinational logic to the flops that launch
+them, and fails on a core-reset flop that reaches more than one AXI flop
+unless the crossing is listed in ``scripts/targets/reset_crossings.txt``
+with its exact sinks and a reason. The check is structural and cannot see
+that two sinks never load in the same cycle, so such a case needs a listed
+reason (``read_bank`` into ``result_bank`` and ``axi_rdata[4]`` is the only
+one). It does not cover the other direction, where core flops read AXI
+flops that ``axi_aresetn`` clears, nor the sample reset, a path into a
+clock gate's enable, the netlist, or the AXI master, which samples the
+address readies at the same edge as the slave. Its results are in the run
+record "Reset crossings into the AXI slave".
+
 The grade is applied by a script over the kit's corners. At every corner cells
 and nets are derated by 5% early and late. At the slow corner (1.08 V, 125 C)
 cells get a further 5% late derate for aging, so late cell delays are 1.10
