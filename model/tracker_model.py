@@ -270,17 +270,24 @@ class Channel:
         return result
 
     def run_pass(self, i_samples, q_samples, rc, rs, rd):
-        """Correlate one buffer. Returns a list of (sample index of the epoch, dumped sums)."""
+        """Correlate one buffer. Returns a list of (sample index of the epoch, dumped sums).
+
+        An epoch at index `count` is a wrap on the addition after the last
+        sample. It closes the sums in this pass, so its rates are in force at
+        the next one.
+        """
         count = len(i_samples)
         index = np.arange(count, dtype=np.uint64)
         pc = (np.uint64(self.pc) + index * np.uint64(rc)) & np.uint64(MASK32)
         ps = (np.uint64(self.ps) + index * np.uint64(rs)) & np.uint64(MASK32)
         pa = (pc - ps) & np.uint64(MASK32)
         pb = (pc + ps) & np.uint64(MASK32)
-        code_total = np.uint64(self.f) + index * np.uint64(rd)
+        code_total = np.uint64(self.f) + np.arange(count + 1, dtype=np.uint64) * np.uint64(rd)
         carries = (code_total >> np.uint64(32)).astype(np.int64)
-        fraction = code_total & np.uint64(MASK32)
-        advances = self.advance + carries
+        fraction = code_total[:count] & np.uint64(MASK32)
+        # one entry past the last sample, for a wrap on the addition after it
+        ends = self.advance + carries
+        advances = ends[:count]
         upper_half = fraction >= np.uint64(1 << 31)
 
         i_values = i_samples.astype(np.int64)
@@ -302,11 +309,12 @@ class Channel:
                     products[x] = wiped[b][0] * sign
                     products[x + 1] = wiped[b][1] * sign
 
-        # epochs: the first sample whose advance count reaches the end of a period
+        # epochs: the first sample whose advance count reaches the end of a period,
+        # or the addition after the last sample
         dumps = []
         start = 0
         while True:
-            positions = np.nonzero(advances >= self.next_epoch)[0]
+            positions = np.nonzero(ends >= self.next_epoch)[0]
             if len(positions) == 0:
                 break
             epoch = int(positions[0])
