@@ -211,6 +211,16 @@ HELD_WRITE = (180, 40)
 # that its beats meet the start of tile 0's swap after that channel's pass.
 # Measured with a probe on tile 0's context store.
 HELD_ENABLE = (80, 86)
+# The pass_end_epoch run's code rate of a chip every 8 samples, and the chips
+# at which its channels start. From chip 9,974 the 256th chip boundary is the
+# addition after the last sample of the start pass, and from chip 9,718 the
+# 512th is that of the second pass. The code integrator is set up at the rate
+# limit, so the first update doubles the code rate and the next epochs come
+# about 20 buffers on.
+PASS_END_RATE = 1 << 29
+PASS_END_CHIPS = {"start": 9974, "running": 9718}
+# the buffer whose pass ends with the wraps
+PASS_END_BUFFER = 3
 # margin over 112,000 cycles for a bank aged in a stopped stream
 BANK_AGE_MARGIN = 3000
 
@@ -1949,6 +1959,122 @@ def held_updates_run(layout, stream, rng, buffers):
     return scenario
 
 
+def pass_end_epoch_run(layout, stream, rng):
+    """Code wraps on the addition after the last sample of a start pass and of a running pass, then a disable."""
+    scenario = Scenario("pass_end_epoch", 40 * WPB, layout)
+    settings = tm.LoopSettings()
+    settings.k_c1, settings.k_c2 = -90, 3
+    settings.k_s1, settings.k_s2 = 70, -2
+    settings.k_d1, settings.k_d2 = 0, 0
+    settings.code_shift = 3
+    settings.k_res = -500
+    settings.adj_step = 0
+    write_settings(scenario, 4, settings)
+
+    # Three channels close an integration with the pass of buffer N. Two in
+    # tile 0 start with buffer N and N - 1, and the first of them is disabled
+    # while buffer N + 1 is written, which must not lose its record. The one
+    # in tile 1 starts with buffer N. In buffer N + 1 each channel that keeps
+    # running has the first pass of its tile, which follows a pass of
+    # another buffer.
+    closing = PASS_END_BUFFER
+    stopped, running, kept = layout.channel(0, 0), layout.channel(0, 1), layout.channel(1, 0)
+    chips = {stopped: PASS_END_CHIPS["start"], running: PASS_END_CHIPS["running"], kept: PASS_END_CHIPS["start"]}
+    setups = []
+    for g in (stopped, running, kept):
+        setup = code_setup(g, chips[g], PASS_END_RATE / 2 ** 32, None, rng, scenario.next_loop_base())
+        setup.loop_words[2] = tm.CODE_RATE_LIMIT
+        setups.append(setup)
+    setup_channels(scenario, 12, setups)
+    enable(scenario, (closing - 1) * WPB, [running])
+    enable(scenario, closing * WPB, [stopped, kept])
+    enable(scenario, (closing + 1) * WPB, [stopped], on=False)
+
+    starts = enable_buffers(scenario)
+    if starts != {running: closing - 1, stopped: closing, kept: closing}:
+        raise ValueError("%s: the channels start with buffers %s" % (scenario.name, starts))
+    for setup in setups:
+        passes = closing + 1 - starts[setup.g]
+        if setup.context[15] != PASS_END_RATE or epoch_sample(setup) != passes * 2048:
+            raise ValueError("%s: channel %d's first epoch is at sample %d after its start, not on the addition "
+                             "after the last sample of its pass %d" % (scenario.name, setup.g, epoch_sample(setup),
+                                                                       passes))
+    timeline = bench_timeline(scenario)
+    disable = [event for event in scenario.events if event["op"] == OP_ENABLE and event["arg"] == stopped][0]
+    landed = buffer_of(model_buffers(scenario), timeline[id(disable)]["landings"][0][0])
+    if landed != closing + 1:
+        raise ValueError("%s: the disable lands in buffer %d, not %d" % (scenario.name, landed, closing + 1))
+
+    # each record at sample 2,048 of the pass, and the next records of the
+    # channels that keep running within the run
+    results, _ = simulate(scenario, stream)
+    for g in (stopped, running, kept):
+        record = [item for item in results if item["g"] == g][0]
+        if (record["buffer"], record["epoch_sample"], record["dump_count"]) != (closing, 2048, 1):
+            raise ValueError("%s: channel %d's first record is at sample %d of buffer %d"
+                             % (scenario.name, g, record["epoch_sample"], record["buffer"]))
+    if len([item for item in results if item["g"] == stopped]) != 1:
+        raise ValueError("%s: channel %d dumps after its disable" % (scenario.name, stopped))
+    following = {}
+    for g in (running, kept):
+        later = [item for item in results if item["g"] == g and item["buffer"] > closing]
+        if not later:
+            raise ValueError("%s: channel %d has no record after buffer %d" % (scenario.name, g, closing))
+        following[g] = later[0]
+    last = max(record["buffer"] for record in following.values())
+    scenario.words = (last + 3) * WPB
+
+    # A dump a pass late, or the first word of the next pass taken from buffer
+    # N, must each change the next record of both channels
+    for setup in setups[1:]:
+        g = setup.g
+        own = [item["record"] for item in results if item["g"] == g]
+        lone = pass_end_records(setup, settings, stream, starts[g], last + 1 - starts[g], closing)
+        if lone != own[:len(lone)] or len(lone) < 2:
+            raise ValueError("%s: channel %d alone gives other records" % (scenario.name, g))
+        for variant in ("late", "replayed"):
+            other = pass_end_records(setup, settings, stream, starts[g], last + 1 - starts[g], closing, variant)
+            if other[1:2] == lone[1:2]:
+                raise ValueError("%s: channel %d's next record is the same with the %s variant"
+                                 % (scenario.name, g, variant))
+
+    final = add_scans(scenario, stream, (closing + 2) * WPB, (last + 2) * WPB, 3 * WPB)
+    if any(record["buffer_end"] + WPB + 48 > final for record in following.values()):
+        raise ValueError("%s: the final scan at word %d comes before the next records" % (scenario.name, final))
+    return scenario
+
+
+def pass_end_records(setup, settings, stream, start, passes, closing, variant=None):
+    """Record words of a channel started alone with buffer `start`, whose integration closes with the pass of
+    buffer `closing`. The late variant takes that dump's update a pass later, and the replayed one takes the
+    first word of the next pass from buffer `closing`."""
+    g = setup.g
+    i_all, q_all = tm.unpack_samples(stream)
+    tracker = tm.Tracker()
+    tracker.settings = copy.copy(settings)
+    tracker.write_setup(setup)
+    tracker.request_enable(g, 1)
+    records = []
+    held = None
+    for number in range(start, start + passes):
+        i_samples = i_all[2048 * number:2048 * (number + 1)].copy()
+        q_samples = q_all[2048 * number:2048 * (number + 1)].copy()
+        if variant == "replayed" and number == closing + 1:
+            i_samples[:4] = i_all[2048 * closing:2048 * closing + 4]
+            q_samples[:4] = q_all[2048 * closing:2048 * closing + 4]
+        rates = {word: tracker.context[g][word] for word in (14, 15)}
+        records += [item["record"] for item in tracker.run_buffer(i_samples, q_samples)]
+        if variant == "late" and number == closing:
+            held = ({word: tracker.context[g][word] for word in (14, 15)}, tracker.pending_adjustment.pop(g, None))
+            tracker.context[g].update(rates)
+        elif held is not None:
+            tracker.context[g].update(held[0])
+            if held[1] is not None:
+                tracker.pending_adjustment[g] = held[1]
+            held = None
+    return records
+
+
 def schedule_run(layout, stream, satellites, rng, buffers):
     """The schedule report of a pass with a dump, setup beats at schedule starts, and code rate corner cases."""
     scenario = Scenario("schedule", buffers * WPB, layout)
@@ -2361,6 +2487,9 @@ def main(only):
         # loop updates held by swaps in tile 0, aimed as the boundary_races run's trailing records are
         if lanes == 3 and (not only or "held_updates" in only):
             scenarios.append(held_updates_run(layout, stream, np.random.default_rng(SEED + 1000 + lanes), 14))
+        # code wraps at the end of a pass, at every lane count
+        if not only or "pass_end_epoch" in only:
+            scenarios.append(pass_end_epoch_run(layout, stream, np.random.default_rng(SEED + 1100 + lanes)))
         # the runs of the pacing checks, aimed from the timing of the three-lane build and run only there
         if lanes == 3:
             pacing_checks = [
