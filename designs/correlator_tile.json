@@ -58,7 +58,8 @@
       "+test=schedule",
       "+test=overrun +sample_ps=7600",
       "+test=boundary_races",
-      "+test=held_updates"
+      "+test=held_updates",
+      "+test=pass_end_epoch"
     ],
     "timescale": "1ns/1ps"
   },
