@@ -277,6 +277,52 @@ endif
 	@$(foreach run,$(PACING_RUNS),$(call pacing_run,$(run)))
 	python3 scripts/pacing_checks.py $(PACING_BUILD) $(PACING_RUNS)
 
+# Two-lane checks
+# The testbench on a scratch copy of the RTL built with two lanes, which
+# neither the sign-off nor the pacing checks build. The bench reads CONFIG and
+# loads the two-lane cases itself. TWO_LANE_RTL names the folder whose RTL is
+# copied, so another branch's RTL can be tried without a merge.
+TWO_LANE_RTL   ?= rtl
+TWO_LANE_BUILD := $(BUILD)/two-lane-checks
+TWO_LANE_BENCH_RUNS := pass_end_epoch
+TWO_LANE_CASES :=
+TWO_LANE_LIMIT ?= 600
+$(foreach run,$(TWO_LANE_BENCH_RUNS),$(eval two_lane_args_$(run) := +test=$(run)))
+$(foreach case,$(TWO_LANE_CASES),$(eval two_lane_args_$(case) := +case=$(case)))
+$(foreach run,$(TWO_LANE_BENCH_RUNS),$(eval two_lane_top_$(run) := tracker_tb))
+$(foreach case,$(TWO_LANE_CASES),$(eval two_lane_top_$(case) := pacing_cases_tb))
+# the line that shows that the bench found two lanes and took their cases
+$(foreach run,$(TWO_LANE_BENCH_RUNS),$(eval two_lane_mark_$(run) := ^cases tests/cases/$(run)_lanes2_))
+
+# $(call two_lane_run,RUN): a run passes when the simulator exits with 0, the
+# log's last BENCH line is BENCH PASS with no BENCH FAIL before it, and a bench
+# run's log names the two-lane cases
+two_lane_run = log=$(TWO_LANE_BUILD)/$(1).log; start=$$(date +%s); \
+  timeout $(TWO_LANE_LIMIT) $(call bench_sim,$(TWO_LANE_BUILD)/$(two_lane_top_$(1)).f,$(two_lane_top_$(1)),$(two_lane_args_$(1)) +period_ns=8.333,$$log); \
+  code=$$?; seconds=$$(( $$(date +%s) - start )); \
+  if [ -n "$(two_lane_mark_$(1))" ] && ! grep -q "$(two_lane_mark_$(1))" $$log; then \
+    echo "$(1) FAIL ($$seconds s, exit $$code): no two-lane cases taken"; status=1; \
+  elif [ $$code -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ]; then \
+    echo "$(1) PASS ($$seconds s)"; \
+  else \
+    echo "$(1) FAIL ($$seconds s, exit $$code): $$(grep -m1 '^BENCH FAIL' $$log || echo 'no BENCH PASS')"; status=1; \
+  fi;
+
+.PHONY: two-lane-checks
+two-lane-checks:
+	rm -rf $(TWO_LANE_BUILD)
+	mkdir -p $(TWO_LANE_BUILD)/rtl
+	cp $(TWO_LANE_RTL)/*.sv $(TWO_LANE_BUILD)/rtl/
+	sed -i 's/localparam int LANES = [0-9];/localparam int LANES = 2;/' $(TWO_LANE_BUILD)/rtl/tracker_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(TWO_LANE_BUILD)/rtl/tracker_pkg.sv
+	printf '%s\n' -DFUNCTIONAL $(patsubst rtl/%,$(TWO_LANE_BUILD)/rtl/%,$(TOP_RTL)) $(sort $(KIT_MODELS)) \
+	  > $(TWO_LANE_BUILD)/rtl.f
+	{ cat $(TWO_LANE_BUILD)/rtl.f; printf '$(CURDIR)/%s\n' tb/tracker_tb.sv; } > $(TWO_LANE_BUILD)/tracker_tb.f
+	{ cat $(TWO_LANE_BUILD)/rtl.f; printf '$(CURDIR)/%s\n' tb/pacing_cases_tb.sv tb/tile_probe.sv tb/pacing_cases_bind.sv \
+	  tb/context_port_monitor.sv tb/context_port_bind.sv; } > $(TWO_LANE_BUILD)/pacing_cases_tb.f
+	@status=0; $(foreach run,$(TWO_LANE_BENCH_RUNS) $(TWO_LANE_CASES),$(call two_lane_run,$(run))) \
+	  if [ $$status -eq 0 ]; then echo "TWO-LANE CHECKS PASS"; else echo "TWO-LANE CHECKS FAIL"; fi; exit $$status
+
 # Top layout picture
 .PHONY: picture
 picture: $(TOP_BUILD)/final.def
