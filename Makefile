@@ -286,7 +286,7 @@ endif
 TWO_LANE_RTL   ?= rtl
 TWO_LANE_BUILD := $(BUILD)/two-lane-checks
 TWO_LANE_BENCH_RUNS := pass_end_epoch
-TWO_LANE_CASES :=
+TWO_LANE_CASES := idle_state_write
 TWO_LANE_LIMIT ?= 600
 $(foreach run,$(TWO_LANE_BENCH_RUNS),$(eval two_lane_args_$(run) := +test=$(run)))
 $(foreach case,$(TWO_LANE_CASES),$(eval two_lane_args_$(case) := +case=$(case)))
