@@ -16,6 +16,7 @@
     "rtl/dump_port.sv",
     "rtl/correlator_tile.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_select.sv",
     "rtl/sync_cell.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_divider.sv",

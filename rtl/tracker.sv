@@ -157,11 +157,40 @@ module tracker
 
   // The reset pins take the raw resets in test mode, to keep scan shift free of resets
   // launched by the synchronizer flops.
-  assign core_rst_n = test_mode ? rst_n : core_synced_n;
-  assign flush_rst_n = test_mode ? rst_n : flush_synced_n;
-  assign sample_side_rst_n = test_mode ? sample_rst_n : sample_synced_n;
-  assign divider_rst_n = test_mode ? rst_n : divider_synced_n;
-  assign axi_rst_n = test_mode ? axi_aresetn : axi_synced_n;
+  reset_select u_core_select (
+    .test_mode    (test_mode),
+    .raw_rst_n    (rst_n),
+    .synced_rst_n (core_synced_n),
+    .rst_out_n    (core_rst_n)
+  );
+
+  reset_select u_flush_select (
+    .test_mode    (test_mode),
+    .raw_rst_n    (rst_n),
+    .synced_rst_n (flush_synced_n),
+    .rst_out_n    (flush_rst_n)
+  );
+
+  reset_select u_sample_select (
+    .test_mode    (test_mode),
+    .raw_rst_n    (sample_rst_n),
+    .synced_rst_n (sample_synced_n),
+    .rst_out_n    (sample_side_rst_n)
+  );
+
+  reset_select u_divider_select (
+    .test_mode    (test_mode),
+    .raw_rst_n    (rst_n),
+    .synced_rst_n (divider_synced_n),
+    .rst_out_n    (divider_rst_n)
+  );
+
+  reset_select u_axi_select (
+    .test_mode    (test_mode),
+    .raw_rst_n    (axi_aresetn),
+    .synced_rst_n (axi_synced_n),
+    .rst_out_n    (axi_rst_n)
+  );
 
   // clocks
   clock_divider u_clock_divider (
