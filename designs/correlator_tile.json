@@ -3,6 +3,7 @@
   "files": [
     "rtl/tracker_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_select.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/sample_buffer.sv",
