@@ -77,6 +77,29 @@ proc off_rule_pieces { block trunk_layers reach_limit spacing_limit blockages } 
   return $pieces
 }
 
+# A box stretched along the edge of a macro that it lies within reach of
+proc along_macro_edge { block box reach } {
+  lassign $box x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set edge [$inst getBBox]
+    set inside_x [expr { $x1 >= [$edge xMin] && $x0 <= [$edge xMax] }]
+    set inside_y [expr { $y1 >= [$edge yMin] && $y0 <= [$edge yMax] }]
+    set near_y [expr { abs($y0 - [$edge yMax]) <= $reach || abs($y1 - [$edge yMin]) <= $reach }]
+    set near_x [expr { abs($x0 - [$edge xMax]) <= $reach || abs($x1 - [$edge xMin]) <= $reach }]
+    if { $inside_x && $near_y } {
+      return [list [$edge xMin] $y0 [$edge xMax] $y1]
+    }
+    if { $inside_y && $near_x } {
+      return [list $x0 [$edge yMin] $x1 [$edge yMax]]
+    }
+  }
+  return $box
+}
+set edge_reach [expr { round(2 * $units) }]
+
 # Repair rounds
 # Each round's blockages stay until the last round, and each round blocks a
 # wider margin round its pieces (0.1, 1, 2, 4 and 8 um), because a net routed
@@ -96,8 +119,19 @@ foreach margin_um $round_margins {
   foreach piece $pieces {
     lassign $piece net layer x0 y0 x1 y1 reason
     set half [expr { [$layer getWidth] / 2 + $margin }]
-    lappend blockages [odb::dbObstruction_create $block $layer [expr { $x0 - $half }] \
-      [expr { $y0 - $half }] [expr { $x1 + $half }] [expr { $y1 + $half }]]
+    set box [list [expr { $x0 - $half }] [expr { $y0 - $half }] [expr { $x1 + $half }] [expr { $y1 + $half }]]
+    if { $reason ne "narrow" } {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    } else {
+      # A narrow piece is a taper at a via on the first track beside a macro's
+      # edge. Blocked on one layer only, the via comes back on the other trunk
+      # layer or a few tracks along the same edge, so the blockage runs the
+      # whole edge on both trunk layers.
+      set box [along_macro_edge $block $box $edge_reach]
+      foreach trunk_layer $trunk_layers {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $trunk_layer] {*}$box]
+      }
+    }
     dict incr reasons $reason
     if { [$net getName] ni $repaired } {
       lappend repaired [$net getName]
