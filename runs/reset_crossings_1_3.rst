@@ -106,15 +106,19 @@ is high and no address is held, and ``read_address`` and ``result_bank``
 whenever ``axi_arvalid`` is high and no read is held. These registers are
 read only while their request is held, so only ``address_held`` and
 ``read_held`` would then sample the readies. A scratch copy of the RTL of
-``0e97951`` with these two load conditions changed passes the check:
+``0e97951`` with these two load conditions changed passed the check, and
+``bd9a51f`` makes that change in ``rtl/axi_slave.sv``. The check at
+``bd9a51f`` gives:
 
 .. code-block:: text
 
    listed u_result_store.read_bank (read_bank) -> 2 AXI-side flops: u_axi_slave.axi_rdata[4], u_axi_slave.result_bank
    reset_crossings: PASS: 1262 core-reset flop bits, 426 AXI-side flop bits, 90 crossings (89 into one flop, 1 listed, 0 failed)
 
-The testbench's twelve runs of ``design.json`` passed on that copy and on
-``0e97951`` alike, in the four-state simulator with seed 1. They run with no
+The testbench's twelve runs of ``design.json`` passed on the scratch copy
+and on ``0e97951`` alike, in the four-state simulator with seed 1, and the
+regmap, resets, workload, boundary_races and early_swap runs passed at
+``bd9a51f``. They run with no
 delays, so they say only that the change keeps the function. The master
 samples the same falling ready at the same edge, so a transfer offered right
 at the assertion can still be taken on one side only. The check does not
@@ -134,8 +138,8 @@ The self-tests of the project checks (``tests/checks/run.sh`` at
 ``a94663b``) gave 45 passed and 1 failed. The failure is ``reset_crossings``,
 the check on the project's own RTL, which must pass and fails on the RTL of
 ``82a09d6`` as above. Run by hand with the RTL of ``0e97951`` in its place,
-it fails on the two readies. It stays in as a miss until the RTL passes.
-The other eight reset crossing self-tests passed. The stand-in top passes,
+it fails on the two readies. At ``5ff79f3``, with the RTL of ``bd9a51f``,
+the self-tests gave 46 passed and 0 failed. The other eight reset crossing self-tests passed. The stand-in top passes,
 fails once its read data samples the core synchronizer, and passes again
 with that crossing listed, while an exception that matches nothing fails.
 Release 1.3's RTL, a read response fed by ``irq``, a list without

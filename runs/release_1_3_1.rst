@@ -1,0 +1,113 @@
+Release 1.3.1: defects at the ports
+===================================
+
+Release 1.3.1 mends four defects of release 1.3's RTL that were found at the
+tracker's ports, and two written reasons that were false. Every change to
+the RTL, constraints and flow went into one layout of each level, laid out
+again from the RTL by the flow at 8 threads, and both levels were signed off
+again. The schedule bound of 3,986 cycles, the turnaround of 26 cycles and
+the 200 and 4,300-cycle command bounds are unchanged.
+
+Epoch on the last sample of a pass
+----------------------------------
+
+A wrap of the code phase on the addition after a pass's last sample was kept
+in the context (bit 52 of word 11) and found only at step 0 of the channel's
+next pass, after that pass had loaded its context. The dump then came about a
+buffer after the last accumulate, its rates acted only from the pass after
+that, and a disable completed in between lost the record. At three lanes the
+next pass also issued step 0 from the dump state, where the scheduler raised
+no read restart. The previous pass's last step (sample 2,046) had read word
+``(2,046 + 2) >> 2``, which wraps to 0, so the gearbox shifted nothing in and
+step 0 took word 0 of the bank that the previous pass had read.
+
+The scheduler now dumps such an epoch after the last step and goes on to the
+save (``d149200``). The dump clears the pending flag, which is therefore
+never saved, and every issue of a pass's first step restarts the gearbox. The
+dump costs 13 of the tile's cycles, like a dump whose epoch falls on the first
+sample of a step, so the schedule bound's term of at most 14 cycles for the
+one dump of a pass holds. The interface specification (Sums) says where the
+epoch is dumped, and the reference model dumps it at sample 2,048 of the pass
+(``a03e6cc``). Regenerating every case changed no existing case file.
+
+The run pass_end_epoch (``769d106``) sets up two channels of tile 0 whose
+wraps fall on the last addition of the pass of buffer 3, one in its start
+pass (chip 9,974) and one in its second pass (chip 9,718), and disables the
+first in buffer 4. A channel of tile 1 repeats the start-pass case. The run
+is in the tile's sign-off list and in ``make two-lane-checks``, which runs
+the testbench on a two-lane copy of the RTL (``f45e76c``).
+
+SLOW_FAIL_LINES
+
+Core reset at the AXI slave
+---------------------------
+
+The address readies were registered from the core synchronizer's output at
+each ``axi_clk`` edge, so they fell only at the edge after an assertion of
+``rst_n``, and that edge still took a request. The same output reached the
+busy bit, the command issue and the read response as data, and so did the
+result store's done flag and the open setup request, both cleared by the
+core reset. An assertion close to an edge could reach some of these flops
+before the edge and others after it (``runs/reset_crossings_1_3.rst``).
+
+The readies now have an asynchronous clear from the core reset and rise only
+from the core's state taken through one ``sync_cell`` on ``axi_clk``, which
+every AXI flop reads (``92eabf8``). The open setup request reaches the AXI
+side through one flop, the done flag is reset with the AXI side, and the
+address registers follow a waiting request rather than the handshake, so
+that only the held flags see a ready that the reset clears (``bd9a51f``).
+After a release the readies rise two ``axi_aclk`` edges later than before.
+``scripts/reset_crossings`` fails on release 1.3's RTL and passes on release
+1.3.1's (``reset_crossings: PASS: 1262 core-reset flop bits, 426 AXI-side
+flop bits, 90 crossings (89 into one flop, 1 listed, 0 failed)``).
+
+The resets run now asserts ``rst_n`` alone 40 times at random points of the
+``axi_aclk`` cycle under back-to-back reads and writes, with a monitor that
+fails on an address handshake at any edge while ``rst_n`` is low and matches
+every R and B beat to an open request. On release 1.3's RTL, in the four-state
+simulator with seed 1, 9 of the 40 resets took a handshake:
+
+.. code-block:: text
+
+   BENCH FAIL 532747000 resets: AW handshake at an axi_aclk edge 15.298 ns after rst_n fell
+   BENCH FAIL 536497000 resets: AR handshake at an axi_aclk edge 0.142 ns after rst_n fell
+
+and in the sign-off's bench the run failed with ``AW handshake at an
+axi_aclk edge 8.446 ns after rst_n fell``. The reads waiting at an assertion
+were answered once with OKAY on both RTLs, because a zero-delay simulation
+cannot show the race between flops. The structural check is what fails on
+it.
+
+Loop state write after a start sequence
+---------------------------------------
+
+An idle tile counts the beats it takes, so the start sequence of a channel
+left a count of 10. Once the tile ran, the share check compared the count
+and a loop state write's zero beats with the share of 6, and the write waited
+for the next buffer start while every later command returned SLVERR. A
+command with no beat now passes the check (``4ea27cd``), and so does the
+model's share. The pacing case idle_state_write writes the start sequence
+into tile 1 after a buffer start and then a loop state write, which must be
+complete within 200 cycles of its write response. On release 1.3's RTL:
+
+.. code-block:: text
+
+   idle_state_write FAIL ... loop state write to channel 6 complete 3546 cycles after its write response, limit 200, released by the next buffer start
+
+It fails the same way at two lanes (channel 4), and after the mend it
+completes 6 cycles after its response at three lanes. It runs in ``make
+pacing-checks`` and ``make two-lane-checks``.
+
+Written reasons
+---------------
+
+The shift mode's ``axi_clk`` in ``constraints/tracker.sdc`` and the reset
+crossing of ``signoff/tracker.toml`` gave reasons that were false since
+release 1.3 (``test_mode`` holding the divider's gate open, a synchronizer
+on ``axi_clk``). They now name ``scan_en`` and the synchronizers as built,
+with the AXI slave's ``sync_cell``.
+
+Layouts and sign-off
+--------------------
+
+LAYOUT_TABLE
