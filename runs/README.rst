@@ -53,6 +53,15 @@ Releases
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
        commit (release_1_1_signoff.rst)
 
+After release 1.3
+~~~~~~~~~~~~~~~~~
+
+- The model closes an integration in the pass whose last addition wraps the
+  code, and the tile's bench gains pass_end_epoch, which fails on release
+  1.3's RTL at two, three and four lanes and passes on the mended RTL of
+  branch ``rtl``. ``make two-lane-checks`` runs the bench at two lanes
+  (run record "Epochs at the end of a pass").
+
 Release 1.3
 ~~~~~~~~~~~
 
