@@ -231,7 +231,9 @@ Units
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_512x32``,
 ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_cell``,
-``reset_sync``). There are 15 macros, three in each tile and three at the top.
+``reset_sync``), and so do the test-mode reset bypasses (``reset_select``, a
+kit multiplexer cell kept as written, so that synthesis cannot fold the raw
+reset into the logic after the synchronized one). There are 15 macros, three in each tile and three at the top.
 The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
 
 The lane products are sign-selected copies of the wiped-off sample, so each
@@ -319,7 +321,10 @@ Clocking and timing
      - asynchronous to ``clk``
 
 Each domain has its own reset, asserted asynchronously and released through a
-synchronizer. The divider's enable register is reset only while ``rst_n`` and
+synchronizer. The AXI slave takes the core reset's state through one more
+``sync_cell`` on ``axi_clk``, and only its two address readies are cleared by
+the core reset directly, so that no request is taken at the edge after an
+assertion. The divider's enable register is reset only while ``rst_n`` and
 ``axi_aresetn`` are both asserted, so ``axi_aclk`` runs through a reset of
 either alone. The modes are ``func`` and ``shift``. In shift mode all clocks
 run at 25 MHz and ``scan_en`` holds the clock gates open, so ``axi_clk``

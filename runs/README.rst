@@ -53,14 +53,24 @@ Releases
      - ``make signoff SIGNOFF_ARGS=--release`` from an empty build at that
        commit (release_1_1_signoff.rst)
 
-After release 1.3
-~~~~~~~~~~~~~~~~~
+Release 1.3.1
+~~~~~~~~~~~~~
 
-- The model closes an integration in the pass whose last addition wraps the
-  code, and the tile's bench gains pass_end_epoch, which fails on release
-  1.3's RTL at two, three and four lanes and passes on the mended RTL of
-  branch ``rtl``. ``make two-lane-checks`` runs the bench at two lanes
-  (run record "Epochs at the end of a pass").
+Release 1.3.1 mends four defects of release 1.3's RTL found at the ports
+and lays both levels out again from the RTL (release_1_3_1.rst).
+
+- An epoch whose wrap falls on the last addition of a pass is dumped in
+  that pass, and every issue of a pass's first step restarts the sample
+  read. The model follows, and the tile's bench gains pass_end_epoch, also
+  run at two lanes by ``make two-lane-checks`` (run record "Epochs at the
+  end of a pass").
+- The AXI slave takes the core's reset state through a synchronizer on
+  ``axi_clk``, its address readies fall at the assertion of ``rst_n``, and
+  ``scripts/reset_crossings`` checks that every core value enters the AXI
+  side through one flop (reset_crossings_1_3.rst). The resets run asserts
+  ``rst_n`` 40 times under back-to-back traffic.
+- A command with no beat passes the share check, and the pacing case
+  idle_state_write checks a loop state write after a start sequence.
 
 Release 1.3
 ~~~~~~~~~~~

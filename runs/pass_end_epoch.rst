@@ -91,10 +91,9 @@ model as it is now.
 After
 -----
 
-The head of branch ``rtl`` (``bd9a51f``) holds the mend (``d149200``, dump
-in the pass and restart the sample read at every issue of a pass's first
-step) and five other commits. Its RTL was copied into the build folder and
-not merged.
+The RTL of ``bd9a51f`` holds the mend (``d149200``, dump in the pass and
+restart the sample read at every issue of a pass's first step). It was
+copied into the build folder for these runs.
 
 .. list-table::
    :header-rows: 1
