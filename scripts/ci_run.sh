@@ -50,6 +50,9 @@ step check_self_tests env PNR_EXE="${PNR_EXE:-}" SIM="${SIM:-}" tests/checks/run
 # Setup pacing with the monitors bound into the RTL
 step pacing_checks make pacing-checks
 
+# The testbench on a two-lane copy of the RTL
+step two_lane_checks make two-lane-checks
+
 # Tile through placement
 step tile_place make tile-place
 step placement_checks make tile-placement-checks
