@@ -247,7 +247,7 @@ expect reset_crossings_mini_stale "FAIL exception u_core_reset.first_stage" \
 # on a missing folder
 exceptions="$project/scripts/targets/reset_crossings.txt"
 mkdir -p "$work/release_1_3" "$work/crossing_rtl"
-git -C "$project" archive 0d7de3252cd1ee3410dfa69dc82516675fd4676c rtl | tar -x -C "$work/release_1_3"
+git -C "$project" archive 0d7de3252cd1ee3410dfa69dc82516675fd4676c rtl design.json | tar -x -C "$work/release_1_3"
 cp -r "$project/rtl/." "$work/crossing_rtl"
 sed -i 's/axi_rresp <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;/axi_rresp <= {2{irq}};/' \
   "$work/crossing_rtl/axi_slave.sv"
@@ -255,7 +255,7 @@ grep -v '^u_result_store.read_bank ' "$exceptions" > "$work/unlisted_bank.txt"
 design="$project/design.json"
 expect reset_crossings pass crossings "$design" "$exceptions" "${CROSSINGS_RTL:-$project/rtl}"
 expect reset_crossings_release_1_3 "FAIL u_core_reset.rst_out_n (core_alive" \
-  crossings "$design" "$exceptions" "$work/release_1_3/rtl"
+  crossings "$work/release_1_3/design.json" "$exceptions" "$work/release_1_3/rtl"
 expect reset_crossings_irq "FAIL u_result_store.irq (irq) -> 3 " crossings "$design" "$exceptions" "$work/crossing_rtl"
 expect reset_crossings_unlisted "FAIL u_result_store.read_bank " crossings "$design" "$work/unlisted_bank.txt"
 expect reset_crossings_missing "cannot read the RTL folder" crossings "$design" "$exceptions" "$work/no_rtl"
