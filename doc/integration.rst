@@ -7,14 +7,44 @@ places it on a die. The ports and registers are described in the Tracker
 interface specification, and the floorplan and clocking in the Marowijne-TRK
 design plan.
 
-Release 1.3 lays out both levels again. Its figures are in the section
-Release 1.3 below and in Test, and come from the runs named there. The other
+Release 1.3.1 lays out both levels again, with the RTL mended at the ports.
+What changed is in the section Release 1.3.1 below. Release 1.3's figures are
+in the section Release 1.3 and in Test, and come from the runs named there. The other
 sections still give release 1.2.1's figures, from the tile of release 1.2
 (tile-22 in the run table of Runs) and the top top-43, with their whole
 sign-off runs with ``--record``. Figures of the top that were not measured
 again are marked as top-33's (release 1.2), and the figures that only the
 hand-off views give are release 1.1's and are marked so. Every figure of those
 sections must be measured again on release 1.3's layouts before it is used.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends four defects of release 1.3 that were found at the ports
+(run record "Release 1.3.1: defects at the ports").
+
+What software sees differently:
+
+- An epoch whose code wrap falls on the addition after the last sample of a
+  buffer is dumped in that buffer's pass. Its record comes a buffer earlier
+  than in release 1.3, its rates act from the channel's next pass, and a
+  disable in the next buffer no longer loses it. At three lanes the first
+  four samples of the next integration are now those of the next buffer.
+- ``axi_awready`` and ``axi_arready`` fall at the assertion of ``rst_n``, so
+  no request is taken while the core is in reset. After a release of
+  ``rst_n`` or ``axi_aresetn`` they rise at the third ``axi_aclk`` edge after
+  the later synchronizer has released, two edges later than in release 1.3.
+- A loop state write never waits for a share. In release 1.3 one written
+  after a start sequence into an idle tile waited for the next buffer start.
+
+What the parent sees differently:
+
+- The test-mode reset bypasses are five kit multiplexer cells
+  (``sg13g2_mux2_1``), one for each synchronized reset, kept as written.
+- The AXI slave has three flops more (a two-stage synchronizer of the core's
+  reset state on ``axi_clk`` and the held setup request), so scan chain 6
+  holds 425 flops instead of 422 (see Test).
+- INTEGRATION_FIGURES
 
 Release 1.3
 -----------
@@ -469,7 +499,8 @@ Test
 Every flop is a scan flop, in eight chains. Chains 0 to 3 run from
 ``scan_in[3:0]`` through ``u_tile0``, ``u_tile1``, ``u_tile2`` and ``u_tile3``
 in that order to ``scan_out[3:0]``, and chains 4 to 7 hold the top's flops.
-The lengths are those of release 1.3's layouts (top-50 and tile-28).
+The lengths are those of release 1.3.1's layouts (top-61 and tile-34), in
+which chain 6 gained the AXI slave's three new flops.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +522,7 @@ The lengths are those of release 1.3's layouts (top-50 and tile-28).
      - 1,047
    * - 6
      - ``axi_clk``
-     - 422
+     - 425
    * - 7
      - ``sample_clk``
      - 177
