@@ -1011,3 +1011,133 @@ Run table
      - 0 (DRC deck: 0)
      - final.def equal to top-50's; every project check passed
      - release_1_3_signoff.rst
+   * - tile-31
+     - tile
+     - GDS at 0e97951 (mended RTL); whole sign-off without ``--record``
+     - +0.689 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF FAIL on record only (setup moved from +0.885); power 21.291 mW; mutants 29 of 30 and 20 of 20
+     - release_1_3_1.rst
+   * - top-53
+     - top
+     - GDS on tile-31 at 0e97951; whole sign-off without ``--record``
+     - +0.865 (sign-off)
+     - 0.00
+     - +0.076 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF FAIL on levels and record only; power 94.207 mW
+     - release_1_3_1.rst
+   * - top-54
+     - top
+     - GDS on tile-31 at bd9a51f (address registers follow a waiting request)
+     - +0.688
+     - 0.00
+     - n/a
+     - n/a
+     - 0
+     - reset crossing check passes
+     - release_1_3_1.rst
+   * - tile-32
+     - tile
+     - make signoff with ``--record`` at 5ff79f3
+     - +0.689 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF PASS 29; final.def equal to tile-31's; the top's half stopped
+     - release_1_3_1.rst
+   * - top-55
+     - top
+     - GDS on tile-32 at 5ff79f3, sign-off with ``--record``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings failed: synthesis folded rst_n into the core reset's bypass logic (305 pins); stopped
+     - release_1_3_1.rst
+   * - top-56
+     - top
+     - GDS at edda8e7, bypasses as kept kit multiplexers
+     - +0.839
+     - 0.00
+     - n/a
+     - n/a
+     - 0
+     - sign-off's crossings item passes
+     - release_1_3_1.rst
+   * - tile-33
+     - tile
+     - make signoff with ``--record`` at 3d2cf2d
+     - +0.689 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF FAIL: the testbench did not build (no model of the multiplexer cell in the tile's files)
+     - release_1_3_1.rst
+   * - top-57
+     - top
+     - GDS on tile-33 at 3d2cf2d, sign-off with ``--record``
+     - +0.780 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF FAIL on levels only; clock-route project check failed on one 0.14 um piece beside the loop state SRAM
+     - release_1_3_1.rst
+   * - top-58
+     - top
+     - top-57 with trunk repair margins of 16 and 32 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46 trunk pieces off the rule; not taken
+     - release_1_3_1.rst
+   * - top-59
+     - top
+     - top-57 with narrow pieces blocked on both trunk layers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 piece off the rule (clk_split, same SRAM edge); not taken
+     - release_1_3_1.rst
+   * - top-60
+     - top
+     - top-57 with narrow pieces blocked along the macro's edge on both layers
+     - +0.839
+     - 0.00
+     - n/a
+     - n/a
+     - 0
+     - every trunk piece on the rule after one round
+     - release_1_3_1.rst
+   * - tile-34
+     - tile
+     - make signoff with ``--record`` at 53be793
+     - +0.689 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF PASS 29; power 21.291 mW; IR 0.074%; mutants 29 of 30 and 20 of 20; coverage 99.22% and 99.07%; 7 of 7 project checks
+     - release_1_3_1.rst
+   * - top-61
+     - top
+     - GDS on tile-34 at 53be793, sign-off with ``--record``
+     - +0.780 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - SIGNOFF PASS 30; power 93.973 mW; IR 0.068%; mutants 30 of 30 and 19 of 20; flat insertion 2.684 ns; 9 of 9 project checks; 18 hold buffers
+     - release_1_3_1.rst

@@ -37,7 +37,17 @@ first in buffer 4. A channel of tile 1 repeats the start-pass case. The run
 is in the tile's sign-off list and in ``make two-lane-checks``, which runs
 the testbench on a two-lane copy of the RTL (``f45e76c``).
 
-SLOW_FAIL_LINES
+On release 1.3's RTL the run fails at three lanes, in the four-state
+simulator,
+
+.. code-block:: text
+
+   BENCH FAIL 838447000 pass_end_epoch: record of channel 0, dump 1 (buffer 3) never seen
+
+and the same way at two lanes, with the later records of the two channels
+that run on missing too (run record "Epochs at the end of a pass", which
+also separates the stale first word from the late dump in a scratch run).
+On the mended RTL it passes at two, three and four lanes.
 
 Core reset at the AXI slave
 ---------------------------
@@ -110,4 +120,83 @@ with the AXI slave's ``sync_cell``.
 Layouts and sign-off
 --------------------
 
-LAYOUT_TABLE
+The levels were laid out again from the RTL by ``make tile`` and ``make
+top`` at 8 threads. Three faults were found on the way and mended before
+the record:
+
+- At ``5ff79f3`` synthesis folded the raw ``rst_n`` into the logic after the
+  core reset's test-mode multiplexer (top-55). The result was correct, but a
+  structural trace saw ``rst_n`` reach 305 clear pins past the synchronizer,
+  and the sign-off's reset crossing item failed. Each of the five bypass
+  multiplexers is now a kit multiplexer cell behind ``reset_select``, kept
+  as written (``edda8e7``), and the item passes (top-56).
+- The tile's sign-off takes the kit cells' models from the tile's own design
+  files, so its testbench, which runs the whole tracker, did not build with
+  the new cell (tile-33). ``reset_select.sv`` is listed among the tile's
+  files (``46bbec6``). The tile's netlist and layout are unchanged byte for
+  byte.
+- In top-57 one net of a gated branch's tree (``clknet_1_0__f__00576_``)
+  turned at a via on the first track above the loop state SRAM's top edge,
+  where the router narrowed it to the default width for 0.14 um. The trunk repair blocked
+  the piece on Metal4 with margins up to 8 um, and the via came back five
+  rounds running. Margins of 16 and 32 um broke 46 other pieces (top-58),
+  and a blockage on both layers moved the piece to ``clk_split`` at the same
+  edge (top-59). The repair now blocks a narrow piece within 2 um of a
+  macro along the macro's whole edge on both trunk layers (``53be793``),
+  which clears it in the first round (top-60).
+
+The whole sign-off with ``--record`` at ``53be793`` (``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record``, tile-34 and top-61) gave SIGNOFF PASS at
+both levels (tile 29 passed, top 30 passed), every project check (tile 7 of
+7, top 9 of 9, the reset crossing check among them) and the top's
+equivalence proof (EQUIVALENT, exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (tile-29, top-51)
+     - release 1.3.1 (tile-34, top-61)
+   * - setup slack, tile and top
+     - +0.885, +0.982 ns
+     - +0.689, +0.780 ns
+   * - hold slack, tile and top
+     - +0.055, +0.022 ns
+     - +0.075, +0.073 ns
+   * - workload power, tile and top
+     - 21.614, 95.107 mW
+     - 21.291, 93.973 mW
+   * - static IR drop, tile and top
+     - 0.067%, 0.065%
+     - 0.074%, 0.068%
+   * - hold buffers (flow), tile and top
+     - 224, 77
+     - 319, 18
+   * - flat insertion to the tile flops
+     - 2.666 ns
+     - 2.684 ns
+   * - cells synthesized, tile and top
+     - 18,215, 14,305
+     - 18,164, 14,438
+   * - mutants, tile (all, control)
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - mutants, top (all, control)
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - coverage, top (lines, branches)
+     - 100%, 99.83%
+     - 99.64%, 99.48%
+
+Setup fell by about 0.2 ns at both levels. The tile's worst path moved with
+its new placement (the tile's RTL changed only in the scheduler and the code
+generator), and no path was traced. The top's coverage fell because its
+twelve runs do not reach the tile's new dump after the last step, which the
+tile's list reaches (pass_end_epoch). The tile's one surviving mutant is the
+window's chip n+2 read with bit 1 of the code index inverted
+(``code_generator.sv`` line 158, line 157 in release 1.3), the kind of
+mutant that the proofs window_chip_select and window_chip_select_1 cover for
+the two registers of code 2. Which register this draw took was not traced.
+The top's survivor is the dump beat without its reset (dump_beat_reset).
+
+RELEASE_RUN
