@@ -44,7 +44,14 @@ What the parent sees differently:
 - The AXI slave has three flops more (a two-stage synchronizer of the core's
   reset state on ``axi_clk`` and the held setup request), so scan chain 6
   holds 425 flops instead of 422 (see Test).
-- INTEGRATION_FIGURES
+- The top has 18 hold buffers (77 in release 1.3) and each tile 319
+  (224). The latest tile register sees the clock 2.684 ns after ``clk``,
+  flat, at the slow corner (2.666 ns). Workload power at the typical corner
+  is 93.973 mW for the macro (95.107 mW), with each tile at 21.291 mW
+  (21.614 mW), from the sign-off runs with ``--record`` (top-61 and tile-34).
+  Setup slack is +0.780 ns at the top and +0.689 ns in the tile, hold slack
+  +0.073 and +0.075 ns.
+- The outline, the pins and their positions are those of release 1.3.
 
 Release 1.3
 -----------
