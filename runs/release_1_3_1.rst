@@ -198,5 +198,8 @@ window's chip n+2 read with bit 1 of the code index inverted
 mutant that the proofs window_chip_select and window_chip_select_1 cover for
 the two registers of code 2. Which register this draw took was not traced.
 The top's survivor is the dump beat without its reset (dump_beat_reset).
+``python3 tests/proofs/prove_mutants.py`` at ``e68b918`` proved all seven
+mutants of its list equal in functional use on release 1.3.1's RTL (7 passed,
+0 failed).
 
 RELEASE_RUN
