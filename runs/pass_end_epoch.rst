@@ -5,7 +5,7 @@ A code wrap can fall on the addition after the last sample of a buffer. The
 interface specification (Sums) closes the integration with that pass, so the
 dump follows the pass's last accumulate, its rates are taken at the channel's
 next pass, and the next integration starts with sample 0 of the next buffer.
-The RTL of ``main`` (``82a09d6``) instead keeps the wrap as a pending epoch
+Release 1.3's RTL (``82a09d6``, as at ``0d7de32``) instead keeps the wrap as a pending epoch
 and dumps it at step 0 of the channel's next pass, a buffer late. Its rates
 then act a pass late, and a disable in between loses the record. At three
 lanes that next pass also takes its first word, samples 0 to 3, from the
@@ -38,7 +38,7 @@ lanes. The three-lane runs were also made in Verilator:
 Before
 ------
 
-On the RTL of ``main`` the run fails at every lane count. At three lanes:
+On release 1.3's RTL the run fails at every lane count. At three lanes:
 
 .. code-block:: text
 
@@ -72,7 +72,7 @@ build was not looked into further.
 The stale first word is hidden behind the late rates here, so we separated
 it in a scratch run that was not committed: the same run generated with the
 model as it was before ``a03e6cc``, which dumps a buffer late and applies the
-rates a pass late as the RTL does. At two lanes the RTL of ``main`` passes
+rates a pass late as the RTL does. At two lanes release 1.3's RTL passes
 those cases (``checked 4 records of 4 expected, 0 missing``). At three lanes
 both next records differ in their sums:
 
@@ -102,19 +102,19 @@ copied into the build folder for these runs.
      - lanes
      - simulator
      - result
-   * - ``main``
+   * - release 1.3 (``82a09d6``)
      - 3
      - four-state
      - 3 failures, as above
-   * - ``main``
+   * - release 1.3 (``82a09d6``)
      - 3
      - Verilator
      - fails at the first scan, as above
-   * - ``main``
+   * - release 1.3 (``82a09d6``)
      - 2
      - four-state
      - 3 failures, as above
-   * - ``main``
+   * - release 1.3 (``82a09d6``)
      - 4
      - four-state
      - 3 failures
@@ -141,7 +141,7 @@ Other runs at two lanes
 -----------------------
 
 The bench had run only at three lanes, so every other run with two-lane
-cases was run once on the two-lane copy with ``+keep_going``, on ``main``
+cases was run once on the two-lane copy with ``+keep_going``, on release 1.3's RTL
 and on ``bd9a51f``. The results were the same on both.
 
 .. list-table::
@@ -159,7 +159,8 @@ and on ``bd9a51f``. The results were the same on both.
 Not checked
 -----------
 
-The sign-off command's bench was not run with the new list. CI does not run
-``make two-lane-checks``, and it fails on the RTL of ``main`` until the mend
-is merged. The four-lane runs were made once by hand. The regmap run's
+At the time of these runs the sign-off command's bench had not run with the
+new list. It did in the sign-off of release 1.3.1 (tile-34, SIGNOFF PASS),
+and CI runs ``make two-lane-checks``, which fails on release 1.3's RTL. The
+four-lane runs were made once by hand. The regmap run's
 failure at two lanes is left in the bench.
