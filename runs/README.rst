@@ -18,6 +18,13 @@ Releases
    * - release
      - commit
      - signed off by
+   * - 1.3.1
+     - ``72389c6``
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
+       build in a fresh work tree at that commit: SIGNOFF PASS at both
+       levels, every project check passed (tile 7 of 7, top 9 of 9), make
+       exited with 0; power and the top's control mutants are listed in
+       ``signoff/pending`` (release_1_3_1.rst)
    * - 1.3
      - ``0d7de32``
      - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
@@ -1140,4 +1147,24 @@ Run table
      - n/a
      - 0 (DRC deck: 0)
      - SIGNOFF PASS 30; power 93.973 mW; IR 0.068%; mutants 30 of 30 and 19 of 20; flat insertion 2.684 ns; 9 of 9 project checks; 18 hold buffers
+     - release_1_3_1.rst
+   * - tile-35
+     - tile
+     - release: make signoff from an empty build at 72389c6
+     - +0.689 (sign-off)
+     - 0.00
+     - +0.075 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - final.def equal to tile-34's; figures equal to tile-34
+     - release_1_3_1.rst
+   * - top-62
+     - top
+     - release: make signoff from an empty build at 72389c6
+     - +0.780 (sign-off)
+     - 0.00
+     - +0.073 (sign-off)
+     - n/a
+     - 0 (DRC deck: 0)
+     - final.def equal to top-61's; every project check passed
      - release_1_3_1.rst

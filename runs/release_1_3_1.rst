@@ -202,4 +202,25 @@ The top's survivor is the dump beat without its reset (dump_beat_reset).
 mutants of its list equal in functional use on release 1.3.1's RTL (7 passed,
 0 failed).
 
-RELEASE_RUN
+Release run
+-----------
+
+Release 1.3.1 is commit ``72389c6``, which holds ``7f25833``'s recorded
+figures. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from an empty
+build in a fresh work tree at that commit (04:26 to 04:48, beside CI) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS correlator_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every project check passed (tile 7 of 7, top 9 of 9), the top's equivalence
+proof gave EQUIVALENT (exit 0), the 23 hand-off files were written, and make
+exited with 0 (tile-35 and top-62). Both levels' ``final.def`` equal those of
+tile-34 and top-61 byte for byte (sha256 ``2589a902b0c8...`` and
+``0b60d0549c3f...``). CI (``.ci/run`` in a fresh clone of ``72389c6`` with
+an empty ``HOME``) passed 12 of 12 steps in 519 s. CI at ``9bc7c6a``, which
+differs only in the recorded figures, passed 12 of 12 in about 575 s. CI at
+``3da2c0b`` had failed one step, the reset crossing self-test on release
+1.3's RTL, which read the file list of the present tree with the new
+``reset_select.sv``. It now reads release 1.3's own list (``0becc83``).
