@@ -164,9 +164,8 @@ the third ``axi_aclk`` edge after the later of the two synchronizers of
        dropped and the busy bit clears. Every tile's setup share renews.
      - ``axi_aclk`` keeps running. ``axi_awready`` and ``axi_arready`` fall
        at the assertion and stay low. A transfer accepted before the reset
-       is completed (a read
-       returns the data of its address or zero, with OKAY). ``irq`` is
-       low. Samples are dropped.
+       is completed (a read returns the data of its address or zero, with
+       OKAY). ``irq`` is low. Samples are dropped.
    * - ``axi_aresetn`` alone
      - the AXI slave and the register file (gains, setup registers)
      - no AXI handshake is answered. Channels keep running, and the loop
@@ -375,8 +374,9 @@ sums over the samples before it are dumped to the loop engine and the sums
 restart from zero. When the wrap falls on the addition after the last sample
 of a buffer, the integration closes with that pass: the dump follows the
 pass's last accumulate, its rates are taken at the channel's next pass, and
-the next integration begins with the first sample of the next buffer. The first dump after a channel's start therefore covers
-only the part of a code period from the start to the first epoch.
+the next integration begins with the first sample of the next buffer. The
+first dump after a channel's start therefore covers only the part of a code
+period from the start to the first epoch.
 
 Loop engine
 -----------
@@ -450,8 +450,7 @@ The loop turnaround, from the last accumulate of a dump to its updated
 rates in the context, is at most 29 cycles when no other dump waits and the
 tile's swap engine does not hold the context port. A channel whose epoch
 falls in the last few steps of its pass, or on the addition after its last
-sample, meets its own tile's next swap: its
-update beats are taken at once, as the turnaround counts them, and wait in
+sample, meets its own tile's next swap: its update beats are taken at once, as the turnaround counts them, and wait in
 the tile for up to 35 cycles of port access before they reach the SRAM. The
 channel's context is read again only at its next pass, a buffer later, so
 the wait changes no result. It is
