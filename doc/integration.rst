@@ -34,6 +34,12 @@ What software sees differently:
   no request is taken while the core is in reset. After a release of
   ``rst_n`` or ``axi_aresetn`` they rise at the third ``axi_aclk`` edge after
   the later synchronizer has released, two edges later than in release 1.3.
+  After both pins were asserted at the same time, neither synchronizer
+  releases before the fourth ``clk`` edge after the earlier pin's release.
+  After an ``rst_n`` pulse shorter than two ``clk`` cycles the readies can
+  be high for one ``axi_aclk`` cycle from the first ``axi_aclk`` edge after
+  its synchronizer has released (see the interface specification, Clocks
+  and resets).
 - A loop state write never waits for a share. In release 1.3 one written
   after a start sequence into an idle tile waited for the next buffer start.
 

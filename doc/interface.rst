@@ -141,13 +141,21 @@ of ``clk``. The divider runs through a reset of either ``rst_n`` or
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer. The synchronizers of ``rst_n`` and ``axi_aresetn`` run on
-``clk``. ``sample_rst_n`` is released by one on ``sample_clk`` for the
-sample side and one on ``clk`` for the core side of the FIFO, and ``rst_n``
-releases both sides too. The AXI slave takes the core's reset state through
-one more two-stage synchronizer on ``axi_aclk``, so after a release of
-``rst_n`` or ``axi_aresetn`` its ``axi_awready`` and ``axi_arready`` rise at
-the third ``axi_aclk`` edge after the later of the two synchronizers of
-``rst_n`` and ``axi_aresetn`` has released.
+``clk`` and also take the divider's reset, which a synchronizer on ``clk``
+releases after the earlier of the two pins. So after both pins were
+asserted at the same time each releases no earlier than two ``clk`` cycles
+after the divider's synchronizer, that is no earlier than the fourth
+``clk`` edge after the earlier pin's release. ``sample_rst_n`` is released
+by one on ``sample_clk`` for the sample side and one on ``clk`` for the core
+side of the FIFO, and ``rst_n`` releases both sides too. The AXI slave takes
+the core's reset state through one more two-stage synchronizer on
+``axi_aclk``, so after a release of ``rst_n`` or ``axi_aresetn`` its
+``axi_awready`` and ``axi_arready`` rise at the third ``axi_aclk`` edge
+after the later of the two synchronizers of ``rst_n`` and ``axi_aresetn``
+has released. This holds for an ``rst_n`` asserted for two ``clk`` cycles or
+more. After a shorter pulse of ``rst_n`` the two readies can also be high
+for one ``axi_aclk`` cycle from the first ``axi_aclk`` edge after its
+synchronizer has released, and a request taken then acts as any other.
 
 .. list-table::
    :header-rows: 1
